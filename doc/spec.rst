@@ -527,6 +527,10 @@ While a domain is in reset, and until its synchronizer releases, its ports
 accept nothing: ``pix_ready``, ``rec_ready`` and ``dec_valid`` are 0, and the
 ring forwards nothing.
 
+``rst_n`` must be held low for at least 4 ``clk`` cycles and ``ring_rst_n``
+for at least 4 ``ring_clk`` cycles, so that the synchronized reset lasts two
+cycles with every clock gate open. A shorter pulse may be missed.
+
 9. Transform Block
 ==================
 

@@ -1,0 +1,206 @@
+.. ============================================================================
+.. design_review.rst   Review findings against the plan and their tests
+.. ============================================================================
+
+==============================
+Ingot-IPS Design Review
+==============================
+
+1. Result
+=========
+
+The plan was reviewed against the requirements alone by working concrete
+cases through it: ordinary operation, limits and mode changes, and the timing,
+area and power budgets. Every finding below was shown with a failing case and
+the plan was changed. Rows R15 to R17 were found while the specification was
+written, by the same method. The last column names the test or run that
+covers each finding. A run listed there whose result is still open is marked
+in README.rst and signoff/pending.
+
+2. Findings
+===========
+
+The findings are listed in the table below, with their severity, the fix taken
+and the test or run that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - 7680x4320 has a last CTU row of 32 lines. A 64x64 unit chosen there
+       sends decisions for quadrants wholly outside the picture, the transform
+       block returns nothing for them and the repair waits forever. 1920x1080
+       fails in the same way.
+     - High
+     - Picture height joins the width in the configuration. Nodes crossing an
+       edge are split, nodes outside are dropped, samples outside are
+       unavailable (spec 2.3, 4.1).
+     - Bench runs ``edges`` (200x136 and smaller odd sizes) and
+       ``edges_wide`` (7680x96) against the model.
+   * - R2
+     - Lambda changes from 8 to 16 during the last CTU of a picture. Its
+       compare used 8 and its repair 16, so planar (700 + 4 x 16) beat mode
+       26 (670 + 6 x 16) against the model. A width written mid-picture
+       wrapped rows at the wrong CTU.
+     - High
+     - A configuration snapshot travels with each CTU through search, compare
+       and repair. Width and height are taken at a picture start only. A
+       commit register makes a multi-word update visible at once (spec 6.2,
+       7).
+     - Bench run ``ring``: commits mid-picture and in the last CTU, pictures
+       of different sizes back to back.
+   * - R3
+     - After two commits the ring toggle is back at 0. A ring reset restores
+       defaults without a toggle edge, so the core keeps the old values. A core
+       reset clears the core copy, which then matches the toggle, so the core
+       runs on defaults until the next commit.
+     - High
+     - The ring flips its toggle when its reset releases, and the core loads
+       the configuration once after its own reset, before its first picture
+       (spec 7.3, 8).
+     - Bench runs ``core_reset`` and ``ring_reset``: even and odd commit
+       counts, each followed by a reset of one domain in mid-traffic.
+   * - R4
+     - A core reset during repair, while the transform block still holds unit
+       8's reconstruction. The first beat after release was taken as the next
+       CTU's, so every later unit read neighbours two units out of step.
+     - High
+     - ``rst_n`` is the core domain's reset and the SoC applies it to the
+       fetch unit and the transform block too. Each decision word carries
+       picture-start and CTU-start flags (interface 2.3, 5).
+     - Bench run ``core_reset``: reset in mid-search and mid-repair, an access
+       in the first cycle after release, then a new picture against the model.
+   * - R5
+     - In an all-8x8 CTU unit 8's newest neighbour is unit 3, but units 4 to 7
+       go out first, each waiting 40 cycles for the transform block, so unit 8
+       leaves about 190 cycles after that neighbour.
+     - High
+     - The 24 cycles count from the later of the last neighbour accepted and
+       the previous decision accepted, the repair's share of the 64-cycle loop
+       (spec 10.2).
+     - ``FIGURE repair_cycles`` in every bench run; run ``workload`` with the
+       transform stand-in at 40 cycles.
+   * - R6
+     - Two flat CTUs repair in about 310 cycles, then a detailed CTU still
+       needs its search, compare and 3,456-cycle repair, so its interval is
+       about 4,760 cycles. Two original buffers cannot hide that.
+     - Medium
+     - The throughput figure is the mean interval over a sustained run of
+       detailed CTUs. The longest interval is measured and stated for
+       integration (spec 6.1).
+     - Bench runs ``workload`` (``FIGURE ctu_cycles``) and ``flat_detailed``
+       (``FIGURE ctu_max_cycles``).
+   * - R7
+     - In a picture three CTUs wide, the above-right CTU of a column-0 CTU is
+       two CTUs back and may still be in repair, so the search read samples of
+       row r-2. After a pixel gap of about 850 cycles, the corner taken at
+       search start had already been overwritten by the previous CTU's repair.
+     - Medium
+     - Each search waits until the bottom rows of its above and above-right
+       CTUs are written. The corner is kept in a register from the previous
+       CTU's own above row (spec 6.3).
+     - Bench run ``narrow``: widths 64, 128, 192 and 256, and a 1,000-cycle
+       gap in ``pix_valid`` mid-row.
+   * - R8
+     - With one left-column register set updated in place, CTU n's tile 127
+       writes rows 28 to 31 before unit 32 at (0,32) reads the previous CTU's
+       sample (63,31) as its corner, changing six of seven modes. The
+       in-place reconstructed store has the same exposure.
+     - Medium
+     - Corners of the left column are kept in a second register set loaded at
+       the CTU start. The repair keeps its neighbour registers per CTU parity,
+       outside the in-place store (spec 6.4).
+     - Bench run ``corner``: the two CTUs' (63,31) differ strongly and the
+       unit at (0,32) favours mode 18.
+   * - R9
+     - The final mode is chosen in the repair, which still added fixed bits.
+       With MPMs {26, DC, planar} and candidates 25, 26 and 27 at SATD 790,
+       800 and 795, mode 26 should win with the MPM rate, but 25 won.
+     - Medium
+     - The final revision adds the MPM rate in the repair too, from a map of
+       final modes, and the compare tree uses the previous CTU's modes before
+       repair across the left edge (spec 4.2, 5.3).
+     - Final revision: a directed case with these numbers and the sustained
+       run. Not built yet.
+   * - R10
+     - One candidate per cycle makes the 8x8 depth alone take 448 cycles in
+       the compare, and at 8 lanes the final revision's MPM stalls pushed the
+       interval past 4,096.
+     - Medium
+     - The compare tree reads one unit word a cycle from each depth. Each
+       engine's best-candidate register compares and replaces in one cycle
+       (spec 3.7, 4).
+     - Unit bench of the compare tree, which prints its cycles per CTU, and the
+       bench run ``workload``.
+   * - R11
+     - The SRAMs alone draw 64 mW over 0.035 mm2 (1.8 W/mm2). With one feed
+       point per bump at 50 um, a grid of that density read 2.7% with SRAMs
+       alone, so this block would read 4.3 to 5.4% with its logic.
+     - High
+     - Bumps assumed on a 40 um pitch for each rail with 16 um pads over the
+       M9 straps, feed points under each pad, the drop derived from measured
+       power, and M8 and M9 widened over the north tier where it exceeds 2.5%
+       (spec 11).
+     - Sign-off power and IR checks with the workload's activity and 4 mW for
+       each SRAM, on both rails.
+   * - R12
+     - ``SDFHx1`` at SS has 77 to 94 ps from clock to QN and 21 to 31 ps setup,
+       and 250 ps of unshared clock path costs 25 ps of OCV on each side,
+       leaving about 660 ps of logic, not 727.
+     - Medium
+     - The budget was redone and synthesis targets 540 ps (spec 10.1).
+     - STA at SS with scan flops and 5% derates after synthesis and after
+       global placement (runs/).
+   * - R13
+     - The derated SRAM inputs need 63 ps of hold at FF and a wrapper flop
+       gives 29 to 37 ps, so clocking SRAMs from the same leaf still needs two
+       or three buffers on each of 3,464 pins.
+     - Medium
+     - Each SRAM clock pin is driven one buffer level ahead of its wrapper
+       flops, about 40 to 50 ps early (spec 11).
+     - Post-CTS hold at FF on the SRAM pins and the hold-buffer count, which
+       should be in the hundreds.
+   * - R14
+     - Eight 64x256 macros in the north tier take 266 um of the 324 um core,
+       leaving 14 um channels for two macros' wrapper flops, the pixel port
+       and hold buffers, at over 60% before the tree and repair.
+     - Medium
+     - Each tier holds three 64x256 pairs and one 256x64 pair, leaving four
+       channels of 22.7 um each, in MY and R0 with explicit 2 um halos
+       (spec 11).
+     - CI floorplan check (orientation, channel widths, pin sides) and the
+       placement density map.
+   * - R15
+     - The transform block returns CTU n-1's last units after the repair of
+       CTU n has begun. With one set of reconstructed neighbour registers,
+       those beats overwrite corner and left entries that CTU n's units at
+       (32,32) and (0,y) read, depending on how long the transform block
+       stalls.
+     - High
+     - The repair keeps one neighbour register set per CTU parity, and a
+       block counts as received only for the CTU whose sequence number set it
+       (spec 6.4).
+     - Bench runs ``stalls`` and ``mixed`` with random back-pressure on the
+       rec port.
+   * - R16
+     - Received-block flags left from CTU n-2 (same parity) made unit 1 of CTU
+       n start before unit 0's reconstruction had arrived, whenever the
+       transform block was slower than the repair.
+     - High
+     - The flags of a parity are cleared when the first beat of a CTU of that
+       parity arrives, and are read only with a matching sequence number.
+     - Bench run ``stalls``; unit bench of the reconstructed port.
+   * - R17
+     - The corner of a unit at (x,0) is the above row's sample x-1. The
+       engine's above-row registers are overwritten by tile (x-4, N-4) before
+       the unit starts, so the corner came from row N-1 of the CTU.
+     - Medium
+     - The corners of the top row of units are saved from the above row at
+       the CTU start.
+     - Unit bench of the depth engine; bench runs ``mixed`` and ``narrow``.

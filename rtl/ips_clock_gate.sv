@@ -1,0 +1,19 @@
+// =============================================================================
+// ips_clock_gate.sv   Integrated clock gate wrapper
+// =============================================================================
+
+module ips_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (gated_clk)
+  );
+
+endmodule

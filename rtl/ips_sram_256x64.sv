@@ -1,0 +1,36 @@
+// =============================================================================
+// ips_sram_256x64.sv   256x64 single-port SRAM with registered inputs
+// =============================================================================
+
+module ips_sram_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic        enable_q;
+  logic        write_q;
+  logic [7:0]  address_q;
+  logic [63:0] write_data_q;
+
+  // Input flops beside the macro
+  always_ff @(posedge clk) begin
+    enable_q     <= enable;
+    write_q      <= write;
+    address_q    <= address;
+    write_data_q <= write_data;
+  end
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (address_q),
+    .wd_in   (write_data_q),
+    .rd_out  (read_data)
+  );
+
+endmodule

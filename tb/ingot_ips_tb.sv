@@ -320,6 +320,7 @@ module ingot_ips_tb;
   // figures
   int repair_max       = 0;
   int repair_worst     = -1;
+  int repair_inner_max = 0;
   int ctu_last_accept  = -1;
   int ctu_interval_sum = 0;
   int ctu_interval_max = 0;
@@ -449,6 +450,7 @@ module ingot_ips_tb;
              decisions_received, expected_count, count_returned(), ring_words_seen);
     if (repair_worst >= 0)
       $display("longest 8x8 repair at decision %0d: %s", repair_worst, describe(expected_word[repair_worst]));
+    $display("longest 8x8 repair of a unit other than the first of its CTU: %0d cycles", repair_inner_max);
     $display("FIGURE repair_cycles %0d", repair_max);
     if (ctu_intervals > 0) begin
       $display("FIGURE ctu_cycles %0d", (ctu_interval_sum + ctu_intervals / 2) / ctu_intervals);
@@ -567,6 +569,8 @@ module ingot_ips_tb;
           repair_max   = latency;
           repair_worst = index;
         end
+        if (!word[14] && latency > repair_inner_max)
+          repair_inner_max = latency;
       end
     end
 

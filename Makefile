@@ -26,5 +26,6 @@ bench:
 # ------------------------------------------------------------------------------
 
 -include model/Makefile.inc
+-include rtl/Makefile.inc
 -include tests/unit/Makefile.inc
 -include flow/Makefile.inc

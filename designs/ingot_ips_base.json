@@ -14,6 +14,9 @@
     "rtl/ips_cost_store.sv",
     "rtl/ips_line_store.sv",
     "rtl/ips_satd4x4.sv",
+    "rtl/ips_engine_reference.sv",
+    "rtl/ips_engine_predict.sv",
+    "rtl/ips_engine_cost.sv",
     "rtl/ips_depth_engine.sv",
     "rtl/ips_compare_tree.sv",
     "rtl/ips_ctu_control.sv",

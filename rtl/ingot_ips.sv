@@ -30,8 +30,10 @@ module ingot_ips #(
   output logic [31:0]  ring_out_data,
 
   input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
   input  logic [7:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out
 );
 
@@ -64,6 +66,18 @@ module ingot_ips #(
     .reset_n_out (ring_rst_n_sync)
   );
 
+  // Handshake outputs drop in the first cycle of a reset at the pin, because
+  // the synchronized resets only act two clock edges later
+  logic pixel_ready;
+  logic recon_ready;
+  logic decision_valid;
+  logic ring_valid;
+
+  assign pix_ready      = pixel_ready && rst_n;
+  assign rec_ready      = recon_ready && rst_n;
+  assign dec_valid      = decision_valid && rst_n;
+  assign ring_out_valid = ring_valid && ring_rst_n;
+
   // ---------------------------------------------------------------------------
   // Configuration
   // ---------------------------------------------------------------------------
@@ -89,7 +103,7 @@ module ingot_ips #(
     .ring_rst_n             (ring_rst_n_sync),
     .ring_in_valid          (ring_in_valid),
     .ring_in_data           (ring_in_data),
-    .ring_out_valid         (ring_out_valid),
+    .ring_out_valid         (ring_valid),
     .ring_out_data          (ring_out_data),
     .committed_lambda       (committed_lambda),
     .committed_bits_planar  (committed_bits_planar),
@@ -142,10 +156,11 @@ module ingot_ips #(
   ips_pixel_in u_pixel_in (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .pix_valid        (pix_valid),
     .pix_first        (pix_first),
     .pix_data         (pix_data),
-    .pix_ready        (pix_ready),
+    .pix_ready        (pixel_ready),
     .cfg_lambda       (cfg_lambda),
     .cfg_bits_planar  (cfg_bits_planar),
     .cfg_bits_dc      (cfg_bits_dc),
@@ -394,6 +409,7 @@ module ingot_ips #(
   ) u_compare (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .start          (compare_start),
     .ctx            (search_ctx),
     .cost8_read     (cost8_read),
@@ -505,7 +521,7 @@ module ingot_ips #(
     .word         (decision_word),
     .record       (decision_record),
     .space        (decision_space),
-    .dec_valid    (dec_valid),
+    .dec_valid    (decision_valid),
     .dec_data     (dec_data),
     .dec_ready    (dec_ready),
     .queue_free   (queue_free),
@@ -519,7 +535,7 @@ module ingot_ips #(
     .test_mode          (test_mode),
     .rec_valid          (rec_valid),
     .rec_data           (rec_data),
-    .rec_ready          (rec_ready),
+    .rec_ready          (recon_ready),
     .record_push        (record_push),
     .record_data        (record_data),
     .queue_free         (queue_free),

@@ -1,0 +1,464 @@
+# =============================================================================
+# cases.py   Testbench cases and their generator
+# =============================================================================
+
+import argparse
+import sys
+import time
+from collections import Counter
+from pathlib import Path
+
+import numpy as np
+
+from model import content
+from model.ips_model import Config, Engine
+from model.intra import CTU
+from model.stimulus import Detected, Stimulus
+
+CASES = {}
+
+
+def case(name, faults=()):
+    """Register a case builder and the faults that the case must detect."""
+    def register(builder):
+        CASES[name] = (builder, tuple(faults))
+        return builder
+    return register
+
+
+def code(picture, width, height, config, revision='base'):
+    count = -(-width // CTU) * -(-height // CTU)
+    return Engine(revision).code_picture(picture, width, height, [config] * count)
+
+
+def decisions_of(stim, picture):
+    return stim.pictures[picture]['decisions']
+
+
+def sizes(decisions):
+    return Counter(decision.size for decision in decisions)
+
+
+def require(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def fully_split_detail(width, height, lambda_value, first_seed, ctus=None, base=None):
+    """Detailed content whose every CTU (or every listed CTU) splits to 8x8."""
+    for seed in range(first_seed, first_seed + 50):
+        picture = content.detailed(np.random.default_rng(seed), width, height,
+                                   base=base, ctus=ctus)
+        decisions = code(picture, width, height, Config(lambda_value))
+        columns = -(-width // CTU)
+        inside = [d for d in decisions
+                  if ctus is None or d.ctu_y * columns + d.ctu_x in ctus]
+        if all(d.size == 8 for d in inside):
+            return picture
+    raise AssertionError('no detailed content splits fully')
+
+
+# -----------------------------------------------------------------------------
+# Throughput
+# -----------------------------------------------------------------------------
+
+@case('workload')
+def workload(faults=()):
+    width, height, lambda_value = 384, 128, 4
+    picture = fully_split_detail(width, height, lambda_value, 100)
+
+    stim = Stimulus(rec_latency=40, seed=11, faults=faults)
+    stim.configure(lambda_value=lambda_value, width=width, height=height)
+    stim.picture(picture, width, height)
+    stim.drain()
+    return stim
+
+
+@case('flat_detailed')
+def flat_detailed(faults=()):
+    width, height, lambda_value = 192, 64, 4
+    base = content.flat(np.random.default_rng(1), width, height, level=128)
+    picture = fully_split_detail(width, height, lambda_value, 200, ctus={2}, base=base)
+
+    stim = Stimulus(rec_latency=40, seed=12, faults=faults)
+    stim.configure(lambda_value=lambda_value, width=width, height=height)
+    stim.picture(picture, width, height)
+    stim.drain()
+    return stim
+
+
+def check_flat_detailed(stim):
+    decisions = decisions_of(stim, 0)
+    by_ctu = Counter((d.ctu_x, d.size) for d in decisions)
+    require(by_ctu[0, 64] == 1 and by_ctu[1, 64] == 1, 'flat CTUs must be one 64x64 unit')
+    require(by_ctu[2, 8] == 64, 'detailed CTU must split to 8x8')
+
+
+# -----------------------------------------------------------------------------
+# Back-pressure and natural content
+# -----------------------------------------------------------------------------
+
+@case('stalls')
+def stalls(faults=()):
+    width, height = 256, 192
+    picture = content.natural(np.random.default_rng(21), width, height)
+
+    stim = Stimulus(rec_latency=40, pix_gap_pct=25, rec_stall_pct=30, dec_stall_pct=30,
+                    seed=21, faults=faults)
+    stim.configure(lambda_value=40, width=width, height=height)
+    stim.picture(picture, width, height)
+    stim.drain()
+    return stim
+
+
+@case('mixed')
+def mixed(faults=()):
+    rng = np.random.default_rng(31)
+    stim = Stimulus(rec_latency=40, pix_gap_pct=10, rec_stall_pct=15, dec_stall_pct=15,
+                    seed=31, faults=faults)
+
+    stim.configure(lambda_value=32, width=192, height=128)
+    stim.picture(content.natural(rng, 192, 128), 192, 128)
+
+    stim.configure(lambda_value=56, bits_planar=2, bits_dc=4, bits_angular=6,
+                   width=128, height=128)
+    stim.picture(content.natural(rng, 128, 128, texture=(0, 2, 4, 12), edges=5), 128, 128)
+    stim.drain()
+    return stim
+
+
+# -----------------------------------------------------------------------------
+# Picture edges
+# -----------------------------------------------------------------------------
+
+@case('edges')
+def edges(faults=(), padding_seed=0):
+    rng = np.random.default_rng(41)
+    stim = Stimulus(rec_latency=40, pix_gap_pct=5, seed=41, faults=faults)
+
+    for width, height in ((200, 136), (120, 72)):
+        picture = content.natural(rng, width, height, texture=(0, 2, 8, 16), edges=4)
+        padding = np.random.default_rng(1000 + padding_seed + width)
+        picture = content.fill_outside(picture, width, height, padding)
+        stim.configure(lambda_value=24, width=width, height=height)
+        stim.picture(picture, width, height)
+    stim.drain()
+    return stim
+
+
+def check_edges(stim):
+    other = edges(padding_seed=7)
+    other.finish()
+    require(other.decision_lines() == stim.decision_lines() and
+            other.rec_lines == stim.rec_lines,
+            'samples outside the picture reached a decision')
+
+
+@case('edges_wide')
+def edges_wide(faults=()):
+    width, height = 7680, 96
+    picture = content.flat(np.random.default_rng(51), width, height, level=128)
+
+    stim = Stimulus(rec_latency=40, seed=51, faults=faults)
+    stim.configure(lambda_value=16, width=width, height=height)
+    stim.picture(picture, width, height)
+    stim.drain()
+    return stim
+
+
+def check_edges_wide(stim):
+    decisions = decisions_of(stim, 0)
+    top = sizes([d for d in decisions if d.ctu_y == 0])
+    bottom = sizes([d for d in decisions if d.ctu_y == 1])
+    require(top[64] >= 110, f'top row should be mostly 64x64, got {dict(top)}')
+    require(bottom[32] >= 220, f'bottom row should be mostly 32x32, got {dict(bottom)}')
+
+
+@case('narrow')
+def narrow(faults=()):
+    rng = np.random.default_rng(61)
+    stim = Stimulus(rec_latency=40, pix_gap_pct=5, rec_stall_pct=5, seed=61, faults=faults)
+
+    for width, height in ((64, 192), (128, 128), (192, 192), (256, 128)):
+        picture = content.natural(rng, width, height)
+        events = {}
+        if width == 192:
+            # gap before CTU (1, 1) and in the middle of CTU (2, 1)
+            events[4 * 256] = [lambda s: s.idle(1000)]
+            events[5 * 256 + 100] = [lambda s: s.idle(1000)]
+        stim.configure(lambda_value=24, width=width, height=height)
+        stim.picture(picture, width, height, events)
+    stim.drain()
+    return stim
+
+
+# -----------------------------------------------------------------------------
+# Configuration ring
+# -----------------------------------------------------------------------------
+
+@case('ring', faults=('repair_config',))
+def ring(faults=()):
+    rng = np.random.default_rng(71)
+    stim = Stimulus(rec_latency=40, pix_gap_pct=5, seed=71, faults=faults)
+    stim.configure(lambda_value=12, width=128, height=72)
+
+    # Lambda change mid CTU 1, taken from CTU 2 on; size change mid CTU 2
+    first = 256 + int(rng.integers(1, 250))
+    second = 512 + int(rng.integers(1, 250))
+    events = {
+        first: [lambda s: s.write('lambda_value', 20), lambda s: s.commit()],
+        512: [lambda s: s.sync()],
+        second: [lambda s: s.write('width', 128), lambda s: s.write('height', 128),
+                 lambda s: s.commit()],
+    }
+    stim.picture(ring_picture(0), 128, 72, events)
+
+    # Lambda 8 from CTU 2, then 16 committed during the last CTU
+    first = 256 + int(rng.integers(1, 250))
+    last = 768 + int(rng.integers(1, 250))
+    events = {
+        first: [lambda s: s.write('lambda_value', 8), lambda s: s.commit()],
+        512: [lambda s: s.sync()],
+        last: [lambda s: s.write('lambda_value', 16), lambda s: s.commit()],
+        1024: [lambda s: s.sync()],
+    }
+    stim.picture(ring_picture(1), 128, 128, events)
+
+    stim.configure(width=128, height=64)
+    stim.picture(ring_picture(2), 128, 64)
+    stim.drain()
+    return stim
+
+
+def ring_picture(number):
+    sizes_ = ((128, 72), (128, 128), (128, 64))
+    width, height = sizes_[number]
+    return content.natural(np.random.default_rng(700 + number), width, height,
+                           texture=(0, 2, 6, 12))
+
+
+def check_ring(stim):
+    configs = [picture['configs'] for picture in stim.pictures]
+    require([c.lambda_value for c in configs[0]] == [12, 12, 20, 20], 'picture 0 lambda')
+    require([c.lambda_value for c in configs[1]] == [20, 20, 8, 8], 'picture 1 lambda')
+    require([c.lambda_value for c in configs[2]] == [16, 16], 'picture 2 lambda')
+
+    # The last CTU of picture 1 must change when its repair takes lambda 16
+    faulty = ring(faults=('repair_config',))
+    faulty.finish()
+    words = [d.word() for d in decisions_of(stim, 1) if (d.ctu_x, d.ctu_y) == (1, 1)]
+    changed = [d.word() for d in decisions_of(faulty, 1) if (d.ctu_x, d.ctu_y) == (1, 1)]
+    require(words != changed, 'lambda 16 in the repair of the last CTU changes nothing')
+
+
+@case('core_reset', faults=('core_reset_defaults',))
+def core_reset(faults=()):
+    rng = np.random.default_rng(81)
+    stim = Stimulus(rec_latency=40, seed=81, faults=faults)
+
+    # Two commits, then a reset while CTU 1 is searched and CTU 0 repaired
+    stim.configure(lambda_value=40, width=192, height=64)
+    stim.configure(lambda_value=8)
+    stim.picture(content.natural(rng, 192, 64), 192, 64,
+                 {512: [lambda s: s.core_reset(4)]})
+    stim.picture(content.natural(rng, 192, 64), 192, 64)
+
+    # Three commits, then a reset in the repair of a detailed picture
+    stim.configure(lambda_value=24, width=128, height=64)
+    stim.picture(fully_split_detail(128, 64, 24, 800), 128, 64)
+    stim.idle(4500)
+    stim.core_reset(4)
+    stim.picture(content.natural(rng, 128, 64), 128, 64)
+    stim.drain()
+    return stim
+
+
+@case('ring_reset', faults=('ring_reset_keep',))
+def ring_reset(faults=()):
+    rng = np.random.default_rng(91)
+    stim = Stimulus(rec_latency=40, pix_gap_pct=5, seed=91, faults=faults)
+
+    # Two commits, then a ring reset in CTU 1
+    stim.configure(lambda_value=40, bits_planar=1, bits_dc=2, bits_angular=7,
+                   width=128, height=128)
+    stim.configure(lambda_value=6)
+    events = {300: [lambda s: s.sync(), lambda s: s.ring_reset(3), lambda s: s.sync()]}
+    stim.picture(content.natural(rng, 128, 128), 128, 128, events)
+
+    # The default size is too large for the bench, so only the size is set
+    stim.configure(width=128, height=64)
+    stim.picture(content.natural(rng, 128, 64), 128, 64)
+
+    # Odd count of commits, then a ring reset in CTU 2
+    stim.configure(lambda_value=48, bits_angular=3, width=128, height=128)
+    stim.configure(lambda_value=6)
+    events = {600: [lambda s: s.sync(), lambda s: s.ring_reset(3), lambda s: s.sync()]}
+    stim.picture(content.natural(rng, 128, 128), 128, 128, events)
+    stim.configure(width=128, height=64)
+    stim.picture(content.natural(rng, 128, 64), 128, 64)
+    stim.drain()
+    return stim
+
+
+def check_ring_reset(stim):
+    default = Config()
+    configs = [picture['configs'] for picture in stim.pictures]
+    require(configs[0][:2] == [Config(6, 1, 2, 7)] * 2 and configs[0][2:] == [default] * 2,
+            'first ring reset must bring the defaults from CTU 2')
+    require(configs[1] == [default] * 2, 'picture after the ring reset must use defaults')
+    require(configs[2][:3] == [Config(6, 3, 3, 3)] * 3 and configs[2][3:] == [default],
+            'second ring reset must bring the defaults from CTU 3')
+
+
+# -----------------------------------------------------------------------------
+# Directed content
+# -----------------------------------------------------------------------------
+
+@case('corner', faults=('corner',))
+def corner(faults=()):
+    width, height = 128, 64
+    picture = corner_picture()
+    stim = Stimulus(rec_latency=40, seed=101, faults=faults)
+    stim.configure(lambda_value=8, width=width, height=height)
+    stim.picture(picture, width, height)
+    stim.drain()
+    return stim
+
+
+def corner_picture():
+    """CTU 1's unit at (0, 32) is a diagonal from CTU 0's sample (63, 31).
+
+    Both CTUs carry strong texture elsewhere, so that they split to 8x8. CTU
+    1's own tile 127 is dark and CTU 0's (63, 31) is bright.
+    """
+    rng = np.random.default_rng(102)
+    picture = content.detailed(rng, 128, 64).astype(np.int64)
+
+    picture[31, 63] = 235
+    picture[28:32, 124:128] = 20
+    left = picture[32:48, 63]
+    above = picture[31, 64:80]
+    for j in range(8):
+        for i in range(8):
+            if i == j:
+                value = picture[31, 63]
+            elif i > j:
+                value = above[i - j - 1]
+            else:
+                value = left[j - i - 1]
+            picture[32 + j, 64 + i] = value
+    return picture.astype(np.uint8)
+
+
+def check_corner(stim):
+    unit = [d for d in decisions_of(stim, 0) if (d.ctu_x, d.x, d.y) == (1, 0, 32)]
+    require(unit and unit[0].size == 8 and unit[0].winner == 18,
+            'unit (0, 32) of CTU 1 must be an 8x8 won by mode 18')
+
+
+@case('repair_modes')
+def repair_modes(faults=()):
+    width, height = 128, 64
+    picture = repair_modes_picture(width, height)
+    stim = Stimulus(rec_latency=40, seed=111, faults=faults)
+    stim.configure(lambda_value=6, width=width, height=height)
+    stim.picture(picture, width, height)
+    stim.drain()
+    return stim
+
+
+def repair_modes_coverage(decisions):
+    winners = Counter(d.winner for d in decisions)
+    finals = Counter((d.winner, d.mode) for d in decisions)
+    missing = [mode for mode in (0, 1, 2, 34) if not winners[mode]]
+    if missing:
+        return f'no search winner {missing}'
+    if not any(finals[winner, mode] for winner in (2, 34) for mode in (3, 33)):
+        return 'no 3 or 33 chosen over winner 2 or 34'
+    if not any(finals[winner, mode] for winner in (0, 1) for mode in (0, 1, 26)
+               if mode != winner):
+        return 'no planar or DC winner repaired to another mode'
+    return None
+
+
+def repair_modes_picture(width, height):
+    for seed in range(110, 160):
+        picture = content.detailed(np.random.default_rng(seed), width, height,
+                                   modes=(0, 1, 2, 3, 33, 34), noise=2)
+        decisions = code(picture, width, height, Config(6))
+        if repair_modes_coverage(decisions) is None:
+            return picture
+    raise AssertionError('no content covers the repair candidates')
+
+
+def check_repair_modes(stim):
+    problem = repair_modes_coverage(decisions_of(stim, 0))
+    require(problem is None, problem)
+
+
+CHECKS = {
+    'flat_detailed': check_flat_detailed,
+    'edges': check_edges,
+    'edges_wide': check_edges_wide,
+    'ring': check_ring,
+    'ring_reset': check_ring_reset,
+    'corner': check_corner,
+    'repair_modes': check_repair_modes,
+}
+
+
+# -----------------------------------------------------------------------------
+# Generation
+# -----------------------------------------------------------------------------
+
+def summary(name, stim):
+    decisions = [entry[0] for entry in stim.expected]
+    beats = sum(line.startswith('beat') for line in stim.lines)
+    count = sizes(decisions)
+    changed = sum(d.mode != d.winner for d in decisions)
+    return (f'{name:14s} pictures {len(stim.pictures)}  beats {beats:6d}  '
+            f'decisions {len(decisions):4d} (8:{count[8]} 16:{count[16]} 32:{count[32]} '
+            f'64:{count[64]})  rec {len(stim.rec_lines):6d}  repaired {changed}')
+
+
+def detects(builder, fault, reference):
+    try:
+        faulty = builder(faults=(fault,))
+        faulty.finish()
+    except Detected:
+        return True
+    return (faulty.decision_lines() != reference.decision_lines() or
+            faulty.rec_lines != reference.rec_lines)
+
+
+def generate(names, folder, revision, check_faults):
+    for name in names:
+        builder, faults = CASES[name]
+        start = time.time()
+        stim = builder()
+        stim.revision = revision
+        stim.finish()
+        if revision == 'base':
+            if name in CHECKS:
+                CHECKS[name](stim)
+            if check_faults:
+                for fault in faults:
+                    require(detects(builder, fault, stim), f'{name} misses fault {fault}')
+        stim.write_files(folder / name)
+        print(f'{summary(name, stim)}  {time.time() - start:5.1f} s', flush=True)
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description='Write the testbench cases.')
+    parser.add_argument('--out', default='tests/cases', type=Path)
+    parser.add_argument('--revision', default='base', choices=('base', 'final'))
+    parser.add_argument('--case', action='append', choices=sorted(CASES))
+    parser.add_argument('--no-fault-checks', action='store_true')
+    options = parser.parse_args(arguments)
+    names = options.case or list(CASES)
+    generate(names, options.out, options.revision, not options.no_fault_checks)
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

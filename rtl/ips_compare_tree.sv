@@ -377,16 +377,8 @@ module ips_compare_tree #(
       split64_flag <= split64;
     end
 
-    assign parity_maps[parity] = '{
-      split64: split64_flag,
-      split32: split32_flags,
-      split16: split16_flags,
-      mode64:  mode64,
-      mode32:  mode32,
-      mode16:  mode16,
-      mode8:   mode8,
-      inside8: inside8_flags
-    };
+    assign parity_maps[parity] = {split64_flag, split32_flags, split16_flags, mode64, mode32, mode16,
+                                  mode8, inside8_flags};
   end
 
   assign map = parity_maps[map_select];

@@ -214,20 +214,9 @@ module ips_pixel_in (
   end
 
   // The corner is added by ips_ctu_control when the search starts
-  assign ctu_ctx = '{
-    lambda:       snapshot_lambda,
-    bits_planar:  snapshot_bits_planar,
-    bits_dc:      snapshot_bits_dc,
-    bits_angular: snapshot_bits_angular,
-    width8:       snapshot_width8,
-    height8:      snapshot_height8,
-    ctu_x:        snapshot_x,
-    ctu_y:        snapshot_y,
-    pic_first:    snapshot_first,
-    pic_tag:      snapshot_tag,
-    seq:          snapshot_sequence,
-    corner:       8'd0
-  };
+  assign ctu_ctx = {snapshot_lambda, snapshot_bits_planar, snapshot_bits_dc, snapshot_bits_angular,
+                    snapshot_width8, snapshot_height8, snapshot_x, snapshot_y, snapshot_first,
+                    snapshot_tag, snapshot_sequence, 8'd0};
 
   // ---------------------------------------------------------------------------
   // Tile counter and buffer ownership

@@ -20,6 +20,11 @@
     "rtl/ips_depth_engine.sv",
     "rtl/ips_compare_tree.sv",
     "rtl/ips_ctu_control.sv",
+    "rtl/ips_repair_walk.sv",
+    "rtl/ips_repair_block.sv",
+    "rtl/ips_repair_gather.sv",
+    "rtl/ips_repair_candidate.sv",
+    "rtl/ips_repair_rate.sv",
     "rtl/ips_repair.sv",
     "rtl/ips_recon_in.sv",
     "rtl/ips_decision_out.sv",

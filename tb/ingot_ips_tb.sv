@@ -191,15 +191,15 @@ module ingot_ips_tb;
       value = 0;
       data  = '0;
       case (command)
-        "ring":        begin stim_op.push_back(OpRing);      count = $fscanf(fd, "%h", data);         end
-        "sync":        begin stim_op.push_back(OpSync);      count = 1;                               end
-        "beat":        begin stim_op.push_back(OpBeat);      count = $fscanf(fd, "%d %h", value, data) - 1; end
-        "idle":        begin stim_op.push_back(OpIdle);      count = $fscanf(fd, "%d", value);        end
-        "core_reset":  begin stim_op.push_back(OpCoreReset); count = $fscanf(fd, "%d", value);        end
-        "ring_reset":  begin stim_op.push_back(OpRingReset); count = $fscanf(fd, "%d", value);        end
-        "drain":       begin stim_op.push_back(OpDrain);     count = 1;                               end
-        "end":         begin stim_op.push_back(OpEnd);       count = 1;                               end
-        default:       fail($sformatf("stim.txt command %0d: unknown command '%s'", index, command));
+        "ring":       begin stim_op.push_back(OpRing);      count = $fscanf(fd, "%h", data);             end
+        "sync":       begin stim_op.push_back(OpSync);      count = 1;                                   end
+        "beat":       begin stim_op.push_back(OpBeat);      count = $fscanf(fd, "%d %h", value, data) - 1; end
+        "idle":       begin stim_op.push_back(OpIdle);      count = $fscanf(fd, "%d", value);            end
+        "core_reset": begin stim_op.push_back(OpCoreReset); count = $fscanf(fd, "%d", value);            end
+        "ring_reset": begin stim_op.push_back(OpRingReset); count = $fscanf(fd, "%d", value);            end
+        "drain":      begin stim_op.push_back(OpDrain);     count = 1;                                   end
+        "end":        begin stim_op.push_back(OpEnd);       count = 1;                                   end
+        default:      fail($sformatf("stim.txt command %0d: unknown command '%s'", index, command));
       endcase
       if (count != 1)
         fail($sformatf("stim.txt command %0d (%s): missing argument", index, command));

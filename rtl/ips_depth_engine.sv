@@ -166,8 +166,8 @@ module ips_depth_engine #(
   logic                   window_valid;
   logic [2:0]             window_mode;
   logic                   window_half;
-  logic [2:0]             window_tile_column;
-  logic [2:0]             window_tile_row;
+  logic [LOG2_SIZE-3:0]   window_tile_column;
+  logic [LOG2_SIZE-3:0]   window_tile_row;
   logic [1:0]             window_diagonal;
   logic                   window_first_tile;
   logic                   window_last_tile;

@@ -115,6 +115,31 @@ module ips_engine_cost #(
     end
   end
 
+  // The rate of the next candidate is looked up a cycle early, to keep the
+  // mode decode out of the compare path
+  function automatic logic [11:0] mode_rate(input logic [2:0] mode);
+    case (mode)
+      3'd0:    return rate_planar;
+      3'd1:    return rate_dc;
+      default: return rate_angular;
+    endcase
+  endfunction
+
+  logic        pass_start;
+  logic [11:0] candidate_rate;
+
+  assign pass_start = WHOLE_CTU && unit_done && (unit_count == '1);
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      candidate_rate <= rate_planar;
+    end else if (pass_active) begin
+      candidate_rate <= mode_rate(pass_mode + 3'd1);
+    end else begin
+      candidate_rate <= mode_rate(tag_mode[SATD_STAGES-1]);
+    end
+  end
+
   // 64x64 sums: the 32x32 engine adds the four unit costs mode by mode, then
   // replays the seven sums through the candidate path after the last unit
   if (WHOLE_CTU) begin : g_whole_ctu
@@ -126,7 +151,7 @@ module ips_engine_cost #(
       if (!rst_n) begin
         pass_active <= 1'b0;
         pass_mode   <= 3'd0;
-      end else if (unit_done && unit_count == '1) begin
+      end else if (pass_start) begin
         pass_active <= 1'b1;
         pass_mode   <= 3'd0;
       end else if (pass_active) begin
@@ -157,21 +182,12 @@ module ips_engine_cost #(
   // Best candidate and cost word
   // ---------------------------------------------------------------------------
 
-  logic [11:0]  rate;
   logic [23:0]  rated_cost;
   logic [167:0] mode_costs;
   logic [2:0]   best_index;
   logic [23:0]  best_cost;
 
-  always_comb begin
-    case (candidate_mode)
-      3'd0:    rate = rate_planar;
-      3'd1:    rate = rate_dc;
-      default: rate = rate_angular;
-    endcase
-  end
-
-  assign rated_cost = candidate_cost + 24'(rate);
+  assign rated_cost = candidate_cost + 24'(candidate_rate);
 
   // Compare and replace in one cycle, ties to the lower index
   always_ff @(posedge clk) begin

@@ -11,8 +11,8 @@ module ips_engine_predict #(
   input  logic             in_valid,
   input  logic [2:0]       in_mode,
   input  logic             in_half,
-  input  logic [2:0]       in_tile_column,
-  input  logic [2:0]       in_tile_row,
+  input  logic [LOG2_SIZE-3:0] in_tile_column,
+  input  logic [LOG2_SIZE-3:0] in_tile_row,
   input  logic [1:0]       in_diagonal,
   input  logic             in_first_tile,
   input  logic             in_last_tile,
@@ -32,8 +32,10 @@ module ips_engine_predict #(
   output logic             busy
 );
 
-  localparam int SIZE = 1 << LOG2_SIZE;
-  localparam int ROWS = LANES / 4;
+  localparam int SIZE        = 1 << LOG2_SIZE;
+  localparam int ROWS        = LANES / 4;
+  localparam int SPAN_BITS   = LOG2_SIZE - 2;
+  localparam int PLANAR_BITS = LOG2_SIZE + 10;
 
   localparam logic [1:0] DIAGONAL_POSITIVE = 2'd1;
   localparam logic [1:0] DIAGONAL_NEGATIVE = 2'd2;
@@ -46,15 +48,17 @@ module ips_engine_predict #(
   // (H + V + N) >> (n+1). Each row keeps H at the tile's first column and its
   // step top(N) - left(j); each column keeps V at the item's first row and
   // its step left(N) - top(i).
-  logic [14:0]        dc_total;
-  logic [7:0]         dc_value;
-  logic [1:0]         first_row;
-  logic [4:0]         column_weight;
-  logic [4:0]         row_weight;
-  logic signed [8:0]  row_step [ROWS];
-  logic signed [15:0] row_base [ROWS];
-  logic signed [8:0]  column_step [4];
-  logic signed [15:0] column_base [4];
+  // H and V never go negative and stay below 2^(n+9), so they are kept
+  // unsigned in n+10 bits and the signed steps are added modulo that width
+  logic [14:0]              dc_total;
+  logic [7:0]               dc_value;
+  logic [1:0]               first_row;
+  logic [SPAN_BITS+1:0]     column_weight;
+  logic [SPAN_BITS+1:0]     row_weight;
+  logic [PLANAR_BITS-1:0]   row_step [ROWS];
+  logic [PLANAR_BITS-1:0]   row_base [ROWS];
+  logic [PLANAR_BITS-1:0]   column_step [4];
+  logic [PLANAR_BITS-1:0]   column_base [4];
 
   always_comb begin
     dc_total = 15'(SIZE);
@@ -65,20 +69,20 @@ module ips_engine_predict #(
 
   assign dc_value      = 8'(dc_total >> (LOG2_SIZE + 1));
   assign first_row     = (LANES == 8) ? {in_half, 1'b0} : 2'd0;
-  assign column_weight = {in_tile_column, 2'b00} + 5'd1;
-  assign row_weight    = {in_tile_row, first_row} + 5'd1;
+  assign column_weight = {in_tile_column, 2'b01};
+  assign row_weight    = {in_tile_row, first_row} + 1'b1;
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      row_step[row] = $signed({1'b0, in_top_far}) - $signed({1'b0, in_a[first_row + 2'(row)]});
-      row_base[row] = $signed({3'b000, in_a[first_row + 2'(row)], 5'b00000} >> (5 - LOG2_SIZE))
-                    + row_step[row] * $signed({1'b0, column_weight});
+      logic [7:0] left_sample;
+      left_sample   = in_a[first_row + 2'(row)];
+      row_step[row] = PLANAR_BITS'($signed({1'b0, in_top_far}) - $signed({1'b0, left_sample}));
+      row_base[row] = (PLANAR_BITS'(left_sample) << LOG2_SIZE) + row_step[row] * PLANAR_BITS'(column_weight);
     end
     for (int column = 0; column < 4; column++) begin
-      column_step[column] = $signed({1'b0, in_left_far}) - $signed({1'b0, in_b[column]});
-      column_base[column] = $signed({3'b000, in_b[column], 5'b00000} >> (5 - LOG2_SIZE))
-                          + column_step[column] * $signed({1'b0, row_weight})
-                          + $signed(16'(SIZE));
+      column_step[column] = PLANAR_BITS'($signed({1'b0, in_left_far}) - $signed({1'b0, in_b[column]}));
+      column_base[column] = (PLANAR_BITS'(in_b[column]) << LOG2_SIZE) + PLANAR_BITS'(SIZE)
+                          + column_step[column] * PLANAR_BITS'(row_weight);
     end
   end
 
@@ -92,10 +96,10 @@ module ips_engine_predict #(
   logic [3:0][7:0]    stage_b;
   logic [7:0]         stage_corner;
   logic [7:0]         stage_dc;
-  logic signed [8:0]  stage_row_step [ROWS];
-  logic signed [15:0] stage_row_base [ROWS];
-  logic signed [8:0]  stage_column_step [4];
-  logic signed [15:0] stage_column_base [4];
+  logic [PLANAR_BITS-1:0] stage_row_step [ROWS];
+  logic [PLANAR_BITS-1:0] stage_row_base [ROWS];
+  logic [PLANAR_BITS-1:0] stage_column_step [4];
+  logic [PLANAR_BITS-1:0] stage_column_base [4];
   logic [127:0]       stage_original;
 
   always_ff @(posedge clk) begin
@@ -127,9 +131,30 @@ module ips_engine_predict #(
   // Stage 2: samples of every lane
   // ---------------------------------------------------------------------------
 
+  // Planar along each row and down each column by repeated steps
+  logic [PLANAR_BITS-1:0] across [ROWS][4];
+  logic [PLANAR_BITS-1:0] down [4][ROWS];
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      across[row][0] = stage_row_base[row];
+      across[row][1] = stage_row_base[row] + stage_row_step[row];
+      for (int column = 2; column < 4; column++) begin
+        across[row][column] = across[row][column-2] + (stage_row_step[row] << 1);
+      end
+    end
+    for (int column = 0; column < 4; column++) begin
+      down[column][0] = stage_column_base[column];
+      down[column][1] = stage_column_base[column] + stage_column_step[column];
+      for (int row = 2; row < ROWS; row++) begin
+        down[column][row] = down[column][row-2] + (stage_column_step[column] << 1);
+      end
+    end
+  end
+
   // Window samples 0-3 are group a, 4-7 group b and 8 the corner
-  logic [8:0][7:0] window;
-  logic [1:0]      stage_first_row;
+  logic [8:0][7:0]        window;
+  logic [1:0]             stage_first_row;
   logic [ROWS*4-1:0][7:0] lane_sample;
 
   assign window          = {stage_corner, stage_b, stage_a};
@@ -138,12 +163,10 @@ module ips_engine_predict #(
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       for (int column = 0; column < 4; column++) begin
-        logic signed [15:0] planar_sum;
-        logic [3:0]         tile_row;
-        logic [3:0]         index;
-        planar_sum = stage_row_base[row] + stage_column_base[column]
-                   + stage_row_step[row] * $signed(4'(column))
-                   + stage_column_step[column] * $signed(4'(row));
+        logic [PLANAR_BITS-1:0] planar_sum;
+        logic [3:0]             tile_row;
+        logic [3:0]             index;
+        planar_sum = across[row][column] + down[column][row];
         tile_row   = {2'b00, stage_first_row} + 4'(row);
         case (stage_mode)
           3'd3:    index = tile_row;
@@ -164,7 +187,7 @@ module ips_engine_predict #(
           default: index = 4'd1 + 4'(column) + tile_row;
         endcase
         if (stage_mode == 3'd0) begin
-          lane_sample[4*row + column] = 8'(planar_sum >>> (LOG2_SIZE + 1));
+          lane_sample[4*row + column] = 8'(planar_sum >> (LOG2_SIZE + 1));
         end else if (stage_mode == 3'd1) begin
           lane_sample[4*row + column] = stage_dc;
         end else begin

@@ -24,8 +24,8 @@ module ips_engine_reference #(
   output logic              out_valid,
   output logic [2:0]        out_mode,
   output logic              out_half,
-  output logic [2:0]        out_tile_column,
-  output logic [2:0]        out_tile_row,
+  output logic [LOG2_SIZE-3:0] out_tile_column,
+  output logic [LOG2_SIZE-3:0] out_tile_row,
   output logic [1:0]        out_diagonal,
   output logic              out_first_tile,
   output logic              out_last_tile,
@@ -241,6 +241,16 @@ module ips_engine_reference #(
   assign corner_available = left_group && top_group && left_column_inside && top_row_inside;
 
   // ---------------------------------------------------------------------------
+  // Unit edges: top(0..N-1) and left(0..N-1)
+  // ---------------------------------------------------------------------------
+
+  logic [SIZE-1:0][7:0] unit_top;
+  logic [SIZE-1:0][7:0] unit_left;
+
+  assign unit_top  = top_row[SIZE * unit_x +: SIZE];
+  assign unit_left = left_column[SIZE * unit_y +: SIZE];
+
+  // ---------------------------------------------------------------------------
   // Corner and substitution values
   // ---------------------------------------------------------------------------
 
@@ -255,46 +265,28 @@ module ips_engine_reference #(
   logic [7:0] top_fill;
   logic [7:0] corner_fill;
 
+  logic [3:0] diagonal_index;
+
+  assign diagonal_index = {1'b0, unit_x} + 4'(EDGE_UNITS - 1) - {1'b0, unit_y};
+
   always_comb begin
-    corner_sample = ctu_corner;
     if (unit_x != 3'd0 && unit_y != 3'd0) begin
-      corner_sample = diagonal_corner[0];
-      for (int diagonal = 0; diagonal < DIAGONALS; diagonal++) begin
-        if ({1'b0, unit_x} + 4'(EDGE_UNITS - 1) == {1'b0, unit_y} + 4'(diagonal)) begin
-          corner_sample = diagonal_corner[diagonal];
-        end
-      end
+      corner_sample = diagonal_corner[diagonal_index];
     end else if (unit_x != 3'd0) begin
-      corner_sample = top_edge_corner[0];
-      for (int unit = 0; unit < EDGE_UNITS; unit++) begin
-        if (unit_x == 3'(unit + 1)) begin
-          corner_sample = top_edge_corner[unit];
-        end
-      end
+      corner_sample = top_edge_corner[unit_x - 3'd1];
     end else if (unit_y != 3'd0) begin
-      corner_sample = left_edge_corner[0];
-      for (int unit = 0; unit < EDGE_UNITS; unit++) begin
-        if (unit_y == 3'(unit + 1)) begin
-          corner_sample = left_edge_corner[unit];
-        end
-      end
+      corner_sample = left_edge_corner[unit_y - 3'd1];
+    end else begin
+      corner_sample = ctu_corner;
     end
   end
 
   assign left_last_segment = 3'(unit_y8 + left_count8 - 4'd1);
   assign top_last_segment  = unit_x8 + top_count8 - 4'd1;
   assign left_last         = left_column[{left_last_segment, 3'b111}];
-  assign top_first         = top_row[{unit_x, 6'd0} >> UNIT_BITS];
-  assign left_first        = left_column[{unit_y, 6'd0} >> UNIT_BITS];
-
-  always_comb begin
-    top_last = top_row[0];
-    for (int segment = 0; segment < TOP_SAMPLES / 8; segment++) begin
-      if (top_last_segment == 4'(segment)) begin
-        top_last = top_row[8*segment + 7];
-      end
-    end
-  end
+  assign top_last          = top_row[{top_last_segment, 3'b111}];
+  assign top_first         = unit_top[0];
+  assign left_first        = unit_left[0];
 
   // Missing samples take the nearest available one before them in scan order
   // (bottom-left up to the corner, then along the top), or the first
@@ -389,8 +381,8 @@ module ips_engine_reference #(
 
   logic [4:0] left_base;
   logic [4:0] top_base;
-  logic [4:0] left_index_a;
-  logic [4:0] left_index_b;
+  logic [3:0] left_index_a;
+  logic [3:0] left_index_b;
   logic [4:0] top_index_a;
   logic [4:0] top_index_b;
   logic [3:0][7:0] group_samples_a;
@@ -402,43 +394,20 @@ module ips_engine_reference #(
 
   assign left_base    = 5'(unit_y * SPAN);
   assign top_base     = 5'(unit_x * SPAN);
-  assign left_index_a = left_base + {1'b0, group_a};
-  assign left_index_b = left_base + {1'b0, group_b};
+  assign left_index_a = 4'(left_base + {1'b0, group_a});
+  assign left_index_b = 4'(left_base + {1'b0, group_b});
   assign top_index_a  = top_base + {1'b0, group_a};
   assign top_index_b  = top_base + {1'b0, group_b};
 
   // Group muxes. An index past the CTU bottom only occurs for a group that
-  // is unavailable, so its value is never used.
-  always_comb begin
-    group_samples_a = left_column[3:0];
-    group_samples_b = left_column[3:0];
-    if (top_a) begin
-      for (int group = 0; group < TOP_GROUPS; group++) begin
-        if (top_index_a == 5'(group)) begin
-          group_samples_a = top_row[4*group +: 4];
-        end
-      end
-    end else begin
-      for (int group = 0; group < 16; group++) begin
-        if (left_index_a == 5'(group)) begin
-          group_samples_a = left_column[4*group +: 4];
-        end
-      end
-    end
-    if (top_b) begin
-      for (int group = 0; group < TOP_GROUPS; group++) begin
-        if (top_index_b == 5'(group)) begin
-          group_samples_b = top_row[4*group +: 4];
-        end
-      end
-    end else begin
-      for (int group = 0; group < 16; group++) begin
-        if (left_index_b == 5'(group)) begin
-          group_samples_b = left_column[4*group +: 4];
-        end
-      end
-    end
-  end
+  // is unavailable, so it may wrap.
+  logic [15:0][31:0]           left_groups;
+  logic [TOP_GROUPS-1:0][31:0] top_groups;
+
+  assign left_groups     = left_column;
+  assign top_groups      = top_row;
+  assign group_samples_a = top_a ? top_groups[top_index_a] : left_groups[left_index_a];
+  assign group_samples_b = top_b ? top_groups[top_index_b] : left_groups[left_index_b];
 
   assign available_a = top_a ? ({1'b0, group_a} < {top_count8, 1'b0})
                              : ({1'b0, group_a} < {left_count8, 1'b0});
@@ -469,18 +438,8 @@ module ips_engine_reference #(
   logic [7:0] top_far_sample;
   logic [7:0] left_far_sample;
 
-  always_comb begin
-    top_far_sample  = top_row[SIZE];
-    left_far_sample = left_column[SIZE % 64];
-    for (int unit = 0; unit < UNITS_SIDE; unit++) begin
-      if (unit_x == 3'(unit)) begin
-        top_far_sample = top_row[(unit + 1) * SIZE];
-      end
-      if (unit_y == 3'(unit) && unit < UNITS_SIDE - 1) begin
-        left_far_sample = left_column[(unit + 1) * SIZE];
-      end
-    end
-  end
+  assign top_far_sample  = top_row[SIZE * unit_x + SIZE];
+  assign left_far_sample = left_column[6'(SIZE * unit_y + SIZE)];
 
   assign top_far  = (top_count8 > 4'(SEGMENTS)) ? top_far_sample : top_fill;
   assign left_far = (left_count8 > 4'(SEGMENTS)) ? left_far_sample : left_fill;
@@ -489,28 +448,31 @@ module ips_engine_reference #(
   // DC sums per 8-sample segment
   // ---------------------------------------------------------------------------
 
+  function automatic logic [10:0] segment_total(input logic [7:0][7:0] samples);
+    logic [8:0]  pair [4];
+    logic [9:0]  quad [2];
+    for (int index = 0; index < 4; index++) begin
+      pair[index] = {1'b0, samples[2*index]} + {1'b0, samples[2*index+1]};
+    end
+    quad[0] = {1'b0, pair[0]} + {1'b0, pair[1]};
+    quad[1] = {1'b0, pair[2]} + {1'b0, pair[3]};
+    return {1'b0, quad[0]} + {1'b0, quad[1]};
+  endfunction
+
   logic [10:0] dc_sum [SIZE/4];
 
   always_comb begin
     for (int segment = 0; segment < SEGMENTS; segment++) begin
-      logic [10:0] top_total;
-      logic [10:0] left_total;
-      top_total  = '0;
-      left_total = '0;
-      for (int unit = 0; unit < UNITS_SIDE; unit++) begin
-        if (unit_x == 3'(unit)) begin
-          for (int sample = 0; sample < 8; sample++) begin
-            top_total = top_total + 11'(top_row[unit * SIZE + 8 * segment + sample]);
-          end
-        end
-        if (unit_y == 3'(unit)) begin
-          for (int sample = 0; sample < 8; sample++) begin
-            left_total = left_total + 11'(left_column[unit * SIZE + 8 * segment + sample]);
-          end
-        end
+      if (4'(segment) < top_count8) begin
+        dc_sum[segment] = segment_total(unit_top[8*segment +: 8]);
+      end else begin
+        dc_sum[segment] = {top_fill, 3'b000};
       end
-      dc_sum[segment]            = (4'(segment) < top_count8) ? top_total : {top_fill, 3'b000};
-      dc_sum[SEGMENTS + segment] = (4'(segment) < left_count8) ? left_total : {left_fill, 3'b000};
+      if (4'(segment) < left_count8) begin
+        dc_sum[SEGMENTS + segment] = segment_total(unit_left[8*segment +: 8]);
+      end else begin
+        dc_sum[SEGMENTS + segment] = {left_fill, 3'b000};
+      end
     end
   end
 
@@ -529,8 +491,8 @@ module ips_engine_reference #(
   always_ff @(posedge clk) begin
     out_mode        <= item_mode;
     out_half        <= item_half;
-    out_tile_column <= inner_x;
-    out_tile_row    <= inner_y;
+    out_tile_column <= inner_x[LOG2_SIZE-3:0];
+    out_tile_row    <= inner_y[LOG2_SIZE-3:0];
     out_first_tile  <= unit_first_tile;
     out_last_tile   <= unit_last_tile;
     out_a           <= window_a;

@@ -82,8 +82,13 @@ module ips_satd4x4 (
   // Stage 3: second column butterfly and magnitude
   // ---------------------------------------------------------------------------
 
+  // |c| is kept as c XOR sign, which is one short for a negative c, and the
+  // count of negative coefficients is added back in the last stage. A
+  // coefficient never exceeds 16 * 255 in magnitude, so 12 bits hold it.
   logic signed [12:0] coefficient [4][4];
   logic        [11:0] magnitude [16];
+  logic        [15:0] negative;
+  logic        [4:0]  negative_count;
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
@@ -94,15 +99,11 @@ module ips_satd4x4 (
     end
   end
 
-  // A coefficient never exceeds 16 * 255 in magnitude, so 12 bits hold it
   always_ff @(posedge clk) begin
     for (int row = 0; row < 4; row++) begin
       for (int column = 0; column < 4; column++) begin
-        if (coefficient[row][column] < 0) begin
-          magnitude[4*row+column] <= 12'(-coefficient[row][column]);
-        end else begin
-          magnitude[4*row+column] <= 12'(coefficient[row][column]);
-        end
+        magnitude[4*row+column] <= 12'(coefficient[row][column]) ^ {12{coefficient[row][column][12]}};
+        negative[4*row+column]  <= coefficient[row][column][12];
       end
     end
   end
@@ -118,6 +119,10 @@ module ips_satd4x4 (
       quarter_sum[group] <= 14'(magnitude[4*group])   + 14'(magnitude[4*group+1])
                           + 14'(magnitude[4*group+2]) + 14'(magnitude[4*group+3]);
     end
+    negative_count <= 5'(negative[0])  + 5'(negative[1])  + 5'(negative[2])  + 5'(negative[3])
+                    + 5'(negative[4])  + 5'(negative[5])  + 5'(negative[6])  + 5'(negative[7])
+                    + 5'(negative[8])  + 5'(negative[9])  + 5'(negative[10]) + 5'(negative[11])
+                    + 5'(negative[12]) + 5'(negative[13]) + 5'(negative[14]) + 5'(negative[15]);
   end
 
   // ---------------------------------------------------------------------------
@@ -127,7 +132,7 @@ module ips_satd4x4 (
   // The total is at most 16,320 (spec bound), so 14 bits hold it
   logic [13:0] total;
 
-  assign total = quarter_sum[0] + quarter_sum[1] + quarter_sum[2] + quarter_sum[3];
+  assign total = quarter_sum[0] + quarter_sum[1] + quarter_sum[2] + quarter_sum[3] + 14'(negative_count);
 
   always_ff @(posedge clk) begin
     satd <= 13'((total + 14'd1) >> 1);

@@ -6,8 +6,15 @@
 import argparse
 import os
 import random
+import sys
+
+import numpy as np
 
 import search_reference as reference
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
+from model.intra import block_satd, substitute, PREDICTORS, SEARCH_MODES  # noqa: E402
+from model.ips_model import CANVAS_COLUMNS, CANVAS_ROWS, TABLES  # noqa: E402
 
 # Pictures of the sequence: (width, height, CTUs as (cx, cy) in send order).
 # A CTU with cx > 0 always follows its left neighbour. The CTU marked with
@@ -39,6 +46,40 @@ def smooth_ctu(generator):
 
 def noise_ctu(generator):
     return [[generator.randrange(256) for _ in range(64)] for _ in range(64)]
+
+
+def model_costs(size, context, original, above, left):
+    """Unit costs [unit][mode index] from the project model."""
+    canvas = np.zeros((CANVAS_ROWS, CANVAS_COLUMNS), dtype=np.int64)
+    canvas[0, 1:] = above
+    canvas[0, 0] = context.corner
+    canvas[1:, 0] = left
+    canvas[1:, 1:65] = np.array(original)
+    table = TABLES[size]
+    available = table.availability(context.ctu_x, context.ctu_y, context.width(), context.height())
+    samples = substitute(canvas.reshape(-1)[table.index], available)
+    picture = np.array(original)
+    blocks = np.stack([picture[y:y + size, x:x + size] for x, y in table.positions])
+    prediction = PREDICTORS[size].predict(samples, SEARCH_MODES)
+    return block_satd(blocks[:, None] - prediction).tolist()
+
+
+def expected_words(size, context, original, above, left):
+    """Cost words from the model, checked against the reference of this folder."""
+    costs = model_costs(size, context, original, above, left)
+    words = [(unit, reference.cost_word(unit_costs, context)) for unit, unit_costs in enumerate(costs)]
+    if size == 32:
+        totals = [sum(unit_costs[mode] for unit_costs in costs) for mode in range(7)]
+        words.append((4, reference.cost_word(totals, context)))
+    own = reference.search_words(size, context, original, above, left)
+    if own != words:
+        for (address, word), (own_address, own_word) in zip(words, own):
+            if word != own_word:
+                print("model and reference disagree: size %d unit %d model %064x reference %064x"
+                      % (size, address, word, own_word))
+                break
+        sys.exit(1)
+    return words
 
 
 def main():
@@ -88,7 +129,7 @@ def main():
                 previous = None
                 continue
             for size in (8, 16, 32):
-                expected[size].extend(reference.search_words(size, context, original, above, left))
+                expected[size].extend(expected_words(size, context, original, above, left))
             previous = original
 
     directory = arguments.directory

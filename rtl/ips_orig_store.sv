@@ -109,26 +109,42 @@ module ips_orig_store (
   // Read data, selected to the tile and registered
   // ---------------------------------------------------------------------------
 
-  // {macro, tile[0]} of each read, two cycles deep
-  logic [2:0] repair_select [2];
-  logic [2:0] search_select [2];
+  // The repair and the search always read CTUs of different parity, so each
+  // buffer serves one read at a time and needs one tile select. A repair read
+  // takes the select of its buffer in any case, as it takes the macro.
+  logic [1:0] tile_select [2][2];
+  logic [1:0] repair_buffer_delay;
+  logic [1:0] search_buffer_delay;
 
   always_ff @(posedge clk) begin
-    repair_select[0] <= {repair_macro, repair_tile[0]};
-    repair_select[1] <= repair_select[0];
-    search_select[0] <= {search_macro, search_tile[0]};
-    search_select[1] <= search_select[0];
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (repair_read && (repair_buffer == 1'(buffer))) begin
+        tile_select[buffer][0] <= repair_tile[1:0];
+      end else begin
+        tile_select[buffer][0] <= search_tile[1:0];
+      end
+      tile_select[buffer][1] <= tile_select[buffer][0];
+    end
+    repair_buffer_delay <= {repair_buffer_delay[0], repair_buffer};
+    search_buffer_delay <= {search_buffer_delay[0], search_buffer};
   end
 
-  logic [255:0] repair_word;
-  logic [255:0] search_word;
+  logic [127:0] buffer_tile [2];
 
-  assign repair_word = macro_data[repair_select[1][2:1]];
-  assign search_word = macro_data[search_select[1][2:1]];
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      case (tile_select[buffer][1])
+        2'd0:    buffer_tile[buffer] = macro_data[2 * buffer][127:0];
+        2'd1:    buffer_tile[buffer] = macro_data[2 * buffer][255:128];
+        2'd2:    buffer_tile[buffer] = macro_data[2 * buffer + 1][127:0];
+        default: buffer_tile[buffer] = macro_data[2 * buffer + 1][255:128];
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
-    repair_data <= repair_select[1][0] ? repair_word[255:128] : repair_word[127:0];
-    search_data <= search_select[1][0] ? search_word[255:128] : search_word[127:0];
+    repair_data <= buffer_tile[repair_buffer_delay[1]];
+    search_data <= buffer_tile[search_buffer_delay[1]];
   end
 
 endmodule

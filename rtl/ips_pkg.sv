@@ -13,8 +13,6 @@ package ips_pkg;
   localparam int COST_BITS   = 24;
   localparam int MODES       = 7;
 
-  // mode index to HEVC mode number
-  localparam logic [5:0] MODE_NUMBER [MODES] = '{6'd0, 6'd1, 6'd2, 6'd10, 6'd18, 6'd26, 6'd34};
 
   // ---------------------------------------------------------------------------
   // CTU context
@@ -76,6 +74,18 @@ package ips_pkg;
 
   function automatic logic [5:0] block_index(input logic [2:0] column, input logic [2:0] row);
     return {row[2], column[2], row[1], column[1], row[0], column[0]};
+  endfunction
+
+  function automatic logic [5:0] mode_number(input logic [2:0] index);
+    case (index)
+      3'd0:    return 6'd0;
+      3'd1:    return 6'd1;
+      3'd2:    return 6'd2;
+      3'd3:    return 6'd10;
+      3'd4:    return 6'd18;
+      3'd5:    return 6'd26;
+      default: return 6'd34;
+    endcase
   endfunction
 
   function automatic logic [7:0] sample_of(input logic [127:0] tile, input int column, input int row);

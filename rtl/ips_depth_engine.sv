@@ -185,6 +185,7 @@ module ips_depth_engine #(
   ) u_reference (
     .clk             (gated_clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .item_valid      (entry_valid),
     .item_line       (entry_line),
     .item_line_index (entry_line_index),
@@ -287,6 +288,7 @@ module ips_depth_engine #(
   ) u_cost (
     .clk           (gated_clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .ctu_start     (ctu_start),
     .tile_valid    (predict_valid),
     .tile_mode     (predict_mode),

@@ -7,6 +7,7 @@ module ips_engine_cost #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         ctu_start,
   input  logic         tile_valid,
   input  logic [2:0]   tile_mode,
@@ -68,12 +69,19 @@ module ips_engine_cost #(
 
   assign unit_sum_next = (tag_first[SATD_STAGES-1] ? 24'd0 : unit_sum[6]) + 24'(satd);
 
-  always_ff @(posedge clk) begin
-    if (satd_valid) begin
-      unit_sum[0] <= unit_sum_next;
-      for (int mode = 1; mode < 7; mode++) begin
-        unit_sum[mode] <= unit_sum[mode-1];
-      end
+  logic sum_clk;
+
+  ips_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (satd_valid || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    unit_sum[0] <= unit_sum_next;
+    for (int mode = 1; mode < 7; mode++) begin
+      unit_sum[mode] <= unit_sum[mode-1];
     end
   end
 
@@ -160,16 +168,23 @@ module ips_engine_cost #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (finished_valid) begin
-        ctu_sum[0] <= ((unit_count == '0) ? 24'd0 : ctu_sum[6]) + unit_sum[0];
-      end else if (pass_active) begin
+    logic ctu_sum_clk;
+
+    ips_clock_gate u_ctu_sum_gate (
+      .clk       (clk),
+      .enable    (finished_valid || pass_active || !rst_n),
+      .test_mode (test_mode),
+      .gated_clk (ctu_sum_clk)
+    );
+
+    always_ff @(posedge ctu_sum_clk) begin
+      if (pass_active) begin
         ctu_sum[0] <= ctu_sum[6];
+      end else begin
+        ctu_sum[0] <= ((unit_count == '0) ? 24'd0 : ctu_sum[6]) + unit_sum[0];
       end
-      if (finished_valid || pass_active) begin
-        for (int mode = 1; mode < 7; mode++) begin
-          ctu_sum[mode] <= ctu_sum[mode-1];
-        end
+      for (int mode = 1; mode < 7; mode++) begin
+        ctu_sum[mode] <= ctu_sum[mode-1];
       end
     end
   end else begin : g_units_only
@@ -189,10 +204,22 @@ module ips_engine_cost #(
 
   assign rated_cost = candidate_cost + 24'(candidate_rate);
 
+  logic word_clk;
+
+  ips_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (candidate_valid || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    mode_costs <= {candidate_cost, mode_costs[167:24]};
+  end
+
   // Compare and replace in one cycle, ties to the lower index
   always_ff @(posedge clk) begin
     if (candidate_valid) begin
-      mode_costs <= {candidate_cost, mode_costs[167:24]};
       if (candidate_mode == 3'd0 || rated_cost < best_cost) begin
         best_cost  <= rated_cost;
         best_index <= candidate_mode;

@@ -35,7 +35,7 @@ module ips_engine_predict #(
   localparam int SIZE        = 1 << LOG2_SIZE;
   localparam int ROWS        = LANES / 4;
   localparam int SPAN_BITS   = LOG2_SIZE - 2;
-  localparam int PLANAR_BITS = LOG2_SIZE + 10;
+  localparam int PLANAR_BITS = LOG2_SIZE + 9;
 
   localparam logic [1:0] DIAGONAL_POSITIVE = 2'd1;
   localparam logic [1:0] DIAGONAL_NEGATIVE = 2'd2;
@@ -48,16 +48,20 @@ module ips_engine_predict #(
   // (H + V + N) >> (n+1). Each row keeps H at the tile's first column and its
   // step top(N) - left(j); each column keeps V at the item's first row and
   // its step left(N) - top(i).
-  // H and V never go negative and stay below 2^(n+9), so they are kept
-  // unsigned in n+10 bits and the signed steps are added modulo that width
+  // H and V never go negative and H + V + N stays below 2^(n+9), so they are
+  // kept unsigned in n+9 bits and the signed steps are added modulo that width
   logic [14:0]              dc_total;
   logic [7:0]               dc_value;
   logic [1:0]               first_row;
   logic [SPAN_BITS+1:0]     column_weight;
   logic [SPAN_BITS+1:0]     row_weight;
-  logic [PLANAR_BITS-1:0]   row_step [ROWS];
+  logic [LOG2_SIZE-1:0]     column_rest;
+  logic [LOG2_SIZE-1:0]     row_rest;
+  logic [PLANAR_BITS-1:0]   top_far_share;
+  logic [PLANAR_BITS-1:0]   left_far_share;
+  logic signed [8:0]        row_step [ROWS];
   logic [PLANAR_BITS-1:0]   row_base [ROWS];
-  logic [PLANAR_BITS-1:0]   column_step [4];
+  logic signed [8:0]        column_step [4];
   logic [PLANAR_BITS-1:0]   column_base [4];
 
   always_comb begin
@@ -69,20 +73,26 @@ module ips_engine_predict #(
 
   assign dc_value      = 8'(dc_total >> (LOG2_SIZE + 1));
   assign first_row     = (LANES == 8) ? {in_half, 1'b0} : 2'd0;
-  assign column_weight = {in_tile_column, 2'b01};
-  assign row_weight    = {in_tile_row, first_row} + 1'b1;
+
+  // Weights i0+1 and N-1-i0 of the tile's first column, and j0+1 and N-1-j0
+  // of the item's first row
+  assign column_weight  = {in_tile_column, 2'b01};
+  assign row_weight     = {in_tile_row, first_row} + 1'b1;
+  assign column_rest    = LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({in_tile_column, 2'b00});
+  assign row_rest       = LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({in_tile_row, first_row});
+  assign top_far_share  = PLANAR_BITS'(in_top_far) * PLANAR_BITS'(column_weight);
+  assign left_far_share = PLANAR_BITS'(in_left_far) * PLANAR_BITS'(row_weight) + PLANAR_BITS'(SIZE);
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       logic [7:0] left_sample;
       left_sample   = in_a[first_row + 2'(row)];
-      row_step[row] = PLANAR_BITS'($signed({1'b0, in_top_far}) - $signed({1'b0, left_sample}));
-      row_base[row] = (PLANAR_BITS'(left_sample) << LOG2_SIZE) + row_step[row] * PLANAR_BITS'(column_weight);
+      row_step[row] = $signed({1'b0, in_top_far}) - $signed({1'b0, left_sample});
+      row_base[row] = PLANAR_BITS'(left_sample) * PLANAR_BITS'(column_rest) + top_far_share;
     end
     for (int column = 0; column < 4; column++) begin
-      column_step[column] = PLANAR_BITS'($signed({1'b0, in_left_far}) - $signed({1'b0, in_b[column]}));
-      column_base[column] = (PLANAR_BITS'(in_b[column]) << LOG2_SIZE) + PLANAR_BITS'(SIZE)
-                          + column_step[column] * PLANAR_BITS'(row_weight);
+      column_step[column] = $signed({1'b0, in_left_far}) - $signed({1'b0, in_b[column]});
+      column_base[column] = PLANAR_BITS'(in_b[column]) * PLANAR_BITS'(row_rest) + left_far_share;
     end
   end
 
@@ -96,9 +106,9 @@ module ips_engine_predict #(
   logic [3:0][7:0]    stage_b;
   logic [7:0]         stage_corner;
   logic [7:0]         stage_dc;
-  logic [PLANAR_BITS-1:0] stage_row_step [ROWS];
+  logic signed [8:0]      stage_row_step [ROWS];
   logic [PLANAR_BITS-1:0] stage_row_base [ROWS];
-  logic [PLANAR_BITS-1:0] stage_column_step [4];
+  logic signed [8:0]      stage_column_step [4];
   logic [PLANAR_BITS-1:0] stage_column_base [4];
   logic [127:0]       stage_original;
 
@@ -137,17 +147,21 @@ module ips_engine_predict #(
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
+      logic [PLANAR_BITS-1:0] step;
+      step           = PLANAR_BITS'(stage_row_step[row]);
       across[row][0] = stage_row_base[row];
-      across[row][1] = stage_row_base[row] + stage_row_step[row];
+      across[row][1] = stage_row_base[row] + step;
       for (int column = 2; column < 4; column++) begin
-        across[row][column] = across[row][column-2] + (stage_row_step[row] << 1);
+        across[row][column] = across[row][column-2] + (step << 1);
       end
     end
     for (int column = 0; column < 4; column++) begin
+      logic [PLANAR_BITS-1:0] step;
+      step            = PLANAR_BITS'(stage_column_step[column]);
       down[column][0] = stage_column_base[column];
-      down[column][1] = stage_column_base[column] + stage_column_step[column];
+      down[column][1] = stage_column_base[column] + step;
       for (int row = 2; row < ROWS; row++) begin
-        down[column][row] = down[column][row-2] + (stage_column_step[column] << 1);
+        down[column][row] = down[column][row-2] + (step << 1);
       end
     end
   end

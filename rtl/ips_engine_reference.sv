@@ -8,6 +8,7 @@ module ips_engine_reference #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              item_valid,
   input  logic              item_line,
   input  logic [3:0]        item_line_index,
@@ -104,23 +105,109 @@ module ips_engine_reference #(
   logic [EDGE_UNITS-1:0][7:0]  top_edge_corner;
   logic [EDGE_UNITS-1:0][7:0]  left_edge_corner;
 
-  // Above row and the corners of units at y = 0 and x = 0
+  // Each bank of eight samples has its own clock gate, so the banks need no
+  // hold path. The gates are open in reset like the engine gate.
+  for (genvar segment = 0; segment < TOP_SAMPLES / 8; segment++) begin : g_top_bank
+    logic            bank_clk;
+    logic            bank_load;
+    logic            line_load;
+    logic [7:0][7:0] bank;
+
+    assign line_load = item_valid && item_line && (item_line_index == 4'(segment));
+    if (segment < 8) begin : g_inside
+      assign bank_load = !rst_n || line_load || (unit_last_item && unit_x == 3'(segment / SEGMENTS));
+    end else begin : g_beyond
+      assign bank_load = !rst_n || line_load;
+    end
+
+    ips_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_load),
+      .test_mode (test_mode),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (item_line || segment >= 8) begin
+        bank <= item_line_data;
+      end else begin
+        bank <= pending_bottom[(8 * segment) % SIZE +: 8];
+      end
+    end
+
+    assign top_row[8*segment +: 8] = bank;
+  end
+
+  for (genvar segment = 0; segment < 8; segment++) begin : g_left_bank
+    logic            bank_clk;
+    logic            bank_load;
+    logic [7:0][7:0] bank;
+
+    assign bank_load = !rst_n || (unit_last_item && unit_y == 3'(segment / SEGMENTS));
+
+    ips_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_load),
+      .test_mode (test_mode),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank <= pending_right[(8 * segment) % SIZE +: 8];
+    end
+
+    assign left_column[8*segment +: 8] = bank;
+  end
+
+  // A unit's own edges stay pending until its last item, because its later
+  // tiles still predict from the old neighbours. Each tile fills four samples.
+  for (genvar group = 0; group < SPAN; group++) begin : g_pending
+    logic            bottom_clk;
+    logic            right_clk;
+    logic            bottom_load;
+    logic            right_load;
+    logic [3:0][7:0] bottom;
+    logic [3:0][7:0] right;
+
+    assign bottom_load = !rst_n || (tile_item && tile_first_item
+                                 && inner_y == 3'(SPAN - 1) && inner_x == 3'(group));
+    assign right_load  = !rst_n || (tile_item && tile_first_item
+                                 && inner_x == 3'(SPAN - 1) && inner_y == 3'(group));
+
+    ips_clock_gate u_bottom_gate (
+      .clk       (clk),
+      .enable    (bottom_load),
+      .test_mode (test_mode),
+      .gated_clk (bottom_clk)
+    );
+
+    ips_clock_gate u_right_gate (
+      .clk       (clk),
+      .enable    (right_load),
+      .test_mode (test_mode),
+      .gated_clk (right_clk)
+    );
+
+    always_ff @(posedge bottom_clk) begin
+      bottom <= item_tile_data[127:96];
+    end
+
+    always_ff @(posedge right_clk) begin
+      for (int position = 0; position < 4; position++) begin
+        right[position] <= item_tile_data[8*(4*position+3) +: 8];
+      end
+    end
+
+    assign pending_bottom[4*group +: 4] = bottom;
+    assign pending_right[4*group +: 4]  = right;
+  end
+
+  // Corners of units at y = 0, from the above row
   always_ff @(posedge clk) begin
     if (item_valid && item_line) begin
-      for (int column = 0; column < TOP_SAMPLES; column++) begin
-        if (item_line_index == 4'(column / 8)) begin
-          top_row[column] <= item_line_data[8*(column % 8) +: 8];
-        end
-      end
       for (int unit = 0; unit < EDGE_UNITS; unit++) begin
         if (item_line_index == 4'((unit + 1) * SEGMENTS - 1)) begin
           top_edge_corner[unit] <= item_line_data[63:56];
-        end
-      end
-    end else if (unit_last_item) begin
-      for (int column = 0; column < 64; column++) begin
-        if (unit_x == 3'(column / SIZE)) begin
-          top_row[column] <= pending_bottom[column % SIZE];
         end
       end
     end
@@ -132,31 +219,6 @@ module ips_engine_reference #(
     if (item_valid && item_line && item_line_index == 4'd0) begin
       for (int unit = 0; unit < EDGE_UNITS; unit++) begin
         left_edge_corner[unit] <= left_column[(unit + 1) * SIZE - 1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (unit_last_item) begin
-      for (int row = 0; row < 64; row++) begin
-        if (unit_y == 3'(row / SIZE)) begin
-          left_column[row] <= pending_right[row % SIZE];
-        end
-      end
-    end
-  end
-
-  // A unit's own edges stay pending until its last item, because its later
-  // tiles still predict from the old neighbours
-  always_ff @(posedge clk) begin
-    if (tile_item && tile_first_item) begin
-      for (int position = 0; position < 4; position++) begin
-        if (inner_y == 3'(SPAN - 1)) begin
-          pending_bottom[4*inner_x + position] <= item_tile_data[8*(12+position) +: 8];
-        end
-        if (inner_x == 3'(SPAN - 1)) begin
-          pending_right[4*inner_y + position] <= item_tile_data[8*(4*position+3) +: 8];
-        end
       end
     end
   end

@@ -40,97 +40,6 @@ module ips_compare_tree #(
   import ips_pkg::*;
 
   // ---------------------------------------------------------------------------
-  // Schedule
-  // ---------------------------------------------------------------------------
-
-  // One step per cycle. Unit words arrive in the entry registers three steps
-  // after their read, and every node is decided in the step when the J sum
-  // of its children and its own unit word are both at hand:
-  //   8x8 unit u       read at u             rated at u + 3
-  //   16x16 node n     read at 4n + 5        decided at 4n + 8
-  //   32x32 node m     read at 16m + 19      decided at 16m + 22
-  //   64x64 node       read at 69            decided at 72
-  localparam logic [6:0] STEP_RATE8    = 7'd3;
-  localparam logic [6:0] STEP_ADD16    = 7'd4;
-  localparam logic [6:0] STEP_READ16   = 7'd5;
-  localparam logic [6:0] STEP_DECIDE16 = 7'd8;
-  localparam logic [6:0] STEP_ADD32    = 7'd9;
-  localparam logic [6:0] STEP_READ32   = 7'd19;
-  localparam logic [6:0] STEP_DECIDE32 = 7'd22;
-  localparam logic [6:0] STEP_ADD64    = 7'd23;
-  localparam logic [6:0] STEP_READ64   = 7'd69;
-  localparam logic [6:0] STEP_DECIDE64 = 7'd72;
-  localparam logic [6:0] STEP_DONE     = 7'd73;
-
-  logic       active;
-  logic [6:0] step;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-      step   <= 7'd0;
-      done   <= 1'b0;
-    end else begin
-      done <= active && (step == STEP_DONE);
-      if (start) begin
-        active <= 1'b1;
-        step   <= 7'd0;
-      end else if (active) begin
-        step <= step + 7'd1;
-        if (step == STEP_DONE) begin
-          active <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // Step offsets of each stage, with the unit or node index they work on
-  logic [6:0] read16_offset;
-  logic [6:0] read32_offset;
-  logic [6:0] rate8_offset;
-  logic [6:0] add16_offset;
-  logic [6:0] decide16_offset;
-  logic [6:0] add32_offset;
-  logic [6:0] decide32_offset;
-  logic [6:0] add64_offset;
-
-  assign read16_offset   = step - STEP_READ16;
-  assign read32_offset   = step - STEP_READ32;
-  assign rate8_offset    = step - STEP_RATE8;
-  assign add16_offset    = step - STEP_ADD16;
-  assign decide16_offset = step - STEP_DECIDE16;
-  assign add32_offset    = step - STEP_ADD32;
-  assign decide32_offset = step - STEP_DECIDE32;
-  assign add64_offset    = step - STEP_ADD64;
-
-  logic rate8;
-  logic add16;
-  logic decide16;
-  logic add32;
-  logic decide32;
-  logic add64;
-  logic decide64;
-
-  assign rate8    = active && (rate8_offset < 7'd64);
-  assign add16    = active && (add16_offset < 7'd64);
-  assign decide16 = active && (decide16_offset < 7'd64) && (decide16_offset[1:0] == 2'd0);
-  assign add32    = active && (add32_offset < 7'd64) && (add32_offset[1:0] == 2'd0);
-  assign decide32 = active && (decide32_offset < 7'd64) && (decide32_offset[3:0] == 4'd0);
-  assign add64    = active && (add64_offset < 7'd64) && (add64_offset[3:0] == 4'd0);
-  assign decide64 = active && (step == STEP_DECIDE64);
-
-  // ---------------------------------------------------------------------------
-  // Reads
-  // ---------------------------------------------------------------------------
-
-  assign cost8_read     = active && (step < 7'd64);
-  assign cost8_address  = step[5:0];
-  assign cost16_read    = active && (read16_offset < 7'd64) && (read16_offset[1:0] == 2'd0);
-  assign cost16_address = {2'd0, read16_offset[5:2]};
-  assign cost32_read    = active && (((read32_offset < 7'd64) && (read32_offset[3:0] == 4'd0)) || (step == STEP_READ64));
-  assign cost32_address = (step == STEP_READ64) ? 6'd4 : {4'd0, read32_offset[5:4]};
-
-  // ---------------------------------------------------------------------------
   // Picture edge
   // ---------------------------------------------------------------------------
 
@@ -170,22 +79,564 @@ module ips_compare_tree #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Unit ratings
+  // Decisions
   // ---------------------------------------------------------------------------
 
-  // Best mode index and J of every unit word, registered where the word
-  // arrives from the cost banks
-  logic [2:0]  unit8_mode;
-  logic [23:0] unit8_cost;
-  logic [2:0]  unit16_mode;
-  logic [23:0] unit16_cost;
-  logic [2:0]  unit32_mode;
-  logic [23:0] unit32_cost;
+  // Each level hands its decisions over in z-order, with a strobe
+  logic       store8;
+  logic [2:0] store8_mode;
+  logic       store8_inside;
+  logic       store16;
+  logic [2:0] store16_mode;
+  logic       store16_split;
+  logic       store32;
+  logic [2:0] store32_mode;
+  logic       store32_split;
+  logic       store64;
+  logic [2:0] store64_mode;
+  logic       store64_split;
+  logic       finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= finish;
+    end
+  end
 
   generate
     if (FINAL) begin : g_mpm_rate
-      // The final revision rates the seven costs with the MPM rate here
+
+      // =======================================================================
+      // Final revision: MPM rate, one unit every four cycles
+      // =======================================================================
+
+      // Units are rated one at a time in the order of the recursion, because
+      // each one reads the modes decided before it. A unit is read in phase
+      // 0, its neighbours give the rates in phase 2, the rated costs are
+      // reduced in phases 3 and 0, and the decision is written in phase 1,
+      // just before the next unit reads its neighbours.
+      typedef enum logic [1:0] {
+        LEVEL8,
+        LEVEL16,
+        LEVEL32,
+        LEVEL64
+      } level_t;
+
+      logic       active;
+      logic [1:0] phase;
+      logic       current_valid;
+      level_t     current_level;
+      logic [5:0] current_unit;
+      logic       previous_valid;
+      level_t     previous_level;
+      logic [5:0] previous_unit;
+
+      // Next unit of the recursion: four children, then their parent
+      level_t     next_level;
+      logic [5:0] next_unit;
+      logic       last_unit;
+
+      always_comb begin
+        next_level = LEVEL8;
+        next_unit  = 6'd0;
+        last_unit  = 1'b0;
+        case (current_level)
+          LEVEL8: begin
+            if (current_unit[1:0] == 2'd3) begin
+              next_level = LEVEL16;
+              next_unit  = {2'd0, current_unit[5:2]};
+            end else begin
+              next_unit = current_unit + 6'd1;
+            end
+          end
+          LEVEL16: begin
+            if (current_unit[1:0] == 2'd3) begin
+              next_level = LEVEL32;
+              next_unit  = {4'd0, current_unit[3:2]};
+            end else begin
+              next_unit = {current_unit[3:0] + 4'd1, 2'd0};
+            end
+          end
+          LEVEL32: begin
+            if (current_unit[1:0] == 2'd3) begin
+              next_level = LEVEL64;
+            end else begin
+              next_unit = {current_unit[1:0] + 2'd1, 4'd0};
+            end
+          end
+          default: begin
+            last_unit = 1'b1;
+          end
+        endcase
+      end
+
+      assign finish = active && previous_valid && (previous_level == LEVEL64) && (phase == 2'd1);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          active         <= 1'b0;
+          phase          <= 2'd0;
+          current_valid  <= 1'b0;
+          previous_valid <= 1'b0;
+        end else if (start) begin
+          active         <= 1'b1;
+          phase          <= 2'd0;
+          current_valid  <= 1'b1;
+          previous_valid <= 1'b0;
+        end else if (active) begin
+          phase <= phase + 2'd1;
+          if (phase == 2'd3) begin
+            previous_valid <= current_valid;
+            current_valid  <= current_valid && !last_unit;
+          end
+          if (finish) begin
+            active <= 1'b0;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (start) begin
+          current_level <= LEVEL8;
+          current_unit  <= 6'd0;
+        end else if (phase == 2'd3) begin
+          previous_level <= current_level;
+          previous_unit  <= current_unit;
+          current_level  <= next_level;
+          current_unit   <= next_unit;
+        end
+      end
+
+      // -----------------------------------------------------------------------
+      // Reads
+      // -----------------------------------------------------------------------
+
+      logic read_now;
+
+      assign read_now = active && current_valid && (phase == 2'd0);
+
+      assign cost8_read     = read_now && (current_level == LEVEL8);
+      assign cost8_address  = current_unit;
+      assign cost16_read    = read_now && (current_level == LEVEL16);
+      assign cost16_address = current_unit;
+      assign cost32_read    = read_now && ((current_level == LEVEL32) || (current_level == LEVEL64));
+      assign cost32_address = (current_level == LEVEL64) ? 6'd4 : current_unit;
+
+      // The seven costs of the word, taken in phase 2
+      logic [6:0][23:0] costs;
+
+      always_ff @(posedge clk) begin
+        case (current_level)
+          LEVEL8:  costs <= cost8_data[167:0];
+          LEVEL16: costs <= cost16_data[167:0];
+          default: costs <= cost32_data[167:0];
+        endcase
+      end
+
+      // -----------------------------------------------------------------------
+      // Unit positions in blocks of 8
+      // -----------------------------------------------------------------------
+
+      function automatic logic [2:0] unit_column(input level_t level, input logic [5:0] unit);
+        case (level)
+          LEVEL8:  return block_column(unit);
+          LEVEL16: return {unit[2], unit[0], 1'b0};
+          LEVEL32: return {unit[0], 2'b00};
+          default: return 3'd0;
+        endcase
+      endfunction
+
+      function automatic logic [2:0] unit_row(input level_t level, input logic [5:0] unit);
+        case (level)
+          LEVEL8:  return block_row(unit);
+          LEVEL16: return {unit[3], unit[1], 1'b0};
+          LEVEL32: return {unit[1], 2'b00};
+          default: return 3'd0;
+        endcase
+      endfunction
+
+      function automatic logic [3:0] unit_size(input level_t level);
+        case (level)
+          LEVEL8:  return 4'd1;
+          LEVEL16: return 4'd2;
+          LEVEL32: return 4'd4;
+          default: return 4'd8;
+        endcase
+      endfunction
+
+      // -----------------------------------------------------------------------
+      // Mode map of the CTU and the right column of the previous one
+      // -----------------------------------------------------------------------
+
+      localparam logic [2:0] INDEX_PLANAR   = 3'd0;
+      localparam logic [2:0] INDEX_DC       = 3'd1;
+      localparam logic [2:0] INDEX_VERTICAL = 3'd5;
+
+      logic [63:0][2:0] mode_map;
+      logic [7:0][2:0]  previous_column;
+
+      logic             map_write;
+      logic [2:0]       map_mode;
+
+      // -----------------------------------------------------------------------
+      // Phase 2: neighbours and rates
+      // -----------------------------------------------------------------------
+
+      logic [2:0] column;
+      logic [2:0] row;
+      logic [3:0] size8;
+      logic [2:0] left_row;
+      logic [2:0] above_column;
+      logic [2:0] left_mode;
+      logic [2:0] above_mode;
+      logic [2:0] third_mode;
+
+      assign column       = unit_column(current_level, current_unit);
+      assign row          = unit_row(current_level, current_unit);
+      assign size8        = unit_size(current_level);
+      assign left_row     = row + 3'(size8 - 4'd1);
+      assign above_column = column + 3'(size8 - 4'd1);
+
+      always_comb begin
+        if (column != 3'd0) begin
+          left_mode = mode_map[block_index(column - 3'd1, left_row)];
+        end else if (ctx.ctu_x == 7'd0) begin
+          left_mode = INDEX_DC;
+        end else begin
+          left_mode = previous_column[left_row];
+        end
+        if (row != 3'd0) begin
+          above_mode = mode_map[block_index(above_column, row - 3'd1)];
+        end else begin
+          above_mode = INDEX_DC;
+        end
+      end
+
+      always_comb begin
+        if ((left_mode != INDEX_PLANAR) && (above_mode != INDEX_PLANAR)) begin
+          third_mode = INDEX_PLANAR;
+        end else if ((left_mode != INDEX_DC) && (above_mode != INDEX_DC)) begin
+          third_mode = INDEX_DC;
+        end else begin
+          third_mode = INDEX_VERTICAL;
+        end
+      end
+
+      // Rate of each mode as lambda times 2, 3 or 6 bits. Equal angular
+      // neighbours give two MPMs that no search mode can match.
+      logic [10:0] lambda_two;
+      logic [10:0] lambda_three;
+      logic [10:0] lambda_six;
+
+      always_ff @(posedge clk) begin
+        if (start) begin
+          lambda_two   <= {2'd0, ctx.lambda, 1'b0};
+          lambda_three <= {3'd0, ctx.lambda} + {2'd0, ctx.lambda, 1'b0};
+          lambda_six   <= {1'b0, ctx.lambda, 2'b00} + {2'd0, ctx.lambda, 1'b0};
+        end
+      end
+
+      logic [6:0][10:0] rates;
+
+      always_ff @(posedge clk) begin
+        for (int mode = 0; mode < 7; mode++) begin
+          if (left_mode == above_mode) begin
+            if (left_mode <= INDEX_DC) begin
+              if (3'(mode) == INDEX_PLANAR) begin
+                rates[mode] <= lambda_two;
+              end else if ((3'(mode) == INDEX_DC) || (3'(mode) == INDEX_VERTICAL)) begin
+                rates[mode] <= lambda_three;
+              end else begin
+                rates[mode] <= lambda_six;
+              end
+            end else if (3'(mode) == left_mode) begin
+              rates[mode] <= lambda_two;
+            end else begin
+              rates[mode] <= lambda_six;
+            end
+          end else if (3'(mode) == left_mode) begin
+            rates[mode] <= lambda_two;
+          end else if ((3'(mode) == above_mode) || (3'(mode) == third_mode)) begin
+            rates[mode] <= lambda_three;
+          end else begin
+            rates[mode] <= lambda_six;
+          end
+        end
+      end
+
+      // -----------------------------------------------------------------------
+      // Phases 3 and 0: rated costs and the lowest, ties to the lower index
+      // -----------------------------------------------------------------------
+
+      logic [6:0][23:0] rated;
+      logic [3:0][23:0] pair_cost;
+      logic [3:0][2:0]  pair_mode;
+
+      always_comb begin
+        for (int mode = 0; mode < 7; mode++) begin
+          rated[mode] = costs[mode] + {13'd0, rates[mode]};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        for (int pair = 0; pair < 3; pair++) begin
+          if (rated[2 * pair + 1] < rated[2 * pair]) begin
+            pair_cost[pair] <= rated[2 * pair + 1];
+            pair_mode[pair] <= 3'(2 * pair + 1);
+          end else begin
+            pair_cost[pair] <= rated[2 * pair];
+            pair_mode[pair] <= 3'(2 * pair);
+          end
+        end
+        pair_cost[3] <= rated[6];
+        pair_mode[3] <= 3'd6;
+      end
+
+      logic [23:0] low_cost;
+      logic [2:0]  low_mode;
+      logic [23:0] high_cost;
+      logic [2:0]  high_mode;
+      logic [23:0] best_cost;
+      logic [2:0]  best_mode;
+
+      always_comb begin
+        if (pair_cost[1] < pair_cost[0]) begin
+          low_cost = pair_cost[1];
+          low_mode = pair_mode[1];
+        end else begin
+          low_cost = pair_cost[0];
+          low_mode = pair_mode[0];
+        end
+        if (pair_cost[3] < pair_cost[2]) begin
+          high_cost = pair_cost[3];
+          high_mode = pair_mode[3];
+        end else begin
+          high_cost = pair_cost[2];
+          high_mode = pair_mode[2];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (high_cost < low_cost) begin
+          best_cost <= high_cost;
+          best_mode <= high_mode;
+        end else begin
+          best_cost <= low_cost;
+          best_mode <= low_mode;
+        end
+      end
+
+      // -----------------------------------------------------------------------
+      // Phase 1: decision of the previous unit
+      // -----------------------------------------------------------------------
+
+      logic        decide;
+      node_state_t state;
+      logic [23:0] children;
+      logic        split;
+      logic [23:0] node_cost;
+      logic [23:0] children16;
+      logic [23:0] children32;
+      logic [23:0] children64;
+      logic        first_child;
+
+      assign decide = active && previous_valid && (phase == 2'd1);
+      assign state  = node_state(unit_column(previous_level, previous_unit), unit_row(previous_level, previous_unit),
+                                 unit_size(previous_level), blocks_wide, blocks_high);
+
+      always_comb begin
+        case (previous_level)
+          LEVEL16: children = children16;
+          LEVEL32: children = children32;
+          default: children = children64;
+        endcase
+        case (state)
+          NODE_INSIDE:   split = (previous_level != LEVEL8) && (children < best_cost);
+          NODE_CROSSING: split = 1'b1;
+          default:       split = 1'b0;
+        endcase
+        if (state == NODE_OUTSIDE) begin
+          node_cost = 24'd0;
+        end else if (split) begin
+          node_cost = children;
+        end else begin
+          node_cost = best_cost;
+        end
+      end
+
+      // The node's J joins the sum of its parent's children
+      assign first_child = previous_unit[1:0] == 2'd0;
+
+      always_ff @(posedge clk) begin
+        if (decide) begin
+          case (previous_level)
+            LEVEL8:  children16 <= first_child ? node_cost : children16 + node_cost;
+            LEVEL16: children32 <= first_child ? node_cost : children32 + node_cost;
+            LEVEL32: children64 <= first_child ? node_cost : children64 + node_cost;
+            default: ;
+          endcase
+        end
+      end
+
+      assign map_write = decide && (state == NODE_INSIDE) && !split;
+      assign map_mode  = best_mode;
+
+      // A decided node writes its mode into every block it covers. The map
+      // starts each CTU at DC.
+      always_ff @(posedge clk) begin
+        for (int block = 0; block < 64; block++) begin
+          if (start) begin
+            mode_map[block] <= INDEX_DC;
+          end else if (map_write) begin
+            case (previous_level)
+              LEVEL8: begin
+                if (6'(block) == previous_unit) begin
+                  mode_map[block] <= map_mode;
+                end
+              end
+              LEVEL16: begin
+                if (4'(block >> 2) == previous_unit[3:0]) begin
+                  mode_map[block] <= map_mode;
+                end
+              end
+              LEVEL32: begin
+                if (2'(block >> 4) == previous_unit[1:0]) begin
+                  mode_map[block] <= map_mode;
+                end
+              end
+              default: begin
+                mode_map[block] <= map_mode;
+              end
+            endcase
+          end
+        end
+      end
+
+      // Column 7 of the map is kept for the next CTU, once the 64x64 node
+      // has written it
+      always_ff @(posedge clk) begin
+        if (done) begin
+          for (int line = 0; line < 8; line++) begin
+            previous_column[line] <= mode_map[block_index(3'd7, 3'(line))];
+          end
+        end
+      end
+
+      assign store8        = decide && (previous_level == LEVEL8);
+      assign store8_mode   = best_mode;
+      assign store8_inside = state == NODE_INSIDE;
+      assign store16       = decide && (previous_level == LEVEL16);
+      assign store16_mode  = best_mode;
+      assign store16_split = split;
+      assign store32       = decide && (previous_level == LEVEL32);
+      assign store32_mode  = best_mode;
+      assign store32_split = split;
+      assign store64       = decide && (previous_level == LEVEL64);
+      assign store64_mode  = best_mode;
+      assign store64_split = split;
+
     end else begin : g_fixed_rate
+
+      // =======================================================================
+      // Base revision: fixed bit estimates, one unit word a cycle
+      // =======================================================================
+
+      // Unit words arrive in the entry registers three steps after their
+      // read, and every node is decided in the step when the J sum of its
+      // children and its own unit word are both at hand:
+      //   8x8 unit u       read at u             rated at u + 3
+      //   16x16 node n     read at 4n + 5        decided at 4n + 8
+      //   32x32 node m     read at 16m + 19      decided at 16m + 22
+      //   64x64 node       read at 69            decided at 72
+      localparam logic [6:0] STEP_RATE8    = 7'd3;
+      localparam logic [6:0] STEP_ADD16    = 7'd4;
+      localparam logic [6:0] STEP_READ16   = 7'd5;
+      localparam logic [6:0] STEP_DECIDE16 = 7'd8;
+      localparam logic [6:0] STEP_ADD32    = 7'd9;
+      localparam logic [6:0] STEP_READ32   = 7'd19;
+      localparam logic [6:0] STEP_DECIDE32 = 7'd22;
+      localparam logic [6:0] STEP_ADD64    = 7'd23;
+      localparam logic [6:0] STEP_READ64   = 7'd69;
+      localparam logic [6:0] STEP_DECIDE64 = 7'd72;
+      localparam logic [6:0] STEP_DONE     = 7'd73;
+
+      logic       active;
+      logic [6:0] step;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          active <= 1'b0;
+          step   <= 7'd0;
+        end else if (start) begin
+          active <= 1'b1;
+          step   <= 7'd0;
+        end else if (active) begin
+          step <= step + 7'd1;
+          if (step == STEP_DONE) begin
+            active <= 1'b0;
+          end
+        end
+      end
+
+      assign finish = active && (step == STEP_DONE);
+
+      // Step offsets of each stage, with the unit or node index they work on
+      logic [6:0] read16_offset;
+      logic [6:0] read32_offset;
+      logic [6:0] rate8_offset;
+      logic [6:0] add16_offset;
+      logic [6:0] decide16_offset;
+      logic [6:0] add32_offset;
+      logic [6:0] decide32_offset;
+      logic [6:0] add64_offset;
+
+      assign read16_offset   = step - STEP_READ16;
+      assign read32_offset   = step - STEP_READ32;
+      assign rate8_offset    = step - STEP_RATE8;
+      assign add16_offset    = step - STEP_ADD16;
+      assign decide16_offset = step - STEP_DECIDE16;
+      assign add32_offset    = step - STEP_ADD32;
+      assign decide32_offset = step - STEP_DECIDE32;
+      assign add64_offset    = step - STEP_ADD64;
+
+      logic rate8;
+      logic add16;
+      logic decide16;
+      logic add32;
+      logic decide32;
+      logic add64;
+      logic decide64;
+
+      assign rate8    = active && (rate8_offset < 7'd64);
+      assign add16    = active && (add16_offset < 7'd64);
+      assign decide16 = active && (decide16_offset < 7'd64) && (decide16_offset[1:0] == 2'd0);
+      assign add32    = active && (add32_offset < 7'd64) && (add32_offset[1:0] == 2'd0);
+      assign decide32 = active && (decide32_offset < 7'd64) && (decide32_offset[3:0] == 4'd0);
+      assign add64    = active && (add64_offset < 7'd64) && (add64_offset[3:0] == 4'd0);
+      assign decide64 = active && (step == STEP_DECIDE64);
+
+      // -----------------------------------------------------------------------
+      // Reads
+      // -----------------------------------------------------------------------
+
+      assign cost8_read     = active && (step < 7'd64);
+      assign cost8_address  = step[5:0];
+      assign cost16_read    = active && (read16_offset < 7'd64) && (read16_offset[1:0] == 2'd0);
+      assign cost16_address = {2'd0, read16_offset[5:2]};
+      assign cost32_read    = active && (((read32_offset < 7'd64) && (read32_offset[3:0] == 4'd0)) || (step == STEP_READ64));
+      assign cost32_address = (step == STEP_READ64) ? 6'd4 : {4'd0, read32_offset[5:4]};
+
+      // Best mode index and J of every unit word, registered where the word
+      // arrives from the cost banks
+      logic [2:0]  unit8_mode;
+      logic [23:0] unit8_cost;
+      logic [2:0]  unit16_mode;
+      logic [23:0] unit16_cost;
+      logic [2:0]  unit32_mode;
+      logic [23:0] unit32_cost;
+
       always_ff @(posedge clk) begin
         unit8_mode  <= cost8_data[170:168];
         unit8_cost  <= cost8_data[195:172];
@@ -194,115 +645,129 @@ module ips_compare_tree #(
         unit32_mode <= cost32_data[170:168];
         unit32_cost <= cost32_data[195:172];
       end
+
+      // -----------------------------------------------------------------------
+      // 8x8 level
+      // -----------------------------------------------------------------------
+
+      logic [5:0]  unit8;
+      logic        inside8;
+      logic [23:0] cost8;
+
+      assign unit8   = rate8_offset[5:0];
+      assign inside8 = ({1'b0, block_column(unit8)} < blocks_wide) && ({1'b0, block_row(unit8)} < blocks_high);
+
+      always_ff @(posedge clk) begin
+        cost8 <= inside8 ? unit8_cost : 24'd0;
+      end
+
+      // -----------------------------------------------------------------------
+      // 16x16 level
+      // -----------------------------------------------------------------------
+
+      logic [23:0] children16;
+      logic [3:0]  node16;
+      node_state_t state16;
+      logic        split16;
+      logic [23:0] cost16;
+
+      always_ff @(posedge clk) begin
+        if (add16) begin
+          children16 <= (add16_offset[1:0] == 2'd0) ? cost8 : children16 + cost8;
+        end
+      end
+
+      assign node16  = decide16_offset[5:2];
+      assign state16 = node_state({node16[2], node16[0], 1'b0}, {node16[3], node16[1], 1'b0}, 4'd2,
+                                  blocks_wide, blocks_high);
+
+      always_comb begin
+        case (state16)
+          NODE_INSIDE:   split16 = children16 < unit16_cost;
+          NODE_CROSSING: split16 = 1'b1;
+          default:       split16 = 1'b0;
+        endcase
+      end
+
+      always_ff @(posedge clk) begin
+        if (decide16) begin
+          if (state16 == NODE_OUTSIDE) begin
+            cost16 <= 24'd0;
+          end else begin
+            cost16 <= split16 ? children16 : unit16_cost;
+          end
+        end
+      end
+
+      // -----------------------------------------------------------------------
+      // 32x32 level
+      // -----------------------------------------------------------------------
+
+      logic [23:0] children32;
+      logic [1:0]  node32;
+      node_state_t state32;
+      logic        split32;
+      logic [23:0] cost32;
+
+      always_ff @(posedge clk) begin
+        if (add32) begin
+          children32 <= (add32_offset[3:2] == 2'd0) ? cost16 : children32 + cost16;
+        end
+      end
+
+      assign node32  = decide32_offset[5:4];
+      assign state32 = node_state({node32[0], 2'd0}, {node32[1], 2'd0}, 4'd4, blocks_wide, blocks_high);
+
+      always_comb begin
+        case (state32)
+          NODE_INSIDE:   split32 = children32 < unit32_cost;
+          NODE_CROSSING: split32 = 1'b1;
+          default:       split32 = 1'b0;
+        endcase
+      end
+
+      always_ff @(posedge clk) begin
+        if (decide32) begin
+          if (state32 == NODE_OUTSIDE) begin
+            cost32 <= 24'd0;
+          end else begin
+            cost32 <= split32 ? children32 : unit32_cost;
+          end
+        end
+      end
+
+      // -----------------------------------------------------------------------
+      // 64x64 level
+      // -----------------------------------------------------------------------
+
+      // The 64x64 node is never outside, since a CTU holds at least one
+      // sample of the picture
+      logic [23:0] children64;
+      logic        split64;
+
+      always_ff @(posedge clk) begin
+        if (add64) begin
+          children64 <= (add64_offset[5:4] == 2'd0) ? cost32 : children64 + cost32;
+        end
+      end
+
+      assign split64 = ((blocks_wide != 4'd8) || (blocks_high != 4'd8)) || (children64 < unit32_cost);
+
+      assign store8        = rate8;
+      assign store8_mode   = unit8_mode;
+      assign store8_inside = inside8;
+      assign store16       = decide16;
+      assign store16_mode  = unit16_mode;
+      assign store16_split = split16;
+      assign store32       = decide32;
+      assign store32_mode  = unit32_mode;
+      assign store32_split = split32;
+      assign store64       = decide64;
+      assign store64_mode  = unit32_mode;
+      assign store64_split = split64;
+
     end
   endgenerate
-
-  // ---------------------------------------------------------------------------
-  // 8x8 level
-  // ---------------------------------------------------------------------------
-
-  logic [5:0]  unit8;
-  logic        inside8;
-  logic [23:0] cost8;
-
-  assign unit8   = rate8_offset[5:0];
-  assign inside8 = ({1'b0, block_column(unit8)} < blocks_wide) && ({1'b0, block_row(unit8)} < blocks_high);
-
-  always_ff @(posedge clk) begin
-    cost8 <= inside8 ? unit8_cost : 24'd0;
-  end
-
-  // ---------------------------------------------------------------------------
-  // 16x16 level
-  // ---------------------------------------------------------------------------
-
-  logic [23:0] children16;
-  logic [3:0]  node16;
-  node_state_t state16;
-  logic        split16;
-  logic [23:0] cost16;
-
-  always_ff @(posedge clk) begin
-    if (add16) begin
-      children16 <= (add16_offset[1:0] == 2'd0) ? cost8 : children16 + cost8;
-    end
-  end
-
-  assign node16  = decide16_offset[5:2];
-  assign state16 = node_state({node16[2], node16[0], 1'b0}, {node16[3], node16[1], 1'b0}, 4'd2,
-                              blocks_wide, blocks_high);
-
-  always_comb begin
-    case (state16)
-      NODE_INSIDE:   split16 = children16 < unit16_cost;
-      NODE_CROSSING: split16 = 1'b1;
-      default:       split16 = 1'b0;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (decide16) begin
-      if (state16 == NODE_OUTSIDE) begin
-        cost16 <= 24'd0;
-      end else begin
-        cost16 <= split16 ? children16 : unit16_cost;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // 32x32 level
-  // ---------------------------------------------------------------------------
-
-  logic [23:0] children32;
-  logic [1:0]  node32;
-  node_state_t state32;
-  logic        split32;
-  logic [23:0] cost32;
-
-  always_ff @(posedge clk) begin
-    if (add32) begin
-      children32 <= (add32_offset[3:2] == 2'd0) ? cost16 : children32 + cost16;
-    end
-  end
-
-  assign node32  = decide32_offset[5:4];
-  assign state32 = node_state({node32[0], 2'd0}, {node32[1], 2'd0}, 4'd4, blocks_wide, blocks_high);
-
-  always_comb begin
-    case (state32)
-      NODE_INSIDE:   split32 = children32 < unit32_cost;
-      NODE_CROSSING: split32 = 1'b1;
-      default:       split32 = 1'b0;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (decide32) begin
-      if (state32 == NODE_OUTSIDE) begin
-        cost32 <= 24'd0;
-      end else begin
-        cost32 <= split32 ? children32 : unit32_cost;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // 64x64 level
-  // ---------------------------------------------------------------------------
-
-  // The 64x64 node is never outside, since a CTU holds at least one sample
-  // of the picture
-  logic [23:0] children64;
-  logic        split64;
-
-  always_ff @(posedge clk) begin
-    if (add64) begin
-      children64 <= (add64_offset[5:4] == 2'd0) ? cost32 : children64 + cost32;
-    end
-  end
-
-  assign split64 = ((blocks_wide != 4'd8) || (blocks_high != 4'd8)) || (children64 < unit32_cost);
 
   // ---------------------------------------------------------------------------
   // Maps, one per CTU parity
@@ -331,50 +796,50 @@ module ips_compare_tree #(
 
     ips_clock_gate u_gate8 (
       .clk       (clk),
-      .enable    ((mine && rate8) || !rst_n),
+      .enable    ((mine && store8) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (clock8)
     );
 
     ips_clock_gate u_gate16 (
       .clk       (clk),
-      .enable    ((mine && decide16) || !rst_n),
+      .enable    ((mine && store16) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (clock16)
     );
 
     ips_clock_gate u_gate32 (
       .clk       (clk),
-      .enable    ((mine && decide32) || !rst_n),
+      .enable    ((mine && store32) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (clock32)
     );
 
     ips_clock_gate u_gate64 (
       .clk       (clk),
-      .enable    ((mine && decide64) || !rst_n),
+      .enable    ((mine && store64) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (clock64)
     );
 
     always_ff @(posedge clock8) begin
-      mode8         <= {unit8_mode, mode8[63:1]};
-      inside8_flags <= {inside8, inside8_flags[63:1]};
+      mode8         <= {store8_mode, mode8[63:1]};
+      inside8_flags <= {store8_inside, inside8_flags[63:1]};
     end
 
     always_ff @(posedge clock16) begin
-      mode16        <= {unit16_mode, mode16[15:1]};
-      split16_flags <= {split16, split16_flags[15:1]};
+      mode16        <= {store16_mode, mode16[15:1]};
+      split16_flags <= {store16_split, split16_flags[15:1]};
     end
 
     always_ff @(posedge clock32) begin
-      mode32        <= {unit32_mode, mode32[3:1]};
-      split32_flags <= {split32, split32_flags[3:1]};
+      mode32        <= {store32_mode, mode32[3:1]};
+      split32_flags <= {store32_split, split32_flags[3:1]};
     end
 
     always_ff @(posedge clock64) begin
-      mode64       <= unit32_mode;
-      split64_flag <= split64;
+      mode64       <= store64_mode;
+      split64_flag <= store64_split;
     end
 
     assign parity_maps[parity] = {split64_flag, split32_flags, split16_flags, mode64, mode32, mode16,

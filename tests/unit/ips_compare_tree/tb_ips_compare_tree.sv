@@ -4,12 +4,15 @@
 
 `timescale 1ns/1ps
 
-module tb_ips_compare_tree;
+module tb_ips_compare_tree #(
+  parameter bit FINAL = 0
+);
 
   import ips_pkg::*;
 
   localparam int CASES      = 48;
-  localparam int CASE_LINES = 87;
+  localparam int CASE_LINES = 88;
+  localparam int CYCLE_LIMIT = FINAL ? 400 : 100;
 
   // ---------------------------------------------------------------------------
   // Clock and reset
@@ -54,7 +57,7 @@ module tb_ips_compare_tree;
   end
 
   ips_compare_tree #(
-    .FINAL (1'b0)
+    .FINAL (FINAL)
   ) u_compare (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -82,12 +85,18 @@ module tb_ips_compare_tree;
   logic [511:0] vectors [CASES * CASE_LINES];
 
   initial begin
-    $readmemh("tests/unit/ips_compare_tree/compare_vectors.hex", vectors);
+    if (FINAL) begin
+      $readmemh("tests/unit/ips_compare_tree/compare_vectors_final.hex", vectors);
+    end else begin
+      $readmemh("tests/unit/ips_compare_tree/compare_vectors_base.hex", vectors);
+    end
   end
 
   int errors = 0;
 
-  task automatic check_map(input string what, input ips_map_t seen, input ips_map_t wanted);
+  task automatic check_map(input string what, input ips_map_t raw, input ips_map_t wanted, input ips_map_t mask);
+    ips_map_t seen;
+    seen = raw & mask;
     if (seen !== wanted) begin
       errors++;
       $display("FAIL %s", what);
@@ -130,6 +139,7 @@ module tb_ips_compare_tree;
   // ---------------------------------------------------------------------------
 
   ips_map_t expected [CASES];
+  ips_map_t mask [CASES];
   int       cycles;
   int       longest = 0;
   int       splits = 0;
@@ -144,7 +154,8 @@ module tb_ips_compare_tree;
     rst_n = 1'b1;
 
     for (int number = 0; number < CASES; number++) begin
-      expected[number] = vectors[number * CASE_LINES + CASE_LINES - 1][339:0];
+      expected[number] = vectors[number * CASE_LINES + CASE_LINES - 2][339:0];
+      mask[number]     = vectors[number * CASE_LINES + CASE_LINES - 1][339:0];
       load_case(number);
       ctx = vectors[number * CASE_LINES][66:0];
       @(negedge clk);
@@ -152,7 +163,7 @@ module tb_ips_compare_tree;
       @(negedge clk);
       start = 1'b0;
       cycles = 1;
-      while (!done && cycles < 400) begin
+      while (!done && cycles < 1000) begin
         @(negedge clk);
         cycles++;
       end
@@ -162,7 +173,7 @@ module tb_ips_compare_tree;
       map_select = ctx.seq[0];
       #0.1;
       check_map($sformatf("case %0d: map of CTU (%0d, %0d) in a %0dx%0d picture", number,
-                          ctx.ctu_x, ctx.ctu_y, 8 * ctx.width8, 8 * ctx.height8), map, expected[number]);
+                          ctx.ctu_x, ctx.ctu_y, 8 * ctx.width8, 8 * ctx.height8), map, expected[number], mask[number]);
       splits += $countones(expected[number].split16) + $countones(expected[number].split32);
       merges += 20 - $countones(expected[number].split16) - $countones(expected[number].split32);
 
@@ -170,12 +181,13 @@ module tb_ips_compare_tree;
       if (number > 0) begin
         map_select = !ctx.seq[0];
         #0.1;
-        check_map($sformatf("case %0d: map of the other parity", number), map, expected[number - 1]);
+        check_map($sformatf("case %0d: map of the other parity", number), map, expected[number - 1],
+                  mask[number - 1]);
       end
     end
 
     $display("compare cycles %0d, split nodes %0d, unsplit nodes %0d", longest, splits, merges);
-    if (longest > 100) begin
+    if (longest > CYCLE_LIMIT) begin
       $display("FAIL compare takes %0d cycles", longest);
       errors++;
     end

@@ -74,6 +74,12 @@ def workload(faults=()):
     return stim
 
 
+def check_workload(stim):
+    decisions = decisions_of(stim, 0)
+    require(len(decisions) == 12 * 64 and sizes(decisions)[8] == 12 * 64,
+            'every CTU of the workload must split to 8x8')
+
+
 @case('flat_detailed')
 def flat_detailed(faults=()):
     width, height, lambda_value = 192, 64, 4
@@ -231,8 +237,7 @@ def ring(faults=()):
 
 
 def ring_picture(number):
-    sizes_ = ((128, 72), (128, 128), (128, 64))
-    width, height = sizes_[number]
+    width, height = ((128, 72), (128, 128), (128, 64))[number]
     return content.natural(np.random.default_rng(700 + number), width, height,
                            texture=(0, 2, 6, 12))
 
@@ -351,9 +356,20 @@ def corner_picture():
 
 
 def check_corner(stim):
-    unit = [d for d in decisions_of(stim, 0) if (d.ctu_x, d.x, d.y) == (1, 0, 32)]
-    require(unit and unit[0].size == 8 and unit[0].winner == 18,
+    def unit(run):
+        found = [d for d in decisions_of(run, 0) if (d.ctu_x, d.x, d.y) == (1, 0, 32)]
+        return found[0] if found else None
+
+    chosen = unit(stim)
+    require(chosen is not None and chosen.size == 8 and chosen.winner == 18,
             'unit (0, 32) of CTU 1 must be an 8x8 won by mode 18')
+
+    # CTU 1's own (63, 31) as the corner must change the unit's mode
+    faulty = corner(faults=('corner',))
+    faulty.finish()
+    wrong = unit(faulty)
+    require(wrong is None or (wrong.size, wrong.mode) != (chosen.size, chosen.mode),
+            'a wrong corner leaves the mode of unit (0, 32) unchanged')
 
 
 @case('repair_modes')
@@ -397,6 +413,7 @@ def check_repair_modes(stim):
 
 
 CHECKS = {
+    'workload': check_workload,
     'flat_detailed': check_flat_detailed,
     'edges': check_edges,
     'edges_wide': check_edges_wide,

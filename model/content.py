@@ -110,7 +110,7 @@ def detailed(rng, width, height, base=None, ctus=None, modes=(2, 10, 18, 26, 34)
 
             near = {directions.get((x - 8, y)), directions.get((x, y - 8)),
                     directions.get((x + 8, y - 8)), directions.get((x - 8, y - 8))}
-            options = [mode for mode in modes if mode not in near]
+            options = [mode for mode in modes if mode not in near] or list(modes)
             mode = options[rng.integers(len(options))]
             directions[x, y] = mode
 

@@ -96,6 +96,8 @@ class Prediction(unittest.TestCase):
         reference = ramp_reference(8)
         self.assertEqual(intra.predict(reference, 10, 8)[6, 2], 16)
         self.assertEqual(intra.predict(reference, 26, 8)[6, 2], 104)
+        self.assertEqual(intra.predict(reference, 10, 8)[6, 7], 16)
+        self.assertEqual(intra.predict(reference, 26, 8)[7, 6], 112)
 
     def test_planar_on_ramp(self):
         # left(j) = 10 + j, top(i) = 100 + 2 i, top(8) = 116, left(8) = 18
@@ -111,6 +113,17 @@ class Prediction(unittest.TestCase):
         expected = (sum(100 + 2 * i for i in range(8)) + sum(10 + j for j in range(8)) + 8) >> 4
         self.assertEqual(expected, 60)
         self.assertTrue((intra.predict(reference, 1, 8) == expected).all())
+
+    def test_dc_and_planar_rounding(self):
+        # 4x4, top 2 2 2 2, left 2 2 2 1: DC (15 + 4) >> 3 = 2, not 15 >> 3 = 1
+        reference = np.full(17, 2)
+        reference[4] = 1
+        self.assertEqual(intra.predict(reference, 1, 4)[0, 0], 2)
+        # planar (3, 3) of all ones but top(4) = 0: (3 + 0 + 0 + 4 + 4) >> 3 = 1
+        reference = np.ones(17, dtype=np.int64)
+        reference[2 * 4 + 1 + 4] = 0
+        self.assertEqual(intra.predict(reference, 0, 4)[3, 3], (0 + 0 + 0 + 4 * 1 + 4) >> 3)
+        self.assertEqual(intra.predict(reference, 0, 4)[0, 3], (0 + 0 + 0 + 4 + 4) >> 3)
 
     def test_fractional_angle(self):
         # mode 27 (A = 2) at row 0: frac 2, ((30 * top(i) + 2 * top(i+1)) + 16) >> 5
@@ -197,17 +210,14 @@ class Availability(unittest.TestCase):
         self.assertTrue(all(self.groups(16, 8, 8, 0, 0)[4]))
 
     def test_below_left_earlier(self):
-        # unit 5 at (24, 0): below-left block (16, 8) is unit 6, later
+        # unit 5 at (24, 0): block (16, 8) is unit 6, later
         self.assertFalse(any(self.groups(24, 0, 8, 0, 0)[0]))
-        # unit 3 at (8, 8) in 16x16 terms: 16x16 unit 1 at (16, 0) sees unit 2 below-left later
+        # 16x16 unit 1 at (16, 0): block (0, 16) is unit 2, later
         self.assertFalse(any(self.groups(16, 0, 16, 0, 0)[0]))
-        # 8x8 unit 6 at (16, 8): below-left (8, 16) is unit 9, later
-        self.assertFalse(any(self.groups(16, 8, 8, 0, 0)[0]))
-        # 8x8 unit 7 at (24, 8): below-left (16, 16) is unit 12, later
-        # 8x8 unit 12 at (16, 16)... unit 13 at (24, 16): below-left (16, 24) unit 14, later
-        # unit 9 at (8, 16): below-left (0, 24) is unit 10, later; unit 11 at (8, 24):
-        # below-left (0, 32) is unit 32, later. Unit 12 at (16,16): below-left (8, 24) unit 11
+        # unit 12 at (16, 16): block (8, 24) is unit 11, earlier
         self.assertTrue(all(self.groups(16, 16, 8, 0, 0)[0]))
+        # unit 11 at (8, 24): block (0, 32) is unit 32, later
+        self.assertFalse(any(self.groups(8, 24, 8, 0, 0)[0]))
 
     def test_ctu_edges(self):
         # x = 0 and cx > 0: left, corner and below-left come from the previous CTU

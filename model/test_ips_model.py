@@ -42,6 +42,29 @@ def block_cost(original, prediction, cx, cy, x, y, size):
     return int(intra.block_satd(block.astype(np.int64) - prediction))
 
 
+def check_repair(test, original, rec, decisions, width, height, config):
+    """Candidates, choice and cost of every decision from sample sources."""
+    for decision in decisions:
+        cx, cy = decision.ctu_x, decision.ctu_y
+        candidates = intra.repair_candidates(decision.winner)
+        if decision.size == 64:
+            blocks = [(32, x, y) for x, y in intra.unit_positions(32)]
+        else:
+            blocks = [(decision.size, decision.x, decision.y)]
+        rated = []
+        for mode in candidates:
+            satd = 0
+            for size, x, y in blocks:
+                samples = reference(original, rec, cx, cy, x, y, size, width, height,
+                                    'repair', unit=decision.size == 64)
+                satd += block_cost(original, intra.predict(samples, mode, size),
+                                   cx, cy, x, y, size)
+            rated.append(satd + config.lambda_value * intra.estimate_bits(mode, config))
+        pick = lowest(rated)
+        test.assertEqual(decision.mode, candidates[pick])
+        test.assertEqual(decision.cost, rated[pick])
+
+
 class Helpers(unittest.TestCase):
 
     def test_lowest_takes_first_tie(self):
@@ -59,18 +82,18 @@ class Search(unittest.TestCase):
 
     @classmethod
     def setUpClass(cls):
-        cls.width, cls.height = 184, 120
+        cls.width, cls.height = 184, 184
         rng = np.random.default_rng(3)
         cls.original = content.natural(rng, cls.width, cls.height, texture=(0, 4, 12))
         cls.config = Config(20, 3, 3, 5)
         cls.engine = Engine()
         cls.decisions = cls.engine.code_picture(cls.original, cls.width, cls.height,
-                                                [cls.config] * 6)
+                                                [cls.config] * 9)
         cls.rec = cls.engine.rec.copy()
 
     def test_costs_from_sample_sources(self):
-        # every unit of CTUs (1, 1) and (2, 0), all three depths
-        for cx, cy in ((1, 1), (2, 0)):
+        # every unit of CTUs (1, 1), (2, 0) and (2, 2), all three depths
+        for cx, cy in ((1, 1), (2, 0), (2, 2)):
             result = self.engine.results[cy * 3 + cx]
             for size in (8, 16, 32):
                 for unit, (x, y) in enumerate(intra.unit_positions(size)):
@@ -97,26 +120,18 @@ class Search(unittest.TestCase):
         check_quadtree(self.decisions, self.width, self.height)
 
     def test_repair_from_sample_sources(self):
-        for decision in self.decisions:
-            cx, cy = decision.ctu_x, decision.ctu_y
-            candidates = intra.repair_candidates(decision.winner)
-            if decision.size == 64:
-                blocks = [(32, x, y) for x, y in intra.unit_positions(32)]
-            else:
-                blocks = [(decision.size, decision.x, decision.y)]
-            rated = []
-            for mode in candidates:
-                satd = 0
-                for size, x, y in blocks:
-                    samples = reference(self.original, self.rec, cx, cy, x, y, size,
-                                        self.width, self.height, 'repair',
-                                        unit=decision.size == 64)
-                    satd += block_cost(self.original, intra.predict(samples, mode, size),
-                                       cx, cy, x, y, size)
-                rated.append(satd + 20 * intra.estimate_bits(mode, self.config))
-            pick = lowest(rated)
-            self.assertEqual(decision.mode, candidates[pick])
-            self.assertEqual(decision.cost, rated[pick])
+        check_repair(self, self.original, self.rec, self.decisions, self.width, self.height,
+                     self.config)
+
+    def test_repair_of_64x64_units(self):
+        width, height = 128, 192
+        picture = content.flat(np.random.default_rng(6), width, height, level=128)
+        picture[100:140, 20:90] = 90
+        engine = Engine()
+        config = Config(16)
+        decisions = engine.code_picture(picture, width, height, [config] * 6)
+        self.assertGreaterEqual(sum(d.size == 64 for d in decisions), 2)
+        check_repair(self, picture, engine.rec, decisions, width, height, config)
 
     def test_reconstruction(self):
         for decision in self.decisions[:40]:
@@ -132,9 +147,9 @@ class Search(unittest.TestCase):
                         self.assertEqual(tile[j, i], value)
 
     def test_line_store(self):
-        # row 0 wrote its bottom line, the last row (row 1) did not
+        # row 1 wrote its bottom line, the last row (row 2) did not
         line = self.engine.line_store
-        np.testing.assert_array_equal(line[:self.width], self.rec[63, :self.width])
+        np.testing.assert_array_equal(line[:self.width], self.rec[127, :self.width])
 
     def test_word(self):
         decision = self.decisions[0]
@@ -157,8 +172,8 @@ class Edges(unittest.TestCase):
         self.assertEqual([(d.size, d.ctu_x) for d in decisions], [(64, 0), (64, 1)])
 
     def test_nothing_outside(self):
-        rng = np.random.default_rng(9)
-        picture = content.natural(rng, 72, 40)
+        # flat padding makes the crossing nodes as cheap as the inside ones
+        picture = np.full((64, 128), 128, dtype=np.uint8)
         decisions = Engine().code_picture(picture, 72, 40, [Config()] * 2)
         check_quadtree(decisions, 72, 40)
         self.assertEqual(sum(d.size ** 2 for d in decisions), 72 * 40)

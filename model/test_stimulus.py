@@ -9,8 +9,9 @@ from pathlib import Path
 import numpy as np
 
 from model import content
-from model.ips_model import Config
-from model.stimulus import Ambiguous, Stimulus, ctu_tiles, ring_word, tile_hex
+from model.ips_model import Config, Engine
+from model.stimulus import (Ambiguous, Stimulus, check_quadtree, ctu_tiles, ring_word,
+                            tile_hex)
 
 
 def small_picture(seed=1, width=128, height=64):
@@ -63,6 +64,32 @@ class Format(unittest.TestCase):
             self.assertEqual(int(fields[3]), len(fields) - 4)
             self.assertLessEqual(int(fields[3]), 9)
             self.assertTrue(all(int(line) < int(fields[2]) for line in fields[4:]))
+
+
+class Quadtree(unittest.TestCase):
+
+    def setUp(self):
+        picture = content.natural(np.random.default_rng(8), 120, 72)
+        self.decisions = Engine().code_picture(picture, 120, 72, [Config()] * 4)
+        check_quadtree(self.decisions, 120, 72)
+
+    def test_missing_unit(self):
+        with self.assertRaises(AssertionError):
+            check_quadtree(self.decisions[:-1], 120, 72)
+
+    def test_repeated_unit(self):
+        with self.assertRaises(AssertionError):
+            check_quadtree(self.decisions + self.decisions[-1:], 120, 72)
+
+    def test_order(self):
+        swapped = self.decisions[:]
+        swapped[3], swapped[4] = swapped[4], swapped[3]
+        with self.assertRaises(AssertionError):
+            check_quadtree(swapped, 120, 72)
+
+    def test_unit_outside(self):
+        with self.assertRaises(AssertionError):
+            check_quadtree(self.decisions, 112, 72)
 
 
 class Configuration(unittest.TestCase):

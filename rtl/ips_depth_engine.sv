@@ -138,9 +138,10 @@ module ips_depth_engine #(
   logic reference_busy;
   logic predict_busy;
   logic cost_busy;
+  logic satd_busy;
   logic gate_enable;
 
-  assign gate_enable = !rst_n || entry_valid || reference_busy || predict_busy || cost_busy;
+  assign gate_enable = !rst_n || entry_valid || reference_busy || predict_busy || satd_busy || cost_busy;
 
   ips_clock_gate u_clock_gate (
     .clk       (clk),
@@ -177,7 +178,7 @@ module ips_depth_engine #(
   logic [7:0]             window_top_far;
   logic [7:0]             window_left_far;
   logic [10:0]            window_dc_sum [SIZE/4];
-  logic [127:0]           window_original;
+  logic [LANES*8-1:0]     window_original;
 
   ips_engine_reference #(
     .LOG2_SIZE (LOG2_SIZE),
@@ -221,12 +222,13 @@ module ips_depth_engine #(
   // Prediction
   // ---------------------------------------------------------------------------
 
-  logic         predict_valid;
-  logic [2:0]   predict_mode;
-  logic         predict_first_tile;
-  logic         predict_last_tile;
-  logic [127:0] predict_original;
-  logic [127:0] predict_samples;
+  logic               predict_valid;
+  logic               predict_half;
+  logic [2:0]         predict_mode;
+  logic               predict_first_tile;
+  logic               predict_last_tile;
+  logic [LANES*8-1:0] predict_original;
+  logic [LANES*8-1:0] predict_samples;
 
   ips_engine_predict #(
     .LOG2_SIZE (LOG2_SIZE),
@@ -250,6 +252,7 @@ module ips_depth_engine #(
     .in_dc_sum      (window_dc_sum),
     .in_original    (window_original),
     .out_valid      (predict_valid),
+    .out_half       (predict_half),
     .out_mode       (predict_mode),
     .out_first_tile (predict_first_tile),
     .out_last_tile  (predict_last_tile),
@@ -262,18 +265,42 @@ module ips_depth_engine #(
   // Tile cost
   // ---------------------------------------------------------------------------
 
+  // At 8 lanes a tile arrives as two halves and a SATD of half the width
+  // finishes it one cycle later than the whole-tile pipeline
+  localparam int SATD_STAGES = (LANES == 16) ? 5 : 6;
+
   logic        satd_valid;
   logic [12:0] satd;
+  logic        tile_valid;
 
-  ips_satd4x4 u_satd (
-    .clk       (gated_clk),
-    .rst_n     (rst_n),
-    .in_valid  (predict_valid),
-    .original  (predict_original),
-    .predicted (predict_samples),
-    .out_valid (satd_valid),
-    .satd      (satd)
-  );
+  if (LANES == 16) begin : g_whole_satd
+    assign tile_valid = predict_valid && !predict_half;
+    assign satd_busy  = 1'b0;
+
+    ips_satd4x4 u_satd (
+      .clk       (gated_clk),
+      .rst_n     (rst_n),
+      .in_valid  (predict_valid),
+      .original  (128'(predict_original)),
+      .predicted (128'(predict_samples)),
+      .out_valid (satd_valid),
+      .satd      (satd)
+    );
+  end else begin : g_half_satd
+    assign tile_valid = predict_valid && predict_half;
+
+    ips_engine_satd_half u_satd (
+      .clk       (gated_clk),
+      .rst_n     (rst_n),
+      .in_valid  (predict_valid),
+      .in_half   (predict_half),
+      .original  (64'(predict_original)),
+      .predicted (64'(predict_samples)),
+      .out_valid (satd_valid),
+      .satd      (satd),
+      .busy      (satd_busy)
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Unit costs, best candidate and cost word
@@ -284,13 +311,14 @@ module ips_depth_engine #(
   assign ctu_start = entry_valid && entry_line && (entry_line_index == 4'd0);
 
   ips_engine_cost #(
-    .LOG2_SIZE (LOG2_SIZE)
+    .LOG2_SIZE   (LOG2_SIZE),
+    .SATD_STAGES (SATD_STAGES)
   ) u_cost (
     .clk           (gated_clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .ctu_start     (ctu_start),
-    .tile_valid    (predict_valid),
+    .tile_valid    (tile_valid),
     .tile_mode     (predict_mode),
     .tile_first    (predict_first_tile),
     .tile_last     (predict_last_tile),

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module ips_engine_cost #(
-  parameter int LOG2_SIZE = 3
+  parameter int LOG2_SIZE   = 3,
+  parameter int SATD_STAGES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,7 +26,6 @@ module ips_engine_cost #(
 );
 
   localparam int UNIT_BITS   = 2 * (6 - LOG2_SIZE);
-  localparam int SATD_STAGES = 5;
   localparam bit WHOLE_CTU   = (LOG2_SIZE == 5);
 
   // ---------------------------------------------------------------------------

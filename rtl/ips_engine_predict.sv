@@ -22,13 +22,14 @@ module ips_engine_predict #(
   input  logic [7:0]       in_top_far,
   input  logic [7:0]       in_left_far,
   input  logic [10:0]      in_dc_sum [(1 << LOG2_SIZE)/4],
-  input  logic [127:0]     in_original,
+  input  logic [LANES*8-1:0] in_original,
   output logic             out_valid,
+  output logic             out_half,
   output logic [2:0]       out_mode,
   output logic             out_first_tile,
   output logic             out_last_tile,
-  output logic [127:0]     out_original,
-  output logic [127:0]     out_predicted,
+  output logic [LANES*8-1:0] out_original,
+  output logic [LANES*8-1:0] out_predicted,
   output logic             busy
 );
 
@@ -110,7 +111,7 @@ module ips_engine_predict #(
   logic [PLANAR_BITS-1:0] stage_row_base [ROWS];
   logic signed [8:0]      stage_column_step [4];
   logic [PLANAR_BITS-1:0] stage_column_base [4];
-  logic [127:0]       stage_original;
+  logic [LANES*8-1:0] stage_original;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,37 +213,24 @@ module ips_engine_predict #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: tile to the SATD
+  // Stage 3: samples to the SATD
   // ---------------------------------------------------------------------------
 
-  // At 8 lanes the first half waits here for the second
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= stage_valid && (stage_half || LANES == 16);
+      out_valid <= stage_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    out_half       <= stage_half;
     out_mode       <= stage_mode;
     out_first_tile <= stage_first_tile;
     out_last_tile  <= stage_last_tile;
     out_original   <= stage_original;
-  end
-
-  if (LANES == 16) begin : g_whole_tile
-    always_ff @(posedge clk) begin
-      out_predicted <= 128'(lane_sample);
-    end
-  end else begin : g_half_tile
-    always_ff @(posedge clk) begin
-      if (stage_half) begin
-        out_predicted[127:64] <= 64'(lane_sample);
-      end else begin
-        out_predicted[63:0] <= 64'(lane_sample);
-      end
-    end
+    out_predicted  <= lane_sample;
   end
 
   assign busy = stage_valid || out_valid;

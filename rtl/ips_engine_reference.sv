@@ -36,7 +36,7 @@ module ips_engine_reference #(
   output logic [7:0]        out_top_far,
   output logic [7:0]        out_left_far,
   output logic [10:0]       out_dc_sum [(1 << LOG2_SIZE)/4],
-  output logic [127:0]      out_original,
+  output logic [LANES*8-1:0] out_original,
   output logic              busy
 );
 
@@ -563,7 +563,7 @@ module ips_engine_reference #(
     out_top_far     <= top_far;
     out_left_far    <= left_far;
     out_dc_sum      <= dc_sum;
-    out_original    <= item_tile_data;
+    out_original    <= (LANES*8)'(item_tile_data >> (64 * item_half));
     if (diagonal_positive) begin
       out_diagonal <= DIAGONAL_POSITIVE;
     end else if (diagonal_negative) begin

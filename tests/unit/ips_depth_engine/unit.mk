@@ -5,7 +5,8 @@
 ENGINE_UNIT_DIR     := $(UNIT_BUILD)/ips_depth_engine
 ENGINE_UNIT_VECTORS := tests/unit/ips_depth_engine/vectors
 ENGINE_UNIT_RTL     := rtl/ips_pkg.sv rtl/ips_clock_gate.sv rtl/ips_satd4x4.sv \
-                       rtl/ips_engine_reference.sv rtl/ips_engine_predict.sv rtl/ips_engine_cost.sv
+                       rtl/ips_engine_reference.sv rtl/ips_engine_predict.sv rtl/ips_engine_cost.sv \
+                       rtl/ips_engine_satd_half.sv
 ENGINE_UNIT_BENCH   := tests/unit/ips_depth_engine/ICGx1_ASAP7_75t_R.sv \
                        tests/unit/ips_depth_engine/tb_ips_depth_engine.sv
 ENGINE_UNIT_FLAGS   := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \

@@ -284,11 +284,18 @@ module ips_compare_tree #(
       // Phase 2: neighbours and rates
       // -----------------------------------------------------------------------
 
+      // Neighbour addresses are registered a phase ahead of the map read
       logic [2:0] column;
       logic [2:0] row;
       logic [3:0] size8;
       logic [2:0] left_row;
       logic [2:0] above_column;
+      logic [5:0] left_block;
+      logic [5:0] above_block;
+      logic [2:0] left_line;
+      logic       left_inside;
+      logic       left_outside;
+      logic       above_inside;
       logic [2:0] left_mode;
       logic [2:0] above_mode;
       logic [2:0] third_mode;
@@ -299,16 +306,25 @@ module ips_compare_tree #(
       assign left_row     = row + 3'(size8 - 4'd1);
       assign above_column = column + 3'(size8 - 4'd1);
 
+      always_ff @(posedge clk) begin
+        left_block   <= block_index(column - 3'd1, left_row);
+        above_block  <= block_index(above_column, row - 3'd1);
+        left_line    <= left_row;
+        left_inside  <= column != 3'd0;
+        left_outside <= (column == 3'd0) && (ctx.ctu_x != 7'd0);
+        above_inside <= row != 3'd0;
+      end
+
       always_comb begin
-        if (column != 3'd0) begin
-          left_mode = mode_map[block_index(column - 3'd1, left_row)];
-        end else if (ctx.ctu_x == 7'd0) begin
-          left_mode = INDEX_DC;
+        if (left_inside) begin
+          left_mode = mode_map[left_block];
+        end else if (left_outside) begin
+          left_mode = previous_column[left_line];
         end else begin
-          left_mode = previous_column[left_row];
+          left_mode = INDEX_DC;
         end
-        if (row != 3'd0) begin
-          above_mode = mode_map[block_index(above_column, row - 3'd1)];
+        if (above_inside) begin
+          above_mode = mode_map[above_block];
         end else begin
           above_mode = INDEX_DC;
         end
@@ -466,15 +482,35 @@ module ips_compare_tree #(
         end
       end
 
-      // The node's J joins the sum of its parent's children
+      // The node's J joins the sum of its parent's children in the cycle
+      // after the decision, well before the parent is decided
+      logic        added;
+      level_t      added_level;
+      logic        added_first;
+      logic [23:0] added_cost;
+
       assign first_child = previous_unit[1:0] == 2'd0;
 
       always_ff @(posedge clk) begin
-        if (decide) begin
-          case (previous_level)
-            LEVEL8:  children16 <= first_child ? node_cost : children16 + node_cost;
-            LEVEL16: children32 <= first_child ? node_cost : children32 + node_cost;
-            LEVEL32: children64 <= first_child ? node_cost : children64 + node_cost;
+        if (!rst_n) begin
+          added <= 1'b0;
+        end else begin
+          added <= decide;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        added_level <= previous_level;
+        added_first <= first_child;
+        added_cost  <= node_cost;
+      end
+
+      always_ff @(posedge clk) begin
+        if (added) begin
+          case (added_level)
+            LEVEL8:  children16 <= added_first ? added_cost : children16 + added_cost;
+            LEVEL16: children32 <= added_first ? added_cost : children32 + added_cost;
+            LEVEL32: children64 <= added_first ? added_cost : children64 + added_cost;
             default: ;
           endcase
         end

@@ -30,7 +30,7 @@ unit-ips_compare_tree-vectors:
 unit-ips_compare_tree-broken:
 	mkdir -p $(COMPARE_UNIT_DIR)
 	sed '/NODE_CROSSING: split32/s/1.b1/1'"'"'b0/' rtl/ips_compare_tree.sv > $(COMPARE_UNIT_DIR)/broken0.sv
-	sed 's/previous_column\[left_row\]/INDEX_DC/' rtl/ips_compare_tree.sv > $(COMPARE_UNIT_DIR)/broken1.sv
+	sed 's/previous_column\[left_line\]/INDEX_DC/' rtl/ips_compare_tree.sv > $(COMPARE_UNIT_DIR)/broken1.sv
 	for final in 0 1; do \
 	  ! cmp -s rtl/ips_compare_tree.sv $(COMPARE_UNIT_DIR)/broken$$final.sv && \
 	  $(UNIT_VERILATOR) -GFINAL=$$final --Mdir $(COMPARE_UNIT_DIR)/broken$$final --top-module tb_ips_compare_tree -o sim \

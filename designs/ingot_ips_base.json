@@ -14,6 +14,7 @@
     "rtl/ips_cost_store.sv",
     "rtl/ips_line_store.sv",
     "rtl/ips_satd4x4.sv",
+    "rtl/ips_engine_satd_half.sv",
     "rtl/ips_engine_reference.sv",
     "rtl/ips_engine_predict.sv",
     "rtl/ips_engine_cost.sv",

@@ -1,5 +1,5 @@
 // =============================================================================
-// ips_engine_predict.sv   Seven-mode prediction of one tile per item
+// ips_engine_predict.sv   Seven-mode prediction, one item per cycle
 // =============================================================================
 
 module ips_engine_predict #(
@@ -46,11 +46,11 @@ module ips_engine_predict #(
   // ---------------------------------------------------------------------------
 
   // With H(i,j) = (N-1-i)*left(j) + (i+1)*top(N) and V alike, planar is
-  // (H + V + N) >> (n+1). Each row keeps H at the tile's first column and its
-  // step top(N) - left(j); each column keeps V at the item's first row and
-  // its step left(N) - top(i).
-  // H and V never go negative and H + V + N stays below 2^(n+9), so they are
-  // kept unsigned in n+9 bits and the signed steps are added modulo that width
+  // (H + V + N) >> (n+1). Each row keeps H at the tile's first column with
+  // the step top(N) - left(j), and each column keeps V at the item's first
+  // row with the step left(N) - top(i). H and V never go negative and
+  // H + V + N stays below 2^(n+9), so they are kept unsigned in n+9 bits and
+  // the signed steps are added modulo that width.
   logic [14:0]              dc_total;
   logic [7:0]               dc_value;
   logic [1:0]               first_row;
@@ -58,8 +58,6 @@ module ips_engine_predict #(
   logic [SPAN_BITS+1:0]     row_weight;
   logic [LOG2_SIZE-1:0]     column_rest;
   logic [LOG2_SIZE-1:0]     row_rest;
-  logic [PLANAR_BITS-1:0]   top_far_share;
-  logic [PLANAR_BITS-1:0]   left_far_share;
   logic signed [8:0]        row_step [ROWS];
   logic [PLANAR_BITS-1:0]   row_base [ROWS];
   logic signed [8:0]        column_step [4];
@@ -81,19 +79,36 @@ module ips_engine_predict #(
   assign row_weight     = {in_tile_row, first_row} + 1'b1;
   assign column_rest    = LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({in_tile_column, 2'b00});
   assign row_rest       = LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({in_tile_row, first_row});
-  assign top_far_share  = PLANAR_BITS'(in_top_far) * PLANAR_BITS'(column_weight);
-  assign left_far_share = PLANAR_BITS'(in_left_far) * PLANAR_BITS'(row_weight) + PLANAR_BITS'(SIZE);
+  // Products as explicit partial products, so that synthesis builds one
+  // carry-save tree per base instead of an array multiplier and an adder
+  function automatic logic [PLANAR_BITS-1:0] base_sum(
+    input logic [7:0]             sample,
+    input logic [LOG2_SIZE-1:0]   sample_weight,
+    input logic [7:0]             far,
+    input logic [SPAN_BITS+1:0]   far_weight,
+    input logic [PLANAR_BITS-1:0] offset
+  );
+    logic [PLANAR_BITS-1:0] total;
+    total = offset;
+    for (int bit_index = 0; bit_index < LOG2_SIZE; bit_index++) begin
+      total = total + (sample_weight[bit_index] ? PLANAR_BITS'(sample) << bit_index : '0);
+    end
+    for (int bit_index = 0; bit_index < SPAN_BITS + 2; bit_index++) begin
+      total = total + (far_weight[bit_index] ? PLANAR_BITS'(far) << bit_index : '0);
+    end
+    return total;
+  endfunction
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       logic [7:0] left_sample;
       left_sample   = in_a[first_row + 2'(row)];
       row_step[row] = $signed({1'b0, in_top_far}) - $signed({1'b0, left_sample});
-      row_base[row] = PLANAR_BITS'(left_sample) * PLANAR_BITS'(column_rest) + top_far_share;
+      row_base[row] = base_sum(left_sample, column_rest, in_top_far, column_weight, '0);
     end
     for (int column = 0; column < 4; column++) begin
       column_step[column] = $signed({1'b0, in_left_far}) - $signed({1'b0, in_b[column]});
-      column_base[column] = PLANAR_BITS'(in_b[column]) * PLANAR_BITS'(row_rest) + left_far_share;
+      column_base[column] = base_sum(in_b[column], row_rest, in_left_far, row_weight, PLANAR_BITS'(SIZE));
     end
   end
 

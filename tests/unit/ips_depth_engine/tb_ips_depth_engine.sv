@@ -105,6 +105,14 @@ module tb_ips_depth_engine #(
   int  checked [3] = '{0, 0, 0};
   int  errors = 0;
   bit  ignore_words = 1'b0;
+  int  gated_cycles [3] = '{0, 0, 0};
+
+  // The engine clock gates must close in the long gaps, or the gaps test nothing
+  always @(posedge clk) begin
+    if (!g_engine[0].u_engine.gate_enable) gated_cycles[0]++;
+    if (!g_engine[1].u_engine.gate_enable) gated_cycles[1]++;
+    if (!g_engine[2].u_engine.gate_enable) gated_cycles[2]++;
+  end
 
   always @(posedge clk) begin
     for (int engine = 0; engine < 3; engine++) begin
@@ -222,8 +230,15 @@ module tb_ips_depth_engine #(
         errors++;
       end
     end
-    $display("ips_depth_engine LANES %0d: %0d CTUs, words checked %0d/%0d/%0d, %0d errors", LANES, ctu_count,
-             checked[0], checked[1], checked[2], errors);
+    for (int engine = 0; engine < 3; engine++) begin
+      if (gated_cycles[engine] == 0) begin
+        $display("ERROR engine %0d: clock gate never closed", 8 << engine);
+        errors++;
+      end
+    end
+    $display("ips_depth_engine LANES %0d: %0d CTUs, words checked %0d/%0d/%0d, gated cycles %0d/%0d/%0d, %0d errors",
+             LANES, ctu_count, checked[0], checked[1], checked[2], gated_cycles[0], gated_cycles[1], gated_cycles[2],
+             errors);
     if (errors == 0) begin
       $display("%0d passed, 0 failed", checked[0] + checked[1] + checked[2]);
     end else begin

@@ -1,0 +1,42 @@
+# =============================================================================
+# ingot_ips_base.tcl   Flow settings of the base revision
+# =============================================================================
+
+set design_top ingot_ips
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# Logic per stage, leaving about 120 ps of the cycle to placement and wire
+set synth_logic_ps 540
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Standard cells at global placement over the core outside the macros
+set target_utilization    0.50
+set utilization_tolerance 0.02
+set aspect_ratio          3.0
+
+# Empty while the outline follows the netlist; fixed in um at RTL freeze
+set core_width  {}
+set core_height {}
+
+set core_margin   2.16
+set outline_grid  2.16
+set macro_halo    2.0
+set min_channel   18.0
+set min_middle    10.8
+set tap_distance  25
+
+# Inputs without a clock, held by their own bound in the constraints
+set async_inputs {rst_n ring_rst_n}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density   0.66
+set setup_margin_ps 0

@@ -1,0 +1,209 @@
+# =============================================================================
+# scan.tcl   Scan flop swap and chain stitching by location
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Swap
+# -----------------------------------------------------------------------------
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc swap_scan_flops {} {
+  global scan_swaps
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [port_net scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(DFFHQNx\d)(_ASAP7_75t_\w+)$} $name -> plain flavour]} continue
+    if {![dict exists $scan_swaps $plain]} {
+      error "no scan twin for [$inst getName] ($name)"
+    }
+    set master [$db findMaster [dict get $scan_swaps $plain]$flavour]
+
+    # swapMaster refuses masters with more pins, so the flop is built anew
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set flop_name [$inst getName]
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $master $flop_name]
+    dict for {pin net} $nets {
+      [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect $enable
+    incr swapped
+  }
+  set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
+  if {$left} {
+    error "$left flops without a scan twin remain"
+  }
+  puts "scan: $swapped flops swapped to SDFH"
+  return $swapped
+}
+
+# -----------------------------------------------------------------------------
+# Stitching
+# -----------------------------------------------------------------------------
+
+# Registers whose data comes from another clock or from an asynchronous input
+proc first_stages {flops others} {
+  global async_inputs
+  set found {}
+  foreach inst $flops {
+    set pin [get_pins -of_objects $::scan_cells([$inst getName]) -filter "lib_pin_name == D"]
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[$start is_top_level_port]} {
+        set foreign [expr {[get_full_name $start] in $async_inputs}]
+      } else {
+        set owner [sta::sta_to_db_inst [$start instance]]
+        set foreign [dict exists $others [$owner getName]]
+      }
+      if {$foreign} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Columns of a few microns, read upward and downward in turn
+proc order_by_location {flops} {
+  set column_width [expr {3.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set column [expr {int($x / $column_width)}]
+    set row [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $row [$inst getName] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]
+}
+
+proc connect_port_to_output {port_name iterm} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    set drivers {}
+    foreach other [$old getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers $other
+      }
+    }
+    if {[llength [$old getITerms]] == [llength $drivers]} {
+      foreach driver $drivers {
+        set inst [$driver getInst]
+        $driver disconnect
+        if {[regexp {^TIE} [[$inst getMaster] getName]] && [llength [lsearch -all -not [lmap t [$inst getITerms] {$t getNet}] NULL]] == 0} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $iterm connect $net
+  }
+  $bterm connect $net
+}
+
+# Seven core chains in bands from south to north, chain 7 for the ring
+proc stitch_scan_chains {core_clock ring_clock core_chains} {
+  set block [ord::get_db_block]
+  set domains {}
+  foreach clock [list $core_clock $ring_clock] {
+    set members {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+        dict set members [$inst getName] $inst
+        set ::scan_cells([$inst getName]) $cell
+      }
+    }
+    dict set domains $clock $members
+  }
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      incr total
+    }
+  }
+  set core [dict get $domains $core_clock]
+  set ring [dict get $domains $ring_clock]
+  if {[dict size $core] + [dict size $ring] != $total} {
+    error "scan: [expr {$total - [dict size $core] - [dict size $ring]}] scan flops belong to neither clock, or to both"
+  }
+
+  # Bands of equal count for the core clock
+  set keyed {}
+  dict for {name inst} $core {
+    lappend keyed [list [lindex [$inst getLocation] 1] $name $inst]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
+  set chains {}
+  set size [expr {([llength $sorted] + $core_chains - 1) / $core_chains}]
+  for {set index 0} {$index < $core_chains} {incr index} {
+    lappend chains [list $core [order_by_location [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]] $ring]
+  }
+  lappend chains [list $ring [order_by_location [dict values $ring]] $core]
+
+  set index 0
+  foreach chain $chains {
+    lassign $chain own flops others
+    if {![llength $flops]} {
+      error "scan chain $index is empty"
+    }
+
+    # The last flop drives scan_out, so it must not be a synchronizer's first stage
+    set tail [lrange $flops end-7 end]
+    set unsafe [first_stages $tail $others]
+    set safe {}
+    foreach inst $tail {
+      if {$inst ni $unsafe} {
+        lappend safe $inst
+      }
+    }
+    if {![llength $safe]} {
+      error "scan chain $index: no safe last flop among the final eight"
+    }
+    set last [lindex $safe end]
+    set flops [concat [lsearch -all -inline -not -exact $flops $last] [list $last]]
+
+    set previous [port_net scan_in\[$index\]]
+    foreach inst $flops {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_net_[incr ::scan_net_count]"]
+        $qn connect $previous
+      }
+    }
+    connect_port_to_output scan_out\[$index\] [$last findITerm QN]
+    puts "scan: chain $index has [llength $flops] flops, ends at [$last getName]"
+    incr index
+  }
+}

@@ -90,6 +90,17 @@ accepted decision still awaits beats, and never while the core is in reset.
 The repair needs no beat to arrive at a particular time, so the transform
 block may stall at will.
 
+2.5 Reset at the ports
+----------------------
+
+Each reset pin passes a two-flop synchronizer, and every port flop is reset
+synchronously by its output. ``pix_ready``, ``rec_ready`` and ``dec_valid``
+therefore fall at the third rising edge of ``clk`` after ``rst_n`` falls, the
+edge at which the logic behind them enters reset, and rise no earlier than the
+third edge after ``rst_n`` rises. A transfer in the two cycles before they
+fall is lost with everything else in flight. ``ring_out_valid`` behaves in the
+same way on ``ring_clk`` edges after ``ring_rst_n``.
+
 3. Register Ring
 ================
 
@@ -153,9 +164,10 @@ Pixel beats after a core reset, before              Accepted and discarded.
 Pixel beat for a tile the repair still needs        ``pix_ready`` stays 0 until the tile is released.
 Reconstructed beat with no decision outstanding     Never taken, since ``rec_ready`` is 0.
 Core reset during any transfer                      The transfer is dropped. ``pix_ready``, ``rec_ready`` and
-                                                    ``dec_valid`` are 0 from the first cycle of reset until
-                                                    the synchronizer releases, and pixel beats are discarded
-                                                    until the next ``pix_first``.
+                                                    ``dec_valid`` fall at the third ``clk`` edge after ``rst_n``
+                                                    falls and rise no earlier than the third edge after it
+                                                    rises (section 2.5). Pixel beats are then discarded until
+                                                    the next ``pix_first``.
 Ring reset during a ring word                       The word is dropped and nothing is forwarded until the
                                                     reset releases. The core loads the reset values.
 Core reset and ring reset together                  Each domain behaves as if reset alone.

@@ -525,7 +525,8 @@ and the core takes the new size from its next picture.
 
 While a domain is in reset, and until its synchronizer releases, its ports
 accept nothing: ``pix_ready``, ``rec_ready`` and ``dec_valid`` are 0, and the
-ring forwards nothing.
+ring forwards nothing. The port flops enter and leave reset together with the
+logic behind them (interface 2.5).
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``ring_rst_n``
 for at least 4 ``ring_clk`` cycles, so that the synchronized reset lasts two
@@ -573,11 +574,17 @@ broadcast, the cost words and the ring) have a register at each end.
 10.2 Repair latency
 -------------------
 
-The repair latency of an 8x8 unit counts from the later of two events, its
-last reconstructed neighbour accepted at ``rec_*`` and the previous unit's
-decision accepted at ``dec_*``, to the unit's decision valid at ``dec_*``. It
-must not exceed 24 cycles. Decisions leave in coding order, so a unit whose
-neighbours arrived long before must still wait for the units ahead of it. The
+The repair latency of an 8x8 unit counts from the latest of three events to
+the unit's decision valid at ``dec_*``: its last reconstructed neighbour
+accepted at ``rec_*``, the previous unit's decision accepted at ``dec_*``, and
+the delivery of its CTU's compare result to the repair. It must not exceed 24
+cycles. Decisions leave in coding order, so a unit whose neighbours arrived
+long before must still wait for the units ahead of it. The third event
+matters only for the first unit of a CTU, which otherwise would count the
+search of its own CTU after flat CTUs, in narrow pictures or after a pause in
+the pixel stream. It cannot be seen at the ports, so the top-level testbench
+measures every 8x8 unit except the first decision of each CTU, and the
+repair's unit testbench measures every unit from all three events. The
 planned pipeline is given below.
 
 ==================================================  ======

@@ -66,17 +66,17 @@ module ingot_ips #(
     .reset_n_out (ring_rst_n_sync)
   );
 
-  // Handshake outputs drop in the first cycle of a reset at the pin, because
-  // the synchronized resets only act two clock edges later
+  // Handshake outputs come straight from their flops, which enter reset with
+  // the logic behind them
   logic pixel_ready;
   logic recon_ready;
   logic decision_valid;
   logic ring_valid;
 
-  assign pix_ready      = pixel_ready && rst_n;
-  assign rec_ready      = recon_ready && rst_n;
-  assign dec_valid      = decision_valid && rst_n;
-  assign ring_out_valid = ring_valid && ring_rst_n;
+  assign pix_ready      = pixel_ready;
+  assign rec_ready      = recon_ready;
+  assign dec_valid      = decision_valid;
+  assign ring_out_valid = ring_valid;
 
   // ---------------------------------------------------------------------------
   // Configuration

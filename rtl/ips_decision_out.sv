@@ -42,9 +42,7 @@ module ips_decision_out (
   logic        head_valid_next;
   logic        queue_room;
 
-  // The port is masked with rst_n so that it drops in the first cycle of
-  // reset, one cycle before the flop clears.
-  assign dec_valid = offer & rst_n;
+  assign dec_valid = offer;
   assign transfer  = dec_valid & dec_ready;
 
   assign space     = !skid_valid;

@@ -236,8 +236,7 @@ module ips_recon_in
     end
   end
 
-  // Masked with rst_n, so that the port drops in the first cycle of reset
-  assign rec_ready = ready_q & rst_n;
+  assign rec_ready = ready_q;
 
   // ---------------------------------------------------------------------------
   // Reconstructed store

@@ -1,0 +1,746 @@
+// =============================================================================
+// ips_repair.sv   Repair of the chosen units from reconstructed neighbours
+// =============================================================================
+
+module ips_repair
+  import ips_pkg::*;
+#(
+  parameter bit FINAL = 0
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+
+  // CTU control
+  input  logic                  ctu_start,
+  input  ips_ctx_t              ctx,
+  input  ips_map_t              map,
+  output logic                  ctu_done,
+
+  // Original store
+  output logic                  orig_read,
+  output logic [7:0]            orig_tile,
+  input  logic [127:0]          orig_data,
+  output logic [8:0]            release_count,
+
+  // Line store
+  output logic                  line_request,
+  output logic [9:0]            line_address,
+  input  logic                  line_grant,
+  input  logic [63:0]           line_data,
+
+  // Neighbour registers of ips_recon_in
+  input  logic [1:0][63:0][7:0] nb_top,
+  input  logic [1:0][63:0][7:0] nb_left,
+  input  logic [1:0][30:0][7:0] nb_corner,
+  input  logic [1:0][63:0]      nb_done,
+  input  logic [1:0][1:0]       nb_seq,
+  input  logic [1:0]            nb_active,
+  output logic                  orig_update,
+  output logic                  orig_update_parity,
+  output logic [7:0]            orig_update_tile,
+  output logic [127:0]          orig_update_data,
+
+  // Decisions to ips_decision_out
+  output logic                  push,
+  output logic [63:0]           word,
+  output logic [31:0]           record,
+  input  logic                  space
+);
+
+  typedef enum logic [2:0] {
+    STEP_IDLE,
+    STEP_SETUP,
+    STEP_WAIT,
+    STEP_TILES,
+    STEP_GAP,
+    STEP_DRAIN
+  } step_t;
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  logic        ctu_active;
+  logic        first_pending;
+  logic        ctu_seen;
+  logic        ctu_finished;
+  logic        push_accept;
+  logic        take;
+
+  logic        walk_found;
+  logic        walk_finished;
+  logic [5:0]  walk_block;
+  logic [1:0]  walk_size;
+  logic [2:0]  walk_winner;
+
+  step_t       step;
+  logic [5:0]  unit_block;
+  logic [1:0]  unit_size;
+  logic [2:0]  unit_winner;
+  logic        unit_first;
+  logic [1:0]  part;
+  logic        last_part;
+  logic        unit_started;
+
+  logic [2:0]  block_x8;
+  logic [2:0]  block_y8;
+  logic [1:0]  block_span;
+  logic [3:0]  block_left_count;
+  logic [3:0]  block_top_count;
+  logic [63:0] block_current_mask;
+  logic [7:0]  block_previous_mask;
+  logic [3:0]  block_line_need;
+  logic [7:0]  block_first_tile;
+
+  logic [2:0]  x8;
+  logic [2:0]  y8;
+  logic [1:0]  span;
+  logic [3:0]  left_count;
+  logic [3:0]  top_count;
+  logic [63:0] current_mask;
+  logic [7:0]  previous_mask;
+  logic [3:0]  line_need;
+  logic [7:0]  first_tile;
+
+  logic [5:0]  tile_next;
+  logic [5:0]  last_tile;
+  logic [1:0]  last_chunk;
+  logic        gather_load;
+  logic [1:0]  gather_index;
+  logic [1:0]  lead;
+  logic [2:0]  gap;
+  logic        ready;
+  logic        tile_read;
+  logic        prefetch_read;
+  logic        prefetch_issued;
+  logic        opening_read;
+  logic        opening;
+  logic        reads_done;
+  logic        go_pulse;
+
+  logic [3:0]  line_issued;
+  logic [3:0]  line_arrived;
+  logic [2:0]  line_flight;
+  logic [2:0][3:0] line_flight_word;
+
+  logic [2:0]  read_flight;
+  logic [2:0][7:0] read_flight_tile;
+  logic [2:0]  read_flight_prefetch;
+  logic [2:0]  read_flight_update;
+  logic [2:0]  read_flight_last;
+
+  logic        sum_first;
+  logic        sum_last;
+  // The three candidate pipelines run in step, so one valid is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]  sum_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0][23:0] sum;
+  logic        compare;
+
+  logic        result_valid;
+  logic [5:0]  result_mode;
+  logic [23:0] result_cost;
+  logic        unit_last;
+
+  // ---------------------------------------------------------------------------
+  // Walk of the compare map
+  // ---------------------------------------------------------------------------
+
+  ips_repair_walk u_walk (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (ctu_start),
+    .take     (take),
+    .map      (map),
+    .found    (walk_found),
+    .finished (walk_finished),
+    .block    (walk_block),
+    .size     (walk_size),
+    .winner   (walk_winner)
+  );
+
+  assign take = ctu_active && walk_found && (step == STEP_IDLE || push_accept);
+
+  // ---------------------------------------------------------------------------
+  // Prediction block
+  // ---------------------------------------------------------------------------
+
+  // Parameters of the block: the unit's first in the setup cycle after it is
+  // taken, or the next 32x32 block of a 64x64 unit during the gap.
+  ips_repair_block u_block (
+    .ctx           (ctx),
+    .block         (unit_block),
+    .size          (unit_size),
+    .part          (part),
+    .x8            (block_x8),
+    .y8            (block_y8),
+    .span          (block_span),
+    .left_count    (block_left_count),
+    .top_count     (block_top_count),
+    .current_mask  (block_current_mask),
+    .previous_mask (block_previous_mask),
+    .line_need     (block_line_need),
+    .first_tile    (block_first_tile)
+  );
+
+  assign last_part  = unit_size != 2'd3 || part == 2'd3;
+  assign last_tile  = (span == 2'd0) ? 6'd3 : (span == 2'd1) ? 6'd15 : 6'd63;
+  assign last_chunk = (span == 2'd1) ? 2'd1 : 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Readiness
+  // ---------------------------------------------------------------------------
+
+  // A 64x64 unit writes originals into its own neighbour set, so it first
+  // waits until beats of the previous CTU arrive. From then on no beat of
+  // the CTU before that one can reach the set.
+  logic       parity;
+  logic [1:0] previous_seq;
+  logic [63:0] current_done;
+  logic [63:0] previous_set;
+  logic [7:0] previous_done;
+  logic       current_ok;
+  logic       previous_ok;
+  logic       line_ok;
+  logic       quiet_ok;
+  logic       held_ok;
+
+  assign parity       = ctx.seq[0];
+  assign previous_seq = ctx.seq - 2'd1;
+
+  assign current_done = parity ? nb_done[1] : nb_done[0];
+  assign previous_set = parity ? nb_done[0] : nb_done[1];
+
+  for (genvar row = 0; row < 8; row++) begin : g_previous
+    assign previous_done[row] = previous_set[block_index(3'd7, 3'(row))];
+  end
+
+  assign current_ok  = current_mask == '0
+                    || (nb_active[parity] && nb_seq[parity] == ctx.seq
+                        && (current_mask & ~current_done) == '0);
+  assign previous_ok = previous_mask == '0
+                    || (nb_active[!parity] && nb_seq[!parity] == previous_seq
+                        && (previous_mask & ~previous_done) == '0);
+  // The word arriving in this cycle counts, the gather takes it directly
+  assign line_ok     = line_arrived + 4'(line_flight[2]) >= line_need;
+  assign quiet_ok    = unit_size != 2'd3 || part != 2'd0 || !ctu_seen
+                    || (nb_active[!parity] && nb_seq[!parity] == previous_seq);
+  // The first tile of an 8x8 unit is needed three cycles after the unit
+  // goes, by when a read issued before it has returned
+  assign held_ok     = span != 2'd0 || prefetch_issued;
+
+  assign ready = step == STEP_WAIT && current_ok && previous_ok && line_ok && quiet_ok && held_ok;
+
+  // ---------------------------------------------------------------------------
+  // Unit and block sequence
+  // ---------------------------------------------------------------------------
+
+  // A tile's parameters are formed in the cycle before its window step, and
+  // its original is read in the window step. An 8x8 unit reads its first
+  // tile ahead, so that the tile enters the window step in the cycle after
+  // the references are gathered. Tile 0 of a CTU is read in the cycle after
+  // ctu_start, since the first unit always starts there, and only an 8x8
+  // unit uses it.
+  assign prefetch_read = opening_read || (step == STEP_WAIT && span == 2'd0 && !prefetch_issued);
+  assign tile_read     = step == STEP_TILES && lead == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step            <= STEP_IDLE;
+      unit_started    <= 1'b0;
+      opening_read    <= 1'b0;
+      opening         <= 1'b0;
+      prefetch_issued <= 1'b0;
+      reads_done      <= 1'b0;
+      go_pulse        <= 1'b0;
+      gather_load     <= 1'b0;
+      gather_index    <= '0;
+      lead            <= '0;
+      tile_next       <= '0;
+      gap             <= '0;
+      part            <= '0;
+    end else begin
+      go_pulse     <= ready;
+      opening_read <= ctu_start;
+      if (ctu_start) begin
+        opening <= 1'b1;
+      end else if (take) begin
+        opening <= 1'b0;
+      end
+
+      if (prefetch_read) begin
+        prefetch_issued <= 1'b1;
+      end
+      if (read_flight[2] && read_flight_last[2]) begin
+        reads_done <= 1'b1;
+      end
+
+      case (step)
+        // The block parameters are loaded in this cycle. Chunk 0 is gathered
+        // in every waiting cycle, so that it is current when the unit goes.
+        STEP_SETUP: begin
+          step         <= STEP_WAIT;
+          gather_load  <= 1'b1;
+          gather_index <= 2'd0;
+        end
+        STEP_WAIT: begin
+          if (ready) begin
+            step         <= STEP_TILES;
+            unit_started <= 1'b1;
+            if (span == 2'd0) begin
+              tile_next   <= 6'd1;
+              lead        <= 2'd0;
+              gather_load <= 1'b0;
+            end else begin
+              tile_next    <= 6'd0;
+              lead         <= (span == 2'd2) ? 2'd2 : 2'd0;
+              gather_index <= 2'd1;
+            end
+          end
+        end
+        STEP_TILES: begin
+          if (gather_load) begin
+            if (gather_index == last_chunk) begin
+              gather_load <= 1'b0;
+            end else begin
+              gather_index <= gather_index + 2'd1;
+            end
+          end
+          if (lead != 2'd0) begin
+            lead <= lead - 2'd1;
+          end else begin
+            tile_next <= tile_next + 6'd1;
+            if (tile_next == last_tile) begin
+              if (last_part) begin
+                step <= STEP_DRAIN;
+              end else begin
+                step <= STEP_GAP;
+                gap  <= 3'd4;
+                part <= part + 2'd1;
+              end
+            end
+          end
+        end
+        // The last original of a 32x32 block reaches the neighbour registers
+        // four cycles after its window step, before the next gather
+        STEP_GAP: begin
+          gap <= gap - 3'd1;
+          if (gap == 3'd1) begin
+            step         <= STEP_WAIT;
+            gather_load  <= 1'b1;
+            gather_index <= 2'd0;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      if (compare) begin
+        unit_started <= 1'b0;
+      end
+
+      if (take) begin
+        step            <= STEP_SETUP;
+        gather_load     <= 1'b0;
+        part            <= 2'd0;
+        prefetch_issued <= opening;
+        reads_done      <= 1'b0;
+      end else if (push_accept) begin
+        step <= STEP_IDLE;
+      end
+    end
+  end
+
+  // Unit and block registers
+  always_ff @(posedge clk) begin
+    if (take) begin
+      unit_block  <= walk_block;
+      unit_size   <= walk_size;
+      unit_winner <= walk_winner;
+      unit_first  <= first_pending && !push_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_SETUP || step == STEP_GAP) begin
+      x8            <= block_x8;
+      y8            <= block_y8;
+      span          <= block_span;
+      left_count    <= block_left_count;
+      top_count     <= block_top_count;
+      current_mask  <= block_current_mask;
+      previous_mask <= block_previous_mask;
+      line_need     <= block_line_need;
+      first_tile    <= block_first_tile;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tile pipeline tags
+  // ---------------------------------------------------------------------------
+
+  // Window step, differences, interpolation, then five SATD stages
+  logic       window_valid;
+  logic [7:0] window_tile;
+  logic       window_first;
+  logic       window_last;
+  logic       window_held;
+  logic [1:0] middle_valid;
+  logic [1:0] middle_first;
+  logic [1:0] middle_last;
+  logic [1:0] middle_held;
+  logic       satd_start;
+  logic       satd_first;
+  logic       satd_last;
+  logic       satd_held;
+  logic [4:0] first_delay;
+  logic [4:0] last_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+      middle_valid <= '0;
+      satd_start   <= 1'b0;
+    end else begin
+      window_valid <= (ready && span == 2'd0) || tile_read;
+      middle_valid <= {middle_valid[0], window_valid};
+      satd_start   <= middle_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready) begin
+      window_tile  <= first_tile;
+      window_first <= 1'b1;
+      window_last  <= 1'b0;
+      window_held  <= 1'b1;
+    end else begin
+      window_tile  <= first_tile | 8'(tile_next);
+      window_first <= part == 2'd0 && tile_next == 6'd0;
+      window_last  <= tile_next == last_tile && last_part;
+      window_held  <= 1'b0;
+    end
+    middle_first <= {middle_first[0], window_first};
+    middle_last  <= {middle_last[0], window_last};
+    middle_held  <= {middle_held[0], window_held};
+    satd_first   <= middle_first[1];
+    satd_last    <= middle_last[1];
+    satd_held    <= middle_held[1];
+    first_delay  <= {first_delay[3:0], satd_first};
+    last_delay   <= {last_delay[3:0], satd_last};
+  end
+
+  assign sum_first = first_delay[4];
+  assign sum_last  = last_delay[4];
+
+  // ---------------------------------------------------------------------------
+  // Original reads
+  // ---------------------------------------------------------------------------
+
+  logic tile_fetch;
+
+  assign tile_fetch = window_valid && !window_held;
+  assign orig_read  = prefetch_read || tile_fetch;
+
+  always_comb begin
+    if (opening_read) begin
+      orig_tile = 8'd0;
+    end else if (prefetch_read) begin
+      orig_tile = first_tile;
+    end else begin
+      orig_tile = window_tile;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_flight <= '0;
+    end else begin
+      read_flight <= {read_flight[1:0], orig_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_flight_tile     <= {read_flight_tile[1:0], orig_tile};
+    read_flight_prefetch <= {read_flight_prefetch[1:0], prefetch_read};
+    read_flight_update   <= {read_flight_update[1:0], tile_fetch && unit_size == 2'd3};
+    read_flight_last     <= {read_flight_last[1:0], tile_fetch && window_last};
+  end
+
+  // Originals of a 64x64 unit become the neighbours of its later blocks
+  assign orig_update        = read_flight[2] && read_flight_update[2];
+  assign orig_update_parity = parity;
+  assign orig_update_tile   = read_flight_tile[2];
+  assign orig_update_data   = orig_data;
+
+  logic         held_clk;
+  logic [127:0] held;
+
+  ips_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    ((read_flight[2] && read_flight_prefetch[2]) || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= orig_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Above row of the CTU
+  // ---------------------------------------------------------------------------
+
+  // Reads begin in the start cycle, which the first unit of the CTU waits for
+  assign line_request = (ctu_start || ctu_active) && ctx.ctu_y != 7'd0 && line_issued != 4'd12;
+  assign line_address = {ctx.ctu_x, 3'b000} + 10'(line_issued);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_issued  <= '0;
+      line_arrived <= '0;
+      line_flight  <= '0;
+    end else begin
+      line_flight <= {line_flight[1:0], line_request && line_grant};
+      if (push_accept && unit_last) begin
+        line_issued <= '0;
+      end else if (line_request && line_grant) begin
+        line_issued <= line_issued + 4'd1;
+      end
+      if (ctu_start) begin
+        line_arrived <= '0;
+      end else if (line_flight[2]) begin
+        line_arrived <= line_arrived + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_flight_word <= {line_flight_word[1:0], line_issued};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reference gather
+  // ---------------------------------------------------------------------------
+
+  logic [63:0][7:0] reference_top;
+  logic [63:0][7:0] reference_left;
+  logic [7:0]       reference_corner;
+  logic [7:0]       dc;
+
+  ips_repair_gather u_gather (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .line_write (line_flight[2]),
+    .line_word  (line_flight_word[2]),
+    .line_data  (line_data),
+    .nb_top     (nb_top),
+    .nb_left    (nb_left),
+    .nb_corner  (nb_corner),
+    .ctu_corner (ctx.corner),
+    .parity     (parity),
+    .x8         (x8),
+    .y8         (y8),
+    .span       (span),
+    .left_count (left_count),
+    .top_count  (top_count),
+    .load       (gather_load),
+    .chunk      (gather_index),
+    .dc_start   (go_pulse),
+    .top        (reference_top),
+    .left       (reference_left),
+    .corner     (reference_corner),
+    .dc         (dc)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Candidates
+  // ---------------------------------------------------------------------------
+
+  logic [127:0]     original;
+  logic             busy;
+  logic [2:0][5:0]  mode;
+  logic [2:0][11:0] rate;
+
+  assign original = satd_held ? held : orig_data;
+  assign busy     = unit_started || ready;
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_candidate
+    ips_repair_candidate #(
+      .SLOT (slot)
+    ) u_candidate (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .enable     (busy),
+      .winner     (unit_winner),
+      .span       (span),
+      .tile       ((step == STEP_TILES) ? tile_next : 6'd0),
+      .top        (reference_top),
+      .left       (reference_left),
+      .corner     (reference_corner),
+      .dc         (dc),
+      .satd_start (satd_start),
+      .original   (original),
+      .sum_first  (sum_first),
+      .rate       (rate[slot]),
+      .mode       (mode[slot]),
+      .sum_valid  (sum_valid[slot]),
+      .sum        (sum[slot])
+    );
+  end
+
+  ips_repair_rate #(
+    .FINAL (FINAL)
+  ) u_rate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ctx          (ctx),
+    .ctu_start    (ctu_start),
+    .block        (unit_block),
+    .size         (unit_size),
+    .candidate    (mode),
+    .decided      (push_accept),
+    .decided_mode (result_mode),
+    .ctu_end      (ctu_finished),
+    .rate         (rate)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Choice
+  // ---------------------------------------------------------------------------
+
+  // The sums are compared in the cycle after the last tile was added. Ties
+  // go to the earlier candidate in tie order, which puts DC before planar
+  // when DC won the compare.
+  logic       below_10;
+  logic       below_20;
+  logic       below_21;
+  logic       below_01;
+  logic [1:0] choice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare <= 1'b0;
+    end else begin
+      compare <= sum_valid[0] && sum_last;
+    end
+  end
+
+  assign below_10 = sum[1] < sum[0];
+  assign below_20 = sum[2] < sum[0];
+  assign below_21 = sum[2] < sum[1];
+  assign below_01 = sum[0] < sum[1];
+
+  always_comb begin
+    if (unit_winner == 3'd1) begin
+      if (!below_01 && !below_21) begin
+        choice = 2'd1;
+      end else if (!below_20) begin
+        choice = 2'd0;
+      end else begin
+        choice = 2'd2;
+      end
+    end else begin
+      if (!below_10 && !below_20) begin
+        choice = 2'd0;
+      end else if (!below_21) begin
+        choice = 2'd1;
+      end else begin
+        choice = 2'd2;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else if (compare) begin
+      result_valid <= 1'b1;
+    end else if (push_accept) begin
+      result_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare) begin
+      case (choice)
+        2'd0:    result_mode <= mode[0];
+        2'd1:    result_mode <= mode[1];
+        default: result_mode <= mode[2];
+      endcase
+      case (choice)
+        2'd0:    result_cost <= sum[0];
+        2'd1:    result_cost <= sum[1];
+        default: result_cost <= sum[2];
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision
+  // ---------------------------------------------------------------------------
+
+  // The walk has settled whether another unit follows before a decision
+  // leaves, so ctu_last is known.
+  logic [9:0] height8;
+  logic [6:0] last_row;
+  logic       copy;
+
+  assign unit_last   = !walk_found;
+  assign push        = result_valid && (walk_found || walk_finished);
+  assign push_accept = push && space;
+
+  assign height8  = ctx.height8 == 10'd0 ? 10'd1 : ctx.height8;
+  assign last_row = 7'((height8 - 10'd1) >> 3);
+  assign copy     = ctx.ctu_y != last_row;
+
+  assign word = {8'd0, result_cost,
+                 2'b00, ctx.ctu_y, ctx.ctu_x,
+                 ctx.pic_first && unit_first, unit_first,
+                 block_row(unit_block), block_column(unit_block),
+                 unit_size, result_mode};
+
+  assign record = {11'd0, ctx.pic_tag, ctx.ctu_x, copy, unit_last, ctx.seq,
+                   unit_size, block_row(unit_block), block_column(unit_block)};
+
+  // ---------------------------------------------------------------------------
+  // CTU
+  // ---------------------------------------------------------------------------
+
+  // ctu_done is given in the cycle the last decision is taken, so that the
+  // next CTU can start one cycle earlier
+  assign ctu_done = push_accept && unit_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctu_active    <= 1'b0;
+      first_pending <= 1'b0;
+      ctu_seen      <= 1'b0;
+      ctu_finished  <= 1'b0;
+      release_count <= '0;
+    end else begin
+      ctu_finished <= ctu_done;
+
+      if (ctu_start) begin
+        ctu_active    <= 1'b1;
+        first_pending <= 1'b1;
+        release_count <= '0;
+      end else if (push_accept && unit_last) begin
+        ctu_active    <= 1'b0;
+        ctu_seen      <= 1'b1;
+        release_count <= 9'd256;
+      end else if (step != STEP_IDLE && reads_done && (walk_found || walk_finished)) begin
+        release_count <= walk_found ? {1'b0, walk_block, 2'b00} : 9'd256;
+      end
+
+      if (push_accept) begin
+        first_pending <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,546 @@
+// =============================================================================
+// tb_ips_repair.sv   Unit testbench of the repair
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module tb_ips_repair
+  import ips_pkg::*;
+#(
+  parameter bit FINAL = 0
+);
+
+  localparam int MAX_CTUS      = 64;
+  localparam int MAX_DECISIONS = 2048;
+  localparam int BOUND         = 24;
+
+  // ---------------------------------------------------------------------------
+  // Device
+  // ---------------------------------------------------------------------------
+
+  logic                  clk = 1'b0;
+  logic                  rst_n = 1'b0;
+  logic                  ctu_start = 1'b0;
+  ips_ctx_t              ctx;
+  ips_map_t              map;
+  logic                  ctu_done;
+  logic                  orig_read;
+  logic [7:0]            orig_tile;
+  logic [127:0]          orig_data;
+  logic [8:0]            release_count;
+  logic                  line_request;
+  logic [9:0]            line_address;
+  logic                  line_grant;
+  logic [63:0]           line_data;
+  logic [1:0][63:0][7:0] nb_top;
+  logic [1:0][63:0][7:0] nb_left;
+  logic [1:0][30:0][7:0] nb_corner;
+  logic [1:0][63:0]      nb_done;
+  logic [1:0][1:0]       nb_seq;
+  logic [1:0]            nb_active;
+  logic                  orig_update;
+  logic                  orig_update_parity;
+  logic [7:0]            orig_update_tile;
+  logic [127:0]          orig_update_data;
+  logic                  push;
+  logic [63:0]           word;
+  logic [31:0]           record;
+  logic                  space;
+
+  ips_repair #(
+    .FINAL (FINAL)
+  ) u_dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_mode          (1'b0),
+    .ctu_start          (ctu_start),
+    .ctx                (ctx),
+    .map                (map),
+    .ctu_done           (ctu_done),
+    .orig_read          (orig_read),
+    .orig_tile          (orig_tile),
+    .orig_data          (orig_data),
+    .release_count      (release_count),
+    .line_request       (line_request),
+    .line_address       (line_address),
+    .line_grant         (line_grant),
+    .line_data          (line_data),
+    .nb_top             (nb_top),
+    .nb_left            (nb_left),
+    .nb_corner          (nb_corner),
+    .nb_done            (nb_done),
+    .nb_seq             (nb_seq),
+    .nb_active          (nb_active),
+    .orig_update        (orig_update),
+    .orig_update_parity (orig_update_parity),
+    .orig_update_tile   (orig_update_tile),
+    .orig_update_data   (orig_update_data),
+    .push               (push),
+    .word               (word),
+    .record             (record),
+    .space              (space)
+  );
+
+  always #0.5 clk = ~clk;
+
+  // ---------------------------------------------------------------------------
+  // Vectors and options
+  // ---------------------------------------------------------------------------
+
+  logic [66:0]  ctx_memory      [MAX_CTUS];
+  logic [339:0] map_memory      [MAX_CTUS];
+  logic [127:0] orig_memory     [MAX_CTUS*256];
+  logic [3:0]   noise_memory    [MAX_CTUS];
+  logic [63:0]  line_memory     [MAX_CTUS*12];
+  logic [183:0] expected_memory [MAX_DECISIONS];
+
+  int ctus;
+  int decisions;
+  int stress;
+  int latency;
+  int dec_stall;
+  int rec_stall;
+  int line_stall;
+  int start_gap;
+  int seed;
+
+  initial begin
+    string folder;
+    if (!$value$plusargs("case=%s", folder)) folder = ".";
+    if (!$value$plusargs("ctus=%d", ctus)) ctus = 0;
+    if (!$value$plusargs("decisions=%d", decisions)) decisions = 0;
+    if (!$value$plusargs("latency=%d", latency)) latency = 40;
+    if (!$value$plusargs("stress=%d", stress)) stress = 0;
+    if (!$value$plusargs("dec_stall=%d", dec_stall)) dec_stall = 0;
+    if (!$value$plusargs("rec_stall=%d", rec_stall)) rec_stall = 0;
+    if (!$value$plusargs("line_stall=%d", line_stall)) line_stall = 0;
+    if (!$value$plusargs("start_gap=%d", start_gap)) start_gap = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    $readmemh({folder, "/ctx.hex"}, ctx_memory);
+    $readmemh({folder, "/map.hex"}, map_memory);
+    $readmemh({folder, "/orig.hex"}, orig_memory);
+    $readmemh({folder, "/noise.hex"}, noise_memory);
+    $readmemh({folder, "/line.hex"}, line_memory);
+    $readmemh({folder, "/expected.hex"}, expected_memory);
+    void'($urandom(seed));
+  end
+
+  function automatic logic chance(input int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cycle count and errors
+  // ---------------------------------------------------------------------------
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL cycle %0d: %s", cycle, message);
+    if (errors > 20) begin
+      $display("UNIT FAIL (too many errors)");
+      $finish;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CTU control
+  // ---------------------------------------------------------------------------
+
+  logic [127:0] orig_buffer [2][256];
+  int           ctu_index = -1;
+  int           released = 0;
+  logic         armed = 1'b0;
+
+  // ctu_start follows ctu_done by start_gap cycles after the first possible,
+  // as from a control that registers ctu_done
+  logic done_seen = 1'b0;
+
+  always @(posedge clk) begin
+    done_seen <= ctu_done;
+  end
+
+  initial begin
+    ctx = '0;
+    map = '0;
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+    for (int index = 0; index < ctus; index++) begin
+      logic [1:0] buffer_seq;
+      buffer_seq = ctx_memory[index][9:8];
+      for (int tile = 0; tile < 256; tile++) begin
+        orig_buffer[buffer_seq[0]][tile] = orig_memory[256*index+tile];
+      end
+      repeat (start_gap) @(posedge clk);
+      ctx       <= ips_ctx_t'(ctx_memory[index]);
+      map       <= ips_map_t'(map_memory[index]);
+      ctu_index <= index;
+      ctu_start <= 1'b1;
+      @(posedge clk);
+      ctu_start <= 1'b0;
+      do @(posedge clk); while (!done_seen);
+    end
+  end
+
+  // Released tiles are overwritten at once, as the pixel port may do. All
+  // tiles are free in the cycle after ctu_done.
+  logic finished = 1'b0;
+
+  always @(posedge clk) begin
+    finished <= ctu_done;
+    if (finished && release_count != 9'd256) begin
+      fail("release_count is not 256 after ctu_done");
+    end
+    if (ctu_start) begin
+      released <= 0;
+      armed    <= 1'b1;
+    end else if (ctu_done) begin
+      armed <= 1'b0;
+    end else if (armed) begin
+      if (int'(release_count) < released) begin
+        fail($sformatf("release_count fell from %0d to %0d", released, release_count));
+      end
+      for (int tile = released; tile < int'(release_count) && tile < 256; tile++) begin
+        orig_buffer[ctx.seq[0]][tile] <= {4{$urandom}};
+      end
+      released <= int'(release_count);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Original store
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]      read_pipe;
+  logic [2:0][7:0] read_pipe_tile;
+
+  always @(posedge clk) begin
+    read_pipe      <= {read_pipe[1:0], orig_read};
+    read_pipe_tile <= {read_pipe_tile[1:0], orig_tile};
+    if (orig_read && int'(orig_tile) < released) begin
+      fail($sformatf("read of released tile %0d", orig_tile));
+    end
+  end
+
+  always_comb begin
+    if (read_pipe[2]) begin
+      orig_data = orig_buffer[ctx.seq[0]][read_pipe_tile[2]];
+    end else begin
+      orig_data = {4{32'hdeadbeef}};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line store
+  // ---------------------------------------------------------------------------
+
+  logic            line_busy;
+  logic [2:0]      line_pipe;
+  logic [2:0][9:0] line_pipe_address;
+
+  always @(posedge clk) begin
+    line_busy         <= chance(line_stall);
+    line_pipe         <= {line_pipe[1:0], line_request && line_grant};
+    line_pipe_address <= {line_pipe_address[1:0], line_address};
+    if (line_request && (int'(line_address) < 8*int'(ctx.ctu_x) || int'(line_address) > 8*int'(ctx.ctu_x) + 11)) begin
+      fail($sformatf("line read at %0d", line_address));
+    end
+  end
+
+  assign line_grant = line_request && !line_busy;
+
+  always_comb begin
+    if (line_pipe[2]) begin
+      line_data = line_memory[12*ctu_index + int'(line_pipe_address[2]) - 8*int'(ctx.ctu_x)];
+    end else begin
+      line_data = 64'hbad0bad0bad0bad0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision port with a two-entry buffer
+  // ---------------------------------------------------------------------------
+
+  logic [95:0] decision_queue [$];
+  int          queue_count = 0;
+  int          decision_number = 0;
+  int          push_number = 0;
+  logic        dec_valid;
+  logic        dec_ready;
+  logic        head_new = 1'b1;
+  int          accept_cycle [MAX_DECISIONS];
+  int          valid_cycle [MAX_DECISIONS];
+
+  // The count changes at the clock edge only, so space is stable for the DUT
+  assign space     = queue_count < 2;
+  assign dec_valid = queue_count > 0;
+
+  always @(posedge clk) begin
+    dec_ready <= !chance(dec_stall);
+  end
+
+  // Transform queue: decision numbers in acceptance order
+  int transform_queue [$];
+
+  always @(posedge clk) begin
+    int count_next;
+    count_next = queue_count;
+    if (dec_valid && head_new) begin
+      valid_cycle[decision_number] = cycle;
+      head_new = 1'b0;
+    end
+    if (dec_valid && dec_ready) begin
+      logic [95:0]  entry;
+      logic [183:0] expected;
+      entry    = decision_queue.pop_front();
+      expected = expected_memory[decision_number];
+      if (decision_number >= decisions) begin
+        fail("more decisions than expected");
+      end else if (entry != expected[95:0]) begin
+        fail($sformatf("decision %0d: word %016x record %08x, expected %016x %08x",
+                       decision_number, entry[63:0], entry[95:64], expected[63:0], expected[95:64]));
+      end
+      accept_cycle[decision_number] = cycle;
+      transform_queue.push_back(decision_number);
+      decision_number++;
+      head_new   = 1'b1;
+      count_next = count_next - 1;
+    end
+    if (push && space) begin
+      decision_queue.push_back({record, word});
+      push_number++;
+      count_next = count_next + 1;
+    end
+    queue_count <= count_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transform block and reconstructed beats
+  // ---------------------------------------------------------------------------
+
+  logic         rec_valid = 1'b0;
+  logic [127:0] rec_data;
+  logic [7:0]   rec_tile;
+  logic [1:0]   rec_seq;
+  int           rec_number;
+  int           block_cycle [MAX_CTUS][64];
+  int           delay_least = 1 << 30;
+  int           delay_most = 0;
+
+  // Offset of the reconstructed samples from the originals, by position
+  function automatic logic [7:0] noise(input int column, input int row, input int bits);
+    logic [31:0] value;
+    value = 32'(column) * 32'h9e3779b1 + 32'(row) * 32'h85ebca77 + 32'(bits) * 32'hc2b2ae3d;
+    return 8'((value >> 13) & ((32'd1 << bits) - 32'd1));
+  endfunction
+
+  // The transform stand-in on top of that offset
+  function automatic logic [127:0] reconstruct(input int number, input int tile);
+    logic [183:0] expected;
+    logic [127:0] value;
+    int           index;
+    int           column;
+    int           row;
+    int           mode;
+    expected = expected_memory[number];
+    index    = int'(expected[103:96]);
+    mode     = int'(expected[5:0]);
+    value    = orig_memory[256*index+tile];
+    column   = 64*int'(expected[22:16]) + 4*int'(tile_column(8'(tile)));
+    row      = 64*int'(expected[29:23]) + 4*int'(tile_row(8'(tile)));
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        value[8*(4*j+i) +: 8] ^= noise(column + i, row + j, int'(noise_memory[index]))
+                               ^ 8'((column + i + 2*(row + j) + mode) % 8);
+      end
+    end
+    return value;
+  endfunction
+
+  initial begin
+    int free_cycle;
+    free_cycle = 0;
+    forever begin
+      int   number;
+      int   beats;
+      int   first;
+      logic [183:0] expected;
+      while (transform_queue.size() == 0) @(posedge clk);
+      number   = transform_queue.pop_front();
+      expected = expected_memory[number];
+      beats    = 4 << (2*int'(expected[7:6]));
+      first    = block_index(expected[10:8], expected[13:11]) * 4;
+      while (cycle <= accept_cycle[number] + latency - beats || cycle < free_cycle) @(posedge clk);
+      for (int beat = 0; beat < beats; beat++) begin
+        while (chance(rec_stall)) @(posedge clk);
+        rec_valid  <= 1'b1;
+        rec_tile   <= 8'(first + beat);
+        rec_seq    <= expected[73:72];
+        rec_number <= number;
+        rec_data   <= reconstruct(number, first + beat);
+        @(posedge clk);
+        rec_valid <= 1'b0;
+      end
+      free_cycle = cycle;
+    end
+  end
+
+  // Neighbour registers as ips_recon_in keeps them: input flop, then update
+  logic         beat_valid = 1'b0;
+  logic [127:0] beat_data;
+  logic [7:0]   beat_tile;
+  logic [1:0]   beat_seq;
+
+  // Beats are timed here, in the clock edge that takes them
+  always @(posedge clk) begin
+    beat_valid <= rec_valid;
+    beat_data  <= rec_data;
+    beat_tile  <= rec_tile;
+    beat_seq   <= rec_seq;
+    if (rec_valid) begin
+      logic [183:0] expected;
+      int           beats;
+      expected = expected_memory[rec_number];
+      beats    = 4 << (2*int'(expected[7:6]));
+      if (rec_tile[1:0] == 2'b11) begin
+        block_cycle[int'(expected[103:96])][rec_tile[7:2]] = cycle;
+      end
+      if (int'(rec_tile) == block_index(expected[10:8], expected[13:11]) * 4 + beats - 1) begin
+        if (cycle - accept_cycle[rec_number] < delay_least) delay_least = cycle - accept_cycle[rec_number];
+        if (cycle - accept_cycle[rec_number] > delay_most) delay_most = cycle - accept_cycle[rec_number];
+      end
+    end
+  end
+
+  logic [1:0][63:0][7:0] top_next;
+  logic [1:0][63:0][7:0] left_next;
+  logic [1:0][30:0][7:0] corner_next;
+
+  task automatic place(input logic parity, input logic [7:0] tile, input logic [127:0] data);
+    int column;
+    int row;
+    column = int'(tile_column(tile));
+    row    = int'(tile_row(tile));
+    for (int k = 0; k < 4; k++) begin
+      top_next[parity][4*column+k] = data[8*(12+k) +: 8];
+      left_next[parity][4*row+k]   = data[8*(4*k+3) +: 8];
+    end
+    corner_next[parity][column-row+15] = data[127:120];
+  endtask
+
+  always @(posedge clk) begin
+    logic [1:0][63:0] done_next;
+    logic [1:0][1:0]  seq_next;
+    logic [1:0]       active_next;
+    top_next    = nb_top;
+    left_next   = nb_left;
+    corner_next = nb_corner;
+    done_next   = nb_done;
+    seq_next    = nb_seq;
+    active_next = nb_active;
+    if (beat_valid) begin
+      if (!nb_active[beat_seq[0]] || nb_seq[beat_seq[0]] != beat_seq) begin
+        done_next[beat_seq[0]] = '0;
+      end
+      active_next[beat_seq[0]] = 1'b1;
+      seq_next[beat_seq[0]]    = beat_seq;
+      place(beat_seq[0], beat_tile, beat_data);
+      if (beat_tile[1:0] == 2'b11) begin
+        done_next[beat_seq[0]][beat_tile[7:2]] = 1'b1;
+      end
+    end
+    if (orig_update) begin
+      place(orig_update_parity, orig_update_tile, orig_update_data);
+    end
+    if (!rst_n) begin
+      active_next = '0;
+      done_next   = '0;
+    end
+    nb_top    <= top_next;
+    nb_left   <= left_next;
+    nb_corner <= corner_next;
+    nb_done   <= done_next;
+    nb_seq    <= seq_next;
+    nb_active <= active_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Latency of 8x8 units
+  // ---------------------------------------------------------------------------
+
+  // Under stress the first unit of a CTU also waits for the injected delay
+  // of ctu_start and for line reads that the stalls hold back, so its
+  // latency is shown but not held to the bound.
+  int latency_worst = 0;
+  int latency_sum = 0;
+  int latency_count = 0;
+  int opening_worst = 0;
+
+  task automatic measure(input int number);
+    logic [183:0] expected;
+    int           index;
+    int           trigger;
+    int           value;
+    expected = expected_memory[number];
+    index    = int'(expected[103:96]);
+    trigger  = (number > 0) ? accept_cycle[number-1] : 0;
+    for (int block = 0; block < 64; block++) begin
+      if (expected[112+block] && block_cycle[index][block] > trigger) begin
+        trigger = block_cycle[index][block];
+      end
+    end
+    for (int row = 0; row < 8 && index > 0; row++) begin
+      if (expected[176+row] && block_cycle[index-1][block_index(3'd7, 3'(row))] > trigger) begin
+        trigger = block_cycle[index-1][block_index(3'd7, 3'(row))];
+      end
+    end
+    value = valid_cycle[number] - trigger;
+    if (stress != 0 && expected[14]) begin
+      if (value > opening_worst) opening_worst = value;
+      return;
+    end
+    latency_sum += value;
+    latency_count++;
+    if (value > latency_worst) latency_worst = value;
+    if (value > BOUND) begin
+      fail($sformatf("decision %0d: repair latency %0d cycles", number, value));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // End
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int limit;
+    limit = 20000 + 6000 * MAX_CTUS;
+    while (decision_number < decisions && cycle < limit) @(posedge clk);
+    repeat (100) @(posedge clk);
+    if (decision_number != decisions) fail($sformatf("%0d of %0d decisions", decision_number, decisions));
+    if (push_number != decision_number) fail("pushes after the last expected decision");
+    for (int number = 1; number < decision_number; number++) begin
+      logic [183:0] expected;
+      expected = expected_memory[number];
+      if (expected[104]) measure(number);
+    end
+    $display("decisions %0d  latency of 8x8 units: worst %0d, mean %0.1f over %0d",
+             decision_number, latency_worst,
+             latency_count ? real'(latency_sum) / latency_count : 0.0, latency_count);
+    if (stress != 0) begin
+      $display("first units of a CTU under stress: worst %0d", opening_worst);
+    end
+    $display("cycles %0d, last beat of a unit %0d to %0d cycles after its decision was taken",
+             cycle, delay_least, delay_most);
+    if (errors == 0) $display("UNIT PASS");
+    else             $display("UNIT FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule

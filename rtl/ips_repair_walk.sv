@@ -80,8 +80,10 @@ module ips_repair_walk
     end
   end
 
-  assign finished = current[6];
-  assign step     = !finished && (!found || take || start);
+  // finished comes from the register alone, so that no path runs from
+  // start to the decision hand-over
+  assign finished = position[6];
+  assign step     = !current[6] && (!found || take || start);
 
   // ---------------------------------------------------------------------------
   // Walk

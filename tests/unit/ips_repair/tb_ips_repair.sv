@@ -97,6 +97,9 @@ module tb_ips_repair
   int ctus;
   int decisions;
   int stress;
+  int reset_ctu;
+  int reset_delay;
+  int resume_ctu;
   int latency;
   int dec_stall;
   int rec_stall;
@@ -111,6 +114,9 @@ module tb_ips_repair
     if (!$value$plusargs("decisions=%d", decisions)) decisions = 0;
     if (!$value$plusargs("latency=%d", latency)) latency = 40;
     if (!$value$plusargs("stress=%d", stress)) stress = 0;
+    if (!$value$plusargs("reset_ctu=%d", reset_ctu)) reset_ctu = -1;
+    if (!$value$plusargs("reset_delay=%d", reset_delay)) reset_delay = 0;
+    if (!$value$plusargs("resume_ctu=%d", resume_ctu)) resume_ctu = 0;
     if (!$value$plusargs("dec_stall=%d", dec_stall)) dec_stall = 0;
     if (!$value$plusargs("rec_stall=%d", rec_stall)) rec_stall = 0;
     if (!$value$plusargs("line_stall=%d", line_stall)) line_stall = 0;
@@ -161,10 +167,20 @@ module tb_ips_repair
   // ctu_start follows ctu_done by start_gap cycles after the first possible,
   // as from a control that registers ctu_done
   logic done_seen = 1'b0;
+  int   start_cycle [MAX_CTUS];
 
   always @(posedge clk) begin
     done_seen <= ctu_done;
+    if (ctu_start) begin
+      start_cycle[ctu_index] = cycle;
+    end
   end
+
+  // A core reset in the middle of a CTU drops everything in flight; the
+  // bench then goes on with the first CTU of the next picture.
+  int   resume_decision = 0;
+  int   generation = 0;
+  logic mid_reset = 1'b0;
 
   initial begin
     ctx = '0;
@@ -185,7 +201,26 @@ module tb_ips_repair
       ctu_start <= 1'b1;
       @(posedge clk);
       ctu_start <= 1'b0;
+      if (index == reset_ctu) begin
+        repeat (reset_delay) @(posedge clk);
+        mid_reset = 1'b1;
+        rst_n    <= 1'b0;
+        repeat (4) @(posedge clk);
+        rst_n <= 1'b1;
+        repeat (3) @(posedge clk);
+        index = resume_ctu - 1;
+        continue;
+      end
       do @(posedge clk); while (!done_seen);
+    end
+  end
+
+  initial begin
+    @(posedge clk);
+    for (int number = decisions - 1; number >= 0; number--) begin
+      logic [183:0] expected;
+      expected = expected_memory[number];
+      if (int'(expected[103:96]) >= resume_ctu) resume_decision = number;
     end
   end
 
@@ -198,7 +233,9 @@ module tb_ips_repair
     if (finished && release_count != 9'd256) begin
       fail("release_count is not 256 after ctu_done");
     end
-    if (ctu_start) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (ctu_start) begin
       released <= 0;
       armed    <= 1'b1;
     end else if (ctu_done) begin
@@ -292,6 +329,15 @@ module tb_ips_repair
   always @(posedge clk) begin
     int count_next;
     count_next = queue_count;
+    if (!rst_n && mid_reset) begin
+      decision_queue.delete();
+      transform_queue.delete();
+      queue_count     <= 0;
+      head_new         = 1'b1;
+      decision_number  = resume_decision;
+      push_number      = resume_decision;
+      generation++;
+    end else begin
     if (dec_valid && head_new) begin
       valid_cycle[decision_number] = cycle;
       head_new = 1'b0;
@@ -319,6 +365,7 @@ module tb_ips_repair
       count_next = count_next + 1;
     end
     queue_count <= count_next;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -371,16 +418,18 @@ module tb_ips_repair
       int   number;
       int   beats;
       int   first;
+      int   current;
       logic [183:0] expected;
       while (transform_queue.size() == 0) @(posedge clk);
+      current  = generation;
       number   = transform_queue.pop_front();
       expected = expected_memory[number];
       beats    = 4 << (2*int'(expected[7:6]));
       first    = block_index(expected[10:8], expected[13:11]) * 4;
       while (cycle <= accept_cycle[number] + latency - beats || cycle < free_cycle) @(posedge clk);
-      for (int beat = 0; beat < beats; beat++) begin
+      for (int beat = 0; beat < beats && current == generation; beat++) begin
         while (chance(rec_stall)) @(posedge clk);
-        rec_valid  <= 1'b1;
+        rec_valid  <= rst_n;
         rec_tile   <= 8'(first + beat);
         rec_seq    <= expected[73:72];
         rec_number <= number;
@@ -475,9 +524,11 @@ module tb_ips_repair
   // Latency of 8x8 units
   // ---------------------------------------------------------------------------
 
-  // Under stress the first unit of a CTU also waits for the injected delay
-  // of ctu_start and for line reads that the stalls hold back, so its
-  // latency is shown but not held to the bound.
+  // Latency counts from the latest of the previous decision taken, the last
+  // beat of a neighbour block and ctu_start. Under stress the first unit of
+  // a CTU also waits for above-row reads that the line store port holds
+  // back, which none of these events covers, so its latency is shown but
+  // not held to the bound.
   int latency_worst = 0;
   int latency_sum = 0;
   int latency_count = 0;
@@ -491,6 +542,9 @@ module tb_ips_repair
     expected = expected_memory[number];
     index    = int'(expected[103:96]);
     trigger  = (number > 0) ? accept_cycle[number-1] : 0;
+    if (start_cycle[index] > trigger) begin
+      trigger = start_cycle[index];
+    end
     for (int block = 0; block < 64; block++) begin
       if (expected[112+block] && block_cycle[index][block] > trigger) begin
         trigger = block_cycle[index][block];
@@ -528,7 +582,7 @@ module tb_ips_repair
     for (int number = 1; number < decision_number; number++) begin
       logic [183:0] expected;
       expected = expected_memory[number];
-      if (expected[104]) measure(number);
+      if (expected[104] && (reset_ctu < 0 || number > resume_decision)) measure(number);
     end
     $display("decisions %0d  latency of 8x8 units: worst %0d, mean %0.1f over %0d",
              decision_number, latency_worst,

@@ -13,9 +13,10 @@ The plan was reviewed against the requirements alone by working concrete
 cases through it: ordinary operation, limits and mode changes, and the timing,
 area and power budgets. Every finding below was shown with a failing case and
 the plan was changed. Rows R15 to R17 were found while the specification was
-written, by the same method. The last column names the test or run that
-covers each finding. A run listed there whose result is still open is marked
-in README.rst and signoff/pending.
+written, by the same method. Rows R18 to R22 come from a second reading of the
+plan and the requirements, in which nothing was run. The last column names the
+test or run that covers each finding. A run listed there whose result is still
+open is marked in README.md and signoff/pending.
 
 2. Findings
 ===========
@@ -204,3 +205,54 @@ and the test or run that covers them.
      - The corners of the top row of units are saved from the above row at
        the CTU start.
      - Unit bench of the depth engine; bench runs ``mixed`` and ``narrow``.
+   * - R18
+     - Picture A (1920x1080) ends with 8 rows outside its bottom CTUs, and
+       picture B (1920x1088) follows. B's first beat loads height 1088 while
+       A's last CTU is still in search. With only lambda and bits carried per
+       CTU, A's last CTU counts its bottom 8x8 row as inside, sends unit 42,
+       gets no reconstruction for it, and unit 43 waits forever.
+     - High
+     - Width, height and the CTU position travel in each CTU's snapshot with
+       lambda and bits (spec 6.2).
+     - Bench run ``ring``: 128x72 followed at once by 128x128.
+   * - R19
+     - A core reset clears the toggle synchronizer. After release the core
+       loads once, unqualified, while a ring commit flips the toggle back to
+       the synchronizer's reset value, so a mixed width is loaded and never
+       reloaded.
+     - Medium
+     - The toggle synchronizer is not reset by the core. The core loads once
+       after reset, reloads on every later toggle change, and holds
+       ``pix_ready`` low for four cycles after each load (spec 7.3).
+     - Unit bench of the ring node and configuration crossing; bench run
+       ``core_reset``.
+   * - R20
+     - A depth engine's clock is gated off with a tile in its pipeline when
+       ``rst_n`` falls. Its flops get no edge during reset, and the old tile
+       is added to the next CTU's costs. At power-up the same flops hold
+       random values.
+     - Medium
+     - Every functional clock-gate enable is forced on while the synchronized
+       reset is asserted, and ``rst_n`` must last at least four cycles
+       (spec 8).
+     - Gate-level bench runs from random and all-ones starts; bench run
+       ``core_reset``.
+   * - R21
+     - Winner 34 has no mode 35 and winner 2 has DC below it, so the two
+       adjacent angular modes were undefined, and plus-one arithmetic could
+       send the illegal mode 35.
+     - Medium
+     - The standard's wrap-around: winners 2 and 34 both take modes 3 and 33
+       (spec 5.1).
+     - Bench run ``repair_modes`` with winners 2 and 34; model unit tests.
+   * - R22
+     - CTU 5 is one flat 64x64 unit and CTU 6 is detailed. CTU 5's decision
+       and reconstruction are done about 1,000 cycles before CTU 6's search
+       ends, so CTU 6's first 8x8 unit counted its own search against the
+       24-cycle bound.
+     - Medium
+     - The latency counts from the latest of three events, the third being
+       the delivery of the CTU's compare result to the repair (spec 10.2).
+     - Bench figure ``repair_cycles`` (all units but each CTU's first); the
+       repair's unit bench, which measures every unit from all three events.
+

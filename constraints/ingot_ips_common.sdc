@@ -98,14 +98,14 @@ set_output_delay {*}$ring_outside -min 0.0               [get_ports {scan_out[7]
 # Asynchronous inputs
 # -----------------------------------------------------------------------------
 
-# The core reset is asynchronous at the pin. It enters a two-flop
-# synchronizer and gates the handshake outputs, so it is bounded to one core
-# period from the pin instead of being timed against a clock.
+# The core reset is asynchronous at the pin and only enters a two-flop
+# synchronizer, so it is bounded to one core period instead of being timed
+# against a clock
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The ring reset is asynchronous at the pin. It enters a two-flop
-# synchronizer and gates ring_out_valid, so it is bounded to one ring period.
+# The ring reset is asynchronous at the pin and only enters a two-flop
+# synchronizer, so it is bounded to one ring period
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -17,6 +17,10 @@ read_constraints synth
 set_parasitics
 set_dont_use $dont_use_cells
 
+# ABC buffers high fanout in long chains. They go now, and repair buffers
+# those nets again once the cells are placed.
+remove_buffers
+
 # Scan flops go in before sizing, so the outline holds them
 swap_scan_flops
 stitch_scan_chains clk ring_clk 7
@@ -172,8 +176,14 @@ dict for {tier pairs} $tier_insts {
   }
 }
 
+# The halo becomes a hard blockage, which global placement respects as well
+set halo [expr {round($macro_halo * $micron)}]
 foreach inst $macros {
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
 # -----------------------------------------------------------------------------

@@ -38,5 +38,8 @@ set async_inputs {rst_n ring_rst_n}
 # Placement
 # -----------------------------------------------------------------------------
 
-set place_density   0.66
-set setup_margin_ps 0
+set place_density      0.66
+set setup_margin_ps    0
+
+# Share of violating endpoints that repair works on, worst first
+set repair_tns_percent 20

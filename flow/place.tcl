@@ -15,7 +15,7 @@ repair_design
 repair_tie_fanout [get_lib_pins [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]]
 repair_tie_fanout [get_lib_pins [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
 
 # -----------------------------------------------------------------------------
 # Detailed placement
@@ -30,4 +30,5 @@ require_supply_connections
 report_stage place
 report_channels place
 report_units place
+write_placement_boxes $results/3_place.boxes
 write_db $results/3_place.odb

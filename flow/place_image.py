@@ -1,48 +1,49 @@
 # =============================================================================
-# place_image.py   KLayout picture of a placed DEF
+# place_image.py   KLayout picture of the placed cells and macros
 # =============================================================================
-
-import os
 
 import pya
 
-lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
-lef_names = [
-    "asap7_tech_1x_201209.lef",
-    "asap7sc7p5t_28_L_1x_220121a.lef",
-    "asap7sc7p5t_28_R_1x_220121a.lef",
-    "fakeram7_64x256.lef",
-    "fakeram_256x64.lef",
+# Kind, GDS layer and colour, drawn in this order
+kinds = [
+    ("die", 1, 0x808080),
+    ("logic", 2, 0x7fb2e5),
+    ("buffer", 3, 0xf0a040),
+    ("flop", 4, 0x2050a0),
+    ("tap", 5, 0xb0b0b0),
+    ("macro", 6, 0x606060),
+    ("pin", 7, 0xd02020),
 ]
 
-# Cell outlines and pins only, without the power grid
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = [lef_dir + name for name in lef_names]
-config.read_lef_with_def = False
-config.produce_special_routing = False
-config.produce_routing = False
-config.produce_obstructions = False
-config.produce_via_geometry = False
-config.produce_blockages = False
-config.produce_placement_blockages = False
-config.produce_labels = False
-config.produce_lef_pins = False
-config.produce_pins = True
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("placement")
+layers = {name: layout.layer(number, 0) for name, number, _ in kinds}
+with open(box_file) as handle:
+    for line in handle:
+        kind, *values = line.split()
+        x1, y1, x2, y2 = (float(value) for value in values)
+        box = pya.DBox(x1, y1, x2, y2)
+        shapes = top.shapes(layers[kind])
+        if kind == "die":
+            shapes.insert(pya.DPath([pya.DPoint(x1, y1), pya.DPoint(x2, y1), pya.DPoint(x2, y2), pya.DPoint(x1, y2), pya.DPoint(x1, y1)], 0.3))
+        else:
+            shapes.insert(box)
 
 view = pya.LayoutView()
+index = view.create_layout(True)
+view.cellview(index).layout().assign(layout)
+view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
-view.load_layout(def_file, options, True)
+for name, number, color in kinds:
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/0@{index + 1}"
+    properties.fill_color = color
+    properties.frame_color = color
+    properties.dither_pattern = 0
+    properties.width = 0
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-for layer in view.each_layer():
-    properties = layer.dup()
-    properties.dither_pattern = 0 if layer.source.startswith("OUTLINE") else 1
-    properties.fill_color = 0x3060a0 if layer.source.startswith("OUTLINE") else 0xc02020
-    properties.frame_color = 0x203050 if layer.source.startswith("OUTLINE") else 0xc02020
-    view.set_layer_properties(layer, properties)
 view.zoom_fit()
-view.save_image(image_file, int(width), int(int(width) * 0.36))
+view.save_image(image_file, int(width), int(int(width) * 0.4))

@@ -83,6 +83,9 @@ proc require_constrained_endpoints {stage} {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
+  if {[llength $lines] > 200} {
+    error "check_setup: [lindex $lines 0] see $file"
+  }
   set problems {}
   set heading ""
   foreach line $lines {
@@ -221,6 +224,48 @@ proc report_units {stage} {
   foreach entry [lsort -real -index 3 [lmap {unit values} $units {list $unit {*}$values}]] {
     lassign $entry unit count total worst from to
     puts $channel [format "%-16s %9d %11.1f %9.1f  %s -> %s" $unit $count $total $worst $from $to]
+  }
+  close $channel
+}
+
+# -----------------------------------------------------------------------------
+# Placement picture
+# -----------------------------------------------------------------------------
+
+# One box a line, in um, for the picture drawn by place_image.py
+proc write_placement_boxes {file} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set channel [open $file w]
+  set die [$block getDieArea]
+  puts $channel [format "die %.3f %.3f %.3f %.3f" \
+    [expr {[$die xMin] / $micron}] [expr {[$die yMin] / $micron}] [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[$master getType] ne "CORE"} {
+      set kind tap
+    } elseif {[regexp {^SDF|^DFF} $name]} {
+      set kind flop
+    } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+      set kind buffer
+    } else {
+      set kind logic
+    }
+    set box [$inst getBBox]
+    puts $channel [format "%s %.3f %.3f %.3f %.3f" $kind \
+      [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $channel [format "pin %.3f %.3f %.3f %.3f" \
+          [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+      }
+    }
   }
   close $channel
 }

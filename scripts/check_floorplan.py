@@ -188,9 +188,9 @@ def check_macros(block, settings, report):
         partner_side = placed_pin_side(partner)
         if partner_side == side or gap < min_channel:
             problems.append(
-                f"{name} ({inst.getOrient()}) pin edge faces {partner.getName()} "
-                f"({partner.getOrient()}) across {gap / micron:.2f} um, "
-                f"which must be a channel of {min_channel / micron:.1f} um facing back"
+                f"{name} in {inst.getOrient()} faces {partner.getName()} in {partner.getOrient()} "
+                f"across {gap / micron:.2f} um, but a pair needs MY and R0 with both pin edges "
+                f"facing a channel of at least {min_channel / micron:.1f} um"
             )
 
     report.result(
@@ -202,6 +202,7 @@ def check_macros(block, settings, report):
 
 
 def check_halos(block, settings, report):
+    """Rows and hard blockages keep cells out of every halo, and legal cells stay out."""
     micron = block.getDbUnitsPerMicron()
     halo = round(float(settings["macro_halo"]) * micron)
     zones = []
@@ -209,20 +210,38 @@ def check_halos(block, settings, report):
         if inst.getMaster().isBlock():
             box = inst.getBBox()
             zones.append((inst.getName(), box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
-    intruders = []
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        box = inst.getBBox()
-        for name, x1, y1, x2, y2 in zones:
-            if box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1:
-                intruders.append(f"{inst.getName()} in the keep-out of {name}")
-                break
-    report.result(
-        "halos",
-        not intruders,
-        f"no cell within {halo / micron:.1f} um of a macro" if not intruders else "; ".join(intruders[:4]),
-    )
+
+    def inside(box, zone):
+        _, x1, y1, x2, y2 = zone
+        return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
+
+    problems = []
+    for row in block.getRows():
+        for zone in zones:
+            if inside(row.getBBox(), zone):
+                problems.append(f"row {row.getName()} enters the keep-out of {zone[0]}")
+    hard = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+    for zone in zones:
+        _, x1, y1, x2, y2 = zone
+        if not any(box.xMin() <= x1 and box.yMin() <= y1 and box.xMax() >= x2 and box.yMax() >= y2 for box in hard):
+            problems.append(f"no hard blockage covers the keep-out of {zone[0]}")
+
+    # Global placement overlaps blockages a little, so only a legal placement is held to them
+    row_ys = {row.getOrigin()[1] for row in block.getRows()}
+    site = block.getRows()[0].getSite().getWidth()
+    origin_x = block.getCoreArea().xMin()
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    legal = all(inst.getLocation()[1] in row_ys and (inst.getLocation()[0] - origin_x) % site == 0 for inst in cells)
+    if legal:
+        for inst in cells:
+            box = inst.getBBox()
+            for zone in zones:
+                if inside(box, zone):
+                    problems.append(f"{inst.getName()} in the keep-out of {zone[0]}")
+                    break
+    detail = f"{halo / micron:.1f} um keep-out around {len(zones)} macros, rows cut and blocked"
+    detail += ", no legal cell inside" if legal else "; cells not yet legalized"
+    report.result("halos", not problems, detail if not problems else "; ".join(problems[:4]))
 
 
 def check_pins(block, report):

@@ -43,6 +43,11 @@ module tb_ips_ring_node;
   logic [31:0] ring_out_data;
 
   logic [7:0] committed_lambda;
+  logic [7:0] committed_lambda_late;
+
+  // Lambda reaches the core 1.2 ns after the other committed fields, as wire
+  // skew can make it, so that a load at a commit catches a mix
+  assign #1.2 committed_lambda_late = committed_lambda;
   logic [3:0] committed_bits_planar;
   logic [3:0] committed_bits_dc;
   logic [3:0] committed_bits_angular;
@@ -78,7 +83,7 @@ module tb_ips_ring_node;
     .clk                    (clk),
     .rst_n                  (core_rst_n),
     .test_mode              (1'b0),
-    .committed_lambda       (committed_lambda),
+    .committed_lambda       (committed_lambda_late),
     .committed_bits_planar  (committed_bits_planar),
     .committed_bits_dc      (committed_bits_dc),
     .committed_bits_angular (committed_bits_angular),
@@ -382,6 +387,38 @@ module tb_ips_ring_node;
       end
       check("core reloads the committed values", core_view(), held_view);
       check("cfg_ready returns after the core reset", (count > 4 && count < 12), 1'b1);
+    end
+
+    // Commit racing the load after a core reset: the core is released from
+    // 0 to 40 core cycles after the commit word is taken, so the toggle
+    // flips before, during and after the first load. The toggle is 1 before
+    // every commit here, so a synchronizer cleared by the core reset would
+    // see no change and keep the old values.
+    for (int delay = 0; delay <= 40; delay++) begin
+      if (!committed_toggle) begin
+        commit();
+      end
+      write_register(8'h00, 16'h0050 + delay);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (6) @(posedge clk);
+      fork
+        commit();
+        begin
+          @(posedge ring_clk);
+          repeat (delay) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      count = 0;
+      while (!cfg_ready && count < 40) begin
+        @(posedge clk);
+        count++;
+      end
+      repeat (2) @(posedge ring_clk);
+      check($sformatf("core reset released %0d cycles into a commit", delay), core_view(),
+            view_of(16'h50 + delay, 2, 3, 5, 1920, 1080));
     end
 
     // Both resets together

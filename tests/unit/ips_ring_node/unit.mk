@@ -6,7 +6,7 @@ RING_UNIT_DIR   := $(UNIT_BUILD)/ips_ring_node
 RING_UNIT_RTL   := rtl/ips_sync.sv rtl/ips_reset_sync.sv rtl/ips_clock_gate.sv rtl/ips_config_sync.sv
 RING_UNIT_BENCH := tests/unit/ips_ring_node/tb_ips_ring_node.sv
 
-UNIT_TARGETS += unit-ips_ring_node unit-ips_ring_node-broken
+UNIT_TARGETS += unit-ips_ring_node unit-ips_ring_node-broken unit-ips_config_sync-broken
 
 .PHONY: unit-ips_ring_node
 unit-ips_ring_node:
@@ -26,3 +26,15 @@ unit-ips_ring_node-broken:
 	vvp -n $(RING_UNIT_DIR)/broken > $(RING_UNIT_DIR)/broken.log
 	grep "^FAIL" $(RING_UNIT_DIR)/broken.log | head -5
 	grep -q "^UNIT FAIL" $(RING_UNIT_DIR)/broken.log
+
+# The bench must also catch a toggle synchronizer that the core reset clears,
+# which misses a commit that lands on the first load after the reset
+.PHONY: unit-ips_config_sync-broken
+unit-ips_config_sync-broken:
+	mkdir -p $(RING_UNIT_DIR)
+	sed 's/\.data_in  (committed_toggle)/.data_in  (committed_toggle \& rst_n)/' rtl/ips_config_sync.sv > $(RING_UNIT_DIR)/broken_sync.sv
+	! cmp -s rtl/ips_config_sync.sv $(RING_UNIT_DIR)/broken_sync.sv
+	iverilog -g2012 -o $(RING_UNIT_DIR)/broken_sync $(KIT_CELLS) rtl/ips_sync.sv rtl/ips_reset_sync.sv rtl/ips_clock_gate.sv $(RING_UNIT_DIR)/broken_sync.sv rtl/ips_ring_node.sv $(RING_UNIT_BENCH)
+	vvp -n $(RING_UNIT_DIR)/broken_sync > $(RING_UNIT_DIR)/broken_sync.log
+	grep "^FAIL" $(RING_UNIT_DIR)/broken_sync.log | head -5
+	grep -q "^UNIT FAIL" $(RING_UNIT_DIR)/broken_sync.log

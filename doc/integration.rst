@@ -1,0 +1,88 @@
+.. ============================================================================
+.. integration.rst   Notes for chip integration
+.. ============================================================================
+
+==============================
+Ingot-IPS Integration Notes
+==============================
+
+1. Block
+========
+
+Ingot-IPS is delivered as one hardened block for ASAP7 with the same outline
+and pins in both revisions, base and final. The SoC places two copies, which
+together cover 7680x4320 at 60 frames a second. Each copy has its own fetch
+unit and transform block on its pixel, reconstructed and decision ports, and
+its own place on the configuration ring.
+
+2. Clocks and Resets
+====================
+
+The clocks and resets are listed below.
+
+==============  ===========  ==============================================
+Pin             Frequency    Notes
+==============  ===========  ==============================================
+clk             1.125 GHz    enters at the middle of the north edge
+ring_clk        100 MHz      asynchronous to clk; own small tree
+rst_n           --           core domain reset, active low, at least 4 clk
+                             cycles; also resets the fetch unit and the
+                             transform block of this copy
+ring_rst_n      --           ring domain reset, active low, at least 4
+                             ring_clk cycles
+==============  ===========  ==============================================
+
+``rst_n`` must reach the fetch unit and the transform block of the same copy,
+because a core reset drops every CTU in flight and the streams must restart
+together. Each reset is synchronized inside the block by two flops, so the
+handshake outputs follow three edges after the pin (interface 2.5).
+
+3. Port Timing
+==============
+
+Port budgets count from the mean clock arrival at the port registers, and
+every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF in the
+sign-off constraints. The budgets of the functional mode are given below.
+
+=========================  ======  =======================================
+Ports                      Budget  Edge
+=========================  ======  =======================================
+pix_*                      355 ps  north, over the original buffers
+rec_*                      445 ps  south, under the reconstructed store
+dec_*                      400 ps  south, under the reconstructed store
+ring_in_*, ring_out_*      5 ns    west in, east out, on ring_clk
+=========================  ======  =======================================
+
+In the shift mode both clocks run at 100 MHz with ``test_mode`` and
+``scan_en`` at 1. ``scan_in`` enters on the west edge and ``scan_out`` leaves
+on the east edge, eight chains, the eighth on ``ring_clk``.
+
+4. Configuration
+================
+
+The configuration ring passes through the block with two ``ring_clk`` cycles
+of latency and no back-pressure. A ring word with hop 0 acts on this copy,
+and every word leaves with its hop decreased by one, so the second copy on
+the ring is addressed with hop 1. Software writes the staging registers and
+then COMMIT. Lambda and the bit estimates apply from the next CTU whose first
+beat arrives at least four ``ring_clk`` cycles after the commit, and width and
+height from the next picture. Registers and their reset values are listed in
+spec 7.2.
+
+5. Throughput and Latency
+=========================
+
+With the transform block returning a unit's last reconstructed beat 40 cycles
+after accepting its decision, the engine completes one detailed CTU every
+4,096 cycles or fewer on average. A single CTU can take longer after flat
+ones, and in pictures three CTUs wide or narrower the search also waits for
+the line store. The measured figures and the runs that made them are in
+README.md.
+
+6. Power
+========
+
+The static IR-drop budget of the block is 3% on each rail, with 4 mW for each
+SRAM macro. The grid is fed from bumps on a 40 um pitch for each rail with 16
+um pads over the M9 straps. The SoC's own drop above the block adds to this
+figure, so the SoC grid must leave the block its 3%.

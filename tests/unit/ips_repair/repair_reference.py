@@ -398,10 +398,12 @@ class Repair:
                 self.seq = (self.seq + 1) % 4
         self.tag = (self.tag + 1) % 4
 
-    def repair_ctu(self, ctu, cx, cy, width, height, original, recon, rec_base, previous_final):
+    def repair_ctu(self, ctu, cx, cy, width, height, original, recon, rec_base, previous_final,
+                   units=None):
         fields = ctu.fields
         final_map = [None] * 64
-        units = chosen_units(ctu.map)
+        if units is None:
+            units = chosen_units(ctu.map)
         last_row = (max(height // 8, 1) - 1) >> 3
         for number, (block, size_code, winner_index) in enumerate(units):
             bx, by = z_position(block)

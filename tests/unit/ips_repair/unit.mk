@@ -10,7 +10,7 @@ REPAIR_UNIT_RTL     := rtl/ips_pkg.sv rtl/ips_clock_gate.sv rtl/ips_satd4x4.sv \
 REPAIR_UNIT_BENCH   := tests/unit/ips_repair/tb_ips_repair.sv
 REPAIR_UNIT_BUILD   := $(UNIT_VERILATOR) -j 2 --top-module tb_ips_repair -o sim
 
-UNIT_TARGETS += unit-ips_repair unit-ips_repair-broken
+UNIT_TARGETS += unit-ips_repair unit-ips_repair-broken unit-ips_repair-model
 
 # Each case lists its own options; the final case runs the final revision.
 # The bench prints UNIT PASS only when every decision matched and every 8x8
@@ -30,6 +30,12 @@ unit-ips_repair:
 	  $(REPAIR_UNIT_DIR)/final$$final/sim +case=$$folder $$options | tee $(REPAIR_UNIT_DIR)/$$name.log | grep -v "^- "; \
 	  grep -q "^UNIT PASS" $(REPAIR_UNIT_DIR)/$$name.log || exit 1; \
 	done
+
+# The bench reference, which adds its own noise to the reconstruction, must
+# agree with the project model on the model's own pictures and units
+.PHONY: unit-ips_repair-model
+unit-ips_repair-model:
+	python3 tests/unit/ips_repair/model_check.py
 
 # Vectors are committed; this rebuilds them from the reference and shows any change
 .PHONY: unit-ips_repair-vectors

@@ -61,88 +61,88 @@ module ips_repair
   // Declarations
   // ---------------------------------------------------------------------------
 
-  logic        ctu_active;
-  logic        first_pending;
-  logic        ctu_seen;
-  logic        ctu_finished;
-  logic        push_accept;
-  logic        take;
+  logic             ctu_active;
+  logic             first_pending;
+  logic             ctu_seen;
+  logic             ctu_finished;
+  logic             push_accept;
+  logic             take;
 
-  logic        walk_found;
-  logic        walk_finished;
-  logic [5:0]  walk_block;
-  logic [1:0]  walk_size;
-  logic [2:0]  walk_winner;
+  logic             walk_found;
+  logic             walk_finished;
+  logic [5:0]       walk_block;
+  logic [1:0]       walk_size;
+  logic [2:0]       walk_winner;
 
-  step_t       step;
-  logic [5:0]  unit_block;
-  logic [1:0]  unit_size;
-  logic [2:0]  unit_winner;
-  logic        unit_first;
-  logic [1:0]  part;
-  logic        last_part;
-  logic        unit_started;
+  step_t            step;
+  logic [5:0]       unit_block;
+  logic [1:0]       unit_size;
+  logic [2:0]       unit_winner;
+  logic             unit_first;
+  logic [1:0]       part;
+  logic             last_part;
+  logic             unit_started;
 
-  logic [2:0]  block_x8;
-  logic [2:0]  block_y8;
-  logic [1:0]  block_span;
-  logic [3:0]  block_left_count;
-  logic [3:0]  block_top_count;
-  logic [63:0] block_current_mask;
-  logic [7:0]  block_previous_mask;
-  logic [3:0]  block_line_need;
-  logic [7:0]  block_first_tile;
+  logic [2:0]       block_x8;
+  logic [2:0]       block_y8;
+  logic [1:0]       block_span;
+  logic [3:0]       block_left_count;
+  logic [3:0]       block_top_count;
+  logic [63:0]      block_current_mask;
+  logic [7:0]       block_previous_mask;
+  logic [3:0]       block_line_need;
+  logic [7:0]       block_first_tile;
 
-  logic [2:0]  x8;
-  logic [2:0]  y8;
-  logic [1:0]  span;
-  logic [3:0]  left_count;
-  logic [3:0]  top_count;
-  logic [63:0] current_mask;
-  logic [7:0]  previous_mask;
-  logic [3:0]  line_need;
-  logic [7:0]  first_tile;
+  logic [2:0]       x8;
+  logic [2:0]       y8;
+  logic [1:0]       span;
+  logic [3:0]       left_count;
+  logic [3:0]       top_count;
+  logic [63:0]      current_mask;
+  logic [7:0]       previous_mask;
+  logic [3:0]       line_need;
+  logic [7:0]       first_tile;
 
-  logic [5:0]  tile_next;
-  logic [5:0]  last_tile;
-  logic [1:0]  last_chunk;
-  logic        gather_load;
-  logic [1:0]  gather_index;
-  logic [1:0]  lead;
-  logic [2:0]  gap;
-  logic        ready;
-  logic        tile_read;
-  logic        prefetch_read;
-  logic        prefetch_issued;
-  logic        opening_read;
-  logic        opening;
-  logic        reads_done;
-  logic        go_pulse;
+  logic [5:0]       tile_next;
+  logic [5:0]       last_tile;
+  logic [1:0]       last_chunk;
+  logic             gather_load;
+  logic [1:0]       gather_index;
+  logic [1:0]       lead;
+  logic [2:0]       gap;
+  logic             ready;
+  logic             tile_read;
+  logic             prefetch_read;
+  logic             prefetch_issued;
+  logic             opening_read;
+  logic             opening;
+  logic             reads_done;
+  logic             go_pulse;
 
-  logic [3:0]  line_issued;
-  logic [3:0]  line_arrived;
-  logic [2:0]  line_flight;
-  logic [2:0][3:0] line_flight_word;
+  logic [3:0]       line_issued;
+  logic [3:0]       line_arrived;
+  logic [2:0]       line_flight;
+  logic [2:0][3:0]  line_flight_word;
 
-  logic [2:0]  read_flight;
-  logic [2:0][7:0] read_flight_tile;
-  logic [2:0]  read_flight_prefetch;
-  logic [2:0]  read_flight_update;
-  logic [2:0]  read_flight_last;
+  logic [2:0]       read_flight;
+  logic [2:0][7:0]  read_flight_tile;
+  logic [2:0]       read_flight_prefetch;
+  logic [2:0]       read_flight_update;
+  logic [2:0]       read_flight_last;
 
-  logic        sum_first;
-  logic        sum_last;
+  logic             sum_first;
+  logic             sum_last;
   // The three candidate pipelines run in step, so one valid is used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0]  sum_valid;
+  logic [2:0]       sum_valid;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][23:0] sum;
-  logic        compare;
+  logic             compare;
 
-  logic        result_valid;
-  logic [5:0]  result_mode;
-  logic [23:0] result_cost;
-  logic        unit_last;
+  logic             result_valid;
+  logic [5:0]       result_mode;
+  logic [23:0]      result_cost;
+  logic             unit_last;
 
   // ---------------------------------------------------------------------------
   // Walk of the compare map
@@ -196,16 +196,16 @@ module ips_repair
   // A 64x64 unit writes originals into its own neighbour set, so it first
   // waits until beats of the previous CTU arrive. From then on no beat of
   // the CTU before that one can reach the set.
-  logic       parity;
-  logic [1:0] previous_seq;
+  logic        parity;
+  logic [1:0]  previous_seq;
   logic [63:0] current_done;
   logic [63:0] previous_set;
-  logic [7:0] previous_done;
-  logic       current_ok;
-  logic       previous_ok;
-  logic       line_ok;
-  logic       quiet_ok;
-  logic       held_ok;
+  logic [7:0]  previous_done;
+  logic        current_ok;
+  logic        previous_ok;
+  logic        line_ok;
+  logic        quiet_ok;
+  logic        held_ok;
 
   assign parity       = ctx.seq[0];
   assign previous_seq = ctx.seq - 2'd1;

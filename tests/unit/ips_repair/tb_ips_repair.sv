@@ -18,9 +18,9 @@ module tb_ips_repair
   // Device
   // ---------------------------------------------------------------------------
 
-  logic                  clk = 1'b0;
-  logic                  rst_n = 1'b0;
-  logic                  ctu_start = 1'b0;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ctu_start = 1'b0;
   ips_ctx_t              ctx;
   ips_map_t              map;
   logic                  ctu_done;
@@ -415,10 +415,10 @@ module tb_ips_repair
     int free_cycle;
     free_cycle = 0;
     forever begin
-      int   number;
-      int   beats;
-      int   first;
-      int   current;
+      int           number;
+      int           beats;
+      int           first;
+      int           current;
       logic [183:0] expected;
       while (transform_queue.size() == 0) @(posedge clk);
       current  = generation;

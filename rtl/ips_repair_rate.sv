@@ -63,16 +63,21 @@ module ips_repair_rate
     end
   end
 
+  // One adder serves the three products in turn
+  logic [1:0]  pair;
+  logic [11:0] partial;
+  logic [11:0] accumulated;
+
+  assign pair        = factor[4*which + 2*upper +: 2];
+  assign partial     = upper ? product[12*which +: 12] : 12'd0;
+  assign accumulated = partial
+                     + (pair[0] ? 12'(ctx.lambda) << {upper, 1'b0} : 12'd0)
+                     + (pair[1] ? 12'(ctx.lambda) << {upper, 1'b1} : 12'd0);
+
   for (genvar index = 0; index < 3; index++) begin : g_product
-    logic [1:0] pair;
-
-    assign pair = upper ? factor[4*index+2 +: 2] : factor[4*index +: 2];
-
     always_ff @(posedge clk) begin
       if (step != 3'd6 && which == 2'(index)) begin
-        product[12*index +: 12] <= (upper ? product[12*index +: 12] : 12'd0)
-                                 + (pair[0] ? 12'(ctx.lambda) << {upper, 1'b0} : 12'd0)
-                                 + (pair[1] ? 12'(ctx.lambda) << {upper, 1'b1} : 12'd0);
+        product[12*index +: 12] <= accumulated;
       end
     end
   end

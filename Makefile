@@ -21,6 +21,23 @@ help:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/bench_$(REVISION)
 
+# Mutants once the bench passes, coverage from RTL freeze on
+.PHONY: bench-ci
+bench-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(REVISION) -j 8
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The sign-off's early checks run on the globally placed database that the
+# flow part of CI leaves
+.PHONY: ci early-ci
+early-ci: $(BUILD)/$(DESIGN)/3_1_gplace.odb
+	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/early_$(REVISION)
+
+ci: model-test unit bench-ci ci-flow early-ci
+
 # ------------------------------------------------------------------------------
 # Fragments kept beside their sources
 # ------------------------------------------------------------------------------

@@ -27,18 +27,14 @@ proc read_physical_views {} {
 }
 
 # The kit's cell libraries go first, so ps and fF stay the session units.
-# SRAM views are typical only and serve both corners.
-proc read_timing_views {} {
+# SRAM views are typical only and serve every corner.
+proc read_timing_views {{corners {slow fast}}} {
   global macro_libs
-  define_corners slow fast
-  foreach corner {slow fast} {
-    foreach file [corner_libs $corner] {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat [corner_libs $corner] $macro_libs] {
       read_liberty -corner $corner $file
     }
-  }
-  foreach file $macro_libs {
-    read_liberty -corner slow $file
-    read_liberty -corner fast $file
   }
 }
 
@@ -95,10 +91,10 @@ proc read_constraints {stage} {
   unset_case_analysis [get_ports {test_mode scan_en}]
 }
 
-proc load_stage {database stage} {
+proc load_stage {database stage {corners {slow fast}}} {
   global dont_use_cells
   read_db $database
-  read_timing_views
+  read_timing_views $corners
   read_constraints $stage
   set_parasitics
   set_dont_use $dont_use_cells

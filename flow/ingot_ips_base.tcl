@@ -41,5 +41,13 @@ set async_inputs {rst_n ring_rst_n}
 set place_density      0.66
 set setup_margin_ps    0
 
+# Nets above this fanout get a buffer tree by location before repair
+set tree_threshold     100
+set tree_fanout        24
+set tree_buffer        BUFx6f_ASAP7_75t_L
+
 # Share of violating endpoints that repair works on, worst first
 set repair_tns_percent 20
+
+# Routing resources held back on every layer in the congestion estimate
+set route_adjustment   0.25

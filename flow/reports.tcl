@@ -51,7 +51,9 @@ proc report_stage {stage} {
   if {[sta::network_is_linked] && [llength [all_clocks]]} {
     dict set figures setup_wns_ps [format %.1f [sta::worst_slack -max -corner slow]]
     dict set figures setup_tns_ps [format %.1f [sta::total_negative_slack -max -corner slow]]
-    dict set figures hold_wns_ps  [format %.1f [sta::worst_slack -min -corner fast]]
+    if {[sta::find_scene fast] ne "NULL"} {
+      dict set figures hold_wns_ps [format %.1f [sta::worst_slack -min -corner fast]]
+    }
   }
 
   set channel [open $reports/$stage.figures w]
@@ -64,7 +66,9 @@ proc report_stage {stage} {
   if {[dict exists $figures setup_wns_ps]} {
     report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports/$stage.setup_paths.rpt
     report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} >> $reports/$stage.setup_paths.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports/$stage.hold_paths.rpt
+    if {[sta::find_scene fast] ne "NULL"} {
+      report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports/$stage.hold_paths.rpt
+    }
   }
   return $figures
 }

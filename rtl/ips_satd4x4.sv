@@ -32,8 +32,8 @@ module ips_satd4x4 (
   // Stage 1: residual and first row butterfly
   // ---------------------------------------------------------------------------
 
-  logic signed [8:0]  residual [4][4];
-  logic signed [9:0]  row_pair [4][4];
+  logic signed [8:0] residual [4][4];
+  logic signed [9:0] row_pair [4][4];
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
@@ -54,11 +54,17 @@ module ips_satd4x4 (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: second row butterfly and first column butterfly
+  // Stage 2: second row butterfly, first column butterfly and magnitude
   // ---------------------------------------------------------------------------
 
+  // The last column butterfly is never formed. With a and b the two inputs of
+  // one of its pairs, |a+b| + |a-b| = 2*max(|a|,|b|), so the SATD is the sum
+  // of the eight pair maxima and needs no rounding. |a| is kept as a XOR sign,
+  // one short for a negative a, and the maximum adds the right sign back.
   logic signed [10:0] row_done [4][4];
   logic signed [11:0] column_pair [4][4];
+  logic        [10:0] magnitude [4][4];
+  logic        [3:0]  negative [4];
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
@@ -67,75 +73,75 @@ module ips_satd4x4 (
       row_done[row][2] = row_pair[row][0] - row_pair[row][2];
       row_done[row][3] = row_pair[row][1] - row_pair[row][3];
     end
-  end
-
-  always_ff @(posedge clk) begin
     for (int column = 0; column < 4; column++) begin
-      column_pair[0][column] <= row_done[0][column] + row_done[1][column];
-      column_pair[1][column] <= row_done[0][column] - row_done[1][column];
-      column_pair[2][column] <= row_done[2][column] + row_done[3][column];
-      column_pair[3][column] <= row_done[2][column] - row_done[3][column];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 3: second column butterfly and magnitude
-  // ---------------------------------------------------------------------------
-
-  // |c| is kept as c XOR sign, which is one short for a negative c, and the
-  // count of negative coefficients is added back in the last stage. A
-  // coefficient never exceeds 16 * 255 in magnitude, so 12 bits hold it.
-  logic signed [12:0] coefficient [4][4];
-  logic        [11:0] magnitude [16];
-  logic        [15:0] negative;
-  logic        [4:0]  negative_count;
-
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      coefficient[0][column] = column_pair[0][column] + column_pair[2][column];
-      coefficient[1][column] = column_pair[1][column] + column_pair[3][column];
-      coefficient[2][column] = column_pair[0][column] - column_pair[2][column];
-      coefficient[3][column] = column_pair[1][column] - column_pair[3][column];
+      column_pair[0][column] = row_done[0][column] + row_done[1][column];
+      column_pair[1][column] = row_done[0][column] - row_done[1][column];
+      column_pair[2][column] = row_done[2][column] + row_done[3][column];
+      column_pair[3][column] = row_done[2][column] - row_done[3][column];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 4; row++) begin
+    for (int pair = 0; pair < 4; pair++) begin
       for (int column = 0; column < 4; column++) begin
-        magnitude[4*row+column] <= 12'(coefficient[row][column]) ^ {12{coefficient[row][column][12]}};
-        negative[4*row+column]  <= coefficient[row][column][12];
+        magnitude[pair][column] <= 11'(column_pair[pair][column]) ^ {11{column_pair[pair][column][11]}};
+        negative[pair][column]  <= column_pair[pair][column][11];
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: sums of four
+  // Stage 3: pair maxima, summed by column
   // ---------------------------------------------------------------------------
 
-  logic [13:0] quarter_sum [4];
+  // Pairs are (column_pair 0, 2) and (1, 3) of each column
+  logic [11:0] column_sum [4];
+  logic [7:0]  correction;
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 4; group++) begin
-      quarter_sum[group] <= 14'(magnitude[4*group])   + 14'(magnitude[4*group+1])
-                          + 14'(magnitude[4*group+2]) + 14'(magnitude[4*group+3]);
+    for (int column = 0; column < 4; column++) begin
+      logic [10:0] larger [2];
+      for (int pair = 0; pair < 2; pair++) begin
+        logic [10:0] first;
+        logic [10:0] second;
+        logic        greater;
+        logic        equal;
+        first   = magnitude[pair][column];
+        second  = magnitude[pair+2][column];
+        greater = first > second;
+        equal   = first == second;
+        larger[pair] = greater ? first : second;
+        if (equal) begin
+          correction[2*column+pair] <= negative[pair][column] | negative[pair+2][column];
+        end else if (greater) begin
+          correction[2*column+pair] <= negative[pair][column];
+        end else begin
+          correction[2*column+pair] <= negative[pair+2][column];
+        end
+      end
+      column_sum[column] <= 12'(larger[0]) + 12'(larger[1]);
     end
-    negative_count <= 5'(negative[0])  + 5'(negative[1])  + 5'(negative[2])  + 5'(negative[3])
-                    + 5'(negative[4])  + 5'(negative[5])  + 5'(negative[6])  + 5'(negative[7])
-                    + 5'(negative[8])  + 5'(negative[9])  + 5'(negative[10]) + 5'(negative[11])
-                    + 5'(negative[12]) + 5'(negative[13]) + 5'(negative[14]) + 5'(negative[15]);
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 5: total and rounding halve
+  // Stage 4: total
   // ---------------------------------------------------------------------------
 
-  // The total is at most 16,320 (spec bound), so 14 bits hold it
-  logic [13:0] total;
-
-  assign total = quarter_sum[0] + quarter_sum[1] + quarter_sum[2] + quarter_sum[3] + 14'(negative_count);
+  // The total is at most 8,160 (spec bound), so 13 bits hold it
+  logic [12:0] total;
 
   always_ff @(posedge clk) begin
-    satd <= 13'((total + 14'd1) >> 1);
+    total <= 13'(column_sum[0]) + 13'(column_sum[1]) + 13'(column_sum[2]) + 13'(column_sum[3])
+           + 13'(correction[0]) + 13'(correction[1]) + 13'(correction[2]) + 13'(correction[3])
+           + 13'(correction[4]) + 13'(correction[5]) + 13'(correction[6]) + 13'(correction[7]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: output register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    satd <= total;
   end
 
 endmodule

@@ -14,11 +14,11 @@ unit-ips_satd4x4:
 	cd tests/unit/ips_satd4x4 && vvp -n $(abspath $(SATD_UNIT_DIR))/sim | tee $(abspath $(SATD_UNIT_DIR))/run.log
 	grep -q "^[0-9]* passed, 0 failed" $(SATD_UNIT_DIR)/run.log
 
-# The bench must catch a wrong sign in the last column butterfly
+# The bench must catch a wrong sign in the first column butterfly
 .PHONY: unit-ips_satd4x4-broken
 unit-ips_satd4x4-broken:
 	mkdir -p $(SATD_UNIT_DIR)
-	sed 's/column_pair\[1\]\[column\] - column_pair\[3\]\[column\]/column_pair[1][column] + column_pair[3][column]/' \
+	sed 's/row_done\[2\]\[column\] - row_done\[3\]\[column\]/row_done[2][column] + row_done[3][column]/' \
 	  rtl/ips_satd4x4.sv > $(SATD_UNIT_DIR)/broken.sv
 	! cmp -s rtl/ips_satd4x4.sv $(SATD_UNIT_DIR)/broken.sv
 	iverilog -g2012 -o $(SATD_UNIT_DIR)/broken $(SATD_UNIT_BENCH) $(SATD_UNIT_DIR)/broken.sv

@@ -19,6 +19,8 @@
     "rtl/ips_engine_predict.sv",
     "rtl/ips_engine_cost.sv",
     "rtl/ips_depth_engine.sv",
+    "rtl/ips_search_store.sv",
+    "rtl/ips_search_engines.sv",
     "rtl/ips_compare_tree.sv",
     "rtl/ips_ctu_control.sv",
     "rtl/ips_repair_walk.sv",

@@ -286,10 +286,9 @@ module ingot_ips #(
   logic [5:0]   cost32_write_address;
   logic [255:0] cost32_write_data;
 
-  ips_depth_engine #(
-    .LOG2_SIZE (3),
-    .LANES     (LANES)
-  ) u_engine8 (
+  ips_search_engines #(
+    .LANES (LANES)
+  ) u_search (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
@@ -302,54 +301,10 @@ module ingot_ips #(
     .item_mode       (item_mode),
     .item_half       (item_half),
     .item_tile_data  (item_tile_data),
-    .cost_write      (cost8_write),
-    .cost_address    (cost8_write_address),
-    .cost_data       (cost8_write_data),
-    .busy            (engine_busy[0])
-  );
-
-  ips_depth_engine #(
-    .LOG2_SIZE (4),
-    .LANES     (LANES)
-  ) u_engine16 (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
-    .ctx             (search_ctx),
-    .item_valid      (item_valid),
-    .item_line       (item_line),
-    .item_line_index (item_line_index),
-    .item_line_data  (item_line_data),
-    .item_tile       (item_tile),
-    .item_mode       (item_mode),
-    .item_half       (item_half),
-    .item_tile_data  (item_tile_data),
-    .cost_write      (cost16_write),
-    .cost_address    (cost16_write_address),
-    .cost_data       (cost16_write_data),
-    .busy            (engine_busy[1])
-  );
-
-  ips_depth_engine #(
-    .LOG2_SIZE (5),
-    .LANES     (LANES)
-  ) u_engine32 (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
-    .ctx             (search_ctx),
-    .item_valid      (item_valid),
-    .item_line       (item_line),
-    .item_line_index (item_line_index),
-    .item_line_data  (item_line_data),
-    .item_tile       (item_tile),
-    .item_mode       (item_mode),
-    .item_half       (item_half),
-    .item_tile_data  (item_tile_data),
-    .cost_write      (cost32_write),
-    .cost_address    (cost32_write_address),
-    .cost_data       (cost32_write_data),
-    .busy            (engine_busy[2])
+    .cost_write      ({cost32_write, cost16_write, cost8_write}),
+    .cost_address    ({cost32_write_address, cost16_write_address, cost8_write_address}),
+    .cost_data       ({cost32_write_data, cost16_write_data, cost8_write_data}),
+    .busy            (engine_busy)
   );
 
   logic         cost8_read;

@@ -4,6 +4,7 @@
 
 module ips_engine_cost #(
   parameter int LOG2_SIZE   = 3,
+  parameter int LANES       = 16,
   parameter int SATD_STAGES = 5
 ) (
   input  logic         clk,
@@ -25,8 +26,19 @@ module ips_engine_cost #(
   output logic         busy
 );
 
-  localparam int UNIT_BITS   = 2 * (6 - LOG2_SIZE);
-  localparam bit WHOLE_CTU   = (LOG2_SIZE == 5);
+  localparam int UNIT_BITS = 2 * (6 - LOG2_SIZE);
+  localparam bit WHOLE_CTU = (LOG2_SIZE == 5);
+  // A unit of N^2/16 tiles costs at most 8,160 a tile, and the 64x64 unit
+  // four times a 32x32 one
+  localparam int SUM_BITS  = 13 + 2 * (LOG2_SIZE - 2);
+  localparam int CTU_BITS  = SUM_BITS + 2;
+  localparam int J_BITS    = (WHOLE_CTU ? CTU_BITS : SUM_BITS) + 1;
+
+  // Modes arrive as 18, 10, 26, 2, 34, planar, DC. After the seventh the
+  // ring holds arrival a at position 6-a. POSITION gives that position for
+  // each mode index of the cost word, INDEX the mode index of each arrival.
+  localparam int POSITION [7] = '{1, 0, 3, 5, 6, 4, 2};
+  localparam logic [2:0] INDEX [7] = '{3'd4, 3'd3, 3'd5, 3'd2, 3'd6, 3'd0, 3'd1};
 
   // ---------------------------------------------------------------------------
   // Tags alongside the SATD pipeline
@@ -60,16 +72,15 @@ module ips_engine_cost #(
   // Unit accumulators
   // ---------------------------------------------------------------------------
 
-  // Tile costs arrive in mode order 0..6 for every tile, so the seven sums
-  // rotate through a ring and the sum of the arriving mode is always last
-  logic [23:0] unit_sum [7];
-  logic [23:0] unit_sum_next;
-  logic        finished_valid;
-  logic [2:0]  finished_mode;
+  // Tile costs arrive in the same mode order for every tile, so the seven
+  // sums rotate through a ring and the sum of the arriving mode is always last
+  logic [6:0][SUM_BITS-1:0] unit_sum;
+  logic [SUM_BITS-1:0]      unit_sum_next;
+  logic                     sum_clk;
+  logic                     finished_valid;
+  logic [2:0]               finished_mode;
 
-  assign unit_sum_next = (tag_first[SATD_STAGES-1] ? 24'd0 : unit_sum[6]) + 24'(satd);
-
-  logic sum_clk;
+  assign unit_sum_next = (tag_first[SATD_STAGES-1] ? '0 : unit_sum[6]) + SUM_BITS'(satd);
 
   ips_clock_gate u_sum_gate (
     .clk       (clk),
@@ -79,10 +90,7 @@ module ips_engine_cost #(
   );
 
   always_ff @(posedge sum_clk) begin
-    unit_sum[0] <= unit_sum_next;
-    for (int mode = 1; mode < 7; mode++) begin
-      unit_sum[mode] <= unit_sum[mode-1];
-    end
+    unit_sum <= {unit_sum[5:0], unit_sum_next};
   end
 
   always_ff @(posedge clk) begin
@@ -103,15 +111,15 @@ module ips_engine_cost #(
 
   logic                 pass_active;
   logic [2:0]           pass_mode;
-  logic [23:0]          replay_cost;
+  logic [J_BITS-2:0]    replay_cost;
   logic                 candidate_valid;
-  logic [23:0]          candidate_cost;
+  logic [J_BITS-2:0]    candidate_cost;
   logic [2:0]           candidate_mode;
   logic [UNIT_BITS-1:0] unit_count;
   logic                 unit_done;
 
   assign candidate_valid = finished_valid || pass_active;
-  assign candidate_cost  = pass_active ? replay_cost : unit_sum[0];
+  assign candidate_cost  = pass_active ? replay_cost : (J_BITS-1)'(unit_sum[0]);
   assign candidate_mode  = pass_active ? pass_mode : finished_mode;
   assign unit_done       = finished_valid && (finished_mode == 3'd6);
 
@@ -125,10 +133,10 @@ module ips_engine_cost #(
 
   // The rate of the next candidate is looked up a cycle early, to keep the
   // mode decode out of the compare path
-  function automatic logic [11:0] mode_rate(input logic [2:0] mode);
-    case (mode)
-      3'd0:    return rate_planar;
-      3'd1:    return rate_dc;
+  function automatic logic [11:0] mode_rate(input logic [2:0] arrival);
+    case (arrival)
+      3'd5:    return rate_planar;
+      3'd6:    return rate_dc;
       default: return rate_angular;
     endcase
   endfunction
@@ -140,7 +148,7 @@ module ips_engine_cost #(
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      candidate_rate <= rate_planar;
+      candidate_rate <= mode_rate(3'd0);
     end else if (pass_active) begin
       candidate_rate <= mode_rate(pass_mode + 3'd1);
     end else begin
@@ -150,10 +158,12 @@ module ips_engine_cost #(
 
   // 64x64 sums: the 32x32 engine adds the four unit costs mode by mode, then
   // replays the seven sums through the candidate path after the last unit
-  if (WHOLE_CTU) begin : g_whole_ctu
-    logic [23:0] ctu_sum [7];
+  logic [6:0][CTU_BITS-1:0] ctu_sum;
 
-    assign replay_cost = ctu_sum[6];
+  if (WHOLE_CTU) begin : g_whole_ctu
+    logic ctu_sum_clk;
+
+    assign replay_cost = (J_BITS-1)'(ctu_sum[6]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -168,8 +178,6 @@ module ips_engine_cost #(
       end
     end
 
-    logic ctu_sum_clk;
-
     ips_clock_gate u_ctu_sum_gate (
       .clk       (clk),
       .enable    (finished_valid || pass_active || !rst_n),
@@ -179,69 +187,105 @@ module ips_engine_cost #(
 
     always_ff @(posedge ctu_sum_clk) begin
       if (pass_active) begin
-        ctu_sum[0] <= ctu_sum[6];
+        ctu_sum <= {ctu_sum[5:0], ctu_sum[6]};
       end else begin
-        ctu_sum[0] <= ((unit_count == '0) ? 24'd0 : ctu_sum[6]) + unit_sum[0];
-      end
-      for (int mode = 1; mode < 7; mode++) begin
-        ctu_sum[mode] <= ctu_sum[mode-1];
+        ctu_sum <= {ctu_sum[5:0], ((unit_count == '0) ? '0 : ctu_sum[6]) + CTU_BITS'(unit_sum[0])};
       end
     end
   end else begin : g_units_only
     assign pass_active = 1'b0;
     assign pass_mode   = 3'd0;
-    assign replay_cost = 24'd0;
+    assign replay_cost = '0;
+    assign ctu_sum     = '0;
   end
 
   // ---------------------------------------------------------------------------
-  // Best candidate and cost word
+  // Best candidate
   // ---------------------------------------------------------------------------
 
-  logic [23:0]  rated_cost;
-  logic [167:0] mode_costs;
-  logic [2:0]   best_index;
-  logic [23:0]  best_cost;
+  // Compare and replace in one cycle, ties to the lower mode index
+  logic [J_BITS-1:0] rated_cost;
+  logic [J_BITS-1:0] best_cost;
+  logic [2:0]        best_index;
+  logic [2:0]        candidate_index;
+  logic              best_clk;
 
-  assign rated_cost = candidate_cost + 24'(candidate_rate);
+  assign rated_cost      = J_BITS'(candidate_cost) + J_BITS'(candidate_rate);
+  assign candidate_index = INDEX[candidate_mode];
 
-  logic word_clk;
-
-  ips_clock_gate u_word_gate (
+  ips_clock_gate u_best_gate (
     .clk       (clk),
     .enable    (candidate_valid || !rst_n),
     .test_mode (test_mode),
-    .gated_clk (word_clk)
+    .gated_clk (best_clk)
   );
 
-  always_ff @(posedge word_clk) begin
-    mode_costs <= {candidate_cost, mode_costs[167:24]};
-  end
-
-  // Compare and replace in one cycle, ties to the lower index
-  always_ff @(posedge clk) begin
-    if (candidate_valid) begin
-      if (candidate_mode == 3'd0 || rated_cost < best_cost) begin
-        best_cost  <= rated_cost;
-        best_index <= candidate_mode;
-      end
+  always_ff @(posedge best_clk) begin
+    if (candidate_mode == 3'd0 || rated_cost < best_cost
+        || (rated_cost == best_cost && candidate_index < best_index)) begin
+      best_cost  <= rated_cost;
+      best_index <= candidate_index;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Cost word
+  // ---------------------------------------------------------------------------
+
+  logic       last_candidate;
+  logic       ctu_word;
+
+  assign last_candidate = candidate_valid && (candidate_mode == 3'd6);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cost_write <= 1'b0;
     end else begin
-      cost_write <= candidate_valid && (candidate_mode == 3'd6);
+      cost_write <= last_candidate;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (candidate_valid) begin
+    if (last_candidate) begin
       cost_address <= pass_active ? 6'd4 : 6'(unit_count);
+      ctu_word     <= pass_active;
     end
   end
 
-  assign cost_data = {60'd0, best_cost, 1'b0, best_index, mode_costs};
+  // At 8 lanes tile costs come at most every other cycle, so the ring still
+  // holds the seven unit costs when the word is written. At 16 lanes the next
+  // unit's first cost arrives at once, so the costs are kept a cycle longer.
+  logic [6:0][SUM_BITS-1:0] word_sum;
+
+  if (LANES == 8) begin : g_word_from_ring
+    assign word_sum = unit_sum;
+  end else begin : g_word_register
+    logic word_clk;
+
+    ips_clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (finished_valid && finished_mode == 3'd6)),
+      .test_mode (test_mode),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_sum <= unit_sum;
+    end
+  end
+
+  always_comb begin
+    cost_data = '0;
+    for (int index = 0; index < 7; index++) begin
+      if (ctu_word) begin
+        cost_data[24*index +: 24] = 24'(ctu_sum[POSITION[index]]);
+      end else begin
+        cost_data[24*index +: 24] = 24'(word_sum[POSITION[index]]);
+      end
+    end
+    cost_data[170:168] = best_index;
+    cost_data[195:172] = 24'(best_cost);
+  end
 
   assign busy = (|tag_valid) || finished_valid || pass_active || cost_write;
 

@@ -1,241 +1,219 @@
 // =============================================================================
-// ips_engine_reference.sv   Neighbour registers, reference window, DC sums
+// ips_engine_reference.sv   Reference fetch, substitution, window and DC
 // =============================================================================
 
 module ips_engine_reference #(
   parameter int LOG2_SIZE = 3,
   parameter int LANES     = 16
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              test_mode,
-  input  logic              item_valid,
-  input  logic              item_line,
-  input  logic [3:0]        item_line_index,
-  input  logic [63:0]       item_line_data,
-  input  logic [7:0]        item_tile,
-  input  logic [2:0]        item_mode,
-  input  logic              item_half,
-  input  logic [127:0]      item_tile_data,
-  input  logic [3:0]        inside_columns8,
-  input  logic [3:0]        inside_rows8,
-  input  logic              left_edge,
-  input  logic              top_edge,
-  input  logic [7:0]        ctu_corner,
-  output logic              out_valid,
-  output logic [2:0]        out_mode,
-  output logic              out_half,
-  output logic [LOG2_SIZE-3:0] out_tile_column,
-  output logic [LOG2_SIZE-3:0] out_tile_row,
-  output logic [1:0]        out_diagonal,
-  output logic              out_first_tile,
-  output logic              out_last_tile,
-  output logic [3:0][7:0]   out_a,
-  output logic [3:0][7:0]   out_b,
-  output logic [7:0]        out_corner,
-  output logic [7:0]        out_top_far,
-  output logic [7:0]        out_left_far,
-  output logic [10:0]       out_dc_sum [(1 << LOG2_SIZE)/4],
-  output logic [LANES*8-1:0] out_original,
-  output logic              busy
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_mode,
+  input  logic                         item_valid,
+  input  logic                         item_line,
+  input  logic [3:0]                   item_line_index,
+  input  logic [7:0]                   item_tile,
+  input  logic [3:0]                   item_phase,
+  // The 32x32 engine reads its neighbours from the store alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                  edge_bottom,
+  input  logic [31:0]                  edge_right,
+  input  logic                         segment_tile_valid,
+  input  logic [7:0]                   segment_tile,
+  input  logic [10:0]                  bottom_segment,
+  input  logic [10:0]                  right_segment,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]                   inside_columns8,
+  input  logic [3:0]                   inside_rows8,
+  input  logic                         left_edge,
+  input  logic                         top_edge,
+  input  logic [LANES/8-1:0][31:0]     parent_group,
+  input  logic [31:0]                  parent_zero_left,
+  input  logic [31:0]                  parent_zero_top,
+  input  logic [7:0]                   parent_corner,
+  input  logic [11:0][7:0]             parent_top_sample,
+  input  logic [11:0][7:0]             parent_left_sample,
+  input  logic [3:0][10:0]             parent_top_segment,
+  input  logic [3:0][10:0]             parent_left_segment,
+  output logic [LANES/8-1:0]           fetch_side,
+  output logic [LANES/8-1:0][4:0]      fetch_index,
+  output logic                         commit,
+  output logic [1:0]                   unit,
+  output logic [LANES/8-1:0][31:0]     out_group,
+  output logic [31:0]                  out_zero_left,
+  output logic [31:0]                  out_zero_top,
+  output logic [7:0]                   out_corner,
+  output logic [11:0][7:0]             out_top_sample,
+  output logic [11:0][7:0]             out_left_sample,
+  output logic [3:0][10:0]             out_top_segment,
+  output logic [3:0][10:0]             out_left_segment,
+  output logic                         window_valid,
+  output logic [3:0]                   window_phase,
+  output logic                         window_first_tile,
+  output logic                         window_last_tile,
+  output logic [((LANES == 8) ? 9 : 16)-1:0][7:0] window,
+  output logic [3:0][7:0]              left_latch,
+  output logic [3:0][7:0]              top_latch,
+  output logic                         busy
 );
 
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int SIZE        = 1 << LOG2_SIZE;
-  localparam int SPAN_BITS   = LOG2_SIZE - 2;
-  localparam int SPAN        = 1 << SPAN_BITS;
-  localparam int UNIT_BITS   = 6 - LOG2_SIZE;
-  localparam int UNITS_SIDE  = 1 << UNIT_BITS;
-  localparam int SEGMENTS    = SIZE / 8;
-  localparam int TOP_SAMPLES = 64 + SIZE;
-  localparam int TOP_GROUPS  = TOP_SAMPLES / 4;
-  localparam int DIAGONALS   = 2 * UNITS_SIDE - 3;
-  localparam int EDGE_UNITS  = UNITS_SIDE - 1;
+  localparam int  SIZE       = 1 << LOG2_SIZE;
+  localparam int  SPAN_BITS  = LOG2_SIZE - 2;
+  localparam int  SPAN       = 1 << SPAN_BITS;
+  localparam int  SEGMENTS   = SIZE / 8;
+  localparam int  UNITS_SIDE = 64 / SIZE;
+  localparam int  FETCHES    = LANES / 8;
+  localparam int  HALVES     = (LANES == 8) ? 2 : 1;
+  localparam int  PHASES     = 7 * HALVES;
+  localparam int  WIDTH      = (LANES == 8) ? 9 : 16;
+  localparam bit  ROOT       = (LOG2_SIZE == 5);
+  // Sample sets: offsets 0, 7, 8, 15, 16, 23, 24, 31, 32, 39, 47 and 55 of
+  // the row above and the column left. Each engine uses the first SAMPLES,
+  // and a child at the far half of its parent sees them shifted by SHIFT.
+  localparam int  SAMPLES    = (LOG2_SIZE == 3) ? 3 : (LOG2_SIZE == 4) ? 6 : 12;
+  localparam int  SHIFT      = (LOG2_SIZE == 3) ? 2 : 4;
+  localparam int  OFFSETS [12] = '{0, 7, 8, 15, 16, 23, 24, 31, 32, 39, 47, 55};
 
-  localparam logic [1:0] DIAGONAL_ZERO     = 2'd0;
-  localparam logic [1:0] DIAGONAL_POSITIVE = 2'd1;
-  localparam logic [1:0] DIAGONAL_NEGATIVE = 2'd2;
+  // Fetch phases. At 8 lanes each mode takes two items, and its first group
+  // is fetched in the item before, so mode 18 of a tile fetches in the last
+  // item of the previous tile (or the last line item for tile 0).
+  localparam logic [3:0] PHASE_B18    = 4'd0;
+  localparam logic [3:0] PHASE_LEFT   = 4'd1;
+  localparam logic [3:0] PHASE_TOP    = (LANES == 8) ? 4'd2 : 4'd1;
+  localparam logic [3:0] PHASE_A2     = 4'd5;
+  localparam logic [3:0] PHASE_B2     = (LANES == 8) ? 4'd6 : 4'd3;
+  localparam logic [3:0] PHASE_A34    = 4'd7;
+  localparam logic [3:0] PHASE_B34    = (LANES == 8) ? 4'd8 : 4'd4;
+  localparam logic [3:0] PHASE_PLANAR = (LANES == 8) ? 4'd10 : 4'd5;
+  localparam logic [3:0] PHASE_DC     = (LANES == 8) ? 4'd12 : 4'd6;
+
+  localparam logic [2:0] WINDOW_ZERO     = 3'd0;
+  localparam logic [2:0] WINDOW_NEGATIVE = 3'd1;
+  localparam logic [2:0] WINDOW_POSITIVE = 3'd2;
+  localparam logic [2:0] WINDOW_ALONG    = 3'd3;
 
   // ---------------------------------------------------------------------------
-  // Item decode
+  // Fetch plan of the item at the entry stage
   // ---------------------------------------------------------------------------
 
-  logic [3:0] tile_x;
-  logic [3:0] tile_y;
-  logic [2:0] unit_x;
-  logic [2:0] unit_y;
-  logic [2:0] inner_x;
-  logic [2:0] inner_y;
   logic       tile_item;
-  logic       tile_first_item;
-  logic       unit_first_tile;
-  logic       unit_last_tile;
-  logic       unit_last_item;
+  logic       next_tile;
+  logic [7:0] target_tile;
 
-  assign tile_x  = ips_pkg::tile_column(item_tile);
-  assign tile_y  = ips_pkg::tile_row(item_tile);
-  assign unit_x  = 3'(tile_x >> SPAN_BITS);
-  assign unit_y  = 3'(tile_y >> SPAN_BITS);
-  assign inner_x = 3'(tile_x & 4'(SPAN - 1));
-  assign inner_y = 3'(tile_y & 4'(SPAN - 1));
+  assign tile_item   = item_valid && !item_line;
+  assign next_tile   = (LANES == 8) && ((tile_item && item_phase == 4'(PHASES - 1))
+                    || (item_valid && item_line && item_line_index == 4'd11));
+  assign target_tile = item_line ? 8'd0 : item_tile + 8'(next_tile);
 
-  assign tile_item       = item_valid && !item_line;
-  assign tile_first_item = (item_mode == 3'd0) && !item_half;
-  assign unit_first_tile = (inner_x == 3'd0) && (inner_y == 3'd0);
-  assign unit_last_tile  = (inner_x == 3'(SPAN - 1)) && (inner_y == 3'(SPAN - 1));
-  assign unit_last_item  = tile_item && unit_last_tile && (item_mode == 3'd6)
-                        && (item_half || LANES == 16);
+  logic [3:0]           target_x;
+  logic [3:0]           target_y;
+  logic [2:0]           target_unit_x;
+  logic [2:0]           target_unit_y;
+  logic [SPAN_BITS-1:0] target_inner_x;
+  logic [SPAN_BITS-1:0] target_inner_y;
+  logic [1:0]           target_child;
+  logic [4:0]           diagonal;
+  logic [4:0]           sum_index;
 
-  // ---------------------------------------------------------------------------
-  // Neighbour registers
-  // ---------------------------------------------------------------------------
+  assign target_x       = ips_pkg::tile_column(target_tile);
+  assign target_y       = ips_pkg::tile_row(target_tile);
+  assign target_unit_x  = 3'(target_x >> SPAN_BITS);
+  assign target_unit_y  = 3'(target_y >> SPAN_BITS);
+  assign target_inner_x = target_x[SPAN_BITS-1:0];
+  assign target_inner_y = target_y[SPAN_BITS-1:0];
+  assign target_child   = {target_unit_y[0], target_unit_x[0]};
 
-  // top_row holds, per CTU column, the bottom row of the latest finished unit
-  // above it, or the row above the CTU before any unit there has finished.
-  // left_column holds the right column of the latest finished unit at each
-  // row, which at the CTU start is the previous CTU's right column.
-  logic [TOP_SAMPLES-1:0][7:0] top_row;
-  logic [63:0][7:0]            left_column;
-  logic [SIZE-1:0][7:0]        pending_bottom;
-  logic [SIZE-1:0][7:0]        pending_right;
-  logic [DIAGONALS-1:0][7:0]   diagonal_corner;
-  logic [EDGE_UNITS-1:0][7:0]  top_edge_corner;
-  logic [EDGE_UNITS-1:0][7:0]  left_edge_corner;
+  logic [SPAN_BITS-1:0] own_inner_x;
+  logic [SPAN_BITS-1:0] own_inner_y;
 
-  // Each bank of eight samples has its own clock gate, so the banks need no
-  // hold path. The gates are open in reset like the engine gate.
-  for (genvar segment = 0; segment < TOP_SAMPLES / 8; segment++) begin : g_top_bank
-    logic            bank_clk;
-    logic            bank_load;
-    logic            line_load;
-    logic [7:0][7:0] bank;
+  assign own_inner_x = SPAN_BITS'(ips_pkg::tile_column(item_tile));
+  assign own_inner_y = SPAN_BITS'(ips_pkg::tile_row(item_tile));
+  assign diagonal       = 5'(target_inner_x) - 5'(target_inner_y);
+  assign sum_index      = 5'(target_inner_x) + 5'(target_inner_y);
 
-    assign line_load = item_valid && item_line && (item_line_index == 4'(segment));
-    if (segment < 8) begin : g_inside
-      assign bank_load = !rst_n || line_load || (unit_last_item && unit_x == 3'(segment / SEGMENTS));
-    end else begin : g_beyond
-      assign bank_load = !rst_n || line_load;
-    end
+  logic in_a18;
+  logic in_b18;
+  logic in_left;
+  logic in_top;
+  logic in_a2;
+  logic in_b2;
+  logic in_a34;
+  logic in_b34;
 
-    ips_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (bank_load),
-      .test_mode (test_mode),
-      .gated_clk (bank_clk)
-    );
+  assign in_a18  = (LANES == 8) ? next_tile : (tile_item && item_phase == PHASE_B18);
+  assign in_b18  = tile_item && item_phase == PHASE_B18;
+  assign in_left = tile_item && item_phase == PHASE_LEFT;
+  assign in_top  = tile_item && item_phase == PHASE_TOP;
+  assign in_a2   = tile_item && item_phase == ((LANES == 8) ? PHASE_A2 : PHASE_B2);
+  assign in_b2   = tile_item && item_phase == PHASE_B2;
+  assign in_a34  = tile_item && item_phase == ((LANES == 8) ? PHASE_A34 : PHASE_B34);
+  assign in_b34  = tile_item && item_phase == PHASE_B34;
 
-    always_ff @(posedge bank_clk) begin
-      if (item_line || segment >= 8) begin
-        bank <= item_line_data;
+  // Logical group of each port: side (0 top, 1 left) and index from the
+  // unit's corner. The second port exists at 16 lanes only, where a mode
+  // fetches both of its groups in its own item.
+  logic [FETCHES-1:0]      plan_side;
+  logic [FETCHES-1:0][4:0] plan_index;
+  logic [2:0]              plan_window;
+
+  always_comb begin
+    logic       first_side;
+    logic [4:0] first_index;
+    logic       second_side;
+    logic [4:0] second_index;
+    first_side   = 1'b0;
+    first_index  = 5'd0;
+    second_side  = 1'b0;
+    second_index = 5'd0;
+    plan_window  = WINDOW_ALONG;
+    if (in_a18 || in_b18) begin
+      if (diagonal[4]) begin
+        first_side   = 1'b1;
+        first_index  = 5'd0 - diagonal - 5'd1;
+        second_side  = 1'b1;
+        second_index = 5'd0 - diagonal;
+        plan_window  = WINDOW_NEGATIVE;
+      end else if (diagonal != 5'd0) begin
+        first_index  = diagonal - 5'd1;
+        second_index = diagonal;
+        plan_window  = WINDOW_POSITIVE;
       end else begin
-        bank <= pending_bottom[(8 * segment) % SIZE +: 8];
+        first_side   = 1'b1;
+        plan_window  = WINDOW_ZERO;
       end
+    end else if (in_a2 || in_b2) begin
+      first_side   = 1'b1;
+      first_index  = sum_index;
+      second_side  = 1'b1;
+      second_index = sum_index + 5'd1;
+    end else if (in_a34 || in_b34) begin
+      first_index  = sum_index;
+      second_index = sum_index + 5'd1;
+    end else if (in_left) begin
+      first_side   = 1'b1;
+      first_index  = 5'(target_inner_y);
+      second_index = 5'(target_inner_x);
+    end else begin
+      first_index  = 5'(target_inner_x);
     end
-
-    assign top_row[8*segment +: 8] = bank;
-  end
-
-  for (genvar segment = 0; segment < 8; segment++) begin : g_left_bank
-    logic            bank_clk;
-    logic            bank_load;
-    logic [7:0][7:0] bank;
-
-    assign bank_load = !rst_n || (unit_last_item && unit_y == 3'(segment / SEGMENTS));
-
-    ips_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (bank_load),
-      .test_mode (test_mode),
-      .gated_clk (bank_clk)
-    );
-
-    always_ff @(posedge bank_clk) begin
-      bank <= pending_right[(8 * segment) % SIZE +: 8];
-    end
-
-    assign left_column[8*segment +: 8] = bank;
-  end
-
-  // A unit's own edges stay pending until its last item, because its later
-  // tiles still predict from the old neighbours. Each tile fills four samples.
-  for (genvar group = 0; group < SPAN; group++) begin : g_pending
-    logic            bottom_clk;
-    logic            right_clk;
-    logic            bottom_load;
-    logic            right_load;
-    logic [3:0][7:0] bottom;
-    logic [3:0][7:0] right;
-
-    assign bottom_load = !rst_n || (tile_item && tile_first_item
-                                 && inner_y == 3'(SPAN - 1) && inner_x == 3'(group));
-    assign right_load  = !rst_n || (tile_item && tile_first_item
-                                 && inner_x == 3'(SPAN - 1) && inner_y == 3'(group));
-
-    ips_clock_gate u_bottom_gate (
-      .clk       (clk),
-      .enable    (bottom_load),
-      .test_mode (test_mode),
-      .gated_clk (bottom_clk)
-    );
-
-    ips_clock_gate u_right_gate (
-      .clk       (clk),
-      .enable    (right_load),
-      .test_mode (test_mode),
-      .gated_clk (right_clk)
-    );
-
-    always_ff @(posedge bottom_clk) begin
-      bottom <= item_tile_data[127:96];
-    end
-
-    always_ff @(posedge right_clk) begin
-      for (int position = 0; position < 4; position++) begin
-        right[position] <= item_tile_data[8*(4*position+3) +: 8];
-      end
-    end
-
-    assign pending_bottom[4*group +: 4] = bottom;
-    assign pending_right[4*group +: 4]  = right;
-  end
-
-  // Corners of units at y = 0, from the above row
-  always_ff @(posedge clk) begin
-    if (item_valid && item_line) begin
-      for (int unit = 0; unit < EDGE_UNITS; unit++) begin
-        if (item_line_index == 4'((unit + 1) * SEGMENTS - 1)) begin
-          top_edge_corner[unit] <= item_line_data[63:56];
-        end
-      end
-    end
-  end
-
-  // The CTU's own units overwrite left_column[y-1] before unit (0, y) starts,
-  // so the left corners are copied at the CTU start
-  always_ff @(posedge clk) begin
-    if (item_valid && item_line && item_line_index == 4'd0) begin
-      for (int unit = 0; unit < EDGE_UNITS; unit++) begin
-        left_edge_corner[unit] <= left_column[(unit + 1) * SIZE - 1];
-      end
-    end
-  end
-
-  // Corner of the unit on the same diagonal, one unit down and right
-  always_ff @(posedge clk) begin
-    if (unit_last_item && unit_x < 3'(EDGE_UNITS) && unit_y < 3'(EDGE_UNITS)) begin
-      for (int diagonal = 0; diagonal < DIAGONALS; diagonal++) begin
-        if ({1'b0, unit_x} + 4'(EDGE_UNITS - 1) == {1'b0, unit_y} + 4'(diagonal)) begin
-          diagonal_corner[diagonal] <= pending_bottom[SIZE-1];
-        end
-      end
+    if (FETCHES == 2) begin
+      plan_side  = FETCHES'({second_side, first_side});
+      plan_index = (FETCHES*5)'({second_index, first_index});
+    end else if (in_b18 || in_b2 || in_b34) begin
+      plan_side  = FETCHES'(second_side);
+      plan_index = (FETCHES*5)'(second_index);
+    end else begin
+      plan_side  = FETCHES'(first_side);
+      plan_index = (FETCHES*5)'(first_index);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Availability
+  // Availability of the target unit
   // ---------------------------------------------------------------------------
 
   function automatic logic [5:0] z_index(input logic [2:0] x, input logic [2:0] y);
@@ -258,30 +236,31 @@ module ips_engine_reference #(
   logic [3:0] top_count8;
   logic       corner_available;
 
-  assign unit_x8 = 4'(unit_x * SEGMENTS);
-  assign unit_y8 = 4'(unit_y * SEGMENTS);
-
-  assign left_group = (unit_x != 3'd0) || !left_edge;
-  assign top_group  = (unit_y != 3'd0) || !top_edge;
+  assign unit_x8    = 4'(target_unit_x * SEGMENTS);
+  assign unit_y8    = 4'(target_unit_y * SEGMENTS);
+  assign left_group = (target_unit_x != 3'd0) || !left_edge;
+  assign top_group  = (target_unit_y != 3'd0) || !top_edge;
 
   always_comb begin
-    if (unit_x != 3'd0) begin
-      below_left_group = (unit_y != 3'(UNITS_SIDE - 1))
-                      && (z_index(unit_x - 3'd1, unit_y + 3'd1) < z_index(unit_x, unit_y));
+    if (target_unit_x != 3'd0) begin
+      below_left_group = (target_unit_y != 3'(UNITS_SIDE - 1))
+                      && (z_index(target_unit_x - 3'd1, target_unit_y + 3'd1)
+                          < z_index(target_unit_x, target_unit_y));
     end else begin
-      below_left_group = !left_edge && (unit_y != 3'(UNITS_SIDE - 1));
+      below_left_group = !left_edge && (target_unit_y != 3'(UNITS_SIDE - 1));
     end
-    if (unit_y != 3'd0) begin
-      above_right_group = (unit_x != 3'(UNITS_SIDE - 1))
-                       && (z_index(unit_x + 3'd1, unit_y - 3'd1) < z_index(unit_x, unit_y));
+    if (target_unit_y != 3'd0) begin
+      above_right_group = (target_unit_x != 3'(UNITS_SIDE - 1))
+                       && (z_index(target_unit_x + 3'd1, target_unit_y - 3'd1)
+                           < z_index(target_unit_x, target_unit_y));
     end else begin
       above_right_group = !top_edge;
     end
   end
 
   // Picture edges cut only at multiples of 8
-  assign left_column_inside = (unit_x == 3'd0) || (unit_x8 <= inside_columns8);
-  assign top_row_inside     = (unit_y == 3'd0) || (unit_y8 <= inside_rows8);
+  assign left_column_inside = (target_unit_x == 3'd0) || (unit_x8 <= inside_columns8);
+  assign top_row_inside     = (target_unit_y == 3'd0) || (unit_y8 <= inside_rows8);
   assign rows8              = (inside_rows8 > unit_y8) ? inside_rows8 - unit_y8 : 4'd0;
   assign columns8           = (inside_columns8 > unit_x8) ? inside_columns8 - unit_x8 : 4'd0;
   assign left_limit8        = below_left_group ? 4'(2 * SEGMENTS) : 4'(SEGMENTS);
@@ -303,276 +282,770 @@ module ips_engine_reference #(
   assign corner_available = left_group && top_group && left_column_inside && top_row_inside;
 
   // ---------------------------------------------------------------------------
-  // Unit edges: top(0..N-1) and left(0..N-1)
+  // Address stage registers
   // ---------------------------------------------------------------------------
 
-  logic [SIZE-1:0][7:0] unit_top;
-  logic [SIZE-1:0][7:0] unit_left;
+  logic                      address_valid;
+  logic [3:0]                address_phase;
+  logic                      address_left;
+  logic                      address_top;
+  logic                      address_a;
+  logic                      address_b;
+  logic                      address_planar;
+  logic                      address_dc;
+  logic [2:0]                address_window;
+  logic [FETCHES-1:0]        address_side;
+  logic [FETCHES-1:0][4:0]   address_index;
+  logic [1:0]                address_child;
+  logic [SPAN_BITS-1:0]      address_inner_x;
+  logic [SPAN_BITS-1:0]      address_inner_y;
+  logic [3:0]                address_top_count8;
+  logic [3:0]                address_left_count8;
+  logic                      address_corner_available;
+  logic                      address_first_tile;
+  logic                      address_last_tile;
+  logic [FETCHES-1:0][4:0]   address_store_index;
 
-  assign unit_top  = top_row[SIZE * unit_x +: SIZE];
-  assign unit_left = left_column[SIZE * unit_y +: SIZE];
-
-  // ---------------------------------------------------------------------------
-  // Corner and substitution values
-  // ---------------------------------------------------------------------------
-
-  logic [7:0] corner_sample;
-  logic [2:0] left_last_segment;
-  logic [3:0] top_last_segment;
-  logic [7:0] left_last;
-  logic [7:0] top_last;
-  logic [7:0] left_first;
-  logic [7:0] top_first;
-  logic [7:0] left_fill;
-  logic [7:0] top_fill;
-  logic [7:0] corner_fill;
-
-  logic [3:0] diagonal_index;
-
-  assign diagonal_index = {1'b0, unit_x} + 4'(EDGE_UNITS - 1) - {1'b0, unit_y};
-
-  always_comb begin
-    if (unit_x != 3'd0 && unit_y != 3'd0) begin
-      corner_sample = diagonal_corner[diagonal_index];
-    end else if (unit_x != 3'd0) begin
-      corner_sample = top_edge_corner[unit_x - 3'd1];
-    end else if (unit_y != 3'd0) begin
-      corner_sample = left_edge_corner[unit_y - 3'd1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_valid <= 1'b0;
     end else begin
-      corner_sample = ctu_corner;
+      address_valid <= tile_item;
     end
   end
 
-  assign left_last_segment = 3'(unit_y8 + left_count8 - 4'd1);
-  assign top_last_segment  = unit_x8 + top_count8 - 4'd1;
-  assign left_last         = left_column[{left_last_segment, 3'b111}];
-  assign top_last          = top_row[{top_last_segment, 3'b111}];
-  assign top_first         = unit_top[0];
-  assign left_first        = unit_left[0];
+  always_ff @(posedge clk) begin
+    address_phase            <= item_phase;
+    address_left             <= in_left;
+    address_top              <= in_top;
+    address_a                <= in_a18 || in_a2 || in_a34;
+    address_b                <= in_b18 || in_b2 || in_b34;
+    address_planar           <= tile_item && (item_phase == PHASE_PLANAR || item_phase == PHASE_PLANAR + 4'(HALVES - 1));
+    address_dc               <= tile_item && item_phase == PHASE_PLANAR;
+    address_window           <= plan_window;
+    address_side             <= plan_side;
+    address_index            <= plan_index;
+    address_child            <= target_child;
+    address_inner_x          <= target_inner_x;
+    address_inner_y          <= target_inner_y;
+    address_top_count8       <= top_count8;
+    address_left_count8      <= left_count8;
+    address_corner_available <= corner_available;
+    address_first_tile       <= (own_inner_x == '0) && (own_inner_y == '0);
+    address_last_tile        <= (own_inner_x == '1) && (own_inner_y == '1);
+    for (int port = 0; port < FETCHES; port++) begin
+      address_store_index[port] <= plan_side[port] ? 5'({target_unit_y[0], 3'b000}) + plan_index[port]
+                                                   : 5'({target_unit_x[0], 3'b000}) + plan_index[port];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sibling registers
+  // ---------------------------------------------------------------------------
+
+  // A unit below or right of a sibling in the same parent takes that
+  // sibling's bottom row or right column, which the parent never held.
+  // first_bottom is the bottom row of the first child, second_bottom that of
+  // the second, and right the right column of the first child and then of
+  // the third. Each entry is written by the tile that ends it.
+  logic [SPAN-1:0][31:0]     first_bottom;
+  logic [SPAN-1:0][31:0]     second_bottom;
+  logic [SPAN-1:0][31:0]     right;
+  logic [SEGMENTS-1:0][10:0] first_bottom_segment;
+  logic [SEGMENTS-1:0][10:0] second_bottom_segment;
+  logic [SEGMENTS-1:0][10:0] right_segment_sum;
+
+  if (!ROOT) begin : g_siblings
+    logic [SPAN_BITS:0]   tile_x;
+    logic [SPAN_BITS:0]   tile_y;
+    logic [SPAN_BITS-1:0] inner_x;
+    logic [SPAN_BITS-1:0] inner_y;
+    logic [1:0]           child;
+    logic                 edge_tile;
+
+    assign tile_x    = (SPAN_BITS + 1)'(ips_pkg::tile_column(item_tile));
+    assign tile_y    = (SPAN_BITS + 1)'(ips_pkg::tile_row(item_tile));
+    assign inner_x   = tile_x[SPAN_BITS-1:0];
+    assign inner_y   = tile_y[SPAN_BITS-1:0];
+    assign child     = {tile_y[SPAN_BITS], tile_x[SPAN_BITS]};
+    assign edge_tile = tile_item && item_phase == 4'd0;
+
+    for (genvar group = 0; group < SPAN; group++) begin : g_group
+      logic        first_clk;
+      logic        second_clk;
+      logic        right_clk;
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] column;
+
+      ips_clock_gate u_first_gate (
+        .clk       (clk),
+        .enable    (!rst_n || (edge_tile && child == 2'd0 && inner_y == '1 && inner_x == SPAN_BITS'(group))),
+        .test_mode (test_mode),
+        .gated_clk (first_clk)
+      );
+
+      ips_clock_gate u_second_gate (
+        .clk       (clk),
+        .enable    (!rst_n || (edge_tile && child == 2'd1 && inner_y == '1 && inner_x == SPAN_BITS'(group))),
+        .test_mode (test_mode),
+        .gated_clk (second_clk)
+      );
+
+      ips_clock_gate u_right_gate (
+        .clk       (clk),
+        .enable    (!rst_n || (edge_tile && !child[0] && inner_x == '1 && inner_y == SPAN_BITS'(group))),
+        .test_mode (test_mode),
+        .gated_clk (right_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first <= edge_bottom;
+      end
+
+      always_ff @(posedge second_clk) begin
+        second <= edge_bottom;
+      end
+
+      always_ff @(posedge right_clk) begin
+        column <= edge_right;
+      end
+
+      assign first_bottom[group]  = first;
+      assign second_bottom[group] = second;
+      assign right[group]         = column;
+    end
+
+    // Segment sums come a cycle after their tile
+    logic [SPAN_BITS:0]   segment_x;
+    logic [SPAN_BITS:0]   segment_y;
+    logic [SPAN_BITS-1:0] segment_inner_x;
+    logic [SPAN_BITS-1:0] segment_inner_y;
+    logic [1:0]           segment_child;
+
+    assign segment_x       = (SPAN_BITS + 1)'(ips_pkg::tile_column(segment_tile));
+    assign segment_y       = (SPAN_BITS + 1)'(ips_pkg::tile_row(segment_tile));
+    assign segment_inner_x = segment_x[SPAN_BITS-1:0];
+    assign segment_inner_y = segment_y[SPAN_BITS-1:0];
+    assign segment_child   = {segment_y[SPAN_BITS], segment_x[SPAN_BITS]};
+
+    for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
+      logic        first_clk;
+      logic        second_clk;
+      logic        right_clk;
+      logic [10:0] first;
+      logic [10:0] second;
+      logic [10:0] column;
+
+      ips_clock_gate u_first_gate (
+        .clk       (clk),
+        .enable    (!rst_n || (segment_tile_valid && segment_child == 2'd0 && segment_inner_y == '1
+                               && segment_inner_x == SPAN_BITS'(2 * segment + 1))),
+        .test_mode (test_mode),
+        .gated_clk (first_clk)
+      );
+
+      ips_clock_gate u_second_gate (
+        .clk       (clk),
+        .enable    (!rst_n || (segment_tile_valid && segment_child == 2'd1 && segment_inner_y == '1
+                               && segment_inner_x == SPAN_BITS'(2 * segment + 1))),
+        .test_mode (test_mode),
+        .gated_clk (second_clk)
+      );
+
+      ips_clock_gate u_right_gate (
+        .clk       (clk),
+        .enable    (!rst_n || (segment_tile_valid && !segment_child[0] && segment_inner_x == '1
+                               && segment_inner_y == SPAN_BITS'(2 * segment + 1))),
+        .test_mode (test_mode),
+        .gated_clk (right_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first <= bottom_segment;
+      end
+
+      always_ff @(posedge second_clk) begin
+        second <= bottom_segment;
+      end
+
+      always_ff @(posedge right_clk) begin
+        column <= right_segment;
+      end
+
+      assign first_bottom_segment[segment]  = first;
+      assign second_bottom_segment[segment] = second;
+      assign right_segment_sum[segment]     = column;
+    end
+  end else begin : g_no_siblings
+    assign first_bottom          = '0;
+    assign second_bottom         = '0;
+    assign right                 = '0;
+    assign first_bottom_segment  = '0;
+    assign second_bottom_segment = '0;
+    assign right_segment_sum     = '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resolution of the fetched groups
+  // ---------------------------------------------------------------------------
+
+  // A child takes a side from its parent when the side lies outside the
+  // parent (top for the first two children, left for the first and third),
+  // else from the sibling registers. Its group then equals the parent's
+  // group of the same fetch, because both were planned for the same tile.
+  logic [FETCHES-1:0][31:0] resolved;
+  logic                     top_from_parent;
+  logic                     left_from_parent;
+
+  assign top_from_parent  = ROOT || !address_child[1];
+  assign left_from_parent = ROOT || !address_child[0];
+
+  function automatic logic [31:0] sibling_group(input logic side, input logic [4:0] index,
+                                                 input logic child_x,
+                                                 input logic [SPAN-1:0][31:0] first,
+                                                 input logic [SPAN-1:0][31:0] second,
+                                                 input logic [SPAN-1:0][31:0] column);
+    logic [SPAN_BITS-1:0] inner;
+    inner = index[SPAN_BITS-1:0];
+    if (side) begin
+      return column[inner];
+    end else if (child_x || index[SPAN_BITS]) begin
+      return second[inner];
+    end else begin
+      return first[inner];
+    end
+  endfunction
+
+  always_comb begin
+    for (int port = 0; port < FETCHES; port++) begin
+      if (address_side[port] ? left_from_parent : top_from_parent) begin
+        resolved[port] = parent_group[port];
+      end else begin
+        resolved[port] = sibling_group(address_side[port], address_index[port], address_child[0],
+                                       first_bottom, second_bottom, right);
+      end
+    end
+  end
+
+  assign out_group = resolved;
+
+  // Store address and commit of the 32x32 engine. A unit's edges reach the
+  // store in its last tile, after its own last fetch and before the next
+  // unit's first one.
+  assign fetch_side  = address_side;
+  assign fetch_index = address_store_index;
+
+  assign commit = ROOT && address_valid && address_dc && address_last_tile;
+  assign unit   = address_child;
+
+  // ---------------------------------------------------------------------------
+  // Samples, corner and segments of the target unit
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [7:0] sibling_sample(input logic [SPAN-1:0][31:0] low,
+                                                 input logic [SPAN-1:0][31:0] high,
+                                                 input int offset);
+    if (offset < SIZE) begin
+      return low[offset / 4][8*(offset % 4) +: 8];
+    end else if (offset < 2 * SIZE) begin
+      return high[(offset - SIZE) / 4][8*(offset % 4) +: 8];
+    end else begin
+      return 8'd0;
+    end
+  endfunction
+
+  logic [11:0][7:0] top_sample;
+  logic [11:0][7:0] left_sample;
+  logic [7:0]       corner;
+
+  always_comb begin
+    top_sample  = '0;
+    left_sample = '0;
+    for (int index = 0; index < SAMPLES; index++) begin
+      if (ROOT || address_child == 2'd0) begin
+        top_sample[index]  = parent_top_sample[index];
+        left_sample[index] = parent_left_sample[index];
+      end else begin
+        if (address_child == 2'd1) begin
+          top_sample[index] = parent_top_sample[index + SHIFT];
+        end else if (address_child == 2'd2) begin
+          top_sample[index] = sibling_sample(first_bottom, second_bottom, OFFSETS[index]);
+        end else begin
+          top_sample[index] = sibling_sample(second_bottom, second_bottom, OFFSETS[index]);
+        end
+        if (address_child == 2'd2) begin
+          left_sample[index] = parent_left_sample[index + SHIFT];
+        end else begin
+          left_sample[index] = sibling_sample(right, right, OFFSETS[index]);
+        end
+      end
+    end
+  end
+
+  // The corner of the second and third child is the sample before their
+  // first top or left sample in the parent. The fourth child takes the first
+  // child's bottom-right sample.
+  always_comb begin
+    if (ROOT || address_child == 2'd0) begin
+      corner = parent_corner;
+    end else if (address_child == 2'd1) begin
+      corner = parent_top_sample[SHIFT - 1];
+    end else if (address_child == 2'd2) begin
+      corner = parent_left_sample[SHIFT - 1];
+    end else begin
+      corner = first_bottom[SPAN-1][31:24];
+    end
+  end
+
+  logic [3:0][10:0] top_segment;
+  logic [3:0][10:0] left_segment;
+
+  always_comb begin
+    top_segment  = '0;
+    left_segment = '0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (ROOT || !address_child[1]) begin
+        top_segment[segment] = parent_top_segment[segment + SEGMENTS * int'(address_child[0] && !ROOT)];
+      end else if (!address_child[0]) begin
+        top_segment[segment] = first_bottom_segment[segment];
+      end else begin
+        top_segment[segment] = second_bottom_segment[segment];
+      end
+      if (ROOT || !address_child[0]) begin
+        left_segment[segment] = parent_left_segment[segment + SEGMENTS * int'(address_child[1] && !ROOT)];
+      end else begin
+        left_segment[segment] = right_segment_sum[segment];
+      end
+    end
+  end
+
+  assign out_top_sample   = top_sample;
+  assign out_left_sample  = left_sample;
+  assign out_corner       = corner;
+  assign out_top_segment  = top_segment;
+  assign out_left_segment = left_segment;
+
+  // ---------------------------------------------------------------------------
+  // Substitution values
+  // ---------------------------------------------------------------------------
 
   // Missing samples take the nearest available one before them in scan order
   // (bottom-left up to the corner, then along the top), or the first
-  // available one when none precedes them
+  // available one when none precedes them. The picture edge and the
+  // availability rules cut only at multiples of 8, so the sample before a
+  // cut is always one of the sample set.
+  function automatic int cut_sample(input logic [3:0] count8);
+    return (count8 <= 4'd4) ? 2 * int'(count8) - 1 : int'(count8) + 4;
+  endfunction
+
+  logic [7:0] top_first;
+  logic [7:0] left_first;
+  logic [7:0] corner_fill;
+  logic [7:0] top_fill;
+  logic [7:0] left_fill;
+  logic       top_any;
+  logic       left_any;
+
+  assign top_any    = address_top_count8 != 4'd0;
+  assign left_any   = address_left_count8 != 4'd0;
+  assign top_first  = top_sample[0];
+  assign left_first = left_sample[0];
+
   always_comb begin
-    if (left_count8 != 4'd0) begin
-      left_fill = left_last;
-    end else if (corner_available) begin
-      left_fill = corner_sample;
-    end else if (top_count8 != 4'd0) begin
-      left_fill = top_first;
-    end else begin
-      left_fill = 8'd128;
-    end
-    if (top_count8 != 4'd0) begin
-      top_fill = top_last;
-    end else if (corner_available) begin
-      top_fill = corner_sample;
-    end else if (left_count8 != 4'd0) begin
-      top_fill = left_first;
-    end else begin
-      top_fill = 8'd128;
-    end
-    if (corner_available) begin
-      corner_fill = corner_sample;
-    end else if (left_count8 != 4'd0) begin
+    if (address_corner_available) begin
+      corner_fill = corner;
+    end else if (left_any) begin
       corner_fill = left_first;
-    end else if (top_count8 != 4'd0) begin
+    end else if (top_any) begin
       corner_fill = top_first;
     end else begin
       corner_fill = 8'd128;
     end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Window groups
-  // ---------------------------------------------------------------------------
-
-  // Each item reads two groups of four reference samples, numbered from the
-  // unit's corner outwards: left group g holds left(4g..4g+3) and top group g
-  // holds top(4g..4g+3).
-  logic [3:0] sum_index;
-  logic [3:0] difference;
-  logic [3:0] negated;
-  logic       diagonal_positive;
-  logic       diagonal_negative;
-  logic       top_a;
-  logic       top_b;
-  logic [3:0] group_a;
-  logic [3:0] group_b;
-
-  assign sum_index         = {1'b0, inner_x} + {1'b0, inner_y};
-  assign difference        = {1'b0, inner_x} - {1'b0, inner_y};
-  assign negated           = {1'b0, inner_y} - {1'b0, inner_x};
-  assign diagonal_positive = inner_x > inner_y;
-  assign diagonal_negative = inner_x < inner_y;
-
-  always_comb begin
-    top_a   = 1'b0;
-    top_b   = 1'b1;
-    group_a = {1'b0, inner_y};
-    group_b = {1'b0, inner_x};
-    case (item_mode)
-      3'd2: begin
-        top_b   = 1'b0;
-        group_a = sum_index;
-        group_b = sum_index + 4'd1;
-      end
-      3'd4: begin
-        if (diagonal_positive) begin
-          top_a   = 1'b1;
-          group_a = difference - 4'd1;
-          group_b = difference;
-        end else if (diagonal_negative) begin
-          top_b   = 1'b0;
-          group_a = negated - 4'd1;
-          group_b = negated;
-        end else begin
-          group_a = 4'd0;
-          group_b = 4'd0;
-        end
-      end
-      3'd6: begin
-        top_a   = 1'b1;
-        group_a = sum_index;
-        group_b = sum_index + 4'd1;
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  logic [4:0] left_base;
-  logic [4:0] top_base;
-  logic [3:0] left_index_a;
-  logic [3:0] left_index_b;
-  logic [4:0] top_index_a;
-  logic [4:0] top_index_b;
-  logic [3:0][7:0] group_samples_a;
-  logic [3:0][7:0] group_samples_b;
-  logic       available_a;
-  logic       available_b;
-  logic [3:0][7:0] window_a;
-  logic [3:0][7:0] window_b;
-
-  assign left_base    = 5'(unit_y * SPAN);
-  assign top_base     = 5'(unit_x * SPAN);
-  assign left_index_a = 4'(left_base + {1'b0, group_a});
-  assign left_index_b = 4'(left_base + {1'b0, group_b});
-  assign top_index_a  = top_base + {1'b0, group_a};
-  assign top_index_b  = top_base + {1'b0, group_b};
-
-  // Group muxes. An index past the CTU bottom only occurs for a group that
-  // is unavailable, so it may wrap.
-  logic [15:0][31:0]           left_groups;
-  logic [TOP_GROUPS-1:0][31:0] top_groups;
-
-  assign left_groups     = left_column;
-  assign top_groups      = top_row;
-  assign group_samples_a = top_a ? top_groups[top_index_a] : left_groups[left_index_a];
-  assign group_samples_b = top_b ? top_groups[top_index_b] : left_groups[left_index_b];
-
-  assign available_a = top_a ? ({1'b0, group_a} < {top_count8, 1'b0})
-                             : ({1'b0, group_a} < {left_count8, 1'b0});
-  assign available_b = top_b ? ({1'b0, group_b} < {top_count8, 1'b0})
-                             : ({1'b0, group_b} < {left_count8, 1'b0});
-
-  always_comb begin
-    for (int position = 0; position < 4; position++) begin
-      if (available_a) begin
-        window_a[position] = group_samples_a[position];
-      end else begin
-        window_a[position] = top_a ? top_fill : left_fill;
-      end
-      if (available_b) begin
-        window_b[position] = group_samples_b[position];
-      end else begin
-        window_b[position] = top_b ? top_fill : left_fill;
-      end
+    if (top_any) begin
+      top_fill = top_sample[cut_sample(address_top_count8)];
+    end else if (address_corner_available) begin
+      top_fill = corner;
+    end else if (left_any) begin
+      top_fill = left_first;
+    end else begin
+      top_fill = 8'd128;
+    end
+    if (left_any) begin
+      left_fill = left_sample[cut_sample(address_left_count8)];
+    end else if (address_corner_available) begin
+      left_fill = corner;
+    end else if (top_any) begin
+      left_fill = top_first;
+    end else begin
+      left_fill = 8'd128;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Planar far samples: top(N) and left(N)
-  // ---------------------------------------------------------------------------
-
-  logic [7:0] top_far;
-  logic [7:0] left_far;
-  logic [7:0] top_far_sample;
-  logic [7:0] left_far_sample;
-
-  assign top_far_sample  = top_row[SIZE * unit_x + SIZE];
-  assign left_far_sample = left_column[6'(SIZE * unit_y + SIZE)];
-
-  assign top_far  = (top_count8 > 4'(SEGMENTS)) ? top_far_sample : top_fill;
-  assign left_far = (left_count8 > 4'(SEGMENTS)) ? left_far_sample : left_fill;
-
-  // ---------------------------------------------------------------------------
-  // DC sums per 8-sample segment
-  // ---------------------------------------------------------------------------
-
-  function automatic logic [10:0] segment_total(input logic [7:0][7:0] samples);
-    logic [8:0]  pair [4];
-    logic [9:0]  quad [2];
-    for (int index = 0; index < 4; index++) begin
-      pair[index] = {1'b0, samples[2*index]} + {1'b0, samples[2*index+1]};
+  function automatic logic [31:0] substitute(input logic [31:0] group, input logic side,
+                                              input logic [4:0] index, input logic [3:0] top_count,
+                                              input logic [3:0] left_count, input logic [7:0] top_value,
+                                              input logic [7:0] left_value);
+    logic [4:0] limit;
+    limit = {side ? left_count : top_count, 1'b0};
+    if (index < limit) begin
+      return group;
+    end else begin
+      return {4{side ? left_value : top_value}};
     end
-    quad[0] = {1'b0, pair[0]} + {1'b0, pair[1]};
-    quad[1] = {1'b0, pair[2]} + {1'b0, pair[3]};
-    return {1'b0, quad[0]} + {1'b0, quad[1]};
   endfunction
 
-  logic [10:0] dc_sum [SIZE/4];
+  // ---------------------------------------------------------------------------
+  // Windows
+  // ---------------------------------------------------------------------------
+
+  // first_group holds the first group of a mode, fetched in the item before
+  // it at 8 lanes
+  logic [31:0]  first_raw;
+  logic [31:0]  second_raw;
+  logic         first_side;
+  logic [4:0]   first_index;
+  logic         second_side;
+  logic [4:0]   second_index;
+
+  if (FETCHES == 1) begin : g_first_register
+    logic        first_clk;
+    logic [31:0] first_group;
+    logic        held_side;
+    logic [4:0]  held_index;
+
+    ips_clock_gate u_first_gate (
+      .clk       (clk),
+      .enable    (!rst_n || address_a),
+      .test_mode (test_mode),
+      .gated_clk (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_group <= resolved[0];
+      held_side   <= address_side[0];
+      held_index  <= address_index[0];
+    end
+
+    assign first_raw    = first_group;
+    assign first_side   = held_side;
+    assign first_index  = held_index;
+    assign second_raw   = resolved[0];
+    assign second_side  = address_side[0];
+    assign second_index = address_index[0];
+  end else begin : g_first_port
+    assign first_raw    = resolved[0];
+    assign first_side   = address_side[0];
+    assign first_index  = address_index[0];
+    assign second_raw   = resolved[FETCHES-1];
+    assign second_side  = address_side[FETCHES-1];
+    assign second_index = address_index[FETCHES-1];
+  end
+
+  // Groups at zero diagonal: the left one comes in the first fetch for the
+  // 32x32 engine, from the parent's own zero window for a first child, and
+  // from the second fetch or the siblings otherwise
+  logic [31:0] zero_left;
+  logic [31:0] zero_top;
 
   always_comb begin
-    for (int segment = 0; segment < SEGMENTS; segment++) begin
-      if (4'(segment) < top_count8) begin
-        dc_sum[segment] = segment_total(unit_top[8*segment +: 8]);
-      end else begin
-        dc_sum[segment] = {top_fill, 3'b000};
-      end
-      if (4'(segment) < left_count8) begin
-        dc_sum[SEGMENTS + segment] = segment_total(unit_left[8*segment +: 8]);
-      end else begin
-        dc_sum[SEGMENTS + segment] = {left_fill, 3'b000};
+    if (ROOT) begin
+      zero_left = first_raw;
+      zero_top  = second_raw;
+    end else begin
+      case (address_child)
+        2'd0: begin
+          zero_left = parent_zero_left;
+          zero_top  = parent_zero_top;
+        end
+        2'd1: begin
+          zero_left = right[0];
+          zero_top  = parent_group[FETCHES-1];
+        end
+        2'd2: begin
+          zero_left = parent_group[FETCHES-1];
+          zero_top  = first_bottom[0];
+        end
+        default: begin
+          zero_left = right[0];
+          zero_top  = second_bottom[0];
+        end
+      endcase
+    end
+  end
+
+  assign out_zero_left = zero_left;
+  assign out_zero_top  = zero_top;
+
+  logic [31:0] first_value;
+  logic [31:0] second_value;
+  logic [31:0] zero_left_value;
+  logic [31:0] zero_top_value;
+  logic [7:0]  corner_value;
+
+  assign first_value     = substitute(first_raw, first_side, first_index, address_top_count8,
+                                      address_left_count8, top_fill, left_fill);
+  assign second_value    = substitute(second_raw, second_side, second_index, address_top_count8,
+                                      address_left_count8, top_fill, left_fill);
+  assign zero_left_value = left_any ? zero_left : {4{left_fill}};
+  assign zero_top_value  = top_any ? zero_top : {4{top_fill}};
+  assign corner_value    = address_corner_available ? corner : corner_fill;
+
+  // ---------------------------------------------------------------------------
+  // Planar bases
+  // ---------------------------------------------------------------------------
+
+  // Planar is the sum of H(i,j) = (N-1-i)*left(j) + (i+1)*top(N) and
+  // V(i,j) = (N-1-j)*top(i) + (j+1)*left(N), plus N, shifted by n+1. Each row
+  // takes H at the tile's first column and steps by top(N) - left(j), each
+  // column V at the item's first row and steps by left(N) - top(i). H and V
+  // never go negative and H + V + N stays below 2^(n+9), so the signed steps
+  // are added modulo that width.
+  localparam int PLANAR_BITS = LOG2_SIZE + 9;
+  localparam int ROWS        = LANES / 4;
+
+  logic [7:0]               top_far;
+  logic [7:0]               left_far;
+  logic [SPAN_BITS-1:0]     planar_x;
+  logic                     planar_half;
+  logic signed [8:0]        row_step [ROWS];
+  logic [PLANAR_BITS-1:0]   row_base [ROWS];
+  logic signed [8:0]        column_step [4];
+  logic [PLANAR_BITS-1:0]   column_base [4];
+  logic [1:0]               first_row;
+  logic [SPAN_BITS+1:0]     column_weight;
+  logic [SPAN_BITS+1:0]     row_weight;
+  logic [LOG2_SIZE-1:0]     column_rest;
+  logic [LOG2_SIZE-1:0]     row_rest;
+
+  function automatic logic [PLANAR_BITS-1:0] base_sum(
+    input logic [7:0]             sample,
+    input logic [LOG2_SIZE-1:0]   sample_weight,
+    input logic [7:0]             far,
+    input logic [SPAN_BITS+1:0]   far_weight,
+    input logic [PLANAR_BITS-1:0] offset
+  );
+    logic [PLANAR_BITS-1:0] total;
+    total = offset;
+    for (int bit_index = 0; bit_index < LOG2_SIZE; bit_index++) begin
+      total = total + (sample_weight[bit_index] ? PLANAR_BITS'(sample) << bit_index : '0);
+    end
+    for (int bit_index = 0; bit_index < SPAN_BITS + 2; bit_index++) begin
+      total = total + (far_weight[bit_index] ? PLANAR_BITS'(far) << bit_index : '0);
+    end
+    return total;
+  endfunction
+
+  // The planar item of the entry stage uses the latches of its own tile. The
+  // row weights of the second half wait in their own flops and replace those
+  // of the first half after its item, to keep a select out of the path.
+  logic                     next_half;
+  logic [SPAN_BITS+1:0]     row_weight_next;
+  logic [LOG2_SIZE-1:0]     row_rest_next;
+
+  always_ff @(posedge clk) begin
+    if (tile_item) begin
+      next_half <= (LANES == 8) && item_phase == PHASE_PLANAR;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_valid && address_left) begin
+      row_weight <= {address_inner_y, 2'b01};
+      row_rest   <= LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({address_inner_y, 2'b00});
+    end else if (LANES == 8 && tile_item && item_phase == PHASE_PLANAR) begin
+      row_weight <= row_weight_next;
+      row_rest   <= row_rest_next;
+    end
+  end
+
+  assign planar_half   = next_half;
+  assign first_row     = {planar_half, 1'b0};
+  assign column_weight = {planar_x, 2'b01};
+  assign column_rest   = LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({planar_x, 2'b00});
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      logic [7:0] left_sample_value;
+      left_sample_value = left_latch[first_row + 2'(row)];
+      row_step[row]     = $signed({1'b0, top_far}) - $signed({1'b0, left_sample_value});
+      row_base[row]     = base_sum(left_sample_value, column_rest, top_far, column_weight, '0);
+    end
+    for (int column = 0; column < 4; column++) begin
+      column_step[column] = $signed({1'b0, left_far}) - $signed({1'b0, top_latch[column]});
+      column_base[column] = base_sum(top_latch[column], row_rest, left_far, row_weight, PLANAR_BITS'(SIZE));
+    end
+  end
+
+  logic signed [8:0]      planar_row_step [ROWS];
+  logic [PLANAR_BITS-1:0] planar_row_base [ROWS];
+  logic signed [8:0]      planar_column_step [4];
+  logic [PLANAR_BITS-1:0] planar_column_base [4];
+  logic                   planar_clk;
+
+  ips_clock_gate u_planar_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (tile_item && (item_phase == PHASE_PLANAR
+                                         || item_phase == PHASE_PLANAR + 4'(HALVES - 1)))),
+    .test_mode (test_mode),
+    .gated_clk (planar_clk)
+  );
+
+  always_ff @(posedge planar_clk) begin
+    planar_row_step    <= row_step;
+    planar_row_base    <= row_base;
+    planar_column_step <= column_step;
+    planar_column_base <= column_base;
+  end
+
+  // Each sample is one sum of its row base, its column base and their steps,
+  // so that it maps to one carry-save tree and one carry chain
+  logic [ROWS*4-1:0][7:0] planar_sample;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        logic [PLANAR_BITS-1:0] row_step_value;
+        logic [PLANAR_BITS-1:0] column_step_value;
+        logic [PLANAR_BITS-1:0] total;
+        row_step_value    = PLANAR_BITS'(planar_row_step[row]);
+        column_step_value = PLANAR_BITS'(planar_column_step[column]);
+        total = planar_row_base[row] + planar_column_base[column]
+              + (column[0] ? row_step_value : '0) + (column[1] ? row_step_value << 1 : '0)
+              + (row[0] ? column_step_value : '0) + (row[1] ? column_step_value << 1 : '0);
+        planar_sample[4*row + column] = 8'(total >> (LOG2_SIZE + 1));
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Output registers
+  // DC
+  // ---------------------------------------------------------------------------
+
+  // Missing 8-sample segments count as eight copies of the fill value. The
+  // fills are taken a phase before the sum.
+  logic [7:0] dc;
+  logic [7:0] dc_top_fill;
+  logic [7:0] dc_left_fill;
+
+  always_ff @(posedge clk) begin
+    if (address_valid && address_phase == PHASE_PLANAR - 4'd1) begin
+      dc_top_fill  <= top_fill;
+      dc_left_fill <= left_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_valid && address_dc) begin
+      logic [15:0] total;
+      total = 16'(SIZE);
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        total = total + ((4'(segment) < address_top_count8) ? 16'(top_segment[segment])
+                                                            : 16'({dc_top_fill, 3'b000}));
+        total = total + ((4'(segment) < address_left_count8) ? 16'(left_segment[segment])
+                                                             : 16'({dc_left_fill, 3'b000}));
+      end
+      dc <= 8'(total >> (LOG2_SIZE + 1));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window and latch registers
+  // ---------------------------------------------------------------------------
+
+  logic window_clk;
+  logic window_load;
+  logic latch_clk;
+  logic latch_load;
+
+  assign window_load = !rst_n || (address_valid && (address_b || address_planar
+                                                    || address_phase == PHASE_DC));
+  assign latch_load  = !rst_n || (address_valid && (address_left || address_top));
+
+  ips_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_load),
+    .test_mode (test_mode),
+    .gated_clk (window_clk)
+  );
+
+  ips_clock_gate u_latch_gate (
+    .clk       (clk),
+    .enable    (latch_load),
+    .test_mode (test_mode),
+    .gated_clk (latch_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window <= '0;
+    if (address_planar) begin
+      window <= (WIDTH*8)'(planar_sample);
+    end else if (address_phase == PHASE_DC) begin
+      window <= {WIDTH{dc}};
+    end else begin
+      case (address_window)
+        WINDOW_ZERO: begin
+          for (int index = 0; index < 4; index++) begin
+            window[3 - index] <= zero_left_value[8*index +: 8];
+            window[5 + index] <= zero_top_value[8*index +: 8];
+          end
+          window[4] <= corner_value;
+        end
+        WINDOW_NEGATIVE: begin
+          for (int index = 0; index < 4; index++) begin
+            window[3 - index] <= second_value[8*index +: 8];
+            window[7 - index] <= first_value[8*index +: 8];
+          end
+        end
+        WINDOW_POSITIVE: begin
+          for (int index = 0; index < 4; index++) begin
+            window[1 + index] <= first_value[8*index +: 8];
+            window[5 + index] <= second_value[8*index +: 8];
+          end
+        end
+        default: begin
+          for (int index = 0; index < 4; index++) begin
+            window[index]     <= first_value[8*index +: 8];
+            window[4 + index] <= second_value[8*index +: 8];
+          end
+        end
+      endcase
+    end
+  end
+
+  // The left latch also takes the far samples and the tile position for planar
+  always_ff @(posedge latch_clk) begin
+    if (address_left) begin
+      left_latch <= (FETCHES == 2) ? first_value : second_value;
+      top_far    <= (address_top_count8 > 4'(SEGMENTS)) ? top_sample[2 * SEGMENTS] : top_fill;
+      left_far   <= (address_left_count8 > 4'(SEGMENTS)) ? left_sample[2 * SEGMENTS] : left_fill;
+      planar_x   <= address_inner_x;
+      row_weight_next <= {address_inner_y, 2'b11};
+      row_rest_next   <= LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({address_inner_y, 2'b10});
+    end
+    if (address_top) begin
+      top_latch <= second_value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Item tags to the predict stage
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      window_valid <= 1'b0;
     end else begin
-      out_valid <= tile_item;
+      window_valid <= address_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_mode        <= item_mode;
-    out_half        <= item_half;
-    out_tile_column <= inner_x[LOG2_SIZE-3:0];
-    out_tile_row    <= inner_y[LOG2_SIZE-3:0];
-    out_first_tile  <= unit_first_tile;
-    out_last_tile   <= unit_last_tile;
-    out_a           <= window_a;
-    out_b           <= window_b;
-    out_corner      <= corner_fill;
-    out_top_far     <= top_far;
-    out_left_far    <= left_far;
-    out_dc_sum      <= dc_sum;
-    out_original    <= (LANES*8)'(item_tile_data >> (64 * item_half));
-    if (diagonal_positive) begin
-      out_diagonal <= DIAGONAL_POSITIVE;
-    end else if (diagonal_negative) begin
-      out_diagonal <= DIAGONAL_NEGATIVE;
-    end else begin
-      out_diagonal <= DIAGONAL_ZERO;
-    end
+    window_phase      <= address_phase;
+    window_first_tile <= address_first_tile;
+    window_last_tile  <= address_last_tile;
   end
 
-  assign busy = out_valid;
+  assign busy = address_valid || address_a || window_valid;
 
 endmodule

@@ -1,5 +1,5 @@
 // =============================================================================
-// tb_ips_depth_engine.sv   Unit testbench of the three depth engines
+// tb_ips_depth_engine.sv   Unit testbench of the search engines
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -24,39 +24,36 @@ module tb_ips_depth_engine #(
   logic [127:0]       item_tile_data = '0;
 
   logic [2:0]         cost_write;
-  logic [5:0]         cost_address [3];
-  logic [255:0]       cost_data [3];
+  logic [2:0][5:0]    cost_address;
+  logic [2:0][255:0]  cost_data;
   logic [2:0]         busy;
 
   always #0.5 clk = ~clk;
 
   // ---------------------------------------------------------------------------
-  // Engines in lockstep
+  // Search block
   // ---------------------------------------------------------------------------
 
-  for (genvar engine = 0; engine < 3; engine++) begin : g_engine
-    ips_depth_engine #(
-      .LOG2_SIZE (engine + 3),
-      .LANES     (LANES)
-    ) u_engine (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .test_mode       (1'b0),
-      .ctx             (ctx),
-      .item_valid      (item_valid),
-      .item_line       (item_line),
-      .item_line_index (item_line_index),
-      .item_line_data  (item_line_data),
-      .item_tile       (item_tile),
-      .item_mode       (item_mode),
-      .item_half       (item_half),
-      .item_tile_data  (item_tile_data),
-      .cost_write      (cost_write[engine]),
-      .cost_address    (cost_address[engine]),
-      .cost_data       (cost_data[engine]),
-      .busy            (busy[engine])
-    );
-  end
+  ips_search_engines #(
+    .LANES (LANES)
+  ) u_search (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (1'b0),
+    .ctx             (ctx),
+    .item_valid      (item_valid),
+    .item_line       (item_line),
+    .item_line_index (item_line_index),
+    .item_line_data  (item_line_data),
+    .item_tile       (item_tile),
+    .item_mode       (item_mode),
+    .item_half       (item_half),
+    .item_tile_data  (item_tile_data),
+    .cost_write      (cost_write),
+    .cost_address    (cost_address),
+    .cost_data       (cost_data),
+    .busy            (busy)
+  );
 
   // ---------------------------------------------------------------------------
   // Vectors
@@ -109,9 +106,9 @@ module tb_ips_depth_engine #(
 
   // The engine clock gates must close in the long gaps, or the gaps test nothing
   always @(posedge clk) begin
-    if (!g_engine[0].u_engine.gate_enable) gated_cycles[0]++;
-    if (!g_engine[1].u_engine.gate_enable) gated_cycles[1]++;
-    if (!g_engine[2].u_engine.gate_enable) gated_cycles[2]++;
+    if (!u_search.g_engine[0].u_engine.gate_enable) gated_cycles[0]++;
+    if (!u_search.g_engine[1].u_engine.gate_enable) gated_cycles[1]++;
+    if (!u_search.g_engine[2].u_engine.gate_enable) gated_cycles[2]++;
   end
 
   always @(posedge clk) begin

@@ -242,12 +242,13 @@ The combination tree sums the 32x32 costs of a CTU into the 64x64 cost, mode
 by mode. Costs fit in 24 bits at every size (the 64x64 maximum is 2,088,960).
 
 Each engine keeps a best-candidate register. As the seven costs of a finished
-unit leave the accumulator, in index order, each is rated::
+unit leave the accumulator, each is rated::
 
     J(m) = cost(m) + lambda * bits(m)
 
-and replaces the best candidate only when it is strictly lower, so ties go to
-the lower index. In the base revision bits(m) is BITS_PLANAR for planar,
+and the register keeps the lowest J, ties going to the lower index. It
+compares and replaces in one cycle, so the costs of consecutive units stream
+back to back. In the base revision bits(m) is BITS_PLANAR for planar,
 BITS_DC for DC and BITS_ANGULAR for every angular mode (7.2). The 32x32
 engine does the same for the 64x64 unit.
 
@@ -447,10 +448,11 @@ Line store, corner         Bottom-row copy of CTU n-1 and the corner    The corn
                            of CTU n
 Line store port            Search reads, repair reads and copy writes   Fixed priority in that order. No request
                                                                         changes what another reads.
-Left column                CTU n's own tiles and CTU n-1's right        Each engine keeps the corners of the left
+Left column                CTU n's own tiles and CTU n-1's right        The search keeps the corners of the left
                            column, which CTU n still needs (sample      column in a second register set loaded at
-                           (63,31) before unit 32)                      the CTU start. The repair keeps one set of
-                                                                        neighbour registers for each CTU parity.
+                           (63,31) before unit 32)                      the CTU start. The repair reads CTU n-1's
+                                                                        edges from the other parity of the
+                                                                        reconstructed store.
 Cost banks                 Search of CTU n+1 and compare of CTU n       Bank chosen by CTU parity, never shared.
 Reconstructed store        Reconstructed writes of CTU n+1 and the      Different addresses. The copy reads in
                            bottom-row copy of CTU n                     cycles without a write.

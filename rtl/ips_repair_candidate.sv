@@ -102,82 +102,6 @@ module ips_repair_candidate
     endcase
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Main reference
-  // ---------------------------------------------------------------------------
-
-  // Entry p of the main reference holds ref[p-32]. The source of each entry
-  // is fixed per winner: top sample i is code i, left sample i is 64 + i.
-  localparam int POSITIONS     = 98;
-  localparam int SOURCE_CORNER = 128;
-  localparam int SOURCE_ZERO   = 129;
-  localparam int SOURCE_NONE   = -1;
-
-  function automatic int raw_source(input int slot, input int index, input int position);
-    int number;
-    int k;
-    int angle;
-    int main_side;
-    int other_side;
-    number = candidate_mode(slot, index);
-    if (number < 2) begin
-      return SOURCE_NONE;
-    end
-    k          = position - 32;
-    angle      = angle_of(number);
-    main_side  = (number >= 18) ? 0 : 64;
-    other_side = (number >= 18) ? 64 : 0;
-    if (k > 64) begin
-      return SOURCE_ZERO;
-    end
-    if (k > 0) begin
-      return main_side + k - 1;
-    end
-    if (k == 0) begin
-      return SOURCE_CORNER;
-    end
-    // Negative-angle extension, as far as a 32x32 block reaches
-    if (angle < -1 && -k <= -angle) begin
-      return other_side + (((-k) * (-inverse_of(angle)) + 128) >>> 8) - 1;
-    end
-    return SOURCE_NONE;
-  endfunction
-
-  // Entries that no winner uses take the source of another winner
-  function automatic int source_of(input int slot, input int index, input int position);
-    int source;
-    source = raw_source(slot, index, position);
-    if (source != SOURCE_NONE) begin
-      return source;
-    end
-    for (int other = 0; other < 7; other++) begin
-      if (raw_source(slot, other, position) != SOURCE_NONE) begin
-        return raw_source(slot, other, position);
-      end
-    end
-    return SOURCE_ZERO;
-  endfunction
-
-  function automatic bit first_user(input int slot, input int index, input int position);
-    for (int other = 0; other < index; other++) begin
-      if (source_of(slot, other, position) == source_of(slot, index, position)) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  function automatic logic [6:0] users(input int slot, input int index, input int position);
-    logic [6:0] mask;
-    mask = '0;
-    for (int other = 0; other < 7; other++) begin
-      if (source_of(slot, other, position) == source_of(slot, index, position)) begin
-        mask[other] = 1'b1;
-      end
-    end
-    return mask;
-  endfunction
-
   function automatic bit slot_has(input int slot, input int number);
     for (int index = 0; index < 7; index++) begin
       if (candidate_mode(slot, index) == number) begin
@@ -203,25 +127,42 @@ module ips_repair_candidate
     return step;
   endfunction
 
-  // N*sample + (4*x+1)*difference, added as carry-save rows. The difference
-  // is signed, the result lies in 0..8160.
-  function automatic logic [12:0] scaled_sum(input logic [7:0] sample, input logic [8:0] difference,
-                                             input logic [2:0] x, input logic [1:0] size);
+  // Carry-propagate add of two carry-save rows, one bit after the other.
+  // It is smaller than a prefix adder and fits the stage after the rows.
+  function automatic logic [13:0] ripple_sum(input logic [13:0] first, input logic [13:0] second);
+    logic [13:0] total;
+    logic        carry;
+    carry = 1'b0;
+    for (int bit_index = 0; bit_index < 14; bit_index++) begin
+      total[bit_index] = first[bit_index] ^ second[bit_index] ^ carry;
+      carry            = (first[bit_index] & second[bit_index]) | (first[bit_index] & carry)
+                       | (second[bit_index] & carry);
+    end
+    return total;
+  endfunction
+
+  // 32*sample + (4*x+1)*step + 16 for a signed step already scaled to
+  // N = 32, added as carry-save rows. Each step row enters with its sign
+  // bit inverted, which the constant row takes back.
+  function automatic logic [12:0] scaled_sum(input logic [7:0] sample, input logic [10:0] step,
+                                             input logic [2:0] x);
     logic [12:0] partial;
     logic [12:0] carry;
     logic [12:0] term;
     logic [12:0] next;
-    logic [12:0] extended;
-    extended = 13'($signed(difference));
-    partial  = 13'(sample) << (3'(size) + 3'd3);
-    carry    = extended;
+    partial = {sample, 5'd0};
+    carry   = 13'({~step[10], step[9:0]});
     for (int bit_index = 0; bit_index < 3; bit_index++) begin
-      term    = x[bit_index] ? extended << (bit_index + 2) : 13'd0;
+      term    = 13'({~(x[bit_index] & step[10]), {10{x[bit_index]}} & step[9:0]}) << (bit_index + 2);
       next    = partial ^ carry ^ term;
       carry   = ((partial & carry) | (partial & term) | (carry & term)) << 1;
       partial = next;
     end
-    return partial + carry;
+    term    = 13'd3088;
+    next    = partial ^ carry ^ term;
+    carry   = ((partial & carry) | (partial & term) | (carry & term)) << 1;
+    partial = next;
+    return 13'(ripple_sum(14'(partial), 14'(carry)));
   endfunction
 
   localparam bit HAS_PLANAR = slot_has(SLOT, 0);
@@ -232,34 +173,176 @@ module ips_repair_candidate
   // A fraction is a multiple of STEP, so only its upper bits are kept
   localparam int FRACTION = FRACTIONAL ? $clog2(32 / STEP) : 1;
 
-  // Without a fractional angle, a tile needs 7 samples of the main
-  // reference, else 8
-  localparam int WINDOW = FRACTIONAL ? 8 : 7;
+  // ---------------------------------------------------------------------------
+  // Tile geometry
+  // ---------------------------------------------------------------------------
+
+  // The line holds the corner at position 0, top sample i at i + 1 and left
+  // sample j at -(j + 1). A vertical mode reads its main reference forwards
+  // along the line, a horizontal one backwards. Each tile takes one window
+  // of consecutive line samples, and each of its rows starts at an offset of
+  // 0 to 3 in that window.
+
+  // Row r of a tile at across position b: (4*b + r + 1) * A in 1/32 steps
+  function automatic int row_index(input int angle, input int across, input int row);
+    return ((4 * across + row + 1) * angle) >>> 5;
+  endfunction
+
+  function automatic int row_fraction(input int angle, input int across, input int row);
+    return ((4 * across + row + 1) * angle) & 31;
+  endfunction
+
+  function automatic int least_index(input int angle, input int across);
+    return row_index(angle, across, (angle < 0) ? 3 : 0);
+  endfunction
+
+  // A backward window starts one sample later when a row with no fraction
+  // begins at the least index, so that every row offset stays within 0 to 3
+  function automatic int late(input int number, input int across);
+    int angle;
+    angle = angle_of(number);
+    if (number >= 18) begin
+      return 0;
+    end
+    for (int row = 0; row < 4; row++) begin
+      if (row_index(angle, across, row) == least_index(angle, across)
+          && row_fraction(angle, across, row) == 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // First line position of the window
+  function automatic int window_start(input int number, input int along, input int across);
+    int start;
+    start = 4 * along + least_index(angle_of(number), across) + 1;
+    return (number >= 18) ? start : late(number, across) - start - 7;
+  endfunction
+
+  // Window position of sample 0 of a row. A backward row is formed in
+  // reverse, from the far sample of each pair with the weight 32 - f.
+  function automatic int row_offset(input int number, input int across, input int row);
+    int angle;
+    int offset;
+    angle  = angle_of(number);
+    offset = row_index(angle, across, row) - least_index(angle, across);
+    if (number >= 18) begin
+      return offset;
+    end
+    return ((row_fraction(angle, across, row) != 0) ? 3 : 4) - offset - late(number, across);
+  endfunction
+
+  function automatic int row_weight(input int number, input int across, input int row);
+    int fraction;
+    fraction = row_fraction(angle_of(number), across, row);
+    if (!FRACTIONAL || fraction == 0) begin
+      return 0;
+    end
+    return (number >= 18) ? fraction / STEP : (32 - fraction) / STEP;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Window reach
+  // ---------------------------------------------------------------------------
+
+  // Line positions -64 to 64 are held at bit 64 + u
+  localparam int WIDTH = FRACTIONAL ? 8 : 7;
+
+  // Line positions that the rows of each winner read
+  function automatic logic [6:0][128:0] reach(input int slot);
+    logic [6:0][128:0] used;
+    used = '0;
+    for (int index = 0; index < 7; index++) begin
+      int number;
+      number = candidate_mode(slot, index);
+      if (number >= 2) begin
+        for (int across = 0; across < 8; across++) begin
+          for (int row = 0; row < 4; row++) begin
+            int offset;
+            int far;
+            offset = row_offset(number, across, row);
+            far    = (row_weight(number, across, row) != 0) ? 1 : 0;
+            for (int along = 0; along < 8; along++) begin
+              int first;
+              first = window_start(number, along, across) + offset;
+              for (int column = 0; column <= 3 + far; column++) begin
+                used[index][64 + first + column] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+    return used;
+  endfunction
+
+  // Lowest or highest window start of the slot
+  function automatic int start_bound(input int slot, input bit highest);
+    int bound;
+    bound = highest ? -1000 : 1000;
+    for (int index = 0; index < 7; index++) begin
+      int number;
+      number = candidate_mode(slot, index);
+      if (number >= 2) begin
+        for (int across = 0; across < 8; across++) begin
+          for (int along = 0; along < 8; along++) begin
+            int start;
+            start = window_start(number, along, across);
+            if (highest ? start > bound : start < bound) begin
+              bound = start;
+            end
+          end
+        end
+      end
+    end
+    return bound;
+  endfunction
+
+  // Line position of window sample u for a winner. A projected entry of a
+  // negative angle takes the other side at ((m*B + 128) >> 8), which differs
+  // from the plain line except at A = -32.
+  function automatic int line_source(input int slot, input int index, input int position);
+    int number;
+    int angle;
+    int projected;
+    number = candidate_mode(slot, index);
+    angle  = angle_of(number);
+    if (number < 2 || angle >= 0) begin
+      return position;
+    end
+    projected = (number >= 18) ? -position : position;
+    if (projected < 1 || projected > -angle) begin
+      return position;
+    end
+    projected = (projected * (-inverse_of(angle)) + 128) >>> 8;
+    return (number >= 18) ? -projected : projected;
+  endfunction
+
+  localparam logic [6:0][128:0] USED = reach(SLOT);
+  localparam int START_LOW  = start_bound(SLOT, 1'b0);
+  localparam int START_HIGH = start_bound(SLOT, 1'b1);
+  localparam int ENTRIES    = START_HIGH - START_LOW + WIDTH;
+  localparam int SHIFT      = $clog2(START_HIGH - START_LOW + 1);
 
   // ---------------------------------------------------------------------------
   // Winner decode
   // ---------------------------------------------------------------------------
 
-  logic [6:0]        winner_select;
-  logic [41:0]       mode_table;
-  logic [48:0]       angle_table;
-  logic [6:0]        vertical_table;
-  logic signed [6:0] angle;
-  logic              vertical;
-  logic              planar;
-  logic              flat;
+  logic [41:0] mode_table;
+  logic [6:0]  vertical_table;
+  logic        vertical;
+  logic        planar;
+  logic        flat;
 
   for (genvar index = 0; index < 7; index++) begin : g_winner
     localparam int NUMBER = candidate_mode(SLOT, index);
 
-    assign winner_select[index]        = winner == 3'(index);
-    assign mode_table[6*index +: 6]    = 6'(NUMBER);
-    assign angle_table[7*index +: 7]   = (NUMBER >= 2) ? 7'(angle_of(NUMBER)) : 7'd0;
-    assign vertical_table[index]       = NUMBER >= 18;
+    assign mode_table[6*index +: 6] = 6'(NUMBER);
+    assign vertical_table[index]    = NUMBER >= 18;
   end
 
   assign mode     = mode_table[6*winner +: 6];
-  assign angle    = $signed(angle_table[7*winner +: 7]);
   assign vertical = vertical_table[winner];
   assign planar   = HAS_PLANAR && mode == 6'd0;
   assign flat     = HAS_DC && mode == 6'd1;
@@ -278,12 +361,14 @@ module ips_repair_candidate
   );
 
   // ---------------------------------------------------------------------------
-  // Tile parameters
+  // Window start
   // ---------------------------------------------------------------------------
 
-  // A fractional slot forms its window in the cycle after the parameters,
-  // then takes differences, then interpolates. A slot of whole angles only
-  // copies samples, so it starts one cycle later and needs no such step.
+  // A fractional slot selects its window in the cycle after the start, holds
+  // it for one cycle, then interpolates. A slot of whole angles only copies
+  // samples, so it starts one cycle later and copies straight from the
+  // window. The references are therefore read one cycle after the start by a
+  // fractional slot and two cycles after it by the copying slot.
   logic [5:0] parameter_tile;
 
   if (FRACTIONAL) begin : g_now
@@ -295,179 +380,251 @@ module ips_repair_candidate
   end
 
   // In the horizontal class the tile is predicted transposed: along runs on
-  // the main reference and across over the rows of Q.
-  logic [2:0]  along;
-  logic [2:0]  across;
-  logic [27:0] index_row;
-  // Whole angles leave the fractions unused
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [19:0] fraction_row;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [6:0]  index_least;
-  logic [6:0]  base;
-  logic [7:0]  offset;
-  logic        transpose;
+  // the main reference and across over the rows
+  logic [2:0]             along;
+  logic [2:0]             across;
+  logic [63:0][SHIFT-1:0] base_table;
+  logic [SHIFT-1:0]       base;
+  logic [SHIFT-1:0]       shift;
+  logic [2:0]             shift_across;
+  logic                   shift_transpose;
 
   assign along  = vertical ? {parameter_tile[4], parameter_tile[2], parameter_tile[0]}
                            : {parameter_tile[5], parameter_tile[3], parameter_tile[1]};
   assign across = vertical ? {parameter_tile[5], parameter_tile[3], parameter_tile[1]}
                            : {parameter_tile[4], parameter_tile[2], parameter_tile[0]};
 
-  // (4*across + row + 1) * A, as across * 4A plus (row + 1) * A, which is a
-  // constant of the winner
-  logic signed [11:0] across_product;
+  // Start above the lowest of the slot at along 0, which every along step
+  // moves by four samples
+  for (genvar index = 0; index < 8; index++) begin : g_base
+    for (genvar position = 0; position < 8; position++) begin : g_across
+      localparam int NUMBER = (index < 7) ? candidate_mode(SLOT, index) : 0;
+      localparam int START  = (NUMBER >= 2) ? window_start(NUMBER, 0, position) - START_LOW : 0;
 
-  assign across_product = $signed({1'b0, across}) * $signed({angle, 2'b00});
-
-  for (genvar row = 0; row < 4; row++) begin : g_row_parameter
-    logic [83:0] constant_table;
-    logic [11:0] product;
-
-    for (genvar index = 0; index < 7; index++) begin : g_constant
-      localparam int NUMBER = candidate_mode(SLOT, index);
-      localparam int ANGLE  = (NUMBER >= 2) ? angle_of(NUMBER) : 0;
-
-      assign constant_table[12*index +: 12] = 12'((row + 1) * ANGLE);
-    end
-
-    assign product                  = 12'(across_product) + constant_table[12*winner +: 12];
-    assign index_row[7*row +: 7]    = product[11:5];
-    assign fraction_row[5*row +: 5] = product[4:0];
-
-    always_ff @(posedge gated_clk) begin
-      offset[2*row +: 2] <= 2'(index_row[7*row +: 7] - index_least);
+      assign base_table[8*index+position] = SHIFT'(START);
     end
   end
 
-  assign index_least = (angle < 0) ? index_row[27:21] : index_row[6:0];
+  assign base = base_table[{winner, across}];
 
   always_ff @(posedge gated_clk) begin
-    base      <= 7'({along, 2'b00}) + index_least + 7'd33;
-    transpose <= !vertical;
+    shift           <= vertical ? base + SHIFT'({along, 2'b00}) : base - SHIFT'({along, 2'b00});
+    shift_across    <= across;
+    shift_transpose <= !vertical;
   end
 
   // ---------------------------------------------------------------------------
-  // Main reference and window
+  // Line and window
   // ---------------------------------------------------------------------------
 
-  logic [8*POSITIONS-1:0] reference;
+  // Entries that no winner reads stay zero. An entry read by winners with
+  // different sources takes the source of the current winner.
+  function automatic int source_count(input int slot, input int position);
+    int count;
+    count = 0;
+    for (int index = 0; index < 7; index++) begin
+      if (USED[index][64 + position]) begin
+        bit seen;
+        seen = 1'b0;
+        for (int other = 0; other < index; other++) begin
+          if (USED[other][64 + position]
+              && line_source(slot, other, position) == line_source(slot, index, position)) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
 
-  for (genvar position = 0; position < POSITIONS; position++) begin : g_reference
+  function automatic logic [6:0] sharers(input int slot, input int index, input int position);
+    logic [6:0] mask;
+    mask = '0;
+    for (int other = 0; other < 7; other++) begin
+      if (USED[other][64 + position]
+          && line_source(slot, other, position) == line_source(slot, index, position)) begin
+        mask[other] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  logic [8*ENTRIES-1:0] line;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_line
+    localparam int POSITION = START_LOW + entry;
+    localparam int COUNT    = source_count(SLOT, POSITION);
+
     logic [55:0] term;
 
     for (genvar index = 0; index < 7; index++) begin : g_term
-      localparam int         SOURCE = source_of(SLOT, index, position);
-      localparam bit         FIRST  = first_user(SLOT, index, position);
-      localparam logic [6:0] USERS  = users(SLOT, index, position);
+      localparam int         SOURCE = line_source(SLOT, index, POSITION);
+      localparam logic [7:0] USERS  = {1'b0, sharers(SLOT, index, POSITION)};
+      localparam bit         FIRST  = USED[index][64 + POSITION]
+                                   && (USERS & ((8'd1 << index) - 8'd1)) == 8'd0;
 
-      if (!FIRST || SOURCE == SOURCE_ZERO) begin : g_none
+      if (!FIRST) begin : g_none
         assign term[8*index +: 8] = '0;
-      end else if (SOURCE == SOURCE_CORNER) begin : g_corner
-        assign term[8*index +: 8] = |(winner_select & USERS) ? corner : '0;
-      end else if (SOURCE >= 64) begin : g_left
-        assign term[8*index +: 8] = |(winner_select & USERS) ? left[SOURCE-64] : '0;
-      end else begin : g_top
-        assign term[8*index +: 8] = |(winner_select & USERS) ? top[SOURCE] : '0;
+      end else begin : g_source
+        logic [7:0] sample;
+
+        if (SOURCE == 0) begin : g_corner
+          assign sample = corner;
+        end else if (SOURCE > 0) begin : g_top
+          assign sample = top[SOURCE-1];
+        end else begin : g_left
+          assign sample = left[-SOURCE-1];
+        end
+
+        if (COUNT == 1) begin : g_only
+          assign term[8*index +: 8] = sample;
+        end else begin : g_shared
+          assign term[8*index +: 8] = USERS[winner] ? sample : '0;
+        end
       end
     end
 
-    assign reference[8*position +: 8] = term[7:0] | term[15:8] | term[23:16] | term[31:24]
-                                      | term[39:32] | term[47:40] | term[55:48];
+    assign line[8*entry +: 8] = term[7:0] | term[15:8] | term[23:16] | term[31:24]
+                              | term[39:32] | term[47:40] | term[55:48];
   end
 
-  logic [8*WINDOW-1:0] window;
-  logic [7:0]          window_offset;
-  logic                window_transpose;
+  // Log shifter, largest step first
+  logic [8*WIDTH-1:0] window_next;
+
+  always_comb begin
+    logic [8*ENTRIES-1:0] slide;
+    slide = line;
+    for (int bit_index = SHIFT - 1; bit_index >= 0; bit_index--) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (shift[bit_index]) begin
+          if (entry + (1 << bit_index) < ENTRIES) begin
+            slide[8*entry +: 8] = slide[8*(entry + (1 << bit_index)) +: 8];
+          end else begin
+            slide[8*entry +: 8] = '0;
+          end
+        end
+      end
+    end
+    window_next = slide[8*WIDTH-1:0];
+  end
+
+  logic [8*WIDTH-1:0] window;
+  logic [8*WIDTH-1:0] row_window;
+  logic [2:0]         window_across;
+  logic               window_transpose;
 
   always_ff @(posedge gated_clk) begin
-    window           <= reference[8*base +: 8*WINDOW];
-    window_offset    <= offset;
-    window_transpose <= transpose;
+    window           <= window_next;
+    window_across    <= shift_across;
+    window_transpose <= shift_transpose;
+  end
+
+  if (FRACTIONAL) begin : g_hold
+    always_ff @(posedge gated_clk) begin
+      row_window <= window;
+    end
+  end else begin : g_direct
+    assign row_window = window;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row offsets and weights
+  // ---------------------------------------------------------------------------
+
+  logic [63:0][7:0]            offset_table;
+  logic [63:0][4*FRACTION-1:0] weight_table;
+  logic [2:0]                  row_across;
+  logic [7:0]                  offset;
+  // Whole angles leave the weights at zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4*FRACTION-1:0]       weight;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                        transpose;
+
+  for (genvar index = 0; index < 8; index++) begin : g_row_table
+    for (genvar position = 0; position < 8; position++) begin : g_across
+      localparam int NUMBER = (index < 7) ? candidate_mode(SLOT, index) : 0;
+
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        localparam int OFFSET = (NUMBER >= 2) ? row_offset(NUMBER, position, row) : 0;
+        localparam int WEIGHT = (NUMBER >= 2) ? row_weight(NUMBER, position, row) : 0;
+
+        assign offset_table[8*index+position][2*row +: 2]               = 2'(OFFSET);
+        assign weight_table[8*index+position][FRACTION*row +: FRACTION] = FRACTION'(WEIGHT);
+      end
+    end
+  end
+
+  assign row_across = FRACTIONAL ? window_across : shift_across;
+
+  always_ff @(posedge gated_clk) begin
+    offset    <= offset_table[{winner, row_across}];
+    weight    <= weight_table[{winner, row_across}];
+    transpose <= FRACTIONAL ? window_transpose : shift_transpose;
   end
 
   // ---------------------------------------------------------------------------
   // Angular prediction
   // ---------------------------------------------------------------------------
 
-  // Q(a, b) for a along and b across the main reference, at bits
-  // 8*(4*b+a)
+  // Sample k of row r sits at window position offset(r) + k, and its far
+  // sample one after. Each row shifts by two, then by one.
+  localparam int REACH = FRACTIONAL ? 5 : 4;
+
   logic [127:0] angular;
-  logic         angular_transpose;
 
-  if (FRACTIONAL) begin : g_fraction
-    // Differences of neighbouring window samples, then per row the four
-    // pairs at its offset
-    logic [4*FRACTION-1:0]   fraction;
-    logic [4*FRACTION-1:0]   window_fraction;
-    logic [4*FRACTION-1:0]   rise_fraction;
-    logic [9*(WINDOW-1)-1:0] step;
-    logic                    rise_transpose;
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    logic [8*(REACH+1)-1:0] half;
+    logic [8*REACH-1:0]     taken;
 
-    for (genvar row = 0; row < 4; row++) begin : g_row_fraction
-      always_ff @(posedge gated_clk) begin
-        fraction[FRACTION*row +: FRACTION] <= fraction_row[5*row+5-FRACTION +: FRACTION];
-      end
+    for (genvar position = 0; position < REACH + 1; position++) begin : g_half
+      assign half[8*position +: 8] = offset[2*row+1] ? row_window[8*position+16 +: 8] : row_window[8*position +: 8];
     end
 
-    always_ff @(posedge gated_clk) begin
-      window_fraction <= fraction;
-      rise_fraction   <= window_fraction;
-      rise_transpose  <= window_transpose;
+    for (genvar position = 0; position < REACH; position++) begin : g_reach
+      assign taken[8*position +: 8] = offset[2*row] ? half[8*position+8 +: 8] : half[8*position +: 8];
     end
 
-    for (genvar position = 0; position < WINDOW - 1; position++) begin : g_step
-      assign step[9*position +: 9] = {1'b0, window[8*position+8 +: 8]} - {1'b0, window[8*position +: 8]};
-    end
-
-    // ((32 - f) * near + f * far + 16) >> 5 with f = STEP * fraction, as
-    // (near << F) + fraction * rise + half, shifted by F = log2(32 / STEP)
-    for (genvar row = 0; row < 4; row++) begin : g_row
-      for (genvar column = 0; column < 4; column++) begin : g_sample
+    for (genvar column = 0; column < 4; column++) begin : g_sample
+      if (FRACTIONAL) begin : g_fraction
         logic [7:0]          near;
-        logic [8:0]          rise;
-        logic [FRACTION-1:0] weight;
-        // The fraction bits below the result and the sign above it are dropped
+        logic [7:0]          far;
+        logic [FRACTION-1:0] part;
+        // The fraction bits below the result are dropped
         /* verilator lint_off UNUSEDSIGNAL */
         logic [12:0]         total;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        always_ff @(posedge gated_clk) begin
-          near <= window[8*({1'b0, window_offset[2*row +: 2]} + 3'(column)) +: 8];
-          rise <= step[9*({1'b0, window_offset[2*row +: 2]} + 3'(column)) +: 9];
-        end
+        assign near = taken[8*column +: 8];
+        assign far  = taken[8*column+8 +: 8];
+        assign part = weight[FRACTION*row +: FRACTION];
 
-        assign weight = rise_fraction[FRACTION*row +: FRACTION];
-
-        // Rows are added in carry-save form, then once with carry
+        // (2^F - w)*near + w*far + half, as near plus one row per weight
+        // bit, which takes far where the bit is set and near elsewhere
         always_comb begin
           logic [12:0] partial;
           logic [12:0] carry;
           logic [12:0] term;
           logic [12:0] next;
-          partial = (13'(near) << FRACTION) | (13'd1 << (FRACTION - 1));
-          carry   = weight[0] ? 13'($signed(rise)) : 13'd0;
-          for (int bit_index = 1; bit_index < FRACTION; bit_index++) begin
-            term    = weight[bit_index] ? 13'($signed(rise)) << bit_index : 13'd0;
+          partial = 13'(near);
+          carry   = 13'd1 << (FRACTION - 1);
+          for (int bit_index = 0; bit_index < FRACTION; bit_index++) begin
+            term    = 13'(part[bit_index] ? far : near) << bit_index;
             next    = partial ^ carry ^ term;
             carry   = ((partial & carry) | (partial & term) | (carry & term)) << 1;
             partial = next;
           end
-          total = partial + carry;
+          total = 13'(ripple_sum(14'(partial), 14'(carry)));
         end
 
         assign angular[8*(4*row+column) +: 8] = total[FRACTION +: 8];
+      end else begin : g_copy
+        assign angular[8*(4*row+column) +: 8] = taken[8*column +: 8];
       end
     end
-
-    assign angular_transpose = rise_transpose;
-  end else begin : g_copy
-    for (genvar row = 0; row < 4; row++) begin : g_row
-      for (genvar column = 0; column < 4; column++) begin : g_sample
-        assign angular[8*(4*row+column) +: 8] = window[8*({1'b0, window_offset[2*row +: 2]} + 3'(column)) +: 8];
-      end
-    end
-
-    assign angular_transpose = window_transpose;
   end
 
   // ---------------------------------------------------------------------------
@@ -480,21 +637,12 @@ module ips_repair_candidate
     // Per row j: N*left(j) + (i0+1)*(top(N) - left(j)), per column i the
     // same with top and left exchanged. The samples of the tile then add i
     // and j steps of the row and column slopes.
-    logic [2:0]   select_x;
-    logic [2:0]   select_y;
-    logic [2:0]   slope_x;
-    logic [2:0]   slope_y;
-    logic [511:0] top_bits;
-    logic [511:0] left_bits;
-    logic [7:0]   top_size;
-    logic [7:0]   left_size;
-    logic [51:0]  row_base;
-    logic [51:0]  column_base;
-    logic [35:0]  row_slope;
-    logic [35:0]  column_slope;
-
-    assign top_bits  = top;
-    assign left_bits = left;
+    logic [2:0] select_x;
+    logic [2:0] select_y;
+    logic [2:0] slope_x;
+    logic [2:0] slope_y;
+    logic [7:0] top_size;
+    logic [7:0] left_size;
 
     always_ff @(posedge gated_clk) begin
       select_x <= {tile[4], tile[2], tile[0]};
@@ -516,56 +664,110 @@ module ips_repair_candidate
       endcase
     end
 
-    // Edge samples of the tile and their slopes, then the bases in
-    // carry-save form
-    for (genvar index = 0; index < 4; index++) begin : g_line
-      logic [7:0] top_part;
-      logic [7:0] left_part;
-      logic [8:0] row_difference;
-      logic [8:0] column_difference;
+    // Edge samples of the tile and their slopes
+    logic [31:0] top_part;
+    logic [31:0] left_part;
+    logic [35:0] row_difference;
+    logic [35:0] column_difference;
 
-      always_ff @(posedge gated_clk) begin
-        top_part          <= top_bits[8*({select_x, 2'b00} + 5'(index)) +: 8];
-        left_part         <= left_bits[8*({select_y, 2'b00} + 5'(index)) +: 8];
-        row_difference    <= {1'b0, top_size} - {1'b0, left_bits[8*({select_y, 2'b00} + 5'(index)) +: 8]};
-        column_difference <= {1'b0, left_size} - {1'b0, top_bits[8*({select_x, 2'b00} + 5'(index)) +: 8]};
+    for (genvar index = 0; index < 4; index++) begin : g_line
+      logic [63:0] top_choice;
+      logic [63:0] left_choice;
+      logic [7:0]  top_sample;
+      logic [7:0]  left_sample;
+
+      for (genvar position = 0; position < 8; position++) begin : g_choice
+        assign top_choice[8*position +: 8]  = top[4*position+index];
+        assign left_choice[8*position +: 8] = left[4*position+index];
       end
 
+      assign top_sample  = top_choice[8*select_x +: 8];
+      assign left_sample = left_choice[8*select_y +: 8];
+
       always_ff @(posedge gated_clk) begin
-        row_slope[9*index +: 9]     <= row_difference;
-        column_slope[9*index +: 9]  <= column_difference;
-        row_base[13*index +: 13]    <= scaled_sum(left_part, row_difference, slope_x, span);
-        column_base[13*index +: 13] <= scaled_sum(top_part, column_difference, slope_y, span);
+        top_part[8*index +: 8]          <= top_sample;
+        left_part[8*index +: 8]         <= left_sample;
+        row_difference[9*index +: 9]    <= {1'b0, top_size} - {1'b0, left_sample};
+        column_difference[9*index +: 9] <= {1'b0, left_size} - {1'b0, top_sample};
+      end
+    end
+
+    // Everything is scaled to N = 32, so the result always sits at bits
+    // 13:6. A signed row enters with its sign bit inverted, and a constant
+    // per sum takes the inversions back.
+    logic [43:0] row_slope;
+    logic [43:0] column_slope;
+    logic [51:0] row_base;
+    logic [51:0] column_base;
+
+    for (genvar index = 0; index < 4; index++) begin : g_base
+      logic [10:0] row_step;
+      logic [10:0] column_step;
+
+      assign row_step    = 11'($signed(row_difference[9*index +: 9])) << (2'd2 - span);
+      assign column_step = 11'($signed(column_difference[9*index +: 9])) << (2'd2 - span);
+
+      always_ff @(posedge gated_clk) begin
+        row_slope[11*index +: 11]    <= row_step;
+        column_slope[11*index +: 11] <= column_step;
+        row_base[13*index +: 13]     <= scaled_sum(left_part[8*index +: 8], row_step, slope_x);
+        column_base[13*index +: 13]  <= scaled_sum(top_part[8*index +: 8], column_step, slope_y);
       end
     end
 
     for (genvar j = 0; j < 4; j++) begin : g_row
       for (genvar i = 0; i < 4; i++) begin : g_sample
-        logic [14:0] partial;
-        logic [14:0] carry;
-        logic [14:0] total;
+        // Slope rows of the sample: i steps of the row slope, j of the column
+        localparam int ROWS = (i % 2) + (i / 2) + (j % 2) + (j / 2);
+        localparam int FIX  = -1024 * (i + j);
 
-        // Rows: both bases, i and j slope steps, and N for rounding
+        // The bits below the result only carry
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [13:0] total;
+        /* verilator lint_on UNUSEDSIGNAL */
+
         always_comb begin
-          logic [14:0] term [5];
-          logic [14:0] next;
-          term[0] = 15'(column_base[13*i +: 13]);
-          term[1] = (i % 2 == 1) ? 15'($signed(row_slope[9*j +: 9])) : 15'd0;
-          term[2] = (i >= 2) ? 15'($signed(row_slope[9*j +: 9])) << 1 : 15'd0;
-          term[3] = (j % 2 == 1) ? 15'($signed(column_slope[9*i +: 9])) : 15'd0;
-          term[4] = (j >= 2) ? 15'($signed(column_slope[9*i +: 9])) << 1 : 15'd0;
-          partial = 15'(row_base[13*j +: 13]);
-          carry   = 15'd8 << span;
-          for (int row = 0; row < 5; row++) begin
+          logic [13:0] term [4];
+          logic [13:0] partial;
+          logic [13:0] carry;
+          logic [13:0] next;
+          logic [10:0] row_step;
+          logic [10:0] column_step;
+          int          count;
+          row_step    = row_slope[11*j +: 11] ^ 11'h400;
+          column_step = column_slope[11*i +: 11] ^ 11'h400;
+          count = 0;
+          term  = '{default: '0};
+          if (i % 2 == 1) begin
+            term[count] = 14'(row_step);
+            count++;
+          end
+          if (i >= 2) begin
+            term[count] = 14'(row_step) << 1;
+            count++;
+          end
+          if (j % 2 == 1) begin
+            term[count] = 14'(column_step);
+            count++;
+          end
+          if (j >= 2) begin
+            term[count] = 14'(column_step) << 1;
+            count++;
+          end
+          partial = 14'(row_base[13*j +: 13]);
+          carry   = 14'(column_base[13*i +: 13]);
+          next    = partial ^ carry ^ 14'(FIX);
+          carry   = ((partial & carry) | (partial & 14'(FIX)) | (carry & 14'(FIX))) << 1;
+          partial = next;
+          for (int row = 0; row < ROWS; row++) begin
             next    = partial ^ carry ^ term[row];
             carry   = ((partial & carry) | (partial & term[row]) | (carry & term[row])) << 1;
             partial = next;
           end
+          total = ripple_sum(partial, carry);
         end
 
-        assign total = partial + carry;
-
-        assign planar_tile[8*(4*j+i) +: 8] = 8'(total >> (3'(span) + 3'd4));
+        assign planar_tile[8*(4*j+i) +: 8] = total[13:6];
       end
     end
   end else begin : g_no_planar
@@ -586,8 +788,8 @@ module ips_repair_candidate
           prediction_next[8*(4*j+i) +: 8] = planar_tile[8*(4*j+i) +: 8];
         end else if (flat) begin
           prediction_next[8*(4*j+i) +: 8] = dc;
-        end else if (angular_transpose) begin
-          prediction_next[8*(4*j+i) +: 8] = angular[8*(4*i+j) +: 8];
+        end else if (transpose) begin
+          prediction_next[8*(4*j+i) +: 8] = angular[8*(4*i+3-j) +: 8];
         end else begin
           prediction_next[8*(4*j+i) +: 8] = angular[8*(4*j+i) +: 8];
         end

@@ -47,7 +47,7 @@ unit-ips_repair-vectors:
 .PHONY: unit-ips_repair-broken
 unit-ips_repair-broken:
 	mkdir -p $(REPAIR_UNIT_DIR)/broken
-	sed 's/| (13.d1 << (FRACTION - 1));/| (13'"'"'d0 << (FRACTION - 1));/' \
+	sed 's/carry   = 13.d1 << (FRACTION - 1);/carry   = 13'"'"'d0 << (FRACTION - 1);/' \
 	  rtl/ips_repair_candidate.sv > $(REPAIR_UNIT_DIR)/broken/ips_repair_candidate.sv
 	! cmp -s rtl/ips_repair_candidate.sv $(REPAIR_UNIT_DIR)/broken/ips_repair_candidate.sv
 	$(REPAIR_UNIT_BUILD) --Mdir $(REPAIR_UNIT_DIR)/broken $(KIT_CELLS) $(REPAIR_UNIT_RTL) \

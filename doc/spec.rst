@@ -454,8 +454,12 @@ Left column                CTU n's own tiles and CTU n-1's right        The sear
                                                                         edges from the other parity of the
                                                                         reconstructed store.
 Cost banks                 Search of CTU n+1 and compare of CTU n       Bank chosen by CTU parity, never shared.
-Reconstructed store        Reconstructed writes of CTU n+1 and the      Different addresses. The copy reads in
-                           bottom-row copy of CTU n                     cycles without a write.
+Reconstructed store        Edge record writes (beats and 64x64          Writes first, then repair reads, then copy
+                           originals), repair reads and the bottom-row  reads. Records are kept per CTU parity, so
+                           copy of CTU n                                CTU n+1 never writes what the copy of CTU
+                                                                        n reads. Beats of CTU n+2 that reach row
+                                                                        63, and a 64x64 unit of CTU n+2, wait for
+                                                                        that copy.
 Configuration              Ring commit during a CTU                     Taken only at a CTU's first beat (lambda,
                                                                         bits) or at a picture's first beat
                                                                         (width, height).

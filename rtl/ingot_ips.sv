@@ -414,12 +414,18 @@ module ingot_ips #(
   // Repair, reconstructed samples and decisions
   // ---------------------------------------------------------------------------
 
-  logic [1:0][63:0][7:0] nb_top;
-  logic [1:0][63:0][7:0] nb_left;
-  logic [1:0][30:0][7:0] nb_corner;
-  logic [1:0][63:0]      nb_done;
-  logic [1:0][1:0]       nb_seq;
-  logic [1:0]            nb_active;
+  logic [1:0][6:0]   nb_next;
+  logic [1:0][1:0]   nb_seq;
+  logic [1:0]        nb_active;
+  logic [1:0]        nb_copy;
+  logic [1:0]        edge_read;
+  logic [1:0][5:0]   edge_address;
+  logic [1:0]        edge_busy;
+  logic [1:0][127:0] edge_data;
+  logic              fresh_valid;
+  logic [5:0]        fresh_block;
+  logic [1:0]        fresh_seq;
+  logic [127:0]      fresh_record;
 
   logic         orig_update;
   logic         orig_update_parity;
@@ -453,12 +459,18 @@ module ingot_ips #(
     .line_address       (repair_line_address),
     .line_grant         (repair_line_grant),
     .line_data          (repair_line_data),
-    .nb_top             (nb_top),
-    .nb_left            (nb_left),
-    .nb_corner          (nb_corner),
-    .nb_done            (nb_done),
+    .nb_next            (nb_next),
     .nb_seq             (nb_seq),
     .nb_active          (nb_active),
+    .nb_copy            (nb_copy),
+    .edge_read          (edge_read),
+    .edge_address       (edge_address),
+    .edge_busy          (edge_busy),
+    .edge_data          (edge_data),
+    .fresh_valid        (fresh_valid),
+    .fresh_block        (fresh_block),
+    .fresh_seq          (fresh_seq),
+    .fresh_record       (fresh_record),
     .orig_update        (orig_update),
     .orig_update_parity (orig_update_parity),
     .orig_update_tile   (orig_update_tile),
@@ -494,12 +506,18 @@ module ingot_ips #(
     .record_push        (record_push),
     .record_data        (record_data),
     .queue_free         (queue_free),
-    .nb_top             (nb_top),
-    .nb_left            (nb_left),
-    .nb_corner          (nb_corner),
-    .nb_done            (nb_done),
+    .nb_next            (nb_next),
     .nb_seq             (nb_seq),
     .nb_active          (nb_active),
+    .nb_copy            (nb_copy),
+    .edge_read          (edge_read),
+    .edge_address       (edge_address),
+    .edge_busy          (edge_busy),
+    .edge_data          (edge_data),
+    .fresh_valid        (fresh_valid),
+    .fresh_block        (fresh_block),
+    .fresh_seq          (fresh_seq),
+    .fresh_record       (fresh_record),
     .orig_update        (orig_update),
     .orig_update_parity (orig_update_parity),
     .orig_update_tile   (orig_update_tile),

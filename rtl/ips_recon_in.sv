@@ -1,5 +1,5 @@
 // =============================================================================
-// ips_recon_in.sv   Reconstructed port, store, neighbours and line copy
+// ips_recon_in.sv   Reconstructed port, edge record store and line copy
 // =============================================================================
 
 module ips_recon_in
@@ -28,13 +28,23 @@ module ips_recon_in
   input  logic [127:0]          orig_update_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Neighbour registers, one set per CTU parity
-  output logic [1:0][63:0][7:0] nb_top,
-  output logic [1:0][63:0][7:0] nb_left,
-  output logic [1:0][30:0][7:0] nb_corner,
-  output logic [1:0][63:0]      nb_done,
+  // Received blocks, one set per CTU parity: blocks below nb_next are in
+  output logic [1:0][6:0]       nb_next,
   output logic [1:0][1:0]       nb_seq,
   output logic [1:0]            nb_active,
+  output logic [1:0]            nb_copy,
+
+  // Edge record reads, one per macro
+  input  logic [1:0]            edge_read,
+  input  logic [1:0][5:0]       edge_address,
+  output logic [1:0]            edge_busy,
+  output logic [1:0][127:0]     edge_data,
+
+  // Edge record of a block completed in this cycle
+  output logic                  fresh_valid,
+  output logic [5:0]            fresh_block,
+  output logic [1:0]            fresh_seq,
+  output logic [127:0]          fresh_record,
 
   // Line store copy port
   output logic                  copy_request,
@@ -62,6 +72,9 @@ module ips_recon_in
   logic                   accept;
   logic                   pop;
   logic                   head_last;
+  logic                   done_pending;
+  logic                   done_copy;
+  logic                   done_parity;
 
   // Unit reaches CTU row 63
   function automatic logic reaches_bottom(input logic [2:0] y8, input logic [1:0] size);
@@ -91,6 +104,7 @@ module ips_recon_in
     assign queue_entry[entry] = entry_record;
 
     assign queue_bottom[entry] = queue_valid[entry]
+                               & queue_entry[entry][8] == done_parity
                                & reaches_bottom(queue_entry[entry][5:3], queue_entry[entry][7:6]);
   end
 
@@ -211,18 +225,18 @@ module ips_recon_in
   logic awaiting;
   logic hold_copy;
   logic hold_order;
-  logic done_pending;
-  logic done_copy;
 
   assign awaiting = queue_count > 4'd1
                   | (queue_count == 4'd1 & !pop)
                   | record_push;
 
-  // While a copy is pending, beats of units that reach row 63 wait, because
-  // they would overwrite bottom-row pairs not yet read. Only narrow pictures
-  // get there before the copy ends.
+  // While a copy is pending, beats of units of the same parity that reach
+  // row 63 wait, because their records would replace those not yet copied.
+  // Only narrow pictures get there before the copy ends.
   assign hold_copy = done_pending & done_copy
-                   & (|queue_bottom | (record_push & reaches_bottom(record_data[5:3], record_data[7:6])));
+                   & (|queue_bottom
+                      | (record_push & record_data[8] == done_parity
+                         & reaches_bottom(record_data[5:3], record_data[7:6])));
 
   // The last beats of the next CTU wait for line_done of the current one,
   // so line_done pulses stay in CTU order.
@@ -239,182 +253,211 @@ module ips_recon_in
   assign rec_ready = ready_q;
 
   // ---------------------------------------------------------------------------
+  // Edge records
+  // ---------------------------------------------------------------------------
+
+  // A record holds the bottom row of an 8x8 block in bits 63:0 and its right
+  // column in bits 127:64, sample 0 lowest. Tiles 1 and 3 of the block give
+  // the column, tiles 2 and 3 the row.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] right_of(input logic [127:0] tile);
+    return {tile[127:120], tile[95:88], tile[63:56], tile[31:24]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        column_clk;
+  logic        row_clk;
+  logic [31:0] stage_column;
+  logic [31:0] stage_row;
+  logic        beat_write;
+
+  ips_clock_gate u_column_gate (
+    .clk       (clk),
+    .enable    ((beat_valid & beat_tile[1:0] == 2'b01) | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (column_clk)
+  );
+
+  ips_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    ((beat_valid & beat_tile[1:0] == 2'b10) | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    stage_column <= right_of(beat_data);
+  end
+
+  always_ff @(posedge row_clk) begin
+    stage_row <= beat_data[127:96];
+  end
+
+  assign beat_write   = beat_valid & beat_tile[1:0] == 2'b11;
+  assign fresh_valid  = beat_write;
+  assign fresh_block  = beat_tile[7:2];
+  assign fresh_seq    = beat_seq;
+  assign fresh_record = {right_of(beat_data), stage_column, beat_data[127:96], stage_row};
+
+  // Originals of a 64x64 unit, only for the blocks in column 3 or row 3,
+  // whose edges the later 32x32 blocks of the unit take
+  logic [5:0]  orig_block;
+  logic        orig_inner;
+  logic        orig_column_clk;
+  logic        orig_row_clk;
+  logic        orig_high_clk;
+  logic [31:0] orig_column_low;
+  logic [31:0] orig_row_low;
+  logic [31:0] orig_column_high;
+  logic [31:0] orig_row_high;
+  logic        orig_pending;
+  logic        orig_parity;
+  logic [5:0]  orig_target;
+  logic        orig_write;
+
+  assign orig_block = orig_update_tile[7:2];
+  assign orig_inner = orig_update
+                    & (block_column(orig_block) == 3'd3 | block_row(orig_block) == 3'd3);
+
+  ips_clock_gate u_orig_column_gate (
+    .clk       (clk),
+    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b01) | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (orig_column_clk)
+  );
+
+  ips_clock_gate u_orig_row_gate (
+    .clk       (clk),
+    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b10) | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (orig_row_clk)
+  );
+
+  ips_clock_gate u_orig_high_gate (
+    .clk       (clk),
+    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b11) | !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (orig_high_clk)
+  );
+
+  always_ff @(posedge orig_column_clk) begin
+    orig_column_low <= right_of(orig_update_data);
+  end
+
+  always_ff @(posedge orig_row_clk) begin
+    orig_row_low <= orig_update_data[127:96];
+  end
+
+  always_ff @(posedge orig_high_clk) begin
+    orig_column_high <= right_of(orig_update_data);
+    orig_row_high    <= orig_update_data[127:96];
+    orig_parity      <= orig_update_parity;
+    orig_target      <= orig_block;
+  end
+
+  // A record completed by a beat is written at once. An original one waits
+  // a cycle for it, which is early enough because a block takes four tiles.
+  assign orig_write = orig_pending & !beat_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orig_pending <= 1'b0;
+    end else if (orig_inner && orig_update_tile[1:0] == 2'b11) begin
+      orig_pending <= 1'b1;
+    end else if (orig_write) begin
+      orig_pending <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Reconstructed store
   // ---------------------------------------------------------------------------
 
-  // Pair p = tile >> 1 sits in macro p[0] at address p[6:1], even tile in the
-  // low half. Macro 0 thus holds rows 0 to 3 and macro 1 rows 4 to 7 of every
-  // 8x8 block, at the block index.
-  logic         even_clk;
-  logic [127:0] even_tile;
-  logic         store_write;
-  logic         upper_write;
-  logic         lower_write;
-  logic         copy_read;
+  // Block (bx, by) of CTU parity p sits in macro bx[0]^by[0] at address
+  // {p, the other five bits of its z-order index}, so neighbouring blocks
+  // along a row or a column lie in different macros. Writes take a macro
+  // first, then reads of the gather, then reads of the copy.
+  logic [1:0]   write_here;
+  logic [5:0]   write_address;
+  logic [127:0] write_record;
+  logic [1:0]   copy_here;
   logic [5:0]   copy_store_address;
-  // Only row 3 of the two tiles of a pair is copied
+  logic         copy_macro;
+  logic [2:0]   copy_index;
+  logic         copy_read;
+  logic         beat_macro;
+  logic         orig_macro;
+
+  assign beat_macro = beat_tile[2] ^ beat_tile[3];
+  assign orig_macro = orig_target[0] ^ orig_target[1];
+
+  assign write_here[0] = (beat_write & !beat_macro) | (orig_write & !orig_macro);
+  assign write_here[1] = (beat_write & beat_macro) | (orig_write & orig_macro);
+  assign edge_busy     = write_here;
+
+  assign write_address = beat_write ? {beat_seq[0], beat_tile[7:3]} : {orig_parity, orig_target[5:1]};
+  assign write_record  = beat_write ? fresh_record
+                                    : {orig_column_high, orig_column_low, orig_row_high, orig_row_low};
+
+  assign copy_here[0] = copy_read & !copy_macro;
+  assign copy_here[1] = copy_read & copy_macro;
+
+  logic [1:0][5:0]   macro_address;
+  // The upper half of each word is not used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [255:0] lower_read_data;
+  logic [1:0][255:0] macro_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  ips_clock_gate u_even_gate (
-    .clk       (clk),
-    .enable    ((beat_valid & !beat_tile[0]) | !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (even_clk)
-  );
-
-  always_ff @(posedge even_clk) begin
-    even_tile <= beat_data;
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      if (write_here[macro]) begin
+        macro_address[macro] = write_address;
+      end else if (edge_read[macro]) begin
+        macro_address[macro] = edge_address[macro];
+      end else begin
+        macro_address[macro] = copy_store_address;
+      end
+      edge_data[macro] = macro_data[macro][127:0];
+    end
   end
-
-  assign store_write = beat_valid & beat_tile[0];
-  assign upper_write = store_write & !beat_tile[1];
-  assign lower_write = store_write & beat_tile[1];
 
   ips_sram_64x256 u_ram_0 (
     .clk        (clk),
-    .enable     (upper_write),
-    .write      (1'b1),
-    .address    (beat_tile[7:2]),
-    .write_data ({beat_data, even_tile}),
-    // Only the bottom row of the CTU is read back, and it lies in macro 1
-    /* verilator lint_off PINCONNECTEMPTY */
-    .read_data  ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .enable     (write_here[0] | edge_read[0] | copy_here[0]),
+    .write      (write_here[0]),
+    .address    (macro_address[0]),
+    .write_data ({128'd0, write_record}),
+    .read_data  (macro_data[0])
   );
 
   ips_sram_64x256 u_ram_1 (
     .clk        (clk),
-    .enable     (lower_write | copy_read),
-    .write      (lower_write),
-    .address    (lower_write ? beat_tile[7:2] : copy_store_address),
-    .write_data ({beat_data, even_tile}),
-    .read_data  (lower_read_data)
+    .enable     (write_here[1] | edge_read[1] | copy_here[1]),
+    .write      (write_here[1]),
+    .address    (macro_address[1]),
+    .write_data ({128'd0, write_record}),
+    .read_data  (macro_data[1])
   );
-
-  // ---------------------------------------------------------------------------
-  // Neighbour registers
-  // ---------------------------------------------------------------------------
-
-  logic [3:0] beat_column;
-  logic [3:0] beat_row;
-  logic [4:0] beat_diagonal;
-  logic [3:0] orig_column;
-  logic [3:0] orig_row;
-  logic [4:0] orig_diagonal;
-
-  // Diagonal index tx - ty + 15
-  assign beat_column   = tile_column(beat_tile);
-  assign beat_row      = tile_row(beat_tile);
-  assign beat_diagonal = 5'(beat_column) + {1'b0, ~beat_row};
-  assign orig_column   = tile_column(orig_update_tile);
-  assign orig_row      = tile_row(orig_update_tile);
-  assign orig_diagonal = 5'(orig_column) + {1'b0, ~orig_row};
-
-  for (genvar parity = 0; parity < 2; parity++) begin : g_set
-    logic        beat_here;
-    logic        orig_here;
-    logic [31:0] bottom_row;
-    logic [31:0] right_column;
-    logic [7:0]  bottom_right;
-
-    // The repair writes originals of CTU n only after the last beat of CTU
-    // n-2 has been written, so the two writers never meet on one parity. If
-    // they do, the beat is the stale one and only the original is written.
-    assign orig_here = orig_update & orig_update_parity == 1'(parity);
-    assign beat_here = beat_valid & beat_seq[0] == 1'(parity) & !orig_here;
-
-    assign bottom_row   = orig_here ? orig_update_data[127:96] : beat_data[127:96];
-    assign right_column = orig_here ? {orig_update_data[127:120], orig_update_data[95:88],
-                                       orig_update_data[63:56], orig_update_data[31:24]}
-                                    : {beat_data[127:120], beat_data[95:88],
-                                       beat_data[63:56], beat_data[31:24]};
-    assign bottom_right = bottom_row[31:24];
-
-    for (genvar index = 0; index < 16; index++) begin : g_line
-      logic        top_enable;
-      logic        left_enable;
-      logic        top_clk;
-      logic        left_clk;
-      logic [31:0] top_value;
-      logic [31:0] left_value;
-
-      assign top_enable  = (beat_here & beat_column == 4'(index))
-                         | (orig_here & orig_column == 4'(index));
-      assign left_enable = (beat_here & beat_row == 4'(index))
-                         | (orig_here & orig_row == 4'(index));
-
-      ips_clock_gate u_top_gate (
-        .clk       (clk),
-        .enable    (top_enable | !rst_n),
-        .test_mode (test_mode),
-        .gated_clk (top_clk)
-      );
-
-      ips_clock_gate u_left_gate (
-        .clk       (clk),
-        .enable    (left_enable | !rst_n),
-        .test_mode (test_mode),
-        .gated_clk (left_clk)
-      );
-
-      always_ff @(posedge top_clk) begin
-        top_value <= bottom_row;
-      end
-
-      always_ff @(posedge left_clk) begin
-        left_value <= right_column;
-      end
-
-      assign nb_top[parity][4*index +: 4]  = top_value;
-      assign nb_left[parity][4*index +: 4] = left_value;
-    end
-
-    for (genvar index = 0; index < 31; index++) begin : g_diagonal
-      logic       corner_enable;
-      logic       corner_clk;
-      logic [7:0] corner_value;
-
-      assign corner_enable = (beat_here & beat_diagonal == 5'(index))
-                           | (orig_here & orig_diagonal == 5'(index));
-
-      ips_clock_gate u_corner_gate (
-        .clk       (clk),
-        .enable    (corner_enable | !rst_n),
-        .test_mode (test_mode),
-        .gated_clk (corner_clk)
-      );
-
-      always_ff @(posedge corner_clk) begin
-        corner_value <= bottom_right;
-      end
-
-      assign nb_corner[parity][index] = corner_value;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Received blocks
   // ---------------------------------------------------------------------------
 
-  logic [63:0] block_done;
-
-  assign block_done = (beat_tile[1:0] == 2'b11) ? 64'd1 << beat_tile[7:2] : 64'd0;
-
-  // The first beat of a CTU claims the set of its parity
+  // Blocks of a CTU complete in z-order, so the index after the last one
+  // tells which are in. The first beat of a CTU claims the set of its
+  // parity.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nb_active <= '0;
-      nb_done   <= '0;
+      nb_next   <= '0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
         if (beat_valid && beat_seq[0] == 1'(parity)) begin
           nb_active[parity] <= 1'b1;
-          if (!nb_active[parity] || nb_seq[parity] != beat_seq) begin
-            nb_done[parity] <= block_done;
-          end else begin
-            nb_done[parity] <= nb_done[parity] | block_done;
+          if (beat_write) begin
+            nb_next[parity] <= 7'(beat_tile[7:2]) + 7'd1;
+          end else if (!nb_active[parity] || nb_seq[parity] != beat_seq) begin
+            nb_next[parity] <= '0;
           end
         end
       end
@@ -445,19 +488,24 @@ module ips_recon_in
   logic        copy_finish;
   logic [6:0]  done_ctu_x;
   logic [1:0]  done_tag;
-  logic [2:0]  copy_index;
   logic        copy_clk;
 
   assign completion = pop & head_ctu_last;
 
-  // Reads take macro 1 only in cycles without a beat pair write to it
-  assign copy_read = done_pending & done_copy & copy_step == COPY_READ & !lower_write;
-
-  assign copy_store_address = block_index(copy_index, 3'd7);
+  // Row 7 sets every row bit of the z-order index, so block (copy_index, 7)
+  // lies in macro !copy_index[0]
+  assign copy_macro         = !copy_index[0];
+  assign copy_store_address = {done_parity, 1'b1, copy_index[2], 1'b1, copy_index[1], 1'b1};
   assign copy_address       = {done_ctu_x, copy_index};
+
+  assign copy_read = done_pending & done_copy & copy_step == COPY_READ
+                   & !(copy_macro ? write_here[1] | edge_read[1] : write_here[0] | edge_read[0]);
 
   assign copy_finish = done_pending
                      & (!done_copy | (copy_step == COPY_WRITE & copy_grant & copy_index == 3'd7));
+
+  assign nb_copy[0] = done_pending & done_copy & !done_parity;
+  assign nb_copy[1] = done_pending & done_copy & done_parity;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -499,9 +547,10 @@ module ips_recon_in
 
   always_ff @(posedge clk) begin
     if (completion) begin
-      done_copy  <= head_copy;
-      done_ctu_x <= head_ctu_x;
-      done_tag   <= head_tag;
+      done_copy   <= head_copy;
+      done_parity <= head_seq[0];
+      done_ctu_x  <= head_ctu_x;
+      done_tag    <= head_tag;
     end
   end
 
@@ -519,7 +568,7 @@ module ips_recon_in
     end
   end
 
-  // Row 3 of the even and the odd tile of the pair
+  // Bottom row of the record
   ips_clock_gate u_copy_gate (
     .clk       (clk),
     .enable    ((copy_step == COPY_LOAD) | !rst_n),
@@ -527,8 +576,13 @@ module ips_recon_in
     .gated_clk (copy_clk)
   );
 
+  // Kept as its complement, like the flags
+  logic [63:0] copy_inverse;
+
   always_ff @(posedge copy_clk) begin
-    copy_data <= {lower_read_data[255:224], lower_read_data[127:96]};
+    copy_inverse <= ~(copy_macro ? edge_data[1][63:0] : edge_data[0][63:0]);
   end
+
+  assign copy_data = ~copy_inverse;
 
 endmodule

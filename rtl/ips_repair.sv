@@ -29,13 +29,19 @@ module ips_repair
   input  logic                  line_grant,
   input  logic [63:0]           line_data,
 
-  // Neighbour registers of ips_recon_in
-  input  logic [1:0][63:0][7:0] nb_top,
-  input  logic [1:0][63:0][7:0] nb_left,
-  input  logic [1:0][30:0][7:0] nb_corner,
-  input  logic [1:0][63:0]      nb_done,
+  // Reconstructed store of ips_recon_in
+  input  logic [1:0][6:0]       nb_next,
   input  logic [1:0][1:0]       nb_seq,
   input  logic [1:0]            nb_active,
+  input  logic [1:0]            nb_copy,
+  output logic [1:0]            edge_read,
+  output logic [1:0][5:0]       edge_address,
+  input  logic [1:0]            edge_busy,
+  input  logic [1:0][127:0]     edge_data,
+  input  logic                  fresh_valid,
+  input  logic [5:0]            fresh_block,
+  input  logic [1:0]            fresh_seq,
+  input  logic [127:0]          fresh_record,
   output logic                  orig_update,
   output logic                  orig_update_parity,
   output logic [7:0]            orig_update_tile,
@@ -88,26 +94,13 @@ module ips_repair
   logic [1:0]       block_span;
   logic [3:0]       block_left_count;
   logic [3:0]       block_top_count;
-  logic [63:0]      block_current_mask;
-  logic [7:0]       block_previous_mask;
-  logic [3:0]       block_line_need;
   logic [7:0]       block_first_tile;
 
-  logic [2:0]       x8;
-  logic [2:0]       y8;
   logic [1:0]       span;
-  logic [3:0]       left_count;
-  logic [3:0]       top_count;
-  logic [63:0]      current_mask;
-  logic [7:0]       previous_mask;
-  logic [3:0]       line_need;
   logic [7:0]       first_tile;
 
   logic [5:0]       tile_next;
   logic [5:0]       last_tile;
-  logic [1:0]       last_chunk;
-  logic             gather_load;
-  logic [1:0]       gather_index;
   logic [1:0]       lead;
   logic [2:0]       gap;
   logic             ready;
@@ -118,11 +111,6 @@ module ips_repair
   logic             opening;
   logic             reads_done;
   logic             go_pulse;
-
-  logic [3:0]       line_issued;
-  logic [3:0]       line_arrived;
-  logic [2:0]       line_flight;
-  logic [2:0][3:0]  line_flight_word;
 
   logic [2:0]       read_flight;
   logic [2:0][7:0]  read_flight_tile;
@@ -168,70 +156,85 @@ module ips_repair
   // ---------------------------------------------------------------------------
 
   // Parameters of the block: the unit's first in the setup cycle after it is
-  // taken, or the next 32x32 block of a 64x64 unit during the gap.
+  // taken, or the next 32x32 block of a 64x64 unit during the gap. While the
+  // unit drains or none is taken, those of the unit the walk has found, and
+  // in the start cycle those of the first unit of the CTU, which is at block
+  // 0 and as large as the map leaves it.
+  logic       walk_side;
+  logic [1:0] opening_size;
+  logic [5:0] block_unit;
+  logic [1:0] block_size;
+
+  assign walk_side = step == STEP_IDLE || step == STEP_DRAIN;
+
+  always_comb begin
+    if (!map.split64) begin
+      opening_size = 2'd3;
+    end else if (!map.split32[0]) begin
+      opening_size = 2'd2;
+    end else if (!map.split16[0]) begin
+      opening_size = 2'd1;
+    end else begin
+      opening_size = 2'd0;
+    end
+    if (ctu_start) begin
+      block_unit = 6'd0;
+      block_size = opening_size;
+    end else if (walk_side) begin
+      block_unit = walk_block;
+      block_size = walk_size;
+    end else begin
+      block_unit = unit_block;
+      block_size = unit_size;
+    end
+  end
+
   ips_repair_block u_block (
     .ctx           (ctx),
-    .block         (unit_block),
-    .size          (unit_size),
-    .part          (part),
+    .block         (block_unit),
+    .size          (block_size),
+    .part          (walk_side ? 2'd0 : part),
     .x8            (block_x8),
     .y8            (block_y8),
     .span          (block_span),
     .left_count    (block_left_count),
     .top_count     (block_top_count),
-    .current_mask  (block_current_mask),
-    .previous_mask (block_previous_mask),
-    .line_need     (block_line_need),
+    // The gather checks each neighbour block itself
+    /* verilator lint_off PINCONNECTEMPTY */
+    .current_mask  (),
+    .previous_mask (),
+    .line_need     (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .first_tile    (block_first_tile)
   );
 
   assign last_part  = unit_size != 2'd3 || part == 2'd3;
   assign last_tile  = (span == 2'd0) ? 6'd3 : (span == 2'd1) ? 6'd15 : 6'd63;
-  assign last_chunk = (span == 2'd1) ? 2'd1 : 2'd3;
 
   // ---------------------------------------------------------------------------
   // Readiness
   // ---------------------------------------------------------------------------
 
-  // A 64x64 unit writes originals into its own neighbour set, so it first
-  // waits until beats of the previous CTU arrive. From then on no beat of
-  // the CTU before that one can reach the set.
+  // A 64x64 unit writes original records under its own parity, so it first
+  // waits until beats of the previous CTU arrive and the bottom-row copy of
+  // the CTU before that one is done. From then on no beat of that CTU can
+  // reach the store, and its row 7 is no longer read.
   logic        parity;
   logic [1:0]  previous_seq;
-  logic [63:0] current_done;
-  logic [63:0] previous_set;
-  logic [7:0]  previous_done;
-  logic        current_ok;
-  logic        previous_ok;
-  logic        line_ok;
+  logic        filled;
   logic        quiet_ok;
   logic        held_ok;
 
   assign parity       = ctx.seq[0];
   assign previous_seq = ctx.seq - 2'd1;
 
-  assign current_done = parity ? nb_done[1] : nb_done[0];
-  assign previous_set = parity ? nb_done[0] : nb_done[1];
-
-  for (genvar row = 0; row < 8; row++) begin : g_previous
-    assign previous_done[row] = previous_set[block_index(3'd7, 3'(row))];
-  end
-
-  assign current_ok  = current_mask == '0
-                    || (nb_active[parity] && nb_seq[parity] == ctx.seq
-                        && (current_mask & ~current_done) == '0);
-  assign previous_ok = previous_mask == '0
-                    || (nb_active[!parity] && nb_seq[!parity] == previous_seq
-                        && (previous_mask & ~previous_done) == '0);
-  // The word arriving in this cycle counts, the gather takes it directly
-  assign line_ok     = line_arrived + 4'(line_flight[2]) >= line_need;
-  assign quiet_ok    = unit_size != 2'd3 || part != 2'd0 || !ctu_seen
-                    || (nb_active[!parity] && nb_seq[!parity] == previous_seq);
+  assign quiet_ok = unit_size != 2'd3 || part != 2'd0 || !ctu_seen
+                 || (nb_active[!parity] && nb_seq[!parity] == previous_seq && !nb_copy[parity]);
   // The first tile of an 8x8 unit is needed three cycles after the unit
   // goes, by when a read issued before it has returned
-  assign held_ok     = span != 2'd0 || prefetch_issued;
+  assign held_ok  = span != 2'd0 || prefetch_issued;
 
-  assign ready = step == STEP_WAIT && current_ok && previous_ok && line_ok && quiet_ok && held_ok;
+  assign ready = step == STEP_WAIT && filled && quiet_ok && held_ok;
 
   // ---------------------------------------------------------------------------
   // Unit and block sequence
@@ -255,8 +258,6 @@ module ips_repair
       prefetch_issued <= 1'b0;
       reads_done      <= 1'b0;
       go_pulse        <= 1'b0;
-      gather_load     <= 1'b0;
-      gather_index    <= '0;
       lead            <= '0;
       tile_next       <= '0;
       gap             <= '0;
@@ -278,36 +279,24 @@ module ips_repair
       end
 
       case (step)
-        // The block parameters are loaded in this cycle. Chunk 0 is gathered
-        // in every waiting cycle, so that it is current when the unit goes.
+        // The block parameters are loaded in this cycle
         STEP_SETUP: begin
-          step         <= STEP_WAIT;
-          gather_load  <= 1'b1;
-          gather_index <= 2'd0;
+          step <= STEP_WAIT;
         end
         STEP_WAIT: begin
           if (ready) begin
             step         <= STEP_TILES;
             unit_started <= 1'b1;
             if (span == 2'd0) begin
-              tile_next   <= 6'd1;
-              lead        <= 2'd0;
-              gather_load <= 1'b0;
+              tile_next <= 6'd1;
+              lead      <= 2'd0;
             end else begin
-              tile_next    <= 6'd0;
-              lead         <= (span == 2'd2) ? 2'd2 : 2'd0;
-              gather_index <= 2'd1;
+              tile_next <= 6'd0;
+              lead      <= (span == 2'd2) ? 2'd2 : 2'd0;
             end
           end
         end
         STEP_TILES: begin
-          if (gather_load) begin
-            if (gather_index == last_chunk) begin
-              gather_load <= 1'b0;
-            end else begin
-              gather_index <= gather_index + 2'd1;
-            end
-          end
           if (lead != 2'd0) begin
             lead <= lead - 2'd1;
           end else begin
@@ -317,20 +306,19 @@ module ips_repair
                 step <= STEP_DRAIN;
               end else begin
                 step <= STEP_GAP;
-                gap  <= 3'd4;
+                gap  <= 3'd5;
                 part <= part + 2'd1;
               end
             end
           end
         end
-        // The last original of a 32x32 block reaches the neighbour registers
-        // four cycles after its window step, before the next gather
+        // The last original record of a 32x32 block is written to the store
+        // up to six cycles after its tile read, before the gather of the next
+        // block, which starts in the last cycle of the gap, reads it
         STEP_GAP: begin
           gap <= gap - 3'd1;
           if (gap == 3'd1) begin
-            step         <= STEP_WAIT;
-            gather_load  <= 1'b1;
-            gather_index <= 2'd0;
+            step <= STEP_WAIT;
           end
         end
         default: begin
@@ -343,7 +331,6 @@ module ips_repair
 
       if (take) begin
         step            <= STEP_SETUP;
-        gather_load     <= 1'b0;
         part            <= 2'd0;
         prefetch_issued <= opening;
         reads_done      <= 1'b0;
@@ -365,14 +352,7 @@ module ips_repair
 
   always_ff @(posedge clk) begin
     if (step == STEP_SETUP || step == STEP_GAP) begin
-      x8            <= block_x8;
-      y8            <= block_y8;
       span          <= block_span;
-      left_count    <= block_left_count;
-      top_count     <= block_top_count;
-      current_mask  <= block_current_mask;
-      previous_mask <= block_previous_mask;
-      line_need     <= block_line_need;
       first_tile    <= block_first_tile;
     end
   end
@@ -490,38 +470,6 @@ module ips_repair
   end
 
   // ---------------------------------------------------------------------------
-  // Above row of the CTU
-  // ---------------------------------------------------------------------------
-
-  // Reads begin in the start cycle, which the first unit of the CTU waits for
-  assign line_request = (ctu_start || ctu_active) && ctx.ctu_y != 7'd0 && line_issued != 4'd12;
-  assign line_address = {ctx.ctu_x, 3'b000} + 10'(line_issued);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_issued  <= '0;
-      line_arrived <= '0;
-      line_flight  <= '0;
-    end else begin
-      line_flight <= {line_flight[1:0], line_request && line_grant};
-      if (push_accept && unit_last) begin
-        line_issued <= '0;
-      end else if (line_request && line_grant) begin
-        line_issued <= line_issued + 4'd1;
-      end
-      if (ctu_start) begin
-        line_arrived <= '0;
-      end else if (line_flight[2]) begin
-        line_arrived <= line_arrived + 4'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    line_flight_word <= {line_flight_word[1:0], line_issued};
-  end
-
-  // ---------------------------------------------------------------------------
   // Reference gather
   // ---------------------------------------------------------------------------
 
@@ -530,30 +478,71 @@ module ips_repair
   logic [7:0]       reference_corner;
   logic [7:0]       dc;
 
+  // The gather starts on the first unit of a CTU in the start cycle, on the
+  // unit the walk has found once the unit before it has formed the window of
+  // its last tile, two cycles into the drain, and on each later 32x32 block
+  // of a 64x64 unit after the gap
+  logic gather_start;
+  logic gather_next;
+  logic drained;
+  logic prepared;
+
+  assign gather_next  = ctu_start
+                     || (ctu_active && walk_found && !prepared
+                         && (take || (step == STEP_DRAIN && drained)));
+  assign gather_start = gather_next || (step == STEP_GAP && gap == 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained  <= 1'b0;
+      prepared <= 1'b0;
+    end else begin
+      drained <= step == STEP_DRAIN;
+      if (take) begin
+        prepared <= 1'b0;
+      end else if (gather_next) begin
+        prepared <= 1'b1;
+      end
+    end
+  end
+
   ips_repair_gather u_gather (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .line_write (line_flight[2]),
-    .line_word  (line_flight_word[2]),
-    .line_data  (line_data),
-    .nb_top     (nb_top),
-    .nb_left    (nb_left),
-    .nb_corner  (nb_corner),
-    .ctu_corner (ctx.corner),
-    .parity     (parity),
-    .x8         (x8),
-    .y8         (y8),
-    .span       (span),
-    .left_count (left_count),
-    .top_count  (top_count),
-    .load       (gather_load),
-    .chunk      (gather_index),
-    .dc_start   (go_pulse),
-    .top        (reference_top),
-    .left       (reference_left),
-    .corner     (reference_corner),
-    .dc         (dc)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .seq              (ctx.seq),
+    .ctu_x            (ctx.ctu_x),
+    .ctu_y            (ctx.ctu_y),
+    .ctu_corner       (ctx.corner),
+    .start            (gather_start),
+    .start_whole      (block_size == 2'd3),
+    .start_span       (block_span),
+    .start_x8         (block_x8),
+    .start_y8         (block_y8),
+    .start_left_count (block_left_count),
+    .start_top_count  (block_top_count),
+    .filled           (filled),
+    .nb_next          (nb_next),
+    .nb_seq           (nb_seq),
+    .nb_active        (nb_active),
+    .edge_read        (edge_read),
+    .edge_address     (edge_address),
+    .edge_busy        (edge_busy),
+    .edge_data        (edge_data),
+    .fresh_valid      (fresh_valid),
+    .fresh_block      (fresh_block),
+    .fresh_seq        (fresh_seq),
+    .fresh_record     (fresh_record),
+    .line_request     (line_request),
+    .line_address     (line_address),
+    .line_grant       (line_grant),
+    .line_data        (line_data),
+    .span             (span),
+    .dc_start         (go_pulse),
+    .top              (reference_top),
+    .left             (reference_left),
+    .corner           (reference_corner),
+    .dc               (dc)
   );
 
   // ---------------------------------------------------------------------------

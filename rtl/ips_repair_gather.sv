@@ -2,183 +2,488 @@
 // ips_repair_gather.sv   Reference samples of a prediction block
 // =============================================================================
 
-module ips_repair_gather (
+module ips_repair_gather
+  import ips_pkg::*;
+(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
 
-  // Above row of the CTU
-  input  logic                  line_write,
-  input  logic [3:0]            line_word,
-  input  logic [63:0]           line_data,
-
-  // Neighbour registers
-  input  logic [1:0][63:0][7:0] nb_top,
-  input  logic [1:0][63:0][7:0] nb_left,
-  input  logic [1:0][30:0][7:0] nb_corner,
+  // CTU
+  input  logic [1:0]            seq,
+  input  logic [6:0]            ctu_x,
+  input  logic [6:0]            ctu_y,
   input  logic [7:0]            ctu_corner,
 
-  // Prediction block
-  input  logic                  parity,
-  input  logic [2:0]            x8,
-  input  logic [2:0]            y8,
+  // Prediction block, taken at start
+  input  logic                  start,
+  input  logic                  start_whole,
+  input  logic [1:0]            start_span,
+  input  logic [2:0]            start_x8,
+  input  logic [2:0]            start_y8,
+  input  logic [3:0]            start_left_count,
+  input  logic [3:0]            start_top_count,
+  output logic                  filled,
+
+  // Received blocks
+  input  logic [1:0][6:0]       nb_next,
+  input  logic [1:0][1:0]       nb_seq,
+  input  logic [1:0]            nb_active,
+
+  // Edge records of the reconstructed store
+  output logic [1:0]            edge_read,
+  output logic [1:0][5:0]       edge_address,
+  input  logic [1:0]            edge_busy,
+  input  logic [1:0][127:0]     edge_data,
+  input  logic                  fresh_valid,
+  input  logic [5:0]            fresh_block,
+  input  logic [1:0]            fresh_seq,
+  input  logic [127:0]          fresh_record,
+
+  // Above row from the line store
+  output logic                  line_request,
+  output logic [9:0]            line_address,
+  input  logic                  line_grant,
+  input  logic [63:0]           line_data,
+
+  // DC of the block being repaired
   input  logic [1:0]            span,
-  input  logic [3:0]            left_count,
-  input  logic [3:0]            top_count,
-
-  // Steps
-  input  logic                  load,
-  input  logic [1:0]            chunk,
   input  logic                  dc_start,
-
   output logic [63:0][7:0]      top,
   output logic [63:0][7:0]      left,
   output logic [7:0]            corner,
   output logic [7:0]            dc
 );
 
-  // Sample arrays are handled as flat vectors, so that every simulator takes
-  // a variable index into them
-  logic [1023:0] top_source;
-  logic [1023:0] left_source;
-  logic [495:0]  corner_source;
-  logic [767:0]  line;
-  logic [511:0]  top_bits;
-  logic [511:0]  left_bits;
+  // Slots 0 to 7 are the top groups of 8 samples, 8 to 15 the left groups
+  // and 16 the corner. Each slot loads from one of two lanes, lane 0 for the
+  // even groups and lane 1 for the odd groups and the corner. The blocks of
+  // one lane all lie in the same macro. Once every slot is held, one more
+  // cycle fills the missing groups that the block uses through both lanes.
+  localparam int SLOTS  = 17;
+  localparam int CORNER = 16;
 
-  assign top_source    = nb_top;
-  assign left_source   = nb_left;
-  assign corner_source = nb_corner;
-  assign top           = top_bits;
-  assign left          = left_bits;
+  logic [SLOTS-1:0]  need;
+  logic [SLOTS-1:0]  from_line;
+  logic [SLOTS-1:0]  done;
+  logic [SLOTS-1:0]  held;
+  logic [SLOTS-1:0]  flight;
+  logic [SLOTS-1:0]  land;
+  logic [SLOTS-1:0]  issued;
+  logic [SLOTS-1:0]  dropped;
+  logic              enable;
+  logic              active;
+  logic              first;
+  logic              whole;
+  logic [1:0]        block_span;
+  logic [3:0]        groups;
+  logic [2:0]        x8;
+  logic [2:0]        y8;
+  logic [3:0]        left_count;
+  logic [3:0]        top_count;
+  logic [2:0]        column_left;
+  logic [2:0]        row_above;
+  logic [7:0]        top_columns;
+  logic [7:0]        left_rows;
+  logic              swap;
+  logic [511:0]      top_bits;
+  logic [511:0]      left_bits;
+  logic [1:0][127:0] lane;
+  logic [7:0]        top_value;
+  logic [7:0]        left_value;
+  logic [7:0]        corner_value;
+
+  assign top  = top_bits;
+  assign left = left_bits;
+
+  // Lane 0 reads macro swap, lane 1 the other one
+  assign swap = !(x8[0] ^ y8[0]);
+
+  // Word address of a slot's block: the parity, then the z-order index
+  // without its bit 0, which the macro gives
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [5:0] address_of(input logic [4:0] slot, input logic [2:0] column8,
+                                            input logic [2:0] row8, input logic [2:0] beside,
+                                            input logic [2:0] above, input logic parity);
+    logic [2:0] column;
+    logic [2:0] row;
+    logic       previous;
+    column   = (slot[4] | slot[3]) ? beside : column8 + slot[2:0];
+    row      = slot[4] ? above : slot[3] ? row8 + slot[2:0] : above;
+    previous = (slot[4] | slot[3]) && column8 == 3'd0;
+    return {parity ^ previous, row[2], column[2], row[1], column[1], row[0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------------
-  // Above row
+  // Slots of the block
   // ---------------------------------------------------------------------------
 
-  for (genvar word = 0; word < 12; word++) begin : g_line
-    logic        word_clk;
-    logic [63:0] word_value;
-
-    ips_clock_gate u_gate (
-      .clk       (clk),
-      .enable    ((line_write && line_word == 4'(word)) || !rst_n),
-      .test_mode (test_mode),
-      .gated_clk (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      word_value <= line_data;
+  always_ff @(posedge clk) begin
+    if (start) begin
+      whole      <= start_whole;
+      block_span <= start_span;
+      x8         <= start_x8;
+      y8         <= start_y8;
+      left_count <= start_left_count;
+      top_count  <= start_top_count;
     end
-
-    assign line[64*word +: 64] = word_value;
   end
 
-  // ---------------------------------------------------------------------------
-  // Chunk selection
-  // ---------------------------------------------------------------------------
+  // Columns of the top groups and rows of the left groups, for the fresh
+  // record
+  always_ff @(posedge clk) begin
+    if (start) begin
+      column_left <= start_x8 - 3'd1;
+      row_above   <= start_y8 - 3'd1;
+      for (int index = 0; index < 8; index++) begin
+        top_columns[index] <= 3'(index) >= start_x8 && 4'(3'(index) - start_x8) < start_top_count;
+        left_rows[index]   <= 3'(index) >= start_y8 && 4'(3'(index) - start_y8) < start_left_count;
+      end
+    end
+  end
 
-  // A chunk holds 16 top and 16 left samples. Lane q takes the source sample
-  // whose column (or row) is q modulo 16, so every source sample feeds one
-  // lane only. Blocks at an odd 8x8 position come out rotated by 8 lanes.
-  logic [2:0] top_group_low;
-  logic [2:0] top_group_high;
-  logic [2:0] left_group_low;
-  logic [2:0] left_group_high;
-  logic       left_parity;
+  assign groups = 4'd2 << block_span;
 
-  // Group of 16 samples where the chunk starts, and the next one
-  assign top_group_high  = 3'(x8[2:1]) + 3'(chunk);
-  assign top_group_low   = top_group_high + 3'(x8[0]);
-  assign left_group_high = 3'(y8[2:1]) + 3'(chunk);
-  assign left_group_low  = left_group_high + 3'(y8[0]);
+  // Slots are read from the cycle after start until the next start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      first  <= 1'b0;
+    end else begin
+      enable <= enable || start;
+      first  <= start;
+    end
+  end
 
-  // Blocks at x = 0 take their left column from the previous CTU
-  assign left_parity = (x8 == 3'd0) ? !parity : parity;
-
-  // One-hot group selects, the top ones also by parity and source
-  logic [7:0] top_pick_low;
-  logic [7:0] top_pick_high;
-  logic [5:0] line_pick_low;
-  logic [5:0] line_pick_high;
-  logic [7:0] left_pick_low;
-  logic [7:0] left_pick_high;
+  assign active = enable && !start;
 
   always_comb begin
-    for (int group = 0; group < 6; group++) begin
-      line_pick_low[group]  = y8 == 3'd0 && top_group_low == 3'(group);
-      line_pick_high[group] = y8 == 3'd0 && top_group_high == 3'(group);
+    for (int group = 0; group < 8; group++) begin
+      need[group]        = 4'(group) < top_count;
+      need[8+group]      = 4'(group) < left_count;
+      from_line[group]   = y8 == 3'd0;
+      from_line[8+group] = 1'b0;
     end
-    for (int side = 0; side < 2; side++) begin
-      for (int group = 0; group < 4; group++) begin
-        top_pick_low[4*side+group]   = y8 != 3'd0 && parity == 1'(side) && top_group_low == 3'(group);
-        top_pick_high[4*side+group]  = y8 != 3'd0 && parity == 1'(side) && top_group_high == 3'(group);
-        left_pick_low[4*side+group]  = left_parity == 1'(side) && left_group_low == 3'(group);
-        left_pick_high[4*side+group] = left_parity == 1'(side) && left_group_high == 3'(group);
-      end
-    end
+    need[CORNER]      = top_count != 4'd0 && left_count != 4'd0 && (x8 != 3'd0 || y8 != 3'd0);
+    from_line[CORNER] = y8 == 3'd0;
   end
 
-  logic [127:0] top_lane;
-  logic [127:0] left_lane;
+  // Blocks received, which come in z-order. Inside a 64x64 unit the edges
+  // are originals, written before the gather starts.
+  logic       current_ok;
+  logic       previous_ok;
+  logic [6:0] current_next;
+  logic [6:0] previous_next;
 
-  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-    logic [5:0] line_pick;
-    logic [7:0] top_pick;
-    logic [7:0] left_pick;
-
-    assign line_pick = (lane < 8) ? line_pick_low : line_pick_high;
-    assign top_pick  = (lane < 8) ? top_pick_low : top_pick_high;
-    assign left_pick = (lane < 8) ? left_pick_low : left_pick_high;
-
-    always_comb begin
-      logic [7:0] top_value;
-      logic [7:0] left_value;
-      top_value  = '0;
-      left_value = '0;
-      for (int group = 0; group < 6; group++) begin
-        top_value = top_value | ({8{line_pick[group]}} & line[8*(16*group+lane) +: 8]);
-      end
-      for (int pick = 0; pick < 8; pick++) begin
-        top_value  = top_value | ({8{top_pick[pick]}} & top_source[8*(16*pick+lane) +: 8]);
-        left_value = left_value | ({8{left_pick[pick]}} & left_source[8*(16*pick+lane) +: 8]);
-      end
-      // The word arriving from the line store replaces its lanes
-      if (line_write && line_word[0] == (lane >= 8) && line_pick[line_word[3:1]]) begin
-        top_value = line_data[8*(lane%8) +: 8];
-      end
-      top_lane[8*lane +: 8]  = top_value;
-      left_lane[8*lane +: 8] = left_value;
-    end
-  end
-
-  logic [127:0] top_raw;
-  logic [127:0] left_raw;
-
-  assign top_raw  = x8[0] ? {top_lane[63:0], top_lane[127:64]} : top_lane;
-  assign left_raw = y8[0] ? {left_lane[63:0], left_lane[127:64]} : left_lane;
-
-  // ---------------------------------------------------------------------------
-  // Corner
-  // ---------------------------------------------------------------------------
-
-  logic [7:0] corner_raw;
-  logic [4:0] diagonal;
-  logic [6:0] left_row;
-  logic [5:0] line_column;
-
-  assign diagonal    = 5'd15 + {x8, 1'b0} - {y8, 1'b0};
-  assign left_row    = {parity ? 1'b0 : 1'b1, y8, 3'b000} - 7'd1;
-  assign line_column = {x8, 3'b000} - 6'd1;
+  assign current_ok    = nb_active[seq[0]] && nb_seq[seq[0]] == seq;
+  assign previous_ok   = nb_active[!seq[0]] && nb_seq[!seq[0]] == seq - 2'd1;
+  assign current_next  = current_ok ? nb_next[seq[0]] : 7'd0;
+  assign previous_next = previous_ok ? nb_next[!seq[0]] : 7'd0;
 
   always_comb begin
-    corner_raw = ctu_corner;
-    if (x8 != 3'd0 && y8 != 3'd0) begin
-      corner_raw = corner_source[8*(31*parity+diagonal) +: 8];
-    end else if (y8 != 3'd0) begin
-      corner_raw = left_source[8*left_row +: 8];
-    end else if (x8 != 3'd0) begin
-      corner_raw = line[8*line_column +: 8];
+    for (int group = 0; group < 8; group++) begin
+      done[group] = whole || 7'(block_index(x8 + 3'(group), row_above)) < current_next;
+      if (x8 == 3'd0) begin
+        done[8+group] = 7'(block_index(3'd7, y8 + 3'(group))) < previous_next;
+      end else begin
+        done[8+group] = whole || 7'(block_index(column_left, y8 + 3'(group))) < current_next;
+      end
+    end
+    if (x8 == 3'd0) begin
+      done[CORNER] = 7'(block_index(3'd7, row_above)) < previous_next;
+    end else begin
+      done[CORNER] = whole || 7'(block_index(column_left, row_above)) < current_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Store reads
+  // ---------------------------------------------------------------------------
+
+  // Each lane reads one slot a cycle, unless its macro takes a write or a
+  // line word lands on the lane when the read would. The slot is picked a
+  // cycle ahead, which keeps the lookup out of the path to the macros.
+  localparam logic [39:0] LANE0_ORDER = {5'd14, 5'd6, 5'd12, 5'd4, 5'd10, 5'd2, 5'd8, 5'd0};
+  localparam logic [44:0] LANE1_ORDER = {5'd15, 5'd7, 5'd13, 5'd5, 5'd11, 5'd3, 5'd9, 5'd1, 5'd16};
+
+  logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] issuing;
+  logic [1:0]       store_issue;
+  logic [1:0]       store_want;
+  logic [1:0][4:0]  store_slot;
+  logic [1:0][5:0]  lane_address;
+  logic [1:0]       pick_want;
+  logic [1:0][4:0]  pick_slot;
+  logic [1:0][5:0]  pick_address;
+  logic [1:0]       store_valid [2];
+  logic [1:0][4:0]  store_stage [2];
+  logic [2:0]       line_valid;
+  logic [2:0][4:0]  line_stage;
+
+  always_comb begin
+    issuing = '0;
+    for (int index = 0; index < 2; index++) begin
+      store_issue[index] = active && store_want[index] && !edge_busy[1'(index) ^ swap]
+                         && !(line_valid[0] && (line_stage[0][4] | line_stage[0][0]) == 1'(index));
+      if (store_issue[index]) begin
+        issuing[store_slot[index]] = 1'b1;
+      end
+    end
+  end
+
+  assign candidate = need & ~from_line & done & ~held & ~flight & ~issuing;
+
+  // The first candidate of each lane in its order is picked one-hot, and
+  // its slot and address are ORed together from the picks
+  always_comb begin
+    logic [8:0] taken;
+    for (int index = 0; index < 2; index++) begin
+      pick_want[index]    = 1'b0;
+      pick_slot[index]    = '0;
+      pick_address[index] = '0;
+      taken               = '0;
+      for (int rank = 0; rank < 9; rank++) begin
+        logic [4:0] slot;
+        slot = (index == 0) ? ((rank < 8) ? LANE0_ORDER[5*rank +: 5] : LANE0_ORDER[4:0])
+                            : LANE1_ORDER[5*rank +: 5];
+        taken[rank]      = candidate[slot] && !pick_want[index] && (index == 1 || rank < 8);
+        pick_want[index] = pick_want[index] || taken[rank];
+        if (taken[rank]) begin
+          pick_slot[index]    = pick_slot[index] | slot;
+          pick_address[index] = pick_address[index] | address_of(slot, x8, y8, column_left, row_above, seq[0]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      store_want <= '0;
+    end else begin
+      store_want <= pick_want & {2{active}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_slot   <= pick_slot;
+    lane_address <= pick_address;
+  end
+
+  assign edge_read[0]    = swap ? store_issue[1] : store_issue[0];
+  assign edge_read[1]    = swap ? store_issue[0] : store_issue[1];
+  assign edge_address[0] = swap ? lane_address[1] : lane_address[0];
+  assign edge_address[1] = swap ? lane_address[0] : lane_address[1];
+
+  // Read data leaves the macro two cycles after the request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_valid[0] <= '0;
+      store_valid[1] <= '0;
+    end else begin
+      store_valid[0] <= store_issue;
+      store_valid[1] <= store_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_stage[0] <= store_slot;
+    store_stage[1] <= store_stage[0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line reads
+  // ---------------------------------------------------------------------------
+
+  // At y = 0 the corner and the top groups are words x8-1 to x8+T-1 of the
+  // line store. They are asked for in that order from the start cycle on,
+  // which saves a cycle on the first unit of a CTU, and arrive three cycles
+  // after the grant.
+  logic       line_opening;
+  logic [3:0] line_words;
+  logic [3:0] line_left;
+  logic [4:0] line_slot;
+  logic [4:0] line_next_slot;
+  logic [9:0] line_next;
+
+  assign line_opening = start && start_y8 == 3'd0 && ctu_y != 7'd0;
+  assign line_request = line_opening || (active && line_left != 4'd0);
+  assign line_words   = start_top_count + 4'(start_x8 != 3'd0);
+
+  always_comb begin
+    if (start) begin
+      line_slot    = (start_x8 != 3'd0) ? 5'(CORNER) : 5'd0;
+      line_address = {ctu_x, (start_x8 != 3'd0) ? start_x8 - 3'd1 : 3'd0};
+    end else begin
+      line_slot    = line_next_slot;
+      line_address = line_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_left <= '0;
+    end else if (line_request && line_grant) begin
+      line_left <= (start ? line_words : line_left) - 4'd1;
+    end else if (start) begin
+      line_left <= line_opening ? line_words : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start || (line_request && line_grant)) begin
+      line_next      <= line_address + 10'(line_request && line_grant);
+      line_next_slot <= (line_request && line_grant) ? ((line_slot == 5'(CORNER)) ? 5'd0 : line_slot + 5'd1)
+                                                     : line_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[1:0], line_request && line_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_stage <= {line_stage[1:0], line_slot};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fresh record
+  // ---------------------------------------------------------------------------
+
+  // The record of a block completed in this cycle is taken as it is written,
+  // which saves the read for the newest neighbour. A block completes only
+  // once, so the slot it fills is never held yet.
+  logic [2:0] fresh_column;
+  logic [2:0] fresh_row;
+  logic       fresh_current;
+  logic       fresh_beside;
+  logic       fresh_above;
+  logic       fresh_left;
+  logic       fresh_hit;
+  logic [4:0] fresh_slot;
+
+  assign fresh_column  = block_column(fresh_block);
+  assign fresh_row     = block_row(fresh_block);
+  assign fresh_current = fresh_valid && fresh_seq == seq;
+  assign fresh_beside  = (x8 == 3'd0) ? fresh_valid && fresh_seq == seq - 2'd1 : fresh_current;
+  assign fresh_above   = y8 != 3'd0 && fresh_row == row_above;
+  assign fresh_left    = fresh_beside && fresh_column == column_left;
+
+  always_comb begin
+    if (fresh_left && fresh_above) begin
+      fresh_hit  = need[CORNER];
+      fresh_slot = 5'(CORNER);
+    end else if (fresh_left) begin
+      fresh_hit  = left_rows[fresh_row];
+      fresh_slot = {2'b01, fresh_row - y8};
+    end else begin
+      fresh_hit  = fresh_current && fresh_above && top_columns[fresh_column];
+      fresh_slot = {2'b00, fresh_column - x8};
+    end
+    fresh_hit = fresh_hit && active;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Landing
+  // ---------------------------------------------------------------------------
+
+  // A line word takes its lane first, then a fresh record, then a store
+  // read. A read that loses is dropped and asked for again, and a block
+  // whose fresh record loses is read from the store.
+  logic [1:0] fresh_here;
+  logic [1:0] line_here;
+  logic [1:0] store_here;
+
+  always_comb begin
+    land    = '0;
+    dropped = '0;
+    for (int index = 0; index < 2; index++) begin
+      fresh_here[index] = fresh_hit && (fresh_slot[4] | fresh_slot[0]) == 1'(index);
+      line_here[index]  = line_valid[2] && (line_stage[2][4] | line_stage[2][0]) == 1'(index)
+                       && flight[line_stage[2]];
+      store_here[index] = store_valid[1][index] && flight[store_stage[1][index]];
+      if (line_here[index]) begin
+        land[line_stage[2]] = 1'b1;
+        if (store_here[index]) begin
+          dropped[store_stage[1][index]] = 1'b1;
+        end
+      end else if (fresh_here[index]) begin
+        land[fresh_slot] = 1'b1;
+        if (store_here[index]) begin
+          dropped[store_stage[1][index]] = 1'b1;
+        end
+      end else if (store_here[index]) begin
+        land[store_stage[1][index]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    issued = issuing;
+    if (line_request && line_grant) begin
+      issued[line_slot] = 1'b1;
+    end
+  end
+
+  // Fill and readiness. A line word landing in this cycle counts already,
+  // since nothing can take its lane.
+  logic             all_held;
+  logic             fill_need;
+  logic             fill;
+  logic             fill_done;
+  logic [SLOTS-1:0] line_land;
+
+  assign all_held  = &(~need | held);
+  assign fill_need = top_count < groups || left_count < groups;
+  assign fill      = active && fill_need && all_held && !fill_done;
+
+  always_comb begin
+    line_land = '0;
+    if (line_here[0] || line_here[1]) begin
+      line_land[line_stage[2]] = 1'b1;
+    end
+  end
+
+  assign filled = fill_need ? all_held && (fill_done || fill) : &(~need | held | line_land);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held      <= '0;
+      flight    <= '0;
+      fill_done <= 1'b0;
+    end else if (start) begin
+      held      <= '0;
+      flight    <= (line_opening && line_grant) ? SLOTS'(1) << line_slot : '0;
+      fill_done <= 1'b0;
+    end else begin
+      held      <= held | land;
+      flight    <= (flight | issued) & ~land & ~dropped;
+      fill_done <= fill_done || fill;
+    end
+  end
+
+  // Lanes, each an AND-OR of one-hot picks
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      logic pick_fresh;
+      logic pick_line;
+      logic pick_store;
+      logic pick_0;
+      logic pick_1;
+      pick_line  = !fill && line_here[index];
+      pick_fresh = !fill && !line_here[index] && fresh_here[index];
+      pick_store = !fill && !line_here[index] && !fresh_here[index];
+      pick_0     = pick_store && (1'(index) ^ swap) == 1'b0;
+      pick_1     = pick_store && (1'(index) ^ swap) == 1'b1;
+      lane[index] = ({128{pick_0}} & edge_data[0])
+                  | ({128{pick_1}} & edge_data[1])
+                  | ({128{pick_fresh}} & fresh_record)
+                  | {64'd0, {64{pick_line}} & line_data}
+                  | ({128{fill}} & {{8{left_value}}, {8{top_value}}});
     end
   end
 
@@ -186,73 +491,40 @@ module ips_repair_gather (
   // Substitution
   // ---------------------------------------------------------------------------
 
-  // Availability is decided per 8-sample half of a chunk. A missing half
-  // repeats the last available sample before it, which lies in this chunk
-  // or at the end of the chunk loaded before.
+  // A missing group repeats the last sample before it. With no group on one
+  // side, the side takes the first sample of the other, or 128 when both
+  // are missing.
+  logic       has_top;
   logic       has_left;
-  logic       has_above;
-  logic [3:0] chunk_halves;
-  logic       top_low_ok;
-  logic       top_high_ok;
-  logic       left_low_ok;
-  logic       left_high_ok;
-  logic [7:0] top_carry;
-  logic [7:0] left_carry;
-  logic [7:0] top_fill;
-  logic [7:0] left_fill;
+  logic [2:0] top_last;
+  logic [2:0] left_last;
 
-  assign has_left     = left_count != 4'd0;
-  assign has_above    = top_count != 4'd0;
-  assign chunk_halves = {1'b0, chunk, 1'b0};
-  assign top_low_ok   = top_count > chunk_halves;
-  assign top_high_ok  = top_count > chunk_halves + 4'd1;
-  assign left_low_ok  = left_count > chunk_halves;
-  assign left_high_ok = left_count > chunk_halves + 4'd1;
+  assign has_top   = top_count != 4'd0;
+  assign has_left  = left_count != 4'd0;
+  assign top_last  = 3'(top_count - 4'd1);
+  assign left_last = 3'(left_count - 4'd1);
 
   always_comb begin
-    case (chunk)
-      2'd1:    top_carry = top_bits[8*15 +: 8];
-      2'd2:    top_carry = top_bits[8*31 +: 8];
-      default: top_carry = top_bits[8*47 +: 8];
-    endcase
-    case (chunk)
-      2'd1:    left_carry = left_bits[8*15 +: 8];
-      2'd2:    left_carry = left_bits[8*31 +: 8];
-      default: left_carry = left_bits[8*47 +: 8];
-    endcase
-  end
-
-  // With no group on one side, chunk 0 takes the first sample of the other
-  always_comb begin
-    if (chunk != 2'd0) begin
-      top_fill  = top_carry;
-      left_fill = left_carry;
-    end else begin
-      top_fill  = has_left ? left_raw[7:0] : 8'd128;
-      left_fill = has_above ? top_raw[7:0] : 8'd128;
-    end
-  end
-
-  logic [127:0] top_chunk;
-  logic [127:0] left_chunk;
-  logic [7:0]   corner_value;
-
-  for (genvar lane = 0; lane < 8; lane++) begin : g_fill
-    assign top_chunk[8*lane +: 8]      = top_low_ok ? top_raw[8*lane +: 8] : top_fill;
-    assign left_chunk[8*lane +: 8]     = left_low_ok ? left_raw[8*lane +: 8] : left_fill;
-    assign top_chunk[8*lane+64 +: 8]   = top_high_ok ? top_raw[8*lane+64 +: 8]
-                                       : top_low_ok ? top_raw[63:56] : top_fill;
-    assign left_chunk[8*lane+64 +: 8]  = left_high_ok ? left_raw[8*lane+64 +: 8]
-                                       : left_low_ok ? left_raw[63:56] : left_fill;
-  end
-
-  always_comb begin
-    if (has_left && has_above) begin
-      corner_value = corner_raw;
+    if (has_top) begin
+      top_value = top_bits[64*top_last+56 +: 8];
     end else if (has_left) begin
-      corner_value = left_raw[7:0];
-    end else if (has_above) begin
-      corner_value = top_raw[7:0];
+      top_value = left_bits[7:0];
+    end else begin
+      top_value = 8'd128;
+    end
+
+    if (has_left) begin
+      left_value = left_bits[64*left_last+56 +: 8];
+    end else if (has_top) begin
+      left_value = top_bits[7:0];
+    end else begin
+      left_value = 8'd128;
+    end
+
+    if (has_left) begin
+      corner_value = left_bits[7:0];
+    end else if (has_top) begin
+      corner_value = top_bits[7:0];
     end else begin
       corner_value = 8'd128;
     end
@@ -262,30 +534,61 @@ module ips_repair_gather (
   // Reference registers
   // ---------------------------------------------------------------------------
 
-  for (genvar part = 0; part < 4; part++) begin : g_chunk
-    logic         chunk_clk;
-    logic [127:0] top_value;
-    logic [127:0] left_value;
+  // The groups hold the complement of their samples, so that the outputs
+  // come straight from the QN pins of the ASAP7 flops
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    logic        top_clk;
+    logic        left_clk;
+    logic [63:0] top_group;
+    logic [63:0] left_group;
 
-    ips_clock_gate u_gate (
+    ips_clock_gate u_top_gate (
       .clk       (clk),
-      .enable    ((load && chunk == 2'(part)) || !rst_n),
+      .enable    (land[group] || (fill && 4'(group) >= top_count) || !rst_n),
       .test_mode (test_mode),
-      .gated_clk (chunk_clk)
+      .gated_clk (top_clk)
     );
 
-    always_ff @(posedge chunk_clk) begin
-      top_value  <= top_chunk;
-      left_value <= left_chunk;
+    ips_clock_gate u_left_gate (
+      .clk       (clk),
+      .enable    (land[8+group] || (fill && 4'(group) >= left_count) || !rst_n),
+      .test_mode (test_mode),
+      .gated_clk (left_clk)
+    );
+
+    always_ff @(posedge top_clk) begin
+      top_group <= ~lane[group%2][63:0];
     end
 
-    assign top_bits[128*part +: 128]  = top_value;
-    assign left_bits[128*part +: 128] = left_value;
+    always_ff @(posedge left_clk) begin
+      left_group <= ~lane[group%2][127:64];
+    end
 
-    if (part == 0) begin : g_corner
-      always_ff @(posedge chunk_clk) begin
-        corner <= corner_value;
-      end
+    assign top_bits[64*group +: 64]  = ~top_group;
+    assign left_bits[64*group +: 64] = ~left_group;
+  end
+
+  // The corner of the first block of a CTU comes from the corner register
+  logic corner_clk;
+  logic corner_fixed;
+
+  assign corner_fixed = has_top && has_left && !need[CORNER];
+
+  ips_clock_gate u_corner_gate (
+    .clk       (clk),
+    .enable    (land[CORNER] || (first && corner_fixed) || (fill && !has_top)
+                || (fill && !has_left) || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (corner_clk)
+  );
+
+  always_ff @(posedge corner_clk) begin
+    if (land[CORNER]) begin
+      corner <= lane[1][63:56];
+    end else if (corner_fixed) begin
+      corner <= ctu_corner;
+    end else begin
+      corner <= corner_value;
     end
   end
 

@@ -66,12 +66,19 @@ module tb_ips_recon_in;
   logic         orig_update_parity = 1'b0;
   logic [7:0]   orig_update_tile = '0;
   logic [127:0] orig_update_data = '0;
-  logic [1:0][63:0][7:0] nb_top;
-  logic [1:0][63:0][7:0] nb_left;
-  logic [1:0][30:0][7:0] nb_corner;
-  logic [1:0][63:0]      nb_done;
-  logic [1:0][1:0]       nb_seq;
-  logic [1:0]            nb_active;
+  logic [1:0][6:0]  nb_next;
+  logic [1:0][1:0]  nb_seq;
+  logic [1:0]       nb_active;
+  logic [1:0]       nb_copy;
+  logic [1:0]       read_want = '0;
+  logic [1:0][5:0]  read_address = '0;
+  logic [1:0]       edge_read;
+  logic [1:0]       edge_busy;
+  logic [1:0][127:0] edge_data;
+  logic             fresh_valid;
+  logic [5:0]       fresh_block;
+  logic [1:0]       fresh_seq;
+  logic [127:0]     fresh_record;
   logic         copy_request;
   logic [9:0]   copy_address;
   logic [63:0]  copy_data;
@@ -82,6 +89,9 @@ module tb_ips_recon_in;
 
   // Line store stand-in: grants combinationally, at random
   assign copy_grant = copy_request & grant_enable;
+
+  // Gather stand-in: reads only a macro that no write takes
+  assign edge_read = read_want & ~edge_busy;
 
   ips_decision_out u_decision_out (
     .clk         (clk),
@@ -112,12 +122,18 @@ module tb_ips_recon_in;
     .orig_update_parity (orig_update_parity),
     .orig_update_tile   (orig_update_tile),
     .orig_update_data   (orig_update_data),
-    .nb_top             (nb_top),
-    .nb_left            (nb_left),
-    .nb_corner          (nb_corner),
-    .nb_done            (nb_done),
+    .nb_next            (nb_next),
     .nb_seq             (nb_seq),
     .nb_active          (nb_active),
+    .nb_copy            (nb_copy),
+    .edge_read          (edge_read),
+    .edge_address       (read_address),
+    .edge_busy          (edge_busy),
+    .edge_data          (edge_data),
+    .fresh_valid        (fresh_valid),
+    .fresh_block        (fresh_block),
+    .fresh_seq          (fresh_seq),
+    .fresh_record       (fresh_record),
     .copy_request       (copy_request),
     .copy_address       (copy_address),
     .copy_data          (copy_data),
@@ -225,53 +241,54 @@ module tb_ips_recon_in;
   // Reference state
   // ---------------------------------------------------------------------------
 
-  logic [1:0][63:0][7:0] ref_top;
-  logic [1:0][63:0][7:0] ref_left;
-  logic [1:0][30:0][7:0] ref_corner;
-  logic [1:0][63:0][7:0] known_top;
-  logic [1:0][63:0][7:0] known_left;
-  logic [1:0][30:0][7:0] known_corner;
-  logic [1:0][63:0]      ref_done;
-  logic [1:0][1:0]       ref_seq;
-  logic [1:0]            ref_active;
+  // Edge records by parity and block: bottom row in bits 63:0, right column
+  // in bits 127:64
+  logic [127:0] ref_record [2][64];
+  bit           ref_known  [2][64];
+  logic [1:0][6:0]  ref_next;
+  logic [1:0][1:0]  ref_seq;
+  logic [1:0]       ref_active;
 
-  logic [255:0] ref_pair   [128];
-  bit           pair_known [128];
-  logic [127:0] staged_even;
+  // Rows and columns of tiles 1 and 2 of the block being received
+  logic [31:0]  staged_column;
+  logic [31:0]  staged_row;
 
-  // Beat accepted one cycle earlier, applied at the next edge
+  // Original record assembled from tiles 1, 2 and 3, written in the cycle
+  // after tile 3 unless a beat takes the store
+  logic [31:0]  orig_parts [4];
+  bit           orig_pending = 1'b0;
+  int           orig_parity;
+  int           orig_block;
+
+  // Beat accepted one cycle earlier, written at the next edge
   bit           late_valid;
   logic [7:0]   late_tile;
   logic [1:0]   late_seq;
   logic [127:0] late_data;
 
-  task automatic write_neighbours(input int parity, input logic [7:0] tile, input logic [127:0] data);
-    int tx;
-    int ty;
-    tx = int'(tile_column(tile));
-    ty = int'(tile_row(tile));
-    for (int i = 0; i < 4; i++) begin
-      ref_top[parity][4 * tx + i]    = sample_of(data, i, 3);
-      known_top[parity][4 * tx + i]  = 8'hff;
-      ref_left[parity][4 * ty + i]   = sample_of(data, 3, i);
-      known_left[parity][4 * ty + i] = 8'hff;
-    end
-    ref_corner[parity][tx - ty + 15]   = sample_of(data, 3, 3);
-    known_corner[parity][tx - ty + 15] = 8'hff;
-  endtask
+  // Reads of the gather stand-in, two cycles long
+  bit           read_pipe_valid [2][2];
+  logic [127:0] read_pipe_data  [2][2];
+  bit           read_pipe_known [2][2];
+  int           read_pipe_block [2][2];
 
-  task automatic apply_beat(input logic [7:0] tile, input logic [1:0] seq, input logic [127:0] data);
-    int parity;
-    parity = int'(seq[0]);
-    if (!ref_active[parity] || ref_seq[parity] != seq) begin
-      ref_done[parity] = '0;
-    end
-    ref_active[parity] = 1'b1;
-    ref_seq[parity]    = seq;
-    if (tile[1:0] == 2'b11) begin
-      ref_done[parity][tile[7:2]] = 1'b1;
-    end
-    write_neighbours(parity, tile, data);
+  function automatic logic [31:0] right_of(input logic [127:0] tile);
+    return {tile[127:120], tile[95:88], tile[63:56], tile[31:24]};
+  endfunction
+
+  function automatic int macro_of(input int block);
+    return (block ^ (block >> 1)) & 1;
+  endfunction
+
+  function automatic logic [5:0] address_of(input int parity, input int block);
+    return 6'((parity << 5) | (block >> 1));
+  endfunction
+
+  task automatic write_record(input int parity, input int block, input logic [127:0] value);
+    ref_record[parity][block] = value;
+    ref_known[parity][block]  = 1'b1;
+    store_dirty = 1'b1;
+    settle      = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -291,6 +308,8 @@ module tb_ips_recon_in;
   int  next_unit = 0;
   int  push_gap = 0;
   int  orig_left = -1;
+  int  orig_tile = -1;
+  bit  orig_open = 1'b0;
   int  epoch_ctu = 0;
   bit  ctu_complete [MAX_CTUS];
   int  dec_expected [$];
@@ -302,15 +321,18 @@ module tb_ips_recon_in;
   int  ready_mode = 0;
   int  beat_mode = 0;
   int  grant_mode = 0;
+  int  read_mode = 0;
   int  max_outstanding = 0;
 
   // Completions awaiting line_done
   int           done_queue [$];
+  int           done_parity [MAX_CTUS];
   logic [63:0]  done_words [MAX_CTUS][8];
   bit           done_known [MAX_CTUS][8];
   bit           done_seen  [MAX_CTUS][8];
   int           done_cycle [MAX_CTUS];
   int           done_ahead [MAX_CTUS];
+  int           capture_ctu = -1;
 
   // Copy request waiting for its grant
   bit           copy_held = 1'b0;
@@ -321,14 +343,18 @@ module tb_ips_recon_in;
   int  reset_unit = -1;
   int  reset_cycles = 4;
   bit  in_reset_previous = 1'b1;
+  int  reset_age = 0;
   int  resets_done = 0;
 
   int  beats_accepted = 0;
   int  copies_checked = 0;
   int  line_dones = 0;
   int  store_checks = 0;
+  int  reads_checked = 0;
+  int  fresh_checked = 0;
   int  quiet = 0;
   bit  store_dirty = 1'b0;
+  int  settle = 0;
   int  hold_cycles = 0;
 
   // Coverage of the rare paths
@@ -337,50 +363,37 @@ module tb_ips_recon_in;
   int  copy_hold_cycles = 0;
   int  order_hold_cycles = 0;
   int  orig_updates = 0;
+  int  orig_deferred = 0;
+  int  copy_blocked = 0;
 
   task automatic clear_world();
     dec_expected.delete();
     transform_queue.delete();
     transform_beat = 0;
     done_queue.delete();
+    capture_ctu = -1;
     late_valid = 1'b0;
-    ref_active = '0;
-    ref_done = '0;
-    known_top = '0;
-    known_left = '0;
-    known_corner = '0;
-    copy_held = 1'b0;
+    orig_pending = 1'b0;
     orig_left = -1;
+    orig_tile = -1;
+    orig_open = 1'b0;
+    ref_active = '0;
+    ref_next = '0;
+    foreach (ref_known[parity, block]) ref_known[parity][block] = 1'b0;
+    foreach (read_pipe_valid[macro, stage]) read_pipe_valid[macro][stage] = 1'b0;
+    copy_held = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
   // Checks of one cycle
   // ---------------------------------------------------------------------------
 
-  task automatic check_neighbours();
+  task automatic check_blocks();
+    logic [1:0] copy_expected;
     checks++;
     for (int parity = 0; parity < 2; parity++) begin
-      for (int index = 0; index < 64; index++) begin
-        if ((nb_top[parity][index] & known_top[parity][index])
-            !== (ref_top[parity][index] & known_top[parity][index])) begin
-          fail($sformatf("nb_top[%0d][%0d] is %h, expected %h", parity, index,
-                         nb_top[parity][index], ref_top[parity][index]));
-        end
-        if ((nb_left[parity][index] & known_left[parity][index])
-            !== (ref_left[parity][index] & known_left[parity][index])) begin
-          fail($sformatf("nb_left[%0d][%0d] is %h, expected %h", parity, index,
-                         nb_left[parity][index], ref_left[parity][index]));
-        end
-      end
-      for (int index = 0; index < 31; index++) begin
-        if ((nb_corner[parity][index] & known_corner[parity][index])
-            !== (ref_corner[parity][index] & known_corner[parity][index])) begin
-          fail($sformatf("nb_corner[%0d][%0d] is %h, expected %h", parity, index,
-                         nb_corner[parity][index], ref_corner[parity][index]));
-        end
-      end
-      if (nb_done[parity] !== ref_done[parity]) begin
-        fail($sformatf("nb_done[%0d] %h, expected %h", parity, nb_done[parity], ref_done[parity]));
+      if (nb_next[parity] !== ref_next[parity]) begin
+        fail($sformatf("nb_next[%0d] %0d, expected %0d", parity, nb_next[parity], ref_next[parity]));
       end
       if (ref_active[parity] && nb_seq[parity] !== ref_seq[parity]) begin
         fail($sformatf("nb_seq[%0d] %0d, expected %0d", parity, nb_seq[parity], ref_seq[parity]));
@@ -389,36 +402,161 @@ module tb_ips_recon_in;
     if (nb_active !== ref_active) begin
       fail($sformatf("nb_active %b, expected %b", nb_active, ref_active));
     end
+
+    // A copy is pending from the cycle after the last beat up to its last grant
+    copy_expected = '0;
+    if (done_queue.size() != 0 && done_cycle[done_queue[0]] < cycle && line_done !== 1'b1
+        && unit_record[ctu_last_unit[done_queue[0]]][11]) begin
+      copy_expected[done_parity[done_queue[0]]] = 1'b1;
+    end
+    if (nb_copy !== copy_expected) begin
+      fail($sformatf("nb_copy %b, expected %b", nb_copy, copy_expected));
+    end
+  endtask
+
+  // Reads that return in this cycle, then reads issued in it, which see
+  // every write of the cycles before
+  task automatic check_reads();
+    for (int macro = 0; macro < 2; macro++) begin
+      if (read_pipe_valid[macro][1] && read_pipe_known[macro][1]) begin
+        reads_checked++;
+        if (edge_data[macro] !== read_pipe_data[macro][1]) begin
+          fail($sformatf("read of block %0d from macro %0d returned %h, expected %h",
+                         read_pipe_block[macro][1], macro, edge_data[macro], read_pipe_data[macro][1]));
+        end
+      end
+      read_pipe_valid[macro][1] = read_pipe_valid[macro][0];
+      read_pipe_data[macro][1]  = read_pipe_data[macro][0];
+      read_pipe_known[macro][1] = read_pipe_known[macro][0];
+      read_pipe_block[macro][1] = read_pipe_block[macro][0];
+      read_pipe_valid[macro][0] = edge_read[macro];
+      if (edge_read[macro]) begin
+        int parity;
+        int block;
+        parity = int'(read_address[macro][5]);
+        block  = (int'(read_address[macro][4:0]) << 1) | (macro ^ int'(read_address[macro][0]));
+        read_pipe_block[macro][0] = block;
+        read_pipe_known[macro][0] = ref_known[parity][block];
+        read_pipe_data[macro][0]  = ref_record[parity][block];
+      end
+    end
+  endtask
+
+  // Writes of this cycle: the beat in the input flop, then a pending original
+  task automatic apply_writes();
+    logic [1:0] busy_expected;
+    bit         beat_write;
+    busy_expected = '0;
+    beat_write    = late_valid && late_tile[1:0] == 2'b11;
+
+    if (late_valid) begin
+      int parity;
+      parity = int'(late_seq[0]);
+      if (!ref_active[parity] || ref_seq[parity] != late_seq) begin
+        ref_next[parity] = '0;
+      end
+      ref_active[parity] = 1'b1;
+      ref_seq[parity]    = late_seq;
+      case (late_tile[1:0])
+        2'b01:   staged_column = right_of(late_data);
+        2'b10:   staged_row    = late_data[127:96];
+        default: ;
+      endcase
+      if (beat_write) begin
+        logic [127:0] value;
+        int           block;
+        block = int'(late_tile[7:2]);
+        value = {right_of(late_data), staged_column, late_data[127:96], staged_row};
+        ref_next[parity] = 7'(block + 1);
+        busy_expected[macro_of(block)] = 1'b1;
+        fresh_checked++;
+        if (fresh_valid !== 1'b1 || fresh_block !== 6'(block) || fresh_seq !== late_seq
+            || fresh_record !== value) begin
+          fail($sformatf("fresh record %b block %0d seq %0d %h, expected block %0d seq %0d %h",
+                         fresh_valid, fresh_block, fresh_seq, fresh_record, block, late_seq, value));
+        end
+        write_record(parity, block, value);
+      end
+      late_valid = 1'b0;
+    end
+    if (!beat_write && fresh_valid !== 1'b0) begin
+      fail("fresh record without a completed block");
+    end
+
+    if (orig_pending) begin
+      if (beat_write) begin
+        orig_deferred++;
+      end else begin
+        busy_expected[macro_of(orig_block)] = 1'b1;
+        write_record(orig_parity, orig_block,
+                     {orig_parts[3], orig_parts[2], orig_parts[1], orig_parts[0]});
+        orig_pending = 1'b0;
+      end
+    end
+
+    if (edge_busy !== busy_expected) begin
+      fail($sformatf("edge_busy %b, expected %b", edge_busy, busy_expected));
+    end
+  endtask
+
+  // Originals of the inner blocks of a 64x64 unit
+  task automatic take_original();
+    int block;
+    block = int'(orig_update_tile[7:2]);
+    if (block_column(6'(block)) != 3'd3 && block_row(6'(block)) != 3'd3) return;
+    case (orig_update_tile[1:0])
+      2'b01: orig_parts[2] = right_of(orig_update_data);
+      2'b10: orig_parts[0] = orig_update_data[127:96];
+      2'b11: begin
+        orig_parts[3] = right_of(orig_update_data);
+        orig_parts[1] = orig_update_data[127:96];
+        orig_pending  = 1'b1;
+        orig_parity   = int'(orig_update_parity);
+        orig_block    = block;
+      end
+      default: ;
+    endcase
   endtask
 
   task automatic check_store();
     store_checks++;
-    for (int pair = 0; pair < 128; pair++) begin
-      logic [255:0] value;
-      if (!pair_known[pair]) continue;
-      if (pair[0]) begin
-        value = u_recon_in.u_ram_1.u_macro.memory[pair >> 1];
-      end else begin
-        value = u_recon_in.u_ram_0.u_macro.memory[pair >> 1];
-      end
-      if (value !== ref_pair[pair]) begin
-        fail($sformatf("store pair %0d holds %h, expected %h", pair, value, ref_pair[pair]));
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int block = 0; block < 64; block++) begin
+        logic [255:0] value;
+        logic [5:0]   address;
+        if (!ref_known[parity][block]) continue;
+        address = address_of(parity, block);
+        if (macro_of(block) == 1) begin
+          value = u_recon_in.u_ram_1.u_macro.memory[address];
+        end else begin
+          value = u_recon_in.u_ram_0.u_macro.memory[address];
+        end
+        if (value !== {128'd0, ref_record[parity][block]}) begin
+          fail($sformatf("store record of parity %0d block %0d holds %h, expected %h",
+                         parity, block, value, ref_record[parity][block]));
+        end
       end
     end
   endtask
 
   task automatic note_completion(input int ctu);
-    for (int i = 0; i < 8; i++) begin
-      int pair;
-      pair = 2 * int'(block_index(3'(i), 3'd7)) + 1;
-      done_words[ctu][i] = {ref_pair[pair][255:224], ref_pair[pair][127:96]};
-      done_known[ctu][i] = pair_known[pair];
-      done_seen[ctu][i]  = 1'b0;
-    end
-    done_cycle[ctu] = cycle;
-    done_ahead[ctu] = done_queue.size();
+    done_parity[ctu] = int'(unit_record[ctu_last_unit[ctu]][8]);
+    done_cycle[ctu]  = cycle;
+    done_ahead[ctu]  = done_queue.size();
     done_queue.push_back(ctu);
     ctu_complete[ctu] = 1'b1;
+    capture_ctu = ctu;
+  endtask
+
+  // Bottom rows of block row 7, once the last beat has been written
+  task automatic capture_rows(input int ctu);
+    for (int i = 0; i < 8; i++) begin
+      int block;
+      block = int'(block_index(3'(i), 3'd7));
+      done_words[ctu][i] = ref_record[done_parity[ctu]][block][63:0];
+      done_known[ctu][i] = ref_known[done_parity[ctu]][block];
+      done_seen[ctu][i]  = 1'b0;
+    end
   endtask
 
   task automatic check_copy_write();
@@ -487,9 +625,10 @@ module tb_ips_recon_in;
     pushed      = push && space;
     transferred = dec_valid && dec_ready;
     taken       = rec_valid && rec_ready;
+    reset_age   = in_reset ? reset_age + 1 : 0;
 
-    // Ports in and just after reset
-    if (in_reset) begin
+    // Ports in reset, which drop at the edge that starts it, and just after
+    if (in_reset && reset_age > 1) begin
       if (rec_ready !== 1'b0) fail("rec_ready asserted in reset");
       if (dec_valid !== 1'b0) fail("dec_valid asserted in reset");
     end
@@ -498,12 +637,17 @@ module tb_ips_recon_in;
     end
 
     if (in_reset) begin
+      // The first reset cycle may still write a record, which is then not known
       clear_world();
-      // The first reset cycle still completes the write of a beat in flight
       quiet = 0;
     end else begin
-      // Neighbour registers of this cycle
-      check_neighbours();
+      check_blocks();
+      check_reads();
+      apply_writes();
+      if (capture_ctu >= 0 && done_cycle[capture_ctu] < cycle) begin
+        capture_rows(capture_ctu);
+        capture_ctu = -1;
+      end
 
       // Decision port handshake
       if (hold_cycles > 0 && (dec_valid !== 1'b1 || dec_data !== held_dec_data)) begin
@@ -534,7 +678,11 @@ module tb_ips_recon_in;
       if (!space) space_cycles++;
       if (u_recon_in.hold_copy && u_recon_in.awaiting) copy_hold_cycles++;
       if (u_recon_in.hold_order && u_recon_in.awaiting) order_hold_cycles++;
-      if (orig_update) orig_updates++;
+      if (u_recon_in.done_pending && u_recon_in.copy_step == 0 && !u_recon_in.copy_read) copy_blocked++;
+      if (orig_update) begin
+        orig_updates++;
+        take_original();
+      end
 
       // rec_ready only while beats are owed
       outstanding = transform_queue.size();
@@ -542,16 +690,7 @@ module tb_ips_recon_in;
       if (outstanding > 8) fail($sformatf("%0d decisions outstanding", outstanding));
       if (rec_ready === 1'b1 && outstanding == 0) fail("rec_ready asserted with no decision outstanding");
 
-      // Neighbour reference: last cycle's beat, then this cycle's original
-      if (late_valid) begin
-        apply_beat(late_tile, late_seq, late_data);
-        late_valid = 1'b0;
-      end
-      if (orig_update) begin
-        write_neighbours(int'(orig_update_parity), orig_update_tile, orig_update_data);
-      end
-
-      // Beat placement, store and completions
+      // Beat placement and completions
       if (taken) begin
         int unit;
         logic [7:0] tile;
@@ -561,13 +700,6 @@ module tb_ips_recon_in;
         late_tile  = tile;
         late_seq   = unit_record[unit][9:8];
         late_data  = rec_data;
-        if (tile[0]) begin
-          ref_pair[tile >> 1]   = {rec_data, staged_even};
-          pair_known[tile >> 1] = 1'b1;
-          store_dirty = 1'b1;
-        end else begin
-          staged_even = rec_data;
-        end
         beats_accepted++;
         transform_beat++;
         if (transform_beat == unit_beats(unit)) begin
@@ -583,8 +715,10 @@ module tb_ips_recon_in;
         quiet++;
       end
 
-      // Store contents once every write has landed
-      if (quiet == 4 && store_dirty) begin
+      // Store contents once every write has landed in the macro, two cycles
+      // after it was issued
+      settle++;
+      if (settle == 3 && store_dirty) begin
         check_store();
         store_dirty = 1'b0;
       end
@@ -637,6 +771,7 @@ module tb_ips_recon_in;
       ready_mode = random_below(4);
       beat_mode  = random_below(4);
       grant_mode = random_below(4);
+      read_mode  = random_below(3);
     end
 
     // Transform stand-in: decisions
@@ -665,7 +800,8 @@ module tb_ips_recon_in;
     end
 
     // Line store stand-in
-    // Mode 3 starves the copy, so that the next CTU reaches row 63 first
+    // Mode 2 starves the copy, so that a CTU of the same parity reaches row 63
+    // first
     case (grant_mode)
       0:       grant_enable <= chance(80);
       1:       grant_enable <= chance(20);
@@ -673,7 +809,20 @@ module tb_ips_recon_in;
       default: grant_enable <= 1'b1;
     endcase
 
-    // Repair stand-in: originals of a 64x64 unit, then its push
+    // Gather stand-in: reads of any record, at times on every cycle, so that
+    // the copy waits for a free macro
+    for (int macro = 0; macro < 2; macro++) begin
+      int parity;
+      int block;
+      parity = random_below(2);
+      block  = random_below(64);
+      if (macro_of(block) != macro) block = block ^ 1;
+      read_want[macro]    <= !next_reset && chance(read_mode == 0 ? 0 : read_mode == 1 ? 30 : 95);
+      read_address[macro] <= address_of(parity, block);
+    end
+
+    // Repair stand-in: originals of a 64x64 unit, block by block in z-order,
+    // then its push
     orig_update <= 1'b0;
     if (next_reset) begin
       push <= 1'b0;
@@ -684,17 +833,32 @@ module tb_ips_recon_in;
       ctu = unit_ctu[next_unit];
       push <= 1'b0;
       if (unit_orig[next_unit] && orig_left < 0) begin
-        orig_left = 4 + random_below(40);
+        orig_left = 8 + random_below(40);
+        orig_tile = -1;
+        orig_open = 1'b0;
       end
-      if (unit_orig[next_unit] && orig_left > 0) begin
-        // The set of this parity belongs to CTU n-2 until its last beat has
-        // left the input flop
-        if (ctu - 2 < epoch_ctu || (ctu_complete[ctu - 2] && cycle > done_cycle[ctu - 2])) begin
-          if (chance(50)) begin
-            orig_update        <= 1'b1;
-            orig_update_parity <= unit_record[next_unit][8];
-            orig_update_tile   <= 8'(random_below(192));
-            orig_update_data   <= {random32(), random32(), random32(), random32()};
+      // The records of this parity belong to CTU n-2 until its last beat has
+      // been written and its bottom row copied
+      if (unit_orig[next_unit] && !orig_open && !nb_copy[unit_record[next_unit][8]]
+          && (ctu - 2 < epoch_ctu || (ctu_complete[ctu - 2] && cycle > done_cycle[ctu - 2] + 1))) begin
+        orig_open = 1'b1;
+      end
+      if (unit_orig[next_unit] && orig_left > 0 && orig_open) begin
+        // Mostly blocks of column 3 or row 3, whose records are kept
+        if (orig_tile < 0 && chance(60)) begin
+          int line;
+          line = random_below(8);
+          orig_tile = 4 * int'(chance(50) ? block_index(3'd3, 3'(line)) : block_index(3'(line), 3'd3));
+          if (chance(10)) orig_tile = 4 * random_below(64);
+        end
+        if (orig_tile >= 0) begin
+          orig_update        <= 1'b1;
+          orig_update_parity <= unit_record[next_unit][8];
+          orig_update_tile   <= 8'(orig_tile);
+          orig_update_data   <= {random32(), random32(), random32(), random32()};
+          orig_tile++;
+          if (orig_tile % 4 == 0) begin
+            orig_tile = -1;
             orig_left--;
           end
         end
@@ -731,8 +895,12 @@ module tb_ips_recon_in;
     check_store();
     if (resets_done == 0) fail("the reset in mid-traffic never happened");
     if (max_outstanding < 8) fail($sformatf("the queue never filled (%0d decisions outstanding at most)", max_outstanding));
-    $display("ips_recon_in seed %0d: queue full %0d cycles, space 0 %0d cycles, copy hold %0d cycles, order hold %0d cycles, %0d originals",
-             seed, full_cycles, space_cycles, copy_hold_cycles, order_hold_cycles, orig_updates);
+    if (orig_deferred == 0) fail("no original record waited for a beat");
+    if (copy_blocked == 0) fail("no copy read waited for a free macro");
+    $display("ips_recon_in seed %0d: queue full %0d cycles, space 0 %0d cycles, copy hold %0d cycles, order hold %0d cycles, copy read held %0d cycles",
+             seed, full_cycles, space_cycles, copy_hold_cycles, order_hold_cycles, copy_blocked);
+    $display("ips_recon_in seed %0d: %0d original tiles, %0d original records deferred, %0d fresh records, %0d reads checked",
+             seed, orig_updates, orig_deferred, fresh_checked, reads_checked);
     $display("ips_recon_in seed %0d: %0d units, %0d CTUs, %0d beats, %0d copy words, %0d line_done, %0d store checks, %0d cycle checks, %0d errors",
              seed, unit_count, ctu_count, beats_accepted, copies_checked, line_dones, store_checks, checks, errors);
     if (errors == 0) begin
@@ -751,7 +919,6 @@ module tb_ips_recon_in;
     void'(random32());
 
     foreach (ctu_complete[ctu]) ctu_complete[ctu] = 1'b0;
-    foreach (pair_known[pair]) pair_known[pair] = 1'b0;
     clear_world();
 
     // Edges, a narrow column, single rows and full CTUs

@@ -21,16 +21,22 @@ unit-ips_recon_in:
 	  grep -q "^1 passed, 0 failed" $(RECON_UNIT_DIR)/run$$seed.log || exit 1; \
 	done
 
-# The bench must catch received-block flags that survive into the next CTU
-# of the same parity
+# The bench must catch a received-block count that survives into the next
+# CTU of the same parity, and records that land in the wrong macro
+RECON_UNIT_BROKEN := "s/nb_next\[parity\] <= '0;/nb_next[parity] <= nb_next[parity];/" \
+                     's/assign beat_macro = beat_tile\[2\] ^ beat_tile\[3\];/assign beat_macro = beat_tile[2];/'
+
 .PHONY: unit-ips_recon_in-broken
 unit-ips_recon_in-broken:
 	mkdir -p $(RECON_UNIT_DIR)
-	sed 's/nb_done\[parity\] <= block_done;/nb_done[parity] <= nb_done[parity] | block_done;/' \
-	  rtl/ips_recon_in.sv > $(RECON_UNIT_DIR)/broken.sv
-	! cmp -s rtl/ips_recon_in.sv $(RECON_UNIT_DIR)/broken.sv
-	$(UNIT_VERILATOR) -j 2 --Mdir $(RECON_UNIT_DIR)/broken --top-module tb_ips_recon_in -o sim \
-	  $(KIT_CELLS) $(RECON_UNIT_RTL) $(RECON_UNIT_DIR)/broken.sv $(RECON_UNIT_BENCH) > $(RECON_UNIT_DIR).broken.log 2>&1
-	$(RECON_UNIT_DIR)/broken/sim +seed=1 > $(RECON_UNIT_DIR)/broken.log
-	grep "^ERROR" $(RECON_UNIT_DIR)/broken.log | head -4
-	grep -q "^0 passed, 1 failed" $(RECON_UNIT_DIR)/broken.log
+	index=0; for edit in $(RECON_UNIT_BROKEN); do \
+	  index=$$((index + 1)); \
+	  sed "$$edit" rtl/ips_recon_in.sv > $(RECON_UNIT_DIR)/broken$$index.sv; \
+	  ! cmp -s rtl/ips_recon_in.sv $(RECON_UNIT_DIR)/broken$$index.sv || exit 1; \
+	  $(UNIT_VERILATOR) -j 2 --Mdir $(RECON_UNIT_DIR)/broken$$index --top-module tb_ips_recon_in -o sim \
+	    $(KIT_CELLS) $(RECON_UNIT_RTL) $(RECON_UNIT_DIR)/broken$$index.sv $(RECON_UNIT_BENCH) \
+	    > $(RECON_UNIT_DIR).broken$$index.log 2>&1 || exit 1; \
+	  $(RECON_UNIT_DIR)/broken$$index/sim +seed=1 > $(RECON_UNIT_DIR)/broken$$index.log; \
+	  grep "^ERROR" $(RECON_UNIT_DIR)/broken$$index.log | head -3; \
+	  grep -q "^0 passed, 1 failed" $(RECON_UNIT_DIR)/broken$$index.log || exit 1; \
+	done

@@ -32,12 +32,18 @@ module tb_ips_repair
   logic [9:0]            line_address;
   logic                  line_grant;
   logic [63:0]           line_data;
-  logic [1:0][63:0][7:0] nb_top;
-  logic [1:0][63:0][7:0] nb_left;
-  logic [1:0][30:0][7:0] nb_corner;
-  logic [1:0][63:0]      nb_done;
+  logic [1:0][6:0]       nb_next;
   logic [1:0][1:0]       nb_seq;
   logic [1:0]            nb_active;
+  logic [1:0]            nb_copy;
+  logic [1:0]            edge_read;
+  logic [1:0][5:0]       edge_address;
+  logic [1:0]            edge_busy;
+  logic [1:0][127:0]     edge_data;
+  logic                  fresh_valid;
+  logic [5:0]            fresh_block;
+  logic [1:0]            fresh_seq;
+  logic [127:0]          fresh_record;
   logic                  orig_update;
   logic                  orig_update_parity;
   logic [7:0]            orig_update_tile;
@@ -65,12 +71,18 @@ module tb_ips_repair
     .line_address       (line_address),
     .line_grant         (line_grant),
     .line_data          (line_data),
-    .nb_top             (nb_top),
-    .nb_left            (nb_left),
-    .nb_corner          (nb_corner),
-    .nb_done            (nb_done),
+    .nb_next            (nb_next),
     .nb_seq             (nb_seq),
     .nb_active          (nb_active),
+    .nb_copy            (nb_copy),
+    .edge_read          (edge_read),
+    .edge_address       (edge_address),
+    .edge_busy          (edge_busy),
+    .edge_data          (edge_data),
+    .fresh_valid        (fresh_valid),
+    .fresh_block        (fresh_block),
+    .fresh_seq          (fresh_seq),
+    .fresh_record       (fresh_record),
     .orig_update        (orig_update),
     .orig_update_parity (orig_update_parity),
     .orig_update_tile   (orig_update_tile),
@@ -194,12 +206,16 @@ module tb_ips_repair
       for (int tile = 0; tile < 256; tile++) begin
         orig_buffer[buffer_seq[0]][tile] = orig_memory[256*index+tile];
       end
+      // The CTU is driven just after the edge, as from a register, so that
+      // no flop or clock gate of the repair sees it before that edge
       repeat (start_gap) @(posedge clk);
+      #0.1;
       ctx       <= ips_ctx_t'(ctx_memory[index]);
       map       <= ips_map_t'(map_memory[index]);
       ctu_index <= index;
       ctu_start <= 1'b1;
       @(posedge clk);
+      #0.1;
       ctu_start <= 1'b0;
       if (index == reset_ctu) begin
         repeat (reset_delay) @(posedge clk);
@@ -441,7 +457,8 @@ module tb_ips_repair
     end
   end
 
-  // Neighbour registers as ips_recon_in keeps them: input flop, then update
+  // Reconstructed store as ips_recon_in keeps it: input flop, then the
+  // edge record of each block, written on its fourth beat
   logic         beat_valid = 1'b0;
   logic [127:0] beat_data;
   logic [7:0]   beat_tile;
@@ -468,54 +485,99 @@ module tb_ips_repair
     end
   end
 
-  logic [1:0][63:0][7:0] top_next;
-  logic [1:0][63:0][7:0] left_next;
-  logic [1:0][30:0][7:0] corner_next;
+  // Records by macro and address. A record is offered to the gather in the
+  // cycle it is written, and a read sees the writes of the cycles before it.
+  // An original record waits one cycle for a beat's.
+  logic [127:0]      store [2][64];
+  logic [31:0]       stage_column;
+  logic [31:0]       stage_row;
+  logic [31:0]       orig_parts [4];
+  logic              orig_pending = 1'b0;
+  logic              orig_parity;
+  logic [5:0]        orig_target;
+  logic [1:0][127:0] read_first;
+  logic              beat_write;
+  logic              orig_write;
 
-  task automatic place(input logic parity, input logic [7:0] tile, input logic [127:0] data);
-    int column;
-    int row;
-    column = int'(tile_column(tile));
-    row    = int'(tile_row(tile));
-    for (int k = 0; k < 4; k++) begin
-      top_next[parity][4*column+k] = data[8*(12+k) +: 8];
-      left_next[parity][4*row+k]   = data[8*(4*k+3) +: 8];
-    end
-    corner_next[parity][column-row+15] = data[127:120];
-  endtask
+  function automatic logic [31:0] right_of(input logic [127:0] tile);
+    return {tile[127:120], tile[95:88], tile[63:56], tile[31:24]};
+  endfunction
+
+  function automatic logic macro_of(input logic [5:0] block);
+    return block[0] ^ block[1];
+  endfunction
+
+  assign beat_write   = beat_valid && beat_tile[1:0] == 2'b11;
+  assign orig_write   = orig_pending && !beat_write;
+  assign fresh_valid  = beat_write;
+  assign fresh_block  = beat_tile[7:2];
+  assign fresh_seq    = beat_seq;
+  assign fresh_record = {right_of(beat_data), stage_column, beat_data[127:96], stage_row};
+  assign edge_busy[0] = (beat_write && !macro_of(beat_tile[7:2])) || (orig_write && !macro_of(orig_target));
+  assign edge_busy[1] = (beat_write && macro_of(beat_tile[7:2])) || (orig_write && macro_of(orig_target));
+  assign nb_copy      = '0;
 
   always @(posedge clk) begin
-    logic [1:0][63:0] done_next;
-    logic [1:0][1:0]  seq_next;
-    logic [1:0]       active_next;
-    top_next    = nb_top;
-    left_next   = nb_left;
-    corner_next = nb_corner;
-    done_next   = nb_done;
+    for (int macro = 0; macro < 2; macro++) begin
+      if (edge_read[macro]) begin
+        if (edge_busy[macro]) fail($sformatf("read of macro %0d while it is written", macro));
+        read_first[macro] <= store[macro][edge_address[macro]];
+      end
+      edge_data[macro] <= read_first[macro];
+    end
+    if (beat_write) begin
+      store[macro_of(beat_tile[7:2])][{beat_seq[0], beat_tile[7:3]}] = fresh_record;
+    end
+    if (beat_valid && beat_tile[1:0] == 2'b01) stage_column <= right_of(beat_data);
+    if (beat_valid && beat_tile[1:0] == 2'b10) stage_row <= beat_data[127:96];
+    if (orig_write) begin
+      store[macro_of(orig_target)][{orig_parity, orig_target[5:1]}] =
+        {orig_parts[3], orig_parts[2], orig_parts[1], orig_parts[0]};
+      orig_pending <= 1'b0;
+    end
+    // Only blocks in column 3 or row 3 of a 64x64 unit are kept
+    if (orig_update && (tile_column(orig_update_tile) >> 1 == 3'd3 || tile_row(orig_update_tile) >> 1 == 3'd3)) begin
+      case (orig_update_tile[1:0])
+        2'b01: orig_parts[2] = right_of(orig_update_data);
+        2'b10: orig_parts[0] = orig_update_data[127:96];
+        2'b11: begin
+          orig_parts[3] = right_of(orig_update_data);
+          orig_parts[1] = orig_update_data[127:96];
+          orig_pending <= 1'b1;
+          orig_parity  <= orig_update_parity;
+          orig_target  <= orig_update_tile[7:2];
+        end
+        default: ;
+      endcase
+    end
+    if (!rst_n) begin
+      orig_pending <= 1'b0;
+    end
+  end
+
+  // Blocks come in z-order, so the set counts them by the next block due
+  always @(posedge clk) begin
+    logic [1:0][6:0] due;
+    logic [1:0][1:0] seq_next;
+    logic [1:0]      active_next;
+    due         = nb_next;
     seq_next    = nb_seq;
     active_next = nb_active;
     if (beat_valid) begin
       if (!nb_active[beat_seq[0]] || nb_seq[beat_seq[0]] != beat_seq) begin
-        done_next[beat_seq[0]] = '0;
+        due[beat_seq[0]] = '0;
       end
       active_next[beat_seq[0]] = 1'b1;
       seq_next[beat_seq[0]]    = beat_seq;
-      place(beat_seq[0], beat_tile, beat_data);
       if (beat_tile[1:0] == 2'b11) begin
-        done_next[beat_seq[0]][beat_tile[7:2]] = 1'b1;
+        due[beat_seq[0]] = 7'(beat_tile[7:2]) + 7'd1;
       end
-    end
-    if (orig_update) begin
-      place(orig_update_parity, orig_update_tile, orig_update_data);
     end
     if (!rst_n) begin
       active_next = '0;
-      done_next   = '0;
+      due         = '0;
     end
-    nb_top    <= top_next;
-    nb_left   <= left_next;
-    nb_corner <= corner_next;
-    nb_done   <= done_next;
+    nb_next   <= due;
     nb_seq    <= seq_next;
     nb_active <= active_next;
   end

@@ -664,11 +664,12 @@ module ips_repair_candidate
       endcase
     end
 
-    // Edge samples of the tile and their slopes
+    // Edge samples of the tile and their slopes. Everything is scaled to
+    // N = 32, so the result always sits at bits 13:6.
     logic [31:0] top_part;
     logic [31:0] left_part;
-    logic [35:0] row_difference;
-    logic [35:0] column_difference;
+    logic [43:0] row_step;
+    logic [43:0] column_step;
 
     for (genvar index = 0; index < 4; index++) begin : g_line
       logic [63:0] top_choice;
@@ -684,34 +685,33 @@ module ips_repair_candidate
       assign top_sample  = top_choice[8*select_x +: 8];
       assign left_sample = left_choice[8*select_y +: 8];
 
+      logic [8:0] row_difference;
+      logic [8:0] column_difference;
+
+      assign row_difference    = {1'b0, top_size} - {1'b0, left_sample};
+      assign column_difference = {1'b0, left_size} - {1'b0, top_sample};
+
       always_ff @(posedge gated_clk) begin
-        top_part[8*index +: 8]          <= top_sample;
-        left_part[8*index +: 8]         <= left_sample;
-        row_difference[9*index +: 9]    <= {1'b0, top_size} - {1'b0, left_sample};
-        column_difference[9*index +: 9] <= {1'b0, left_size} - {1'b0, top_sample};
+        top_part[8*index +: 8]     <= top_sample;
+        left_part[8*index +: 8]    <= left_sample;
+        row_step[11*index +: 11]    <= 11'($signed(row_difference)) << (2'd2 - span);
+        column_step[11*index +: 11] <= 11'($signed(column_difference)) << (2'd2 - span);
       end
     end
 
-    // Everything is scaled to N = 32, so the result always sits at bits
-    // 13:6. A signed row enters with its sign bit inverted, and a constant
-    // per sum takes the inversions back.
+    // A signed row enters with its sign bit inverted, and a constant per sum
+    // takes the inversions back
     logic [43:0] row_slope;
     logic [43:0] column_slope;
     logic [51:0] row_base;
     logic [51:0] column_base;
 
     for (genvar index = 0; index < 4; index++) begin : g_base
-      logic [10:0] row_step;
-      logic [10:0] column_step;
-
-      assign row_step    = 11'($signed(row_difference[9*index +: 9])) << (2'd2 - span);
-      assign column_step = 11'($signed(column_difference[9*index +: 9])) << (2'd2 - span);
-
       always_ff @(posedge gated_clk) begin
-        row_slope[11*index +: 11]    <= row_step;
-        column_slope[11*index +: 11] <= column_step;
-        row_base[13*index +: 13]     <= scaled_sum(left_part[8*index +: 8], row_step, slope_x);
-        column_base[13*index +: 13]  <= scaled_sum(top_part[8*index +: 8], column_step, slope_y);
+        row_slope[11*index +: 11]    <= row_step[11*index +: 11];
+        column_slope[11*index +: 11] <= column_step[11*index +: 11];
+        row_base[13*index +: 13]     <= scaled_sum(left_part[8*index +: 8], row_step[11*index +: 11], slope_x);
+        column_base[13*index +: 13]  <= scaled_sum(top_part[8*index +: 8], column_step[11*index +: 11], slope_y);
       end
     end
 
@@ -731,27 +731,27 @@ module ips_repair_candidate
           logic [13:0] partial;
           logic [13:0] carry;
           logic [13:0] next;
-          logic [10:0] row_step;
-          logic [10:0] column_step;
+          logic [10:0] row_rise;
+          logic [10:0] column_rise;
           int          count;
-          row_step    = row_slope[11*j +: 11] ^ 11'h400;
-          column_step = column_slope[11*i +: 11] ^ 11'h400;
+          row_rise    = row_slope[11*j +: 11] ^ 11'h400;
+          column_rise = column_slope[11*i +: 11] ^ 11'h400;
           count = 0;
           term  = '{default: '0};
           if (i % 2 == 1) begin
-            term[count] = 14'(row_step);
+            term[count] = 14'(row_rise);
             count++;
           end
           if (i >= 2) begin
-            term[count] = 14'(row_step) << 1;
+            term[count] = 14'(row_rise) << 1;
             count++;
           end
           if (j % 2 == 1) begin
-            term[count] = 14'(column_step);
+            term[count] = 14'(column_rise);
             count++;
           end
           if (j >= 2) begin
-            term[count] = 14'(column_step) << 1;
+            term[count] = 14'(column_rise) << 1;
             count++;
           end
           partial = 14'(row_base[13*j +: 13]);

@@ -2,8 +2,10 @@
 // ingot_ips.sv   Ingot-IPS top level
 // =============================================================================
 
+// Eight lanes per depth engine bring the placed cell count nearest the
+// planned 48,000; sixteen lanes gave about 20,000 more (runs/003)
 module ingot_ips #(
-  parameter int LANES = 16,
+  parameter int LANES = 8,
   parameter bit FINAL = 0
 ) (
   input  logic         clk,

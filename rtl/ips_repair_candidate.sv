@@ -158,7 +158,7 @@ module ips_repair_candidate
       carry   = ((partial & carry) | (partial & term) | (carry & term)) << 1;
       partial = next;
     end
-    term    = 13'd3088;
+    term    = 13'(16 - 1024 * (1 + 4 + 8 + 16));
     next    = partial ^ carry ^ term;
     carry   = ((partial & carry) | (partial & term) | (carry & term)) << 1;
     partial = next;
@@ -198,7 +198,7 @@ module ips_repair_candidate
 
   // A backward window starts one sample later when a row with no fraction
   // begins at the least index, so that every row offset stays within 0 to 3
-  function automatic int late(input int number, input int across);
+  function automatic int late_start(input int number, input int across);
     int angle;
     angle = angle_of(number);
     if (number >= 18) begin
@@ -217,7 +217,7 @@ module ips_repair_candidate
   function automatic int window_start(input int number, input int along, input int across);
     int start;
     start = 4 * along + least_index(angle_of(number), across) + 1;
-    return (number >= 18) ? start : late(number, across) - start - 7;
+    return (number >= 18) ? start : late_start(number, across) - start - 7;
   endfunction
 
   // Window position of sample 0 of a row. A backward row is formed in
@@ -230,7 +230,7 @@ module ips_repair_candidate
     if (number >= 18) begin
       return offset;
     end
-    return ((row_fraction(angle, across, row) != 0) ? 3 : 4) - offset - late(number, across);
+    return ((row_fraction(angle, across, row) != 0) ? 3 : 4) - offset - late_start(number, across);
   endfunction
 
   function automatic int row_weight(input int number, input int across, input int row);
@@ -246,10 +246,11 @@ module ips_repair_candidate
   // Window reach
   // ---------------------------------------------------------------------------
 
-  // Line positions -64 to 64 are held at bit 64 + u
+  // A copying slot never reads the far sample of the last position
   localparam int WIDTH = FRACTIONAL ? 8 : 7;
 
-  // Line positions that the rows of each winner read
+  // Line positions that the rows of each winner read, position u at bit
+  // 64 + u
   function automatic logic [6:0][128:0] reach(input int slot);
     logic [6:0][128:0] used;
     used = '0;
@@ -299,7 +300,7 @@ module ips_repair_candidate
     return bound;
   endfunction
 
-  // Line position of window sample u for a winner. A projected entry of a
+  // Line position that feeds entry u for a winner. A projected entry of a
   // negative angle takes the other side at ((m*B + 128) >> 8), which differs
   // from the plain line except at A = -32.
   function automatic int line_source(input int slot, input int index, input int position);
@@ -419,7 +420,7 @@ module ips_repair_candidate
 
   // Entries that no winner reads stay zero. An entry read by winners with
   // different sources takes the source of the current winner.
-  function automatic int source_count(input int slot, input int position);
+  function automatic int source_count(input int position);
     int count;
     count = 0;
     for (int index = 0; index < 7; index++) begin
@@ -428,7 +429,7 @@ module ips_repair_candidate
         seen = 1'b0;
         for (int other = 0; other < index; other++) begin
           if (USED[other][64 + position]
-              && line_source(slot, other, position) == line_source(slot, index, position)) begin
+              && line_source(SLOT, other, position) == line_source(SLOT, index, position)) begin
             seen = 1'b1;
           end
         end
@@ -440,12 +441,12 @@ module ips_repair_candidate
     return count;
   endfunction
 
-  function automatic logic [6:0] sharers(input int slot, input int index, input int position);
+  function automatic logic [6:0] sharers(input int index, input int position);
     logic [6:0] mask;
     mask = '0;
     for (int other = 0; other < 7; other++) begin
       if (USED[other][64 + position]
-          && line_source(slot, other, position) == line_source(slot, index, position)) begin
+          && line_source(SLOT, other, position) == line_source(SLOT, index, position)) begin
         mask[other] = 1'b1;
       end
     end
@@ -456,13 +457,13 @@ module ips_repair_candidate
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_line
     localparam int POSITION = START_LOW + entry;
-    localparam int COUNT    = source_count(SLOT, POSITION);
+    localparam int COUNT    = source_count(POSITION);
 
     logic [55:0] term;
 
     for (genvar index = 0; index < 7; index++) begin : g_term
       localparam int         SOURCE = line_source(SLOT, index, POSITION);
-      localparam logic [7:0] USERS  = {1'b0, sharers(SLOT, index, POSITION)};
+      localparam logic [7:0] USERS  = {1'b0, sharers(index, POSITION)};
       localparam bit         FIRST  = USED[index][64 + POSITION]
                                    && (USERS & ((8'd1 << index) - 8'd1)) == 8'd0;
 
@@ -676,6 +677,8 @@ module ips_repair_candidate
       logic [63:0] left_choice;
       logic [7:0]  top_sample;
       logic [7:0]  left_sample;
+      logic [8:0]  row_difference;
+      logic [8:0]  column_difference;
 
       for (genvar position = 0; position < 8; position++) begin : g_choice
         assign top_choice[8*position +: 8]  = top[4*position+index];
@@ -685,15 +688,12 @@ module ips_repair_candidate
       assign top_sample  = top_choice[8*select_x +: 8];
       assign left_sample = left_choice[8*select_y +: 8];
 
-      logic [8:0] row_difference;
-      logic [8:0] column_difference;
-
       assign row_difference    = {1'b0, top_size} - {1'b0, left_sample};
       assign column_difference = {1'b0, left_size} - {1'b0, top_sample};
 
       always_ff @(posedge gated_clk) begin
-        top_part[8*index +: 8]     <= top_sample;
-        left_part[8*index +: 8]    <= left_sample;
+        top_part[8*index +: 8]      <= top_sample;
+        left_part[8*index +: 8]     <= left_sample;
         row_step[11*index +: 11]    <= 11'($signed(row_difference)) << (2'd2 - span);
         column_step[11*index +: 11] <= 11'($signed(column_difference)) << (2'd2 - span);
       end

@@ -232,11 +232,9 @@ module ips_recon_in
 
   // While a copy is pending, beats of units of the same parity that reach
   // row 63 wait, because their records would replace those not yet copied.
-  // Only narrow pictures get there before the copy ends.
-  assign hold_copy = done_pending & done_copy
-                   & (|queue_bottom
-                      | (record_push & record_data[8] == done_parity
-                         & reaches_bottom(record_data[5:3], record_data[7:6])));
+  // Only narrow pictures get there before the copy ends. A record pushed in
+  // this cycle is held from the next, since a unit's first beat writes none.
+  assign hold_copy = done_pending & done_copy & |queue_bottom;
 
   // The last beats of the next CTU wait for line_done of the current one,
   // so line_done pulses stay in CTU order.

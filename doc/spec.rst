@@ -219,7 +219,7 @@ k = N+1 .. 2N. Then::
     pred = frac ? ((32-frac)*ref[j+idx+1] + frac*ref[j+idx+2] + 16) >> 5 : ref[j+idx+1]
 
 The shifts are arithmetic. The five angular modes of the search have A = 0
-or |A| = 32, so they reduce to copies of reference samples.
+or A = +-32, so they reduce to copies of reference samples.
 
 3.6 Tile cost
 -------------
@@ -484,17 +484,17 @@ The registers are listed in the table below. Reads of staging registers
 return the staging value, and reads at the committed addresses return the
 committed value.
 
-=======  =========  ==========  =====  ======================================
-Address  Committed  Name        Reset  Field
-=======  =========  ==========  =====  ======================================
-0x00     0x10       LAMBDA      16     [7:0] lambda
-0x01     0x11       BITS_PLANAR 3      [3:0] bit estimate of planar
-0x02     0x12       BITS_DC     3      [3:0] bit estimate of DC
-0x03     0x13       BITS_ANG    5      [3:0] bit estimate of angular modes
-0x04     0x14       PIC_WIDTH   1920   [12:3] width / 8 (bits 2:0 read 0)
-0x05     0x15       PIC_HEIGHT  1080   [12:3] height / 8 (bits 2:0 read 0)
-0x06     --         COMMIT      --     any write commits; reads 0
-=======  =========  ==========  =====  ======================================
+=======  =========  ============  =====  ======================================
+Address  Committed  Name          Reset  Field
+=======  =========  ============  =====  ======================================
+0x00     0x10       LAMBDA        16     [7:0] lambda
+0x01     0x11       BITS_PLANAR   3      [3:0] bit estimate of planar
+0x02     0x12       BITS_DC       3      [3:0] bit estimate of DC
+0x03     0x13       BITS_ANG      5      [3:0] bit estimate of angular modes
+0x04     0x14       PIC_WIDTH     1920   [12:3] width / 8 (bits 2:0 read 0)
+0x05     0x15       PIC_HEIGHT    1080   [12:3] height / 8 (bits 2:0 read 0)
+0x06     --         COMMIT        --     any write commits; reads 0
+=======  =========  ============  =====  ======================================
 
 A width or height of 0 is taken as 8.
 

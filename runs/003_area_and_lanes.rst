@@ -40,8 +40,8 @@ removed one of them).
 
 * The three engines share one search neighbour store, from which each takes
   its unit's references, and select their copy windows on 4-sample groups.
-* The SATD forms its last butterfly level by the identity |a+b| + |a-b| =
-  2 max(|a|, |b|) and keeps narrower stage registers, with its five-cycle
+* The SATD forms its last butterfly level by the identity ``|a+b| + |a-b| =
+  2 max(|a|, |b|)`` and keeps narrower stage registers, with its five-cycle
   latency unchanged.
 * Each repair candidate selects one 8-sample window of the reference line per
   tile and shifts it per row, with one interpolation per sample.

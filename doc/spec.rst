@@ -597,7 +597,7 @@ planned pipeline is given below.
 Step                                                Cycles
 ==================================================  ======
 ``rec_*`` input flop                                1
-Neighbour registers and readiness                   1
+Edge record written, block ready                    1
 Reference gather and substitution                   2
 Prediction of a tile for the three candidates       2
 SATD pipeline                                       5

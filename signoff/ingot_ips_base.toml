@@ -49,3 +49,21 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# ------------------------------------------------------------------------------
+# Port budgets of the project
+# ------------------------------------------------------------------------------
+
+# Scan ports in the functional mode, where they only hold their value
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Every port in the shift mode, at 100 MHz on both clocks
+[[timing.port]]
+name      = ["pix_*", "rec_*", "dec_*", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -3,7 +3,7 @@
 // =============================================================================
 
 // Eight lanes per depth engine bring the placed cell count nearest the
-// planned 48,000; sixteen lanes gave about 15,000 more (runs/003)
+// planned 48,000; sixteen lanes gave about 15,000 more (runs/004)
 module ingot_ips #(
   parameter int LANES = 8,
   parameter bit FINAL = 0

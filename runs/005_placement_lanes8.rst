@@ -1,15 +1,15 @@
 .. ============================================================================
-.. 004_placement_lanes8.rst   Placement of the reduced netlist at 8 lanes
+.. 005_placement_lanes8.rst   Placement of the reduced netlist at 8 lanes
 .. ============================================================================
 
 ==============================
-Run 004: Placement at 8 Lanes
+Run 005: Placement at 8 Lanes
 ==============================
 
 1. Result
 =========
 
-The netlist of run 003 (RTL of commit 190823d with ``LANES`` = 8, flow
+The netlist of run 004 (RTL of commit 190823d with ``LANES`` = 8, flow
 scripts of commit 7a12622 with the Makefile change then in progress) went
 through synthesis, floorplan, global placement, repair and detailed
 placement with ``make place FLOW_BUILD=build/base_r2`` at 4 threads. The
@@ -66,7 +66,7 @@ South tier     53.6        70.4
 ==========
 
 ==================================  ==================
-Figure                              Run 004
+Figure                              Run 005
 ==================================  ==================
 Cells after synthesis               97,251
 Cells at global placement           92,667

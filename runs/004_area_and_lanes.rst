@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 003_area_and_lanes.rst   Area pass on the search and repair, and LANES
+.. 004_area_and_lanes.rst   Area pass on the search and repair, and LANES
 .. ============================================================================
 
 ==============================
-Run 003: Area and Lanes
+Run 004: Area and Lanes
 ==============================
 
 1. Result

@@ -1,0 +1,197 @@
+.. ============================================================================
+.. floorplan.rst   Outline, macro tiers, pins and power grid
+.. ============================================================================
+
+==============================
+Ingot-IPS Floorplan
+==============================
+
+1. Outline
+==========
+
+Ingot-IPS is one flat block in a 3:1 strip, long side east to west. Its core
+holds a north and a south tier of SRAM macros, with the standard cells in the
+channels between the macros and in the middle band between the tiers. The
+flow scripts in flow/ build it from the netlist, and every figure below comes
+from run 003 in runs/.
+
+Utilization is the standard-cell area at global placement over the core area
+outside the macros. Scan flops and port buffers count, taps and endcaps do
+not, and no repair buffer exists yet. The base revision is sized for 50%, so
+the core area is the cell area divided by 0.5 plus the macro area. The height
+is the square root of a third of that area, and the width the area over the
+height. Both are rounded up to a multiple of 2.16 um, and the core sits
+2.16 um inside the die on every side.
+
+The grid of 2.16 um is 8 rows of 0.27 um, 40 sites of 0.054 um and 45 M4
+tracks of 0.048 um. A macro whose top edge meets the core top therefore has
+its M4 pins on the M4 tracks (the 46.8 um and 42.0 um macro heights are
+multiples of 0.048 um), and the rows end flush with the core edges.
+
+The outline derived from the netlist of run 003 is given below, beside the
+plan.
+
+=====================================  ====================  ==================
+Quantity                               Run 003               Plan
+=====================================  ====================  ==================
+Standard cells after the scan swap     145,847               48,000
+Standard-cell area                     20,395 um2            6,700 um2
+Macro area                             21,482 um2            21,482 um2
+Core area at 50%                       62,273 um2            34,882 um2
+Core height, rounded                   144.72 um             108.00 um
+Core width, rounded                    432.00 um             324.00 um
+Die                                    436.32 x 149.04 um    328.32 x 112.32 um
+Utilization at global placement        49.77%                50%
+=====================================  ====================  ==================
+
+The netlist holds three times the planned cells, so the outline follows the
+netlist until RTL freeze. ``core_width`` and ``core_height`` in
+flow/ingot_ips_base.tcl are then fixed in um, and the final revision keeps
+them.
+
+2. Macro Tiers
+==============
+
+Each tier holds three pairs of ``fakeram7_64x256`` (33.25 x 46.80 um) and one
+pair of ``fakeram_256x64`` (16.72 x 42.00 um), 232.94 um of macro width in
+all. The macros of a pair stand in MY (west) and R0 (east), so their pin
+edges, which are the west edge in R0, face the channel between them. The
+wrapper flops and the hold buffers of a pair are placed in that channel. The
+pairs abut one another, the outer macros are flush with the west and east
+core edges, the north tier is flush with the core top and the south tier
+with the core bottom. The flow finds each macro by its master and its
+instance name, as listed below from west to east.
+
+======  ==================  ========================================  ================
+Tier    Pair                Instances                                 Master
+======  ==================  ========================================  ================
+North   8x8 costs           ``u_cost8.u_ram_0``, ``u_ram_1``          fakeram7_64x256
+North   Original buffer A   ``u_orig_store.u_ram_a0``, ``u_ram_a1``   fakeram7_64x256
+North   Original buffer B   ``u_orig_store.u_ram_b0``, ``u_ram_b1``   fakeram7_64x256
+North   Line store 0-1      ``u_line_store.u_ram_0``, ``u_ram_1``     fakeram_256x64
+South   16x16 costs         ``u_cost16.u_ram_0``, ``u_ram_1``         fakeram7_64x256
+South   Reconstructed CTU   ``u_recon_in.u_ram_0``, ``u_ram_1``       fakeram7_64x256
+South   Line store 2-3      ``u_line_store.u_ram_2``, ``u_ram_3``     fakeram_256x64
+South   32x32 costs         ``u_cost32.u_ram_0``, ``u_ram_1``         fakeram7_64x256
+======  ==================  ========================================  ================
+
+The channel of a pair is the width left by the macros divided by the four
+pairs, rounded down to the site grid. The middle band is the core height less
+the two 46.8 um tiers. The flow refuses an outline whose channels fall below
+18 um or whose middle band falls below 10.8 um. The resulting widths are
+given below.
+
+=================  ==============  ============
+Space              Run 003         Plan
+=================  ==============  ============
+Pair channel       49.69 um        22.73 um
+Middle band        51.12 um        14.40 um
+=================  ==============  ============
+
+The macro halo is 2 um on every side, in place of the platform's 10 um, which
+would close the planned 22.7 um channels. The rows are cut by the halo, and
+a hard placement blockage over each macro and its halo keeps global
+placement out of it as well.
+
+3. Pins
+=======
+
+Pins are placed by the pin placer after a first global placement, inside the
+regions below, with at least two tracks between neighbours. North and south
+pins are on M5, west and east pins on M4. The west and east regions span the
+middle band, because the outer macros block M1 to M4 at the core edges.
+
+==========  =================================================  =======================================
+Edge        Ports                                              Region
+==========  =================================================  =======================================
+North       ``pix_valid``, ``pix_first``, ``pix_data``,        over the original buffers A and B
+            ``pix_ready``
+North       ``clk``, ``rst_n``                                 4 um at the middle of the edge
+South       ``rec_*``, ``dec_*``                               under the reconstructed pair
+West        ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,       middle band, less the halos
+            ``test_mode``, ``scan_en``, ``scan_in``
+East        ``ring_out_*``, ``scan_out``                       middle band, less the halos
+==========  =================================================  =======================================
+
+4. Rows and Taps
+================
+
+Rows cover the core outside the macro halos. Tap cells
+(``TAPCELL_ASAP7_75t_L``) stand at both ends of every row and every 25 um
+within it, alternating between neighbouring rows, so that no cell is more
+than 30 um from a tap along either well. Because the macros are flush with
+the core edges and the pairs abut, no row shorter than 14 um is left beside a
+macro.
+
+5. Power Grid
+=============
+
+The grid runs from the M1 rails to M9 straps, which carry the block pins of
+VDD and VSS. Signals use M1 to M7 only. The layers are listed below, with
+the pitch of one VDD and VSS pair.
+
+=====  ========  ===========  =========  ===================================
+Layer  Width     Pitch        Direction  Role
+=====  ========  ===========  =========  ===================================
+M1     0.018 um  0.54 um      east-west  rails along the rows
+M2     0.018 um  0.54 um      east-west  rails over M1
+M5     0.120 um  5.4 um       north      straps, joined to the SRAM M4 pins
+M6     0.288 um  5.4 um       east-west  straps
+M7     0.544 um  10.8 um      north      straps
+M8     1.6 um    10.8 um      east-west  straps
+M9     1.6 um    40 um        north      straps and block pins
+=====  ========  ===========  =========  ===================================
+
+The SoC feeds the block from bumps on a 40 um pitch for each rail, with
+16 um pads. The M9 straps therefore repeat every 40 um for each rail, VDD at
+10 um from the core's west edge and VSS 20 um further east, so every strap
+lies under a column of pads of its own rail. The SRAM supply pins are M4 bars
+across each macro, joined by the M5 straps that cross them.
+
+Two via stacks need a cut pitch of their own: M6 to M7 at 0.078 um, because
+the default array breaks the V6 spacing of the deck, and M8 to M9 at
+0.114 um for the V8 spacing. The platform gives M8 and M9 no resistance, so
+the flow sets 8.4 and 8.9 mohm per square on them for the drop analysis.
+
+6. Scan Chains
+==============
+
+Every flop is swapped from ``DFFHQNx*`` to ``SDFHx*`` before the outline is
+sized, with SE on ``scan_en``. After global placement the chains are stitched
+by location. Chains 0 to 6 hold the core flops in seven bands of equal count
+from south to north, and chain 7 holds the ring flops. Each chain runs from
+``scan_in`` on the west edge to ``scan_out`` on the east edge through columns
+of 3 um, read upward and downward in turn. The last flop of a chain is never
+the first stage of a synchronizer, which the flow finds by tracing its data
+input back to another clock or to an asynchronous pin.
+
+7. Placement
+============
+
+Global placement aims at a cell density of 0.66 and leaves the utilization
+at 49.77%. Repair then adds buffers up to 53.51%. The density in 10 um bins
+is given below. The bins above 90% after repair lie in the channel of the
+original buffer A pair, which holds its wrapper flops and the repeaters of
+the pixel port, and in the middle band beside it.
+
+=========  ======================  ======================
+Region     Global placement        After repair
+=========  ======================  ======================
+North      mean 52.1%, peak 70.8%  mean 57.1%, peak 99.1%
+Middle     mean 57.2%, peak 69.9%  mean 61.0%, peak 98.7%
+South      mean 48.1%, peak 68.8%  mean 51.3%, peak 77.4%
+=========  ======================  ======================
+
+A global routing estimate over M2 to M7, with 25% of every layer held back,
+overflows on 161 gcell edges by at most two tracks.
+
+8. Checks
+=========
+
+``make check-floorplan`` holds the placed design to this document:
+utilization within 2 points of the target, macros in R0 or MY on the site
+grid with M4 pins on tracks and pairs facing channels of at least 18 um, no
+cell inside a halo, every pin on its planned edge and span, signals on M1 to
+M7 and supply straps on M8 and M9, and eight chains (seven on ``clk``, one on
+``ring_clk``) that cover every scan flop. ``make check-floorplan-fails``
+flips one macro and moves one pin in a copy and expects the check to fail.

@@ -187,18 +187,17 @@ module ips_depth_engine #(
     .out_last_tile  (predict_last_tile),
     .out_original   (predict_original),
     .out_predicted  (predict_samples),
-    .out_residual   (predict_residual)
+    .out_residual   (predict_residual),
+    .busy           (predict_busy)
   );
-
-  assign predict_busy = predict_valid;
 
   // ---------------------------------------------------------------------------
   // Tile cost
   // ---------------------------------------------------------------------------
 
   // At 8 lanes a tile arrives as two halves and the half-width SATD finishes
-  // it four cycles after the second half
-  localparam int SATD_STAGES = (LANES == 16) ? 5 : 4;
+  // it five cycles after the second half
+  localparam int SATD_STAGES = 5;
 
   logic        satd_valid;
   logic [12:0] satd;

@@ -22,7 +22,8 @@ module ips_engine_predict #(
   output logic                                   out_last_tile,
   output logic [LANES*8-1:0]                     out_original,
   output logic [LANES*8-1:0]                     out_predicted,
-  output logic [LANES-1:0][8:0]                  out_residual
+  output logic [LANES-1:0][8:0]                  out_residual,
+  output logic                                   busy
 );
 
   localparam int ROWS = LANES / 4;
@@ -70,38 +71,68 @@ module ips_engine_predict #(
   // Registers to the SATD
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_half       <= half;
-    out_mode       <= order;
-    out_first_tile <= in_first_tile;
-    out_last_tile  <= in_last_tile;
-  end
-
-  // The 8-lane SATD takes the residual, the whole-tile one both sample sets
+  // At 8 lanes the samples take a register of their own before the
+  // residual, because the window select and the subtraction do not fit one
+  // cycle together. The original arrives a cycle after the window.
   if (LANES == 8) begin : g_residual
+    logic                  select_valid;
+    logic                  select_half;
+    logic [2:0]            select_mode;
+    logic                  select_first_tile;
+    logic                  select_last_tile;
+    logic [LANES-1:0][7:0] select_predicted;
+
     always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_valid <= 1'b0;
+        out_valid    <= 1'b0;
+      end else begin
+        select_valid <= in_valid;
+        out_valid    <= select_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      select_half       <= half;
+      select_mode       <= order;
+      select_first_tile <= in_first_tile;
+      select_last_tile  <= in_last_tile;
+      select_predicted  <= predicted;
+    end
+
+    always_ff @(posedge clk) begin
+      out_half       <= select_half;
+      out_mode       <= select_mode;
+      out_first_tile <= select_first_tile;
+      out_last_tile  <= select_last_tile;
       for (int lane = 0; lane < LANES; lane++) begin
-        out_residual[lane] <= 9'(in_original[8*lane +: 8]) - 9'(predicted[lane]);
+        out_residual[lane] <= 9'(in_original[8*lane +: 8]) - 9'(select_predicted[lane]);
       end
     end
 
     assign out_original  = '0;
     assign out_predicted = '0;
+    assign busy          = select_valid || out_valid;
   end else begin : g_samples
     always_ff @(posedge clk) begin
-      out_original  <= in_original;
-      out_predicted <= predicted;
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= in_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      out_half       <= half;
+      out_mode       <= order;
+      out_first_tile <= in_first_tile;
+      out_last_tile  <= in_last_tile;
+      out_original   <= in_original;
+      out_predicted  <= predicted;
     end
 
     assign out_residual = '0;
+    assign busy         = out_valid;
   end
 
 endmodule

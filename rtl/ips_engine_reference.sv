@@ -777,19 +777,106 @@ module ips_engine_reference #(
   assign out_zero_left = zero_left;
   assign out_zero_top  = zero_top;
 
+  // ---------------------------------------------------------------------------
+  // Resolve stage registers
+  // ---------------------------------------------------------------------------
+
+  // The raw groups and the fills are registered behind the store read and
+  // the parent chain, and the substitution and window select follow a cycle
+  // later
+  logic                       resolve_valid;
+  logic [3:0]                 resolve_phase;
+  logic                       resolve_left;
+  logic                       resolve_top;
+  logic                       resolve_b;
+  logic                       resolve_planar;
+  logic                       resolve_dc;
+  logic [2:0]                 resolve_window;
+  logic [SPAN_BITS-1:0]       resolve_inner_x;
+  logic [SPAN_BITS-1:0]       resolve_inner_y;
+  logic [3:0]                 resolve_top_count8;
+  logic [3:0]                 resolve_left_count8;
+  logic                       resolve_first_tile;
+  logic                       resolve_last_tile;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolve_valid <= 1'b0;
+    end else begin
+      resolve_valid <= address_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resolve_phase       <= address_phase;
+    resolve_left        <= address_left;
+    resolve_top         <= address_top;
+    resolve_b           <= address_b;
+    resolve_planar      <= address_planar;
+    resolve_dc          <= address_dc;
+    resolve_window      <= address_window;
+    resolve_inner_x     <= address_inner_x;
+    resolve_inner_y     <= address_inner_y;
+    resolve_top_count8  <= address_top_count8;
+    resolve_left_count8 <= address_left_count8;
+    resolve_first_tile  <= address_first_tile;
+    resolve_last_tile   <= address_last_tile;
+  end
+
+  logic        resolve_clk;
+  logic [31:0] resolve_first_raw;
+  logic [31:0] resolve_second_raw;
+  logic        resolve_first_side;
+  logic [4:0]  resolve_first_index;
+  logic        resolve_second_side;
+  logic [4:0]  resolve_second_index;
+  logic [31:0] resolve_zero_left;
+  logic [31:0] resolve_zero_top;
+  logic [7:0]  resolve_corner;
+  logic [7:0]  resolve_top_fill;
+  logic [7:0]  resolve_left_fill;
+  logic [7:0]  resolve_top_far;
+  logic [7:0]  resolve_left_far;
+
+  ips_clock_gate u_resolve_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (address_valid && (address_b || address_left || address_top))),
+    .test_mode (test_mode),
+    .gated_clk (resolve_clk)
+  );
+
+  // The corner fill equals the corner wherever the corner is available
+  always_ff @(posedge resolve_clk) begin
+    resolve_first_raw    <= first_raw;
+    resolve_second_raw   <= second_raw;
+    resolve_first_side   <= first_side;
+    resolve_first_index  <= first_index;
+    resolve_second_side  <= second_side;
+    resolve_second_index <= second_index;
+    resolve_zero_left    <= zero_left;
+    resolve_zero_top     <= zero_top;
+    resolve_corner       <= corner_fill;
+    resolve_top_fill     <= top_fill;
+    resolve_left_fill    <= left_fill;
+    resolve_top_far      <= top_sample[2 * SEGMENTS];
+    resolve_left_far     <= left_sample[2 * SEGMENTS];
+  end
+
   logic [31:0] first_value;
   logic [31:0] second_value;
   logic [31:0] zero_left_value;
   logic [31:0] zero_top_value;
   logic [7:0]  corner_value;
 
-  assign first_value     = substitute(first_raw, first_side, first_index, address_top_count8,
-                                      address_left_count8, top_fill, left_fill);
-  assign second_value    = substitute(second_raw, second_side, second_index, address_top_count8,
-                                      address_left_count8, top_fill, left_fill);
-  assign zero_left_value = left_any ? zero_left : {4{left_fill}};
-  assign zero_top_value  = top_any ? zero_top : {4{top_fill}};
-  assign corner_value    = address_corner_available ? corner : corner_fill;
+  assign first_value     = substitute(resolve_first_raw, resolve_first_side, resolve_first_index,
+                                      resolve_top_count8, resolve_left_count8,
+                                      resolve_top_fill, resolve_left_fill);
+  assign second_value    = substitute(resolve_second_raw, resolve_second_side, resolve_second_index,
+                                      resolve_top_count8, resolve_left_count8,
+                                      resolve_top_fill, resolve_left_fill);
+  assign zero_left_value = (resolve_left_count8 != 4'd0) ? resolve_zero_left : {4{resolve_left_fill}};
+  assign zero_top_value  = (resolve_top_count8 != 4'd0) ? resolve_zero_top : {4{resolve_top_fill}};
+  assign corner_value    = resolve_corner;
 
   // ---------------------------------------------------------------------------
   // Planar bases
@@ -836,7 +923,7 @@ module ips_engine_reference #(
     return total;
   endfunction
 
-  // The planar item of the entry stage uses the latches of its own tile. The
+  // The planar item of the address stage uses the latches of its own tile. The
   // row weights of the second half wait in their own flops and replace those
   // of the first half after its item, to keep a select out of the path.
   logic                     next_half;
@@ -844,8 +931,8 @@ module ips_engine_reference #(
   logic [LOG2_SIZE-1:0]     row_rest_next;
 
   always_ff @(posedge clk) begin
-    if (tile_item) begin
-      next_half <= (LANES == 8) && item_phase == PHASE_PLANAR;
+    if (address_valid) begin
+      next_half <= (LANES == 8) && address_phase == PHASE_PLANAR;
     end
   end
 
@@ -853,7 +940,7 @@ module ips_engine_reference #(
     if (address_valid && address_left) begin
       row_weight <= {address_inner_y, 2'b01};
       row_rest   <= LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({address_inner_y, 2'b00});
-    end else if (LANES == 8 && tile_item && item_phase == PHASE_PLANAR) begin
+    end else if (LANES == 8 && address_valid && address_phase == PHASE_PLANAR) begin
       row_weight <= row_weight_next;
       row_rest   <= row_rest_next;
     end
@@ -885,8 +972,7 @@ module ips_engine_reference #(
 
   ips_clock_gate u_planar_gate (
     .clk       (clk),
-    .enable    (!rst_n || (tile_item && (item_phase == PHASE_PLANAR
-                                         || item_phase == PHASE_PLANAR + 4'(HALVES - 1)))),
+    .enable    (!rst_n || (address_valid && address_planar)),
     .test_mode (test_mode),
     .gated_clk (planar_clk)
   );
@@ -923,10 +1009,13 @@ module ips_engine_reference #(
   // ---------------------------------------------------------------------------
 
   // Missing 8-sample segments count as eight copies of the fill value. The
-  // fills are taken a phase before the sum.
-  logic [7:0] dc;
-  logic [7:0] dc_top_fill;
-  logic [7:0] dc_left_fill;
+  // fills are taken a phase before the terms, and the terms a cycle before
+  // their sum.
+  logic [7:0]                 dc;
+  logic [7:0]                 dc_top_fill;
+  logic [7:0]                 dc_left_fill;
+  logic [SEGMENTS-1:0][10:0]  dc_top_term;
+  logic [SEGMENTS-1:0][10:0]  dc_left_term;
 
   always_ff @(posedge clk) begin
     if (address_valid && address_phase == PHASE_PLANAR - 4'd1) begin
@@ -937,13 +1026,21 @@ module ips_engine_reference #(
 
   always_ff @(posedge clk) begin
     if (address_valid && address_dc) begin
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        dc_top_term[segment]  <= (4'(segment) < address_top_count8) ? top_segment[segment]
+                                                                    : {dc_top_fill, 3'b000};
+        dc_left_term[segment] <= (4'(segment) < address_left_count8) ? left_segment[segment]
+                                                                     : {dc_left_fill, 3'b000};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_valid && resolve_dc) begin
       logic [15:0] total;
       total = 16'(SIZE);
       for (int segment = 0; segment < SEGMENTS; segment++) begin
-        total = total + ((4'(segment) < address_top_count8) ? 16'(top_segment[segment])
-                                                            : 16'({dc_top_fill, 3'b000}));
-        total = total + ((4'(segment) < address_left_count8) ? 16'(left_segment[segment])
-                                                             : 16'({dc_left_fill, 3'b000}));
+        total = total + 16'(dc_top_term[segment]) + 16'(dc_left_term[segment]);
       end
       dc <= 8'(total >> (LOG2_SIZE + 1));
     end
@@ -958,9 +1055,9 @@ module ips_engine_reference #(
   logic latch_clk;
   logic latch_load;
 
-  assign window_load = !rst_n || (address_valid && (address_b || address_planar
-                                                    || address_phase == PHASE_DC));
-  assign latch_load  = !rst_n || (address_valid && (address_left || address_top));
+  assign window_load = !rst_n || (resolve_valid && (resolve_b || resolve_planar
+                                                    || resolve_phase == PHASE_DC));
+  assign latch_load  = !rst_n || (resolve_valid && (resolve_left || resolve_top));
 
   ips_clock_gate u_window_gate (
     .clk       (clk),
@@ -978,12 +1075,12 @@ module ips_engine_reference #(
 
   always_ff @(posedge window_clk) begin
     window <= '0;
-    if (address_planar) begin
+    if (resolve_planar) begin
       window <= (WIDTH*8)'(planar_sample);
-    end else if (address_phase == PHASE_DC) begin
+    end else if (resolve_phase == PHASE_DC) begin
       window <= {WIDTH{dc}};
     end else begin
-      case (address_window)
+      case (resolve_window)
         WINDOW_ZERO: begin
           for (int index = 0; index < 4; index++) begin
             window[3 - index] <= zero_left_value[8*index +: 8];
@@ -1015,15 +1112,15 @@ module ips_engine_reference #(
 
   // The left latch also takes the far samples and the tile position for planar
   always_ff @(posedge latch_clk) begin
-    if (address_left) begin
-      left_latch <= (FETCHES == 2) ? first_value : second_value;
-      top_far    <= (address_top_count8 > 4'(SEGMENTS)) ? top_sample[2 * SEGMENTS] : top_fill;
-      left_far   <= (address_left_count8 > 4'(SEGMENTS)) ? left_sample[2 * SEGMENTS] : left_fill;
-      planar_x   <= address_inner_x;
-      row_weight_next <= {address_inner_y, 2'b11};
-      row_rest_next   <= LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({address_inner_y, 2'b10});
+    if (resolve_left) begin
+      left_latch      <= (FETCHES == 2) ? first_value : second_value;
+      top_far         <= (resolve_top_count8 > 4'(SEGMENTS)) ? resolve_top_far : resolve_top_fill;
+      left_far        <= (resolve_left_count8 > 4'(SEGMENTS)) ? resolve_left_far : resolve_left_fill;
+      planar_x        <= resolve_inner_x;
+      row_weight_next <= {resolve_inner_y, 2'b11};
+      row_rest_next   <= LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({resolve_inner_y, 2'b10});
     end
-    if (address_top) begin
+    if (resolve_top) begin
       top_latch <= second_value;
     end
   end
@@ -1036,16 +1133,16 @@ module ips_engine_reference #(
     if (!rst_n) begin
       window_valid <= 1'b0;
     end else begin
-      window_valid <= address_valid;
+      window_valid <= resolve_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    window_phase      <= address_phase;
-    window_first_tile <= address_first_tile;
-    window_last_tile  <= address_last_tile;
+    window_phase      <= resolve_phase;
+    window_first_tile <= resolve_first_tile;
+    window_last_tile  <= resolve_last_tile;
   end
 
-  assign busy = address_valid || address_a || window_valid;
+  assign busy = address_valid || address_a || resolve_valid || window_valid;
 
 endmodule

@@ -94,44 +94,55 @@ module ips_engine_satd_half (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: pair maxima, summed by column
+  // Stage 3: pair maxima and their corrections
   // ---------------------------------------------------------------------------
 
-  logic [3:0][11:0] column_sum;
+  logic [7:0][10:0] larger;
   logic [7:0]       correction;
   logic             third_valid;
 
   always_ff @(posedge clk) begin
-    for (int column = 0; column < 4; column++) begin
-      logic [10:0] larger [2];
-      for (int pair = 0; pair < 2; pair++) begin
-        logic [10:0] upper;
-        logic [10:0] lower;
-        logic        greater;
-        upper   = upper_magnitude[2*column + pair];
-        lower   = lower_magnitude[2*column + pair];
-        greater = upper > lower;
-        larger[pair] = greater ? upper : lower;
-        if (upper == lower) begin
-          correction[2*column + pair] <= upper_negative[2*column + pair] | lower_negative[2*column + pair];
-        end else if (greater) begin
-          correction[2*column + pair] <= upper_negative[2*column + pair];
-        end else begin
-          correction[2*column + pair] <= lower_negative[2*column + pair];
-        end
+    for (int pair = 0; pair < 8; pair++) begin
+      logic [10:0] upper;
+      logic [10:0] lower;
+      logic        greater;
+      upper   = upper_magnitude[pair];
+      lower   = lower_magnitude[pair];
+      greater = upper > lower;
+      larger[pair] <= greater ? upper : lower;
+      if (upper == lower) begin
+        correction[pair] <= upper_negative[pair] | lower_negative[pair];
+      end else if (greater) begin
+        correction[pair] <= upper_negative[pair];
+      end else begin
+        correction[pair] <= lower_negative[pair];
       end
-      column_sum[column] <= 12'(larger[0]) + 12'(larger[1]);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: total
+  // Stage 4: column sums and correction count
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][11:0] column_sum;
+  logic [3:0]       correction_count;
+  logic             fourth_valid;
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 4; column++) begin
+      column_sum[column] <= 12'(larger[2*column]) + 12'(larger[2*column + 1]);
+    end
+    correction_count <= 4'(correction[0]) + 4'(correction[1]) + 4'(correction[2]) + 4'(correction[3])
+                      + 4'(correction[4]) + 4'(correction[5]) + 4'(correction[6]) + 4'(correction[7]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: total
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     satd <= 13'(column_sum[0]) + 13'(column_sum[1]) + 13'(column_sum[2]) + 13'(column_sum[3])
-          + 13'(correction[0]) + 13'(correction[1]) + 13'(correction[2]) + 13'(correction[3])
-          + 13'(correction[4]) + 13'(correction[5]) + 13'(correction[6]) + 13'(correction[7]);
+          + 13'(correction_count);
   end
 
   // ---------------------------------------------------------------------------
@@ -143,15 +154,17 @@ module ips_engine_satd_half (
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
       third_valid  <= 1'b0;
+      fourth_valid <= 1'b0;
       out_valid    <= 1'b0;
     end else begin
       first_valid  <= in_valid;
       second_valid <= first_valid && first_half;
       third_valid  <= second_valid;
-      out_valid    <= third_valid;
+      fourth_valid <= third_valid;
+      out_valid    <= fourth_valid;
     end
   end
 
-  assign busy = first_valid || second_valid || third_valid || out_valid;
+  assign busy = first_valid || second_valid || third_valid || fourth_valid || out_valid;
 
 endmodule

@@ -250,12 +250,29 @@ module ips_search_engines #(
   // Original samples alongside the fetch stages
   // ---------------------------------------------------------------------------
 
+  // At 8 lanes the engines take the original a cycle after the window, in
+  // the second predict stage
   logic [LANES*8-1:0] address_original;
+  logic [LANES*8-1:0] resolve_original;
+  logic [LANES*8-1:0] window_original;
   logic [LANES*8-1:0] fetch_original;
 
   always_ff @(posedge clk) begin
     address_original <= (LANES*8)'(entry_tile_data >> (64 * entry_half));
-    fetch_original   <= address_original;
+    resolve_original <= address_original;
+    window_original  <= resolve_original;
+  end
+
+  if (LANES == 8) begin : g_select_original
+    logic [LANES*8-1:0] select_original;
+
+    always_ff @(posedge clk) begin
+      select_original <= window_original;
+    end
+
+    assign fetch_original = select_original;
+  end else begin : g_window_original
+    assign fetch_original = window_original;
   end
 
   // ---------------------------------------------------------------------------

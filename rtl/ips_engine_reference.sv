@@ -905,25 +905,17 @@ module ips_engine_reference #(
   logic [LOG2_SIZE-1:0]     column_rest;
   logic [LOG2_SIZE-1:0]     row_rest;
 
-  function automatic logic [PLANAR_BITS-1:0] base_sum(
-    input logic [7:0]             sample,
-    input logic [LOG2_SIZE-1:0]   sample_weight,
-    input logic [7:0]             far,
-    input logic [SPAN_BITS+1:0]   far_weight,
-    input logic [PLANAR_BITS-1:0] offset
-  );
+  function automatic logic [PLANAR_BITS-1:0] product(input logic [7:0] sample,
+                                                      input logic [LOG2_SIZE-1:0] weight);
     logic [PLANAR_BITS-1:0] total;
-    total = offset;
+    total = '0;
     for (int bit_index = 0; bit_index < LOG2_SIZE; bit_index++) begin
-      total = total + (sample_weight[bit_index] ? PLANAR_BITS'(sample) << bit_index : '0);
-    end
-    for (int bit_index = 0; bit_index < SPAN_BITS + 2; bit_index++) begin
-      total = total + (far_weight[bit_index] ? PLANAR_BITS'(far) << bit_index : '0);
+      total = total + (weight[bit_index] ? PLANAR_BITS'(sample) << bit_index : '0);
     end
     return total;
   endfunction
 
-  // The planar item of the address stage uses the latches of its own tile. The
+  // The planar item of the entry stage uses the latches of its own tile. The
   // row weights of the second half wait in their own flops and replace those
   // of the first half after its item, to keep a select out of the path.
   logic                     next_half;
@@ -931,8 +923,8 @@ module ips_engine_reference #(
   logic [LOG2_SIZE-1:0]     row_rest_next;
 
   always_ff @(posedge clk) begin
-    if (address_valid) begin
-      next_half <= (LANES == 8) && address_phase == PHASE_PLANAR;
+    if (tile_item) begin
+      next_half <= (LANES == 8) && item_phase == PHASE_PLANAR;
     end
   end
 
@@ -940,7 +932,7 @@ module ips_engine_reference #(
     if (address_valid && address_left) begin
       row_weight <= {address_inner_y, 2'b01};
       row_rest   <= LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({address_inner_y, 2'b00});
-    end else if (LANES == 8 && address_valid && address_phase == PHASE_PLANAR) begin
+    end else if (LANES == 8 && tile_item && item_phase == PHASE_PLANAR) begin
       row_weight <= row_weight_next;
       row_rest   <= row_rest_next;
     end
@@ -951,16 +943,59 @@ module ips_engine_reference #(
   assign column_weight = {planar_x, 2'b01};
   assign column_rest   = LOG2_SIZE'(SIZE - 1) - LOG2_SIZE'({planar_x, 2'b00});
 
+  // Products at the entry stage
+  logic [PLANAR_BITS-1:0] row_product [ROWS];
+  logic [PLANAR_BITS-1:0] row_far_product;
+  logic [PLANAR_BITS-1:0] column_product [4];
+  logic [PLANAR_BITS-1:0] column_far_product;
+
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       logic [7:0] left_sample_value;
       left_sample_value = left_latch[first_row + 2'(row)];
       row_step[row]     = $signed({1'b0, top_far}) - $signed({1'b0, left_sample_value});
-      row_base[row]     = base_sum(left_sample_value, column_rest, top_far, column_weight, '0);
+      row_product[row]  = product(left_sample_value, column_rest);
     end
     for (int column = 0; column < 4; column++) begin
-      column_step[column] = $signed({1'b0, left_far}) - $signed({1'b0, top_latch[column]});
-      column_base[column] = base_sum(top_latch[column], row_rest, left_far, row_weight, PLANAR_BITS'(SIZE));
+      column_step[column]    = $signed({1'b0, left_far}) - $signed({1'b0, top_latch[column]});
+      column_product[column] = product(top_latch[column], row_rest);
+    end
+    row_far_product    = product(top_far, column_weight);
+    column_far_product = product(left_far, row_weight);
+  end
+
+  logic signed [8:0]      term_row_step [ROWS];
+  logic [PLANAR_BITS-1:0] term_row_product [ROWS];
+  logic [PLANAR_BITS-1:0] term_row_far;
+  logic signed [8:0]      term_column_step [4];
+  logic [PLANAR_BITS-1:0] term_column_product [4];
+  logic [PLANAR_BITS-1:0] term_column_far;
+  logic                   term_clk;
+
+  ips_clock_gate u_term_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (tile_item && (item_phase == PHASE_PLANAR
+                                         || item_phase == PHASE_PLANAR + 4'(HALVES - 1)))),
+    .test_mode (test_mode),
+    .gated_clk (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_row_step       <= row_step;
+    term_row_product    <= row_product;
+    term_row_far        <= row_far_product;
+    term_column_step    <= column_step;
+    term_column_product <= column_product;
+    term_column_far     <= column_far_product;
+  end
+
+  // Bases at the address stage
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      row_base[row] = term_row_product[row] + term_row_far;
+    end
+    for (int column = 0; column < 4; column++) begin
+      column_base[column] = term_column_product[column] + term_column_far + PLANAR_BITS'(SIZE);
     end
   end
 
@@ -978,9 +1013,9 @@ module ips_engine_reference #(
   );
 
   always_ff @(posedge planar_clk) begin
-    planar_row_step    <= row_step;
+    planar_row_step    <= term_row_step;
     planar_row_base    <= row_base;
-    planar_column_step <= column_step;
+    planar_column_step <= term_column_step;
     planar_column_base <= column_base;
   end
 

@@ -21,6 +21,7 @@ Run    Commit   Stage reached    WNS (ps)    TNS (ps)          Hold      Overflo
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========
 001    387dc5f  synthesis        --          --                --        --        --     18,079      159,796
 002    8f0964e  placement        -1447.7     -4,447,369        --        --        --     21,844      157,968
+003    d3e01b7  placement        -481.0      -1,158,078        --        --        --     --          154,548
 004    db804fd  synthesis        --          --                --        --        --     --          96,827
 005    190823d  placement        -457.4      -850,513          --        --        --     13,900      97,328
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========

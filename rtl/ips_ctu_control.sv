@@ -79,8 +79,6 @@ module ips_ctu_control #(
   slot_state_t slot_state;
   logic        repair_busy;
 
-  assign release_buffer = repair_ctx.seq[0];
-
   // ---------------------------------------------------------------------------
   // Line wait
   // ---------------------------------------------------------------------------
@@ -118,14 +116,25 @@ module ips_ctu_control #(
   end
 
   // The search of (cx, cy) needs the rows of (cx, cy-1) and (cx+1, cy-1),
-  // or only (cx, cy-1) in the last column
+  // or only (cx, cy-1) in the last column. The CTU above is registered with
+  // the context, so the wait compares registers only.
+  logic [6:0] next_columns;
   logic [6:0] above_x;
   logic [6:0] above_y;
+  logic       top_row;
   logic       lines_ready;
 
-  assign above_x     = (search_ctx.ctu_x + 7'd1 == done_columns) ? search_ctx.ctu_x : search_ctx.ctu_x + 7'd1;
-  assign above_y     = search_ctx.ctu_y - 7'd1;
-  assign lines_ready = (search_ctx.ctu_y == 7'd0)
+  assign next_columns = complete_ctx.pic_first ? complete_columns : done_columns;
+
+  always_ff @(posedge clk) begin
+    if (slot_state == SLOT_EMPTY && ctu_complete) begin
+      above_x <= (complete_ctx.ctu_x + 7'd1 == next_columns) ? complete_ctx.ctu_x : complete_ctx.ctu_x + 7'd1;
+      above_y <= complete_ctx.ctu_y - 7'd1;
+      top_row <= complete_ctx.ctu_y == 7'd0;
+    end
+  end
+
+  assign lines_ready = top_row
                     || (done_y > above_y)
                     || ((done_y == above_y) && (done_x > above_x));
 
@@ -268,6 +277,12 @@ module ips_ctu_control #(
     if (slot_state == SLOT_HOLD && !repair_busy) begin
       repair_ctx <= search_ctx;
     end
+  end
+
+  // The pixel port reads the parity only from the cycle after the hand-over,
+  // so its copy is a cycle late and can be placed beside the port
+  always_ff @(posedge clk) begin
+    release_buffer <= repair_ctx.seq[0];
   end
 
   // ---------------------------------------------------------------------------

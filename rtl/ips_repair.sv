@@ -133,6 +133,22 @@ module ips_repair
   logic             unit_last;
 
   // ---------------------------------------------------------------------------
+  // Context copy
+  // ---------------------------------------------------------------------------
+
+  // The context is copied in the start cycle, and every use that cannot
+  // fall in that cycle reads the copy. This keeps the wire from the CTU
+  // control out of the store checks, the rates and the decisions. The block
+  // parameters and the line reads, which the start cycle needs, take ctx.
+  ips_ctx_t ctx_copy;
+
+  always_ff @(posedge clk) begin
+    if (ctu_start) begin
+      ctx_copy <= ctx;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Walk of the compare map
   // ---------------------------------------------------------------------------
 
@@ -225,8 +241,8 @@ module ips_repair
   logic        quiet_ok;
   logic        held_ok;
 
-  assign parity       = ctx.seq[0];
-  assign previous_seq = ctx.seq - 2'd1;
+  assign parity       = ctx_copy.seq[0];
+  assign previous_seq = ctx_copy.seq - 2'd1;
 
   assign quiet_ok = unit_size != 2'd3 || part != 2'd0 || !ctu_seen
                  || (nb_active[!parity] && nb_seq[!parity] == previous_seq && !nb_copy[parity]);
@@ -510,10 +526,10 @@ module ips_repair
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
-    .seq              (ctx.seq),
+    .seq              (ctx_copy.seq),
     .ctu_x            (ctx.ctu_x),
     .ctu_y            (ctx.ctu_y),
-    .ctu_corner       (ctx.corner),
+    .ctu_corner       (ctx_copy.corner),
     .start            (gather_start),
     .start_whole      (block_size == 2'd3),
     .start_span       (block_span),
@@ -587,7 +603,7 @@ module ips_repair
   ) u_rate (
     .clk          (clk),
     .rst_n        (rst_n),
-    .ctx          (ctx),
+    .ctx          (ctx_copy),
     .ctu_start    (ctu_start),
     .block        (unit_block),
     .size         (unit_size),
@@ -683,17 +699,17 @@ module ips_repair
   assign push        = result_valid && (walk_found || walk_finished);
   assign push_accept = push && space;
 
-  assign height8  = ctx.height8 == 10'd0 ? 10'd1 : ctx.height8;
+  assign height8  = ctx_copy.height8 == 10'd0 ? 10'd1 : ctx_copy.height8;
   assign last_row = 7'((height8 - 10'd1) >> 3);
-  assign copy     = ctx.ctu_y != last_row;
+  assign copy     = ctx_copy.ctu_y != last_row;
 
   assign word = {8'd0, result_cost,
-                 2'b00, ctx.ctu_y, ctx.ctu_x,
-                 ctx.pic_first && unit_first, unit_first,
+                 2'b00, ctx_copy.ctu_y, ctx_copy.ctu_x,
+                 ctx_copy.pic_first && unit_first, unit_first,
                  block_row(unit_block), block_column(unit_block),
                  unit_size, result_mode};
 
-  assign record = {11'd0, ctx.pic_tag, ctx.ctu_x, copy, unit_last, ctx.seq,
+  assign record = {11'd0, ctx_copy.pic_tag, ctx_copy.ctu_x, copy, unit_last, ctx_copy.seq,
                    unit_size, block_row(unit_block), block_column(unit_block)};
 
   // ---------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # =============================================================================
 
 import argparse
+import functools
 import sys
 import time
 from collections import Counter
@@ -44,6 +45,13 @@ def require(condition, message):
         raise AssertionError(message)
 
 
+def frozen(picture):
+    """Read-only uint8 copy, for content that is built once and cached."""
+    picture = picture.astype(np.uint8)
+    picture.setflags(write=False)
+    return picture
+
+
 def fully_split_detail(width, height, lambda_value, first_seed, ctus=None, base=None):
     """Detailed content whose every CTU (or every listed CTU) splits to 8x8."""
     for seed in range(first_seed, first_seed + 50):
@@ -64,7 +72,7 @@ def fully_split_detail(width, height, lambda_value, first_seed, ctus=None, base=
 
 @case('workload')
 def workload(faults=()):
-    width, height, lambda_value = 384, 128, 4
+    width, height, lambda_value = 256, 128, 4
     picture = fully_split_detail(width, height, lambda_value, 100)
 
     stim = Stimulus(rec_latency=40, seed=11, faults=faults)
@@ -76,7 +84,7 @@ def workload(faults=()):
 
 def check_workload(stim):
     decisions = decisions_of(stim, 0)
-    require(len(decisions) == 12 * 64 and sizes(decisions)[8] == 12 * 64,
+    require(len(decisions) == 8 * 64 and sizes(decisions)[8] == 8 * 64,
             'every CTU of the workload must split to 8x8')
 
 
@@ -106,7 +114,7 @@ def check_flat_detailed(stim):
 
 @case('stalls')
 def stalls(faults=()):
-    width, height = 256, 192
+    width, height = 192, 128
     picture = content.natural(np.random.default_rng(21), width, height)
 
     stim = Stimulus(rec_latency=40, pix_gap_pct=25, rec_stall_pct=30, dec_stall_pct=30,
@@ -142,7 +150,7 @@ def edges(faults=(), padding_seed=0):
     rng = np.random.default_rng(41)
     stim = Stimulus(rec_latency=40, pix_gap_pct=5, seed=41, faults=faults)
 
-    for width, height in ((200, 136), (120, 72)):
+    for width, height in ((200, 136), (120, 40)):
         picture = content.natural(rng, width, height, texture=(0, 2, 8, 16), edges=4)
         padding = np.random.default_rng(1000 + padding_seed + width)
         picture = content.fill_outside(picture, width, height, padding)
@@ -185,7 +193,7 @@ def narrow(faults=()):
     rng = np.random.default_rng(61)
     stim = Stimulus(rec_latency=40, pix_gap_pct=5, rec_stall_pct=5, seed=61, faults=faults)
 
-    for width, height in ((64, 192), (128, 128), (192, 192), (256, 128)):
+    for width, height in ((64, 128), (128, 128), (192, 128), (256, 64)):
         picture = content.natural(rng, width, height)
         events = {}
         if width == 192:
@@ -215,7 +223,7 @@ def ring(faults=()):
         first: [lambda s: s.write('lambda_value', 20), lambda s: s.commit()],
         512: [lambda s: s.sync()],
         second: [lambda s: s.write('width', 128), lambda s: s.write('height', 128),
-                 lambda s: s.commit()],
+                 lambda s: s.read_registers(), lambda s: s.commit()],
     }
     stim.picture(ring_picture(0), 128, 72, events)
 
@@ -230,14 +238,14 @@ def ring(faults=()):
     }
     stim.picture(ring_picture(1), 128, 128, events)
 
-    stim.configure(width=128, height=64)
-    stim.picture(ring_picture(2), 128, 64)
+    stim.configure(width=64, height=64)
+    stim.picture(ring_picture(2), 64, 64)
     stim.drain()
     return stim
 
 
 def ring_picture(number):
-    width, height = ((128, 72), (128, 128), (128, 64))[number]
+    width, height = ((128, 72), (128, 128), (64, 64))[number]
     return content.natural(np.random.default_rng(700 + number), width, height,
                            texture=(0, 2, 6, 12))
 
@@ -246,7 +254,7 @@ def check_ring(stim):
     configs = [picture['configs'] for picture in stim.pictures]
     require([c.lambda_value for c in configs[0]] == [12, 12, 20, 20], 'picture 0 lambda')
     require([c.lambda_value for c in configs[1]] == [20, 20, 8, 8], 'picture 1 lambda')
-    require([c.lambda_value for c in configs[2]] == [16, 16], 'picture 2 lambda')
+    require([c.lambda_value for c in configs[2]] == [16], 'picture 2 lambda')
 
     # The last CTU of picture 1 must change when its repair takes lambda 16
     faulty = ring(faults=('repair_config',))
@@ -283,24 +291,26 @@ def ring_reset(faults=()):
     rng = np.random.default_rng(91)
     stim = Stimulus(rec_latency=40, pix_gap_pct=5, seed=91, faults=faults)
 
-    # Two commits, then a ring reset in CTU 1
+    # Two commits, then a ring reset in CTU 0, with the registers read before
+    # and after it
     stim.configure(lambda_value=40, bits_planar=1, bits_dc=2, bits_angular=7,
-                   width=128, height=128)
+                   width=128, height=64)
     stim.configure(lambda_value=6)
-    events = {300: [lambda s: s.sync(), lambda s: s.ring_reset(3), lambda s: s.sync()]}
-    stim.picture(content.natural(rng, 128, 128), 128, 128, events)
+    events = {100: [lambda s: s.read_registers(), lambda s: s.ring_reset(3), lambda s: s.sync(),
+                    lambda s: s.read_registers()]}
+    stim.picture(content.natural(rng, 128, 64), 128, 64, events)
 
     # The default size is too large for the bench, so only the size is set
-    stim.configure(width=128, height=64)
-    stim.picture(content.natural(rng, 128, 64), 128, 64)
+    stim.configure(width=64, height=64)
+    stim.picture(content.natural(rng, 64, 64), 64, 64)
 
-    # Odd count of commits, then a ring reset in CTU 2
-    stim.configure(lambda_value=48, bits_angular=3, width=128, height=128)
+    # Odd count of commits, then a ring reset in the last CTU
+    stim.configure(lambda_value=48, bits_angular=3, width=128, height=64)
     stim.configure(lambda_value=6)
-    events = {600: [lambda s: s.sync(), lambda s: s.ring_reset(3), lambda s: s.sync()]}
-    stim.picture(content.natural(rng, 128, 128), 128, 128, events)
-    stim.configure(width=128, height=64)
-    stim.picture(content.natural(rng, 128, 64), 128, 64)
+    events = {400: [lambda s: s.sync(), lambda s: s.ring_reset(3), lambda s: s.sync()]}
+    stim.picture(content.natural(rng, 128, 64), 128, 64, events)
+    stim.configure(width=64, height=64)
+    stim.picture(content.natural(rng, 64, 64), 64, 64)
     stim.drain()
     return stim
 
@@ -308,28 +318,47 @@ def ring_reset(faults=()):
 def check_ring_reset(stim):
     default = Config()
     configs = [picture['configs'] for picture in stim.pictures]
-    require(configs[0][:2] == [Config(6, 1, 2, 7)] * 2 and configs[0][2:] == [default] * 2,
-            'first ring reset must bring the defaults from CTU 2')
-    require(configs[1] == [default] * 2, 'picture after the ring reset must use defaults')
-    require(configs[2][:3] == [Config(6, 3, 3, 3)] * 3 and configs[2][3:] == [default],
-            'second ring reset must bring the defaults from CTU 3')
+    require(configs[0] == [Config(6, 1, 2, 7), default],
+            'first ring reset must bring the defaults from CTU 1')
+    require(configs[1] == [default], 'picture after the ring reset must use defaults')
+    require(configs[2] == [Config(6, 3, 3, 3)] * 2 and configs[3] == [default],
+            'second ring reset must bring the defaults from the next picture')
 
 
 # -----------------------------------------------------------------------------
 # Directed content
 # -----------------------------------------------------------------------------
 
-@case('corner', faults=('corner',))
+CORNER_LAMBDA = 8
+
+
+@case('corner', faults=('corner', 'corner_bit', 'children64_high', 'children64_low'))
 def corner(faults=()):
-    width, height = 128, 64
-    picture = corner_picture()
     stim = Stimulus(rec_latency=40, seed=101, faults=faults)
-    stim.configure(lambda_value=8, width=width, height=height)
-    stim.picture(picture, width, height)
+    stim.configure(lambda_value=CORNER_LAMBDA, width=128, height=64)
+    stim.picture(corner_picture(), 128, 64)
+
+    stim.configure(width=128, height=128)
+    stim.picture(close_picture(), 128, 128)
     stim.drain()
     return stim
 
 
+def diagonal(picture, top, left, size, source=None):
+    """Fill a unit with a copy of its references in source along mode 18."""
+    source = picture if source is None else source
+    for j in range(size):
+        for i in range(size):
+            if i == j:
+                value = source[top - 1, left - 1]
+            elif i > j:
+                value = source[top - 1, left + i - j - 1]
+            else:
+                value = source[top + j - i - 1, left - 1]
+            picture[top + j, left + i] = value
+
+
+@functools.cache
 def corner_picture():
     """CTU 1's unit at (0, 32) is a diagonal from CTU 0's sample (63, 31).
 
@@ -341,35 +370,99 @@ def corner_picture():
 
     picture[31, 63] = 235
     picture[28:32, 124:128] = 20
-    left = picture[32:48, 63]
-    above = picture[31, 64:80]
-    for j in range(8):
-        for i in range(8):
-            if i == j:
-                value = picture[31, 63]
-            elif i > j:
-                value = above[i - j - 1]
-            else:
-                value = left[j - i - 1]
-            picture[32 + j, 64 + i] = value
-    return picture.astype(np.uint8)
+    diagonal(picture, 32, 64, 8)
+    return frozen(picture)
+
+
+def margin64(result):
+    """J of a CTU's 64x64 unit less the J of its children, positive when split."""
+    def node(size, unit):
+        if size == 8:
+            return result.best_cost[8][unit]
+        children = sum(node(size // 2, 4 * unit + quarter) for quarter in range(4))
+        return min(children, result.best_cost[size][unit])
+
+    return int(result.best_cost[64][0] - sum(node(32, quarter) for quarter in range(4)))
+
+
+# split by at most 32, then kept by less than 32
+CLOSE_MARGINS = ((1, 32), (-31, 0))
+
+
+def close_row(first_seeds):
+    """Two flat CTUs with light noise, tuned to the margins of CLOSE_MARGINS.
+
+    The noise of each CTU is searched from its own first seed. CTU 0's sample
+    (63, 63) is bright, as the corner of CTU (1, 1) below. The reconstructed
+    samples are returned too.
+    """
+    picture = np.full((64, 128), 128, dtype=np.uint8)
+    for number, (low, high) in enumerate(CLOSE_MARGINS):
+        first = first_seeds[number]
+        for seed in range(first, first + 100):
+            trial = picture.copy()
+            noise = content.flat(np.random.default_rng(seed), 64, 64, level=128, noise=2)
+            trial[:, CTU * number:CTU * (number + 1)] = noise
+            trial[63, 63] = 235
+            engine = Engine()
+            engine.code_picture(trial, 128, 64, [Config(CORNER_LAMBDA)] * 2)
+            if low <= margin64(engine.results[number]) <= high:
+                picture = trial
+                break
+        else:
+            raise AssertionError(f'no noise gives CTU {number} a 64x64 margin in {low}..{high}')
+    return picture, engine.rec
+
+
+@functools.cache
+def close_picture():
+    """Close 64x64 decisions in the top row, and a corner unit in CTU (1, 1).
+
+    CTU (1, 1) is detailed, except for its 16x16 unit at (0, 0), which is a
+    diagonal from its corner, CTU 0's bright sample (63, 63). The corner and
+    the above row are taken as reconstructed, as the search sees them.
+    """
+    rng = np.random.default_rng(104)
+    top, rec = close_row((113, 126))
+    base = np.vstack([top, content.flat(rng, 128, 64, level=128)])
+    picture = content.detailed(rng, 128, 128, base=base, ctus={2, 3}).astype(np.int64)
+    source = picture.copy()
+    source[CTU - 1, :] = rec[CTU - 1, :]
+    diagonal(picture, 64, 64, 16, source)
+    return frozen(picture)
 
 
 def check_corner(stim):
-    def unit(run):
-        found = [d for d in decisions_of(run, 0) if (d.ctu_x, d.x, d.y) == (1, 0, 32)]
+    def unit(run, picture, ctu, x, y):
+        found = [d for d in decisions_of(run, picture)
+                 if (d.ctu_x, d.ctu_y, d.x, d.y) == ctu + (x, y)]
         return found[0] if found else None
 
-    chosen = unit(stim)
+    chosen = unit(stim, 0, (1, 0), 0, 32)
     require(chosen is not None and chosen.size == 8 and chosen.winner == 18,
             'unit (0, 32) of CTU 1 must be an 8x8 won by mode 18')
 
     # CTU 1's own (63, 31) as the corner must change the unit's mode
     faulty = corner(faults=('corner',))
     faulty.finish()
-    wrong = unit(faulty)
+    wrong = unit(faulty, 0, (1, 0), 0, 32)
     require(wrong is None or (wrong.size, wrong.mode) != (chosen.size, chosen.mode),
             'a wrong corner leaves the mode of unit (0, 32) unchanged')
+
+    # The corner register decides unit (0, 0) of CTU (1, 1) to its low bits
+    chosen = unit(stim, 1, (1, 1), 0, 0)
+    require(chosen is not None and chosen.size == 16 and chosen.winner == 18,
+            'unit (0, 0) of CTU (1, 1) must be a 16x16 won by mode 18')
+    faulty = corner(faults=('corner_bit',))
+    faulty.finish()
+    wrong = unit(faulty, 1, (1, 1), 0, 0)
+    require(wrong is None or wrong.word() != chosen.word(),
+            'bit 1 of the corner leaves the word of unit (0, 0) of CTU (1, 1) unchanged')
+
+    # 64x64 nodes decided by less than 32
+    margins = [margin64(result) for result in stim.pictures[1]['results'][:2]]
+    require(all(low <= margin <= high for margin, (low, high) in zip(margins, CLOSE_MARGINS)),
+            f'64x64 margins {margins} outside {CLOSE_MARGINS}')
 
 
 @case('repair_modes')

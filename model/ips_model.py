@@ -139,9 +139,12 @@ class Engine:
     """Reference model of the engine over a sequence of pictures.
 
     revision is 'base' or 'final'. faults names deliberate errors that the
-    case generator uses to show that a case detects them. The one handled
-    here is 'corner', which takes the corner of the units at (0, 32) from the
-    CTU's own sample (63, 31).
+    case generator uses to show that a case detects them. Those handled here
+    are 'corner', which takes the corner of the units at (0, 32) from the
+    CTU's own sample (63, 31), 'corner_bit', which inverts bit 1 of the
+    corner register in the repair, and 'children64_high' and
+    'children64_low', which move the J of the four children of the 64x64
+    node by +32 and -32 in the compare.
     """
 
     def __init__(self, revision='base', faults=()):
@@ -231,6 +234,8 @@ class Engine:
         split, chosen, compare_map = self.compare(cx, cy, config, costs, best_index, best_cost)
 
         # Repair
+        if 'corner_bit' in self.faults:
+            corner ^= 2
         decisions = self.repair(cx, cy, self.repair_configs[number], chosen, above, corner,
                                 original, picture_first)
 
@@ -312,6 +317,9 @@ class Engine:
 
             half = size // 2
             children = sum(visit(half, x + dx, y + dy) for dy in (0, half) for dx in (0, half))
+            if size == CTU:
+                children += 32 * (('children64_high' in self.faults) -
+                                  ('children64_low' in self.faults))
             index, cost = rate(size, x, y)
             split[size, x, y], total = split_node(state, children, cost)
             if not split[size, x, y]:

@@ -17,6 +17,8 @@ from model.intra import CTU, z_index, z_position
 REGISTER = {'lambda_value': 0x00, 'bits_planar': 0x01, 'bits_dc': 0x02, 'bits_angular': 0x03,
             'width': 0x04, 'height': 0x05}
 COMMIT = 0x06
+COMMITTED_OFFSET = 0x10
+UNUSED = 0x16
 RESET_VALUE = {0x00: 16, 0x01: 3, 0x02: 3, 0x03: 5, 0x04: 1920, 0x05: 1080}
 FIELD_MASK = {0x00: 0x00ff, 0x01: 0x000f, 0x02: 0x000f, 0x03: 0x000f,
               0x04: 0x1ff8, 0x05: 0x1ff8}
@@ -149,6 +151,22 @@ class Stimulus:
 
     def commit(self):
         self.ring(ring_word(COMMIT, 0))
+
+    def read(self, address):
+        self.ring(ring_word(address, 0, write=False))
+
+    def read_registers(self):
+        """Read back every staging and committed register and an unused address.
+
+        A sync follows each group of seven reads, so that the next commit
+        still settles within SETTLE_BEATS.
+        """
+        staging = list(REGISTER.values()) + [COMMIT]
+        committed = [COMMITTED_OFFSET | address for address in REGISTER.values()] + [UNUSED]
+        for group in (staging, committed):
+            for address in group:
+                self.read(address)
+            self.sync()
 
     def configure(self, sync=True, **values):
         for name, value in values.items():

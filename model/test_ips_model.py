@@ -9,6 +9,7 @@ import numpy as np
 from model import content, intra
 from model.ips_model import Config, Engine, lowest, split_node
 from model.intra import CTU, SEARCH_MODES
+from model.cases import close_picture, close_row
 from model.stimulus import check_quadtree
 
 
@@ -187,6 +188,32 @@ class Edges(unittest.TestCase):
             decisions = Engine().code_picture(padded, 136, 72, [Config()] * 6)
             words.append([d.word() for d in decisions])
         self.assertEqual(words[0], words[1])
+
+
+class Faults(unittest.TestCase):
+
+    def test_children64_moves_the_split_by_32(self):
+        # CTU 0 splits by a margin of at most 32, CTU 1 keeps its 64x64 unit
+        picture, _ = close_row((113, 126))
+        for faults, splits in (((), [True, False]), (('children64_high',), [False, False]),
+                               (('children64_low',), [True, True])):
+            engine = Engine(faults=faults)
+            engine.code_picture(picture, 128, 64, [Config(8)] * 2)
+            self.assertEqual([result.split[64, 0, 0] for result in engine.results], splits)
+
+    def test_corner_bit_reaches_the_repair_alone(self):
+        # CTU (1, 1) opens with a 16x16 unit predicted from its corner
+        picture = close_picture()
+        results = []
+        for faults in ((), ('corner_bit',)):
+            engine = Engine(faults=faults)
+            engine.code_picture(picture, 128, 128, [Config(8)] * 4)
+            results.append(engine.results)
+        for clean, faulty in zip(*results):
+            self.assertEqual(clean.chosen, faulty.chosen)
+        words = [[decision.word() for decision in result[3].decisions] for result in results]
+        self.assertNotEqual(words[0][0], words[1][0])
+        self.assertEqual(words[0][1:], words[1][1:])
 
 
 class FinalRevision(unittest.TestCase):

@@ -198,6 +198,19 @@ class Configuration(unittest.TestCase):
         stim.picture(small_picture(), 128, 64)
         self.assertEqual(self.lambdas(stim), [40, 40])
 
+    def test_read_back_changes_nothing(self):
+        stim = Stimulus()
+        stim.configure(lambda_value=40, width=128, height=64)
+        stim.write('lambda_value', 3)
+        stim.read_registers()
+        stim.picture(small_picture(), 128, 64)
+        self.assertEqual(self.lambdas(stim), [40, 40])
+        reads = [int(line.split()[1], 16) for line in stim.lines
+                 if line.startswith('ring') and not int(line.split()[1], 16) >> 23]
+        self.assertEqual([(word >> 16) & 0x7f for word in reads],
+                         list(range(0x00, 0x07)) + list(range(0x10, 0x17)))
+        self.assertEqual(stim.words_since_sync, 0)
+
     def test_other_hop_is_forwarded_only(self):
         stim = Stimulus()
         stim.configure(lambda_value=40, width=128, height=64)

@@ -7,7 +7,6 @@ source $::env(FLOW_DIR)/common.tcl
 # Placement repairs setup and slews, both worst at the slow corner, so the
 # fast corner waits for the clock tree and hold repair
 load_stage $results/3_1_gplace.odb place slow
-estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # High-fanout nets
@@ -15,7 +14,8 @@ estimate_parasitics -placement
 
 # repair_design estimates a net again after every buffer it adds, which takes
 # hours on the scan enable (one load per flop) and on the engines' wide
-# selects. Such nets get a tree of buffers over clusters of nearby loads first.
+# selects. Such nets get a tree of buffers over clusters of nearby loads
+# first, before any parasitics exist, so that no insertion waits for them.
 proc buffer_tree {net cell fanout} {
   set block [ord::get_db_block]
   set name [$net getName]
@@ -93,14 +93,18 @@ repair_tie_fanout [get_lib_pins [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1
 repair_tie_fanout [get_lib_pins [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
+write_db $results/3_2_repair.odb
 
 # -----------------------------------------------------------------------------
 # Detailed placement
 # -----------------------------------------------------------------------------
 
-detailed_placement
+# Repair buffers on long nets can land over a macro, 47 um from the nearest
+# row, beyond the legalizer's default reach
+detailed_placement -max_displacement {80 60}
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 require_supply_connections

@@ -97,35 +97,65 @@ proc order_by_location {flops} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]
 }
 
+# Drivers left without loads after a port moves are removed, ties and port
+# buffers alike
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength $drivers] != 1} {
+      return
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set upstream "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set upstream [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# A port buffer in front of scan_out stays, and only its input moves
 proc connect_port_to_output {port_name iterm} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
+  set target [$iterm getNet]
+  if {$target eq "NULL"} {
+    set target [odb::dbNet_create $block "${port_name}_chain"]
+    $iterm connect $target
+  }
   set old [$bterm getNet]
   if {$old ne "NULL"} {
-    $bterm disconnect
-    set drivers {}
-    foreach other [$old getITerms] {
-      if {[$other isOutputSignal]} {
-        lappend drivers $other
-      }
-    }
-    if {[llength [$old getITerms]] == [llength $drivers]} {
-      foreach driver $drivers {
-        set inst [$driver getInst]
-        $driver disconnect
-        if {[regexp {^TIE} [[$inst getMaster] getName]] && [llength [lsearch -all -not [lmap t [$inst getITerms] {$t getNet}] NULL]] == 0} {
-          odb::dbInst_destroy $inst
+    set driver [$old getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set previous [$input getNet]
+          $input disconnect
+          $input connect $target
+          remove_unloaded $previous
         }
       }
-      odb::dbNet_destroy $old
+      return
     }
+    $bterm disconnect
+    remove_unloaded $old
   }
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $port_name]
-    $iterm connect $net
-  }
-  $bterm connect $net
+  $bterm connect $target
 }
 
 # Seven core chains in bands from south to north, chain 7 for the ring
@@ -190,7 +220,22 @@ proc stitch_scan_chains {core_clock ring_clock core_chains} {
     set last [lindex $safe end]
     set flops [concat [lsearch -all -inline -not -exact $flops $last] [list $last]]
 
+    # A port buffer behind scan_in stays and feeds the first flop
     set previous [port_net scan_in\[$index\]]
+    set loads [$previous getITerms]
+    if {[llength $loads] == 1} {
+      set port_buffer [[lindex $loads 0] getInst]
+      if {[regexp {^BUF} [[$port_buffer getMaster] getName]]} {
+        foreach iterm [$port_buffer getITerms] {
+          if {[$iterm isOutputSignal]} {
+            if {[$iterm getNet] eq "NULL"} {
+              $iterm connect [odb::dbNet_create $block "scan_in_${index}_buffered"]
+            }
+            set previous [$iterm getNet]
+          }
+        }
+      }
+    }
     foreach inst $flops {
       set si [$inst findITerm SI]
       $si disconnect

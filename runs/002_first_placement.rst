@@ -43,10 +43,12 @@ it in ``updateParasitics`` after each repaired net, and the netlist holds 169
 nets of more than 100 loads, the largest being the scan enable with 22,898.
 Every buffer added to such a net makes the estimator build its Steiner tree
 again. Nets above 100 loads now get a tree of ``BUFx6f`` over clusters of 24
-nearby loads before ``repair_design``, which took repair from over 6 minutes
-unfinished to 160 s on a smaller test netlist. Timing repair works on the
-worst 20% of the violating endpoints, and the placement stage loads the slow
-corner alone, since hold waits for the clock tree.
+nearby loads before ``repair_design``. In run 003 the trees over 143 nets
+took 2 s and ``repair_design`` under 3 minutes. The trees must be built
+before the first parasitic estimate, or every insertion estimates the whole
+net again. Timing repair works on the worst 20% of the violating endpoints,
+and the placement stage loads the slow corner alone, since hold waits for
+the clock tree.
 
 3. Figures
 ==========

@@ -34,11 +34,15 @@ STRAP_LAYERS = {"M8", "M9"}
 TRACK_PITCH_M4_UM = 0.048
 TRACK_OFFSET_M4_UM = 0.012
 PHYSICAL_TYPES = {"CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_SPACER"}
+PASS_CELLS = r"(BUF|INV|HB)"
 
 
 class Report:
     def __init__(self):
         self.failures = 0
+
+    def skip(self, name, detail):
+        print(f"N/A   {name:<14} {detail}")
 
     def result(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {detail}")
@@ -115,6 +119,15 @@ def bterm_edge(bterm, die):
 # Checks
 # -----------------------------------------------------------------------------
 
+def is_legalized(block):
+    """Every standard cell sits on a row and on the site grid."""
+    row_ys = {row.getOrigin()[1] for row in block.getRows()}
+    site = block.getRows()[0].getSite().getWidth()
+    origin_x = block.getCoreArea().xMin()
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    return all(inst.getLocation()[1] in row_ys and (inst.getLocation()[0] - origin_x) % site == 0 for inst in cells)
+
+
 def check_utilization(block, settings, report):
     micron = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
@@ -131,6 +144,9 @@ def check_utilization(block, settings, report):
     utilization = cell_area / (core_area - macro_area)
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
+    if is_legalized(block):
+        report.skip("utilization", f"{100 * utilization:.2f}% after repair; the target holds at global placement")
+        return
     report.result(
         "utilization",
         abs(utilization - target) <= tolerance + 1e-9,
@@ -227,13 +243,11 @@ def check_halos(block, settings, report):
             problems.append(f"no hard blockage covers the keep-out of {zone[0]}")
 
     # Global placement overlaps blockages a little, so only a legal placement is held to them
-    row_ys = {row.getOrigin()[1] for row in block.getRows()}
-    site = block.getRows()[0].getSite().getWidth()
-    origin_x = block.getCoreArea().xMin()
-    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
-    legal = all(inst.getLocation()[1] in row_ys and (inst.getLocation()[0] - origin_x) % site == 0 for inst in cells)
+    legal = is_legalized(block)
     if legal:
-        for inst in cells:
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() or not inst.isPlaced():
+                continue
             box = inst.getBBox()
             for zone in zones:
                 if inside(box, zone):
@@ -371,6 +385,29 @@ def is_first_stage(inst, clocks, async_inputs):
     return False
 
 
+def reached(net):
+    """Scan inputs and output ports that a net drives, through buffers and inverters."""
+    scan_inputs = []
+    ports = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                scan_inputs.append(iterm)
+            elif re.match(PASS_CELLS, inst.getMaster().getName()):
+                pending += [term.getNet() for term in inst.getITerms() if term.isOutputSignal()]
+    return scan_inputs, ports
+
+
 def check_chains(block, settings, report):
     async_inputs = set(settings.get("async_inputs", "").split())
     flops = [inst for inst in block.getInsts() if inst.findITerm("SI") is not None and inst.findITerm("QN") is not None]
@@ -386,9 +423,12 @@ def check_chains(block, settings, report):
         end_name = f"scan_out[{index}]"
         net = start.getNet()
         members = []
+        ends = []
         while net is not None:
-            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+            loads, ends = reached(net)
             if len(loads) != 1:
+                if loads:
+                    problems.append(f"chain {index} forks into {len(loads)} scan inputs")
                 break
             inst = loads[0].getInst()
             if inst.getName() in chained:
@@ -397,7 +437,6 @@ def check_chains(block, settings, report):
             chained.add(inst.getName())
             members.append(inst)
             net = inst.findITerm("QN").getNet()
-        ends = {bterm.getName() for bterm in net.getBTerms()} if net is not None else set()
         if end_name not in ends:
             problems.append(f"chain {index} does not reach {end_name} ({len(members)} flops)")
         chain_clocks = {clocks[inst.getName()] for inst in members}

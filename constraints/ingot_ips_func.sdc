@@ -13,6 +13,6 @@ set rec_budget       445.0
 set dec_budget       400.0
 set ring_budget      5000.0
 set scan_budget      400.0
-set ring_scan_budget 5000.0
+set ring_scan_budget 400.0
 
 source [file join [file dirname [info script]] ingot_ips_common.sdc]

@@ -21,9 +21,9 @@ commit that its figure comes from.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained CTU interval | at most 4,096 cycles | 3,702 cycles | bench run `workload`, f126df8 | met (RTL) |
-| Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles | every bench run, f126df8 | met (RTL) |
-| Longest single CTU interval | stated, not bound | 5,999 cycles (3,704 in `workload`) | bench run `ring_reset`, f126df8 | stated |
+| Sustained CTU interval | at most 4,096 cycles | 3,705 cycles | bench run `workload`, 83bbbd8 | met (RTL) |
+| Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles | every bench run, 83bbbd8 | met (RTL) |
+| Longest single CTU interval | stated, not bound | 5,843 cycles (3,707 in `workload`) | bench run `ring`, 83bbbd8 | stated |
 | Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -457.4 ps after placement repair | runs/005, 190823d | open |
 | Hold at FF | WNS >= 0 | not run | needs the clock tree | open |
 | Cells | about 48,000 placed (LANES 8 to 16) | 97,328 placed (LANES 8) | runs/004, runs/005, 190823d | open, about twice the estimate |
@@ -54,6 +54,14 @@ Open:
 - The final revision's MPM rate is written in the compare tree and the
   repair (`FINAL` parameter) and unit-tested, but not yet built or run
   through the top-level bench.
+- The twelve bench runs take about 50 s of simulation together at 8 lanes
+  (sign-off run of 83bbbd8), over the 40 s that keeps gate-level and mutant
+  runs short; 7680x96 alone takes about half, since each of its 240 CTUs
+  needs a whole search.
+- Mutants: 27 of 30 caught over all modules and 15 of 20 in control logic
+  (83bbbd8). The survivors change only SRAM enables while idle, a clock
+  gate's polarity, or state that no port can show, each explained in the
+  commit that answered the others.
 
 ## Using it
 

@@ -59,9 +59,9 @@ Open:
   runs short; 7680x96 alone takes about half, since each of its 240 CTUs
   needs a whole search.
 - Mutants: 27 of 30 caught over all modules and 15 of 20 in control logic
-  (83bbbd8). The survivors change only SRAM enables while idle, a clock
-  gate's polarity, or state that no port can show, each explained in the
-  commit that answered the others.
+  (83bbbd8). The survivors change only an SRAM enable while idle, a clock
+  gate's polarity, or state that no port can show; tb/README.rst lists each
+  with its reason.
 
 ## Using it
 

@@ -21,10 +21,13 @@ Run    Commit   Stage reached    WNS (ps)    TNS (ps)          Hold      Overflo
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========
 001    387dc5f  synthesis        --          --                --        --        --     18,079      159,796
 002    8f0964e  placement        -1447.7     -4,447,369        --        --        --     21,844      157,968
-003    d3e01b7  placement        -481.0      -1,158,078        --        --        --     --          154,548
+003    d3e01b7  placement        -481.0      -1,158,078        --        161       --     21,960      154,548
 004    db804fd  synthesis        --          --                --        --        --     --          96,827
 005    190823d  placement        -457.4      -850,513          --        --        --     13,900      97,328
+006    7594766  placement        -361.4      -484,946          --        --        --     14,595      99,858
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========
 
-Run 002 stopped in timing repair, and its timing figures are those after
-``repair_design``.
+Run 002 stopped in timing repair. Its timing figures are those after
+``repair_design``, and its area and cells those at global placement.
+Overflow is the total of the global routing estimate (``make congestion``)
+over M2 to M7, with 25% of every layer held back.

@@ -24,11 +24,11 @@ commit that its figure comes from.
 | Sustained CTU interval | at most 4,096 cycles | 3,705 cycles | bench run `workload`, 83bbbd8 | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles | every bench run, 83bbbd8 | met (RTL) |
 | Longest single CTU interval | stated, not bound | 5,843 cycles (3,707 in `workload`) | bench run `ring`, 83bbbd8 | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -457.4 ps after placement repair | runs/005, 190823d | open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -361.4 ps after placement repair | runs/006, 7594766 | open |
 | Hold at FF | WNS >= 0 | not run | needs the clock tree | open |
-| Cells | about 48,000 placed (LANES 8 to 16) | 97,328 placed (LANES 8) | runs/004, runs/005, 190823d | open, about twice the estimate |
-| Utilization at global placement | 50% (base) | 49.97% | runs/005, 190823d | met |
-| Outline | 3:1 | core 373.68 x 127.44 um (2.93:1 on the 2.16 um grid) | runs/005, 190823d | met |
+| Cells | about 48,000 placed (LANES 8 to 16) | 99,858 placed (LANES 8) | runs/004, runs/006, 7594766 | open, about twice the estimate |
+| Utilization at global placement | 50% (base) | 50.01% | runs/006, 7594766 | met |
+| Outline | 3:1 | core 378.00 x 129.60 um (2.92:1 on the 2.16 um grid) | runs/006, 7594766 | met |
 | Signal layers | M1 to M7, power M8 and M9 | grid to M9 | flow/pdn.tcl | routing not run |
 | SLVT share | at most 35% | 0% (LVT and RVT only) | flow/platform.tcl | met at synthesis |
 | Static IR drop | at most 3% per rail | not run | needs routing | open |
@@ -48,7 +48,8 @@ Open:
 - The netlist holds about twice the planned 48,000 cells (runs/004). The
   outline follows the measured cell area at 50% utilization, so the die is
   larger than planned until RTL freeze.
-- Placed timing at SS is not met yet (runs/005).
+- Placed timing at SS is not met yet: -361.4 ps after placement repair
+  (runs/006), with the remaining causes named there.
 - The clock tree, routing, GDS and the whole sign-off run are the next work.
   signoff/pending lists every item that fails today with its figure.
 - The final revision's MPM rate is written in the compare tree and the

@@ -13,7 +13,7 @@ Ingot-IPS is one flat block in a 3:1 strip, long side east to west. Its core
 holds a north and a south tier of SRAM macros, with the standard cells in the
 channels between the macros and in the middle band between the tiers. The
 flow scripts in flow/ build it from the netlist, and every figure below comes
-from run 003 in runs/.
+from run 006 in runs/.
 
 Utilization is the standard-cell area at global placement over the core area
 outside the macros. Scan flops and port buffers count, taps and endcaps do
@@ -28,23 +28,23 @@ tracks of 0.048 um. A macro whose top edge meets the core top therefore has
 its M4 pins on the M4 tracks (the 46.8 um and 42.0 um macro heights are
 multiples of 0.048 um), and the rows end flush with the core edges.
 
-The outline derived from the netlist of run 003 is given below, beside the
+The outline derived from the netlist of run 006 is given below, beside the
 plan.
 
 =====================================  ====================  ==================
-Quantity                               Run 003               Plan
+Quantity                               Run 006               Plan
 =====================================  ====================  ==================
-Standard cells after the scan swap     145,847               48,000
-Standard-cell area                     20,395 um2            6,700 um2
+Standard cells after the scan swap     94,874                48,000
+Standard-cell area                     13,732 um2            6,700 um2
 Macro area                             21,482 um2            21,482 um2
-Core area at 50%                       62,273 um2            34,882 um2
-Core height, rounded                   144.72 um             108.00 um
-Core width, rounded                    432.00 um             324.00 um
-Die                                    436.32 x 149.04 um    328.32 x 112.32 um
-Utilization at global placement        49.77%                50%
+Core area at 50%                       48,946 um2            34,882 um2
+Core height, rounded                   129.60 um             108.00 um
+Core width, rounded                    378.00 um             324.00 um
+Die                                    382.32 x 133.92 um    328.32 x 112.32 um
+Utilization at global placement        50.01%                50%
 =====================================  ====================  ==================
 
-The netlist holds three times the planned cells, so the outline follows the
+The netlist holds twice the planned cells, so the outline follows the
 netlist until RTL freeze. ``core_width`` and ``core_height`` in
 flow/ingot_ips_base.tcl are then fixed in um, and the final revision keeps
 them.
@@ -82,10 +82,10 @@ the two 46.8 um tiers. The flow refuses an outline whose channels fall below
 given below.
 
 =================  ==============  ============
-Space              Run 003         Plan
+Space              Run 006         Plan
 =================  ==============  ============
-Pair channel       49.69 um        22.73 um
-Middle band        51.12 um        14.40 um
+Pair channel       36.19 um        22.73 um
+Middle band        36.00 um        14.40 um
 =================  ==============  ============
 
 The macro halo is 2 um on every side, in place of the platform's 10 um, which
@@ -169,21 +169,21 @@ input back to another clock or to an asynchronous pin.
 ============
 
 Global placement aims at a cell density of 0.66 and leaves the utilization
-at 49.77%. Repair then adds buffers up to 53.51%. The density in 10 um bins
-is given below. The bins above 90% after repair lie in the channel of the
-original buffer A pair, which holds its wrapper flops and the repeaters of
-the pixel port, and in the middle band beside it.
+at 50.01%. Repair then adds buffers up to 53.06%. The density in 10 um bins
+is given below. The bins above 90% after repair lie in the north channels,
+which hold the wrapper flops of the original buffers and the repeaters of
+the pixel port.
 
 =========  ======================  ======================
 Region     Global placement        After repair
 =========  ======================  ======================
-North      mean 52.1%, peak 70.8%  mean 57.1%, peak 99.1%
-Middle     mean 57.2%, peak 69.9%  mean 61.0%, peak 98.7%
-South      mean 48.1%, peak 68.8%  mean 51.3%, peak 77.4%
+North      mean 55.2%, peak 70.9%  mean 59.3%, peak 91.1%
+Middle     mean 60.4%, peak 68.9%  mean 63.1%, peak 78.0%
+South      mean 48.2%, peak 64.3%  mean 51.4%, peak 74.9%
 =========  ======================  ======================
 
 A global routing estimate over M2 to M7, with 25% of every layer held back,
-overflows on 161 gcell edges by at most two tracks.
+overflows on 3 gcell edges of M6 by one track.
 
 8. Checks
 =========

@@ -142,7 +142,18 @@ proc connect_port_to_output {port_name iterm} {
   if {$old ne "NULL"} {
     set driver [$old getFirstOutput]
     if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
-      foreach input [[$driver getInst] getITerms] {
+      # The buffer moves beside its pin, since it stood by the chain's old end
+      set port_buffer [$driver getInst]
+      if {[$port_buffer isPlaced]} {
+        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set core [$block getCoreArea]
+        set width [[$port_buffer getMaster] getWidth]
+        set height [[$port_buffer getMaster] getHeight]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+        $port_buffer setLocation $x $y
+      }
+      foreach input [$port_buffer getITerms] {
         if {[$input isInputSignal]} {
           set previous [$input getNet]
           $input disconnect

@@ -13,7 +13,7 @@ Ingot-IPS is one flat block in a 3:1 strip, long side east to west. Its core
 holds a north and a south tier of SRAM macros, with the standard cells in the
 channels between the macros and in the middle band between the tiers. The
 flow scripts in flow/ build it from the netlist, and every figure below comes
-from run 006 in runs/.
+from run 007 in runs/.
 
 Utilization is the standard-cell area at global placement over the core area
 outside the macros. Scan flops and port buffers count, taps and endcaps do
@@ -28,11 +28,11 @@ tracks of 0.048 um. A macro whose top edge meets the core top therefore has
 its M4 pins on the M4 tracks (the 46.8 um and 42.0 um macro heights are
 multiples of 0.048 um), and the rows end flush with the core edges.
 
-The outline derived from the netlist of run 006 is given below, beside the
+The outline derived from the netlist of run 007 is given below, beside the
 plan.
 
 =====================================  ====================  ==================
-Quantity                               Run 006               Plan
+Quantity                               Run 007               Plan
 =====================================  ====================  ==================
 Standard cells after the scan swap     94,874                48,000
 Standard-cell area                     13,732 um2            6,700 um2
@@ -82,7 +82,7 @@ the two 46.8 um tiers. The flow refuses an outline whose channels fall below
 given below.
 
 =================  ==============  ============
-Space              Run 006         Plan
+Space              Run 007         Plan
 =================  ==============  ============
 Pair channel       36.19 um        22.73 um
 Middle band        36.00 um        14.40 um

@@ -24,8 +24,8 @@ Run    Commit   Stage reached    WNS (ps)    TNS (ps)          Hold      Overflo
 003    d3e01b7  placement        -481.0      -1,158,078        --        161       --     21,960      154,548
 004    db804fd  synthesis        --          --                --        --        --     --          96,827
 005    190823d  placement        -457.4      -850,513          --        --        --     13,900      97,328
-006    8485343  placement        -361.4      -484,946          --        3         --     14,595      99,858
 006    7594766  placement        -361.4      -484,946          --        --        --     14,595      99,858
+007    8485343  placement        -361.4      -484,946          --        3         --     14,595      99,858
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========
 
 Run 002 stopped in timing repair. Its timing figures are those after

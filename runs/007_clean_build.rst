@@ -1,19 +1,20 @@
 .. ============================================================================
-.. 006_clean_build.rst   The flow from a clean build, with CI timing
+.. 007_clean_build.rst   The flow from a clean build, with CI timing
 .. ============================================================================
 
 ==============================
-Run 006: Clean Build
+Run 007: Clean Build
 ==============================
 
 1. Result
 =========
 
-Run 006 built commit 8485343 (``LANES`` = 8) from synthesis to detailed
-placement through make alone, with the flow of that commit: ``make
-ci-flow`` and then ``make place`` and ``make congestion``. It is the first
-run with the scan port buffers kept through stitching, and no cell without
-a load was left. The CI part (synthesis, floorplan, global placement, the
+Run 007 built commit 8485343 from synthesis to detailed placement through
+make alone, with the flow of that commit: ``make ci-flow`` and then ``make
+place`` and ``make congestion``. Its RTL is that of run 006, and it gave the
+same netlist and the same timing, so the flow repeats from a clean build. It
+is the first run with the scan port buffers kept through stitching, and no
+cell without a load was left. The CI part (synthesis, floorplan, global placement, the
 constraint check of both modes, the floorplan check and its damaged copy)
 took 12 minutes 33 seconds at 4 threads::
 
@@ -49,13 +50,10 @@ u_decision_out  64         -92.9     ``dec_ready`` to ``dec_data[63]``
 u_cost8         4          -54.2     ``u_ctu_control.search_ctx[8]`` to ``u_ram_0.address_q[2]``
 ==============  =========  ========  =====================================================================
 
-The worst path leaves the CTU context register in ``u_ctu_control`` and
-spends about 250 ps in wire, repeaters and a fan-out tree before some 40
-levels of address and select logic in the repair gather. The other units
-start from the same context bits, as run 005 found, and the search path
-crosses from the 32x32 engine's store index to the 8x8 engine. These need
-registered copies at the consumers and one more stage, which are RTL
-changes.
+The paths are those of run 006. The worst leaves the CTU context register
+in ``u_ctu_control`` and spends about 250 ps in wire, repeaters and a
+fan-out tree before some 40 levels of address and select logic in the
+repair gather.
 
 The ``scan_out[4]`` path misses the functional mode's 400 ps budget because
 the port buffer stayed where global placement had put it for the chain's

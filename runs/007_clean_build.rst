@@ -81,4 +81,6 @@ South      48.2%     64.3%     51.4%     74.9%
 ==============
 
 Hold was not analysed, because the fast corner waits for the clock tree. No
-detailed routing and no DRC were run.
+detailed routing and no DRC were run. ``make early`` on the placed database
+gave SIGNOFF PARTIAL, with lock, placement taps, sdc, constrained and
+exceptions passed in both modes.

@@ -20,7 +20,7 @@ set target_utilization    0.50
 set utilization_tolerance 0.02
 set aspect_ratio          3.0
 
-# Empty while the outline follows the netlist; fixed in um at RTL freeze
+# Empty while the outline follows the netlist, fixed in um at RTL freeze
 set core_width  {}
 set core_height {}
 

@@ -26,6 +26,7 @@ Run    Commit   Stage reached    WNS (ps)    TNS (ps)          Hold      Overflo
 005    190823d  placement        -457.4      -850,513          --        --        --     13,900      97,328
 006    7594766  placement        -361.4      -484,946          --        --        --     14,595      99,858
 007    8485343  placement        -361.4      -484,946          --        3         --     14,595      99,858
+008    8485343  placement        -691.0      -824,374          --        --        --     14,328      92,835
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========
 
 Run 002 stopped in timing repair. Its timing figures are those after

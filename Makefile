@@ -46,3 +46,5 @@ ci: model-test unit bench-ci ci-flow early-ci
 -include rtl/Makefile.inc
 -include tests/unit/Makefile.inc
 -include flow/Makefile.inc
+-include scripts/Makefile.inc
+-include tb/Makefile.inc

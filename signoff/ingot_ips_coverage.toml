@@ -1,0 +1,3 @@
+# ==============================================================================
+# ingot_ips_coverage.toml   Coverage exclusions of the RTL, with reasons
+# ==============================================================================

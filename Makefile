@@ -39,6 +39,24 @@ early-ci: $(BUILD)/$(DESIGN)/3_1_gplace.odb
 ci: model-test unit bench-ci ci-flow early-ci
 
 # ------------------------------------------------------------------------------
+# Sign-off of the routed block
+# ------------------------------------------------------------------------------
+
+# The command and the project's own checks both run, even when the first
+# fails, and the target fails if either did
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Bump feed points follow the M9 straps of the floorplan
+.PHONY: power-sources
+power-sources: $(BUILD)/$(DESIGN)/2_floorplan.odb
+	openroad -python -exit scripts/power_sources.py $< signoff/ingot_ips_power.toml
+
+# ------------------------------------------------------------------------------
 # Fragments kept beside their sources
 # ------------------------------------------------------------------------------
 

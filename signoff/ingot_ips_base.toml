@@ -2,7 +2,7 @@
 # ingot_ips_base.toml   Sign-off configuration of the base revision
 # ==============================================================================
 
-include = ["signoff/ingot_ips_base.limits.toml", "signoff/ingot_ips_coverage.toml"]
+include = ["signoff/ingot_ips_base.limits.toml", "signoff/ingot_ips_coverage.toml", "signoff/ingot_ips_power.toml"]
 design  = "designs/ingot_ips_base.json"
 patience = 4
 

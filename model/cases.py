@@ -117,12 +117,21 @@ def stalls(faults=()):
     width, height = 192, 128
     picture = content.natural(np.random.default_rng(21), width, height)
 
-    stim = Stimulus(rec_latency=40, pix_gap_pct=25, rec_stall_pct=30, dec_stall_pct=30,
+    stim = Stimulus(rec_latency=40, pix_gap_pct=25, rec_stall_pct=30, dec_stall_pct=95,
                     seed=21, faults=faults)
     stim.configure(lambda_value=40, width=width, height=height)
     stim.picture(picture, width, height)
+
+    # Decisions held this long let a repair finish while the previous word
+    # still waits, and make a detailed CTU's repair outlast the next search
+    stim.configure(lambda_value=4, width=128, height=128)
+    stim.picture(fully_split_detail(128, 128, 4, 300), 128, 128)
     stim.drain()
     return stim
+
+
+def check_stalls(stim):
+    require(sizes(decisions_of(stim, 1)) == {8: 4 * 64}, 'the detailed picture must split to 8x8')
 
 
 @case('mixed')
@@ -168,24 +177,57 @@ def check_edges(stim):
             'samples outside the picture reached a decision')
 
 
+# The first row fills the line store to column 7679. A core reset ends the
+# second row after two CTUs, since each further CTU only repeats a search.
+# The slope gives every CTU a bottom line unlike that of any CTU one column
+# bit away, so a stuck line store address bit changes those two CTUs.
+WIDE_SENT = 120 + 2
+
+
 @case('edges_wide')
 def edges_wide(faults=()):
     width, height = 7680, 96
-    picture = content.flat(np.random.default_rng(51), width, height, level=128)
-
     stim = Stimulus(rec_latency=40, seed=51, faults=faults)
     stim.configure(lambda_value=16, width=width, height=height)
-    stim.picture(picture, width, height)
-    stim.drain()
+    events = {WIDE_SENT * 256: [lambda s: s.drain(), lambda s: s.core_reset(4)]}
+    stim.picture(wide_picture(), width, height, events)
     return stim
+
+
+@functools.cache
+def wide_picture():
+    return frozen(content.flat(np.random.default_rng(51), 7680, 96, level=40, slope=0.07))
+
+
+class LineStoreAlias(Engine):
+    """Model whose line store writes also land with one bit of the CTU column cleared."""
+
+    def __init__(self, bit):
+        super().__init__()
+        self.bit = bit
+
+    def code_ctu(self, cx, cy, picture_first):
+        result = super().code_ctu(cx, cy, picture_first)
+        alias = cx & ~(1 << self.bit)
+        if cy == 0 and alias != cx:
+            self.line_store[CTU * alias:CTU * (alias + 1)] = self.line_store[CTU * cx:CTU * (cx + 1)]
+        return result
 
 
 def check_edges_wide(stim):
     decisions = decisions_of(stim, 0)
-    top = sizes([d for d in decisions if d.ctu_y == 0])
-    bottom = sizes([d for d in decisions if d.ctu_y == 1])
+    sent = [d for d in decisions if d.ctu_y * 120 + d.ctu_x < WIDE_SENT]
+    top = sizes([d for d in sent if d.ctu_y == 0])
+    bottom = sizes([d for d in sent if d.ctu_y == 1])
     require(top[64] >= 110, f'top row should be mostly 64x64, got {dict(top)}')
-    require(bottom[32] >= 220, f'bottom row should be mostly 32x32, got {dict(bottom)}')
+    require(bottom[32] >= 2 and bottom[64] == 0, f'second row must cross the picture, got {dict(bottom)}')
+
+    words = [d.word() for d in sent if d.ctu_y == 1]
+    config = [Config(16)] * 240
+    for bit in range(7):
+        aliased = LineStoreAlias(bit).code_picture(wide_picture(), 7680, 96, config)
+        changed = [d.word() for d in aliased if d.ctu_y == 1 and d.ctu_x < WIDE_SENT - 120]
+        require(changed != words, f'line store column bit {bit} stuck at 0 changes no decision')
 
 
 @case('narrow')
@@ -508,6 +550,7 @@ def check_repair_modes(stim):
 CHECKS = {
     'workload': check_workload,
     'flat_detailed': check_flat_detailed,
+    'stalls': check_stalls,
     'edges': check_edges,
     'edges_wide': check_edges_wide,
     'ring': check_ring,

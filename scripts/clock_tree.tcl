@@ -225,13 +225,22 @@ read_timing_views $corner
 set ::clock_tree_built 1
 read_strict_sdc $sdc
 set_parasitics
-estimate_parasitics -placement
+
+# The finishing stage writes its extraction beside the database
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "parasitics from $spef"
+} else {
+  estimate_parasitics -placement
+  set parasitics "parasitics estimated from placement"
+}
 sta::worst_slack -max
 
 set block [ord::get_db_block]
 set channel [open $report w]
-puts $channel "clock tree: $database, corner $corner, parasitics estimated from placement"
-puts "clock tree: $database, corner $corner, parasitics estimated from placement"
+puts $channel "clock tree: $database, corner $corner, $parasitics"
+puts "clock tree: $database, corner $corner, $parasitics"
 set problems {}
 
 # -----------------------------------------------------------------------------
@@ -344,6 +353,7 @@ set offsets {}
 set worst 0.0
 set worst_flop ""
 set outside 0
+set groups {}
 puts $channel [format "  %-24s %-44s %-9s %9s" port flop clock offset_ps]
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
@@ -360,6 +370,7 @@ foreach bterm [$block getBTerms] {
     }
     set offset [expr {[dict get $flop_arrivals $clock $flop] - [dict get $means $clock]}]
     dict lappend offsets $clock $offset
+    dict lappend groups [list [regsub {\[\d+\]$} $port {}] $clock] $offset
     puts $channel [format "  %-24s %-44s %-9s %+9.1f" $port $flop $clock $offset]
     if {abs($offset) > $port_limit_ps} {
       incr outside
@@ -374,9 +385,15 @@ foreach clock $clocks {
   if {![dict exists $offsets $clock]} {
     fail "no port flop found on $clock"
   }
-  set values [dict get $offsets $clock]
-  set line [format "  port flops on %-9s %5d, offset from the mean %+.1f to %+.1f ps" \
-    $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set header [format "  %-16s %-9s %7s %11s %11s" "port flops" clock flops earliest_ps latest_ps]
+puts $channel $header
+puts $header
+foreach key [lsort [dict keys $groups]] {
+  lassign $key group clock
+  set values [dict get $groups $key]
+  set line [format "  %-16s %-9s %7d %+11.1f %+11.1f" $group $clock [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   puts $channel $line
   puts $line
 }

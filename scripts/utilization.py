@@ -119,6 +119,7 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--damage", metavar="OUTPUT")
+    parser.add_argument("--report-only", action="store_true")
     args = parser.parse_args()
 
     try:
@@ -150,9 +151,12 @@ def main():
     detail = f"{100 * figures['utilization']:.2f}%, target {100 * target:.0f} +- {100 * tolerance:.0f}%"
 
     # Repair and tree buffers come after global placement, where the target holds
-    if not global_stage:
+    if args.report_only:
         print(f"INFO  utilization  {detail}, judged at global placement only")
         return 0
+    if not global_stage:
+        print("FAIL  utilization  the cells are legalized, so this is no global placement")
+        return 1
     passed = abs(figures["utilization"] - target) <= tolerance + 1e-9
     print(f"{'PASS' if passed else 'FAIL'}  utilization  {detail}")
     return 0 if passed else 1

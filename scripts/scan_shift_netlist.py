@@ -56,6 +56,10 @@ def write_netlist(database, netlist_path, out_dir, timeout):
                os.path.join(out_dir, "write_netlist.log"), timeout, environment)
     if not os.path.isfile(netlist_path) or os.path.getsize(netlist_path) == 0:
         fail(f"openroad wrote no netlist to {netlist_path}")
+    with open(os.path.join(out_dir, "write_netlist.log")) as log:
+        for line in log:
+            if line.startswith("renamed net"):
+                print(line.rstrip())
 
 
 # -----------------------------------------------------------------------------

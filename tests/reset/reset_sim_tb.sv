@@ -108,7 +108,8 @@ module reset_sim_tb;
 
   // Power-up order: "together" releases both pins after 4 ring_clk cycles,
   // "shortest" releases rst_n after 4 clk cycles, before the ring reset acts
-  string order;
+  string  order;
+  integer tries;
 
   initial begin
     if (!$value$plusargs("order=%s", order)) begin
@@ -145,11 +146,12 @@ module reset_sim_tb;
     repeat (150) next_falling_edge();
 
     // Core alone, entered just after pix_ready was seen high
-    for (int tries = 0; tries < 64; tries++) begin
+    tries = 0;
+    do begin
       @(posedge clk);
       #(SAMPLE_NS);
-      if (pix_ready === 1'b1) break;
-    end
+      tries = tries + 1;
+    end while (pix_ready !== 1'b1 && tries < 64);
     next_falling_edge();
     event_line("assert_core");
     rst_n = 1'b0;

@@ -141,15 +141,24 @@ def trace_all(netlist, functions):
 # Failing demonstration
 # -----------------------------------------------------------------------------
 
-def damage(text, netlist, chains):
+def damage(text, netlist, functions, chains):
     """Two faults: a scan input on a functional net, and a scan enable tied low."""
     if SI_CHAIN not in chains or SE_CHAIN not in chains:
         fail("the chains to be damaged cannot be traced in the original netlist")
+
+    # The D net must come from logic, so that the trace cannot pass through it
     flops = chains[SI_CHAIN]["flops"]
-    victim = flops[len(flops) // 2]
-    functional = netlist.net_of(victim, "D")
-    if functional is None:
-        fail(f"{victim} has no D net")
+    victim = functional = None
+    for name in flops[len(flops) // 2:]:
+        net = netlist.net_of(name, "D")
+        driver = netlist.drivers.get(net) if net else None
+        if driver and driver[0] != "port":
+            cell = base_name(netlist.instances[driver[0]][0])
+            if not is_scan_flop(cell) and functions.get(cell) not in ("buf", "not"):
+                victim, functional = name, net
+                break
+    if victim is None:
+        fail(f"no flop in the second half of chain {SI_CHAIN} has a D net driven by logic")
     text = gates.reconnect_pin(text, victim, "SI", netlist.text_name(functional))
     print(f"damage: chain {SI_CHAIN}, SI of {victim} moved to its own D net")
 
@@ -285,7 +294,7 @@ def main():
     if arguments.damage:
         chains, problems, scan_flops, orphans = trace_all(netlist, functions)
         with open(netlist_path) as handle:
-            text = damage(handle.read(), netlist, chains)
+            text = damage(handle.read(), netlist, functions, chains)
         netlist_path = os.path.join(arguments.out, "damaged.v")
         with open(netlist_path, "w") as handle:
             handle.write(text)

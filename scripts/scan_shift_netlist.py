@@ -236,6 +236,7 @@ class Netlist:
             self.tokens = tokenize(handle.read())
         self.position = 0
         self.parse_module()
+        del self.tokens
         self.connect(directions)
 
     # Tokens

@@ -22,10 +22,10 @@ class CheckError(Exception):
 
 def load(path):
     if not os.path.isfile(path):
-        raise CheckError(f"{path} does not exist")
+        raise CheckError("the file does not exist")
     db = odb.dbDatabase.create()
     if odb.read_db(db, path) is None or db.getChip() is None or db.getChip().getBlock() is None:
-        raise CheckError(f"{path} holds no block")
+        raise CheckError("the database holds no block")
     return db, db.getChip().getBlock()
 
 

@@ -6,7 +6,6 @@ import os
 import re
 import shutil
 import subprocess
-import sys
 
 KIT_MODELS = "platforms/asap7/verilog/stdcell"
 FLAVOURS = ("R", "L", "SL")

@@ -29,7 +29,8 @@ rst_n           --           core domain reset, active low, at least 4 clk
                              cycles; also resets the fetch unit and the
                              transform block of this copy
 ring_rst_n      --           ring domain reset, active low, at least 4
-                             ring_clk cycles
+                             ring_clk cycles; at power-up it must rise no
+                             later than rst_n
 ==============  ===========  ==============================================
 
 ``rst_n`` must reach the fetch unit and the transform block of the same copy,

@@ -538,6 +538,13 @@ logic behind them (interface 2.5).
 for at least 4 ``ring_clk`` cycles, so that the synchronized reset lasts two
 cycles with every clock gate open. A shorter pulse may be missed.
 
+At power-up ``rst_n`` must not rise before ``ring_rst_n``. The ring's
+registers are undefined until its synchronized reset has acted, and the core
+loads the configuration as it leaves its own reset, so an earlier release
+lets the core raise ``pix_ready`` with an undefined configuration until the
+ring's release forces a reload. Later resets of either domain alone need no
+order.
+
 9. Transform Block
 ==================
 

@@ -182,6 +182,7 @@ def check_edges(stim):
 # The slope gives every CTU a bottom line unlike that of any CTU one column
 # bit away, so a stuck line store address bit changes those two CTUs.
 WIDE_SENT = 120 + 2
+WIDE_COLUMN_BITS = range(7)
 
 
 @case('edges_wide')
@@ -224,7 +225,7 @@ def check_edges_wide(stim):
 
     words = [d.word() for d in sent if d.ctu_y == 1]
     config = [Config(16)] * 240
-    for bit in range(7):
+    for bit in WIDE_COLUMN_BITS:
         aliased = LineStoreAlias(bit).code_picture(wide_picture(), 7680, 96, config)
         changed = [d.word() for d in aliased if d.ctu_y == 1 and d.ctu_x < WIDE_SENT - 120]
         require(changed != words, f'line store column bit {bit} stuck at 0 changes no decision')

@@ -1,0 +1,297 @@
+# =============================================================================
+# cts.tcl   Clock trees, SRAM clock taps, post-tree repair
+# =============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_reports.tcl
+
+load_stage $results/3_place.odb cts
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before their flops. Their clock pins come off now and go back one
+# buffer level above the wrapper flops once the tree stands.
+set sram_taps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set clock_iterm ""
+  set wrapper {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      set clock_iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      continue
+    }
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {![$start is_top_level_port]} {
+        dict set wrapper [sta::sta_to_db_inst [$start instance]] 1
+      }
+    }
+  }
+  if {$clock_iterm eq ""} {
+    error "sram $name: no clock pin"
+  }
+
+  # Only flops on the SRAM's own clock net count, so a tap never crosses a
+  # clock gate
+  set clock_net [$clock_iterm getNet]
+  set flops {}
+  foreach flop [dict keys $wrapper] {
+    if {[[$flop getMaster] isBlock]} continue
+    foreach iterm [$flop getITerms] {
+      if {[$iterm getNet] eq $clock_net} {
+        lappend flops $iterm
+      }
+    }
+  }
+  if {![llength $flops]} {
+    error "sram $name: no wrapper flop shares its clock net [$clock_net getName]"
+  }
+  dict set sram_taps $name [list $clock_iterm $flops]
+  $clock_iterm disconnect
+}
+puts "cts: [dict size $sram_taps] sram clock pins taken off the tree"
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# Both clocks get a tree from their own port. BUFx12 over M5 wire keeps the
+# insertion near 300 ps over the strip.
+set_routing_layers -signal M2-M7 -clock M4-M7
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# SRAM clock taps
+# -----------------------------------------------------------------------------
+
+# A tree net spreads over tens of microns, and an SRAM pin hung on it directly
+# saw a slew of over 700 ps. Each SRAM gets a buffer of its own beside the
+# pin instead, fed from the net two levels above its wrapper flops, so that
+# it still arrives one buffer level ahead of them.
+set tap_buffer BUFx8_ASAP7_75t_L
+set micron [$block getDbUnitsPerMicron]
+set tap_master [[ord::get_db] findMaster $tap_buffer]
+
+proc buffer_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+set tap_count 0
+dict for {name tap} $sram_taps {
+  lassign $tap clock_iterm flops
+  incr tap_count
+
+  # Leaf buffer nearest the SRAM's clock pin among those of its wrapper flops
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach flop_clock $flops {
+    set driver [[$flop_clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [$driver getInst]]
+    }
+  }
+  if {$nearest eq ""} {
+    error "sram $name: no tree buffer drives its wrapper flops"
+  }
+  set leaf [lindex $nearest 1]
+
+  # One level up stays below any clock gate
+  set tap_net [buffer_input_net $leaf]
+  set upper [$tap_net getFirstOutput]
+  if {$upper ne "NULL" && [regexp {^BUF} [[[$upper getInst] getMaster] getName]]} {
+    set tap_net [buffer_input_net [$upper getInst]]
+  }
+
+  # Beside the pin, just outside the macro halo
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set offset [expr {round(($macro_halo + 0.5) * $micron)}]
+  set x [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $offset : [$box xMin] - $offset - [$tap_master getWidth]}]
+  set buffer [odb::dbInst_create $block $tap_master sram_clock_buffer_$tap_count]
+  set net [odb::dbNet_create $block sram_clock_$tap_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $net
+  $clock_iterm connect $net
+  $buffer setLocation $x [expr {$pin_y - [$tap_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s through %s, beside %s" $name [$tap_net getName] [$buffer getName] [$leaf getName]]
+}
+global_connect
+
+# -----------------------------------------------------------------------------
+# Propagated clocks and port budgets
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival of the built tree, so the
+# constraints are read again
+set ::clock_tree_built 1
+read_constraints cts
+estimate_parasitics -placement
+detailed_placement -max_displacement {80 60}
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Port flops
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival, so a port flop far from it costs
+# its port that much. Such flops move, in groups that share a leaf net, to a
+# buffer of their own fed from the tree net whose arrival plus one leaf stage
+# lands nearest the mean. A second pass corrects what the estimate missed.
+proc clock_ancestry {flop_clock} {
+  set nets [list [$flop_clock getNet]]
+  set pins [list $flop_clock]
+  while 1 {
+    set driver [[lindex $nets end] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    lappend pins $input
+    lappend nets [$input getNet]
+  }
+  return [list $nets $pins]
+}
+
+proc iterm_arrival {iterm clock} {
+  clock_pin_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $clock slow
+}
+
+proc align_port_flops {limit_ps pass} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set groups {}
+  foreach clock {clk ring_clk} {
+    lassign [arrival_summary [register_arrivals $clock slow]] count low mean high
+    foreach pin [port_registers $clock] {
+      set arrival [clock_pin_arrival $pin $clock slow]
+      if {abs($arrival - $mean) <= $limit_ps} continue
+      set flop_clock [sta::sta_to_db_pin $pin]
+      lassign [clock_ancestry $flop_clock] nets pins
+      if {[llength $nets] < 2} continue
+
+      # Level 0 adds a stage below the present leaf, level k feeds the new
+      # buffer from the net k levels up
+      set stage [expr {$arrival - [iterm_arrival [lindex $pins 1] $clock]}]
+      set best 0
+      set best_offset [expr {abs($arrival + $stage - $mean)}]
+      for {set level 2} {$level < [llength $nets]} {incr level} {
+        set offset [expr {abs([iterm_arrival [lindex $pins [expr {$level - 1}]] $clock] + $stage - $mean)}]
+        if {$offset < $best_offset} {
+          set best $level
+          set best_offset $offset
+        }
+      }
+      if {$best_offset < abs($arrival - $mean)} {
+        dict lappend groups [list [[lindex $nets $best] getName] [[lindex $nets 0] getName]] $flop_clock
+      }
+    }
+  }
+
+  set index 0
+  dict for {key flops} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $flops {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr index
+    set buffer [odb::dbInst_create $block $master port_clock_buffer_${pass}_$index]
+    set net [odb::dbNet_create $block port_clock_${pass}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet [lindex $key 0]]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $flops])}] [expr {round($sum_y / [llength $flops])}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $flops] port flops from [lindex $key 1] to [$net getName] on [lindex $key 0]"
+  }
+  global_connect
+  detailed_placement -max_displacement {80 60}
+  estimate_parasitics -placement
+  return $index
+}
+
+set port_limit_ps 20
+align_port_flops $port_limit_ps 1
+align_port_flops $port_limit_ps 2
+
+report_stage cts_tree
+report_clock_trees cts_tree
+report_macro_hold cts_tree
+write_db $results/4_1_tree.odb
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# The hold margin covers the change from placement estimates to routed
+# parasitics. Two passes of setup repair took the worst slack most of the
+# way, and further passes ran on for half an hour.
+set hold_margin_ps 10
+set repair_passes 2
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes -verbose
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    dict set hold_buffers [$inst getName] 1
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Detailed placement
+# -----------------------------------------------------------------------------
+
+detailed_placement -max_displacement {80 60}
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+require_supply_connections
+report_stage cts
+report_channels cts
+report_units cts
+report_clock_trees cts
+report_port_flops cts 30
+report_macro_hold cts
+set line "hold buffers [dict size $hold_buffers], [count_macro_hold_buffers $hold_buffers] of them before SRAM inputs"
+set channel [open $reports/cts.sram_hold.rpt a]
+puts $channel $line
+close $channel
+puts "cts: $line"
+write_placement_boxes $results/4_cts.boxes
+write_db $results/4_cts.odb

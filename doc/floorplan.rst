@@ -12,8 +12,8 @@ Ingot-IPS Floorplan
 Ingot-IPS is one flat block in a 3:1 strip, long side east to west. Its core
 holds a north and a south tier of SRAM macros, with the standard cells in the
 channels between the macros and in the middle band between the tiers. The
-flow scripts in flow/ build it from the netlist, and every figure below comes
-from run 007 in runs/.
+flow scripts in flow/ build it from the netlist. Every figure below comes
+from run 007 in runs/, unless its section names another run.
 
 Utilization is the standard-cell area at global placement over the core area
 outside the macros. Scan flops and port buffers count, taps and endcaps do
@@ -185,7 +185,56 @@ South      mean 48.2%, peak 64.3%  mean 51.4%, peak 74.9%
 A global routing estimate over M2 to M7, with 25% of every layer held back,
 overflows on 3 gcell edges of M6 by one track.
 
-8. Checks
+8. Clock Trees
+==============
+
+Each clock gets a tree from its own pin: ``clk`` from the middle of the
+north edge, ``ring_clk`` from the west edge. Tree buffers are ``BUFx4``,
+``BUFx8`` and ``BUFx12`` with a ``BUFx12`` root, and clock wires are
+estimated on M5. After the tree the clocks are propagated, and the
+constraints are read again, so that the port budgets count from the mean
+arrival of the built tree.
+
+The SRAM clock pins are taken off the net before the tree is built. The tree
+builder would otherwise put the SRAMs on a tree of their own, clocked well
+ahead of their flops. Afterwards each SRAM gets a ``BUFx8`` beside its clock
+pin, fed from the tree net one level above the leaf buffer nearest the pin
+among those of its wrapper flops. The SRAM pin then sees one buffer where
+its wrapper flops see two, and arrives one buffer level early with a sharp
+edge. This covers most of the hold that the SRAM inputs need at the fast
+corner.
+
+Port flops must lie within 30 ps of the mean arrival. Every port flop more
+than 20 ps off the mean is moved, in groups that share a leaf net, to a
+``BUFx8`` of its own, fed from the tree net whose arrival plus one leaf
+stage comes nearest the mean. The step runs twice, the second time on the
+new arrivals. A flop behind a clock gate can move only between the gate and
+its leaf.
+
+Setup is then repaired at the slow corner in two passes over the worst 20%
+of failing endpoints, and hold at the fast corner with a margin of 10 ps,
+both corners loaded. The figures of run 012 are given below, at placement
+parasitics.
+
+==============================  ==============  ==============
+Figure                          ``clk``         ``ring_clk``
+==============================  ==============  ==============
+Mean insertion, SS / FF         701 / 416 ps    95 / 54 ps
+Register spread, SS / FF        288 / 198 ps    7 / 5 ps
+Port flops from the mean, SS    -22 to +44 ps   -3 to +4 ps
+SRAM-input hold slack, FF       +6.1 ps         --
+Hold buffers                    17,795          --
+Hold buffers at SRAM inputs     414             --
+==============================  ==============  ==============
+
+The core clock passes 144 clock gates, 58 of them behind another gate. The
+tree builder balances the gated branches with delay buffers at the root of
+the ungated registers, which raises the insertion to 700 ps at SS and puts
+the first-level gates of the search engines 300 to 450 ps ahead of the
+flops that drive their enables. The register spread also sets the hold
+repair, since the scan chains cross between gated and ungated branches.
+
+9. Checks
 =========
 
 ``make check-floorplan`` holds the placed design to this document:

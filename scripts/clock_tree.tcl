@@ -398,8 +398,8 @@ foreach key [lsort [dict keys $groups]] {
   puts $line
 }
 if {$outside} {
-  lappend problems [format "%d port flops outside %.0f ps of the mean arrival, worst %s at %+.1f ps" \
-    $outside $port_limit_ps $worst_flop $worst]
+  lappend problems [format "%d of %d port flops outside %.0f ps of the mean arrival, worst %s at %+.1f ps" \
+    $outside [llength [concat {*}[dict values $offsets]]] $port_limit_ps $worst_flop $worst]
 }
 
 # -----------------------------------------------------------------------------

@@ -193,8 +193,13 @@ module ingot_ips #(
   logic [127:0] search_data;
 
   ips_ctx_t     search_ctx;
+  logic         search_parity;
+  logic         bank_parity;
   ips_ctx_t     repair_ctx;
+  ips_edge_t    repair_edge;
 
+  // Both buffer selects are late copies of the context parities, settled
+  // before the first read of a search or a repair
   ips_orig_store u_orig_store (
     .clk           (clk),
     .write_request (pixel_write),
@@ -203,11 +208,11 @@ module ingot_ips #(
     .write_data    (pixel_write_data),
     .write_grant   (pixel_write_grant),
     .repair_read   (repair_orig_read),
-    .repair_buffer (repair_ctx.seq[0]),
+    .repair_buffer (release_buffer),
     .repair_tile   (repair_orig_tile),
     .repair_data   (repair_orig_data),
     .search_read   (search_read),
-    .search_buffer (search_ctx.seq[0]),
+    .search_buffer (search_parity),
     .search_tile   (search_tile),
     .search_data   (search_data)
   );
@@ -234,6 +239,7 @@ module ingot_ips #(
   logic         compare_done;
 
   logic         repair_ctu_start;
+  logic         map_parity;
 
   logic         line_done;
   logic [1:0]   line_done_tag;
@@ -248,6 +254,8 @@ module ingot_ips #(
     .ctu_complete    (ctu_complete),
     .complete_ctx    (complete_ctx),
     .search_ctx      (search_ctx),
+    .search_parity   (search_parity),
+    .bank_parity     (bank_parity),
     .item_valid      (item_valid),
     .item_line       (item_line),
     .item_line_index (item_line_index),
@@ -266,7 +274,9 @@ module ingot_ips #(
     .compare_start   (compare_start),
     .compare_done    (compare_done),
     .repair_ctx      (repair_ctx),
+    .repair_edge     (repair_edge),
     .repair_start    (repair_ctu_start),
+    .map_parity      (map_parity),
     .repair_done     (repair_ctu_done),
     .release_valid   (release_valid),
     .release_buffer  (release_buffer),
@@ -322,11 +332,11 @@ module ingot_ips #(
   ips_cost_store u_cost8 (
     .clk           (clk),
     .write_enable  (cost8_write),
-    .write_bank    (search_ctx.seq[0]),
+    .write_bank    (bank_parity),
     .write_address (cost8_write_address),
     .write_data    (cost8_write_data),
     .read_enable   (cost8_read),
-    .read_bank     (search_ctx.seq[0]),
+    .read_bank     (bank_parity),
     .read_address  (cost8_read_address),
     .read_data     (cost8_read_data)
   );
@@ -334,11 +344,11 @@ module ingot_ips #(
   ips_cost_store u_cost16 (
     .clk           (clk),
     .write_enable  (cost16_write),
-    .write_bank    (search_ctx.seq[0]),
+    .write_bank    (bank_parity),
     .write_address (cost16_write_address),
     .write_data    (cost16_write_data),
     .read_enable   (cost16_read),
-    .read_bank     (search_ctx.seq[0]),
+    .read_bank     (bank_parity),
     .read_address  (cost16_read_address),
     .read_data     (cost16_read_data)
   );
@@ -346,11 +356,11 @@ module ingot_ips #(
   ips_cost_store u_cost32 (
     .clk           (clk),
     .write_enable  (cost32_write),
-    .write_bank    (search_ctx.seq[0]),
+    .write_bank    (bank_parity),
     .write_address (cost32_write_address),
     .write_data    (cost32_write_data),
     .read_enable   (cost32_read),
-    .read_bank     (search_ctx.seq[0]),
+    .read_bank     (bank_parity),
     .read_address  (cost32_read_address),
     .read_data     (cost32_read_data)
   );
@@ -379,7 +389,7 @@ module ingot_ips #(
     .cost32_address (cost32_read_address),
     .cost32_data    (cost32_read_data),
     .done           (compare_done),
-    .map_select     (repair_ctx.seq[0]),
+    .map_select     (map_parity),
     .map            (repair_map)
   );
 
@@ -451,6 +461,7 @@ module ingot_ips #(
     .test_mode          (test_mode),
     .ctu_start          (repair_ctu_start),
     .ctx                (repair_ctx),
+    .picture            (repair_edge),
     .map                (repair_map),
     .ctu_done           (repair_ctu_done),
     .orig_read          (repair_orig_read),

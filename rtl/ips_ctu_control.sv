@@ -14,6 +14,8 @@ module ips_ctu_control #(
   input  ips_pkg::ips_ctx_t  complete_ctx,
 
   output ips_pkg::ips_ctx_t  search_ctx,
+  output logic               search_parity,
+  output logic               bank_parity,
   output logic               item_valid,
   output logic               item_line,
   output logic [3:0]         item_line_index,
@@ -36,7 +38,9 @@ module ips_ctu_control #(
   input  logic               compare_done,
 
   output ips_pkg::ips_ctx_t  repair_ctx,
+  output ips_pkg::ips_edge_t repair_edge,
   output logic               repair_start,
+  output logic               map_parity,
   input  logic               repair_done,
   output logic               release_valid,
   output logic               release_buffer,
@@ -85,6 +89,10 @@ module ips_ctu_control #(
 
   // done_x and done_y point at the next CTU of the searched picture whose
   // bottom row has not been copied. Copies finish in raster order.
+  // line_done comes from the far end of the strip and is taken into flops
+  // first, which delays a search start by a cycle at most.
+  logic       copied;
+  logic [1:0] copied_tag;
   logic [1:0] done_tag;
   logic [6:0] done_columns;
   logic [6:0] done_x;
@@ -93,6 +101,18 @@ module ips_ctu_control #(
   logic [6:0] complete_columns;
 
   assign complete_columns = complete_ctx.width8[9:3] + 7'(complete_ctx.width8[2:0] != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copied <= 1'b0;
+    end else begin
+      copied <= line_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copied_tag <= line_done_tag;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +125,7 @@ module ips_ctu_control #(
       done_columns <= complete_columns;
       done_x       <= 7'd0;
       done_y       <= 7'd0;
-    end else if (line_done && (line_done_tag == done_tag)) begin
+    end else if (copied && (copied_tag == done_tag)) begin
       if (done_x + 7'd1 == done_columns) begin
         done_x <= 7'd0;
         done_y <= done_y + 7'd1;
@@ -273,9 +293,27 @@ module ips_ctu_control #(
     end
   end
 
+  // The original store and the cost banks take the parity from copies of
+  // their own, each placed near its macros. The store reads from the line
+  // state on and the banks are used from the tile items on, so the copies
+  // may follow search_ctx late, and their different load conditions keep
+  // synthesis from merging them.
+  always_ff @(posedge clk) begin
+    search_parity <= search_ctx.seq[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_state == SLOT_LINES) begin
+      bank_parity <= search_ctx.seq[0];
+    end
+  end
+
+  // The repair starts from its picture edge, which is formed here from the
+  // search context so that the repair receives it from flops
   always_ff @(posedge clk) begin
     if (slot_state == SLOT_HOLD && !repair_busy) begin
-      repair_ctx <= search_ctx;
+      repair_ctx  <= search_ctx;
+      repair_edge <= edge_of(search_ctx);
     end
   end
 
@@ -283,6 +321,17 @@ module ips_ctu_control #(
   // so its copy is a cycle late and can be placed beside the port
   always_ff @(posedge clk) begin
     release_buffer <= repair_ctx.seq[0];
+  end
+
+  // The map select follows the search context while no repair runs, so it
+  // has settled in the cycle of repair_start. The repair reads the map only
+  // from then on and no longer after repair_done. The load condition keeps
+  // synthesis from merging this flop with repair_ctx, so it can be placed
+  // beside the maps.
+  always_ff @(posedge clk) begin
+    if (!repair_busy) begin
+      map_parity <= search_ctx.seq[0];
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -36,6 +36,41 @@ package ips_pkg;
   } ips_ctx_t;
 
   // ---------------------------------------------------------------------------
+  // Picture edge seen from a CTU
+  // ---------------------------------------------------------------------------
+
+  // Formed from the context where it is registered, so that the repair
+  // starts a CTU without the position arithmetic. columns8 and rows8 count
+  // the 8-sample steps from the CTU origin to the picture edge, held at 15.
+  typedef struct packed {
+    logic       left;
+    logic       above;
+    logic [3:0] columns8;
+    logic [3:0] rows8;
+  } ips_edge_t;
+
+  function automatic logic [3:0] steps_left(input logic [9:0] size8, input logic [6:0] position);
+    logic [10:0] steps;
+    steps = 11'((size8 == 10'd0) ? 10'd1 : size8) - {1'b0, position, 3'b000};
+    if (steps[10]) begin
+      return 4'd0;
+    end else if (steps > 11'd15) begin
+      return 4'd15;
+    end else begin
+      return steps[3:0];
+    end
+  endfunction
+
+  function automatic ips_edge_t edge_of(input ips_ctx_t ctx);
+    ips_edge_t result;
+    result.left     = ctx.ctu_x != 7'd0;
+    result.above    = ctx.ctu_y != 7'd0;
+    result.columns8 = steps_left(ctx.width8, ctx.ctu_x);
+    result.rows8    = steps_left(ctx.height8, ctx.ctu_y);
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Compare result of one CTU
   // ---------------------------------------------------------------------------
 

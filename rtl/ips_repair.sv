@@ -14,6 +14,7 @@ module ips_repair
   // CTU control
   input  logic                  ctu_start,
   input  ips_ctx_t              ctx,
+  input  ips_edge_t             picture,
   input  ips_map_t              map,
   output logic                  ctu_done,
 
@@ -67,6 +68,7 @@ module ips_repair
   // Declarations
   // ---------------------------------------------------------------------------
 
+  logic             start;
   logic             ctu_active;
   logic             first_pending;
   logic             ctu_seen;
@@ -136,15 +138,88 @@ module ips_repair
   // Context copy
   // ---------------------------------------------------------------------------
 
-  // The context is copied in the start cycle, and every use that cannot
-  // fall in that cycle reads the copy. This keeps the wire from the CTU
-  // control out of the store checks, the rates and the decisions. The block
-  // parameters and the line reads, which the start cycle needs, take ctx.
-  ips_ctx_t ctx_copy;
+  // The context, its picture edge and the map's first unit size are copied
+  // at ctu_start, the first block's parameters are formed from the copies in
+  // the next cycle, and the CTU starts from those registers a cycle later.
+  // The two register stages take up the wires from the CTU control and the
+  // compare tree. Only release_count follows ctu_start itself, because the
+  // pixel port reads it from the next cycle.
+  ips_ctx_t   ctx_copy;
+  ips_edge_t  picture_copy;
+  logic [1:0] opening_size;
+  logic       start_copy;
 
   always_ff @(posedge clk) begin
     if (ctu_start) begin
-      ctx_copy <= ctx;
+      ctx_copy     <= ctx;
+      picture_copy <= picture;
+      if (!map.split64) begin
+        opening_size <= 2'd3;
+      end else if (!map.split32[0]) begin
+        opening_size <= 2'd2;
+      end else if (!map.split16[0]) begin
+        opening_size <= 2'd1;
+      end else begin
+        opening_size <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_copy <= ctu_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= start_copy;
+    end
+  end
+
+  // The gather takes the start from a flop of its own, placed beside it. It
+  // has no reset, which keeps synthesis from merging it with start, and it
+  // clears during the reset because ctu_start does.
+  logic gather_opening;
+
+  always_ff @(posedge clk) begin
+    gather_opening <= start_copy;
+  end
+
+  // The first block of a CTU is block 0, part 0, as large as the map leaves it
+  logic [1:0] opening_span;
+  logic [3:0] opening_left_count;
+  logic [3:0] opening_top_count;
+  logic [1:0] first_span;
+  logic [3:0] first_left_count;
+  logic [3:0] first_top_count;
+
+  ips_repair_block u_first_block (
+    .picture       (picture_copy),
+    .block         (6'd0),
+    .size          (opening_size),
+    .part          (2'd0),
+    // Block 0 lies at the CTU origin
+    /* verilator lint_off PINCONNECTEMPTY */
+    .x8            (),
+    .y8            (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .span          (first_span),
+    .left_count    (first_left_count),
+    .top_count     (first_top_count),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .current_mask  (),
+    .previous_mask (),
+    .line_need     (),
+    .first_tile    ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  always_ff @(posedge clk) begin
+    if (start_copy) begin
+      opening_span       <= first_span;
+      opening_left_count <= first_left_count;
+      opening_top_count  <= first_top_count;
     end
   end
 
@@ -155,7 +230,7 @@ module ips_repair
   ips_repair_walk u_walk (
     .clk      (clk),
     .rst_n    (rst_n),
-    .start    (ctu_start),
+    .start    (start),
     .take     (take),
     .map      (map),
     .found    (walk_found),
@@ -173,30 +248,16 @@ module ips_repair
 
   // Parameters of the block: the unit's first in the setup cycle after it is
   // taken, or the next 32x32 block of a 64x64 unit during the gap. While the
-  // unit drains or none is taken, those of the unit the walk has found, and
-  // in the start cycle those of the first unit of the CTU, which is at block
-  // 0 and as large as the map leaves it.
+  // unit drains or none is taken, those of the unit the walk has found. In
+  // the start cycle the gather takes the registered first block instead.
   logic       walk_side;
-  logic [1:0] opening_size;
   logic [5:0] block_unit;
   logic [1:0] block_size;
 
   assign walk_side = step == STEP_IDLE || step == STEP_DRAIN;
 
   always_comb begin
-    if (!map.split64) begin
-      opening_size = 2'd3;
-    end else if (!map.split32[0]) begin
-      opening_size = 2'd2;
-    end else if (!map.split16[0]) begin
-      opening_size = 2'd1;
-    end else begin
-      opening_size = 2'd0;
-    end
-    if (ctu_start) begin
-      block_unit = 6'd0;
-      block_size = opening_size;
-    end else if (walk_side) begin
+    if (walk_side) begin
       block_unit = walk_block;
       block_size = walk_size;
     end else begin
@@ -206,7 +267,7 @@ module ips_repair
   end
 
   ips_repair_block u_block (
-    .ctx           (ctx),
+    .picture       (picture_copy),
     .block         (block_unit),
     .size          (block_size),
     .part          (walk_side ? 2'd0 : part),
@@ -260,7 +321,7 @@ module ips_repair
   // its original is read in the window step. An 8x8 unit reads its first
   // tile ahead, so that the tile enters the window step in the cycle after
   // the references are gathered. Tile 0 of a CTU is read in the cycle after
-  // ctu_start, since the first unit always starts there, and only an 8x8
+  // the start, since the first unit always starts there, and only an 8x8
   // unit uses it.
   assign prefetch_read = opening_read || (step == STEP_WAIT && span == 2'd0 && !prefetch_issued);
   assign tile_read     = step == STEP_TILES && lead == 2'd0;
@@ -280,8 +341,8 @@ module ips_repair
       part            <= '0;
     end else begin
       go_pulse     <= ready;
-      opening_read <= ctu_start;
-      if (ctu_start) begin
+      opening_read <= start;
+      if (start) begin
         opening <= 1'b1;
       end else if (take) begin
         opening <= 1'b0;
@@ -503,7 +564,7 @@ module ips_repair
   logic drained;
   logic prepared;
 
-  assign gather_next  = ctu_start
+  assign gather_next  = gather_opening
                      || (ctu_active && walk_found && !prepared
                          && (take || (step == STEP_DRAIN && drained)));
   assign gather_start = gather_next || (step == STEP_GAP && gap == 3'd1);
@@ -527,16 +588,16 @@ module ips_repair
     .rst_n            (rst_n),
     .test_mode        (test_mode),
     .seq              (ctx_copy.seq),
-    .ctu_x            (ctx.ctu_x),
-    .ctu_y            (ctx.ctu_y),
+    .ctu_x            (ctx_copy.ctu_x),
+    .ctu_above        (picture_copy.above),
     .ctu_corner       (ctx_copy.corner),
     .start            (gather_start),
-    .start_whole      (block_size == 2'd3),
-    .start_span       (block_span),
-    .start_x8         (block_x8),
-    .start_y8         (block_y8),
-    .start_left_count (block_left_count),
-    .start_top_count  (block_top_count),
+    .start_whole      (gather_opening ? opening_size == 2'd3 : block_size == 2'd3),
+    .start_span       (gather_opening ? opening_span : block_span),
+    .start_x8         (gather_opening ? 3'd0 : block_x8),
+    .start_y8         (gather_opening ? 3'd0 : block_y8),
+    .start_left_count (gather_opening ? opening_left_count : block_left_count),
+    .start_top_count  (gather_opening ? opening_top_count : block_top_count),
     .filled           (filled),
     .nb_next          (nb_next),
     .nb_seq           (nb_seq),
@@ -604,7 +665,7 @@ module ips_repair
     .clk          (clk),
     .rst_n        (rst_n),
     .ctx          (ctx_copy),
-    .ctu_start    (ctu_start),
+    .ctu_start    (start),
     .block        (unit_block),
     .size         (unit_size),
     .candidate    (mode),
@@ -730,13 +791,17 @@ module ips_repair
     end else begin
       ctu_finished <= ctu_done;
 
-      if (ctu_start) begin
+      if (start) begin
         ctu_active    <= 1'b1;
         first_pending <= 1'b1;
-        release_count <= '0;
       end else if (push_accept && unit_last) begin
         ctu_active    <= 1'b0;
         ctu_seen      <= 1'b1;
+      end
+
+      if (ctu_start) begin
+        release_count <= '0;
+      end else if (push_accept && unit_last) begin
         release_count <= 9'd256;
       end else if (step != STEP_IDLE && reads_done && (walk_found || walk_finished)) begin
         release_count <= walk_found ? {1'b0, walk_block, 2'b00} : 9'd256;

@@ -5,10 +5,7 @@
 module ips_repair_block
   import ips_pkg::*;
 (
-  // Only the CTU position and the picture size are read
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  ips_ctx_t    ctx,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  ips_edge_t   picture,
   input  logic [5:0]  block,
   input  logic [1:0]  size,
   input  logic [1:0]  part,
@@ -61,8 +58,8 @@ module ips_repair_block
   logic       below_left;
   logic       above_right;
 
-  assign has_left  = x8 != 3'd0 || ctx.ctu_x != 7'd0;
-  assign has_above = y8 != 3'd0 || ctx.ctu_y != 7'd0;
+  assign has_left  = x8 != 3'd0 || picture.left;
+  assign has_above = y8 != 3'd0 || picture.above;
 
   // Neighbour blocks of the same size, in 8x8 steps. Below and right may
   // leave the CTU, left and above are used only when they exist.
@@ -77,13 +74,13 @@ module ips_repair_block
     end else if (x8 != 3'd0) begin
       below_left = block_index(left_column, below_row[2:0]) < block_index(x8, y8);
     end else begin
-      below_left = ctx.ctu_x != 7'd0;
+      below_left = picture.left;
     end
   end
 
   always_comb begin
     if (y8 == 3'd0) begin
-      above_right = ctx.ctu_y != 7'd0;
+      above_right = picture.above;
     end else if (right_column[3]) begin
       above_right = 1'b0;
     end else begin
@@ -95,28 +92,21 @@ module ips_repair_block
   // Picture edge
   // ---------------------------------------------------------------------------
 
-  // Samples past the width or height are unavailable, in whole 8-sample steps
-  logic [9:0]  width8;
-  logic [9:0]  height8;
-  logic [10:0] below_start;
-  logic [10:0] right_start;
-  logic [10:0] rows_left;
-  logic [10:0] columns_left;
-  logic [3:0]  below_count;
-  logic [3:0]  right_count;
+  // Samples past the width or height are unavailable, in whole 8-sample
+  // steps. The steps to the edge are held at 15, which still leaves more
+  // than a block beyond any neighbour.
+  logic [4:0] rows_left;
+  logic [4:0] columns_left;
+  logic [3:0] below_count;
+  logic [3:0] right_count;
 
-  assign width8  = ctx.width8 == 10'd0 ? 10'd1 : ctx.width8;
-  assign height8 = ctx.height8 == 10'd0 ? 10'd1 : ctx.height8;
-
-  assign below_start  = {1'b0, ctx.ctu_y, 3'b000} + 11'(below_row);
-  assign right_start  = {1'b0, ctx.ctu_x, 3'b000} + 11'(right_column);
-  assign rows_left    = 11'(height8) - below_start;
-  assign columns_left = 11'(width8) - right_start;
+  assign rows_left    = {1'b0, picture.rows8} - {1'b0, below_row};
+  assign columns_left = {1'b0, picture.columns8} - {1'b0, right_column};
 
   always_comb begin
-    if (!below_left || rows_left[10]) begin
+    if (!below_left || rows_left[4]) begin
       below_count = 4'd0;
-    end else if (rows_left > 11'(blocks)) begin
+    end else if (rows_left > 5'(blocks)) begin
       below_count = blocks;
     end else begin
       below_count = rows_left[3:0];
@@ -124,9 +114,9 @@ module ips_repair_block
   end
 
   always_comb begin
-    if (!above_right || columns_left[10]) begin
+    if (!above_right || columns_left[4]) begin
       right_count = 4'd0;
-    end else if (columns_left > 11'(blocks)) begin
+    end else if (columns_left > 5'(blocks)) begin
       right_count = blocks;
     end else begin
       right_count = columns_left[3:0];
@@ -168,11 +158,11 @@ module ips_repair_block
 
   always_comb begin
     for (int row = 0; row < 8; row++) begin
-      previous_mask[row] = x8 == 3'd0 && ctx.ctu_x != 7'd0
+      previous_mask[row] = x8 == 3'd0 && picture.left
                         && 4'(row) >= strip_start && 4'(row) < strip_end;
     end
   end
 
-  assign line_need = (y8 == 3'd0 && ctx.ctu_y != 7'd0) ? 4'(x8) + 4'(blocks << 1) : 4'd0;
+  assign line_need = (y8 == 3'd0 && picture.above) ? 4'(x8) + 4'(blocks << 1) : 4'd0;
 
 endmodule

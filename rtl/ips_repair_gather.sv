@@ -12,7 +12,7 @@ module ips_repair_gather
   // CTU
   input  logic [1:0]            seq,
   input  logic [6:0]            ctu_x,
-  input  logic [6:0]            ctu_y,
+  input  logic                  ctu_above,
   input  logic [7:0]            ctu_corner,
 
   // Prediction block, taken at start
@@ -64,6 +64,7 @@ module ips_repair_gather
   localparam int CORNER = 16;
 
   logic [SLOTS-1:0]  need;
+  logic              fill_need;
   logic [SLOTS-1:0]  from_line;
   logic [SLOTS-1:0]  done;
   logic [SLOTS-1:0]  held;
@@ -75,8 +76,6 @@ module ips_repair_gather
   logic              active;
   logic              first;
   logic              whole;
-  logic [1:0]        block_span;
-  logic [3:0]        groups;
   logic [2:0]        x8;
   logic [2:0]        y8;
   logic [3:0]        left_count;
@@ -122,7 +121,6 @@ module ips_repair_gather
   always_ff @(posedge clk) begin
     if (start) begin
       whole      <= start_whole;
-      block_span <= start_span;
       x8         <= start_x8;
       y8         <= start_y8;
       left_count <= start_left_count;
@@ -143,8 +141,6 @@ module ips_repair_gather
     end
   end
 
-  assign groups = 4'd2 << block_span;
-
   // Slots are read from the cycle after start until the next start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,14 +154,25 @@ module ips_repair_gather
 
   assign active = enable && !start;
 
+  // The slots that the block needs are decoded at start, so that the fill
+  // and readiness checks start from flops
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int group = 0; group < 8; group++) begin
+        need[group]   <= 4'(group) < start_top_count;
+        need[8+group] <= 4'(group) < start_left_count;
+      end
+      need[CORNER] <= start_top_count != 4'd0 && start_left_count != 4'd0
+                   && (start_x8 != 3'd0 || start_y8 != 3'd0);
+      fill_need    <= start_top_count < (4'd2 << start_span) || start_left_count < (4'd2 << start_span);
+    end
+  end
+
   always_comb begin
     for (int group = 0; group < 8; group++) begin
-      need[group]        = 4'(group) < top_count;
-      need[8+group]      = 4'(group) < left_count;
       from_line[group]   = y8 == 3'd0;
       from_line[8+group] = 1'b0;
     end
-    need[CORNER]      = top_count != 4'd0 && left_count != 4'd0 && (x8 != 3'd0 || y8 != 3'd0);
     from_line[CORNER] = y8 == 3'd0;
   end
 
@@ -306,7 +313,7 @@ module ips_repair_gather
   logic [4:0] line_next_slot;
   logic [9:0] line_next;
 
-  assign line_opening = start && start_y8 == 3'd0 && ctu_y != 7'd0;
+  assign line_opening = start && start_y8 == 3'd0 && ctu_above;
   assign line_request = line_opening || (active && line_left != 4'd0);
   assign line_words   = start_top_count + 4'(start_x8 != 3'd0);
 
@@ -432,13 +439,11 @@ module ips_repair_gather
   // Fill and readiness. A line word landing in this cycle counts already,
   // since nothing can take its lane.
   logic             all_held;
-  logic             fill_need;
   logic             fill;
   logic             fill_done;
   logic [SLOTS-1:0] line_land;
 
   assign all_held  = &(~need | held);
-  assign fill_need = top_count < groups || left_count < groups;
   assign fill      = active && fill_need && all_held && !fill_done;
 
   always_comb begin

@@ -35,6 +35,8 @@ module tb_ips_ctu_control #(
   logic         ctu_complete = 1'b0;
   ips_ctx_t     complete_ctx;
   ips_ctx_t     search_ctx;
+  logic         search_parity;
+  logic         bank_parity;
   logic         item_valid;
   logic         item_line;
   logic [3:0]   item_line_index;
@@ -53,7 +55,9 @@ module tb_ips_ctu_control #(
   logic         compare_start;
   logic         compare_done = 1'b0;
   ips_ctx_t     repair_ctx;
+  ips_edge_t    repair_edge;
   logic         repair_start;
+  logic         map_parity;
   logic         repair_done = 1'b0;
   logic         release_valid;
   logic         release_buffer;
@@ -70,6 +74,8 @@ module tb_ips_ctu_control #(
     .ctu_complete    (ctu_complete),
     .complete_ctx    (complete_ctx),
     .search_ctx      (search_ctx),
+    .search_parity   (search_parity),
+    .bank_parity     (bank_parity),
     .item_valid      (item_valid),
     .item_line       (item_line),
     .item_line_index (item_line_index),
@@ -88,7 +94,9 @@ module tb_ips_ctu_control #(
     .compare_start   (compare_start),
     .compare_done    (compare_done),
     .repair_ctx      (repair_ctx),
+    .repair_edge     (repair_edge),
     .repair_start    (repair_start),
+    .map_parity      (map_parity),
     .repair_done     (repair_done),
     .release_valid   (release_valid),
     .release_buffer  (release_buffer),
@@ -135,6 +143,17 @@ module tb_ips_ctu_control #(
 
   assign line_data   = line_pipe[2];
   assign search_data = tile_pipe[2];
+
+  // The parity copies must have settled wherever the original store or the
+  // cost banks are used
+  always @(posedge clk) begin
+    if (rst_n && search_read && search_parity !== search_ctx.seq[0]) begin
+      fail("original store read with a stale search parity");
+    end
+    if (rst_n && (item_valid || compare_start) && bank_parity !== search_ctx.seq[0]) begin
+      fail("cost banks used with a stale parity");
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Pixel side: CTUs of the pictures in raster order
@@ -195,11 +214,17 @@ module tb_ips_ctu_control #(
       if (repairing) begin
         fail("repair started while the previous one runs");
       end
+      if (map_parity !== repair_ctx.seq[0]) begin
+        fail("map select not settled at repair_start");
+      end
       repairing   = 1'b1;
       repair_left = 10 + $urandom_range(repair_time_max);
     end else if (repairing) begin
       if (release_valid !== 1'b1 || release_buffer !== repair_ctx.seq[0]) begin
         fail("release_valid or release_buffer wrong during a repair");
+      end
+      if (map_parity !== repair_ctx.seq[0]) begin
+        fail("map select wrong during a repair");
       end
       repair_left--;
       if (repair_left == 0) begin
@@ -342,8 +367,22 @@ module tb_ips_ctu_control #(
     end
   end
 
-  // Repairs start in order with the searched context
+  // Repairs start in order with the searched context and its picture edge,
+  // in 8-sample steps from the CTU origin and held at 15
   int repairs = 0;
+
+  function automatic ips_edge_t expected_edge(input ips_ctx_t snapshot);
+    ips_edge_t result;
+    int        columns;
+    int        rows;
+    columns         = ((snapshot.width8 == 0) ? 1 : int'(snapshot.width8)) - 8 * int'(snapshot.ctu_x);
+    rows            = ((snapshot.height8 == 0) ? 1 : int'(snapshot.height8)) - 8 * int'(snapshot.ctu_y);
+    result.left     = snapshot.ctu_x != 0;
+    result.above    = snapshot.ctu_y != 0;
+    result.columns8 = 4'((columns < 0) ? 0 : (columns > 15) ? 15 : columns);
+    result.rows8    = 4'((rows < 0) ? 0 : (rows > 15) ? 15 : rows);
+    return result;
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n && repair_start) begin
@@ -352,6 +391,9 @@ module tb_ips_ctu_control #(
       end else begin
         if (repair_ctx !== searched[0]) begin
           fail($sformatf("repair context %h, expected %h", repair_ctx, searched[0]));
+        end
+        if (repair_edge !== expected_edge(searched[0])) begin
+          fail($sformatf("repair edge %h, expected %h", repair_edge, expected_edge(searched[0])));
         end
         void'(searched.pop_front());
       end

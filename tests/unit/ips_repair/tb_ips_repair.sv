@@ -22,6 +22,7 @@ module tb_ips_repair
   logic rst_n = 1'b0;
   logic ctu_start = 1'b0;
   ips_ctx_t              ctx;
+  ips_edge_t             picture;
   ips_map_t              map;
   logic                  ctu_done;
   logic                  orig_read;
@@ -61,6 +62,7 @@ module tb_ips_repair
     .test_mode          (1'b0),
     .ctu_start          (ctu_start),
     .ctx                (ctx),
+    .picture            (picture),
     .map                (map),
     .ctu_done           (ctu_done),
     .orig_read          (orig_read),
@@ -194,9 +196,25 @@ module tb_ips_repair
   int   generation = 0;
   logic mid_reset = 1'b0;
 
+  // Picture edge as the CTU control hands it over: 8-sample steps from the
+  // CTU origin, held at 15
+  function automatic ips_edge_t picture_edge(input ips_ctx_t snapshot);
+    ips_edge_t result;
+    int        columns;
+    int        rows;
+    columns         = ((snapshot.width8 == 0) ? 1 : int'(snapshot.width8)) - 8 * int'(snapshot.ctu_x);
+    rows            = ((snapshot.height8 == 0) ? 1 : int'(snapshot.height8)) - 8 * int'(snapshot.ctu_y);
+    result.left     = snapshot.ctu_x != 0;
+    result.above    = snapshot.ctu_y != 0;
+    result.columns8 = 4'((columns < 0) ? 0 : (columns > 15) ? 15 : columns);
+    result.rows8    = 4'((rows < 0) ? 0 : (rows > 15) ? 15 : rows);
+    return result;
+  endfunction
+
   initial begin
-    ctx = '0;
-    map = '0;
+    ctx     = '0;
+    picture = '0;
+    map     = '0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
@@ -211,6 +229,7 @@ module tb_ips_repair
       repeat (start_gap) @(posedge clk);
       #0.1;
       ctx       <= ips_ctx_t'(ctx_memory[index]);
+      picture   <= picture_edge(ips_ctx_t'(ctx_memory[index]));
       map       <= ips_map_t'(map_memory[index]);
       ctu_index <= index;
       ctu_start <= 1'b1;

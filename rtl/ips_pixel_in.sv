@@ -276,16 +276,39 @@ module ips_pixel_in (
   // is always counted before the next ready is formed. The tile that the next
   // beat writes must have been released by the repair of the CTU two back,
   // and the last beat of a CTU needs a free context slot in ips_ctu_control.
-  logic tile_released;
-  logic ready_next;
+  // Ready is formed as if a requested write were granted, and the grant is
+  // applied last, because it comes late from the original store.
+  logic [7:0] tile_granted;
+  logic       buffer_granted;
+  logic [1:0] occupied_granted;
+  logic       tile_released;
+  logic       ready_granted;
+  logic       ready_next;
 
-  assign tile_released = !occupied_next[buffer_next]
-                      || (release_valid && (release_buffer == buffer_next) && ({1'b0, tile_next} < release_count));
+  always_comb begin
+    tile_granted     = tile;
+    buffer_granted   = buffer;
+    occupied_granted = occupied;
+    if (even_beat || write_request) begin
+      tile_granted = tile + 8'd1;
+    end
+    if (write_request && (tile == 8'd255)) begin
+      buffer_granted           = !buffer;
+      occupied_granted[buffer] = 1'b1;
+    end
+    if (release_done) begin
+      occupied_granted[release_buffer] = 1'b0;
+    end
+  end
 
-  assign ready_next = cfg_ready
-                   && !pix_ready
-                   && !write_hold_next
-                   && (discard_next || (tile_released && ((tile_next != 8'd255) || slot_free)));
+  assign tile_released = !occupied_granted[buffer_granted]
+                      || (release_valid && (release_buffer == buffer_granted) && ({1'b0, tile_granted} < release_count));
+
+  assign ready_granted = cfg_ready
+                      && !pix_ready
+                      && (discard_next || (tile_released && ((tile_granted != 8'd255) || slot_free)));
+
+  assign ready_next = ready_granted && (!write_request || write_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -20,7 +20,7 @@ unit-ips_pixel_in:
 .PHONY: unit-ips_pixel_in-broken
 unit-ips_pixel_in-broken:
 	mkdir -p $(PIXEL_UNIT_DIR)
-	sed 's/({1.b0, tile_next} < release_count)/1'"'"'b1/' rtl/ips_pixel_in.sv > $(PIXEL_UNIT_DIR)/broken.sv
+	sed 's/({1.b0, tile_granted} < release_count)/1'"'"'b1/' rtl/ips_pixel_in.sv > $(PIXEL_UNIT_DIR)/broken.sv
 	! cmp -s rtl/ips_pixel_in.sv $(PIXEL_UNIT_DIR)/broken.sv
 	$(UNIT_VERILATOR) --Mdir $(PIXEL_UNIT_DIR)/broken --top-module tb_ips_pixel_in -o sim \
 	  $(KIT_CELLS) $(PIXEL_UNIT_RTL) $(PIXEL_UNIT_DIR)/broken.sv $(PIXEL_UNIT_BENCH) > $(PIXEL_UNIT_DIR).broken.log

@@ -37,8 +37,7 @@ module ips_depth_engine #(
   input  logic [11:0][7:0]         parent_left_sample,
   input  logic [3:0][10:0]         parent_top_segment,
   input  logic [3:0][10:0]         parent_left_segment,
-  output logic [LANES/8-1:0]       fetch_side,
-  output logic [LANES/8-1:0][4:0]  fetch_index,
+  output logic [LANES/8-1:0][39:0] fetch_select,
   output logic                     commit,
   output logic [1:0]               unit,
   output logic [LANES/8-1:0][31:0] out_group,
@@ -76,6 +75,36 @@ module ips_depth_engine #(
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
+
+  // ---------------------------------------------------------------------------
+  // Values of the CTU
+  // ---------------------------------------------------------------------------
+
+  // The picture edge and the rates hold for the whole CTU, and ctu_start
+  // comes with the first line item. They are copied on the engine's own
+  // clock, which keeps the copies of the three engines apart, so that each
+  // copy is placed in its engine and the wires from the search front leave
+  // the entry stage and the rate add. The clock runs from the first line
+  // item on, long before the first tile item.
+  logic [3:0]  inside_columns8_copy;
+  logic [3:0]  inside_rows8_copy;
+  logic        left_edge_copy;
+  logic        top_edge_copy;
+  logic [11:0] rate_planar_copy;
+  logic [11:0] rate_dc_copy;
+  logic [11:0] rate_angular_copy;
+  logic        ctu_start_copy;
+
+  always_ff @(posedge gated_clk) begin
+    inside_columns8_copy <= inside_columns8;
+    inside_rows8_copy    <= inside_rows8;
+    left_edge_copy       <= left_edge;
+    top_edge_copy        <= top_edge;
+    rate_planar_copy     <= rate_planar;
+    rate_dc_copy         <= rate_dc;
+    rate_angular_copy    <= rate_angular;
+    ctu_start_copy       <= ctu_start;
+  end
 
   // busy is registered and covers an item still in the entry register, so
   // the control never sees a gap after its last item
@@ -117,10 +146,10 @@ module ips_depth_engine #(
     .segment_tile        (segment_tile),
     .bottom_segment      (bottom_segment),
     .right_segment       (right_segment),
-    .inside_columns8     (inside_columns8),
-    .inside_rows8        (inside_rows8),
-    .left_edge           (left_edge),
-    .top_edge            (top_edge),
+    .inside_columns8     (inside_columns8_copy),
+    .inside_rows8        (inside_rows8_copy),
+    .left_edge           (left_edge_copy),
+    .top_edge            (top_edge_copy),
     .parent_group        (parent_group),
     .parent_zero_left    (parent_zero_left),
     .parent_zero_top     (parent_zero_top),
@@ -129,8 +158,7 @@ module ips_depth_engine #(
     .parent_left_sample  (parent_left_sample),
     .parent_top_segment  (parent_top_segment),
     .parent_left_segment (parent_left_segment),
-    .fetch_side          (fetch_side),
-    .fetch_index         (fetch_index),
+    .fetch_select        (fetch_select),
     .commit              (commit),
     .unit                (unit),
     .out_group           (out_group),
@@ -244,16 +272,16 @@ module ips_depth_engine #(
     .clk           (gated_clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
-    .ctu_start     (ctu_start),
+    .ctu_start     (ctu_start_copy),
     .tile_valid    (tile_valid),
     .tile_mode     (predict_mode),
     .tile_first    (predict_first_tile),
     .tile_last     (predict_last_tile),
     .satd_valid    (satd_valid),
     .satd          (satd),
-    .rate_planar   (rate_planar),
-    .rate_dc       (rate_dc),
-    .rate_angular  (rate_angular),
+    .rate_planar   (rate_planar_copy),
+    .rate_dc       (rate_dc_copy),
+    .rate_angular  (rate_angular_copy),
     .cost_write    (cost_write),
     .cost_address  (cost_address),
     .cost_data     (cost_data),

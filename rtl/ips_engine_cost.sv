@@ -185,11 +185,13 @@ module ips_engine_cost #(
       .gated_clk (ctu_sum_clk)
     );
 
+    // A finished unit and the replay never meet, so the ring is steered by
+    // finished_valid, which keeps pass_active's load small
     always_ff @(posedge ctu_sum_clk) begin
-      if (pass_active) begin
-        ctu_sum <= {ctu_sum[5:0], ctu_sum[6]};
-      end else begin
+      if (finished_valid) begin
         ctu_sum <= {ctu_sum[5:0], ((unit_count == '0) ? '0 : ctu_sum[6]) + CTU_BITS'(unit_sum[0])};
+      end else begin
+        ctu_sum <= {ctu_sum[5:0], ctu_sum[6]};
       end
     end
   end else begin : g_units_only

@@ -35,8 +35,7 @@ module ips_engine_reference #(
   input  logic [11:0][7:0]             parent_left_sample,
   input  logic [3:0][10:0]             parent_top_segment,
   input  logic [3:0][10:0]             parent_left_segment,
-  output logic [LANES/8-1:0]           fetch_side,
-  output logic [LANES/8-1:0][4:0]      fetch_index,
+  output logic [LANES/8-1:0][39:0]     fetch_select,
   output logic                         commit,
   output logic [1:0]                   unit,
   output logic [LANES/8-1:0][31:0]     out_group,
@@ -304,7 +303,7 @@ module ips_engine_reference #(
   logic                      address_corner_available;
   logic                      address_first_tile;
   logic                      address_last_tile;
-  logic [FETCHES-1:0][4:0]   address_store_index;
+  logic [FETCHES-1:0][39:0]  address_store_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -334,8 +333,11 @@ module ips_engine_reference #(
     address_first_tile       <= (own_inner_x == '0) && (own_inner_y == '0);
     address_last_tile        <= (own_inner_x == '1) && (own_inner_y == '1);
     for (int port = 0; port < FETCHES; port++) begin
-      address_store_index[port] <= plan_side[port] ? 5'({target_unit_y[0], 3'b000}) + plan_index[port]
-                                                   : 5'({target_unit_x[0], 3'b000}) + plan_index[port];
+      logic [4:0] store_index;
+      store_index = plan_side[port] ? 5'({target_unit_y[0], 3'b000}) + plan_index[port]
+                                    : 5'({target_unit_x[0], 3'b000}) + plan_index[port];
+      address_store_select[port] <= plan_side[port] ? {16'd1 << store_index[3:0], 24'd0}
+                                                    : {16'd0, 24'd1 << store_index};
     end
   end
 
@@ -530,11 +532,12 @@ module ips_engine_reference #(
 
   assign out_group = resolved;
 
-  // Store address and commit of the 32x32 engine. A unit's edges reach the
+  // Store read and commit of the 32x32 engine. A unit's edges reach the
   // store in its last tile, after its own last fetch and before the next
-  // unit's first one.
-  assign fetch_side  = address_side;
-  assign fetch_index = address_store_index;
+  // unit's first one. The read is given one-hot (column groups 0 to 23, then
+  // row groups 0 to 15), because a binary index would fan out to every
+  // group of the store within the cycle.
+  assign fetch_select = address_store_select;
 
   assign commit = ROOT && address_valid && address_dc && address_last_tile;
   assign unit   = address_child;

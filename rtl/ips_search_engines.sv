@@ -279,8 +279,7 @@ module ips_search_engines #(
   // Neighbour store
   // ---------------------------------------------------------------------------
 
-  logic [FETCHES-1:0]       store_side;
-  logic [FETCHES-1:0][4:0]  store_index;
+  logic [FETCHES-1:0][39:0] store_select;
   logic                     store_commit;
   logic [1:0]               store_unit;
   logic [FETCHES-1:0][31:0] store_group;
@@ -310,8 +309,7 @@ module ips_search_engines #(
     .bottom_segment       (bottom_segment),
     .right_segment        (right_segment),
     .ctu_corner           (context_corner),
-    .fetch_side           (store_side),
-    .fetch_index          (store_index),
+    .fetch_select         (store_select),
     .commit               (store_commit),
     .unit                 (store_unit),
     .fetch_group          (store_group),
@@ -350,8 +348,7 @@ module ips_search_engines #(
     logic [3:0][10:0]         parent_left_segment;
     // Only the 32x32 engine addresses the store
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [FETCHES-1:0]       fetch_side;
-    logic [FETCHES-1:0][4:0]  fetch_index;
+    logic [FETCHES-1:0][39:0] fetch_select;
     logic                     commit;
     logic [1:0]               unit;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -365,8 +362,7 @@ module ips_search_engines #(
       assign parent_left_sample  = store_left_sample;
       assign parent_top_segment  = store_top_segment;
       assign parent_left_segment = store_left_segment;
-      assign store_side          = fetch_side;
-      assign store_index         = fetch_index;
+      assign store_select        = fetch_select;
       assign store_commit        = commit;
       assign store_unit          = unit;
     end else begin : g_child
@@ -415,8 +411,7 @@ module ips_search_engines #(
       .parent_left_sample  (parent_left_sample),
       .parent_top_segment  (parent_top_segment),
       .parent_left_segment (parent_left_segment),
-      .fetch_side          (fetch_side),
-      .fetch_index         (fetch_index),
+      .fetch_select        (fetch_select),
       .commit              (commit),
       .unit                (unit),
       .out_group           (chain_group[engine]),

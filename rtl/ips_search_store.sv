@@ -22,8 +22,7 @@ module ips_search_store #(
   input  logic [10:0]              bottom_segment,
   input  logic [10:0]              right_segment,
   input  logic [7:0]               ctu_corner,
-  input  logic [FETCHES-1:0]       fetch_side,
-  input  logic [FETCHES-1:0][4:0]  fetch_index,
+  input  logic [FETCHES-1:0][39:0] fetch_select,
   input  logic                     commit,
   input  logic [1:0]               unit,
   output logic [FETCHES-1:0][31:0] fetch_group,
@@ -307,9 +306,16 @@ module ips_search_store #(
   // Reads
   // ---------------------------------------------------------------------------
 
+  // One select bit per group: column groups 0 to 23, then row groups 0 to 15
   always_comb begin
     for (int port = 0; port < FETCHES; port++) begin
-      fetch_group[port] = fetch_side[port] ? row[fetch_index[port][3:0]] : column[fetch_index[port]];
+      fetch_group[port] = '0;
+      for (int group = 0; group < 24; group++) begin
+        fetch_group[port] = fetch_group[port] | ({32{fetch_select[port][group]}} & column[group]);
+      end
+      for (int group = 0; group < 16; group++) begin
+        fetch_group[port] = fetch_group[port] | ({32{fetch_select[port][24+group]}} & row[group]);
+      end
     end
   end
 

@@ -580,23 +580,28 @@ module ips_compare_tree #(
       // =======================================================================
 
       // Unit words arrive in the entry registers three steps after their
-      // read, and every node is decided in the step when the J sum of its
-      // children and its own unit word are both at hand:
+      // read. Each node is compared in the step when the J sum of its
+      // children and its own unit word are both at hand, and decided from
+      // copies in the step after, since the compare and the cost select do
+      // not fit one cycle together:
       //   8x8 unit u       read at u             rated at u + 3
-      //   16x16 node n     read at 4n + 5        decided at 4n + 8
-      //   32x32 node m     read at 16m + 19      decided at 16m + 22
-      //   64x64 node       read at 69            decided at 72
-      localparam logic [6:0] STEP_RATE8    = 7'd3;
-      localparam logic [6:0] STEP_ADD16    = 7'd4;
-      localparam logic [6:0] STEP_READ16   = 7'd5;
-      localparam logic [6:0] STEP_DECIDE16 = 7'd8;
-      localparam logic [6:0] STEP_ADD32    = 7'd9;
-      localparam logic [6:0] STEP_READ32   = 7'd19;
-      localparam logic [6:0] STEP_DECIDE32 = 7'd22;
-      localparam logic [6:0] STEP_ADD64    = 7'd23;
-      localparam logic [6:0] STEP_READ64   = 7'd69;
-      localparam logic [6:0] STEP_DECIDE64 = 7'd72;
-      localparam logic [6:0] STEP_DONE     = 7'd73;
+      //   16x16 node n     read at 4n + 5        compared at 4n + 8, decided at 4n + 9
+      //   32x32 node m     read at 16m + 20      compared at 16m + 23, decided at 16m + 24
+      //   64x64 node       read at 71            compared at 74, decided at 75
+      localparam logic [6:0] STEP_RATE8     = 7'd3;
+      localparam logic [6:0] STEP_ADD16     = 7'd4;
+      localparam logic [6:0] STEP_READ16    = 7'd5;
+      localparam logic [6:0] STEP_COMPARE16 = 7'd8;
+      localparam logic [6:0] STEP_DECIDE16  = 7'd9;
+      localparam logic [6:0] STEP_ADD32     = 7'd10;
+      localparam logic [6:0] STEP_READ32    = 7'd20;
+      localparam logic [6:0] STEP_COMPARE32 = 7'd23;
+      localparam logic [6:0] STEP_DECIDE32  = 7'd24;
+      localparam logic [6:0] STEP_ADD64     = 7'd25;
+      localparam logic [6:0] STEP_READ64    = 7'd71;
+      localparam logic [6:0] STEP_COMPARE64 = 7'd74;
+      localparam logic [6:0] STEP_DECIDE64  = 7'd75;
+      localparam logic [6:0] STEP_DONE      = 7'd76;
 
       logic       active;
       logic [6:0] step;
@@ -618,40 +623,72 @@ module ips_compare_tree #(
 
       assign finish = active && (step == STEP_DONE);
 
-      // Step offsets of each stage, with the unit or node index they work on
+      // Step offsets of the reads, which take their unit index from them
       logic [6:0] read16_offset;
       logic [6:0] read32_offset;
-      logic [6:0] rate8_offset;
-      logic [6:0] add16_offset;
-      logic [6:0] decide16_offset;
-      logic [6:0] add32_offset;
-      logic [6:0] decide32_offset;
-      logic [6:0] add64_offset;
 
-      assign read16_offset   = step - STEP_READ16;
-      assign read32_offset   = step - STEP_READ32;
-      assign rate8_offset    = step - STEP_RATE8;
-      assign add16_offset    = step - STEP_ADD16;
-      assign decide16_offset = step - STEP_DECIDE16;
-      assign add32_offset    = step - STEP_ADD32;
-      assign decide32_offset = step - STEP_DECIDE32;
-      assign add64_offset    = step - STEP_ADD64;
+      assign read16_offset = step - STEP_READ16;
+      assign read32_offset = step - STEP_READ32;
+
+      // Stage strobes and first-child flags are decoded a step ahead and
+      // registered, because each one drives a whole cost register
+      logic       next_active;
+      logic [6:0] next_step;
+
+      assign next_active = start || (active && (step != STEP_DONE));
+      assign next_step   = start ? 7'd0 : step + 7'd1;
+
+      function automatic logic due(input logic [6:0] at, input logic [6:0] first, input logic [6:0] spacing);
+        logic [6:0] offset;
+        offset = at - first;
+        return (offset < 7'd64) && ((offset & (spacing - 7'd1)) == 7'd0);
+      endfunction
 
       logic rate8;
       logic add16;
+      logic add16_first;
+      logic compare16;
       logic decide16;
       logic add32;
+      logic add32_first;
+      logic compare32;
       logic decide32;
       logic add64;
+      logic add64_first;
+      logic compare64;
       logic decide64;
 
-      assign rate8    = active && (rate8_offset < 7'd64);
-      assign add16    = active && (add16_offset < 7'd64);
-      assign decide16 = active && (decide16_offset < 7'd64) && (decide16_offset[1:0] == 2'd0);
-      assign add32    = active && (add32_offset < 7'd64) && (add32_offset[1:0] == 2'd0);
-      assign decide32 = active && (decide32_offset < 7'd64) && (decide32_offset[3:0] == 4'd0);
-      assign add64    = active && (add64_offset < 7'd64) && (add64_offset[3:0] == 4'd0);
-      assign decide64 = active && (step == STEP_DECIDE64);
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          rate8     <= 1'b0;
+          add16     <= 1'b0;
+          compare16 <= 1'b0;
+          decide16  <= 1'b0;
+          add32     <= 1'b0;
+          compare32 <= 1'b0;
+          decide32  <= 1'b0;
+          add64     <= 1'b0;
+          compare64 <= 1'b0;
+          decide64  <= 1'b0;
+        end else begin
+          rate8     <= next_active && due(next_step, STEP_RATE8, 7'd1);
+          add16     <= next_active && due(next_step, STEP_ADD16, 7'd1);
+          compare16 <= next_active && due(next_step, STEP_COMPARE16, 7'd4);
+          decide16  <= next_active && due(next_step, STEP_DECIDE16, 7'd4);
+          add32     <= next_active && due(next_step, STEP_ADD32, 7'd4);
+          compare32 <= next_active && due(next_step, STEP_COMPARE32, 7'd16);
+          decide32  <= next_active && due(next_step, STEP_DECIDE32, 7'd16);
+          add64     <= next_active && due(next_step, STEP_ADD64, 7'd16);
+          compare64 <= next_active && (next_step == STEP_COMPARE64);
+          decide64  <= next_active && (next_step == STEP_DECIDE64);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        add16_first <= due(next_step, STEP_ADD16, 7'd4);
+        add32_first <= due(next_step, STEP_ADD32, 7'd16);
+        add64_first <= due(next_step, STEP_ADD64, 7'd64);
+      end
 
       // -----------------------------------------------------------------------
       // Reads
@@ -690,7 +727,7 @@ module ips_compare_tree #(
       logic        inside8;
       logic [23:0] cost8;
 
-      assign unit8   = rate8_offset[5:0];
+      assign unit8   = 6'(step - STEP_RATE8);
       assign inside8 = ({1'b0, block_column(unit8)} < blocks_wide) && ({1'b0, block_row(unit8)} < blocks_high);
 
       always_ff @(posedge clk) begin
@@ -705,32 +742,42 @@ module ips_compare_tree #(
       logic [3:0]  node16;
       node_state_t state16;
       logic        split16;
+      logic        outside16;
+      logic [23:0] children16_held;
+      logic [23:0] unit16_cost_held;
+      logic [2:0]  unit16_mode_held;
       logic [23:0] cost16;
 
       always_ff @(posedge clk) begin
         if (add16) begin
-          children16 <= (add16_offset[1:0] == 2'd0) ? cost8 : children16 + cost8;
+          children16 <= add16_first ? cost8 : children16 + cost8;
         end
       end
 
-      assign node16  = decide16_offset[5:2];
+      assign node16  = 4'((step - STEP_COMPARE16) >> 2);
       assign state16 = node_state({node16[2], node16[0], 1'b0}, {node16[3], node16[1], 1'b0}, 4'd2,
                                   blocks_wide, blocks_high);
 
-      always_comb begin
-        case (state16)
-          NODE_INSIDE:   split16 = children16 < unit16_cost;
-          NODE_CROSSING: split16 = 1'b1;
-          default:       split16 = 1'b0;
-        endcase
+      always_ff @(posedge clk) begin
+        if (compare16) begin
+          case (state16)
+            NODE_INSIDE:   split16 <= children16 < unit16_cost;
+            NODE_CROSSING: split16 <= 1'b1;
+            default:       split16 <= 1'b0;
+          endcase
+          outside16        <= state16 == NODE_OUTSIDE;
+          children16_held  <= children16;
+          unit16_cost_held <= unit16_cost;
+          unit16_mode_held <= unit16_mode;
+        end
       end
 
       always_ff @(posedge clk) begin
         if (decide16) begin
-          if (state16 == NODE_OUTSIDE) begin
+          if (outside16) begin
             cost16 <= 24'd0;
           end else begin
-            cost16 <= split16 ? children16 : unit16_cost;
+            cost16 <= split16 ? children16_held : unit16_cost_held;
           end
         end
       end
@@ -743,31 +790,41 @@ module ips_compare_tree #(
       logic [1:0]  node32;
       node_state_t state32;
       logic        split32;
+      logic        outside32;
+      logic [23:0] children32_held;
+      logic [23:0] unit32_cost_held;
+      logic [2:0]  unit32_mode_held;
       logic [23:0] cost32;
 
       always_ff @(posedge clk) begin
         if (add32) begin
-          children32 <= (add32_offset[3:2] == 2'd0) ? cost16 : children32 + cost16;
+          children32 <= add32_first ? cost16 : children32 + cost16;
         end
       end
 
-      assign node32  = decide32_offset[5:4];
+      assign node32  = 2'((step - STEP_COMPARE32) >> 4);
       assign state32 = node_state({node32[0], 2'd0}, {node32[1], 2'd0}, 4'd4, blocks_wide, blocks_high);
 
-      always_comb begin
-        case (state32)
-          NODE_INSIDE:   split32 = children32 < unit32_cost;
-          NODE_CROSSING: split32 = 1'b1;
-          default:       split32 = 1'b0;
-        endcase
+      always_ff @(posedge clk) begin
+        if (compare32) begin
+          case (state32)
+            NODE_INSIDE:   split32 <= children32 < unit32_cost;
+            NODE_CROSSING: split32 <= 1'b1;
+            default:       split32 <= 1'b0;
+          endcase
+          outside32        <= state32 == NODE_OUTSIDE;
+          children32_held  <= children32;
+          unit32_cost_held <= unit32_cost;
+          unit32_mode_held <= unit32_mode;
+        end
       end
 
       always_ff @(posedge clk) begin
         if (decide32) begin
-          if (state32 == NODE_OUTSIDE) begin
+          if (outside32) begin
             cost32 <= 24'd0;
           end else begin
-            cost32 <= split32 ? children32 : unit32_cost;
+            cost32 <= split32 ? children32_held : unit32_cost_held;
           end
         end
       end
@@ -780,26 +837,32 @@ module ips_compare_tree #(
       // sample of the picture
       logic [23:0] children64;
       logic        split64;
+      logic [2:0]  unit64_mode_held;
 
       always_ff @(posedge clk) begin
         if (add64) begin
-          children64 <= (add64_offset[5:4] == 2'd0) ? cost32 : children64 + cost32;
+          children64 <= add64_first ? cost32 : children64 + cost32;
         end
       end
 
-      assign split64 = ((blocks_wide != 4'd8) || (blocks_high != 4'd8)) || (children64 < unit32_cost);
+      always_ff @(posedge clk) begin
+        if (compare64) begin
+          split64          <= ((blocks_wide != 4'd8) || (blocks_high != 4'd8)) || (children64 < unit32_cost);
+          unit64_mode_held <= unit32_mode;
+        end
+      end
 
       assign store8        = rate8;
       assign store8_mode   = unit8_mode;
       assign store8_inside = inside8;
       assign store16       = decide16;
-      assign store16_mode  = unit16_mode;
+      assign store16_mode  = unit16_mode_held;
       assign store16_split = split16;
       assign store32       = decide32;
-      assign store32_mode  = unit32_mode;
+      assign store32_mode  = unit32_mode_held;
       assign store32_split = split32;
       assign store64       = decide64;
-      assign store64_mode  = unit32_mode;
+      assign store64_mode  = unit64_mode_held;
       assign store64_split = split64;
 
     end

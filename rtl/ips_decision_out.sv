@@ -30,26 +30,23 @@ module ips_decision_out (
   // Handshakes
   // ---------------------------------------------------------------------------
 
-  logic        head_valid;
-  logic [20:0] head_record;
-  logic        skid_valid;
-  logic [63:0] skid_word;
-  logic [20:0] skid_record;
-  logic        offer;
-  logic        transfer;
-  logic        take;
-  logic        head_free;
-  logic        head_valid_next;
-  logic        queue_room;
+  // The two entries form a ring and the port shows the entry at the read
+  // pointer, so dec_ready reaches only the pointers and the count, not a
+  // load enable on every data flop along the edge
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       write_pointer;
+  logic       read_pointer;
+  logic       offer;
+  logic       transfer;
+  logic       take;
+  logic       queue_room;
 
-  assign dec_valid = offer;
-  assign transfer  = dec_valid & dec_ready;
-
-  assign space     = !skid_valid;
-  assign take      = push & !skid_valid;
-  assign head_free = !head_valid | transfer;
-
-  assign head_valid_next = head_free ? (skid_valid | take) : 1'b1;
+  assign dec_valid  = offer;
+  assign transfer   = offer & dec_ready;
+  assign space      = count != 2'd2;
+  assign take       = push & space;
+  assign count_next = count + 2'(take) - 2'(transfer);
 
   // A word is offered only while the queue keeps a slot for it after this
   // cycle's transfer, so an offered word never has to be withdrawn.
@@ -61,42 +58,42 @@ module ips_decision_out (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid  <= 1'b0;
-      skid_valid  <= 1'b0;
-      offer       <= 1'b0;
-      record_push <= 1'b0;
+      count         <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      offer         <= 1'b0;
+      record_push   <= 1'b0;
     end else begin
-      head_valid  <= head_valid_next;
-      skid_valid  <= !head_free & (skid_valid | take);
-      offer       <= head_valid_next & queue_room;
-      record_push <= transfer;
+      count         <= count_next;
+      write_pointer <= write_pointer ^ take;
+      read_pointer  <= read_pointer ^ transfer;
+      offer         <= (count_next != 2'd0) & queue_room;
+      record_push   <= transfer;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Head and skid entries
+  // Entries
   // ---------------------------------------------------------------------------
 
+  logic [1:0][63:0] entry_word;
+  logic [1:0][20:0] entry_record;
+
   always_ff @(posedge clk) begin
-    if (head_free) begin
-      dec_data    <= skid_valid ? skid_word : word;
-      head_record <= skid_valid ? skid_record : record[20:0];
+    if (take) begin
+      entry_word[write_pointer]   <= word;
+      entry_record[write_pointer] <= record[20:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_word   <= word;
-      skid_record <= record[20:0];
-    end
-  end
+  assign dec_data = entry_word[read_pointer];
 
   // ---------------------------------------------------------------------------
   // Record of the transferred word
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    record_data <= head_record;
+    record_data <= entry_record[read_pointer];
   end
 
 endmodule

@@ -513,7 +513,6 @@ module ips_repair_candidate
   end
 
   logic [8*WIDTH-1:0] window;
-  logic [8*WIDTH-1:0] row_window;
   logic [2:0]         window_across;
   logic               window_transpose;
 
@@ -523,14 +522,6 @@ module ips_repair_candidate
     window_transpose <= shift_transpose;
   end
 
-  if (FRACTIONAL) begin : g_hold
-    always_ff @(posedge gated_clk) begin
-      row_window <= window;
-    end
-  end else begin : g_direct
-    assign row_window = window;
-  end
-
   // ---------------------------------------------------------------------------
   // Row offsets and weights
   // ---------------------------------------------------------------------------
@@ -538,6 +529,7 @@ module ips_repair_candidate
   logic [63:0][7:0]            offset_table;
   logic [63:0][4*FRACTION-1:0] weight_table;
   logic [2:0]                  row_across;
+  logic [7:0]                  offset_next;
   logic [7:0]                  offset;
   // Whole angles leave the weights at zero
   /* verilator lint_off UNUSEDSIGNAL */
@@ -559,10 +551,11 @@ module ips_repair_candidate
     end
   end
 
-  assign row_across = FRACTIONAL ? window_across : shift_across;
+  assign row_across  = FRACTIONAL ? window_across : shift_across;
+  assign offset_next = offset_table[{winner, row_across}];
 
   always_ff @(posedge gated_clk) begin
-    offset    <= offset_table[{winner, row_across}];
+    offset    <= offset_next;
     weight    <= weight_table[{winner, row_across}];
     transpose <= FRACTIONAL ? window_transpose : shift_transpose;
   end
@@ -572,21 +565,35 @@ module ips_repair_candidate
   // ---------------------------------------------------------------------------
 
   // Sample k of row r sits at window position offset(r) + k, and its far
-  // sample one after. Each row shifts by two, then by one.
+  // sample one after. Each row shifts by two, then by one. The fractional
+  // candidates shift each row as they hold the window, so that their
+  // interpolation has the cycle before the prediction register to itself.
   localparam int REACH = FRACTIONAL ? 5 : 4;
 
   logic [127:0] angular;
 
   for (genvar row = 0; row < 4; row++) begin : g_row
+    logic [1:0]             row_shift;
     logic [8*(REACH+1)-1:0] half;
+    logic [8*REACH-1:0]     shifted;
     logic [8*REACH-1:0]     taken;
 
+    assign row_shift = FRACTIONAL ? offset_next[2*row +: 2] : offset[2*row +: 2];
+
     for (genvar position = 0; position < REACH + 1; position++) begin : g_half
-      assign half[8*position +: 8] = offset[2*row+1] ? row_window[8*position+16 +: 8] : row_window[8*position +: 8];
+      assign half[8*position +: 8] = row_shift[1] ? window[8*position+16 +: 8] : window[8*position +: 8];
     end
 
     for (genvar position = 0; position < REACH; position++) begin : g_reach
-      assign taken[8*position +: 8] = offset[2*row] ? half[8*position+8 +: 8] : half[8*position +: 8];
+      assign shifted[8*position +: 8] = row_shift[0] ? half[8*position+8 +: 8] : half[8*position +: 8];
+    end
+
+    if (FRACTIONAL) begin : g_hold
+      always_ff @(posedge gated_clk) begin
+        taken <= shifted;
+      end
+    end else begin : g_direct
+      assign taken = shifted;
     end
 
     for (genvar column = 0; column < 4; column++) begin : g_sample

@@ -29,3 +29,25 @@ unit-ips_ctu_control-broken:
 	$(CONTROL_UNIT_DIR)/broken/sim > $(CONTROL_UNIT_DIR)/broken.log
 	grep "^FAIL" $(CONTROL_UNIT_DIR)/broken.log | head -5
 	grep -q "^UNIT FAIL" $(CONTROL_UNIT_DIR)/broken.log
+
+# The bench must catch a picture edge formed from the stale repair context and
+# cost banks switched only when the compare starts
+CONTROL_HANDOVER_BREAKS := 's/repair_edge <= edge_of(search_ctx)/repair_edge <= edge_of(repair_ctx)/' \
+                           's/if (slot_state == SLOT_LINES) begin/if (slot_state == SLOT_COMPARE) begin/'
+
+UNIT_TARGETS += unit-ips_ctu_control-broken-handover
+
+.PHONY: unit-ips_ctu_control-broken-handover
+unit-ips_ctu_control-broken-handover:
+	mkdir -p $(CONTROL_UNIT_DIR)
+	number=0; for edit in $(CONTROL_HANDOVER_BREAKS); do \
+	  number=$$((number + 1)); \
+	  sed "$$edit" rtl/ips_ctu_control.sv > $(CONTROL_UNIT_DIR)/handover$$number.sv; \
+	  ! cmp -s rtl/ips_ctu_control.sv $(CONTROL_UNIT_DIR)/handover$$number.sv || exit 1; \
+	  $(UNIT_VERILATOR) --Mdir $(CONTROL_UNIT_DIR)/handover$$number --top-module tb_ips_ctu_control -o sim \
+	    $(KIT_CELLS) $(CONTROL_UNIT_RTL) $(CONTROL_UNIT_DIR)/handover$$number.sv $(CONTROL_UNIT_BENCH) \
+	    > $(CONTROL_UNIT_DIR).handover$$number.log || exit 1; \
+	  $(CONTROL_UNIT_DIR)/handover$$number/sim > $(CONTROL_UNIT_DIR)/handover$$number.log; \
+	  grep "^FAIL" $(CONTROL_UNIT_DIR)/handover$$number.log | head -2; \
+	  grep -q "^UNIT FAIL" $(CONTROL_UNIT_DIR)/handover$$number.log || exit 1; \
+	done

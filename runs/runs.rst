@@ -27,9 +27,12 @@ Run    Commit   Stage reached    WNS (ps)    TNS (ps)          Hold      Overflo
 006    7594766  placement        -361.4      -484,946          --        --        --     14,595      99,858
 007    8485343  placement        -361.4      -484,946          --        3         --     14,595      99,858
 008    8485343  placement        -691.0      -824,374          --        --        --     14,328      92,835
+009    e6b66ca  placement        -109.8      -120,960          --        --        --     14,918      101,311
+012    7dfa1c3  clock tree       -343.8      -449,435          -122.9    --        --     16,450      120,425
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========
 
 Run 002 stopped in timing repair. Its timing figures are those after
 ``repair_design``, and its area and cells those at global placement.
+Hold is the worst hold slack at FF in ps, once a clock tree exists.
 Overflow is the total of the global routing estimate (``make congestion``)
 over M2 to M7, with 25% of every layer held back.

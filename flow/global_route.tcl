@@ -1,0 +1,83 @@
+# =============================================================================
+# global_route.tcl   Global routing, repair on its parasitics, antennas
+# =============================================================================
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_reports.tcl
+
+load_stage $results/4_cts.odb groute
+
+# -----------------------------------------------------------------------------
+# Layers
+# -----------------------------------------------------------------------------
+
+# M8 and M9 carry only the supply straps. Clock nets start on M4, where the
+# tree's wire estimate was made.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Crowding is local to M2 to M4 by the SRAM pins, while M5 to M7 stay
+# lightly used. Holding back a quarter of every layer left the router many
+# passes of overflow repair, so the upper layers are held back less and M2
+# keeps the room that pin access needs.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+proc route_incremental {step} {
+  global reports
+  global_route -end_incremental -congestion_report_file $reports/groute.congestion_$step.rpt
+}
+
+global_route -congestion_iterations 30 -congestion_report_file $reports/groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage groute_initial
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {80 60}
+route_incremental design
+estimate_parasitics -global_routing
+
+# Hold repair on routing parasitics reroutes every net it touches and ran at
+# about ten endpoints a minute, so hold is repaired on placement estimates
+# with the margin, and its buffers are routed incrementally after it
+set hold_margin_ps 10
+set repair_passes 2
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes -verbose
+global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+detailed_placement -max_displacement {80 60}
+route_incremental timing
+estimate_parasitics -global_routing
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules, so this check finds nothing
+# by construction. It runs so that a later kit or LEF with rules is caught.
+check_antennas -report_file $reports/groute.antennas.rpt
+
+# -----------------------------------------------------------------------------
+# Checks and database
+# -----------------------------------------------------------------------------
+
+check_placement -verbose
+global_connect
+require_supply_connections
+report_stage groute
+report_units groute
+report_clock_trees groute
+report_port_flops groute 30
+report_macro_hold groute
+write_db $results/5_1_grt.odb

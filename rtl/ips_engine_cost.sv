@@ -144,7 +144,18 @@ module ips_engine_cost #(
   logic        pass_start;
   logic [11:0] candidate_rate;
 
-  assign pass_start = WHOLE_CTU && unit_done && (unit_count == '1);
+  // The replay starts in the cycle after the last unit's DC cost. The start is
+  // decoded a cycle ahead from the SATD tags and registered, which keeps the
+  // finished flags out of the rate select. Two DC costs never follow each
+  // other, so the unit count cannot change in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_start <= 1'b0;
+    end else begin
+      pass_start <= WHOLE_CTU && satd_valid && tag_last[SATD_STAGES-1]
+                 && (tag_mode[SATD_STAGES-1] == 3'd6) && (unit_count == '1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (pass_start) begin

@@ -76,11 +76,14 @@ module ips_decision_out (
   // Entries
   // ---------------------------------------------------------------------------
 
+  // The free entry at the write pointer takes the word in every cycle with
+  // space, pushed or not, so push stays out of the load enable. Only a take
+  // moves the pointer past it.
   logic [1:0][63:0] entry_word;
   logic [1:0][20:0] entry_record;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (space) begin
       entry_word[write_pointer]   <= word;
       entry_record[write_pointer] <= record[20:0];
     end

@@ -67,6 +67,10 @@ module ips_depth_engine #(
   logic cost_busy;
   logic gate_enable;
 
+  // The gates inside the engine take clk and this enable ANDed with their
+  // own, not gated_clk. They open on the same edges as behind this gate,
+  // and every gate stays one level from the clock root, so the tree needs
+  // no delay to balance nested branches.
   assign gate_enable = !rst_n || item_valid || reference_busy || predict_busy || satd_busy || cost_busy;
 
   ips_clock_gate u_clock_gate (
@@ -133,6 +137,8 @@ module ips_depth_engine #(
     .LANES     (LANES)
   ) u_reference (
     .clk                 (gated_clk),
+    .core_clk            (clk),
+    .engine_enable       (gate_enable),
     .rst_n               (rst_n),
     .test_mode           (test_mode),
     .item_valid          (item_valid),
@@ -248,15 +254,17 @@ module ips_depth_engine #(
     assign tile_valid = predict_valid && predict_half;
 
     ips_engine_satd_half u_satd (
-      .clk       (gated_clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .in_valid  (predict_valid),
-      .in_half   (predict_half),
-      .residual  (predict_residual[7:0]),
-      .out_valid (satd_valid),
-      .satd      (satd),
-      .busy      (satd_busy)
+      .clk           (gated_clk),
+      .core_clk      (clk),
+      .engine_enable (gate_enable),
+      .rst_n         (rst_n),
+      .test_mode     (test_mode),
+      .in_valid      (predict_valid),
+      .in_half       (predict_half),
+      .residual      (predict_residual[7:0]),
+      .out_valid     (satd_valid),
+      .satd          (satd),
+      .busy          (satd_busy)
     );
   end
 
@@ -270,6 +278,8 @@ module ips_depth_engine #(
     .SATD_STAGES (SATD_STAGES)
   ) u_cost (
     .clk           (gated_clk),
+    .core_clk      (clk),
+    .engine_enable (gate_enable),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .ctu_start     (ctu_start_copy),

@@ -8,6 +8,8 @@ module ips_engine_cost #(
   parameter int SATD_STAGES = 5
 ) (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         engine_enable,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         ctu_start,
@@ -83,8 +85,8 @@ module ips_engine_cost #(
   assign unit_sum_next = (tag_first[SATD_STAGES-1] ? '0 : unit_sum[6]) + SUM_BITS'(satd);
 
   ips_clock_gate u_sum_gate (
-    .clk       (clk),
-    .enable    (satd_valid || !rst_n),
+    .clk       (core_clk),
+    .enable    (engine_enable && (satd_valid || !rst_n)),
     .test_mode (test_mode),
     .gated_clk (sum_clk)
   );
@@ -190,8 +192,8 @@ module ips_engine_cost #(
     end
 
     ips_clock_gate u_ctu_sum_gate (
-      .clk       (clk),
-      .enable    (finished_valid || pass_active || !rst_n),
+      .clk       (core_clk),
+      .enable    (engine_enable && (finished_valid || pass_active || !rst_n)),
       .test_mode (test_mode),
       .gated_clk (ctu_sum_clk)
     );
@@ -227,8 +229,8 @@ module ips_engine_cost #(
   assign candidate_index = INDEX[candidate_mode];
 
   ips_clock_gate u_best_gate (
-    .clk       (clk),
-    .enable    (candidate_valid || !rst_n),
+    .clk       (core_clk),
+    .enable    (engine_enable && (candidate_valid || !rst_n)),
     .test_mode (test_mode),
     .gated_clk (best_clk)
   );
@@ -276,8 +278,8 @@ module ips_engine_cost #(
     logic word_clk;
 
     ips_clock_gate u_word_gate (
-      .clk       (clk),
-      .enable    (!rst_n || (finished_valid && finished_mode == 3'd6)),
+      .clk       (core_clk),
+      .enable    (engine_enable && (!rst_n || (finished_valid && finished_mode == 3'd6))),
       .test_mode (test_mode),
       .gated_clk (word_clk)
     );

@@ -7,6 +7,8 @@ module ips_engine_reference #(
   parameter int LANES     = 16
 ) (
   input  logic                         clk,
+  input  logic                         core_clk,
+  input  logic                         engine_enable,
   input  logic                         rst_n,
   input  logic                         test_mode,
   input  logic                         item_valid,
@@ -381,22 +383,25 @@ module ips_engine_reference #(
       logic [31:0] column;
 
       ips_clock_gate u_first_gate (
-        .clk       (clk),
-        .enable    (!rst_n || (edge_tile && child == 2'd0 && inner_y == '1 && inner_x == SPAN_BITS'(group))),
+        .clk       (core_clk),
+        .enable    (engine_enable && (!rst_n || (edge_tile && child == 2'd0 && inner_y == '1
+                                                 && inner_x == SPAN_BITS'(group)))),
         .test_mode (test_mode),
         .gated_clk (first_clk)
       );
 
       ips_clock_gate u_second_gate (
-        .clk       (clk),
-        .enable    (!rst_n || (edge_tile && child == 2'd1 && inner_y == '1 && inner_x == SPAN_BITS'(group))),
+        .clk       (core_clk),
+        .enable    (engine_enable && (!rst_n || (edge_tile && child == 2'd1 && inner_y == '1
+                                                 && inner_x == SPAN_BITS'(group)))),
         .test_mode (test_mode),
         .gated_clk (second_clk)
       );
 
       ips_clock_gate u_right_gate (
-        .clk       (clk),
-        .enable    (!rst_n || (edge_tile && !child[0] && inner_x == '1 && inner_y == SPAN_BITS'(group))),
+        .clk       (core_clk),
+        .enable    (engine_enable && (!rst_n || (edge_tile && !child[0] && inner_x == '1
+                                                 && inner_y == SPAN_BITS'(group)))),
         .test_mode (test_mode),
         .gated_clk (right_clk)
       );
@@ -440,25 +445,25 @@ module ips_engine_reference #(
       logic [10:0] column;
 
       ips_clock_gate u_first_gate (
-        .clk       (clk),
-        .enable    (!rst_n || (segment_tile_valid && segment_child == 2'd0 && segment_inner_y == '1
-                               && segment_inner_x == SPAN_BITS'(2 * segment + 1))),
+        .clk       (core_clk),
+        .enable    (engine_enable && (!rst_n || (segment_tile_valid && segment_child == 2'd0 && segment_inner_y == '1
+                                                 && segment_inner_x == SPAN_BITS'(2 * segment + 1)))),
         .test_mode (test_mode),
         .gated_clk (first_clk)
       );
 
       ips_clock_gate u_second_gate (
-        .clk       (clk),
-        .enable    (!rst_n || (segment_tile_valid && segment_child == 2'd1 && segment_inner_y == '1
-                               && segment_inner_x == SPAN_BITS'(2 * segment + 1))),
+        .clk       (core_clk),
+        .enable    (engine_enable && (!rst_n || (segment_tile_valid && segment_child == 2'd1 && segment_inner_y == '1
+                                                 && segment_inner_x == SPAN_BITS'(2 * segment + 1)))),
         .test_mode (test_mode),
         .gated_clk (second_clk)
       );
 
       ips_clock_gate u_right_gate (
-        .clk       (clk),
-        .enable    (!rst_n || (segment_tile_valid && !segment_child[0] && segment_inner_x == '1
-                               && segment_inner_y == SPAN_BITS'(2 * segment + 1))),
+        .clk       (core_clk),
+        .enable    (engine_enable && (!rst_n || (segment_tile_valid && !segment_child[0] && segment_inner_x == '1
+                                                 && segment_inner_y == SPAN_BITS'(2 * segment + 1)))),
         .test_mode (test_mode),
         .gated_clk (right_clk)
       );
@@ -718,8 +723,8 @@ module ips_engine_reference #(
     logic [4:0]  held_index;
 
     ips_clock_gate u_first_gate (
-      .clk       (clk),
-      .enable    (!rst_n || address_a),
+      .clk       (core_clk),
+      .enable    (engine_enable && (!rst_n || address_a)),
       .test_mode (test_mode),
       .gated_clk (first_clk)
     );
@@ -842,8 +847,8 @@ module ips_engine_reference #(
   logic [7:0]  resolve_left_far;
 
   ips_clock_gate u_resolve_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (address_valid && (address_b || address_left || address_top))),
+    .clk       (core_clk),
+    .enable    (engine_enable && (!rst_n || (address_valid && (address_b || address_left || address_top)))),
     .test_mode (test_mode),
     .gated_clk (resolve_clk)
   );
@@ -976,9 +981,9 @@ module ips_engine_reference #(
   logic                   term_clk;
 
   ips_clock_gate u_term_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (tile_item && (item_phase == PHASE_PLANAR
-                                         || item_phase == PHASE_PLANAR + 4'(HALVES - 1)))),
+    .clk       (core_clk),
+    .enable    (engine_enable && (!rst_n || (tile_item && (item_phase == PHASE_PLANAR
+                                                           || item_phase == PHASE_PLANAR + 4'(HALVES - 1))))),
     .test_mode (test_mode),
     .gated_clk (term_clk)
   );
@@ -1009,8 +1014,8 @@ module ips_engine_reference #(
   logic                   planar_clk;
 
   ips_clock_gate u_planar_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (address_valid && address_planar)),
+    .clk       (core_clk),
+    .enable    (engine_enable && (!rst_n || (address_valid && address_planar))),
     .test_mode (test_mode),
     .gated_clk (planar_clk)
   );
@@ -1098,15 +1103,15 @@ module ips_engine_reference #(
   assign latch_load  = !rst_n || (resolve_valid && (resolve_left || resolve_top));
 
   ips_clock_gate u_window_gate (
-    .clk       (clk),
-    .enable    (window_load),
+    .clk       (core_clk),
+    .enable    (engine_enable && window_load),
     .test_mode (test_mode),
     .gated_clk (window_clk)
   );
 
   ips_clock_gate u_latch_gate (
-    .clk       (clk),
-    .enable    (latch_load),
+    .clk       (core_clk),
+    .enable    (engine_enable && latch_load),
     .test_mode (test_mode),
     .gated_clk (latch_clk)
   );

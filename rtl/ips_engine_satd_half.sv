@@ -4,6 +4,8 @@
 
 module ips_engine_satd_half (
   input  logic           clk,
+  input  logic           core_clk,
+  input  logic           engine_enable,
   input  logic           rst_n,
   input  logic           test_mode,
   input  logic           in_valid,
@@ -70,15 +72,15 @@ module ips_engine_satd_half (
   logic             second_valid;
 
   ips_clock_gate u_upper_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (first_valid && !first_half)),
+    .clk       (core_clk),
+    .enable    (engine_enable && (!rst_n || (first_valid && !first_half))),
     .test_mode (test_mode),
     .gated_clk (upper_clk)
   );
 
   ips_clock_gate u_lower_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (first_valid && first_half)),
+    .clk       (core_clk),
+    .enable    (engine_enable && (!rst_n || (first_valid && first_half))),
     .test_mode (test_mode),
     .gated_clk (lower_clk)
   );

@@ -146,5 +146,7 @@ formal equivalence, scan shift or four-state reset simulation of the
 sign-off, and mutants were not run. The trial was built from commit
 1a6f04c, before the pipeline changes of the search engines, repair and
 compare tree that followed it, so the figures describe that RTL only. After
-the change was applied to the later RTL, only the sign-off bench and the
-depth engine unit bench were run.
+the change was applied to the later RTL (commit 599566e), the lint, the
+sign-off bench (CTU interval 3,708 cycles, repair latency 17 cycles), the
+depth engine unit bench and the edge comparison were run again and passed.
+The flow was not run on it.

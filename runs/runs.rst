@@ -29,6 +29,7 @@ Run    Commit   Stage reached    WNS (ps)    TNS (ps)          Hold      Overflo
 008    8485343  placement        -691.0      -824,374          --        --        --     14,328      92,835
 009    e6b66ca  placement        -109.8      -120,960          --        --        --     14,918      101,311
 012    7dfa1c3  clock tree       -343.8      -449,435          -122.9    --        --     16,450      120,425
+020    3a86599  clock tree       -366.6      -379,723          -67.9     --        --     16,331      118,748
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========
 
 Run 002 stopped in timing repair. Its timing figures are those after

@@ -47,7 +47,7 @@ ci: model-test unit bench-ci ci-flow early-ci
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

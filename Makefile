@@ -43,11 +43,14 @@ ci: model-test unit bench-ci ci-flow early-ci
 # ------------------------------------------------------------------------------
 
 # The command and the project's own checks both run, even when the first
-# fails, and the target fails if either did
+# fails, and the target fails if either did. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -28,6 +28,7 @@ Run    Commit   Stage reached    WNS (ps)    TNS (ps)          Hold      Overflo
 007    8485343  placement        -361.4      -484,946          --        3         --     14,595      99,858
 008    8485343  placement        -691.0      -824,374          --        --        --     14,328      92,835
 009    e6b66ca  placement        -109.8      -120,960          --        --        --     14,918      101,311
+010    599566e  placement        -214.8      -294,423          --        --        --     14,889      101,085
 012    7dfa1c3  clock tree       -343.8      -449,435          -122.9    --        --     16,450      120,425
 020    3a86599  clock tree       -366.6      -379,723          -67.9     --        --     16,331      118,748
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========

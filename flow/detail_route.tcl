@@ -1,0 +1,64 @@
+# =============================================================================
+# detail_route.tcl   Detailed routing and its violation count
+# =============================================================================
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/drc_count.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_db $results/5_1_grt.odb
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global routes"
+}
+set block [ord::get_db_block]
+puts "detail route: layers [[[ord::get_db_tech] findRoutingLayer [$block getMinRoutingLayer]] getName] to [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+
+# -----------------------------------------------------------------------------
+# Decap and filler
+# -----------------------------------------------------------------------------
+
+# Decap cells have M1 obstructions, so every gap is filled before the router
+# lays any wire. Filler of one and two sites closes what decap cannot, and
+# each threshold flavour has its own, since a gap takes its neighbours'
+# implant.
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The thread count comes from the command line and stays fixed, since the
+# router's result depends on it
+puts "detail route: [ord::thread_count] threads"
+detailed_route \
+  -output_drc $reports/route.drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# -----------------------------------------------------------------------------
+# Checks and database
+# -----------------------------------------------------------------------------
+
+# ASAP7 has no antenna rules, so this finds nothing on this kit
+check_antennas -report_file $reports/route.antennas.rpt
+
+# The routing is saved under a name of its own first, so that a report that
+# cannot be read stops the stage without losing hours of routing
+write_db $results/5_2_route.odb
+set markers [count_route_markers $reports/route.drc.rpt]
+set channel [open $reports/route.figures w]
+puts $channel [format "%-18s %s" drc_markers $markers]
+close $channel
+puts "detail route: $markers violations"
+file rename -force $results/5_2_route.odb $results/5_route.odb

@@ -39,12 +39,18 @@ global_connect
 # -----------------------------------------------------------------------------
 
 # The thread count comes from the command line and stays fixed, since the
-# router's result depends on it
-puts "detail route: [ord::thread_count] threads"
+# router's result depends on it. ROUTE_ITERATIONS stops the router after
+# that many passes, for a whole layout however dirty when time is short.
+set route_options {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
+puts "detail route: [ord::thread_count] threads $route_options"
 detailed_route \
   -output_drc $reports/route.drc.rpt \
   -drc_report_iter_step 5 \
-  -verbose 1
+  -verbose 1 \
+  {*}$route_options
 
 # -----------------------------------------------------------------------------
 # Checks and database

@@ -101,17 +101,19 @@ regions below, with at least two tracks between neighbours. North and south
 pins are on M5, west and east pins on M4. The west and east regions span the
 middle band, because the outer macros block M1 to M4 at the core edges.
 
-==========  =================================================  =======================================
+==========  =================================================  ================================================
 Edge        Ports                                              Region
-==========  =================================================  =======================================
+==========  =================================================  ================================================
 North       ``pix_valid``, ``pix_first``, ``pix_data``,        over the original buffers A and B
             ``pix_ready``
 North       ``clk``, ``rst_n``                                 4 um at the middle of the edge
-South       ``rec_*``, ``dec_*``                               under the reconstructed pair
+South       ``rec_*``                                          under the reconstructed pair, west of ``dec_*``
+South       ``dec_*``                                          10 um at the east side of the reconstructed
+                                                               pair's channel
 West        ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,       middle band, less the halos
             ``test_mode``, ``scan_en``, ``scan_in``
 East        ``ring_out_*``, ``scan_out``                       middle band, less the halos
-==========  =================================================  =======================================
+==========  =================================================  ================================================
 
 4. Rows and Taps
 ================
@@ -234,8 +236,67 @@ the first-level gates of the search engines 300 to 450 ps ahead of the
 flops that drive their enables. The register spread also sets the hold
 repair, since the scan chains cross between gated and ungated branches.
 
-9. Checks
-=========
+9. Routing
+==========
+
+Signals are routed on M2 to M7 and reach the cell pins on M1, and clock nets
+use M4 to M7. M8 and M9 carry only the supply straps. Global routing holds
+back part of each layer for the detailed router, as given below with the
+use of each layer after global routing in run 013.
+
+=====  ==========  ===============
+Layer  Held back   Used, run 013
+=====  ==========  ===============
+M2     25%         50.6%
+M3     20%         38.8%
+M4     10%         44.0%
+M5     10%         13.6%
+M6     10%         28.8%
+M7     10%         2.0%
+=====  ==========  ===============
+
+Crowding is local to M2 to M4, where the SRAM pins and the channel cells
+meet, while M5 to M7 stay lightly used. With 25% held back on every layer,
+as the platform has it, global routing of the tree before repair needed 23
+minutes of overflow repair and 1,177 mm of wire. With the upper layers held
+back less it converged in under 2 minutes with 1,087 mm (run 013).
+
+After global routing the design is repaired again on routing parasitics:
+slews and loads, then setup in two passes, each followed by legalization
+and incremental routing. Hold is repaired on placement estimates with the
+10 ps margin, because repair on routing parasitics reroutes every net it
+touches, and its buffers are then routed incrementally. The
+ASAP7 technology LEF has no antenna rules, so ``check_antennas`` runs but
+cannot find anything on this kit.
+
+Detailed routing starts only from a global route without overflow. Decap
+and filler cells fill every row before it, because the decap cells carry M1
+obstructions that the router must see. The thread count is given on the
+command line and kept for a run, since the router's result depends on it.
+``ROUTE_ITERATIONS`` stops the router after that many passes, when a whole
+layout is needed sooner than a clean one.
+The violation count comes from the router's report, read by
+flow/drc_count.tcl, which stops on any marker it cannot read.
+
+10. Layout Views
+================
+
+The final stage writes the database, the DEF and a Verilog netlist of the
+routed design, and extracts parasitics with the kit's rule set for its own
+timing report. KLayout streams the GDS from the DEF with the platform's
+layer map and the L and R cell libraries. The platform's technology file
+names its LEF files relative to the DEF's folder, so the flow gives them as
+absolute paths at run time, and the repository holds no copy of it. The kit
+has no layout of the SRAMs, which stay empty cells in the GDS.
+
+The stream script refuses to write the GDS unless every via of the
+technology LEF that the DEF's signal routing names is placed in the GDS as
+often as the DEF names it, no cell but the SRAMs is empty, and no cell is
+left unplaced. ``make check-gds-fails`` streams with the technology file's
+own LEF paths, which lose the signal vias, and expects the refusal.
+
+11. Checks
+==========
 
 ``make check-floorplan`` holds the placed design to this document:
 utilization within 2 points of the target, macros in R0 or MY on the site
@@ -244,3 +305,8 @@ cell inside a halo, every pin on its planned edge and span, signals on M1 to
 M7 and supply straps on M8 and M9, and eight chains (seven on ``clk``, one on
 ``ring_clk``) that cover every scan flop. ``make check-floorplan-fails``
 flips one macro and moves one pin in a copy and expects the check to fail.
+
+``make check-drc-count-fails`` appends a violation without its box to a copy
+of the router's report and expects the count to stop on it. ``make
+check-gds-fails`` expects the stream check to refuse a GDS that lost its
+vias (section 10).

@@ -145,10 +145,15 @@ M9     1.6 um    40 um        north      straps and block pins
 =====  ========  ===========  =========  ===================================
 
 The SoC feeds the block from bumps on a 40 um pitch for each rail, with
-16 um pads. The M9 straps therefore repeat every 40 um for each rail, VDD at
-10 um from the core's west edge and VSS 20 um further east, so every strap
+16 um pads. The M9 straps therefore repeat every 40 um for each rail, VSS at
+10 um from the core's west edge and VDD 20 um further east, so every strap
 lies under a column of pads of its own rail. The SRAM supply pins are M4 bars
 across each macro, joined by the M5 straps that cross them.
+
+The static drop is judged with the pads as the only feed points. Each pad
+row lies on a 40 um pitch along its strap, centred on the core's height, and
+feeds the strap at three points under the pad. ``make power-sources`` writes
+them from the floorplan into signoff/ingot_ips_power.toml.
 
 Two via stacks need a cut pitch of their own: M6 to M7 at 0.078 um, because
 the default array breaks the V6 spacing of the deck, and M8 to M9 at

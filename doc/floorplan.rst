@@ -270,18 +270,18 @@ After global routing the design is repaired again on routing parasitics:
 slews and loads, then setup in two passes, each followed by legalization
 and incremental routing. Hold is repaired on placement estimates with the
 10 ps margin, because repair on routing parasitics reroutes every net it
-touches, and its buffers are then routed incrementally. The
-ASAP7 technology LEF has no antenna rules, so ``check_antennas`` runs but
-cannot find anything on this kit.
+touches, and its buffers are then routed incrementally. The ASAP7
+technology LEF has no antenna rules, so ``check_antennas`` runs but cannot
+find anything on this kit.
 
 Detailed routing starts only from a global route without overflow. Decap
 and filler cells fill every row before it, because the decap cells carry M1
 obstructions that the router must see. The thread count is given on the
 command line and kept for a run, since the router's result depends on it.
 ``ROUTE_ITERATIONS`` stops the router after that many passes, when a whole
-layout is needed sooner than a clean one.
-The violation count comes from the router's report, read by
-flow/drc_count.tcl, which stops on any marker it cannot read.
+layout is needed sooner than a clean one. The violation count comes from the
+router's report, read by flow/drc_count.tcl, which stops on any marker it
+cannot read.
 
 10. Layout Views
 ================
@@ -295,8 +295,8 @@ absolute paths at run time, and the repository holds no copy of it. The kit
 has no layout of the SRAMs, which stay empty cells in the GDS.
 
 The stream script refuses to write the GDS unless every via of the
-technology LEF that the DEF's signal routing names is placed in the GDS as
-often as the DEF names it, no cell but the SRAMs is empty, and no cell is
+technology LEF that the DEF's routing names is placed in the GDS as often as
+the DEF names it, no cell but the SRAMs is empty, and no cell is
 left unplaced. ``make check-gds-fails`` streams with the technology file's
 own LEF paths, which lose the signal vias, and expects the refusal.
 

@@ -13,70 +13,85 @@ with the same pins.
 
 ![Placement of the base revision](runs/place_base.png)
 
+The base revision is not signed off. The whole sign-off run and its misses
+are listed below and in signoff/pending.
+
 ## Targets and results
 
 The table below holds the targets of the specification against the measured
-results of the base revision. Each row names the run and
-commit that its figure comes from.
+results of the base revision. Each row names the run or commit that its
+figure comes from. Runs 012 and 013 took the RTL of commit 7dfa1c3 through
+the clock tree and routing; the RTL of run 009 and later is faster but has
+not been routed yet.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained CTU interval | at most 4,096 cycles | 3,705 cycles | bench run `workload`, 83bbbd8 | met (RTL) |
-| Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles | every bench run, 83bbbd8 | met (RTL) |
-| Longest single CTU interval | stated, not bound | 5,843 cycles (3,707 in `workload`) | bench run `ring`, 83bbbd8 | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -361.4 ps after placement repair | runs/006, 7594766 | open |
-| Hold at FF | WNS >= 0 | not run | needs the clock tree | open |
-| Cells | about 48,000 placed (LANES 8 to 16) | 99,858 placed (LANES 8) | runs/004, runs/006, 7594766 | open, about twice the estimate |
-| Utilization at global placement | 50% (base) | 50.01% | runs/006, 7594766 | met |
-| Outline | 3:1 | core 378.00 x 129.60 um (2.92:1 on the 2.16 um grid) | runs/006, 7594766 | met |
-| Signal layers | M1 to M7, power M8 and M9 | grid to M9 | flow/pdn.tcl | routing not run |
-| SLVT share | at most 35% | 0% (LVT and RVT only) | flow/platform.tcl | met at synthesis |
-| Static IR drop | at most 3% per rail | not run | needs routing | open |
-| Sign-off | SIGNOFF PASS | not run in full | `signoff` | open |
+| Sustained CTU interval | at most 4,096 cycles | 3,708 cycles | bench run `workload`, 599566e | met (RTL) |
+| Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles (23 for a CTU's first unit, unit bench) | every bench run, 599566e | met (RTL) |
+| Longest single CTU interval | stated, not bound | 8,214 cycles (3,710 in `workload`) | bench run `stalls`, 599566e | stated |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -109.8 ps after placement repair; -342.0 ps at global route on the older RTL | runs/009 (e6b66ca), runs/013 (7dfa1c3) | open |
+| Hold at FF | WNS >= 0 | -17.7 ps at global route | runs/013 | open |
+| Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 515 ps, spread 203 ps at SS; port flops -42 to +45 ps | runs/020 | open |
+| Cells | about 48,000 placed (LANES 8 to 16) | 101,311 placed (LANES 8), 125,973 after tree and hold repair | runs/009, runs/013 | open, about twice the estimate |
+| Utilization at global placement | 50% (base) | 50.00% | runs/009 | met |
+| Outline | 3:1 | core 378.00 x 129.60 um on the older RTL | runs/007 | met |
+| Signal layers | M1 to M7, power M8 and M9 | signals routed on M2 to M7, grid to M9 | runs/013 | met |
+| SLVT share | at most 35% | 0% (LVT and RVT only) | `make slvt-share` on 4_cts.odb of run 012 | met |
+| Static IR drop | at most 3% per rail | whole run pending | `signoff` | open |
+| Coverage | 90% of lines and branches | 99.63% of lines, 99.38% of branches | `make coverage`, e6b66ca | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 599566e | met |
+| Scan | eight chains, west to east, no mixed clocks | seven chains of 2,337 to 2,343 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 3_place.odb of 7dfa1c3 | met |
+| Reset | no control output unknown after reset | none unknown on the synthesized and placed netlists | `make reset-sim` | met |
+| Sign-off | SIGNOFF PASS | whole run pending | `signoff` | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the bit-exact reference
 model and its twelve bench cases (model/, tests/cases/), the full-size RTL
 of every unit (rtl/), the self-checking top-level testbench (tb/, 12 runs,
-all passing against the model), unit benches for every major module
-(tests/unit/), constraints for the functional and shift modes
-(constraints/), and the flow from synthesis through placement (flow/).
+all passing against the model, about 20 s together), unit benches for every
+major module (tests/unit/), constraints for the functional and shift modes
+(constraints/), and the flow from synthesis to GDS (flow/): floorplan, power
+grid, scan stitching, placement, clock trees with the SRAMs clocked one
+buffer level ahead of their wrapper flops, global and detailed routing,
+fill, GDS and an ECO stage.
 
 Open:
 
-- The netlist holds about twice the planned 48,000 cells (runs/004). The
-  outline follows the measured cell area at 50% utilization, so the die is
-  larger than planned until RTL freeze.
-- Placed timing at SS is not met yet: -361.4 ps after placement repair
-  (runs/006), with the remaining causes named there.
-- The clock tree, routing, GDS and the whole sign-off run are the next work.
-  signoff/pending lists every item that fails today with its figure.
+- Timing at SS is not met. The RTL timing fixes took placement from
+  -361.4 ps to -109.8 ps (runs/009), and placements of nearly the same RTL
+  spread from -109.8 to -244.3 ps (runs/010). The clock tree adds the clock
+  gates' enable checks, which lose the gates' early clock (runs/012, 020).
+- The netlist holds about twice the planned 48,000 cells (runs/004), and
+  hold repair adds 15,000 to 18,000 buffers on scan paths that cross the
+  tree's spread (runs/012, 020).
+- Detailed routing of run 013 stopped after the router's first pass, with
+  about 60,000 violations open, so that the flow reached a GDS.
 - The final revision's MPM rate is written in the compare tree and the
   repair (`FINAL` parameter) and unit-tested, but not yet built or run
   through the top-level bench.
-- The twelve bench runs take about 50 s of simulation together at 8 lanes
-  (sign-off run of 83bbbd8), over the 40 s that keeps gate-level and mutant
-  runs short; 7680x96 alone takes about half, since each of its 240 CTUs
-  needs a whole search.
-- Mutants: 27 of 30 caught over all modules and 15 of 20 in control logic
-  (83bbbd8). The survivors change only an SRAM enable while idle, a clock
-  gate's polarity, or state that no port can show; tb/README.rst lists each
-  with its reason.
+- At power-up `rst_n` must not rise before `ring_rst_n` (spec 8);
+  `make reset-sim-shortest` shows what happens otherwise and stays as a
+  listed miss.
 
 ## Using it
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus
 Verilog, KLayout and Python 3 with NumPy, all as installed on the ASAP7
-machine, with the platform in `$FLOW_HOME`.
+machine, with the platform in `$FLOW_HOME`. The design is flat, so the
+sign-off command's timing is already flat timing and no separate flat
+analysis is needed.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, unit benches, sign-off lock, design, bench and mutants, flow through global placement with its constraint and floorplan checks, early sign-off |
+| `make signoff` | Builds everything to GDS, runs the whole sign-off and the project's own checks |
+| `make own-checks` | The project's own checks (utilization, SLVT share, clock tree, scan shift, reset simulation), each with its failing demonstration |
 | `make bench` | Sign-off design and bench checks only |
+| `make coverage` | Sign-off coverage check |
 | `make cases` | Regenerates tests/cases/ from the model |
-| `make place` | Synthesis, floorplan, global and detailed placement |
+| `make place`, `make cts`, `make groute`, `make route`, `make final` | The flow up to each stage |
 | `make unit` | Unit benches, each with a deliberately broken build that must fail |
 
 `build/` is a scratch folder and may be a link to a cache; every result is
@@ -87,6 +102,8 @@ rebuilt from the committed files.
 - doc/spec.rst: specification, sizes and budgets
 - doc/interface.rst: ports, registers, stream and ring rules
 - doc/design_review.rst: review findings and their tests
-- doc/floorplan.rst: outline, tiers, pins and power grid
+- doc/floorplan.rst: outline, tiers, pins, power grid, clock trees and routing
 - doc/integration.rst: notes for chip integration
+- scripts/README.rst: the project's own checks
+- tb/README.rst: the testbench, its cases, coverage and mutant survivors
 - runs/runs.rst: the run table and one record per run that decided something

@@ -235,14 +235,24 @@ set middle_low [expr {$core_lly + [dict get $tier_heights south] + $macro_halo}]
 set middle_high [expr {$core_ury - [dict get $tier_heights north] - $macro_halo}]
 set middle_x [expr {($core_llx + $core_urx) / 2.0}]
 
+# The decision pins keep a short stretch of their own at the east side of
+# the reconstructed pair's channel, because spread along the whole span they
+# pulled their flops apart and dec_ready missed at their load enables
+set recon_pair [lindex $south_pairs 1]
+set recon_west [lindex [split [macro_span $recon_pair] -] 0]
+set decision_east [expr {double([[[lindex $recon_pair 1] getBBox] xMin]) / $micron}]
+set decision_west [expr {$decision_east - 10.0}]
+
 # Pixels over the original buffers, clock and reset at the middle of north
 set pin_groups [list \
   [port_names {pix_*}] \
     top:[macro_span [concat {*}[lrange $north_pairs 1 2]]] \
   [port_names {clk rst_n}] \
     top:[format "%.3f-%.3f" [expr {$middle_x - 2.0}] [expr {$middle_x + 2.0}]] \
-  [port_names {rec_* dec_*}] \
-    bottom:[macro_span [lindex $south_pairs 1]] \
+  [port_names {rec_*}] \
+    bottom:[format "%.3f-%.3f" $recon_west $decision_west] \
+  [port_names {dec_*}] \
+    bottom:[format "%.3f-%.3f" $decision_west $decision_east] \
   [port_names {ring_in_* ring_clk ring_rst_n test_mode scan_en scan_in*}] \
     left:[format "%.3f-%.3f" $middle_low $middle_high] \
   [port_names {ring_out_* scan_out*}] \

@@ -36,7 +36,8 @@ bench-ci:
 early-ci: $(BUILD)/$(DESIGN)/3_1_gplace.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/early_$(REVISION)
 
-ci: model-test unit bench-ci ci-flow early-ci
+# Coverage joined at RTL freeze (runs/023)
+ci: model-test unit bench-ci coverage ci-flow early-ci
 
 # ------------------------------------------------------------------------------
 # Sign-off of the routed block

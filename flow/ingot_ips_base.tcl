@@ -20,9 +20,9 @@ set target_utilization    0.50
 set utilization_tolerance 0.02
 set aspect_ratio          3.0
 
-# Empty while the outline follows the netlist, fixed in um at RTL freeze
-set core_width  {}
-set core_height {}
+# Fixed at RTL freeze from the cell area of the frozen netlist at 50%
+set core_width  382.32
+set core_height 129.60
 
 set core_margin   2.16
 set outline_grid  2.16

@@ -32,6 +32,7 @@ Run    Commit   Stage reached    WNS (ps)    TNS (ps)          Hold      Overflo
 012    7dfa1c3  clock tree       -343.8      -449,435          -122.9    --        --     16,450      120,425
 020    3a86599  clock tree       -366.6      -379,723          -67.9     --        --     16,331      118,748
 021    ae454fb  clock tree       -215.9      -261,107          -60.5     --        --     16,654      120,077
+022    6916ef0  placement        -134.8      -90,763           --        --        --     14,959      101,756
 =====  =======  ===============  ==========  ================  ========  ========  =====  ==========  ========
 
 Run 002 stopped in timing repair. Its timing figures are those after

@@ -1,0 +1,69 @@
+.. ============================================================================
+.. 023_rtl_freeze.rst   RTL freeze of the base revision and its die area
+.. ============================================================================
+
+==============================
+Run 023: RTL Freeze
+==============================
+
+1. Freeze
+=========
+
+The RTL of the base revision is frozen at commit 6916ef0. Later RTL changes
+need a reason from a report, a review finding or a failing test, and their
+commit message names it. The RTL changes that the runs of this pass called
+for are listed below, each with the report that asked for it.
+
+=========  ==================================================  =====================================
+Commit     Change                                              Reason
+=========  ==================================================  =====================================
+8b4ac89    Repair start from registered context and edges      runs/006, u_repair -361.4 ps
+cbbd35f    Pixel ready formed before the write grant           runs/006, u_pixel_in -346.0 ps
+4d84a75    Search store select and per-engine CTU copies       runs/006, u_search -285.3 ps
+0e45ac7    Compare in one step, decide in the next             runs/006, u_compare -238.9 ps
+e6b66ca    Repair candidates hold the window a row ahead       runs/009 rebuild, -313.1 ps
+5a4cdb2    64x64 replay start decoded a cycle ahead            runs/010, -244.3 ps
+599566e    Decision entries load whenever there is space       runs/009, -52.9 ps
+9e1cfa8    One level of clock gating in the depth engines      runs/012, 700 ps insertion
+6916ef0    Decision port outputs straight from flops again     interface 2, runs/010 -76.7 ps
+=========  ==================================================  =====================================
+
+The clock-gate enable change of run 021 is not part of the freeze, for the
+reasons given in that record. It is the first candidate for a later change,
+with runs/012, 020 and 021 as its reason.
+
+2. Die Area
+===========
+
+The outline follows the utilization rule of the base revision: the
+standard-cell area after the scan swap over the core area outside the
+macros is 50%. The figures of the frozen netlist come from
+``make place FLOW_BUILD=build/h8 THREADS=4`` on the RTL of 6916ef0 (the
+placement of runs/022) and are given below.
+
+======================================  ==================
+Figure                                  Value
+======================================  ==================
+Cells after synthesis                   101,530
+Cells without buffers                   96,444
+Standard-cell area after the scan swap  14,031.9 um2
+Macro area (16 macros)                  21,482.2 um2
+Core area at 50%                        49,546.0 um2
+Core on the 2.16 um grid                382.32 x 129.60 um
+Core area                               49,548.7 um2
+Die, 2.16 um margin on each side        386.64 x 133.92 um
+Die area                                51,778.8 um2
+Utilization at global placement         50.08%
+======================================  ==================
+
+The core is 2.95:1, the nearest to 3:1 that the 2.16 um grid gives at this
+area. flow/ingot_ips_base.tcl now fixes the core at 382.32 x 129.60 um, so
+the final revision is built in the same outline, and die_area_um2 of
+51,778.8 um2 can be locked as a goal.
+
+3. Not Checked
+==============
+
+The frozen RTL went through placement only (runs/022, -134.8 ps at SS). Its
+clock tree, routing and sign-off have not been run. The whole sign-off run
+of this pass (runs/024) is of the routed RTL of commit 7dfa1c3.

@@ -13,8 +13,8 @@ with the same pins.
 
 ![Placement of the base revision](runs/place_base.png)
 
-The base revision is not signed off. The whole sign-off run and its misses
-are listed below and in signoff/pending.
+The base revision is not signed off. Its RTL is frozen at commit 6916ef0
+(runs/023), and the misses known from the flow stand in signoff/pending.
 
 ## Targets and results
 
@@ -29,12 +29,12 @@ not been routed yet.
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles | bench run `workload`, 599566e | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles (23 for a CTU's first unit, unit bench) | every bench run, 599566e | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles (3,710 in `workload`) | bench run `stalls`, 599566e | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -109.8 ps after placement repair; -342.0 ps at global route on the older RTL | runs/009 (e6b66ca), runs/013 (7dfa1c3) | open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -134.8 ps after placement repair (frozen RTL); -342.0 ps at global route on the older RTL | runs/022 (6916ef0), runs/013 (7dfa1c3) | open |
 | Hold at FF | WNS >= 0 | -17.7 ps at global route | runs/013 | open |
 | Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 515 ps, spread 203 ps at SS; port flops -42 to +45 ps | runs/020 | open |
-| Cells | about 48,000 placed (LANES 8 to 16) | 101,311 placed (LANES 8), 125,973 after tree and hold repair | runs/009, runs/013 | open, about twice the estimate |
-| Utilization at global placement | 50% (base) | 50.00% | runs/009 | met |
-| Outline | 3:1 | core 378.00 x 129.60 um on the older RTL | runs/007 | met |
+| Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 125,973 after tree and hold repair on the older RTL | runs/022, runs/013 | open, about twice the estimate |
+| Utilization at global placement | 50% (base) | 50.08% | runs/023 | met |
+| Outline | 3:1 | core 382.32 x 129.60 um (2.95:1), die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze | runs/023, 6916ef0 | met |
 | Signal layers | M1 to M7, power M8 and M9 | signals routed on M2 to M7, grid to M9 | runs/013 | met |
 | SLVT share | at most 35% | 0% (LVT and RVT only) | `make slvt-share` on 4_cts.odb of run 012 | met |
 | Static IR drop | at most 3% per rail | whole run pending | `signoff` | open |
@@ -58,6 +58,10 @@ fill, GDS and an ECO stage.
 
 Open:
 
+- RTL freeze is declared at commit 6916ef0 (runs/023). Later RTL changes
+  need a reason from a report, a review finding or a failing test. The first
+  candidate is the clock-gate enable change of runs/021, kept on branch
+  `gate-enables` until the bench sees its mutants.
 - Timing at SS is not met. The RTL timing fixes took placement from
   -361.4 ps to -109.8 ps (runs/009), and placements of nearly the same RTL
   spread from -109.8 to -244.3 ps (runs/010). The clock tree adds the clock

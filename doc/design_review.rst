@@ -256,3 +256,44 @@ and the test or run that covers them.
      - Bench figure ``repair_cycles`` (all units but each CTU's first); the
        repair's unit bench, which measures every unit from all three events.
 
+
+3. Status
+=========
+
+The state of each finding's test or run is given below. Bench runs are
+those of the sign-off bench on the frozen RTL (commit 6916ef0, 16 of 16
+runs passing), unit benches those of ``make unit`` on the same commit.
+
+=====  ========  ==============================================================
+No.    State     Result
+=====  ========  ==============================================================
+R1     passed    bench runs ``edges`` and ``edges_wide``
+R2     passed    bench run ``ring``
+R3     passed    bench runs ``core_reset`` and ``ring_reset``
+R4     passed    bench run ``core_reset``
+R5     passed    ``repair_cycles`` 17 in every run, 40-cycle transform in
+                 ``workload``
+R6     passed    ``ctu_cycles`` 3,708 in ``workload``; longest interval 8,214
+                 cycles, stated
+R7     passed    bench run ``narrow``
+R8     passed    bench run ``corner``
+R9     open      the final revision is not built yet
+R10    passed    compare tree unit bench (78 cycles a CTU) and ``workload``
+R11    open      the static drop waits for the whole sign-off run
+R12    run       STA at SS after synthesis, placement, tree and global route
+                 (runs/009 to 022); timing is not met
+R13    miss      SRAM-input hold at FF +6.1 ps with 414 hold buffers after
+                 the tree (runs/012), -9.0 ps on 6 pins at global route
+                 (runs/013)
+R14    passed    ``make check-floorplan`` and the density map (runs/007)
+R15    passed    bench runs ``stalls`` and ``mixed``
+R16    passed    bench run ``stalls`` and the reconstructed port's unit bench
+R17    passed    depth engine unit bench; bench runs ``mixed`` and ``narrow``
+R18    passed    bench run ``ring``
+R19    passed    ring node unit bench; bench run ``core_reset``
+R20    passed    sign-off gate simulation of the synthesized and placed
+                 netlists of commit 7dfa1c3 from random and all-ones starts
+                 (24 of 24); the final netlist waits for the whole run
+R21    passed    bench run ``repair_modes``; model unit tests
+R22    passed    ``repair_cycles`` in every run; repair unit bench
+=====  ========  ==============================================================

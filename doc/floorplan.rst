@@ -278,8 +278,8 @@ Detailed routing starts only from a global route without overflow. Decap
 and filler cells fill every row before it, because the decap cells carry M1
 obstructions that the router must see. The thread count is given on the
 command line and kept for a run, since the router's result depends on it.
-``ROUTE_ITERATIONS`` stops the router after that many passes, when a whole
-layout is needed sooner than a clean one. The violation count comes from the
+``ROUTE_ITERATIONS`` names the router's last pass, counted from 0, when a
+whole layout is needed sooner than a clean one. The violation count comes from the
 router's report, read by flow/drc_count.tcl, which stops on any marker it
 cannot read.
 

@@ -39,8 +39,8 @@ global_connect
 # -----------------------------------------------------------------------------
 
 # The thread count comes from the command line and stays fixed, since the
-# router's result depends on it. ROUTE_ITERATIONS stops the router after
-# that many passes, for a whole layout however dirty when time is short.
+# router's result depends on it. ROUTE_ITERATIONS names the last pass, counted
+# from 0, for a whole layout however dirty when time is short.
 set route_options {}
 if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
   lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)

@@ -126,7 +126,10 @@ The second pass reached 20% in 14 minutes with no fewer violations, so it
 was heading for about 70 minutes, and the route could not end within the
 session at that pace. It was stopped at 11:42, and the stage was run again
 with ``ROUTE_ITERATIONS=1``, so that the whole flow reaches a layout however
-dirty. The router held 37 GB of the machine's 47 GB throughout.
+dirty. The router takes this as its last pass, counted from 0, so the new
+run makes two passes. Its first pass repeated the stopped run's exactly
+(60,687 violations after 48 minutes), and its second pass was still running
+at 12:45. The router held 37 GB of the machine's 47 GB throughout.
 
 The first pass laid 1,025 mm of wire (M2 184 mm, M3 260 mm, M4 268 mm, M5
 104 mm, M6 189 mm, M7 21 mm) and 1.40 million vias. Where the violations

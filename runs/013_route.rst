@@ -128,8 +128,12 @@ session at that pace. It was stopped at 11:42, and the stage was run again
 with ``ROUTE_ITERATIONS=1``, so that the whole flow reaches a layout however
 dirty. The router takes this as its last pass, counted from 0, so the new
 run makes two passes. Its first pass repeated the stopped run's exactly
-(60,687 violations after 48 minutes), and its second pass was still running
-at 12:45. The router held 37 GB of the machine's 47 GB throughout.
+(60,687 violations after 48 minutes). Its second pass had just started when
+the router's process ended at 12:45 together with the shell session that had
+started it, before any database was written. The router held 37 GB of the
+machine's 47 GB throughout. The RTL of this run was frozen out by then
+(runs/023), so the route was not started again on it, and the build of runs
+012 and 013 is kept aside for reference.
 
 The first pass laid 1,025 mm of wire (M2 184 mm, M3 260 mm, M4 268 mm, M5
 104 mm, M6 189 mm, M7 21 mm) and 1.40 million vias. Where the violations
@@ -142,6 +146,6 @@ and the north channels reached 100% in 10 um bins after the tree.
 
 The figures use placement estimates at the tree and global-routing
 parasitics after it. No extracted timing and no sign-off check had run on
-this routing when the record was written. The shift mode was timed only
+this routing, since no routed database was written. The shift mode was timed only
 with the functional period. The unbounded route was stopped in its second
 pass, so whether it would have converged is not known.

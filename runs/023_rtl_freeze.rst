@@ -64,6 +64,6 @@ the final revision is built in the same outline, and die_area_um2 of
 3. Not Checked
 ==============
 
-The frozen RTL went through placement only (runs/022, -134.8 ps at SS). Its
-clock tree, routing and sign-off have not been run. The whole sign-off run
-of this pass (runs/024) is of the routed RTL of commit 7dfa1c3.
+This record rests on placement (runs/022, -134.8 ps at SS). The frozen RTL's
+clock tree is in runs/024. Its routing and the whole sign-off run had not
+ended when the record was written.

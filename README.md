@@ -20,22 +20,23 @@ The base revision is not signed off. Its RTL is frozen at commit 6916ef0
 
 The table below holds the targets of the specification against the measured
 results of the base revision. Each row names the run or commit that its
-figure comes from. Runs 012 and 013 took the RTL of commit 7dfa1c3 through
-the clock tree and routing; the RTL of run 009 and later is faster but has
-not been routed yet.
+figure comes from. Runs 012 and 013 took the older RTL of commit 7dfa1c3
+through the clock tree and global routing; run 024 took the frozen RTL
+through the clock tree. No routed database and no whole sign-off run exist
+yet.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles | bench run `workload`, 599566e | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles (23 for a CTU's first unit, unit bench) | every bench run, 599566e | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles (3,710 in `workload`) | bench run `stalls`, 599566e | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -134.8 ps after placement repair (frozen RTL); -342.0 ps at global route on the older RTL | runs/022 (6916ef0), runs/013 (7dfa1c3) | open |
-| Hold at FF | WNS >= 0 | -17.7 ps at global route | runs/013 | open |
-| Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 515 ps, spread 203 ps at SS; port flops -42 to +45 ps | runs/020 | open |
-| Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 125,973 after tree and hold repair on the older RTL | runs/022, runs/013 | open, about twice the estimate |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -134.8 ps after placement, -274.2 ps after the tree (frozen RTL); -342.0 ps at global route (older RTL) | runs/022, 024 (6916ef0), runs/013 (7dfa1c3) | open |
+| Hold at FF | WNS >= 0 | -93.7 ps after the tree (frozen RTL); -17.7 ps at global route (older RTL) | runs/024, runs/013 | open |
+| Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 533 ps, register spread 243 ps at SS; port flops -38 to +26 ps at SS | runs/024 | open |
+| Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 121,047 after the tree and its hold repair | runs/022, runs/024 | open, about twice the estimate |
 | Utilization at global placement | 50% (base) | 50.08% | runs/023 | met |
 | Outline | 3:1 | core 382.32 x 129.60 um (2.95:1), die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze | runs/023, 6916ef0 | met |
-| Signal layers | M1 to M7, power M8 and M9 | signals routed on M2 to M7, grid to M9 | runs/013 | met |
+| Signal layers | M1 to M7, power M8 and M9 | signals globally routed on M2 to M7 without overflow, grid to M9 | runs/013 | met at global route |
 | SLVT share | at most 35% | 0% (LVT and RVT only) | `make slvt-share` on 4_cts.odb of run 012 | met |
 | Static IR drop | at most 3% per rail | whole run pending | `signoff` | open |
 | Coverage | 90% of lines and branches | 99.63% of lines, 99.38% of branches | `make coverage`, e6b66ca | met |
@@ -69,8 +70,13 @@ Open:
 - The netlist holds about twice the planned 48,000 cells (runs/004), and
   hold repair adds 15,000 to 18,000 buffers on scan paths that cross the
   tree's spread (runs/012, 020).
-- Detailed routing of run 013 stopped after the router's first pass, with
-  about 60,000 violations open, so that the flow reached a GDS.
+- No routed database exists yet, so the whole sign-off run has not been
+  made. The first detailed route (runs/013, older RTL) left about 60,000
+  violations after a pass of about an hour at 61% utilization and ended with
+  its session before writing a database. The frozen RTL's route was started
+  at the end of this pass (runs/024). `make signoff` on the routed frozen
+  RTL is the next work, and signoff/pending holds the misses known from the
+  flow until then. The design review's IR finding (R11) waits for it.
 - The final revision's MPM rate is written in the compare tree and the
   repair (`FINAL` parameter) and unit-tested, but not yet built or run
   through the top-level bench.

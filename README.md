@@ -11,7 +11,7 @@ one flat block on ASAP7 at 1.125 GHz with 16 SRAM macros, built in two
 revisions (base, and final with the most-probable-mode rate) in one outline
 with the same pins.
 
-![Placement of the base revision](runs/place_base.png)
+![Placement of the frozen base revision (run 022)](runs/place_base.png)
 
 The base revision is not signed off. Its RTL is frozen at commit 6916ef0
 (runs/023), and the misses known from the flow stand in signoff/pending.

@@ -32,17 +32,17 @@ yet.
 | Longest single CTU interval | stated, not bound | 8,214 cycles (3,710 in `workload`) | bench run `stalls`, 599566e | stated |
 | Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -134.8 ps after placement, -274.2 ps after the tree (frozen RTL); -342.0 ps at global route (older RTL) | runs/022, 024 (6916ef0), runs/013 (7dfa1c3) | open |
 | Hold at FF | WNS >= 0 | -93.7 ps after the tree (frozen RTL); -17.7 ps at global route (older RTL) | runs/024, runs/013 | open |
-| Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 533 ps, register spread 243 ps at SS; port flops -38 to +26 ps at SS | runs/024 | open |
+| Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 533 ps, register spread 240 ps at SS; 1 port flop outside 30 ps at SS (-38.2 ps), 26 at FF (up to +30.8 ps); SRAM clock lead -48 to +39 ps against the planned 40 to 50 | `make clock-tree` on run 024 | open |
 | Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 121,047 after the tree and its hold repair | runs/022, runs/024 | open, about twice the estimate |
 | Utilization at global placement | 50% (base) | 50.08% | runs/023 | met |
 | Outline | 3:1 | core 382.32 x 129.60 um (2.95:1), die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze | runs/023, 6916ef0 | met |
 | Signal layers | M1 to M7, power M8 and M9 | signals globally routed on M2 to M7 without overflow, grid to M9 | runs/013 | met at global route |
-| SLVT share | at most 35% | 0% (LVT and RVT only) | `make slvt-share` on 4_cts.odb of run 012 | met |
+| SLVT share | at most 35% | 0% of 121,047 cells (LVT and RVT only) | `make slvt-share` on 4_cts.odb of run 024 | met |
 | Static IR drop | at most 3% per rail | whole run pending | `signoff` | open |
 | Coverage | 90% of lines and branches | 99.63% of lines, 99.38% of branches | `make coverage`, e6b66ca | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 599566e | met |
-| Scan | eight chains, west to east, no mixed clocks | seven chains of 2,337 to 2,343 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 3_place.odb of 7dfa1c3 | met |
-| Reset | no control output unknown after reset | none unknown on the synthesized and placed netlists | `make reset-sim` | met |
+| Scan | eight chains, west to east, no mixed clocks | seven chains of 2,415 to 2,418 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 4_cts.odb of run 024 | met |
+| Reset | no control output unknown after reset | none unknown on the synthesized and clock-tree netlists (13 checks) | `make reset-sim` on run 024 | met |
 | Sign-off | SIGNOFF PASS | whole run pending | `signoff` | open |
 
 ## What is closed and what is open

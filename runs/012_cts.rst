@@ -17,17 +17,17 @@ synthesis and make would have rebuilt from there. It took 20 minutes at 8
 threads. The figures at the end of the stage are given below, at the slow
 corner for setup and the fast corner for hold.
 
-=============================  ==============  ==============  ==============
-Figure                         Placement       Tree, no repair After repair
-=============================  ==============  ==============  ==============
-Setup WNS                      -361.4 ps       -546.0 ps       -343.8 ps
-Setup TNS                      -484,802 ps     -730,527 ps     -449,435 ps
-Hold WNS at FF                 --              -156.5 ps       -122.9 ps
-SRAM-input hold WNS at FF      --              -16.4 ps        +6.1 ps
-Cells                          99,856          102,357         120,425
-Standard-cell area             14,595 um2      15,108 um2      16,450 um2
-Utilization                    53.06%          54.92%          59.80%
-=============================  ==============  ==============  ==============
+=============================  ==============  ===============  ==============
+Figure                         Placement       Tree, no repair  After repair
+=============================  ==============  ===============  ==============
+Setup WNS                      -361.4 ps       -546.0 ps        -343.8 ps
+Setup TNS                      -484,802 ps     -730,527 ps      -449,435 ps
+Hold WNS at FF                 --              -156.5 ps        -122.9 ps
+SRAM-input hold WNS at FF      --              -16.4 ps         +6.1 ps
+Cells                          99,856          102,357          120,425
+Standard-cell area             14,595 um2      15,108 um2       16,450 um2
+Utilization                    53.06%          54.92%           59.80%
+=============================  ==============  ===============  ==============
 
 The clock arrivals at the register clock pins after repair are given below.
 Insertion is the mean arrival from the clock port, spread is the latest

@@ -45,15 +45,15 @@ pin access. Both settings were judged on the same database at 4 threads::
 
 The figures of both are given below.
 
-==========================  ====================  ====================
-Figure                      25% on M2 to M7       25%, 20%, 10% (kept)
-==========================  ====================  ====================
-Runtime                     23 min 13 s           1 min 37 s
-Overflow at the end         0                     0
-Wire                        1,177 mm              1,087 mm
-Vias                        897,992               859,137
-Setup WNS on its parasitics -864.7 ps             -585.4 ps
-==========================  ====================  ====================
+===========================  ====================  ====================
+Figure                       25% on M2 to M7       25%, 20%, 10% (kept)
+===========================  ====================  ====================
+Runtime                      23 min 13 s           1 min 37 s
+Overflow at the end          0                     0
+Wire                         1,177 mm              1,087 mm
+Vias                         897,992               859,137
+Setup WNS on its parasitics  -864.7 ps             -585.4 ps
+===========================  ====================  ====================
 
 The repaired tree of run 012 routed in 1 minute 48 seconds with no overflow,
 1,144 mm of wire and 944,986 vias. The use of each layer is given below.

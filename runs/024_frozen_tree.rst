@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 024_frozen_tree.rst   Clock tree of the frozen RTL
+.. 024_frozen_tree.rst   Clock tree and global route of the frozen RTL
 .. ============================================================================
 
-==============================
-Run 024: Frozen RTL, Clock Tree
-==============================
+================================================
+Run 024: Frozen RTL, Clock Tree and Global Route
+================================================
 
 1. Result
 =========
@@ -57,9 +57,25 @@ The gate enables from the core reset synchronizer and from the repair walk
 are what the change of runs/021 removes. ``dec_ready`` into ``offer`` is the
 path that runs/022 left open.
 
-3. Not Checked
+3. Global Route
+===============
+
+Global routing of the same build ended at 13:42 after 25 minutes, with no
+overflow on any layer (M2 51.0%, M3 39.7%, M4 44.9% used). Setup at
+SS on routing parasitics after repair was -277.6 ps (TNS -340,049 ps) and
+hold at FF -17.5 ps, with 125,274 cells at 60.76% utilization. The worst
+path is the repair walk into a candidate gate's enable, as after the tree::
+
+    u_repair  2761  -278871.3  -277.6  u_repair.u_walk.found -> u_repair.g_candidate[2].u_candidate.u_gate.u_cell/ENA
+
+Port flops at SS lay from -36.0 ps (``pix_ready``) to +21.5 ps from the mean,
+and 6 SRAM inputs missed hold at FF by up to 9.2 ps. Detailed routing, one
+pass at 12 threads, started then.
+
+4. Not Checked
 ==============
 
-The figures use placement parasitics. The port flops at the tree are within
-30 ps at FF but reach -38.3 ps at SS (``pix_ready``). Routing had not ended
-when this record was written, and no sign-off check has run on this build.
+The tree figures use placement parasitics. The port flops at the tree are
+within 30 ps at FF but reach -38.3 ps at SS (``pix_ready``). Detailed routing
+had not ended when this record was written, and no sign-off check has run on
+this build.

@@ -34,7 +34,7 @@ Run  Commit   Stage reached  WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Are
 020  3a86599  clock tree     -366.6    -379,723    -67.9   --        --      16,331      118,748
 021  ae454fb  clock tree     -215.9    -261,107    -60.5   --        --      16,654      120,077
 022  6916ef0  placement      -134.8    -90,763     --      --        --      14,959      101,756
-024  6916ef0  clock tree     -274.2    -282,037    -93.7   --        --      16,709      121,047
+024  6916ef0  global route   -277.6    -340,049    -17.5   0         --      17,053      125,274
 ===  =======  =============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after

@@ -22,21 +22,21 @@ The table below holds the targets of the specification against the measured
 results of the base revision. Each row names the run or commit that its
 figure comes from. Runs 012 and 013 took the older RTL of commit 7dfa1c3
 through the clock tree and global routing; run 024 took the frozen RTL
-through the clock tree. No routed database and no whole sign-off run exist
-yet.
+through the clock tree and global routing. No routed database and no whole
+sign-off run exist yet.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles | bench run `workload`, 599566e | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles (23 for a CTU's first unit, unit bench) | every bench run, 599566e | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles (3,710 in `workload`) | bench run `stalls`, 599566e | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -134.8 ps after placement, -274.2 ps after the tree (frozen RTL); -342.0 ps at global route (older RTL) | runs/022, 024 (6916ef0), runs/013 (7dfa1c3) | open |
-| Hold at FF | WNS >= 0 | -93.7 ps after the tree (frozen RTL); -17.7 ps at global route (older RTL) | runs/024, runs/013 | open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -134.8 ps after placement, -274.2 ps after the tree, -277.6 ps at global route (frozen RTL) | runs/022, runs/024 (6916ef0) | open |
+| Hold at FF | WNS >= 0 | -17.5 ps at global route (frozen RTL) | runs/024 | open |
 | Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 533 ps, register spread 240 ps at SS; 1 port flop outside 30 ps at SS (-38.2 ps), 26 at FF (up to +30.8 ps); SRAM clock lead -48 to +39 ps against the planned 40 to 50 | `make clock-tree` on run 024 | open |
-| Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 121,047 after the tree and its hold repair | runs/022, runs/024 | open, about twice the estimate |
+| Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 125,274 after the tree, hold repair and global route | runs/022, runs/024 | open, about twice the estimate |
 | Utilization at global placement | 50% (base) | 50.08% | runs/023 | met |
 | Outline | 3:1 | core 382.32 x 129.60 um (2.95:1), die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze | runs/023, 6916ef0 | met |
-| Signal layers | M1 to M7, power M8 and M9 | signals globally routed on M2 to M7 without overflow, grid to M9 | runs/013 | met at global route |
+| Signal layers | M1 to M7, power M8 and M9 | signals globally routed on M2 to M7 without overflow, grid to M9 | runs/024 | met at global route |
 | SLVT share | at most 35% | 0% of 121,047 cells (LVT and RVT only) | `make slvt-share` on 4_cts.odb of run 024 | met |
 | Static IR drop | at most 3% per rail | whole run pending | `signoff` | open |
 | Coverage | 90% of lines and branches | 99.63% of lines, 99.38% of branches | `make coverage`, e6b66ca | met |

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 024_frozen_tree.rst   Clock tree and global route of the frozen RTL
+.. 024_frozen_tree.rst   The frozen RTL from clock tree to GDS
 .. ============================================================================
 
-================================================
-Run 024: Frozen RTL, Clock Tree and Global Route
-================================================
+==========================
+Run 024: Frozen RTL to GDS
+==========================
 
 1. Result
 =========
@@ -72,10 +72,31 @@ Port flops at SS lay from -36.0 ps (``pix_ready``) to +21.5 ps from the mean,
 and 6 SRAM inputs missed hold at FF by up to 9.2 ps. Detailed routing, one
 pass at 12 threads, started then.
 
-4. Not Checked
+4. Detailed Route and GDS
+=========================
+
+Detailed routing at 12 threads with ``ROUTE_ITERATIONS=0``, one pass of the
+router, took 34 minutes and 39 GB, and left violations open::
+
+    [INFO DRT-0199]   Number of violations = 56592.
+    detail route: 43640 violations
+
+The second figure counts the markers of the router's report. ``make final``
+then wrote 6_final.odb, its DEF, netlist and SPEF, and streamed a GDS of
+1.70 million instances in which every via of the DEF was found. Timing of the
+final stage on the extracted parasitics was -279.5 ps (TNS -342,454 ps) at SS
+and -22.1 ps of hold at FF, with port flops up to 43.5 ps from the mean and
+one SRAM input 4.3 ps short of hold at FF. The layout picture is
+runs/route_base.png.
+
+``make signoff ROUTE_ITERATIONS=0 THREADS=14`` was started on this build at
+14:25. Make found every stage current and went straight to the sign-off
+command.
+
+5. Not Checked
 ==============
 
 The tree figures use placement parasitics. The port flops at the tree are
-within 30 ps at FF but reach -38.3 ps at SS (``pix_ready``). Detailed routing
-had not ended when this record was written, and no sign-off check has run on
-this build.
+within 30 ps at FF but reach -38.3 ps at SS (``pix_ready``). The whole
+sign-off run had not ended when this record was written. The router was not
+given further passes, so whether it converges at this density is not known.

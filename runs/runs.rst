@@ -16,26 +16,26 @@ and ideal clocks before the tree. Area is the standard-cell area without
 taps, and cells count every standard cell but taps. A dash marks a figure
 that the stage reached does not give.
 
-===  =======  =============  ========  ==========  ======  ========  ======  ==========  =======
-Run  Commit   Stage reached  WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Area (um2)  Cells
-===  =======  =============  ========  ==========  ======  ========  ======  ==========  =======
-001  387dc5f  synthesis      --        --          --      --        --      18,079      159,796
-002  8f0964e  placement      -1447.7   -4,447,369  --      --        --      21,844      157,968
-003  d3e01b7  placement      -481.0    -1,158,078  --      161       --      21,960      154,548
-004  db804fd  synthesis      --        --          --      --        --      --          96,827
-005  190823d  placement      -457.4    -850,513    --      --        --      13,900      97,328
-006  7594766  placement      -361.4    -484,946    --      --        --      14,595      99,858
-007  8485343  placement      -361.4    -484,946    --      3         --      14,595      99,858
-008  8485343  placement      -691.0    -824,374    --      --        --      14,328      92,835
-009  e6b66ca  placement      -109.8    -120,960    --      --        --      14,918      101,311
-010  599566e  placement      -214.8    -294,423    --      --        --      14,889      101,085
-012  7dfa1c3  clock tree     -343.8    -449,435    -122.9  --        --      16,450      120,425
-013  7dfa1c3  global route   -342.0    -433,041    -17.7   0         60,687  16,884      125,973
-020  3a86599  clock tree     -366.6    -379,723    -67.9   --        --      16,331      118,748
-021  ae454fb  clock tree     -215.9    -261,107    -60.5   --        --      16,654      120,077
-022  6916ef0  placement      -134.8    -90,763     --      --        --      14,959      101,756
-024  6916ef0  global route   -277.6    -340,049    -17.5   0         --      17,053      125,274
-===  =======  =============  ========  ==========  ======  ========  ======  ==========  =======
+===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
+Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Area (um2)  Cells
+===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
+001  387dc5f  synthesis       --        --          --      --        --      18,079      159,796
+002  8f0964e  placement       -1447.7   -4,447,369  --      --        --      21,844      157,968
+003  d3e01b7  placement       -481.0    -1,158,078  --      161       --      21,960      154,548
+004  db804fd  synthesis       --        --          --      --        --      --          96,827
+005  190823d  placement       -457.4    -850,513    --      --        --      13,900      97,328
+006  7594766  placement       -361.4    -484,946    --      --        --      14,595      99,858
+007  8485343  placement       -361.4    -484,946    --      3         --      14,595      99,858
+008  8485343  placement       -691.0    -824,374    --      --        --      14,328      92,835
+009  e6b66ca  placement       -109.8    -120,960    --      --        --      14,918      101,311
+010  599566e  placement       -214.8    -294,423    --      --        --      14,889      101,085
+012  7dfa1c3  clock tree      -343.8    -449,435    -122.9  --        --      16,450      120,425
+013  7dfa1c3  global route    -342.0    -433,041    -17.7   0         60,687  16,884      125,973
+020  3a86599  clock tree      -366.6    -379,723    -67.9   --        --      16,331      118,748
+021  ae454fb  clock tree      -215.9    -261,107    -60.5   --        --      16,654      120,077
+022  6916ef0  placement       -134.8    -90,763     --      --        --      14,959      101,756
+024  6916ef0  detailed route  -279.5    -342,454    -22.1   0         56,592  17,053      125,274
+===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
 ``repair_design``, and its area and cells those at global placement.

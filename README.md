@@ -11,7 +11,7 @@ one flat block on ASAP7 at 1.125 GHz with 16 SRAM macros, built in two
 revisions (base, and final with the most-probable-mode rate) in one outline
 with the same pins.
 
-![Placement of the frozen base revision (run 022)](runs/place_base.png)
+![Routed layout of the frozen base revision (run 024)](runs/route_base.png)
 
 The base revision is not signed off. Its RTL is frozen at commit 6916ef0
 (runs/023), and the misses known from the flow stand in signoff/pending.
@@ -21,22 +21,22 @@ The base revision is not signed off. Its RTL is frozen at commit 6916ef0
 The table below holds the targets of the specification against the measured
 results of the base revision. Each row names the run or commit that its
 figure comes from. Runs 012 and 013 took the older RTL of commit 7dfa1c3
-through the clock tree and global routing; run 024 took the frozen RTL
-through the clock tree and global routing. No routed database and no whole
-sign-off run exist yet.
+through the clock tree and global routing; run 024 took the frozen RTL to a
+GDS, with one pass of the detailed router. The whole sign-off run on it was
+started at the end of this pass and had not ended when this was written.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles | bench run `workload`, 599566e | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles (23 for a CTU's first unit, unit bench) | every bench run, 599566e | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles (3,710 in `workload`) | bench run `stalls`, 599566e | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -134.8 ps after placement, -274.2 ps after the tree, -277.6 ps at global route (frozen RTL) | runs/022, runs/024 (6916ef0) | open |
-| Hold at FF | WNS >= 0 | -17.5 ps at global route (frozen RTL) | runs/024 | open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -134.8 ps after placement, -274.2 ps after the tree, -279.5 ps routed and extracted (frozen RTL) | runs/022, runs/024 (6916ef0) | open |
+| Hold at FF | WNS >= 0 | -22.1 ps routed and extracted (frozen RTL) | runs/024 | open |
 | Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 533 ps, register spread 240 ps at SS; 1 port flop outside 30 ps at SS (-38.2 ps), 26 at FF (up to +30.8 ps); SRAM clock lead -48 to +39 ps against the planned 40 to 50 | `make clock-tree` on run 024 | open |
 | Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 125,274 after the tree, hold repair and global route | runs/022, runs/024 | open, about twice the estimate |
 | Utilization at global placement | 50% (base) | 50.08% | runs/023 | met |
 | Outline | 3:1 | core 382.32 x 129.60 um (2.95:1), die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze | runs/023, 6916ef0 | met |
-| Signal layers | M1 to M7, power M8 and M9 | signals globally routed on M2 to M7 without overflow, grid to M9 | runs/024 | met at global route |
+| Signal layers | M1 to M7, power M8 and M9 | signals on M2 to M7, grid to M9; 56,592 router violations open after one pass | runs/024 | open |
 | SLVT share | at most 35% | 0% of 121,047 cells (LVT and RVT only) | `make slvt-share` on 4_cts.odb of run 024 | met |
 | Static IR drop | at most 3% per rail | whole run pending | `signoff` | open |
 | Coverage | 90% of lines and branches | 99.63% of lines, 99.38% of branches | `make coverage`, e6b66ca | met |
@@ -70,13 +70,13 @@ Open:
 - The netlist holds about twice the planned 48,000 cells (runs/004), and
   hold repair adds 15,000 to 18,000 buffers on scan paths that cross the
   tree's spread (runs/012, 020).
-- No routed database exists yet, so the whole sign-off run has not been
-  made. The first detailed route (runs/013, older RTL) left about 60,000
-  violations after a pass of about an hour at 61% utilization and ended with
-  its session before writing a database. The frozen RTL's route was started
-  at the end of this pass (runs/024). `make signoff` on the routed frozen
-  RTL is the next work, and signoff/pending holds the misses known from the
-  flow until then. The design review's IR finding (R11) waits for it.
+- The frozen RTL reached a GDS (runs/024) with one pass of the detailed
+  router, which left 56,592 violations at 61% utilization; hold buffers on
+  scan paths across the tree's spread take utilization from 53% to 61%.
+  The whole sign-off run of that GDS (`make signoff`) was started at the
+  end of this pass and had not ended, so its results are the next work,
+  and signoff/pending holds the misses known from the flow until then. The
+  design review's IR finding (R11) waits for it.
 - The final revision's MPM rate is written in the compare tree and the
   repair (`FINAL` parameter) and unit-tested, but not yet built or run
   through the top-level bench.

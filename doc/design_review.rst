@@ -279,7 +279,8 @@ R7     passed    bench run ``narrow``
 R8     passed    bench run ``corner``
 R9     open      the final revision is not built yet
 R10    passed    compare tree unit bench (78 cycles a CTU) and ``workload``
-R11    open      the static drop waits for the whole sign-off run
+R11    passed    static drop 2.24% on VDD and 1.55% on VSS in the sign-off
+                 run of the routed frozen RTL (runs/024)
 R12    run       STA at SS after synthesis, placement, tree and global route
                  (runs/009 to 022); timing is not met
 R13    miss      SRAM-input hold at FF +6.1 ps with 414 hold buffers after
@@ -291,9 +292,9 @@ R16    passed    bench run ``stalls`` and the reconstructed port's unit bench
 R17    passed    depth engine unit bench; bench runs ``mixed`` and ``narrow``
 R18    passed    bench run ``ring``
 R19    passed    ring node unit bench; bench run ``core_reset``
-R20    passed    sign-off gate simulation of the synthesized and placed
-                 netlists of commit 7dfa1c3 from random and all-ones starts
-                 (24 of 24); the final netlist waits for the whole run
+R20    passed    sign-off gate simulation of the synthesized and final
+                 netlists of the frozen RTL from random and all-ones starts
+                 (24 of 24, runs/024)
 R21    passed    bench run ``repair_modes``; model unit tests
 R22    passed    ``repair_cycles`` in every run; repair unit bench
 =====  ========  ==============================================================

@@ -93,10 +93,48 @@ runs/route_base.png.
 14:25. Make found every stage current and went straight to the sign-off
 command.
 
-5. Not Checked
+5. Whole Sign-off Run
+=====================
+
+The checks that had ended by 14:44 are given below with the command's own
+figures. Mutants, rtl, routing, drc, clocks, sdc, constrained, exceptions,
+goals and record were still running, and no verdict had been printed.
+
+===========  ======  ==================================================================
+Check        Result  Figure
+===========  ======  ==================================================================
+lock         pass    2 of 2
+design       pass    14 of 14
+bench        pass    16 of 16 runs on the RTL
+coverage     pass    6 of 6 items, three points excluded with reasons
+gatesim      pass    24 of 24, synthesized and final netlists, random and all-ones starts
+size         pass    2 of 2
+structure    pass    7 of 7, 72 listed unread inputs
+crossings    pass    5 of 5
+equiv        pass    6 of 6, with scan_en and test_mode at 0
+placement    pass    4 of 4
+macros       pass    11 of 11
+grid         pass    7 of 7
+power        pass    4 of 4, activity of the ``workload`` run
+ir           pass    static drop 2.24% on VDD and 1.55% on VSS at the pads' feed points
+parasitics   pass    3 of 3
+corners      pass    11 of 11
+slack        open    setup -279.5 ps at SS on 3,837 of 36,798 endpoints; hold -22.1 ps at
+                     FF on 48 endpoints; dec_valid output 18.4 ps short at SS
+electrical   fail    779 pins over the 320 ps slew limit at SS, 15 to 17 pins over
+                     capacitance at each corner
+lvs          fail    3,462 shorts traced in the GDS, from the open router violations
+antenna      n/a     the kit has no antenna rules
+===========  ======  ==================================================================
+
+The drop answers design review finding R11: 2.24% and 1.55% against the 3%
+limit, with 4 mW for each SRAM and the workload's activity.
+
+6. Not Checked
 ==============
 
 The tree figures use placement parasitics. The port flops at the tree are
 within 30 ps at FF but reach -38.3 ps at SS (``pix_ready``). The whole
-sign-off run had not ended when this record was written. The router was not
+sign-off run had not ended when this record was written, so its verdict and
+the checks listed in section 5 as still running are not known. The router was not
 given further passes, so whether it converges at this density is not known.

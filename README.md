@@ -38,12 +38,12 @@ started at the end of this pass and had not ended when this was written.
 | Outline | 3:1 | core 382.32 x 129.60 um (2.95:1), die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze | runs/023, 6916ef0 | met |
 | Signal layers | M1 to M7, power M8 and M9 | signals on M2 to M7, grid to M9; 56,592 router violations open after one pass | runs/024 | open |
 | SLVT share | at most 35% | 0% of 121,047 cells (LVT and RVT only) | `make slvt-share` on 4_cts.odb of run 024 | met |
-| Static IR drop | at most 3% per rail | whole run pending | `signoff` | open |
+| Static IR drop | at most 3% per rail | 2.24% on VDD, 1.55% on VSS | `make signoff`, runs/024 | met |
 | Coverage | 90% of lines and branches | 99.63% of lines, 99.38% of branches | `make coverage`, e6b66ca | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 599566e | met |
 | Scan | eight chains, west to east, no mixed clocks | seven chains of 2,415 to 2,418 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 4_cts.odb of run 024 | met |
 | Reset | no control output unknown after reset | none unknown on the synthesized and clock-tree netlists (13 checks) | `make reset-sim` on run 024 | met |
-| Sign-off | SIGNOFF PASS | whole run pending | `signoff` | open |
+| Sign-off | SIGNOFF PASS | run not ended: 16 checks passed, slack open, electrical and lvs failed, 10 still running | `make signoff`, runs/024 | open |
 
 ## What is closed and what is open
 

@@ -96,9 +96,9 @@ command.
 5. Whole Sign-off Run
 =====================
 
-The checks that had ended by 14:44 are given below with the command's own
-figures. Mutants, rtl, routing, drc, clocks, sdc, constrained, exceptions,
-goals and record were still running, and no verdict had been printed.
+The checks that had ended by 14:51 are given below with the command's own
+figures. Routing, goals and record were still running, and no verdict had
+been printed.
 
 ===========  ======  ==================================================================
 Check        Result  Figure
@@ -125,6 +125,17 @@ electrical   fail    779 pins over the 320 ps slew limit at SS, 15 to 17 pins ov
                      capacitance at each corner
 lvs          fail    3,462 shorts traced in the GDS, from the open router violations
 antenna      n/a     the kit has no antenna rules
+mutants      pass    2 of 2
+sdc          pass    21 of 21
+constrained  pass    19 of 19
+exceptions   pass    3 of 3
+clocks       open    23 of 17,073 register clock pins over the 60 ps slew limit at TT
+                     (107 ps worst), and the port flops of the pending row
+drc          fail    17 of 20 rule items, among them 676 of M4.AUX.3 and corner
+                     spacing on M2 and M3, from the open router violations
+rtl          fail    2,199 of 18,626 registers' next states and 1,532 of 3,480 macro
+                     inputs (the reconstructed store's write data) differ from the
+                     RTL; not yet diagnosed, while equiv and gate simulation pass
 ===========  ======  ==================================================================
 
 The drop answers design review finding R11: 2.24% and 1.55% against the 3%

@@ -43,7 +43,7 @@ started at the end of this pass and had not ended when this was written.
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 599566e | met |
 | Scan | eight chains, west to east, no mixed clocks | seven chains of 2,415 to 2,418 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 4_cts.odb of run 024 | met |
 | Reset | no control output unknown after reset | none unknown on the synthesized and clock-tree netlists (13 checks) | `make reset-sim` on run 024 | met |
-| Sign-off | SIGNOFF PASS | run not ended: 16 checks passed, slack open, electrical and lvs failed, 10 still running | `make signoff`, runs/024 | open |
+| Sign-off | SIGNOFF PASS | run not ended at 14:51: 20 checks passed; slack and clocks open; electrical, lvs, drc and rtl failed; routing, goals and record still running | `make signoff`, runs/024 | open |
 
 ## What is closed and what is open
 

@@ -96,9 +96,9 @@ command.
 5. Whole Sign-off Run
 =====================
 
-The checks that had ended by 14:51 are given below with the command's own
-figures. Routing, goals and record were still running, and no verdict had
-been printed.
+The run ended at 14:51 after 26 minutes with SIGNOFF FAIL. Its results are
+given below with the command's own figures (build/signoff/ingot_ips_base,
+report.json).
 
 ===========  ======  ==================================================================
 Check        Result  Figure
@@ -115,37 +115,44 @@ equiv        pass    6 of 6, with scan_en and test_mode at 0
 placement    pass    4 of 4
 macros       pass    11 of 11
 grid         pass    7 of 7
-power        pass    4 of 4, activity of the ``workload`` run
+power        pass    4 of 4, activity of the ``workload`` run, 141.6 mW in all
 ir           pass    static drop 2.24% on VDD and 1.55% on VSS at the pads' feed points
 parasitics   pass    3 of 3
 corners      pass    11 of 11
-slack        open    setup -279.5 ps at SS on 3,837 of 36,798 endpoints; hold -22.1 ps at
-                     FF on 48 endpoints; dec_valid output 18.4 ps short at SS
+goals        pass    ``ctu_cycles`` 3,708 (at most 4,096), ``repair_cycles`` 17 (at most 24)
+slack        open    setup -279.5 ps at SS on 3,837 of 36,798 endpoints; hold -27.1 ps
+                     at SS, -21.4 ps at TT and -22.1 ps at FF (48 endpoints at FF);
+                     ``dec_valid`` output 18.4 ps short at SS
+clocks       open    23 of 17,073 register clock pins over the 60 ps slew limit at TT
+                     (107 ps worst), and the port flops of the pending row
+routing      open    41,635 router violations and 8,155 shorts in the database's wires,
+                     on 33 rule items from M1 to M7; 0 of 128,909 nets open
 electrical   fail    779 pins over the 320 ps slew limit at SS, 15 to 17 pins over
                      capacitance at each corner
 lvs          fail    3,462 shorts traced in the GDS, from the open router violations
+drc          fail    17 of 20 rule items (2,288 markers), among them 676 of M4.AUX.3
+                     and corner spacing on M2 and M3, from the open router violations
+rtl          fail    2,199 of 18,626 registers' next states and 1,532 of 3,480 macro
+                     inputs (the reconstructed store's write data) differ from the RTL
+record       error   runs/signoff.csv had no row for the design
 antenna      n/a     the kit has no antenna rules
 mutants      pass    2 of 2
 sdc          pass    21 of 21
 constrained  pass    19 of 19
 exceptions   pass    3 of 3
-clocks       open    23 of 17,073 register clock pins over the 60 ps slew limit at TT
-                     (107 ps worst), and the port flops of the pending row
-drc          fail    17 of 20 rule items, among them 676 of M4.AUX.3 and corner
-                     spacing on M2 and M3, from the open router violations
-rtl          fail    2,199 of 18,626 registers' next states and 1,532 of 3,480 macro
-                     inputs (the reconstructed store's write data) differ from the
-                     RTL; not yet diagnosed, while equiv and gate simulation pass
 ===========  ======  ==================================================================
 
 The drop answers design review finding R11: 2.24% and 1.55% against the 3%
-limit, with 4 mW for each SRAM and the workload's activity.
+limit, with 4 mW for each SRAM and the workload's activity. The hold misses
+at SS and TT run from a depth engine's cost register into the scan input of
+a pixel-port flop. Every failed check is a row of signoff/pending with its
+figure.
 
 6. Not Checked
 ==============
 
 The tree figures use placement parasitics. The port flops at the tree are
-within 30 ps at FF but reach -38.3 ps at SS (``pix_ready``). The whole
-sign-off run had not ended when this record was written, so its verdict and
-the checks listed in section 5 as still running are not known. The router was not
-given further passes, so whether it converges at this density is not known.
+within 30 ps at FF but reach -38.3 ps at SS (``pix_ready``). The router was
+not given further passes, so whether it converges at this density is not
+known, and the checks that read the layout (routing, drc, lvs) judge a
+layout whose violations were left open on purpose.

@@ -22,8 +22,8 @@ The table below holds the targets of the specification against the measured
 results of the base revision. Each row names the run or commit that its
 figure comes from. Runs 012 and 013 took the older RTL of commit 7dfa1c3
 through the clock tree and global routing; run 024 took the frozen RTL to a
-GDS, with one pass of the detailed router. The whole sign-off run on it was
-started at the end of this pass and had not ended when this was written.
+GDS, with one pass of the detailed router, and the whole sign-off run was
+made on that GDS.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -43,7 +43,7 @@ started at the end of this pass and had not ended when this was written.
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 599566e | met |
 | Scan | eight chains, west to east, no mixed clocks | seven chains of 2,415 to 2,418 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 4_cts.odb of run 024 | met |
 | Reset | no control output unknown after reset | none unknown on the synthesized and clock-tree netlists (13 checks) | `make reset-sim` on run 024 | met |
-| Sign-off | SIGNOFF PASS | run not ended at 14:51: 20 checks passed; slack and clocks open; electrical, lvs, drc and rtl failed; routing, goals and record still running | `make signoff`, runs/024 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed (goals among them); slack, clocks and routing open; electrical, lvs, drc and rtl failed | `make signoff`, runs/024 (6916ef0) | open |
 
 ## What is closed and what is open
 
@@ -73,10 +73,9 @@ Open:
 - The frozen RTL reached a GDS (runs/024) with one pass of the detailed
   router, which left 56,592 violations at 61% utilization; hold buffers on
   scan paths across the tree's spread take utilization from 53% to 61%.
-  The whole sign-off run of that GDS (`make signoff`) was started at the
-  end of this pass and had not ended, so its results are the next work,
-  and signoff/pending holds the misses known from the flow until then. The
-  design review's IR finding (R11) waits for it.
+  The whole sign-off run of that GDS (`make signoff`) ended with SIGNOFF
+  FAIL, and every check that failed or stays open is a row of
+  signoff/pending with its figure.
 - The final revision's MPM rate is written in the compare tree and the
   repair (`FINAL` parameter) and unit-tested, but not yet built or run
   through the top-level bench.

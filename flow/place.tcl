@@ -103,6 +103,12 @@ write_db $results/3_2_repair.odb
 # row, beyond the legalizer's default reach
 detailed_placement -max_displacement {80 60}
 optimize_mirroring
+estimate_parasitics -placement
+
+# Legalization moves those buffers by tens of microns, which cost up to
+# 100 ps on long nets, so timing is repaired once more on legal positions
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
+detailed_placement -max_displacement {80 60}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

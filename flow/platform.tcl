@@ -10,8 +10,10 @@ set lef_dir      $platform_dir/lef
 # Threshold flavours
 # -----------------------------------------------------------------------------
 
-# LVT comes first, so flops, ties and buffers are LVT
-set vt_flavours {L R}
+# LVT comes first, so flops, ties and buffers are LVT. SLVT is left to
+# timing repair, which swaps cells on failing paths only.
+set vt_flavours    {L R SL}
+set synth_flavours {L R}
 
 # -----------------------------------------------------------------------------
 # Physical views
@@ -38,11 +40,14 @@ foreach master $macro_masters {
 # Kit corner letters: SS for slow (0.63 V, 100 C), FF for fast (0.77 V, 25 C)
 set corner_letters {slow SS fast FF}
 
-proc corner_libs {corner} {
+proc corner_libs {corner {flavours {}}} {
   global lib_dir vt_flavours corner_letters
+  if {![llength $flavours]} {
+    set flavours $vt_flavours
+  }
   set letters [dict get $corner_letters $corner]
   set files {}
-  foreach vt $vt_flavours {
+  foreach vt $flavours {
     foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
       lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${letters}_nldm_${date}.lib.gz
     }

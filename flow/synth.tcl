@@ -13,7 +13,7 @@ set local_libs $::env(LIB_COPY_DIR)
 # ABC reads no gzip, so the flow keeps unpacked copies of the slow views
 file mkdir $local_libs
 set slow_libs {}
-foreach file [corner_libs slow] {
+foreach file [corner_libs slow $synth_flavours] {
   set copy $local_libs/[regsub {\.gz$} [file tail $file] {}]
   if {![file exists $copy]} {
     exec gzip -dcf $file > $copy
@@ -65,7 +65,7 @@ opt -purge
 # Mapping
 # -----------------------------------------------------------------------------
 
-set seq_lib [lsearch -inline -glob $slow_libs *SEQ_[lindex $vt_flavours 0]VT*]
+set seq_lib [lsearch -inline -glob $slow_libs *SEQ_[lindex $synth_flavours 0]VT*]
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 setundef -zero

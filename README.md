@@ -13,6 +13,8 @@ with the same pins.
 
 ![Routed layout of the frozen base revision (run 024)](runs/route_base.png)
 
+![Placement of the frozen base revision with SLVT repair (run 025)](runs/place_base.png)
+
 The base revision is not signed off. Its RTL is frozen at commit 6916ef0
 (runs/023), and the misses known from the flow stand in signoff/pending.
 

@@ -134,13 +134,22 @@ drc          fail    17 of 20 rule items (2,288 markers), among them 676 of M4.A
                      and corner spacing on M2 and M3, from the open router violations
 rtl          fail    2,199 of 18,626 registers' next states and 1,532 of 3,480 macro
                      inputs (the reconstructed store's write data) differ from the RTL
-record       error   runs/signoff.csv had no row for the design
+record       error   runs/signoff.csv had no row for the design (see below)
 antenna      n/a     the kit has no antenna rules
 mutants      pass    2 of 2
 sdc          pass    21 of 21
 constrained  pass    19 of 19
 exceptions   pass    3 of 3
 ===========  ======  ==================================================================
+
+The command was then repeated on the same build with ``--record``
+(``signoff run signoff/ingot_ips_base.toml -j 7 --record``), which wrote
+runs/signoff.csv with 16 figures. Every item gave the same result. The
+failed checks of the first run (rtl, drc, lvs, electrical) had since been
+entered in signoff/pending, so they now show as open, and with the record in
+place the verdict was::
+
+    SIGNOFF OPEN ingot_ips_base (not signed off): 21 passed; open: rtl, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The drop answers design review finding R11: 2.24% and 1.55% against the 3%
 limit, with 4 mW for each SRAM and the workload's activity. The hold misses

@@ -45,7 +45,7 @@ made on that GDS.
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 599566e | met |
 | Scan | eight chains, west to east, no mixed clocks | seven chains of 2,415 to 2,418 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 4_cts.odb of run 024 | met |
 | Reset | no control output unknown after reset | none unknown on the synthesized and clock-tree netlists (13 checks) | `make reset-sim` on run 024 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed (goals among them); slack, clocks and routing open; electrical, lvs, drc and rtl failed | `make signoff`, runs/024 (6916ef0) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed (goals among them); rtl, routing, drc, lvs, slack, clocks and electrical open, each a row of signoff/pending | `signoff run ... --record` after `make signoff`, runs/024 (6916ef0), runs/signoff.csv | open |
 
 ## What is closed and what is open
 

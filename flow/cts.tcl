@@ -277,6 +277,12 @@ foreach inst [$block getInsts] {
 
 detailed_placement -max_displacement {80 60}
 optimize_mirroring
+estimate_parasitics -placement
+
+# Legalizing the hold buffers moves cells on setup paths too, so setup is
+# repaired once more on legal positions
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes -verbose
+detailed_placement -max_displacement {80 60}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -108,7 +108,7 @@ analysis is needed.
 
 `build/` is a scratch folder and may be a link to a cache; every result is
 rebuilt from the committed files. `.ci/run` from a fresh clone of commit
-f6a475c, with an empty HOME, passed in 22 minutes (ci: 6 passed, 0 failed).
+b53c30e, with an empty HOME, passed in 23 minutes (ci: 6 passed, 0 failed).
 
 ## Documents
 

@@ -516,8 +516,16 @@ until it has. Nothing crosses from the core to the ring.
 on ``ring_clk`` (100 MHz). The two are asynchronous. Each domain has an
 active-low reset, synchronized by two flops and then used synchronously,
 because no ASAP7 scan flop has an asynchronous reset. While a synchronized
-reset is asserted, every functional clock gate of its domain is enabled, so
-that gated flops are reset too.
+reset is asserted, every functional clock gate of its domain is enabled from
+the second cycle of the reset on, so that gated flops are reset too.
+
+Clock gates sit early in the clock tree, so the enable of each gate comes
+from a flop that is loaded a cycle ahead. The reset enters that flop with the
+next value, which opens the gate one cycle after the reset is asserted and
+keeps it open for one cycle after the release. In that extra cycle no valid
+flag is set, so the gated flops take only data that is not read. Gates whose
+enable follows a port or another unit in the same cycle take their reset
+term from a flop copy of the reset, with the same delay.
 
 A reset of the core alone (``rst_n``) drops every CTU in flight. The SoC
 applies ``rst_n`` to the fetch unit and the transform block as well, so no
@@ -535,8 +543,9 @@ ring forwards nothing. The port flops enter and leave reset together with the
 logic behind them (interface 2.5).
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``ring_rst_n``
-for at least 4 ``ring_clk`` cycles, so that the synchronized reset lasts two
-cycles with every clock gate open. A shorter pulse may be missed.
+for at least 4 ``ring_clk`` cycles, so that the synchronized reset lasts at
+least two cycles and every clock gate is open in the second of them. A
+shorter pulse may be missed.
 
 At power-up ``rst_n`` must not rise before ``ring_rst_n``. The ring's
 registers are undefined until its synchronized reset has acted, and the core

@@ -82,17 +82,18 @@ module ips_compare_tree #(
   // Decisions
   // ---------------------------------------------------------------------------
 
-  // Each level hands its decisions over in z-order, with a strobe
-  logic       store8;
+  // Each level hands its decisions over in z-order. Its strobe comes a cycle
+  // ahead, for the map gates.
+  logic       store8_next;
   logic [2:0] store8_mode;
   logic       store8_inside;
-  logic       store16;
+  logic       store16_next;
   logic [2:0] store16_mode;
   logic       store16_split;
-  logic       store32;
+  logic       store32_next;
   logic [2:0] store32_mode;
   logic       store32_split;
-  logic       store64;
+  logic       store64_next;
   logic [2:0] store64_mode;
   logic       store64_split;
   logic       finish;
@@ -560,18 +561,24 @@ module ips_compare_tree #(
         end
       end
 
-      assign store8        = decide && (previous_level == LEVEL8);
       assign store8_mode   = best_mode;
       assign store8_inside = state == NODE_INSIDE;
-      assign store16       = decide && (previous_level == LEVEL16);
       assign store16_mode  = best_mode;
       assign store16_split = split;
-      assign store32       = decide && (previous_level == LEVEL32);
       assign store32_mode  = best_mode;
       assign store32_split = split;
-      assign store64       = decide && (previous_level == LEVEL64);
       assign store64_mode  = best_mode;
       assign store64_split = split;
+
+      // A decision follows phase 0 of an active unit, and the level only
+      // changes in phase 3
+      logic decide_next;
+
+      assign decide_next  = active && !start && previous_valid && (phase == 2'd0);
+      assign store8_next  = decide_next && (previous_level == LEVEL8);
+      assign store16_next = decide_next && (previous_level == LEVEL16);
+      assign store32_next = decide_next && (previous_level == LEVEL32);
+      assign store64_next = decide_next && (previous_level == LEVEL64);
 
     end else begin : g_fixed_rate
 
@@ -644,7 +651,6 @@ module ips_compare_tree #(
         return (offset < 7'd64) && ((offset & (spacing - 7'd1)) == 7'd0);
       endfunction
 
-      logic rate8;
       logic add16;
       logic add16_first;
       logic compare16;
@@ -656,11 +662,9 @@ module ips_compare_tree #(
       logic add64;
       logic add64_first;
       logic compare64;
-      logic decide64;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          rate8     <= 1'b0;
           add16     <= 1'b0;
           compare16 <= 1'b0;
           decide16  <= 1'b0;
@@ -669,9 +673,7 @@ module ips_compare_tree #(
           decide32  <= 1'b0;
           add64     <= 1'b0;
           compare64 <= 1'b0;
-          decide64  <= 1'b0;
         end else begin
-          rate8     <= next_active && due(next_step, STEP_RATE8, 7'd1);
           add16     <= next_active && due(next_step, STEP_ADD16, 7'd1);
           compare16 <= next_active && due(next_step, STEP_COMPARE16, 7'd4);
           decide16  <= next_active && due(next_step, STEP_DECIDE16, 7'd4);
@@ -680,9 +682,13 @@ module ips_compare_tree #(
           decide32  <= next_active && due(next_step, STEP_DECIDE32, 7'd16);
           add64     <= next_active && due(next_step, STEP_ADD64, 7'd16);
           compare64 <= next_active && (next_step == STEP_COMPARE64);
-          decide64  <= next_active && (next_step == STEP_DECIDE64);
         end
       end
+
+      assign store8_next  = next_active && due(next_step, STEP_RATE8, 7'd1);
+      assign store16_next = next_active && due(next_step, STEP_DECIDE16, 7'd4);
+      assign store32_next = next_active && due(next_step, STEP_DECIDE32, 7'd16);
+      assign store64_next = next_active && (next_step == STEP_DECIDE64);
 
       always_ff @(posedge clk) begin
         add16_first <= due(next_step, STEP_ADD16, 7'd4);
@@ -852,16 +858,12 @@ module ips_compare_tree #(
         end
       end
 
-      assign store8        = rate8;
       assign store8_mode   = unit8_mode;
       assign store8_inside = inside8;
-      assign store16       = decide16;
       assign store16_mode  = unit16_mode_held;
       assign store16_split = split16;
-      assign store32       = decide32;
       assign store32_mode  = unit32_mode_held;
       assign store32_split = split32;
-      assign store64       = decide64;
       assign store64_mode  = unit64_mode_held;
       assign store64_split = split64;
 
@@ -873,11 +875,16 @@ module ips_compare_tree #(
   // ---------------------------------------------------------------------------
 
   // Decisions are shifted in from the top in z-order, so every field needs
-  // only a clock gate and no write decode
+  // only a clock gate and no write decode. The context holds still for the
+  // whole compare, so each gate takes its parity a cycle ahead.
   ips_map_t parity_maps [2];
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_map
     logic             mine;
+    logic             open8;
+    logic             open16;
+    logic             open32;
+    logic             open64;
     logic             clock8;
     logic             clock16;
     logic             clock32;
@@ -893,30 +900,37 @@ module ips_compare_tree #(
 
     assign mine = ctx.seq[0] == 1'(parity);
 
+    always_ff @(posedge clk) begin
+      open8  <= !rst_n || (mine && store8_next);
+      open16 <= !rst_n || (mine && store16_next);
+      open32 <= !rst_n || (mine && store32_next);
+      open64 <= !rst_n || (mine && store64_next);
+    end
+
     ips_clock_gate u_gate8 (
       .clk       (clk),
-      .enable    ((mine && store8) || !rst_n),
+      .enable    (open8),
       .test_mode (test_mode),
       .gated_clk (clock8)
     );
 
     ips_clock_gate u_gate16 (
       .clk       (clk),
-      .enable    ((mine && store16) || !rst_n),
+      .enable    (open16),
       .test_mode (test_mode),
       .gated_clk (clock16)
     );
 
     ips_clock_gate u_gate32 (
       .clk       (clk),
-      .enable    ((mine && store32) || !rst_n),
+      .enable    (open32),
       .test_mode (test_mode),
       .gated_clk (clock32)
     );
 
     ips_clock_gate u_gate64 (
       .clk       (clk),
-      .enable    ((mine && store64) || !rst_n),
+      .enable    (open64),
       .test_mode (test_mode),
       .gated_clk (clock64)
     );

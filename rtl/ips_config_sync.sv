@@ -76,11 +76,18 @@ module ips_config_sync (
   // Core copy
   // ---------------------------------------------------------------------------
 
+  // The load follows the synchronizer in its own cycle, so only the reset
+  // term of the gate comes from a flop copy of the reset
+  logic gate_reset;
   logic load_clk;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= !rst_n;
+  end
 
   ips_clock_gate u_load_gate (
     .clk       (clk),
-    .enable    (load || !rst_n),
+    .enable    (load || gate_reset),
     .test_mode (test_mode),
     .gated_clk (load_clk)
   );

@@ -402,11 +402,16 @@ module ips_ctu_control #(
   end
 
   // A tile is held for all its items
+  logic tile_open;
   logic tile_clk;
+
+  always_ff @(posedge clk) begin
+    tile_open <= !rst_n || tile_pending[READ_LATENCY-2];
+  end
 
   ips_clock_gate u_tile_gate (
     .clk       (clk),
-    .enable    (tile_pending[READ_LATENCY-1] || !rst_n),
+    .enable    (tile_open),
     .test_mode (test_mode),
     .gated_clk (tile_clk)
   );

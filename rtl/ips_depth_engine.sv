@@ -10,14 +10,16 @@ module ips_depth_engine #(
   input  logic                     rst_n,
   input  logic                     test_mode,
   input  logic                     item_valid,
+  input  logic                     item_next,
+  input  logic                     item_next_line,
+  input  logic [7:0]               item_next_tile,
+  input  logic [3:0]               item_next_phase,
   input  logic                     item_line,
   input  logic [3:0]               item_line_index,
   input  logic [7:0]               item_tile,
   input  logic [3:0]               item_phase,
   input  logic [31:0]              edge_bottom,
   input  logic [31:0]              edge_right,
-  input  logic                     segment_tile_valid,
-  input  logic [7:0]               segment_tile,
   input  logic [10:0]              bottom_segment,
   input  logic [10:0]              right_segment,
   input  logic [3:0]               inside_columns8,
@@ -38,8 +40,9 @@ module ips_depth_engine #(
   input  logic [3:0][10:0]         parent_top_segment,
   input  logic [3:0][10:0]         parent_left_segment,
   output logic [LANES/8-1:0][39:0] fetch_select,
-  output logic                     commit,
   output logic [1:0]               unit,
+  output logic                     commit_next,
+  output logic [1:0]               unit_next,
   output logic [LANES/8-1:0][31:0] out_group,
   output logic [31:0]              out_zero_left,
   output logic [31:0]              out_zero_top,
@@ -66,16 +69,23 @@ module ips_depth_engine #(
   logic satd_busy;
   logic cost_busy;
   logic gate_enable;
+  logic engine_open;
 
-  // The gates inside the engine take clk and this enable ANDed with their
-  // own, not gated_clk. They open on the same edges as behind this gate,
-  // and every gate stays one level from the clock root, so the tree needs
-  // no delay to balance nested branches.
   assign gate_enable = !rst_n || item_valid || reference_busy || predict_busy || satd_busy || cost_busy;
+
+  // The gates inside the engine take clk, not gated_clk, so every gate stays
+  // one level from the clock root. Each gate sits early in the tree, so its
+  // enable comes from a flop. This one holds the gate open for one cycle
+  // after the engine empties, and opens it for an item that enters the entry
+  // register. In that extra cycle every valid flag is clear, so only
+  // unqualified data and the CTU copies below change.
+  always_ff @(posedge clk) begin
+    engine_open <= gate_enable || item_next;
+  end
 
   ips_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (gate_enable),
+    .enable    (engine_open),
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
@@ -138,7 +148,6 @@ module ips_depth_engine #(
   ) u_reference (
     .clk                 (gated_clk),
     .core_clk            (clk),
-    .engine_enable       (gate_enable),
     .rst_n               (rst_n),
     .test_mode           (test_mode),
     .item_valid          (item_valid),
@@ -146,10 +155,12 @@ module ips_depth_engine #(
     .item_line_index     (item_line_index),
     .item_tile           (item_tile),
     .item_phase          (item_phase),
+    .item_next           (item_next),
+    .item_next_line      (item_next_line),
+    .item_next_tile      (item_next_tile),
+    .item_next_phase     (item_next_phase),
     .edge_bottom         (edge_bottom),
     .edge_right          (edge_right),
-    .segment_tile_valid  (segment_tile_valid),
-    .segment_tile        (segment_tile),
     .bottom_segment      (bottom_segment),
     .right_segment       (right_segment),
     .inside_columns8     (inside_columns8_copy),
@@ -165,8 +176,9 @@ module ips_depth_engine #(
     .parent_top_segment  (parent_top_segment),
     .parent_left_segment (parent_left_segment),
     .fetch_select        (fetch_select),
-    .commit              (commit),
     .unit                (unit),
+    .commit_next         (commit_next),
+    .unit_next           (unit_next),
     .out_group           (out_group),
     .out_zero_left       (out_zero_left),
     .out_zero_top        (out_zero_top),
@@ -256,7 +268,6 @@ module ips_depth_engine #(
     ips_engine_satd_half u_satd (
       .clk           (gated_clk),
       .core_clk      (clk),
-      .engine_enable (gate_enable),
       .rst_n         (rst_n),
       .test_mode     (test_mode),
       .in_valid      (predict_valid),
@@ -279,7 +290,6 @@ module ips_depth_engine #(
   ) u_cost (
     .clk           (gated_clk),
     .core_clk      (clk),
-    .engine_enable (gate_enable),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .ctu_start     (ctu_start_copy),

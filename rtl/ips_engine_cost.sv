@@ -9,7 +9,6 @@ module ips_engine_cost #(
 ) (
   input  logic         clk,
   input  logic         core_clk,
-  input  logic         engine_enable,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         ctu_start,
@@ -78,15 +77,22 @@ module ips_engine_cost #(
   // sums rotate through a ring and the sum of the arriving mode is always last
   logic [6:0][SUM_BITS-1:0] unit_sum;
   logic [SUM_BITS-1:0]      unit_sum_next;
+  logic                     sum_open;
   logic                     sum_clk;
   logic                     finished_valid;
   logic [2:0]               finished_mode;
 
   assign unit_sum_next = (tag_first[SATD_STAGES-1] ? '0 : unit_sum[6]) + SUM_BITS'(satd);
 
+  // The last tag runs level with satd_valid, so the tag before it gives the
+  // gate a cycle ahead
+  always_ff @(posedge core_clk) begin
+    sum_open <= !rst_n || tag_valid[SATD_STAGES-2];
+  end
+
   ips_clock_gate u_sum_gate (
     .clk       (core_clk),
-    .enable    (engine_enable && (satd_valid || !rst_n)),
+    .enable    (sum_open),
     .test_mode (test_mode),
     .gated_clk (sum_clk)
   );
@@ -169,6 +175,16 @@ module ips_engine_cost #(
     end
   end
 
+  // Candidate gate enable, a cycle ahead
+  logic finished_next;
+  logic candidate_open;
+
+  assign finished_next = satd_valid && tag_last[SATD_STAGES-1];
+
+  always_ff @(posedge core_clk) begin
+    candidate_open <= !rst_n || finished_next || pass_start || (pass_active && pass_mode != 3'd6);
+  end
+
   // 64x64 sums: the 32x32 engine adds the four unit costs mode by mode, then
   // replays the seven sums through the candidate path after the last unit
   logic [6:0][CTU_BITS-1:0] ctu_sum;
@@ -193,7 +209,7 @@ module ips_engine_cost #(
 
     ips_clock_gate u_ctu_sum_gate (
       .clk       (core_clk),
-      .enable    (engine_enable && (finished_valid || pass_active || !rst_n)),
+      .enable    (candidate_open),
       .test_mode (test_mode),
       .gated_clk (ctu_sum_clk)
     );
@@ -230,7 +246,7 @@ module ips_engine_cost #(
 
   ips_clock_gate u_best_gate (
     .clk       (core_clk),
-    .enable    (engine_enable && (candidate_valid || !rst_n)),
+    .enable    (candidate_open),
     .test_mode (test_mode),
     .gated_clk (best_clk)
   );
@@ -275,11 +291,16 @@ module ips_engine_cost #(
   if (LANES == 8) begin : g_word_from_ring
     assign word_sum = unit_sum;
   end else begin : g_word_register
+    logic word_open;
     logic word_clk;
+
+    always_ff @(posedge core_clk) begin
+      word_open <= !rst_n || (finished_next && tag_mode[SATD_STAGES-1] == 3'd6);
+    end
 
     ips_clock_gate u_word_gate (
       .clk       (core_clk),
-      .enable    (engine_enable && (!rst_n || (finished_valid && finished_mode == 3'd6))),
+      .enable    (word_open),
       .test_mode (test_mode),
       .gated_clk (word_clk)
     );

@@ -8,7 +8,6 @@ module ips_engine_reference #(
 ) (
   input  logic                         clk,
   input  logic                         core_clk,
-  input  logic                         engine_enable,
   input  logic                         rst_n,
   input  logic                         test_mode,
   input  logic                         item_valid,
@@ -16,12 +15,17 @@ module ips_engine_reference #(
   input  logic [3:0]                   item_line_index,
   input  logic [7:0]                   item_tile,
   input  logic [3:0]                   item_phase,
+  input  logic                         item_next,
+  input  logic                         item_next_line,
+  // Only the sibling registers of the smaller engines decode the next tile
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]                   item_next_tile,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]                   item_next_phase,
   // The 32x32 engine reads its neighbours from the store alone
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                  edge_bottom,
   input  logic [31:0]                  edge_right,
-  input  logic                         segment_tile_valid,
-  input  logic [7:0]                   segment_tile,
   input  logic [10:0]                  bottom_segment,
   input  logic [10:0]                  right_segment,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -38,8 +42,9 @@ module ips_engine_reference #(
   input  logic [3:0][10:0]             parent_top_segment,
   input  logic [3:0][10:0]             parent_left_segment,
   output logic [LANES/8-1:0][39:0]     fetch_select,
-  output logic                         commit,
   output logic [1:0]                   unit,
+  output logic                         commit_next,
+  output logic [1:0]                   unit_next,
   output logic [LANES/8-1:0][31:0]     out_group,
   output logic [31:0]                  out_zero_left,
   output logic [31:0]                  out_zero_top,
@@ -127,6 +132,11 @@ module ips_engine_reference #(
   assign target_inner_x = target_x[SPAN_BITS-1:0];
   assign target_inner_y = target_y[SPAN_BITS-1:0];
   assign target_child   = {target_unit_y[0], target_unit_x[0]};
+
+  // The item that enters the entry register in this cycle, for the gates
+  logic next_tile_item;
+
+  assign next_tile_item = item_next && !item_next_line;
 
   logic [SPAN_BITS-1:0] own_inner_x;
   logic [SPAN_BITS-1:0] own_inner_y;
@@ -374,7 +384,24 @@ module ips_engine_reference #(
     assign child     = {tile_y[SPAN_BITS], tile_x[SPAN_BITS]};
     assign edge_tile = tile_item && item_phase == 4'd0;
 
+    logic                 next_edge_tile;
+    logic [SPAN_BITS:0]   next_x;
+    logic [SPAN_BITS:0]   next_y;
+    logic [SPAN_BITS-1:0] next_inner_x;
+    logic [SPAN_BITS-1:0] next_inner_y;
+    logic [1:0]           next_child;
+
+    assign next_edge_tile = next_tile_item && item_next_phase == 4'd0;
+    assign next_x         = (SPAN_BITS + 1)'(ips_pkg::tile_column(item_next_tile));
+    assign next_y         = (SPAN_BITS + 1)'(ips_pkg::tile_row(item_next_tile));
+    assign next_inner_x   = next_x[SPAN_BITS-1:0];
+    assign next_inner_y   = next_y[SPAN_BITS-1:0];
+    assign next_child     = {next_y[SPAN_BITS], next_x[SPAN_BITS]};
+
     for (genvar group = 0; group < SPAN; group++) begin : g_group
+      logic        first_open;
+      logic        second_open;
+      logic        right_open;
       logic        first_clk;
       logic        second_clk;
       logic        right_clk;
@@ -382,26 +409,32 @@ module ips_engine_reference #(
       logic [31:0] second;
       logic [31:0] column;
 
+      always_ff @(posedge core_clk) begin
+        first_open  <= !rst_n || (next_edge_tile && next_child == 2'd0 && next_inner_y == '1
+                                  && next_inner_x == SPAN_BITS'(group));
+        second_open <= !rst_n || (next_edge_tile && next_child == 2'd1 && next_inner_y == '1
+                                  && next_inner_x == SPAN_BITS'(group));
+        right_open  <= !rst_n || (next_edge_tile && !next_child[0] && next_inner_x == '1
+                                  && next_inner_y == SPAN_BITS'(group));
+      end
+
       ips_clock_gate u_first_gate (
         .clk       (core_clk),
-        .enable    (engine_enable && (!rst_n || (edge_tile && child == 2'd0 && inner_y == '1
-                                                 && inner_x == SPAN_BITS'(group)))),
+        .enable    (first_open),
         .test_mode (test_mode),
         .gated_clk (first_clk)
       );
 
       ips_clock_gate u_second_gate (
         .clk       (core_clk),
-        .enable    (engine_enable && (!rst_n || (edge_tile && child == 2'd1 && inner_y == '1
-                                                 && inner_x == SPAN_BITS'(group)))),
+        .enable    (second_open),
         .test_mode (test_mode),
         .gated_clk (second_clk)
       );
 
       ips_clock_gate u_right_gate (
         .clk       (core_clk),
-        .enable    (engine_enable && (!rst_n || (edge_tile && !child[0] && inner_x == '1
-                                                 && inner_y == SPAN_BITS'(group)))),
+        .enable    (right_open),
         .test_mode (test_mode),
         .gated_clk (right_clk)
       );
@@ -423,20 +456,12 @@ module ips_engine_reference #(
       assign right[group]         = column;
     end
 
-    // Segment sums come a cycle after their tile
-    logic [SPAN_BITS:0]   segment_x;
-    logic [SPAN_BITS:0]   segment_y;
-    logic [SPAN_BITS-1:0] segment_inner_x;
-    logic [SPAN_BITS-1:0] segment_inner_y;
-    logic [1:0]           segment_child;
-
-    assign segment_x       = (SPAN_BITS + 1)'(ips_pkg::tile_column(segment_tile));
-    assign segment_y       = (SPAN_BITS + 1)'(ips_pkg::tile_row(segment_tile));
-    assign segment_inner_x = segment_x[SPAN_BITS-1:0];
-    assign segment_inner_y = segment_y[SPAN_BITS-1:0];
-    assign segment_child   = {segment_y[SPAN_BITS], segment_x[SPAN_BITS]};
-
+    // The segment of a tile follows its first item by one cycle, so its
+    // gates are decoded from the entry item and registered
     for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
+      logic        first_open;
+      logic        second_open;
+      logic        right_open;
       logic        first_clk;
       logic        second_clk;
       logic        right_clk;
@@ -444,26 +469,32 @@ module ips_engine_reference #(
       logic [10:0] second;
       logic [10:0] column;
 
+      always_ff @(posedge core_clk) begin
+        first_open  <= !rst_n || (edge_tile && child == 2'd0 && inner_y == '1
+                                  && inner_x == SPAN_BITS'(2 * segment + 1));
+        second_open <= !rst_n || (edge_tile && child == 2'd1 && inner_y == '1
+                                  && inner_x == SPAN_BITS'(2 * segment + 1));
+        right_open  <= !rst_n || (edge_tile && !child[0] && inner_x == '1
+                                  && inner_y == SPAN_BITS'(2 * segment + 1));
+      end
+
       ips_clock_gate u_first_gate (
         .clk       (core_clk),
-        .enable    (engine_enable && (!rst_n || (segment_tile_valid && segment_child == 2'd0 && segment_inner_y == '1
-                                                 && segment_inner_x == SPAN_BITS'(2 * segment + 1)))),
+        .enable    (first_open),
         .test_mode (test_mode),
         .gated_clk (first_clk)
       );
 
       ips_clock_gate u_second_gate (
         .clk       (core_clk),
-        .enable    (engine_enable && (!rst_n || (segment_tile_valid && segment_child == 2'd1 && segment_inner_y == '1
-                                                 && segment_inner_x == SPAN_BITS'(2 * segment + 1)))),
+        .enable    (second_open),
         .test_mode (test_mode),
         .gated_clk (second_clk)
       );
 
       ips_clock_gate u_right_gate (
         .clk       (core_clk),
-        .enable    (engine_enable && (!rst_n || (segment_tile_valid && !segment_child[0] && segment_inner_x == '1
-                                                 && segment_inner_y == SPAN_BITS'(2 * segment + 1)))),
+        .enable    (right_open),
         .test_mode (test_mode),
         .gated_clk (right_clk)
       );
@@ -544,8 +575,10 @@ module ips_engine_reference #(
   // group of the store within the cycle.
   assign fetch_select = address_store_select;
 
-  assign commit = ROOT && address_valid && address_dc && address_last_tile;
-  assign unit   = address_child;
+  assign unit        = address_child;
+  assign commit_next = ROOT && tile_item && item_phase == PHASE_PLANAR
+                    && own_inner_x == '1 && own_inner_y == '1;
+  assign unit_next   = target_child;
 
   // ---------------------------------------------------------------------------
   // Samples, corner and segments of the target unit
@@ -717,14 +750,19 @@ module ips_engine_reference #(
   logic [4:0]   second_index;
 
   if (FETCHES == 1) begin : g_first_register
+    logic        first_open;
     logic        first_clk;
     logic [31:0] first_group;
     logic        held_side;
     logic [4:0]  held_index;
 
+    always_ff @(posedge core_clk) begin
+      first_open <= !rst_n || in_a18 || in_a2 || in_a34;
+    end
+
     ips_clock_gate u_first_gate (
       .clk       (core_clk),
-      .enable    (engine_enable && (!rst_n || address_a)),
+      .enable    (first_open),
       .test_mode (test_mode),
       .gated_clk (first_clk)
     );
@@ -796,7 +834,6 @@ module ips_engine_reference #(
   logic [3:0]                 resolve_phase;
   logic                       resolve_left;
   logic                       resolve_top;
-  logic                       resolve_b;
   logic                       resolve_planar;
   logic                       resolve_dc;
   logic [2:0]                 resolve_window;
@@ -819,7 +856,6 @@ module ips_engine_reference #(
     resolve_phase       <= address_phase;
     resolve_left        <= address_left;
     resolve_top         <= address_top;
-    resolve_b           <= address_b;
     resolve_planar      <= address_planar;
     resolve_dc          <= address_dc;
     resolve_window      <= address_window;
@@ -845,10 +881,15 @@ module ips_engine_reference #(
   logic [7:0]  resolve_left_fill;
   logic [7:0]  resolve_top_far;
   logic [7:0]  resolve_left_far;
+  logic        resolve_open;
+
+  always_ff @(posedge core_clk) begin
+    resolve_open <= !rst_n || in_b18 || in_b2 || in_b34 || in_left || in_top;
+  end
 
   ips_clock_gate u_resolve_gate (
     .clk       (core_clk),
-    .enable    (engine_enable && (!rst_n || (address_valid && (address_b || address_left || address_top)))),
+    .enable    (resolve_open),
     .test_mode (test_mode),
     .gated_clk (resolve_clk)
   );
@@ -978,12 +1019,17 @@ module ips_engine_reference #(
   logic signed [8:0]      term_column_step [4];
   logic [PLANAR_BITS-1:0] term_column_product [4];
   logic [PLANAR_BITS-1:0] term_column_far;
+  logic                   term_open;
   logic                   term_clk;
+
+  always_ff @(posedge core_clk) begin
+    term_open <= !rst_n || (next_tile_item && (item_next_phase == PHASE_PLANAR
+                                               || item_next_phase == PHASE_PLANAR + 4'(HALVES - 1)));
+  end
 
   ips_clock_gate u_term_gate (
     .clk       (core_clk),
-    .enable    (engine_enable && (!rst_n || (tile_item && (item_phase == PHASE_PLANAR
-                                                           || item_phase == PHASE_PLANAR + 4'(HALVES - 1))))),
+    .enable    (term_open),
     .test_mode (test_mode),
     .gated_clk (term_clk)
   );
@@ -1011,11 +1057,17 @@ module ips_engine_reference #(
   logic [PLANAR_BITS-1:0] planar_row_base [ROWS];
   logic signed [8:0]      planar_column_step [4];
   logic [PLANAR_BITS-1:0] planar_column_base [4];
+  logic                   planar_open;
   logic                   planar_clk;
+
+  always_ff @(posedge core_clk) begin
+    planar_open <= !rst_n || (tile_item && (item_phase == PHASE_PLANAR
+                                            || item_phase == PHASE_PLANAR + 4'(HALVES - 1)));
+  end
 
   ips_clock_gate u_planar_gate (
     .clk       (core_clk),
-    .enable    (engine_enable && (!rst_n || (address_valid && address_planar))),
+    .enable    (planar_open),
     .test_mode (test_mode),
     .gated_clk (planar_clk)
   );
@@ -1093,25 +1145,29 @@ module ips_engine_reference #(
   // Window and latch registers
   // ---------------------------------------------------------------------------
 
+  logic window_open;
   logic window_clk;
-  logic window_load;
+  logic latch_open;
   logic latch_clk;
-  logic latch_load;
 
-  assign window_load = !rst_n || (resolve_valid && (resolve_b || resolve_planar
-                                                    || resolve_phase == PHASE_DC));
-  assign latch_load  = !rst_n || (resolve_valid && (resolve_left || resolve_top));
+  // Both load from the resolve stage, so their gates are decoded from the
+  // address stage
+  always_ff @(posedge core_clk) begin
+    window_open <= !rst_n || (address_valid && (address_b || address_planar
+                                                || address_phase == PHASE_DC));
+    latch_open  <= !rst_n || (address_valid && (address_left || address_top));
+  end
 
   ips_clock_gate u_window_gate (
     .clk       (core_clk),
-    .enable    (engine_enable && window_load),
+    .enable    (window_open),
     .test_mode (test_mode),
     .gated_clk (window_clk)
   );
 
   ips_clock_gate u_latch_gate (
     .clk       (core_clk),
-    .enable    (engine_enable && latch_load),
+    .enable    (latch_open),
     .test_mode (test_mode),
     .gated_clk (latch_clk)
   );

@@ -5,7 +5,6 @@
 module ips_engine_satd_half (
   input  logic           clk,
   input  logic           core_clk,
-  input  logic           engine_enable,
   input  logic           rst_n,
   input  logic           test_mode,
   input  logic           in_valid,
@@ -67,20 +66,27 @@ module ips_engine_satd_half (
   logic [7:0]       upper_negative;
   logic [7:0][10:0] lower_magnitude;
   logic [7:0]       lower_negative;
+  logic             upper_open;
+  logic             lower_open;
   logic             upper_clk;
   logic             lower_clk;
   logic             second_valid;
 
+  always_ff @(posedge core_clk) begin
+    upper_open <= !rst_n || (in_valid && !in_half);
+    lower_open <= !rst_n || (in_valid && in_half);
+  end
+
   ips_clock_gate u_upper_gate (
     .clk       (core_clk),
-    .enable    (engine_enable && (!rst_n || (first_valid && !first_half))),
+    .enable    (upper_open),
     .test_mode (test_mode),
     .gated_clk (upper_clk)
   );
 
   ips_clock_gate u_lower_gate (
     .clk       (core_clk),
-    .enable    (engine_enable && (!rst_n || (first_valid && first_half))),
+    .enable    (lower_open),
     .test_mode (test_mode),
     .gated_clk (lower_clk)
   );

@@ -40,6 +40,16 @@ module ips_pixel_in (
   // Input flops
   // ---------------------------------------------------------------------------
 
+  // The clock gates of this unit decode their enables from the port in
+  // their own cycle. Their reset term comes from a flop copy of the reset,
+  // which keeps the reset fan-out tree out of the enables and, like every
+  // gate enable flop, forces them a cycle late.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= !rst_n;
+  end
+
   logic         transfer;
   logic         beat_valid;
   logic         beat_first;
@@ -60,7 +70,7 @@ module ips_pixel_in (
   // taken once the write has been granted.
   ips_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (transfer || !rst_n),
+    .enable    (transfer || gate_reset),
     .test_mode (test_mode),
     .gated_clk (beat_clk)
   );
@@ -104,7 +114,7 @@ module ips_pixel_in (
 
   ips_clock_gate u_even_gate (
     .clk       (clk),
-    .enable    (even_beat || !rst_n),
+    .enable    (even_beat || gate_reset),
     .test_mode (test_mode),
     .gated_clk (even_clk)
   );

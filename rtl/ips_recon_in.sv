@@ -62,6 +62,16 @@ module ips_recon_in
   // Pending queue
   // ---------------------------------------------------------------------------
 
+  // The clock gates of this unit decode their enables in their own cycle,
+  // from the port or from another unit. Their reset term comes from a flop
+  // copy of the reset, which keeps the reset fan-out tree out of the enables
+  // and, like every gate enable flop, forces them a cycle late.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= !rst_n;
+  end
+
   logic [20:0]            queue_entry [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [QUEUE_DEPTH-1:0] queue_bottom;
@@ -92,7 +102,7 @@ module ips_recon_in
 
     ips_clock_gate u_gate (
       .clk       (clk),
-      .enable    (entry_enable | !rst_n),
+      .enable    (entry_enable | gate_reset),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -271,14 +281,14 @@ module ips_recon_in
 
   ips_clock_gate u_column_gate (
     .clk       (clk),
-    .enable    ((beat_valid & beat_tile[1:0] == 2'b01) | !rst_n),
+    .enable    ((beat_valid & beat_tile[1:0] == 2'b01) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (column_clk)
   );
 
   ips_clock_gate u_row_gate (
     .clk       (clk),
-    .enable    ((beat_valid & beat_tile[1:0] == 2'b10) | !rst_n),
+    .enable    ((beat_valid & beat_tile[1:0] == 2'b10) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (row_clk)
   );
@@ -319,21 +329,21 @@ module ips_recon_in
 
   ips_clock_gate u_orig_column_gate (
     .clk       (clk),
-    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b01) | !rst_n),
+    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b01) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (orig_column_clk)
   );
 
   ips_clock_gate u_orig_row_gate (
     .clk       (clk),
-    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b10) | !rst_n),
+    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b10) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (orig_row_clk)
   );
 
   ips_clock_gate u_orig_high_gate (
     .clk       (clk),
-    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b11) | !rst_n),
+    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b11) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (orig_high_clk)
   );
@@ -566,10 +576,16 @@ module ips_recon_in
     end
   end
 
-  // Bottom row of the record
+  // Bottom row of the record, loaded in the step after the wait
+  logic copy_open;
+
+  always_ff @(posedge clk) begin
+    copy_open <= !rst_n | copy_step == COPY_WAIT;
+  end
+
   ips_clock_gate u_copy_gate (
     .clk       (clk),
-    .enable    ((copy_step == COPY_LOAD) | !rst_n),
+    .enable    (copy_open),
     .test_mode (test_mode),
     .gated_clk (copy_clk)
   );

@@ -116,7 +116,7 @@ module ips_repair
 
   logic [2:0]       read_flight;
   logic [2:0][7:0]  read_flight_tile;
-  logic [2:0]       read_flight_prefetch;
+  logic [1:0]       read_flight_prefetch;
   logic [2:0]       read_flight_update;
   logic [2:0]       read_flight_last;
 
@@ -521,7 +521,7 @@ module ips_repair
 
   always_ff @(posedge clk) begin
     read_flight_tile     <= {read_flight_tile[1:0], orig_tile};
-    read_flight_prefetch <= {read_flight_prefetch[1:0], prefetch_read};
+    read_flight_prefetch <= {read_flight_prefetch[0], prefetch_read};
     read_flight_update   <= {read_flight_update[1:0], tile_fetch && unit_size == 2'd3};
     read_flight_last     <= {read_flight_last[1:0], tile_fetch && window_last};
   end
@@ -532,12 +532,17 @@ module ips_repair
   assign orig_update_tile   = read_flight_tile[2];
   assign orig_update_data   = orig_data;
 
+  logic         held_open;
   logic         held_clk;
   logic [127:0] held;
 
+  always_ff @(posedge clk) begin
+    held_open <= !rst_n || (read_flight[1] && read_flight_prefetch[1]);
+  end
+
   ips_clock_gate u_held_gate (
     .clk       (clk),
-    .enable    ((read_flight[2] && read_flight_prefetch[2]) || !rst_n),
+    .enable    (held_open),
     .test_mode (test_mode),
     .gated_clk (held_clk)
   );
@@ -627,35 +632,39 @@ module ips_repair
   // ---------------------------------------------------------------------------
 
   logic [127:0]     original;
-  logic             busy;
+  logic             busy_next;
   logic [2:0][5:0]  mode;
   logic [2:0][11:0] rate;
 
   assign original = satd_held ? held : orig_data;
-  assign busy     = unit_started || ready;
+
+  // The candidates run from the cycle that the unit goes until its compare.
+  // ready is too late to reach a gate that sits early in the clock tree, so
+  // each gate opens from the block setup on and waits with the unit.
+  assign busy_next = unit_started || step == STEP_SETUP || step == STEP_WAIT;
 
   for (genvar slot = 0; slot < 3; slot++) begin : g_candidate
     ips_repair_candidate #(
       .SLOT (slot)
     ) u_candidate (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .test_mode  (test_mode),
-      .enable     (busy),
-      .winner     (unit_winner),
-      .span       (span),
-      .tile       ((step == STEP_TILES) ? tile_next : 6'd0),
-      .top        (reference_top),
-      .left       (reference_left),
-      .corner     (reference_corner),
-      .dc         (dc),
-      .satd_start (satd_start),
-      .original   (original),
-      .sum_first  (sum_first),
-      .rate       (rate[slot]),
-      .mode       (mode[slot]),
-      .sum_valid  (sum_valid[slot]),
-      .sum        (sum[slot])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_mode   (test_mode),
+      .enable_next (busy_next),
+      .winner      (unit_winner),
+      .span        (span),
+      .tile        ((step == STEP_TILES) ? tile_next : 6'd0),
+      .top         (reference_top),
+      .left        (reference_left),
+      .corner      (reference_corner),
+      .dc          (dc),
+      .satd_start  (satd_start),
+      .original    (original),
+      .sum_first   (sum_first),
+      .rate        (rate[slot]),
+      .mode        (mode[slot]),
+      .sum_valid   (sum_valid[slot]),
+      .sum         (sum[slot])
     );
   end
 

@@ -10,7 +10,7 @@ module ips_repair_candidate
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
-  input  logic             enable,
+  input  logic             enable_next,
 
   input  logic [2:0]       winner,
   // Only the planar candidate reads the block size
@@ -352,11 +352,16 @@ module ips_repair_candidate
   // Clock gate
   // ---------------------------------------------------------------------------
 
+  logic enable;
   logic gated_clk;
+
+  always_ff @(posedge clk) begin
+    enable <= enable_next || !rst_n;
+  end
 
   ips_clock_gate u_gate (
     .clk       (clk),
-    .enable    (enable || !rst_n),
+    .enable    (enable),
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );

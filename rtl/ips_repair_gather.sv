@@ -539,6 +539,22 @@ module ips_repair_gather
   // Reference registers
   // ---------------------------------------------------------------------------
 
+  // A landing group is known only in its own cycle, too late for a gate
+  // that sits early in the clock tree. Every group gate therefore opens in
+  // the cycle after the start and stays open until its group lands or is
+  // filled. An open group takes whatever its lane carries, which no one reads
+  // before the group lands. The earliest landing, a fresh record in the cycle
+  // after the start, already overwrites any group at that edge.
+  logic [15:0] open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      open <= '1;
+    end else begin
+      open <= open & ~land[15:0] & ~{16{fill}};
+    end
+  end
+
   // The groups hold the complement of their samples, so that the outputs
   // come straight from the QN pins of the ASAP7 flops
   for (genvar group = 0; group < 8; group++) begin : g_group
@@ -549,14 +565,14 @@ module ips_repair_gather
 
     ips_clock_gate u_top_gate (
       .clk       (clk),
-      .enable    (land[group] || (fill && 4'(group) >= top_count) || !rst_n),
+      .enable    (open[group]),
       .test_mode (test_mode),
       .gated_clk (top_clk)
     );
 
     ips_clock_gate u_left_gate (
       .clk       (clk),
-      .enable    (land[8+group] || (fill && 4'(group) >= left_count) || !rst_n),
+      .enable    (open[8+group]),
       .test_mode (test_mode),
       .gated_clk (left_clk)
     );
@@ -573,16 +589,22 @@ module ips_repair_gather
     assign left_bits[64*group +: 64] = ~left_group;
   end
 
-  // The corner of the first block of a CTU comes from the corner register
-  logic corner_clk;
+  // The corner of the first block of a CTU comes from the corner register.
+  // A fresh record can land on the corner after it is held, so the corner
+  // holds its value by itself and its gate stays open while the gather runs.
   logic corner_fixed;
+  logic corner_open;
+  logic corner_clk;
 
   assign corner_fixed = has_top && has_left && !need[CORNER];
 
+  always_ff @(posedge clk) begin
+    corner_open <= !rst_n || start || enable;
+  end
+
   ips_clock_gate u_corner_gate (
     .clk       (clk),
-    .enable    (land[CORNER] || (first && corner_fixed) || (fill && !has_top)
-                || (fill && !has_left) || !rst_n),
+    .enable    (corner_open),
     .test_mode (test_mode),
     .gated_clk (corner_clk)
   );
@@ -590,9 +612,9 @@ module ips_repair_gather
   always_ff @(posedge corner_clk) begin
     if (land[CORNER]) begin
       corner <= lane[1][63:56];
-    end else if (corner_fixed) begin
+    end else if (first && corner_fixed) begin
       corner <= ctu_corner;
-    end else begin
+    end else if (fill && !(has_top && has_left)) begin
       corner <= corner_value;
     end
   end

@@ -60,11 +60,18 @@ module ips_search_engines #(
     entry_half       <= (LANES == 8) ? item_half : 1'b0;
   end
 
-  // Line words and tiles load only when they change
+  // Line words and tiles load only when they change. The load is decoded
+  // from the broadcast in its own cycle, so only the reset term of the gate
+  // comes from a flop copy of the reset.
+  logic data_reset;
   logic data_clk;
   logic data_load;
 
-  assign data_load = !rst_n || (item_valid && (item_line || (item_mode == 3'd0 && !item_half)));
+  always_ff @(posedge clk) begin
+    data_reset <= !rst_n;
+  end
+
+  assign data_load = data_reset || (item_valid && (item_line || (item_mode == 3'd0 && !item_half)));
 
   ips_clock_gate u_data_gate (
     .clk       (clk),
@@ -156,8 +163,12 @@ module ips_search_engines #(
   logic [3:0] entry_phase;
   logic       tile_first;
   logic       ctu_start;
+  logic [3:0] item_phase;
 
   assign entry_phase = (HALVES == 2) ? {entry_mode, entry_half} : {1'b0, entry_mode};
+  // The clock gates of the store and the engines decode the item a cycle
+  // ahead, so a few enable flops take the broadcast before its entry register
+  assign item_phase  = (HALVES == 2) ? {item_mode, item_half} : {1'b0, item_mode};
   assign tile_first  = entry_valid && !entry_line && (entry_phase == 4'd0);
   assign ctu_start   = entry_valid && entry_line && (entry_line_index == 4'd0);
 
@@ -185,27 +196,20 @@ module ips_search_engines #(
     end
   end
 
-  logic            segment_tile_valid;
   logic            segment_line_valid;
-  logic [7:0]      segment_tile;
-  logic [1:0]      segment_line_quarter;
   logic [1:0][8:0] segment_first_pairs;
   logic [1:0][8:0] segment_second_pairs;
   logic [1:0][8:0] segment_right_pairs;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      segment_tile_valid <= 1'b0;
       segment_line_valid <= 1'b0;
     end else begin
-      segment_tile_valid <= tile_first;
       segment_line_valid <= entry_valid && entry_line;
     end
   end
 
   always_ff @(posedge clk) begin
-    segment_tile         <= entry_tile;
-    segment_line_quarter <= entry_line_index[1:0];
     segment_first_pairs  <= pair_sums(entry_line_data[31:0]);
     segment_second_pairs <= pair_sums(entry_line ? entry_line_data[63:32] : edge_bottom);
     segment_right_pairs  <= pair_sums(edge_right);
@@ -216,14 +220,19 @@ module ips_search_engines #(
   logic [9:0]  right_total;
   logic [9:0]  previous_bottom_total;
   logic [9:0]  right_total_delay [2];
+  logic        total_open;
   logic        total_clk;
 
   assign second_total = 10'(segment_second_pairs[0]) + 10'(segment_second_pairs[1]);
   assign right_total  = 10'(segment_right_pairs[0]) + 10'(segment_right_pairs[1]);
 
+  always_ff @(posedge clk) begin
+    total_open <= !rst_n || tile_first;
+  end
+
   ips_clock_gate u_total_gate (
     .clk       (clk),
-    .enable    (!rst_n || segment_tile_valid),
+    .enable    (total_open),
     .test_mode (test_mode),
     .gated_clk (total_clk)
   );
@@ -280,8 +289,9 @@ module ips_search_engines #(
   // ---------------------------------------------------------------------------
 
   logic [FETCHES-1:0][39:0] store_select;
-  logic                     store_commit;
   logic [1:0]               store_unit;
+  logic                     store_commit_next;
+  logic [1:0]               store_unit_next;
   logic [FETCHES-1:0][31:0] store_group;
   logic [7:0]               store_corner;
   logic [11:0][7:0]         store_top_sample;
@@ -300,18 +310,19 @@ module ips_search_engines #(
     .line_valid           (entry_valid && entry_line),
     .line_index           (entry_line_index),
     .line_data            (entry_line_data),
+    .tile_first_next      (item_valid && !item_line && item_phase == 4'd0),
+    .tile_next            (item_tile),
+    .line_valid_next      (item_valid && item_line),
+    .line_index_next      (item_line_index),
     .edge_bottom          (edge_bottom),
     .edge_right           (edge_right),
-    .segment_tile_valid   (segment_tile_valid),
-    .segment_line_valid   (segment_line_valid),
-    .segment_tile         (segment_tile),
-    .segment_line_quarter (segment_line_quarter),
     .bottom_segment       (bottom_segment),
     .right_segment        (right_segment),
     .ctu_corner           (context_corner),
     .fetch_select         (store_select),
-    .commit               (store_commit),
     .unit                 (store_unit),
+    .commit_next          (store_commit_next),
+    .unit_next            (store_unit_next),
     .fetch_group          (store_group),
     .corner               (store_corner),
     .top_sample           (store_top_sample),
@@ -349,8 +360,9 @@ module ips_search_engines #(
     // Only the 32x32 engine addresses the store
     /* verilator lint_off UNUSEDSIGNAL */
     logic [FETCHES-1:0][39:0] fetch_select;
-    logic                     commit;
     logic [1:0]               unit;
+    logic                     commit_next;
+    logic [1:0]               unit_next;
     /* verilator lint_on UNUSEDSIGNAL */
 
     if (engine == 2) begin : g_root
@@ -363,8 +375,9 @@ module ips_search_engines #(
       assign parent_top_segment  = store_top_segment;
       assign parent_left_segment = store_left_segment;
       assign store_select        = fetch_select;
-      assign store_commit        = commit;
       assign store_unit          = unit;
+      assign store_commit_next   = commit_next;
+      assign store_unit_next     = unit_next;
     end else begin : g_child
       assign parent_group        = chain_group[engine+1];
       assign parent_zero_left    = chain_zero_left[engine+1];
@@ -384,14 +397,16 @@ module ips_search_engines #(
       .rst_n               (rst_n),
       .test_mode           (test_mode),
       .item_valid          (entry_valid),
+      .item_next           (item_valid),
+      .item_next_line      (item_line),
+      .item_next_tile      (item_tile),
+      .item_next_phase     (item_phase),
       .item_line           (entry_line),
       .item_line_index     (entry_line_index),
       .item_tile           (entry_tile),
       .item_phase          (entry_phase),
       .edge_bottom         (edge_bottom),
       .edge_right          (edge_right),
-      .segment_tile_valid  (segment_tile_valid),
-      .segment_tile        (segment_tile),
       .bottom_segment      (bottom_segment),
       .right_segment       (right_segment),
       .inside_columns8     (inside_columns8),
@@ -412,8 +427,9 @@ module ips_search_engines #(
       .parent_top_segment  (parent_top_segment),
       .parent_left_segment (parent_left_segment),
       .fetch_select        (fetch_select),
-      .commit              (commit),
       .unit                (unit),
+      .commit_next         (commit_next),
+      .unit_next           (unit_next),
       .out_group           (chain_group[engine]),
       .out_zero_left       (chain_zero_left[engine]),
       .out_zero_top        (chain_zero_top[engine]),

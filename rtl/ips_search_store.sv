@@ -13,18 +13,19 @@ module ips_search_store #(
   input  logic                     line_valid,
   input  logic [3:0]               line_index,
   input  logic [63:0]              line_data,
+  input  logic                     tile_first_next,
+  input  logic [7:0]               tile_next,
+  input  logic                     line_valid_next,
+  input  logic [3:0]               line_index_next,
   input  logic [31:0]              edge_bottom,
   input  logic [31:0]              edge_right,
-  input  logic                     segment_tile_valid,
-  input  logic                     segment_line_valid,
-  input  logic [7:0]               segment_tile,
-  input  logic [1:0]               segment_line_quarter,
   input  logic [10:0]              bottom_segment,
   input  logic [10:0]              right_segment,
   input  logic [7:0]               ctu_corner,
   input  logic [FETCHES-1:0][39:0] fetch_select,
-  input  logic                     commit,
   input  logic [1:0]               unit,
+  input  logic                     commit_next,
+  input  logic [1:0]               unit_next,
   output logic [FETCHES-1:0][31:0] fetch_group,
   output logic [7:0]               corner,
   output logic [11:0][7:0]         top_sample,
@@ -55,9 +56,13 @@ module ips_search_store #(
 
   logic [2:0] tile_x;
   logic [2:0] tile_y;
+  logic [2:0] next_x;
+  logic [2:0] next_y;
 
   assign tile_x = 3'(ips_pkg::tile_column(tile));
   assign tile_y = 3'(ips_pkg::tile_row(tile));
+  assign next_x = 3'(ips_pkg::tile_column(tile_next));
+  assign next_y = 3'(ips_pkg::tile_row(tile_next));
 
   // ---------------------------------------------------------------------------
   // Pending edges of the current unit
@@ -73,6 +78,8 @@ module ips_search_store #(
   assign pending_low  = line_valid ? line_data[31:0] : edge_bottom;
   assign pending_high = line_valid ? line_data[63:32] : edge_bottom;
 
+  // Every gate enable of the store is a flop, decoded from the item or the
+  // commit of the next cycle
   for (genvar group = 0; group < 8; group++) begin : g_pending
     logic        bottom_clk;
     logic        right_clk;
@@ -81,9 +88,11 @@ module ips_search_store #(
     logic [31:0] bottom;
     logic [31:0] right;
 
-    assign bottom_load = !rst_n || (tile_first && tile_y == 3'd7 && tile_x == 3'(group))
-                      || (line_valid && line_quarter == 2'(group / 2));
-    assign right_load  = !rst_n || (tile_first && tile_x == 3'd7 && tile_y == 3'(group));
+    always_ff @(posedge clk) begin
+      bottom_load <= !rst_n || (tile_first_next && next_y == 3'd7 && next_x == 3'(group))
+                  || (line_valid_next && line_index_next[1:0] == 2'(group / 2));
+      right_load  <= !rst_n || (tile_first_next && next_x == 3'd7 && next_y == 3'(group));
+    end
 
     ips_clock_gate u_bottom_gate (
       .clk       (clk),
@@ -112,12 +121,6 @@ module ips_search_store #(
   end
 
   // Segment sums come a cycle after their tile or line word
-  logic [2:0] segment_x;
-  logic [2:0] segment_y;
-
-  assign segment_x = 3'(ips_pkg::tile_column(segment_tile));
-  assign segment_y = 3'(ips_pkg::tile_row(segment_tile));
-
   for (genvar segment = 0; segment < 4; segment++) begin : g_pending_segment
     logic        bottom_clk;
     logic        right_clk;
@@ -126,9 +129,11 @@ module ips_search_store #(
     logic [10:0] bottom;
     logic [10:0] right;
 
-    assign bottom_load = !rst_n || (segment_tile_valid && segment_y == 3'd7 && segment_x == 3'(2 * segment + 1))
-                      || (segment_line_valid && segment_line_quarter == 2'(segment));
-    assign right_load  = !rst_n || (segment_tile_valid && segment_x == 3'd7 && segment_y == 3'(2 * segment + 1));
+    always_ff @(posedge clk) begin
+      bottom_load <= !rst_n || (tile_first && tile_y == 3'd7 && tile_x == 3'(2 * segment + 1))
+                  || (line_valid && line_quarter == 2'(segment));
+      right_load  <= !rst_n || (tile_first && tile_x == 3'd7 && tile_y == 3'(2 * segment + 1));
+    end
 
     ips_clock_gate u_bottom_gate (
       .clk       (clk),
@@ -163,23 +168,18 @@ module ips_search_store #(
   // A third of the line is committed after its fourth word and its segment
   // sums a cycle later. A unit's edges are committed when it ends.
   logic       line_commit;
-  logic       line_segment_commit;
   logic [1:0] line_third;
-  logic [1:0] line_segment_third;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_commit         <= 1'b0;
-      line_segment_commit <= 1'b0;
+      line_commit <= 1'b0;
     end else begin
-      line_commit         <= line_valid && (line_quarter == 2'd3);
-      line_segment_commit <= line_commit;
+      line_commit <= line_valid && (line_quarter == 2'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    line_third         <= 2'(line_index >> 2);
-    line_segment_third <= line_third;
+    line_third <= 2'(line_index >> 2);
   end
 
   for (genvar third = 0; third < 3; third++) begin : g_column
@@ -190,10 +190,12 @@ module ips_search_store #(
     logic [7:0][31:0] groups;
     logic [3:0][10:0] sums;
 
-    assign column_load  = !rst_n || (line_commit && line_third == 2'(third))
-                       || (third < 2 && commit && unit[0] == 1'(third));
-    assign segment_load = !rst_n || (line_segment_commit && line_segment_third == 2'(third))
-                       || (third < 2 && commit && unit[0] == 1'(third));
+    always_ff @(posedge clk) begin
+      column_load  <= !rst_n || (line_valid && line_quarter == 2'd3 && 2'(line_index >> 2) == 2'(third))
+                   || (third < 2 && commit_next && unit_next[0] == 1'(third));
+      segment_load <= !rst_n || (line_commit && line_third == 2'(third))
+                   || (third < 2 && commit_next && unit_next[0] == 1'(third));
+    end
 
     ips_clock_gate u_gate (
       .clk       (clk),
@@ -227,7 +229,9 @@ module ips_search_store #(
     logic [7:0][31:0] groups;
     logic [3:0][10:0] sums;
 
-    assign row_load = !rst_n || (commit && unit[1] == 1'(half));
+    always_ff @(posedge clk) begin
+      row_load <= !rst_n || (commit_next && unit_next[1] == 1'(half));
+    end
 
     ips_clock_gate u_gate (
       .clk       (clk),
@@ -256,27 +260,36 @@ module ips_search_store #(
   logic [7:0] line_corner;
   logic [7:0] left_corner;
   logic [7:0] inner_corner;
+  logic       line_corner_open;
+  logic       left_corner_open;
+  logic       inner_corner_open;
   logic       line_corner_clk;
   logic       left_corner_clk;
   logic       inner_corner_clk;
 
+  always_ff @(posedge clk) begin
+    line_corner_open  <= !rst_n || (line_valid_next && line_index_next == 4'd3);
+    left_corner_open  <= !rst_n || (line_valid_next && line_index_next == 4'd0);
+    inner_corner_open <= !rst_n || (commit_next && unit_next == 2'd0);
+  end
+
   ips_clock_gate u_line_corner_gate (
     .clk       (clk),
-    .enable    (!rst_n || (line_valid && line_index == 4'd3)),
+    .enable    (line_corner_open),
     .test_mode (test_mode),
     .gated_clk (line_corner_clk)
   );
 
   ips_clock_gate u_left_corner_gate (
     .clk       (clk),
-    .enable    (!rst_n || (line_valid && line_index == 4'd0)),
+    .enable    (left_corner_open),
     .test_mode (test_mode),
     .gated_clk (left_corner_clk)
   );
 
   ips_clock_gate u_inner_corner_gate (
     .clk       (clk),
-    .enable    (!rst_n || (commit && unit == 2'd0)),
+    .enable    (inner_corner_open),
     .test_mode (test_mode),
     .gated_clk (inner_corner_clk)
   );

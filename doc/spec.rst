@@ -524,8 +524,8 @@ from a flop that is loaded a cycle ahead. The reset enters that flop with the
 next value, which opens the gate one cycle after the reset is asserted and
 keeps it open for one cycle after the release. In that extra cycle no valid
 flag is set, so the gated flops take only data that is not read. Gates whose
-enable follows a port or another unit in the same cycle take their reset
-term from a flop copy of the reset, with the same delay.
+enable follows a port, a synchronizer or another unit in the same cycle take
+their reset term from a flop copy of the reset, with the same delay.
 
 A reset of the core alone (``rst_n``) drops every CTU in flight. The SoC
 applies ``rst_n`` to the fetch unit and the transform block as well, so no

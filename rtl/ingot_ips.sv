@@ -438,6 +438,8 @@ module ingot_ips #(
   logic [5:0]        fresh_block;
   logic [1:0]        fresh_seq;
   logic [127:0]      fresh_record;
+  logic              fresh_next_valid;
+  logic [5:0]        fresh_next_block;
 
   logic         orig_update;
   logic         orig_update_parity;
@@ -484,6 +486,8 @@ module ingot_ips #(
     .fresh_block        (fresh_block),
     .fresh_seq          (fresh_seq),
     .fresh_record       (fresh_record),
+    .fresh_next_valid   (fresh_next_valid),
+    .fresh_next_block   (fresh_next_block),
     .orig_update        (orig_update),
     .orig_update_parity (orig_update_parity),
     .orig_update_tile   (orig_update_tile),
@@ -531,6 +535,8 @@ module ingot_ips #(
     .fresh_block        (fresh_block),
     .fresh_seq          (fresh_seq),
     .fresh_record       (fresh_record),
+    .fresh_next_valid   (fresh_next_valid),
+    .fresh_next_block   (fresh_next_block),
     .orig_update        (orig_update),
     .orig_update_parity (orig_update_parity),
     .orig_update_tile   (orig_update_tile),

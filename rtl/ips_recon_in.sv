@@ -46,6 +46,10 @@ module ips_recon_in
   output logic [1:0]            fresh_seq,
   output logic [127:0]          fresh_record,
 
+  // Block that the beat taken in this cycle completes, for the next cycle
+  output logic                  fresh_next_valid,
+  output logic [5:0]            fresh_next_block,
+
   // Line store copy port
   output logic                  copy_request,
   output logic [9:0]            copy_address,
@@ -306,6 +310,9 @@ module ips_recon_in
   assign fresh_block  = beat_tile[7:2];
   assign fresh_seq    = beat_seq;
   assign fresh_record = {right_of(beat_data), stage_column, beat_data[127:96], stage_row};
+
+  assign fresh_next_valid = accept & head_tile[1:0] == 2'b11;
+  assign fresh_next_block = head_tile[7:2];
 
   // Originals of a 64x64 unit, only for the blocks in column 3 or row 3,
   // whose edges the later 32x32 blocks of the unit take

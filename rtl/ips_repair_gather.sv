@@ -39,6 +39,8 @@ module ips_repair_gather
   input  logic [5:0]            fresh_block,
   input  logic [1:0]            fresh_seq,
   input  logic [127:0]          fresh_record,
+  input  logic                  fresh_next_valid,
+  input  logic [5:0]            fresh_next_block,
 
   // Above row from the line store
   output logic                  line_request,
@@ -547,11 +549,38 @@ module ips_repair_gather
   // after the start, already overwrites any group at that edge.
   logic [15:0] open;
 
+  // A fresh record can still land on a group after it is held, for example
+  // the reconstruction of a 64x64 unit on the original edges of its last
+  // 32x32 block. Its slot is decoded a cycle ahead from the beat that the
+  // port takes, so the gate opens on that edge too. The decode leaves out
+  // the CTU, which can only add edges.
+  logic [2:0]  soon_column;
+  logic [2:0]  soon_row;
+  logic        soon_above;
+  logic        soon_left;
+  logic [15:0] soon;
+
+  assign soon_column = block_column(fresh_next_block);
+  assign soon_row    = block_row(fresh_next_block);
+  assign soon_above  = y8 != 3'd0 && soon_row == row_above;
+  assign soon_left   = soon_column == column_left;
+
+  always_comb begin
+    soon = '0;
+    if (soon_above && top_columns[soon_column]) begin
+      soon[{1'b0, 3'(soon_column - x8)}] = 1'b1;
+    end
+    if (soon_left && !soon_above && left_rows[soon_row]) begin
+      soon[{1'b1, 3'(soon_row - y8)}] = 1'b1;
+    end
+    soon = soon & {16{fresh_next_valid}};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       open <= '1;
     end else begin
-      open <= open & ~land[15:0] & ~{16{fill}};
+      open <= (open & ~land[15:0] & ~{16{fill}}) | soon;
     end
   end
 

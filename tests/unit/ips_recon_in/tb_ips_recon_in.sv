@@ -79,6 +79,8 @@ module tb_ips_recon_in;
   logic [5:0]       fresh_block;
   logic [1:0]       fresh_seq;
   logic [127:0]     fresh_record;
+  logic             fresh_next_valid;
+  logic [5:0]       fresh_next_block;
   logic         copy_request;
   logic [9:0]   copy_address;
   logic [63:0]  copy_data;
@@ -134,6 +136,8 @@ module tb_ips_recon_in;
     .fresh_block        (fresh_block),
     .fresh_seq          (fresh_seq),
     .fresh_record       (fresh_record),
+    .fresh_next_valid   (fresh_next_valid),
+    .fresh_next_block   (fresh_next_block),
     .copy_request       (copy_request),
     .copy_address       (copy_address),
     .copy_data          (copy_data),
@@ -696,6 +700,11 @@ module tb_ips_recon_in;
         logic [7:0] tile;
         unit = transform_queue[0];
         tile = unit_tile(unit, transform_beat);
+        if (fresh_next_valid !== (tile[1:0] == 2'b11)
+            || (tile[1:0] == 2'b11 && fresh_next_block !== tile[7:2])) begin
+          fail($sformatf("next fresh record %b block %0d, expected tile %0d", fresh_next_valid,
+                         fresh_next_block, tile));
+        end
         late_valid = 1'b1;
         late_tile  = tile;
         late_seq   = unit_record[unit][9:8];
@@ -712,6 +721,7 @@ module tb_ips_recon_in;
         progress_cycle = cycle;
         quiet = 0;
       end else begin
+        if (fresh_next_valid !== 1'b0) fail("next fresh record without a beat");
         quiet++;
       end
 

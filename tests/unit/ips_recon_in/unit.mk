@@ -22,9 +22,11 @@ unit-ips_recon_in:
 	done
 
 # The bench must catch a received-block count that survives into the next
-# CTU of the same parity, and records that land in the wrong macro
+# CTU of the same parity, records that land in the wrong macro, and a next
+# record announced for every beat
 RECON_UNIT_BROKEN := "s/nb_next\[parity\] <= '0;/nb_next[parity] <= nb_next[parity];/" \
-                     's/assign beat_macro = beat_tile\[2\] ^ beat_tile\[3\];/assign beat_macro = beat_tile[2];/'
+                     's/assign beat_macro = beat_tile\[2\] ^ beat_tile\[3\];/assign beat_macro = beat_tile[2];/' \
+                     's/assign fresh_next_valid = accept & head_tile\[1:0\] == 2.b11;/assign fresh_next_valid = accept;/'
 
 .PHONY: unit-ips_recon_in-broken
 unit-ips_recon_in-broken:

@@ -45,6 +45,8 @@ module tb_ips_repair
   logic [5:0]            fresh_block;
   logic [1:0]            fresh_seq;
   logic [127:0]          fresh_record;
+  logic                  fresh_next_valid;
+  logic [5:0]            fresh_next_block;
   logic                  orig_update;
   logic                  orig_update_parity;
   logic [7:0]            orig_update_tile;
@@ -85,6 +87,8 @@ module tb_ips_repair
     .fresh_block        (fresh_block),
     .fresh_seq          (fresh_seq),
     .fresh_record       (fresh_record),
+    .fresh_next_valid   (fresh_next_valid),
+    .fresh_next_block   (fresh_next_block),
     .orig_update        (orig_update),
     .orig_update_parity (orig_update_parity),
     .orig_update_tile   (orig_update_tile),
@@ -532,6 +536,9 @@ module tb_ips_repair
   assign fresh_block  = beat_tile[7:2];
   assign fresh_seq    = beat_seq;
   assign fresh_record = {right_of(beat_data), stage_column, beat_data[127:96], stage_row};
+
+  assign fresh_next_valid = rec_valid && rec_tile[1:0] == 2'b11;
+  assign fresh_next_block = rec_tile[7:2];
   assign edge_busy[0] = (beat_write && !macro_of(beat_tile[7:2])) || (orig_write && !macro_of(orig_target));
   assign edge_busy[1] = (beat_write && macro_of(beat_tile[7:2])) || (orig_write && macro_of(orig_target));
   assign nb_copy      = '0;

@@ -28,9 +28,11 @@ e6b66ca    Repair candidates hold the window a row ahead       runs/009 rebuild,
 6916ef0    Decision port outputs straight from flops again     interface 2, runs/010 -76.7 ps
 =========  ==================================================  =====================================
 
-The clock-gate enable change of run 021 is not part of the freeze, for the
-reasons given in that record. It is the first candidate for a later change,
-with runs/012, 020 and 021 as its reason.
+The clock-gate enable change of run 021 came after the freeze, because the
+gate enables set the worst setup paths after the clock tree (runs/021, and
+-158.5 ps in runs/026). It is merged in commit 62d7de2, and commit 8e6f1b6
+makes the gather group gates open on every edge they opened before
+(runs/027). Its control mutants stay below their bar, as runs/027 records.
 
 2. Die Area
 ===========

@@ -1,0 +1,162 @@
+.. ============================================================================
+.. 027_gate_enables_merge.rst   Clock gate enables merged onto the frozen RTL
+.. ============================================================================
+
+==============================
+Run 027: Gate Enables Merged
+==============================
+
+1. Result
+=========
+
+Branch ``gate-enables-2`` carries the clock gate enables of run 021
+(commits ae454fb to 6aa42f0) on top of main at 9ad42a1. The merge is commit
+62d7de2. The RTL merged without conflicts, because main had changed only
+the decision port since df144da, and specification 8 takes the wording of
+the branch. Commit 8e6f1b6 makes every gather group gate open on each edge
+on which it opened before the enables came from flops.
+
+The function figures of commit 8e6f1b6 are given below. The sign-off bench
+passes with the figures of main, and the mutants still miss the control bar.
+
+=====================================  ==================
+Figure                                 Commit 8e6f1b6
+=====================================  ==================
+``make rtl-lint``                      clean
+``make unit``                          passes
+Sign-off bench                         16 of 16
+``ctu_cycles`` (workload)              3,708
+``ctu_max_cycles`` (workload)          3,710
+``repair_cycles``, every run           17
+Mutants over all modules               28 of 30 (93.3%)
+Mutants in control logic               13 of 20 (65%)
+=====================================  ==================
+
+2. Gather Groups
+================
+
+In run 021 a group gate opens in the cycle after the start and closes once
+its group lands or is filled. A fresh record can still land on a group
+after that. The last 32x32 block of a 64x64 unit (x8 = 4, y8 = 4) holds the
+original edge records of the blocks in column 3 and row 3, and the
+reconstruction of the unit comes back while the gather keeps that block.
+The fresh records of those blocks then land on groups that are already
+held. Before the change each landing opened the gate, while in run 021 the
+gate stays closed and the group keeps the original record.
+
+The merged RTL (commit 62d7de2) was simulated in the twelve runs of the
+top-level bench with a copy of the gather that evaluates the group enable of
+df144da beside the new one, in every cycle outside reset. The copy is not
+in the repository. Every edge it found missing is such a landing, for
+example::
+
+    lost slot=0 held=1 fresh=1 whole=1 x8=4 y8=4 seq=1 block=26 same=0
+    lost slot=8 held=1 fresh=1 whole=1 x8=4 y8=4 seq=1 block=37 same=0
+
+The reconstructed-sample port now also gives the block that the beat it
+takes in this cycle completes (``fresh_next_valid`` and
+``fresh_next_block``). The gather decodes the group of that block a cycle
+ahead, with the decode of the fresh record but without the CTU, and sets
+its enable flop, so the gate opens on the landing edge. The port signal
+ends at a flop, so no enable runs from the port in its own cycle.
+
+The edges counted by the same copy are given below, summed over the twelve
+runs. An edge here is a cycle outside reset in which the enable is high.
+
+===================================  ===========  ===========
+Edges, twelve runs                   62d7de2      8e6f1b6
+===================================  ===========  ===========
+Group edges of the df144da enable    49,881       49,881
+Group edges                          3,279,609    3,280,585
+Of these missing                     976          0
+Added by the decode a cycle ahead    --           976
+Corner edges of the df144da enable   3,616        3,616
+Corner edges                         841,196      841,196
+===================================  ===========  ===========
+
+The missing edges came from ``edges_wide`` (952), ``flat_detailed`` (16)
+and ``corner`` (8). The decode added no edge beyond them, and no decision
+changed before or after the fix. The repair unit bench has no such landing
+in any of its cases. Inside a reset the group gates open from its second
+cycle, as specification 8 states for every gate, and the copy did not count
+reset cycles.
+
+3. Function
+===========
+
+``make rtl-lint`` is clean and ``make unit`` passes, including every
+broken build. The reconstructed-port unit bench now checks
+``fresh_next_valid`` and ``fresh_next_block`` against each beat it offers,
+and ``make unit-ips_recon_in-broken`` shows it failing on a port that
+flags a next record for every beat. The repair unit bench drives the two
+signals from its own beats.
+
+The sign-off bench ran with ``signoff run signoff/ingot_ips_base.toml
+--only lock,design,bench --out build/signoff/en2_bench``, which passed 16 of
+16 items in 37 s::
+
+    PASS  bench        16 of 16 items passed, 37 s
+    figures: bench_repair_cycles=17 bench_ctu_cycles=3708 bench_ctu_max_cycles=3710
+
+4. Mutants
+==========
+
+The mutants ran once, with ``signoff run signoff/ingot_ips_base.toml --only
+lock,design,bench,mutants -j 4 --out build/signoff/en2_mutants``. The draw
+is the one of run 021, since the gather change lies outside every drawn
+expression. The check fails on the control figure::
+
+    FAIL  mutants      1 of 2 items passed, 676 s
+            fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+Every survivor is listed below. Each was read in its RTL, and the control
+survivors were also tried as copies of their module in the unit benches.
+None changes an output of the top level under any input that the
+specification allows, so no top-level case can catch it.
+
+=====  =======  ==========================================  ==================================================
+No.    Draw     Change                                      Status
+=====  =======  ==========================================  ==================================================
+26     all      Line store macro 3 enable, ``repair_hit``   Adds reads whose data nothing uses
+                stuck at 1
+29     all      CTU control ``drain_count[2]`` inverted     Shortens the drain guard by up to 4 cycles. The
+                                                            compare still waits for the engines' busy flags,
+                                                            and the bench checks no internal cycle count
+90     control  Walk ``take || start``, ``start`` stuck     Block 0 of a CTU always lies inside the picture,
+                at 0                                        and ``found`` is already 0 at every start
+94     control  16x16 engine ``first_open`` stuck at 1      The register is read in the item after its load,
+                                                            and the CTU control sends the items of a tile
+                                                            back to back
+101    control  ``unit_first`` loaded in every cycle        No unit is pushed between a CTU start and its
+                                                            first take
+104    control  16x16 engine ``planar_open`` stuck at 1     The planar registers are read only in the cycle
+                                                            after a planar item
+106    control  CTU control tile read in every item         Extra reads of the search's own buffer. The
+                                                            engines take the tile data at a tile's first item
+109    control  32x32 engine ``candidate_open`` without     One extra edge after the last replay. The cost
+                ``pass_mode != 6``                          word is written before it, and the next CTU's
+                                                            first unit refills the whole ring
+110    control  Reconstructed-port reset copy stuck at 0    The gated flops of the port have no reset term,
+                                                            and every one is read under a valid flag
+=====  =======  ==========================================  ==================================================
+
+Two unit benches see a control survivor. The depth engine bench, which
+leaves random gaps between items, fails with 94, and the CTU control bench,
+which checks the tile data of every item, fails with 106. The repair bench
+passes with 90 and 101, the depth engine bench with 104 and 109, and the
+reconstructed-port bench with 110. The module copies of these trials are
+not in the repository.
+
+Four control survivors (94, 104, 109 and 110) lie in the enable logic of
+run 021, and 90, 101 and 106 were survivors before that change. Because all
+seven are equivalent at the top-level ports, no case of the bench can raise
+the control figure above 13 of 20 on this draw. The check stays failed, and
+``make bench-ci`` fails on this branch for that reason.
+
+5. Not Checked
+==============
+
+No gate simulation, coverage, formal equivalence or other sign-off check
+beyond lock, design, bench and mutants was run. The timing of the new path
+from ``rec_valid`` to the gather's enable flops and the power of the added
+gate edges were not checked.

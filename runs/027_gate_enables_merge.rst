@@ -18,6 +18,8 @@ on which it opened before the enables came from flops.
 
 The function figures of commit 8e6f1b6 are given below. The sign-off bench
 passes with the figures of main, and the mutants still miss the control bar.
+After the clock tree the setup WNS at SS is -39.8 ps, against -158.5 ps in
+run 026, and no clock gate fails its enable check (section 5).
 
 =====================================  ==================
 Figure                                 Commit 8e6f1b6
@@ -153,10 +155,67 @@ seven are equivalent at the top-level ports, no case of the bench can raise
 the control figure above 13 of 20 on this draw. The check stays failed, and
 ``make bench-ci`` fails on this branch for that reason.
 
-5. Not Checked
+5. Clock Tree
+=============
+
+Commit 8e6f1b6 went through ``make place THREADS=4`` and ``make cts
+THREADS=4`` with the flow of main (run 026, state B). Synthesis took 3
+minutes, floorplan and placement 17 and the tree stage 24. The figures of
+both runs are given below, with placement parasitics, setup at SS and hold
+at FF. Run 026 started from the placement of run 025, whose figures fill
+the first two rows.
+
+=================================  ==============  ==============
+Figure                             Run 026         Run 027
+=================================  ==============  ==============
+Setup WNS at placement             -2.6 ps         -4.5 ps
+Setup TNS at placement             -35 ps          -70 ps
+Setup WNS, tree before repair      -332.8 ps       -205.4 ps
+Setup TNS, tree before repair      -141,210 ps     -171,905 ps
+Hold WNS at FF, tree               -111.4 ps       -136.5 ps
+Setup WNS after repair             -158.5 ps       -39.8 ps
+Setup TNS after repair             -28,920 ps      -251 ps
+Hold WNS at FF after repair        -90.9 ps        -105.1 ps
+SRAM-input hold WNS at FF          +9.1 ps         +1.4 ps
+Hold buffers (before SRAM inputs)  15,859 (389)    16,196 (761)
+Cells after repair                 120,271         120,777
+Utilization after repair           59.51%          59.82%
+Insertion of ``clk`` at SS         488.4 ps        518.6 ps
+Spread of ``clk`` at SS            249.9 ps        235.8 ps
+Port flops from the mean at SS     -30.5 to +48.7  -51.7 to +159.8
+=================================  ==============  ==============
+
+The failing endpoints after repair are given below by unit
+(cts.units.rpt). No enable path is left among them. The worst is the walk's
+``found`` into the copy index of the reconstructed port, which was -82.7 ps
+in run 026::
+
+    u_recon_in               4      -118.6     -39.8  u_repair.u_walk.found$_SDFF_PN0_/QN -> u_recon_in.copy_index[1]$_SDFFE_PP0P_/D
+    u_repair                56      -101.6     -17.9  u_repair.satd_held$_DFF_P_/QN -> u_repair.g_candidate[1].u_candidate.u_satd.row_pair[2][38]$_DFF_P_/D
+    u_search                 8       -25.6      -9.4  u_search.entry_valid$_SDFF_PN0_/QN -> u_search.g_engine[2].u_engine.u_reference.address_store_select[0]$_SDFF_PP0_/D
+    u_compare                1        -4.9      -4.9  scan_in[4] -> u_compare.g_map[1].mode8[156]$_DFF_P_/SI
+
+The ENA slack of all 145 ``ICGx1`` was read on ``4_1_tree.odb`` and
+``4_cts.odb`` by a query outside the flow, which is not committed. At the
+tree, 4 gates fail by -363.5 ps together. The worst is again the placement
+clone of the 32x32 engine gate (-205.4 ps), followed by the column and row
+gates of the reconstructed port behind their reset copy (-72.6 and
+-16.6 ps). After repair none fails, and the worst is that clone at
++26.4 ps. In run 026 the worst enables after repair were the 16x16 engine
+gate (-158.5 ps, from the core reset synchronizer) and a repair candidate
+gate (-154.7 ps, from the walk's ``found``). The gather group gates meet
+their check at the tree by 351.2 ps or more. The path from ``rec_valid``
+through the new decode to the gather's enable flops meets setup by
+32.8 ps after repair.
+
+The port flops reach +159.8 ps from the mean at SS
+(``u_pixel_in.beat_data[96]``), against +48.7 ps in run 026. That was not
+looked into.
+
+6. Not Checked
 ==============
 
-No gate simulation, coverage, formal equivalence or other sign-off check
-beyond lock, design, bench and mutants was run. The timing of the new path
-from ``rec_valid`` to the gather's enable flops and the power of the added
-gate edges were not checked.
+No routing and no sign-off check beyond lock, design, bench and mutants
+was run. Gate simulation, coverage and formal equivalence were not run on
+this netlist. The power of the added gate edges was not estimated. The tree
+figures use placement parasitics with clock wires estimated on M5.

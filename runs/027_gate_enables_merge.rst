@@ -47,13 +47,13 @@ held. Before the change each landing opened the gate, while in run 021 the
 gate stays closed and the group keeps the original record.
 
 The merged RTL (commit 62d7de2) was simulated in the twelve runs of the
-top-level bench with a copy of the gather that evaluates the group enable of
-df144da beside the new one, in every cycle outside reset. The copy is not
-in the repository. Every edge it found missing is such a landing, for
-example::
+top-level bench with a copy of the gather that logs every landing on a
+group whose gate is closed. Each one was a fresh record on a held group of
+such a block, carrying other samples than the group held (``same=0``), for
+example in ``edges_wide``::
 
-    lost slot=0 held=1 fresh=1 whole=1 x8=4 y8=4 seq=1 block=26 same=0
-    lost slot=8 held=1 fresh=1 whole=1 x8=4 y8=4 seq=1 block=37 same=0
+    PROBE lost t=7603000 slot=0 held=1 line=0 fresh=1 store=0 whole=1 x8=4 y8=4 seq=1 fblock=26 fseq=1 same=0
+    PROBE lost t=7642000 slot=8 held=1 line=0 fresh=1 store=0 whole=1 x8=4 y8=4 seq=1 fblock=37 fseq=1 same=0
 
 The reconstructed-sample port now also gives the block that the beat it
 takes in this cycle completes (``fresh_next_valid`` and
@@ -62,8 +62,12 @@ ahead, with the decode of the fresh record but without the CTU, and sets
 its enable flop, so the gate opens on the landing edge. The port signal
 ends at a flop, so no enable runs from the port in its own cycle.
 
-The edges counted by the same copy are given below, summed over the twelve
-runs. An edge here is a cycle outside reset in which the enable is high.
+On commit 8e6f1b6 the copy also evaluated the group and corner enables of
+df144da beside the new ones, in every cycle outside reset. Its counts are
+given below, summed over the twelve runs. An edge here is a cycle outside
+reset in which the enable is high. The column of 62d7de2 follows from the
+logged landings, because the fix changes no other enable. Neither copy is
+in the repository.
 
 ===================================  ===========  ===========
 Edges, twelve runs                   62d7de2      8e6f1b6
@@ -104,9 +108,8 @@ The sign-off bench ran with ``signoff run signoff/ingot_ips_base.toml
 ==========
 
 The mutants ran once, with ``signoff run signoff/ingot_ips_base.toml --only
-lock,design,bench,mutants -j 4 --out build/signoff/en2_mutants``. The draw
-is the one of run 021, since the gather change lies outside every drawn
-expression. The check fails on the control figure::
+lock,design,bench,mutants -j 4 --out build/signoff/en2_mutants``. It left
+the nine survivors of run 021, and the check fails on the control figure::
 
     FAIL  mutants      1 of 2 items passed, 676 s
             fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
@@ -152,8 +155,9 @@ not in the repository.
 Four control survivors (94, 104, 109 and 110) lie in the enable logic of
 run 021, and 90, 101 and 106 were survivors before that change. Because all
 seven are equivalent at the top-level ports, no case of the bench can raise
-the control figure above 13 of 20 on this draw. The check stays failed, and
-``make bench-ci`` fails on this branch for that reason.
+the control figure above 13 of 20 on this draw. The check stays failed, so
+``make bench-ci``, which runs the same check and was not run here, fails on
+this branch.
 
 5. Clock Tree
 =============

@@ -46,6 +46,10 @@ module ips_recon_in
   output logic [1:0]            fresh_seq,
   output logic [127:0]          fresh_record,
 
+  // Block that the beat taken in this cycle completes, for the next cycle
+  output logic                  fresh_next_valid,
+  output logic [5:0]            fresh_next_block,
+
   // Line store copy port
   output logic                  copy_request,
   output logic [9:0]            copy_address,
@@ -61,6 +65,16 @@ module ips_recon_in
   // ---------------------------------------------------------------------------
   // Pending queue
   // ---------------------------------------------------------------------------
+
+  // The clock gates of this unit decode their enables in their own cycle,
+  // from the port or from another unit. Their reset term comes from a flop
+  // copy of the reset, which keeps the reset fan-out tree out of the enables
+  // and, like every gate enable flop, forces them a cycle late.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= !rst_n;
+  end
 
   logic [20:0]            queue_entry [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_valid;
@@ -92,7 +106,7 @@ module ips_recon_in
 
     ips_clock_gate u_gate (
       .clk       (clk),
-      .enable    (entry_enable | !rst_n),
+      .enable    (entry_enable | gate_reset),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -271,14 +285,14 @@ module ips_recon_in
 
   ips_clock_gate u_column_gate (
     .clk       (clk),
-    .enable    ((beat_valid & beat_tile[1:0] == 2'b01) | !rst_n),
+    .enable    ((beat_valid & beat_tile[1:0] == 2'b01) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (column_clk)
   );
 
   ips_clock_gate u_row_gate (
     .clk       (clk),
-    .enable    ((beat_valid & beat_tile[1:0] == 2'b10) | !rst_n),
+    .enable    ((beat_valid & beat_tile[1:0] == 2'b10) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (row_clk)
   );
@@ -296,6 +310,9 @@ module ips_recon_in
   assign fresh_block  = beat_tile[7:2];
   assign fresh_seq    = beat_seq;
   assign fresh_record = {right_of(beat_data), stage_column, beat_data[127:96], stage_row};
+
+  assign fresh_next_valid = accept & head_tile[1:0] == 2'b11;
+  assign fresh_next_block = head_tile[7:2];
 
   // Originals of a 64x64 unit, only for the blocks in column 3 or row 3,
   // whose edges the later 32x32 blocks of the unit take
@@ -319,21 +336,21 @@ module ips_recon_in
 
   ips_clock_gate u_orig_column_gate (
     .clk       (clk),
-    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b01) | !rst_n),
+    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b01) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (orig_column_clk)
   );
 
   ips_clock_gate u_orig_row_gate (
     .clk       (clk),
-    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b10) | !rst_n),
+    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b10) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (orig_row_clk)
   );
 
   ips_clock_gate u_orig_high_gate (
     .clk       (clk),
-    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b11) | !rst_n),
+    .enable    ((orig_inner & orig_update_tile[1:0] == 2'b11) | gate_reset),
     .test_mode (test_mode),
     .gated_clk (orig_high_clk)
   );
@@ -566,10 +583,16 @@ module ips_recon_in
     end
   end
 
-  // Bottom row of the record
+  // Bottom row of the record, loaded in the step after the wait
+  logic copy_open;
+
+  always_ff @(posedge clk) begin
+    copy_open <= !rst_n | copy_step == COPY_WAIT;
+  end
+
   ips_clock_gate u_copy_gate (
     .clk       (clk),
-    .enable    ((copy_step == COPY_LOAD) | !rst_n),
+    .enable    (copy_open),
     .test_mode (test_mode),
     .gated_clk (copy_clk)
   );

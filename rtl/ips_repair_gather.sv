@@ -39,6 +39,8 @@ module ips_repair_gather
   input  logic [5:0]            fresh_block,
   input  logic [1:0]            fresh_seq,
   input  logic [127:0]          fresh_record,
+  input  logic                  fresh_next_valid,
+  input  logic [5:0]            fresh_next_block,
 
   // Above row from the line store
   output logic                  line_request,
@@ -539,6 +541,49 @@ module ips_repair_gather
   // Reference registers
   // ---------------------------------------------------------------------------
 
+  // A landing group is known only in its own cycle, too late for a gate
+  // that sits early in the clock tree. Every group gate therefore opens in
+  // the cycle after the start and stays open until its group lands or is
+  // filled. An open group takes whatever its lane carries, which no one reads
+  // before the group lands. The earliest landing, a fresh record in the cycle
+  // after the start, already overwrites any group at that edge.
+  logic [15:0] open;
+
+  // A fresh record can still land on a group after it is held, for example
+  // the reconstruction of a 64x64 unit on the original edges of its last
+  // 32x32 block. Its slot is decoded a cycle ahead from the beat that the
+  // port takes, so the gate opens on that edge too. The decode leaves out
+  // the CTU, which can only add edges.
+  logic [2:0]  soon_column;
+  logic [2:0]  soon_row;
+  logic        soon_above;
+  logic        soon_left;
+  logic [15:0] soon;
+
+  assign soon_column = block_column(fresh_next_block);
+  assign soon_row    = block_row(fresh_next_block);
+  assign soon_above  = y8 != 3'd0 && soon_row == row_above;
+  assign soon_left   = soon_column == column_left;
+
+  always_comb begin
+    soon = '0;
+    if (soon_above && top_columns[soon_column]) begin
+      soon[{1'b0, 3'(soon_column - x8)}] = 1'b1;
+    end
+    if (soon_left && !soon_above && left_rows[soon_row]) begin
+      soon[{1'b1, 3'(soon_row - y8)}] = 1'b1;
+    end
+    soon = soon & {16{fresh_next_valid}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      open <= '1;
+    end else begin
+      open <= (open & ~land[15:0] & ~{16{fill}}) | soon;
+    end
+  end
+
   // The groups hold the complement of their samples, so that the outputs
   // come straight from the QN pins of the ASAP7 flops
   for (genvar group = 0; group < 8; group++) begin : g_group
@@ -549,14 +594,14 @@ module ips_repair_gather
 
     ips_clock_gate u_top_gate (
       .clk       (clk),
-      .enable    (land[group] || (fill && 4'(group) >= top_count) || !rst_n),
+      .enable    (open[group]),
       .test_mode (test_mode),
       .gated_clk (top_clk)
     );
 
     ips_clock_gate u_left_gate (
       .clk       (clk),
-      .enable    (land[8+group] || (fill && 4'(group) >= left_count) || !rst_n),
+      .enable    (open[8+group]),
       .test_mode (test_mode),
       .gated_clk (left_clk)
     );
@@ -573,16 +618,22 @@ module ips_repair_gather
     assign left_bits[64*group +: 64] = ~left_group;
   end
 
-  // The corner of the first block of a CTU comes from the corner register
-  logic corner_clk;
+  // The corner of the first block of a CTU comes from the corner register.
+  // A fresh record can land on the corner after it is held, so the corner
+  // holds its value by itself and its gate stays open while the gather runs.
   logic corner_fixed;
+  logic corner_open;
+  logic corner_clk;
 
   assign corner_fixed = has_top && has_left && !need[CORNER];
 
+  always_ff @(posedge clk) begin
+    corner_open <= !rst_n || start || enable;
+  end
+
   ips_clock_gate u_corner_gate (
     .clk       (clk),
-    .enable    (land[CORNER] || (first && corner_fixed) || (fill && !has_top)
-                || (fill && !has_left) || !rst_n),
+    .enable    (corner_open),
     .test_mode (test_mode),
     .gated_clk (corner_clk)
   );
@@ -590,9 +641,9 @@ module ips_repair_gather
   always_ff @(posedge corner_clk) begin
     if (land[CORNER]) begin
       corner <= lane[1][63:56];
-    end else if (corner_fixed) begin
+    end else if (first && corner_fixed) begin
       corner <= ctu_corner;
-    end else begin
+    end else if (fill && !(has_top && has_left)) begin
       corner <= corner_value;
     end
   end

@@ -37,6 +37,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 024  6916ef0  detailed route  -279.5    -342,454    -22.1   0         56,592  17,053      125,274
 025  1760495  placement       -2.6      -35         --      --        --      15,002      101,710
 026  b53c30e  clock tree      -158.5    -28,920     -90.9   --        --      16,702      120,271
+027  bd5659e  clock tree      -39.8     -251        -105.1  --        --      --          120,777
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after

@@ -32,7 +32,7 @@ made on that GDS.
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles | bench run `workload`, 599566e | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles (23 for a CTU's first unit, unit bench) | every bench run, 599566e | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles (3,710 in `workload`) | bench run `stalls`, 599566e | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 (placement within about 5%, -44 ps) | -2.6 ps after placement with SLVT repair (runs/025, 1760495); -274.2 ps after the tree, -279.5 ps routed and extracted with the earlier placement (runs/024, 6916ef0) | runs/025, runs/024 | placement met, routed open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 (placement within about 5%, -44 ps) | -2.6 ps after placement with SLVT repair (runs/025, 1760495); -39.8 ps after the tree with the gate enables from flops (runs/027, bd5659e); -279.5 ps routed and extracted with the earlier RTL and placement (runs/024, 6916ef0) | runs/025, 027, 024 | placement met, tree and routed open |
 | Hold at FF | WNS >= 0 | -22.1 ps routed and extracted (frozen RTL) | runs/024 | open |
 | Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 533 ps, register spread 240 ps at SS; 1 port flop outside 30 ps at SS (-38.2 ps), 26 at FF (up to +30.8 ps); SRAM clock lead -48 to +39 ps against the planned 40 to 50 | `make clock-tree` on run 024 | open |
 | Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 125,274 after the tree, hold repair and global route | runs/022, runs/024 | open, about twice the estimate |
@@ -42,7 +42,7 @@ made on that GDS.
 | SLVT share | at most 35% | 4.11% of 101,710 placed cells (SLVT in timing repair only) | `scripts/slvt_share.py` on 3_place.odb of run 025 | met |
 | Static IR drop | at most 3% per rail | 2.24% on VDD, 1.55% on VSS | `make signoff`, runs/024 | met |
 | Coverage | 90% of lines and branches | 99.63% of lines, 99.38% of branches | `make coverage`, e6b66ca | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 599566e | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 13 of 20 since the gate enables from flops; every control survivor changes no output at the ports | runs/027 (8e6f1b6) | open (control) |
 | Scan | eight chains, west to east, no mixed clocks | seven chains of 2,415 to 2,418 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 4_cts.odb of run 024 | met |
 | Reset | no control output unknown after reset | none unknown on the synthesized and clock-tree netlists (13 checks) | `make reset-sim` on run 024 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed (goals among them); rtl, routing, drc, lvs, slack, clocks and electrical open, each a row of signoff/pending | `signoff run ... --record` after `make signoff`, runs/024 (6916ef0), runs/signoff.csv | open |
@@ -62,9 +62,11 @@ fill, GDS and an ECO stage.
 Open:
 
 - RTL freeze is declared at commit 6916ef0 (runs/023). Later RTL changes
-  need a reason from a report, a review finding or a failing test. The first
-  candidate is the clock-gate enable change of runs/021, kept on branch
-  `gate-enables` until the bench sees its mutants.
+  need a reason from a report, a review finding or a failing test. The
+  clock-gate enables from flops (runs/021) came in after it (runs/027),
+  because the gate enables set the worst paths after the tree (-158.5 ps in
+  runs/026). The control mutants then fall to 13 of 20, one short of the
+  bar, and the seven survivors change nothing at the ports (runs/027).
 - Placed timing at SS is within 3 ps of the period (runs/025), with SLVT
   cells in timing repair only and a second repair after legalization. The
   routed timing of run 024 comes from the earlier placement and is not met.

@@ -44,7 +44,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 Run 002 stopped in timing repair. Its timing figures are those after
 ``repair_design``, and its area and cells those at global placement.
 Hold is the worst hold slack at FF in ps, once a clock tree exists.
-Run 013's DRC count is the router's own after its first pass, whose
+Run 013's and run 028's DRC counts are the router's own after its first pass, whose
 database was never written. Run 023, the RTL freeze, rests on the placement of run 022.
 Overflow is the total of the global routing estimate (``make congestion``)
 over M2 to M7, with 25% of every layer held back.

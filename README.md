@@ -41,7 +41,7 @@ made on that GDS.
 | Signal layers | M1 to M7, power M8 and M9 | signals on M2 to M7, grid to M9; 56,592 router violations open after one pass | runs/024 | open |
 | SLVT share | at most 35% | 4.11% of 101,710 placed cells (SLVT in timing repair only) | `scripts/slvt_share.py` on 3_place.odb of run 025 | met |
 | Static IR drop | at most 3% per rail | 2.24% on VDD, 1.55% on VSS | `make signoff`, runs/024 | met |
-| Coverage | 90% of lines and branches | 99.63% of lines, 99.38% of branches | `make coverage`, e6b66ca | met |
+| Coverage | 90% of lines and branches | 99.65% of lines, 99.40% of branches | `make coverage`, 2d30d31 | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 13 of 20 since the gate enables from flops; every control survivor changes no output at the ports | runs/027 (8e6f1b6) | open (control) |
 | Scan | eight chains, west to east, no mixed clocks | seven chains of 2,415 to 2,418 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 4_cts.odb of run 024 | met |
 | Reset | no control output unknown after reset | none unknown on the synthesized and clock-tree netlists (13 checks) | `make reset-sim` on run 024 | met |

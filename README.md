@@ -81,6 +81,13 @@ Open:
   The whole sign-off run of that GDS (`make signoff`) ended with SIGNOFF
   FAIL, and every check that failed or stays open is a row of
   signoff/pending with its figure.
+- The sign-off command's rtl check gives no partner to 1,724 registers
+  that synthesis merged or renamed, although its help says such registers
+  are handled (runs/029). It stands in signoff/pending as a `tool:` row,
+  and the project's own `make rtl-proof` stands in for it. That proof
+  settles every output and SRAM input given the register pairs, but 1,121
+  pairs behind state registers that synthesis re-encoded stay open, so it
+  fails too and has a row of its own.
 - The final revision's MPM rate is written in the compare tree and the
   repair (`FINAL` parameter) and unit-tested, but not yet built or run
   through the top-level bench.

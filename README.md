@@ -117,7 +117,8 @@ analysis is needed.
 
 `build/` is a scratch folder and may be a link to a cache; every result is
 rebuilt from the committed files. `.ci/run` from a fresh clone of commit
-b53c30e, with an empty HOME, passed in 23 minutes (ci: 6 passed, 0 failed).
+3427e8a, with an empty HOME, passed in 21 minutes (ci: 6 passed, 0 failed),
+with the control mutants open on the pending list.
 
 ## Documents
 

@@ -261,8 +261,9 @@ and the test or run that covers them.
 =========
 
 The state of each finding's test or run is given below. Bench runs are
-those of the sign-off bench on the frozen RTL (commit 6916ef0, 16 of 16
-runs passing), unit benches those of ``make unit`` on the same commit.
+those of the sign-off bench on the frozen RTL with the gate enables of
+runs/027 (commit 2d30d31, 16 of 16 runs passing), unit benches those of
+``make unit`` on the same RTL.
 
 =====  ========  ==============================================================
 No.    State     Result
@@ -283,9 +284,10 @@ R11    passed    static drop 2.24% on VDD and 1.55% on VSS in the sign-off
                  run of the routed frozen RTL (runs/024)
 R12    run       STA at SS after synthesis, placement, tree and global route
                  (runs/009 to 022); timing is not met
-R13    miss      SRAM-input hold at FF +6.1 ps with 414 hold buffers after
-                 the tree (runs/012), -9.0 ps on 6 pins at global route
-                 (runs/013)
+R13    passed    SRAM-input hold at FF after the tree +9.1 ps with 389 hold
+                 buffers before SRAM inputs (runs/026) and +8.5 ps with 575
+                 (runs/030); the routed layout of runs/024 left one pin
+                 4.3 ps short
 R14    passed    ``make check-floorplan`` and the density map (runs/007)
 R15    passed    bench runs ``stalls`` and ``mixed``
 R16    passed    bench run ``stalls`` and the reconstructed port's unit bench
@@ -294,7 +296,9 @@ R18    passed    bench run ``ring``
 R19    passed    ring node unit bench; bench run ``core_reset``
 R20    passed    sign-off gate simulation of the synthesized and final
                  netlists of the frozen RTL from random and all-ones starts
-                 (24 of 24, runs/024)
+                 (24 of 24, runs/024); the gate enables of runs/027 force
+                 the gates open from the second reset cycle, and their
+                 netlists have not yet been simulated at gate level
 R21    passed    bench run ``repair_modes``; model unit tests
 R22    passed    ``repair_cycles`` in every run; repair unit bench
 =====  ========  ==============================================================

@@ -22,10 +22,11 @@ The base revision is not signed off. Its RTL is frozen at commit 6916ef0
 
 The table below holds the targets of the specification against the measured
 results of the base revision. Each row names the run or commit that its
-figure comes from. Runs 012 and 013 took the older RTL of commit 7dfa1c3
-through the clock tree and global routing; run 024 took the frozen RTL to a
-GDS, with one pass of the detailed router, and the whole sign-off run was
-made on that GDS.
+figure comes from. Run 024 took the frozen RTL to a GDS, with one pass of
+the detailed router, and the whole sign-off run was made on that GDS. Runs
+025 to 030 came after it: SLVT in timing repair, the gate enables from
+flops merged after the freeze, and one free site beside every cell, taken
+to the tree and to global routing.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -38,7 +39,7 @@ made on that GDS.
 | Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 125,274 after the tree, hold repair and global route | runs/022, runs/024 | open, about twice the estimate |
 | Utilization at global placement | 50% (base) | 50.08% | runs/023 | met |
 | Outline | 3:1 | core 382.32 x 129.60 um (2.95:1), die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze | runs/023, 6916ef0 | met |
-| Signal layers | M1 to M7, power M8 and M9 | signals on M2 to M7, grid to M9; 56,592 router violations open after one pass | runs/024 | open |
+| Signal layers | M1 to M7, power M8 and M9 | signals on M2 to M7, grid to M9; 56,592 router violations open after one pass (runs/024), 55,303 after the first pass of run 028, whose passes took 38 to 45 minutes each | runs/024, runs/028 | open |
 | SLVT share | at most 35% | 4.11% of 101,710 placed cells (SLVT in timing repair only) | `scripts/slvt_share.py` on 3_place.odb of run 025 | met |
 | Static IR drop | at most 3% per rail | 2.24% on VDD, 1.55% on VSS | `make signoff`, runs/024 | met |
 | Coverage | 90% of lines and branches | 99.65% of lines, 99.40% of branches | `make coverage`, 2d30d31 | met |

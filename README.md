@@ -69,10 +69,11 @@ Open:
   runs/026). The control mutants then fall to 13 of 20, one short of the
   bar, and the seven survivors change nothing at the ports (runs/027).
 - Placed timing at SS is within 3 ps of the period (runs/025), with SLVT
-  cells in timing repair only and a second repair after legalization. The
-  routed timing of run 024 comes from the earlier placement and is not met.
-  The clock tree adds the clock gates' enable checks, which lose the gates'
-  early clock (runs/012, 020).
+  cells in timing repair only and a second repair after legalization. With
+  the gate enables from flops no gate enable fails after the tree, which
+  ends at -39.8 ps (runs/027) and -80.6 ps with cell padding (runs/030).
+  The routed timing of run 024 comes from the earlier RTL and placement and
+  is not met.
 - The netlist holds about twice the planned 48,000 cells (runs/004), and
   hold repair adds 15,000 to 18,000 buffers on scan paths that cross the
   tree's spread (runs/012, 020).
@@ -80,8 +81,18 @@ Open:
   router, which left 56,592 violations at 61% utilization; hold buffers on
   scan paths across the tree's spread take utilization from 53% to 61%.
   The whole sign-off run of that GDS (`make signoff`) ended with SIGNOFF
-  FAIL, and every check that failed or stays open is a row of
-  signoff/pending with its figure.
+  FAIL, and with its record written SIGNOFF OPEN: every check that failed
+  or stays open is a row of signoff/pending with its figure.
+- The router does not yet converge in the time of a session. Its first
+  pass took 38 minutes and left 55,303 violations, half of them on M2 beside
+  cell pins, and its second pass ran at 45 minutes (runs/028). Run 030 keeps
+  a free site beside every cell for pin access and is judged by the
+  router's first pass.
+- The pixel port's data flops sit behind a gate of their own since the gate
+  enables from flops, and reach +138.0 ps from the mean clock arrival at SS
+  (runs/030), which the port-flop step of the tree stage cannot pull in.
+  Clock pins on a wide leaf of a depth engine's reference gate read up to
+  107 ps of slew at TT (runs/024).
 - The sign-off command's rtl check gives no partner to 1,724 registers
   that synthesis merged or renamed, although its help says such registers
   are handled (runs/029). It stands in signoff/pending as a `tool:` row,

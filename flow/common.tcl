@@ -92,13 +92,10 @@ proc read_constraints {stage} {
 }
 
 proc load_stage {database stage {corners {slow fast}}} {
-  global dont_use_cells cell_padding
+  global dont_use_cells
   read_db $database
   read_timing_views $corners
   read_constraints $stage
   set_parasitics
   set_dont_use $dont_use_cells
-
-  # Every legalization keeps free sites beside each cell for pin access
-  set_placement_padding -global -left $cell_padding -right $cell_padding
 }

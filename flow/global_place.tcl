@@ -23,7 +23,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # Cells
 # -----------------------------------------------------------------------------
 
-global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+global_placement -density $place_density
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

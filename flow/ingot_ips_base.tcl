@@ -39,10 +39,6 @@ set async_inputs {rst_n ring_rst_n}
 # -----------------------------------------------------------------------------
 
 set place_density      0.66
-
-# Sites kept free on each side of a cell. Without them the first router pass
-# left 55,303 violations, most of them on M2 next to cell pins.
-set cell_padding       1
 set setup_margin_ps    0
 
 # Nets above this fanout get a buffer tree by location before repair

@@ -71,7 +71,8 @@ Open:
 - Placed timing at SS is within 3 ps of the period (runs/025), with SLVT
   cells in timing repair only and a second repair after legalization. With
   the gate enables from flops no gate enable fails after the tree, which
-  ends at -39.8 ps (runs/027) and -80.6 ps with cell padding (runs/030).
+  ends at -39.8 ps (runs/027), and at -80.6 ps with the cell padding of
+  runs/030.
   The routed timing of run 024 comes from the earlier RTL and placement and
   is not met.
 - The netlist holds about twice the planned 48,000 cells (runs/004), and
@@ -85,9 +86,11 @@ Open:
   or stays open is a row of signoff/pending with its figure.
 - The router does not yet converge in the time of a session. Its first
   pass took 38 minutes and left 55,303 violations, half of them on M2 beside
-  cell pins, and its second pass ran at 45 minutes (runs/028). Run 030 keeps
-  a free site beside every cell for pin access and is judged by the
-  router's first pass.
+  cell pins, and its second pass ran at 45 minutes (runs/028). Run 030
+  kept a free site beside every cell for pin access. It cost 40.8 ps after
+  the tree and more wire at global route, so it was taken out of the flow
+  again until the router's first pass shows its worth (branch
+  `route-pad`).
 - The pixel port's data flops sit behind a gate of their own since the gate
   enables from flops, and reach +138.0 ps from the mean clock arrival at SS
   (runs/030), which the port-flop step of the tree stage cannot pull in.

@@ -123,7 +123,7 @@ analysis is needed.
 |---|---|
 | `make ci` | The test command: model tests, unit benches, sign-off lock, design, bench and mutants, flow through global placement with its constraint and floorplan checks, early sign-off |
 | `make signoff` | Builds everything to GDS, runs the whole sign-off and the project's own checks |
-| `make own-checks` | The project's own checks (utilization, SLVT share, clock tree, scan shift, reset simulation), each with its failing demonstration |
+| `make own-checks` | The project's own checks (utilization, SLVT share, clock tree, scan shift, reset simulation, RTL proof), each with its failing demonstration |
 | `make bench` | Sign-off design and bench checks only |
 | `make coverage` | Sign-off coverage check |
 | `make cases` | Regenerates tests/cases/ from the model |

@@ -67,8 +67,10 @@ pins), so the limit was dropped and the state is not kept.
 
 The first global route ended with no overflow, at -82.8 ps and -27,140 ps
 with 120,778 cells. It used 1,413,328 um of wire and 34.3% of the
-resources, against 1,189,780 um and 28.4% for run 028, whose RTL had the
-gates decoded in their own cycle::
+resources. The tree of run 027, the same RTL without the padding, started
+global routing later that day and used 1,186,463 um and 28.2%, with no
+overflow and -91.4 ps at its first route, so the padding costs 19% more
+wire::
 
     M2   57.25%   M3   46.26%   M4   51.23%   M5   20.47%   M6   35.91%   M7   5.99%
 
@@ -91,5 +93,3 @@ branch ``route-pad``, whose build goes on to that pass.
 ==============
 
 The router's first pass, the final views and sign-off were not reached.
-The wire figures of section 4 compare two RTLs, so they do not separate the
-padding from the gate enables.

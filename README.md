@@ -72,7 +72,9 @@ Open:
   cells in timing repair only and a second repair after legalization. With
   the gate enables from flops no gate enable fails after the tree, which
   ends at -39.8 ps (runs/027), and at -80.6 ps with the cell padding of
-  runs/030.
+  runs/030. Its global route is at -109.1 ps and -6,610 ps TNS with no
+  overflow (runs/031), against -164.8 ps and -116,125 ps before the change
+  (runs/028).
   The routed timing of run 024 comes from the earlier RTL and placement and
   is not met.
 - The netlist holds about twice the planned 48,000 cells (runs/004), and

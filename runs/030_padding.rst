@@ -12,8 +12,8 @@ Run 030: Cell Padding
 Run 030 took the RTL with the gate enables from flops (runs/027) and the
 flow of commit 3427e8a, which keeps one free site beside every cell in
 global placement and in every legalization, from synthesis towards
-``make route ROUTE_ITERATIONS=0 THREADS=12``, and had reached the end of
-global routing when this record was written. Its figures are given below
+``make route ROUTE_ITERATIONS=0 THREADS=12``, and was stopped in the last
+step of global routing. Its figures are given below
 beside runs 025 to 028, with setup at SS and hold at FF on placement
 parasitics up to the tree and on global-route parasitics after it.
 
@@ -75,19 +75,20 @@ wire::
     M2   57.25%   M3   46.26%   M4   51.23%   M5   20.47%   M6   35.91%   M7   5.99%
 
 Setup repair at global route ended at -53.4 ps, and hold repair added 2,254
-buffers. The incremental global route that follows them had run for more
-than 30 minutes at 19:54, with warnings that non-default rules of clock nets
-were dropped to reduce congestion, where the whole stage of run 028 took
-25 minutes.
+buffers. The incremental global route that follows them had not ended
+after 60 minutes, with warnings that non-default rules of clock nets were
+dropped to reduce congestion, so the run was stopped there. The whole stage
+of run 028 took 25 minutes, and that of run 031, the same RTL without the
+padding, 15.
 
 5. Decision
 ===========
 
 The padding was committed to main as 3427e8a and taken out again in
 7ae83a9, because the tree stage ended 40.8 ps worse than run 027 without it,
-the route used more wire, and the router's first pass, by which the padding
-was to be judged, had not run when this record was written. It stays on
-branch ``route-pad``, whose build goes on to that pass.
+global routing used more wire and did not finish its incremental step, and
+the router's first pass, by which the padding was to be judged, was never
+reached. It stays on branch ``route-pad``.
 
 6. Not Checked
 ==============

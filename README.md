@@ -33,7 +33,7 @@ to the tree and to global routing.
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles | bench run `workload`, 599566e | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles (23 for a CTU's first unit, unit bench) | every bench run, 599566e | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles (3,710 in `workload`) | bench run `stalls`, 599566e | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 (placement within about 5%, -44 ps) | -2.6 ps after placement with SLVT repair (runs/025, 1760495); -39.8 ps after the tree with the gate enables from flops (runs/027, bd5659e); -279.5 ps routed and extracted with the earlier RTL and placement (runs/024, 6916ef0) | runs/025, 027, 024 | placement met, tree and routed open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 (placement within about 5%, -44 ps) | -2.6 ps after placement with SLVT repair (runs/025, 1760495); -39.8 ps after the tree and -109.1 ps at global route with the gate enables from flops (runs/027, 031); -279.5 ps routed and extracted with the earlier RTL and placement (runs/024, 6916ef0) | runs/025, 027, 031, 024 | placement met, tree and routed open |
 | Hold at FF | WNS >= 0 | -22.1 ps routed and extracted (frozen RTL) | runs/024 | open |
 | Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 533 ps, register spread 240 ps at SS; 1 port flop outside 30 ps at SS (-38.2 ps), 26 at FF (up to +30.8 ps); SRAM clock lead -48 to +39 ps against the planned 40 to 50 | `make clock-tree` on run 024 | open |
 | Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 125,274 after the tree, hold repair and global route | runs/022, runs/024 | open, about twice the estimate |
@@ -90,8 +90,8 @@ Open:
   pass took 38 minutes and left 55,303 violations, half of them on M2 beside
   cell pins, and its second pass ran at 45 minutes (runs/028). Run 030
   kept a free site beside every cell for pin access. It cost 40.8 ps after
-  the tree and more wire at global route, so it was taken out of the flow
-  again until the router's first pass shows its worth (branch
+  the tree, 19% more wire and an incremental global route that did not
+  end within an hour, so it was taken out of the flow again (branch
   `route-pad`).
 - The pixel port's data flops sit behind a gate of their own since the gate
   enables from flops, and reach +138.0 ps from the mean clock arrival at SS

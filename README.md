@@ -134,7 +134,7 @@ analysis is needed.
 
 `build/` is a scratch folder and may be a link to a cache; every result is
 rebuilt from the committed files. `.ci/run` from a fresh clone of commit
-3427e8a, with an empty HOME, passed in 21 minutes (ci: 6 passed, 0 failed),
+9aa58ae, with an empty HOME, passed in 20 minutes (ci: 6 passed, 0 failed),
 with the control mutants open on the pending list.
 
 ## Documents

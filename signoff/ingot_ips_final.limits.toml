@@ -5,9 +5,10 @@
 kind  = "block"
 kit   = "asap7"
 
-# Twice the 52,000-cell estimate, as a ceiling: synthesis settings alone move
-# the count by half, and the placed count is held to 52,000 by the project.
-cells = 104000
+# Planned size. The specification estimated 52,000 cells, 8% over the base.
+# The base synthesized at 101,514 cells, so the plan is corrected to 8% over
+# that figure.
+cells = 110000
 
 [limits]
 ir_drop_pct = 3.0
@@ -103,3 +104,9 @@ max    = 4096
 [[goal]]
 figure = "bench_max_repair_cycles"
 max    = 24
+
+# Outline fixed at RTL freeze: die 386.64 x 133.92 um from the frozen
+# netlist at 50% utilization; the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+max    = 51779

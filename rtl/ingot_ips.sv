@@ -119,6 +119,7 @@ module ingot_ips #(
   ips_config_sync u_config_sync (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .ring_rst_n             (ring_rst_n),
     .test_mode              (test_mode),
     .committed_lambda       (committed_lambda),
     .committed_bits_planar  (committed_bits_planar),

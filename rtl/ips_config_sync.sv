@@ -5,6 +5,7 @@
 module ips_config_sync (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       ring_rst_n,
   input  logic       test_mode,
 
   input  logic [7:0] committed_lambda,
@@ -41,6 +42,25 @@ module ips_config_sync (
   );
 
   // ---------------------------------------------------------------------------
+  // Ring reset synchronizer
+  // ---------------------------------------------------------------------------
+
+  // The raw pin is sampled rather than the ring's own synchronized reset, so
+  // the core stops loading before the ring registers are reset and loads
+  // again while they still hold their reset values. The core reset leaves
+  // these stages alone. A pin that falls as late as the core's release still
+  // clears cfg_ready in time, because cfg_ready waits four cycles after a load.
+  logic ring_running;
+
+  ips_sync #(
+    .WIDTH (1)
+  ) u_ring_reset_sync (
+    .clk      (clk),
+    .data_in  (ring_rst_n),
+    .data_out (ring_running)
+  );
+
+  // ---------------------------------------------------------------------------
   // Load control
   // ---------------------------------------------------------------------------
 
@@ -49,13 +69,16 @@ module ips_config_sync (
   logic       load;
   logic [2:0] settle_count;
 
-  assign load = first_load || (toggle_sync != toggle_seen);
+  assign load = ring_running && (first_load || (toggle_sync != toggle_seen));
 
+  // While the ring is in reset its registers may be undefined, so the core
+  // holds its copy and keeps cfg_ready low until a fresh load after the
+  // release.
   // A load right after reset can catch a commit in flight. The toggle then
   // changes within three cycles and forces a second load, so cfg_ready stays
   // low for four cycles after every load.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !ring_running) begin
       toggle_seen  <= 1'b0;
       first_load   <= 1'b1;
       settle_count <= 3'd0;

@@ -82,6 +82,7 @@ module tb_ips_ring_node;
   ips_config_sync u_config_sync (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .ring_rst_n             (ring_rst_n),
     .test_mode              (1'b0),
     .committed_lambda       (committed_lambda_late),
     .committed_bits_planar  (committed_bits_planar),
@@ -359,6 +360,7 @@ module tb_ips_ring_node;
       repeat (2) @(negedge ring_clk);
       check("ring_out_valid until the synchronizer releases", ring_out_valid, 1'b0);
       expect_core($sformatf("ring reset after %0d commits", parity + 1), DEFAULT_VIEW);
+      check("toggle flipped at the ring release", committed_toggle, 1'b1);
       read_register(8'h00, data); check("staging LAMBDA after ring reset", data, 16);
       read_register(8'h10, data); check("committed LAMBDA after ring reset", data, 16);
     end

@@ -16,7 +16,8 @@ unit-ips_ring_node:
 	grep -q "^UNIT PASS" $(RING_UNIT_DIR)/run.log
 
 # The bench must catch a toggle that does not flip at the release of the ring
-# reset, which leaves the core on the old values after an even commit count
+# reset. The core reloads after a ring reset without it, so the bench checks
+# the toggle itself.
 .PHONY: unit-ips_ring_node-broken
 unit-ips_ring_node-broken:
 	mkdir -p $(RING_UNIT_DIR)

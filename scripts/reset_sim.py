@@ -23,8 +23,13 @@ TESTBENCH = "tests/reset/reset_sim_tb.sv"
 CORE_OUTPUTS = ("pix_ready", "rec_ready", "dec_valid")
 
 # Interface 2.5: a port flop enters reset at the third rising edge after its
-# reset pin falls and leaves it no earlier than the third after it rises
+# reset pin falls and leaves it no earlier than the third after it rises.
+# pix_ready also falls at the fourth clk edge after ring_rst_n falls and
+# rises no earlier than the eighth after it rises.
 ENTRY_EDGE = 3
+RING_ENTRY_EDGE = 4
+RING_LEAVE_EDGE = 8
+RING_SYNC_FLOP = r"u_config_sync\.u_ring_reset_sync\.stage_first"
 
 
 def base_name(cell):
@@ -53,6 +58,8 @@ def output_flop(netlist, functions, port):
 
 def damage(text, netlist, functions, port):
     """The flop behind the port keeps its own value, as one without reset would."""
+    if port == "ring_rst_n":
+        return damage_ring_sync(text, netlist)
     flop, pin = output_flop(netlist, functions, port)
     output = netlist.text_name(netlist.net_of(flop, pin))
     hold = "reset_hold_net"
@@ -60,6 +67,17 @@ def damage(text, netlist, functions, port):
     text = gates.reconnect_pin(text, flop, "D", hold)
     text = gates.add_cell(text, f"  wire {hold};", f"  {cell} reset_hold_cell (.A({output}), .Y({hold}));")
     print(f"damage: {flop} behind {port} holds its own value")
+    return text
+
+
+def damage_ring_sync(text, netlist):
+    """The core's synchronizer of ring_rst_n sees the ring released at all times."""
+    flops = [name for name, (cell, pins) in netlist.instances.items()
+             if re.match(r"(DFF|SDF)", cell) and re.match(RING_SYNC_FLOP, name)]
+    if len(flops) != 1:
+        fail(f"{len(flops)} flops match {RING_SYNC_FLOP}")
+    text = gates.reconnect_pin(text, flops[0], "D", "1'b1")
+    print(f"damage: {flops[0]} takes 1 instead of ring_rst_n")
     return text
 
 
@@ -97,7 +115,7 @@ def read_log(path):
     return clk, ring, events
 
 
-def windows(events, domain, edge_index):
+def windows(events, domain, edge_index, entry=ENTRY_EDGE, leave=ENTRY_EDGE):
     """Edges at which a domain's ports must be held in reset."""
     spans = []
     asserted = None
@@ -106,7 +124,7 @@ def windows(events, domain, edge_index):
         if name == f"assert_{domain}":
             asserted = edge
         elif name == f"release_{domain}":
-            spans.append((asserted + ENTRY_EDGE, edge + ENTRY_EDGE - 1))
+            spans.append((asserted + entry, edge + leave - 1))
     return spans
 
 
@@ -129,6 +147,13 @@ def judge(clk, ring, events):
     results.append(("ring_out_valid", "0 in reset", not bad,
                     f"{sum(end - start + 1 for start, end in ring_spans)} edges" if not bad
                     else f"{ring[bad[0]]['ring_out_valid']} at ring_clk edge {bad[0]}"))
+
+    # No pixel beat while the ring registers may be undefined
+    held_spans = windows(events, "ring", 1, RING_ENTRY_EDGE, RING_LEAVE_EDGE)
+    bad = [edge for start, end in held_spans for edge in range(start, end + 1) if clk[edge]["pix_ready"] != "0"]
+    results.append(("pix_ready", "0 in ring reset", not bad,
+                    f"{sum(end - start + 1 for start, end in held_spans)} edges" if not bad
+                    else f"{clk[bad[0]]['pix_ready']} at clk edge {bad[0]}"))
 
     # Known from the first reset's entry to the end of the run
     for port in CORE_OUTPUTS:
@@ -177,7 +202,9 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the run")
     parser.add_argument("--order", choices=("together", "shortest"), default="together",
                         help="power-up reset: both pins released together, or rst_n after its shortest pulse")
-    parser.add_argument("--damage", metavar="PORT", help="remove the reset of the flop behind this port in a copy first")
+    parser.add_argument("--damage", metavar="PORT",
+                        help="remove the reset of the flop behind this port in a copy first, or for ring_rst_n "
+                             "tie the core's ring reset synchronizer to 1")
     parser.add_argument("--timeout", type=int, default=900, help="limit for each tool run, in seconds")
     arguments = parser.parse_args()
 
@@ -218,11 +245,11 @@ def main():
     clk, ring, events = read_log(log_path)
     results = judge(clk, ring, events)
     print()
-    print(f"{'Output':<16}{'Check':<12}Result")
+    print(f"{'Output':<16}{'Check':<17}Result")
     failures = 0
     for port, check, passed, detail in results:
         failures += not passed
-        print(f"{port:<16}{check:<12}{'PASS' if passed else 'FAIL'}  {detail}")
+        print(f"{port:<16}{check:<17}{'PASS' if passed else 'FAIL'}  {detail}")
     print()
     print(f"not judged: dec_data has {clk[max(clk)]['dec_data_unknown']} unknown bits and ring_out_data "
           f"{ring[max(ring)]['ring_data_unknown']} at the end of the run")

@@ -104,10 +104,15 @@ set_output_delay {*}$ring_outside -min 0.0               [get_ports {scan_out[7]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The ring reset is asynchronous at the pin and only enters a two-flop
+# The ring reset is asynchronous at the pin and enters the ring's two-flop
 # synchronizer, so it is bounded to one ring period
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# The ring reset also enters a two-flop synchronizer on clk, which holds the
+# configuration load while the ring is in reset. That path is bounded to one
+# core period like the core reset.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports ring_rst_n] -to [get_clocks clk]
 
 # -----------------------------------------------------------------------------
 # Ring to core crossing

@@ -29,14 +29,17 @@ rst_n           --           core domain reset, active low, at least 4 clk
                              cycles; also resets the fetch unit and the
                              transform block of this copy
 ring_rst_n      --           ring domain reset, active low, at least 4
-                             ring_clk cycles; at power-up it must rise no
-                             later than rst_n
+                             ring_clk cycles; at power-up it must fall no
+                             later than rst_n rises, and either may rise
+                             first
 ==============  ===========  ==============================================
 
 ``rst_n`` must reach the fetch unit and the transform block of the same copy,
 because a core reset drops every CTU in flight and the streams must restart
 together. Each reset is synchronized inside the block by two flops, so the
-handshake outputs follow three edges after the pin (interface 2.5).
+handshake outputs follow three edges after the pin (interface 2.5). The core
+also samples ``ring_rst_n`` and holds ``pix_ready`` at 0 while the ring is in
+reset, so a ring reset stalls the pixel stream for its length.
 
 3. Port Timing
 ==============

@@ -101,6 +101,13 @@ third edge after ``rst_n`` rises. A transfer in the two cycles before they
 fall is lost with everything else in flight. ``ring_out_valid`` behaves in the
 same way on ``ring_clk`` edges after ``ring_rst_n``.
 
+``ring_rst_n`` also passes a two-flop synchronizer on ``clk``, and the core
+holds its configuration while the ring is in reset (spec 8). ``pix_ready``
+therefore falls at the fourth rising edge of ``clk`` after ``ring_rst_n``
+falls, and rises no earlier than the eighth edge after it rises, once the
+configuration has been loaded again. The two pins can be released in either
+order.
+
 3. Register Ring
 ================
 
@@ -170,7 +177,10 @@ Core reset during any transfer                      The transfer is dropped. ``p
                                                     the next ``pix_first``.
 Ring reset during a ring word                       The word is dropped and nothing is forwarded until the
                                                     reset releases. The core loads the reset values.
-Core reset and ring reset together                  Each domain behaves as if reset alone.
+Ring reset during a CTU's beats                     The CTU keeps its snapshot. ``pix_ready`` is 0 while the
+                                                    ring is in reset (section 2.5), and the beats wait.
+Core reset and ring reset together                  Each domain behaves as if reset alone, whichever pin rises
+                                                    first.
 ==================================================  ==========================================================
 
 Inside the engine, requests also meet on the original buffers, the line

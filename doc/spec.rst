@@ -529,13 +529,19 @@ their reset term from a flop copy of the reset, with the same delay.
 
 A reset of the core alone (``rst_n``) drops every CTU in flight. The SoC
 applies ``rst_n`` to the fetch unit and the transform block as well, so no
-stream is left half-transferred. After the release the core reloads the
-configuration, and then discards pixel beats until one with ``pix_first``.
+stream is left half-transferred. The ring keeps its registers. After the
+release the core reloads the committed configuration, and then discards pixel
+beats until one with ``pix_first``.
 
 A reset of the ring alone (``ring_rst_n``) returns the staging and committed
-registers to their reset values and flips the toggle at its release, so the
-core loads the defaults. CTUs that have already taken their snapshot keep it,
-and the core takes the new size from its next picture.
+registers to their reset values and flips the toggle at its release. The core
+samples the pin through a two-flop synchronizer of its own. While the pin is
+low, the core keeps its copy of the configuration and holds ``pix_ready`` at
+0, so a CTU whose beats are being transferred waits and no new CTU starts.
+After the release the core loads the reset values, and the toggle reloads
+them once the ring's own synchronizer has released. CTUs that have already
+taken their snapshot keep it, and the core takes the new size from its next
+picture.
 
 While a domain is in reset, and until its synchronizer releases, its ports
 accept nothing: ``pix_ready``, ``rec_ready`` and ``dec_valid`` are 0, and the
@@ -547,12 +553,13 @@ for at least 4 ``ring_clk`` cycles, so that the synchronized reset lasts at
 least two cycles and every clock gate is open in the second of them. A
 shorter pulse may be missed.
 
-At power-up ``rst_n`` must not rise before ``ring_rst_n``. The ring's
-registers are undefined until its synchronized reset has acted, and the core
-loads the configuration as it leaves its own reset, so an earlier release
-lets the core raise ``pix_ready`` with an undefined configuration until the
-ring's release forces a reload. Later resets of either domain alone need no
-order.
+At power-up both pins must be low, ``ring_rst_n`` falling no later than
+``rst_n`` rises, and either pin can then be released first. The ring's
+registers are undefined until its synchronized reset has acted, which a pulse
+of 4 ``ring_clk`` cycles ensures before the pin rises. The core takes its
+configuration as valid only after a load that follows the pin's release, so
+``pix_ready`` stays 0 until the configuration is defined, whichever pin rises
+first.
 
 9. Transform Block
 ==================

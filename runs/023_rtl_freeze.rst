@@ -34,6 +34,17 @@ gate enables set the worst setup paths after the clock tree (runs/021, and
 makes the gather group gates open on every edge they opened before
 (runs/027). Its control mutants stay below their bar, as runs/027 records.
 
+The reset order change came after the freeze as well, because
+``make reset-sim-shortest`` found ``pix_ready`` unknown from ``clk`` edge 16
+when ``rst_n`` rises before ``ring_rst_n`` has acted at power-up
+(scripts/README.rst, section 2.4). Commit 8866b43 has the core sample
+``ring_rst_n`` through a two-flop synchronizer of its own and hold the
+configuration load and ``cfg_ready`` while the ring is in reset, which removes
+the order rule from spec 8. The top-level bench offers no beat before the
+ring has released, so it cannot see the new term. The unit bench
+``ips_config_sync`` and the reset simulation catch its removal, but a control
+mutant of it would survive the bench.
+
 2. Die Area
 ===========
 

@@ -108,9 +108,10 @@ Open:
 - The final revision's MPM rate is written in the compare tree and the
   repair (`FINAL` parameter) and unit-tested, but not yet built or run
   through the top-level bench.
-- At power-up `rst_n` must not rise before `ring_rst_n` (spec 8);
-  `make reset-sim-shortest` shows what happens otherwise and stays as a
-  listed miss.
+- The core holds its configuration while `ring_rst_n` is low (commit
+  8866b43), which only the unit bench `ips_config_sync` and
+  `make reset-sim-shortest` see. The top-level bench offers no beat before
+  the ring has released, so a control mutant of that term would survive it.
 
 ## Using it
 

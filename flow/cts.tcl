@@ -4,6 +4,8 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_reports.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/scan.tcl
 
 load_stage $results/3_place.odb cts
 estimate_parasitics -placement
@@ -59,18 +61,55 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $sram_taps] sram clock pins taken off the tree"
 
 # -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# The RTL instantiates the smallest RVT gate, and each gate drives a whole
+# branch of the tree, up to a thousand registers
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: $gates clock gates sized to [$gate_master getName]"
+detailed_placement -max_displacement {80 60}
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 
 # Both clocks get a tree from their own port. BUFx12 over M5 wire keeps the
-# insertion near 300 ps over the strip.
+# insertion near 300 ps over the strip. The builder's own insertion delay
+# put the free registers behind a chain of delay buffers, about 100 ps later
+# than the gated branches need, so branches are balanced afterwards instead.
 set_routing_layers -signal M2-M7 -clock M4-M7
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -dont_use_dummy_load \
+  -no_insertion_delay \
   -repair_clock_nets
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Branch balancing
+# -----------------------------------------------------------------------------
+
+# Late branches move up the tree in two rounds, then early ones get delay
+# buffers in two more, each measured on the tree as it then stands
+set_propagated_clock [all_clocks]
+set clock_target_ps 370
+set clock_unit_limit_ps 20
+balance_clock_units clk $clock_target_ps $clock_unit_limit_ps 1 up
+balance_clock_units clk $clock_target_ps $clock_unit_limit_ps 2 up
+balance_clock_units clk $clock_target_ps $clock_unit_limit_ps 3 delay
+balance_clock_units clk $clock_target_ps $clock_unit_limit_ps 4 delay
+report_clock_units clk
 
 # -----------------------------------------------------------------------------
 # SRAM clock taps
@@ -243,6 +282,18 @@ proc align_port_flops {limit_ps pass} {
 set port_limit_ps 20
 align_port_flops $port_limit_ps 1
 align_port_flops $port_limit_ps 2
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Stitched by location before the tree existed, the chains crossed between
+# branches at every few flops, and hold repair put about 16,000 buffers on
+# them. Ordered by clock leaf, a chain crosses only between leaves.
+stitch_scan_chains clk ring_clk 7 leaf
+puts "cts: [remove_unloaded_drivers] unloaded drivers removed"
+global_connect
+estimate_parasitics -placement
 
 report_stage cts_tree
 report_clock_trees cts_tree

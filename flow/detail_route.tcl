@@ -16,25 +16,6 @@ set block [ord::get_db_block]
 puts "detail route: layers [[[ord::get_db_tech] findRoutingLayer [$block getMinRoutingLayer]] getName] to [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]"
 
 # -----------------------------------------------------------------------------
-# Decap and filler
-# -----------------------------------------------------------------------------
-
-# Decap cells have M1 obstructions, so every gap is filled before the router
-# lays any wire. Filler of one and two sites closes what decap cannot, and
-# each threshold flavour has its own, since a gap takes its neighbours'
-# implant.
-set fill_cells {}
-foreach vt $vt_flavours {
-  foreach size {10 6 4 2 1} {
-    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
-  }
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
@@ -58,6 +39,23 @@ detailed_route \
 
 # ASAP7 has no antenna rules, so this finds nothing on this kit
 check_antennas -report_file $reports/route.antennas.rpt
+
+# -----------------------------------------------------------------------------
+# Filler
+# -----------------------------------------------------------------------------
+
+# Gaps are filled only once the wires stand, as the platform's own flow does.
+# Decap cells placed before routing put M1 obstructions beside the cell pins,
+# and the first router pass then left half of its violations on M2 there.
+# Each threshold flavour has its own filler, since a gap takes its
+# neighbours' implant.
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
 # The routing is saved under a name of its own first, so that a report that
 # cannot be read stops the stage without losing hours of routing

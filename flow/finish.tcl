@@ -12,7 +12,7 @@ load_stage $results/5_route.odb final
 # Checks
 # -----------------------------------------------------------------------------
 
-# Decap and filler went in before detailed routing, so every row is full
+# Filler went in after detailed routing, so every row is full
 check_placement -verbose
 global_connect
 require_supply_connections

@@ -16,13 +16,13 @@ load_stage $results/4_cts.odb groute
 # tree's wire estimate was made.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Crowding is local to M2 to M4 by the SRAM pins, while M5 to M7 stay
-# lightly used. Holding back a quarter of every layer left the router many
-# passes of overflow repair, so the upper layers are held back less and M2
-# keeps the room that pin access needs.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.10
+# The detailed router's first pass left half of its violations on M2 beside
+# cell pins, so global routing leaves M2 and M3 half free for pin access and
+# puts the long wires on M4 to M7, which stayed lightly used.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.10
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -15,7 +15,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+# Every M5 strap takes a via stack from each rail of its net through M3 and
+# M4. Rails drop at most 2.7 mV between straps 5.4 um apart (run 024), so
+# the straps stand 8.1 um apart, which leaves a third fewer stacks for about
+# 3 mV more drop against the 5.4 mV of margin.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 8.1  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0

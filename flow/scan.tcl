@@ -97,6 +97,82 @@ proc order_by_location {flops} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]
 }
 
+# After the tree, flops that share a leaf net of the clock follow each other,
+# so that only the steps between leaves can need hold buffers. Leaves are read
+# in columns of ten microns by their centre.
+proc order_by_clock_leaf {flops} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set column_width [expr {10.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  dict for {name members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set column [expr {int($sum_x / [llength $members] / $column_width)}]
+    set row [expr {round($sum_y / [llength $members])}]
+    lappend keyed [list $column [expr {$column % 2 ? -$row : $row}] $name [order_by_location $members]]
+  }
+  return [concat {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]]
+}
+
+# Bands of about equal count from south to north that never split a leaf
+proc leaf_bands {flops count} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $leaves {
+    set sum_y 0.0
+    foreach inst $members {
+      set sum_y [expr {$sum_y + [lindex [$inst getLocation] 1]}]
+    }
+    lappend keyed [list [expr {$sum_y / [llength $members]}] $name $members]
+  }
+  set bands {}
+  set band {}
+  set size [expr {double([llength $flops]) / $count}]
+  set taken 0
+  foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    set members [lindex $entry 2]
+    if {[llength $band] && [llength $bands] < $count - 1 && $taken + [llength $members] / 2.0 > $size * ([llength $bands] + 1)} {
+      lappend bands $band
+      set band {}
+    }
+    lappend band {*}$members
+    incr taken [llength $members]
+  }
+  lappend bands $band
+  return $bands
+}
+
+# Buffers and ties left without loads once the chains are stitched again
+proc remove_unloaded_drivers {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads && [$net getFirstOutput] ne "NULL"
+        && [regexp {^(TIE|BUF)} [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      remove_unloaded $net
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # Drivers left without loads after a port moves are removed, ties and port
 # buffers alike
 proc remove_unloaded {net} {
@@ -169,8 +245,9 @@ proc connect_port_to_output {port_name iterm} {
   $bterm connect $target
 }
 
-# Seven core chains in bands from south to north, chain 7 for the ring
-proc stitch_scan_chains {core_clock ring_clock core_chains} {
+# Seven core chains in bands from south to north, chain 7 for the ring. Once
+# the clock tree stands, chains are ordered by clock leaf instead.
+proc stitch_scan_chains {core_clock ring_clock core_chains {order location}} {
   set block [ord::get_db_block]
   set domains {}
   foreach clock [list $core_clock $ring_clock] {
@@ -197,17 +274,24 @@ proc stitch_scan_chains {core_clock ring_clock core_chains} {
   }
 
   # Bands of equal count for the core clock
-  set keyed {}
-  dict for {name inst} $core {
-    lappend keyed [list [lindex [$inst getLocation] 1] $name $inst]
-  }
-  set sorted [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
   set chains {}
-  set size [expr {([llength $sorted] + $core_chains - 1) / $core_chains}]
-  for {set index 0} {$index < $core_chains} {incr index} {
-    lappend chains [list $core [order_by_location [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]] $ring]
+  if {$order eq "leaf"} {
+    foreach band [leaf_bands [dict values $core] $core_chains] {
+      lappend chains [list $core [order_by_clock_leaf $band] $ring]
+    }
+    lappend chains [list $ring [order_by_clock_leaf [dict values $ring]] $core]
+  } else {
+    set keyed {}
+    dict for {name inst} $core {
+      lappend keyed [list [lindex [$inst getLocation] 1] $name $inst]
+    }
+    set sorted [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
+    set size [expr {([llength $sorted] + $core_chains - 1) / $core_chains}]
+    for {set index 0} {$index < $core_chains} {incr index} {
+      lappend chains [list $core [order_by_location [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]] $ring]
+    }
+    lappend chains [list $ring [order_by_location [dict values $ring]] $core]
   }
-  lappend chains [list $ring [order_by_location [dict values $ring]] $core]
 
   set index 0
   foreach chain $chains {

@@ -1,0 +1,174 @@
+# =============================================================================
+# clock_balance.tcl   Latency balancing of gated and free clock branches
+# =============================================================================
+
+# The tree builder balances the branches behind clock gates against the free
+# registers only coarsely. Each branch is treated here as a unit: a gate with
+# everything behind it, or a leaf buffer of free registers. A late unit takes
+# its clock from a net higher up the tree through a buffer of its own, and an
+# early unit gets delay buffers in front of it.
+
+proc clock_input_iterm {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {^BUF} $master]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+proc iterm_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Input pins from a unit's own pin up to the root, one for each tree level
+proc clock_ancestor_pins {iterm} {
+  set pins [list $iterm]
+  while 1 {
+    set driver [[[lindex $pins end] getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [clock_input_iterm [$driver getInst]]
+    if {$input eq ""} break
+    lappend pins $input
+  }
+  return $pins
+}
+
+# {unit pin, register arrivals} for every gate and every free leaf buffer
+proc clock_units {clock} {
+  sta::worst_slack -max
+  set units {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[catch {clock_pin_arrival $pin $clock slow} arrival]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set unit ""
+    while 1 {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set input [clock_input_iterm [$driver getInst]]
+      if {$input eq ""} break
+      if {$unit eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set unit $input
+      }
+      if {[string match ICG* [[[$driver getInst] getMaster] getName]]} break
+      set net [$input getNet]
+    }
+    if {$unit ne ""} {
+      dict lappend units $unit $arrival
+    }
+  }
+  return $units
+}
+
+proc balance_clock_units {clock target_ps limit_ps pass actions} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set delay_stage_ps 28.0
+  set moved 0
+  set delayed 0
+
+  # Every unit is measured before the tree changes
+  set plans {}
+  dict for {unit arrivals} [clock_units $clock] {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set error [expr {$mean - $target_ps}]
+    if {abs($error) <= $limit_ps} continue
+    set pins [clock_ancestor_pins $unit]
+    set arrivals_up [lmap iterm $pins {clock_pin_arrival [iterm_pin $iterm] $clock slow}]
+    set entry [lindex $arrivals_up 0]
+    set internal [expr {$mean - $entry}]
+
+    if {$error > 0 && "up" in $actions} {
+      # A new buffer on the net k levels up stands in for one tree stage. A
+      # unit moves once, so that the upper nets gain few loads.
+      if {[llength $pins] < 3} continue
+      set driver [[$unit getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match clock_balance_* [[$driver getInst] getName]]} continue
+      set stage [expr {$entry - [lindex $arrivals_up 1]}]
+      set best 0
+      set best_offset [expr {abs($error)}]
+      for {set level 2} {$level < [llength $pins]} {incr level} {
+        set estimate [expr {[lindex $arrivals_up $level] + $stage + $internal - $target_ps}]
+        if {abs($estimate) < $best_offset} {
+          set best $level
+          set best_offset [expr {abs($estimate)}]
+        }
+      }
+      if {!$best || $best_offset > abs($error) - 10.0} continue
+      lappend plans [list $unit up [[lindex $pins $best] getNet]]
+    } elseif {$error < 0 && "delay" in $actions} {
+      set count [expr {min(4, int(round(-$error / $delay_stage_ps)))}]
+      if {$count >= 1} {
+        lappend plans [list $unit delay $count]
+      }
+    }
+  }
+
+  set index 0
+  foreach plan $plans {
+    lassign $plan unit action argument
+    lassign [$unit getAvgXY] found x y
+    incr index
+    if {$action eq "up"} {
+      set buffer [odb::dbInst_create $block $master clock_balance_${pass}_$index]
+      set net [odb::dbNet_create $block clock_balance_${pass}_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $argument
+      [$buffer findITerm Y] connect $net
+      $unit disconnect
+      $unit connect $net
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      incr moved
+    } else {
+      set net [$unit getNet]
+      for {set stage 0} {$stage < $argument} {incr stage} {
+        set buffer [odb::dbInst_create $block $delay_master clock_delay_${pass}_${index}_$stage]
+        set output [odb::dbNet_create $block clock_delay_${pass}_${index}_$stage]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        set net $output
+      }
+      $unit disconnect
+      $unit connect $net
+      incr delayed
+    }
+  }
+  puts "clock balance: pass $pass, $moved units moved up the tree, $delayed delayed, target $target_ps ps"
+  global_connect
+  detailed_placement -max_displacement {80 60}
+  estimate_parasitics -placement
+  return [expr {$moved + $delayed}]
+}
+
+# Weighted mean of the unit means, a spread figure and the worst units
+proc report_clock_units {clock} {
+  set lines {}
+  set total 0
+  set sum 0.0
+  set low ""
+  set high ""
+  dict for {unit arrivals} [clock_units $clock] {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend lines [list $mean [llength $arrivals] [[$unit getInst] getName]]
+    incr total [llength $arrivals]
+    set sum [expr {$sum + $mean * [llength $arrivals]}]
+  }
+  set lines [lsort -real -index 0 $lines]
+  foreach line [lrange $lines end-5 end] {
+    puts [format "clock units: late %.1f ps, %d registers behind %s" {*}$line]
+  }
+  puts [format "clock units: %d units, %d registers, weighted mean %.1f ps, unit means %.1f to %.1f ps" \
+    [llength $lines] $total [expr {$sum / $total}] [lindex $lines 0 0] [lindex $lines end 0]]
+  return [expr {$sum / $total}]
+}

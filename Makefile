@@ -68,5 +68,6 @@ power-sources: $(BUILD)/$(DESIGN)/2_floorplan.odb
 -include rtl/Makefile.inc
 -include tests/unit/Makefile.inc
 -include flow/Makefile.inc
+-include flow/views.inc
 -include scripts/Makefile.inc
 -include tb/Makefile.inc

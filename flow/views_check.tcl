@@ -46,16 +46,16 @@ set channel [open $check_dir/reference.txt]
 while {[gets $channel line] >= 0} {
   set fields [split [regsub -all { +} [string trim $line] { }] { }]
   switch [lindex $fields 0] {
-    ""       -
-    "#"      { }
-    top      { dict set reference top [lindex $fields 1] }
-    die      { dict set reference die [lrange $fields 1 4] }
-    cells    { dict set reference cells [lindex $fields 1] }
-    physical { dict set reference physical [lindex $fields 1]
-               dict set reference physical_masters [lrange $fields 2 end] }
+    ""         -
+    "#"        { }
+    top        { dict set reference top [lindex $fields 1] }
+    die        { dict set reference die [lrange $fields 1 4] }
+    cells      { dict set reference cells [lindex $fields 1] }
+    physical   { dict set reference physical [lindex $fields 1]
+                 dict set reference physical_masters [lrange $fields 2 end] }
     registered { dict set reference registered [lindex $fields 1] [lindex $fields 2] }
-    port     { dict set reference ports [lindex $fields 1] [lrange $fields 2 4] }
-    default  { error "reference.txt: unparsed line '$line'" }
+    port       { dict set reference ports [lindex $fields 1] [lrange $fields 2 4] }
+    default    { error "reference.txt: unparsed line '$line'" }
   }
 }
 close $channel
@@ -73,7 +73,7 @@ proc check_abstract {} {
   set master [[ord::get_db] findMaster $top]
   if {$master eq "NULL"} {
     result lef 0 "no macro $top"
-    return 0
+    return
   }
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [dict get $reference die] x0 y0 x1 y1
@@ -101,7 +101,6 @@ proc check_abstract {} {
   }
   result lef-ports [expr {![llength $problems]}] \
     [expr {[llength $problems] ? [brief $problems] : "[dict size $found] pins, direction and use as in the block"}]
-  return [expr {![llength $problems]}]
 }
 
 # -----------------------------------------------------------------------------
@@ -113,7 +112,7 @@ proc check_model {} {
   set cells [get_lib_cells -quiet */$top]
   if {[llength $cells] != 1} {
     result lib 0 "[llength $cells] cells named $top"
-    return 0
+    return
   }
   set cell [lindex $cells 0]
 
@@ -187,7 +186,6 @@ proc check_model {} {
   }
   result lib-arcs [expr {![llength $missing]}] [expr {[llength $missing] ? [brief $missing] \
     : "setup on every connected input, clock to output on every connected output"}]
-  return [expr {![llength $missing]}]
 }
 
 # -----------------------------------------------------------------------------

@@ -24,11 +24,20 @@ def group_end(text, start):
 # Liberty
 # -----------------------------------------------------------------------------
 
-def strip_arcs(text, port):
-    match = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(port), text)
+def find_pin(text, port):
+    match = re.search(r'\n\s*pin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(port), text)
     if match is None:
         raise ValueError(f"no pin {port}")
-    start, end = match.start(), group_end(text, match.start())
+    return match.start(), group_end(text, match.start())
+
+
+def strip_pin(text, port):
+    start, end = find_pin(text, port)
+    return text[:start] + text[end:]
+
+
+def strip_arcs(text, port):
+    start, end = find_pin(text, port)
     pin = text[start:end]
     removed = 0
     while True:
@@ -46,7 +55,7 @@ def strip_arcs(text, port):
 # LEF
 # -----------------------------------------------------------------------------
 
-def strip_pin(text, port):
+def strip_lef_pin(text, port):
     match = re.search(r"\n\s*PIN %s\n.*?\n\s*END %s\n" % (re.escape(port), re.escape(port)), text, re.S)
     if match is None:
         raise ValueError(f"no PIN {port}")
@@ -55,7 +64,7 @@ def strip_pin(text, port):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("liberty", "lef"))
+    parser.add_argument("kind", choices=("liberty-arcs", "liberty-pin", "lef-pin"))
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--port", required=True)
@@ -64,11 +73,14 @@ def main():
     with open(args.source) as handle:
         text = handle.read()
     try:
-        if args.kind == "liberty":
+        if args.kind == "liberty-arcs":
             text, removed = strip_arcs(text, args.port)
             note = f"{removed} timing groups of {args.port} removed"
-        else:
+        elif args.kind == "liberty-pin":
             text = strip_pin(text, args.port)
+            note = f"pin {args.port} removed"
+        else:
+            text = strip_lef_pin(text, args.port)
             note = f"PIN {args.port} removed"
     except ValueError as error:
         print(f"views_damage: {args.source}: {error}")

@@ -87,3 +87,54 @@ The static IR-drop budget of the block is 3% on each rail, with 4 mW for each
 SRAM macro. The grid is fed from bumps on a 40 um pitch for each rail with 16
 um pads over the M9 straps. The SoC's own drop above the block adds to this
 figure, so the SoC grid must leave the block its 3%.
+
+7. Hand-off Views
+=================
+
+The views of a revision are written from its signed-off database by ``make
+views REVISION=base`` (or ``final``) into ``build/ingot_ips_REVISION/views/``.
+They are build outputs and are not committed. The target reads
+``6_final.odb`` and ``6_final.gds`` of the flow build and the sign-off
+parasitics in ``build/signoff/ingot_ips_REVISION/parasitics/``, and stops
+when either layout file differs from the one that sign-off read. It starts no
+flow stage. The views are listed below.
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``ingot_ips.gds``           Signed-off layout, copied. The SRAMs are black
+                            boxes, because the kit has no layout of them.
+``ingot_ips.lef``           Abstract (``write_abstract_lef``)
+``ingot_ips_SS.lib``        Timing model at SS, 0.63 V, 100 C
+``ingot_ips_TT.lib``        Timing model at TT
+``ingot_ips_FF.lib``        Timing model at FF, 0.77 V, 25 C
+``ingot_ips.v``             Netlist without fill, decap and tap cells
+``ingot_ips_physical.v``    Netlist of every cell, with supply connections
+``ingot_ips_SS.spef``       Sign-off extraction, one file for each corner
+``ingot_ips_TT.spef``
+``ingot_ips_FF.spef``
+``ingot_ips_func.sdc``      Functional constraints, as written by
+                            ``write_sdc``
+``ingot_ips_shift.sdc``     Shift constraints, as written by ``write_sdc``
+``SHA256SUMS``              Checksums of the files above
+==========================  ==================================================
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session
+that holds only its own corner and the sign-off SPEF of that corner. The
+constraints are the functional ones with the port budgets and propagated
+clocks, except that ``clk`` and ``ring_clk`` get no driving cell, because
+the model would otherwise carry the driver's delay in every arc. The top
+level drives both clock pins itself. The models include the clock insertion
+delay of the block in their clock-to-output and setup values, so the top
+must time them with propagated clocks. The kit has one extraction rule set,
+so the three SPEF files hold the same parasitics.
+
+The two SDC files are written in a session with all three corners loaded,
+so each port budget refers to the register nearest the mean clock arrival
+at every corner, as in sign-off. They contain the block's own names and
+need no other file. Both clocks are propagated in them.
+
+``make views-check`` reads every view back with the tool that would use
+it, and ``make views-check-fails`` shows that each of these checks rejects a
+damaged view. Both are described in the project checks (scripts/README.rst,
+section 10).

@@ -123,15 +123,22 @@ set tap_buffer BUFx8_ASAP7_75t_L
 set micron [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster $tap_buffer]
 
-proc buffer_input_net {inst} {
+proc buffer_input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
+      return $iterm
     }
   }
   return "NULL"
 }
 
+# Arrival at FF of a clock pin on the tree, in ps
+proc iterm_arrival_fast {iterm} {
+  clock_pin_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] clk fast
+}
+
+set sram_lead_fast_ps 30
+sta::worst_slack -max
 set tap_count 0
 dict for {name tap} $sram_taps {
   lassign $tap clock_iterm flops
@@ -154,12 +161,17 @@ dict for {name tap} $sram_taps {
   }
   set leaf [lindex $nearest 1]
 
-  # One level up stays below any clock gate
-  set tap_net [buffer_input_net $leaf]
-  set upper [$tap_net getFirstOutput]
-  if {$upper ne "NULL" && [regexp {^BUF} [[[$upper getInst] getMaster] getName]]} {
-    set tap_net [buffer_input_net [$upper getInst]]
+  # The tap climbs buffers, never a clock gate, until the net arrives the
+  # planned lead ahead of the wrapper flops at FF. Balancing put delay
+  # buffers above many leaves, so a fixed count of levels fell short.
+  set flop_arrival [iterm_arrival_fast [lindex $flops 0]]
+  set tap_pin [buffer_input_iterm $leaf]
+  while {[iterm_arrival_fast $tap_pin] > $flop_arrival - $sram_lead_fast_ps} {
+    set upper [[$tap_pin getNet] getFirstOutput]
+    if {$upper eq "NULL" || ![regexp {^BUF} [[[$upper getInst] getMaster] getName]]} break
+    set tap_pin [buffer_input_iterm [$upper getInst]]
   }
+  set tap_net [$tap_pin getNet]
 
   # Beside the pin, just outside the macro halo
   set macro [$block findInst $name]

@@ -554,6 +554,87 @@ lets the core raise ``pix_ready`` with an undefined configuration until the
 ring's release forces a reload. Later resets of either domain alone need no
 order.
 
+8.1 Clock gate activity
+-----------------------
+
+Every clock gate opens only for the work listed below, so that its edges can
+be counted against the traffic at the ports. An edge is a rising edge of
+``clk`` that the gate passes. The counts hold for 8 lanes in both revisions.
+When ``rst_n`` is held low for L cycles (L >= 4), every gate is open on each
+of the L edges from the fourth edge at which ``rst_n`` is low through the
+third edge after its release, as the reset terms above require. These edges
+are left out of the counts below.
+
+The gates of the search and the compare open a fixed number of times for
+every CTU searched, whatever its content, position or stalls, as given in
+the table below.
+
+=============================================  ==========================  ===============
+Gate                                           Instances                   Edges per CTU
+=============================================  ==========================  ===============
+Tile data register (``u_ctu_control``)         ``u_tile_gate``             256
+Item data and total (``u_search``)             ``u_data_gate``             268
+                                               ``u_total_gate``            256
+Store columns 0 and 1, each                    ``u_gate``, segment gate    3
+Store column 2                                 ``u_gate``, segment gate    1
+Store pending edges, each of 8 + 4             bottom, right               7, 4
+Store rows, each of 2                          ``u_gate``                  2
+Store corners                                  line, left, inner           1 each
+Engine clock                                   8x8, 16x16, 32x32 engine    3,609, 3,609, 3,616
+SATD halves and cost sum, each engine          upper, lower, sum           1,792 each
+Best cost                                      8x8, 16x16, 32x32 engine    448, 112, 35
+CTU sum (32x32 engine)                         ``u_ctu_sum_gate``          35
+Reference first register, each engine          ``u_first_gate``            769
+Reference latch, planar and term registers     each engine                 512 each
+Reference resolve and window registers         each engine                 1,280, 1,536
+Sibling registers (8x8 engine), each of 3      first, second, right        16, 16, 32
+Sibling registers (16x16 engine), each of 6    first, second, right        4, 4, 8
+Compare map of the CTU's parity                8x8, 16x16, 32x32, 64x64    64, 16, 4, 1
+=============================================  ==========================  ===============
+
+The other gates follow the traffic of the ports and of the repair, as given
+in the table below. A CTU is copied when it lies above the last CTU row of
+its picture (6.3).
+
+=============================================  ===============================================================
+Gate                                           Open
+=============================================  ===============================================================
+Pixel beat (``u_pixel_in.u_beat_gate``)        once per beat accepted on the pixel port
+Pixel even beat (``u_even_gate``)              once per even beat of a CTU taken (128 per CTU)
+Pending queue entries, 8                       once per decision accepted, in turn, so all 8 together open
+                                               once per decision
+Reconstructed column and row stages            each once per 8x8 block received (every fourth beat)
+Reconstructed originals, column, row, high     each 15 times per 64x64 unit, for the blocks of its
+                                               column 3 and row 3
+Line copy (``u_copy_gate``)                    8 times per CTU copied
+Repair held tile (``u_held_gate``)             once per first-tile prefetch, at most once per decision plus
+                                               once per CTU
+Repair candidates, 3                           on the same edges as each other, while a unit is costed
+Gather groups, 8 top and 8 left, and corner    on each landing of an edge record on the group (timing-bound,
+                                               no fixed count)
+Configuration load (``u_config_sync``)         once per configuration load (no fixed count)
+=============================================  ===============================================================
+
+8.2 SRAM enable activity
+------------------------
+
+Each SRAM wrapper's ``enable`` is asserted only for the accesses in the table
+below. The counts add up the macros of each store.
+
+=====================  ==============================================  ==============================================
+Store                  Writes                                          Reads
+=====================  ==============================================  ==============================================
+8x8 cost bank          64 per CTU (search)                             64 per CTU (compare)
+16x16 cost bank        16 per CTU                                      16 per CTU
+32x32 cost bank        5 per CTU                                       5 per CTU
+Original buffers       one per pair of beats taken                     256 per CTU (search), and between one and two
+                                                                       per tile of each unit sent (repair)
+Line store             8 per CTU copied                                at most 64 per CTU (12 by the search, the rest
+                                                                       by the repair of the top units)
+Reconstructed store    one per 8x8 block received, and 15 per 64x64    repair and copy reads (no fixed count)
+                       unit for its originals
+=====================  ==============================================  ==============================================
+
 9. Transform Block
 ==================
 

@@ -45,6 +45,20 @@ name  = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The top-level bench with the clock gate and SRAM enable activity checks
+# bound into the kit's gate cell and the macro models. It is an extra bench
+# because the design's own bench may not reach inside the design, so it does
+# not count at a release.
+[[extra_bench]]
+top      = "ingot_ips_tb"
+files    = ["tb/ingot_ips_tb.sv", "tb/ingot_ips_activity.sv"]
+plusargs = ["+case=workload", "+case=stalls", "+case=edges", "+case=edges_wide", "+case=ring", "+case=core_reset",
+            "+case=ring_reset", "+case=narrow", "+case=corner", "+case=flat_detailed", "+case=repair_modes", "+case=mixed"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

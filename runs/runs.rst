@@ -41,6 +41,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 028  b53c30e  global route    -164.8    -116,125    -11.7   0         55,303  17,051      124,599
 030  3427e8a  clock tree      -80.6     -1,761      -86.1   --        --      16,879      120,778
 031  7ae83a9  global route    -109.1    -6,610      -33.0   0         --      17,054      124,041
+033  d89edfd  mutants         --        --          --      --        --      --          --
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after

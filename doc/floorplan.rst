@@ -274,14 +274,21 @@ touches, and its buffers are then routed incrementally. The ASAP7
 technology LEF has no antenna rules, so ``check_antennas`` runs but cannot
 find anything on this kit.
 
-Detailed routing starts only from a global route without overflow. Decap
-and filler cells fill every row before it, because the decap cells carry M1
-obstructions that the router must see. The thread count is given on the
-command line and kept for a run, since the router's result depends on it.
-``ROUTE_ITERATIONS`` names the router's last pass, counted from 0, when a
-whole layout is needed sooner than a clean one. The violation count comes from the
-router's report, read by flow/drc_count.tcl, which stops on any marker it
-cannot read.
+Detailed routing starts only from a global route without overflow. Filler
+cells go in only after it, as in the platform's own flow, because decap
+cells placed ahead of the router put M1 obstructions beside the cell pins,
+and half of the first pass's violations in run 028 lay on M2 there. The
+thread count is given on the command line and kept for a run, since the
+router's result depends on it. ``ROUTE_ITERATIONS`` names the router's last
+pass, counted from 0, when a whole layout is needed sooner than a clean one.
+The violation count comes from the router's report, read by
+flow/drc_count.tcl, which stops on any marker it cannot read.
+
+The ECO stage (flow/eco.tcl) follows routing. It extracts the routed wires,
+repairs slews and loads, then setup and hold with a 5 ps margin, and
+legalizes only new and resized cells. Every net on a changed cell loses its
+wires and is routed again, and the filler is placed anew. The finishing
+stage reads its database.
 
 10. Layout Views
 ================

@@ -1,19 +1,33 @@
 # =============================================================================
-# eco.tcl   Timing repair on the routed database, as a variant
+# eco.tcl   Repair on extracted parasitics of the routed block
 # =============================================================================
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_reports.tcl
 source $::env(FLOW_DIR)/drc_count.tcl
 
-# The routed database of the base run is read, and the variant is written to
-# a folder of its own
-set variant $::env(ECO_RESULTS_DIR)
-load_stage $results/6_final.odb eco
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_final.spef
-}
+load_stage $results/5_route.odb eco
 set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# The kit has one extraction rule set, so both corners read the same SPEF
+proc extract_corners {file} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+
+remove_fillers
+extract_corners $results/5_eco_before.spef
+report_stage eco_before
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -27,16 +41,18 @@ proc cell_state {} {
   return $state
 }
 
-remove_fillers
 set before [cell_state]
 global_route -start_incremental
 
-set hold_margin_ps 10
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes 2 -verbose
+# Slews and loads first, then setup on the worst endpoints, then hold with
+# a small margin, since the parasitics are now those of the wires
+set hold_margin_ps 5
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # Only new and resized cells may move
-set resized {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
@@ -44,7 +60,7 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus LOCKED
     }
   } else {
-    lappend resized $inst
+    lappend changed $inst
   }
 }
 detailed_placement -max_displacement {80 60}
@@ -78,20 +94,18 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $resized] new or resized cells, [dict size $touched] nets rerouted"
+puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 
 # -----------------------------------------------------------------------------
-# Fill and routing
+# Routing and filler
 # -----------------------------------------------------------------------------
 
-# As in the main flow, decap and filler go in ahead of the router, which
-# then clears any wire that a decap obstruction meets
+detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+set markers [count_route_markers $reports/eco.drc.rpt]
+
 set fill_cells {}
 foreach vt $vt_flavours {
-  foreach size {10 6 4 2 1} {
-    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
-  }
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill_cells
@@ -99,25 +113,18 @@ check_placement -verbose
 global_connect
 require_supply_connections
 
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-set markers [count_route_markers $reports/eco.drc.rpt]
-
 # -----------------------------------------------------------------------------
-# Views
+# Reports and database
 # -----------------------------------------------------------------------------
 
-file mkdir $variant
-write_db $variant/6_final.odb
-write_def $variant/6_final.def
-write_verilog $variant/6_final.v
-file copy -force $results/6_final.views $variant/6_final.views
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $variant/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $variant/6_final.spef
-}
-set reports $variant
+extract_corners $results/5_eco.spef
 report_stage eco
+report_port_flops eco 30
+report_macro_hold eco
+set channel [open $reports/eco.figures a]
+puts $channel [format "%-18s %d" changed_cells [llength $changed]]
+puts $channel [format "%-18s %d" rerouted_nets [dict size $touched]]
+puts $channel [format "%-18s %s" drc_markers $markers]
+close $channel
 puts "eco: $markers violations after routing"
+write_db $results/5_eco.odb

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_reports.tcl
 
-load_stage $results/5_route.odb final
+load_stage $results/5_eco.odb final
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -44,8 +44,9 @@ Die                                    382.32 x 133.92 um    328.32 x 112.32 um
 Utilization at global placement        50.01%                50%
 =====================================  ====================  ==================
 
-The netlist holds twice the planned cells, so the outline follows the
-netlist until RTL freeze. ``core_width`` and ``core_height`` in
+The first plan of 48,000 cells was an estimate. The netlist at the smallest
+lane count holds about 101,500, which is now the planned size (110,000 for
+the final revision), so the outline followed the netlist until RTL freeze. ``core_width`` and ``core_height`` in
 flow/ingot_ips_base.tcl are then fixed in um, and the final revision keeps
 them.
 

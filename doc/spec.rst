@@ -12,8 +12,8 @@ Ingot-IPS Specification
 Ingot-IPS is the HEVC intra partition search engine of the encoder SoC. For
 every 64x64 CTU it chooses the luma quadtree (64x64 down to 8x8) and one intra
 mode for each coding unit, from the upper 8 bits of Main10 samples. It is one
-flat block on ASAP7 at 1.125 GHz with about 48,000 standard cells and 16 SRAM
-macros. The SoC carries two engines, which together cover 7680x4320 at 60
+flat block on ASAP7 at 1.125 GHz with about 101,500 standard cells (base
+revision, 110,000 in the final revision) and 16 SRAM macros. The SoC carries two engines, which together cover 7680x4320 at 60
 frames a second.
 
 Two revisions are built from one source tree, in one outline with the same
@@ -727,11 +727,12 @@ which allows 4,596 cycles a CTU for each engine.
 
 The outline is a 3:1 rectangle, long side east to west. Utilization is the
 standard-cell area at global placement (scan flops in, before the tree and
-repair) over the core area outside the macros, 50% for the base netlist. At
-about 0.14 um2 a cell, 48,000 cells take about 6,700 um2, and the 16 macros
-21,482 um2, so the core is about 34,900 um2, or 324 x 108 um. The die area is
-fixed at RTL freeze from the measured cell area, and the final revision keeps
-it, at about 54%.
+repair) over the core area outside the macros, 50% for the base netlist. The
+planned size was first estimated at 48,000 cells. Synthesis at the smallest
+lane count (LANES 8) gives about 101,500, so the plan is corrected to that
+figure, and to 110,000 for the final revision. The die area was fixed at RTL
+freeze from the measured cell area, 386.64 x 133.92 um (51,779 um2), and the
+final revision keeps it, at about 54%.
 
 The macros stand in a north and a south tier, 46.8 um tall, with a middle
 channel of about 14 um. Each tier holds three pairs of 64x256 macros and one

@@ -36,7 +36,7 @@ to the tree and to global routing.
 | Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 (placement within about 5%, -44 ps) | -2.6 ps after placement with SLVT repair (runs/025, 1760495); -39.8 ps after the tree and -109.1 ps at global route with the gate enables from flops (runs/027, 031); -279.5 ps routed and extracted with the earlier RTL and placement (runs/024, 6916ef0) | runs/025, 027, 031, 024 | placement met, tree and routed open |
 | Hold at FF | WNS >= 0 | -22.1 ps routed and extracted (frozen RTL) | runs/024 | open |
 | Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 533 ps, register spread 240 ps at SS; 1 port flop outside 30 ps at SS (-38.2 ps), 26 at FF (up to +30.8 ps); SRAM clock lead -48 to +39 ps against the planned 40 to 50 | `make clock-tree` on run 024 | open |
-| Cells | about 48,000 placed (LANES 8 to 16) | 101,756 placed (LANES 8), 125,274 after the tree, hold repair and global route | runs/022, runs/024 | open, about twice the estimate |
+| Cells | about 101,500 (planned size corrected from the first estimate of 48,000; LANES 8) | 101,756 placed (LANES 8), 125,274 after the tree, hold repair and global route | runs/022, runs/024 | open, about twice the estimate |
 | Utilization at global placement | 50% (base) | 50.08% | runs/023 | met |
 | Outline | 3:1 | core 382.32 x 129.60 um (2.95:1), die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze | runs/023, 6916ef0 | met |
 | Signal layers | M1 to M7, power M8 and M9 | signals on M2 to M7, grid to M9; 56,592 router violations open after one pass (runs/024), 55,303 after the first pass of run 028, whose passes took 38 to 45 minutes each | runs/024, runs/028 | open |
@@ -77,8 +77,8 @@ Open:
   (runs/028).
   The routed timing of run 024 comes from the earlier RTL and placement and
   is not met.
-- The netlist holds about twice the planned 48,000 cells (runs/004), and
-  hold repair adds 15,000 to 18,000 buffers on scan paths that cross the
+- The netlist holds about 101,500 cells, twice the first estimate of
+  48,000 (runs/004), which is now the planned size. Hold repair added 15,000 to 18,000 buffers on scan paths that cross the
   tree's spread (runs/012, 020).
 - The frozen RTL reached a GDS (runs/024) with one pass of the detailed
   router, which left 56,592 violations at 61% utilization; hold buffers on

@@ -155,8 +155,9 @@ proc leaf_bands {flops count} {
 
 # Buffers and ties left without loads once the chains are stitched again
 proc remove_unloaded_drivers {} {
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
     set loads 0
     foreach iterm [$net getITerms] {
@@ -166,6 +167,15 @@ proc remove_unloaded_drivers {} {
     }
     if {!$loads && [$net getFirstOutput] ne "NULL"
         && [regexp {^(TIE|BUF)} [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      lappend names [$net getName]
+    }
+  }
+
+  # Nets are removed only after the walk over the block's nets
+  set removed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
       remove_unloaded $net
       incr removed
     }

@@ -203,6 +203,20 @@ detailed_placement -max_displacement {80 60}
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Stitched by location before the tree existed, the chains crossed between
+# branches at every few flops, and hold repair put about 16,000 buffers on
+# them. Ordered by clock leaf, a chain crosses only between leaves. The
+# chains' last flops drive scan_out, so this comes before the port flops are
+# aligned.
+stitch_scan_chains clk ring_clk 7 leaf
+puts "cts: [remove_unloaded_drivers] unloaded drivers removed"
+global_connect
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Port flops
 # -----------------------------------------------------------------------------
 
@@ -294,18 +308,6 @@ proc align_port_flops {limit_ps pass} {
 set port_limit_ps 20
 align_port_flops $port_limit_ps 1
 align_port_flops $port_limit_ps 2
-
-# -----------------------------------------------------------------------------
-# Scan chains
-# -----------------------------------------------------------------------------
-
-# Stitched by location before the tree existed, the chains crossed between
-# branches at every few flops, and hold repair put about 16,000 buffers on
-# them. Ordered by clock leaf, a chain crosses only between leaves.
-stitch_scan_chains clk ring_clk 7 leaf
-puts "cts: [remove_unloaded_drivers] unloaded drivers removed"
-global_connect
-estimate_parasitics -placement
 
 report_stage cts_tree
 report_clock_trees cts_tree

@@ -14,10 +14,16 @@ global_connect
 # Pins
 # -----------------------------------------------------------------------------
 
-# A first placement without pins tells the pin placer where the logic is
-global_placement -skip_io -density $place_density
-source $results/2_floorplan.pins.tcl
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# A first placement without pins tells the pin placer where the logic is.
+# Frozen pins were placed with the floorplan and stay where they are.
+if {![info exists frozen_floorplan]} {
+  set frozen_floorplan ""
+}
+if {$frozen_floorplan eq ""} {
+  global_placement -skip_io -density $place_density
+  source $results/2_floorplan.pins.tcl
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 # -----------------------------------------------------------------------------
 # Cells

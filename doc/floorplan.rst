@@ -115,6 +115,22 @@ West        ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,       middle band, less
 East        ``ring_out_*``, ``scan_out``                       middle band, less the halos
 ==========  =================================================  ================================================
 
+The final revision keeps the outline, the macros and the pins of the base
+revision exactly. ``make frozen-floorplan`` reads a base database whose cells
+and pins are placed (``build/ingot_ips_base/6_final.odb`` by default) and
+writes three files to flow/frozen/: the die and core boxes, every macro with
+its master, lower-left corner, orientation and status, and every signal pin
+with its layer and box, edge by edge in order along the edge. Each file names
+the database and its SHA-256. When a revision's settings set
+``frozen_floorplan``, as flow/ingot_ips_final.tcl does, the floorplan stage
+takes the die and core from the files, places each macro and pin exactly and
+fixed (FIRM), reads every box back, and stops on any difference from the
+files or on a macro or port that the files and the netlist do not share.
+Global placement then skips its first placement and the pin placer. The
+supply pins and the grid are not written, because flow/pdn.tcl builds them
+again from the outline and the macros. The files are written only from the
+closed base, and none are committed yet (project checks, section 11).
+
 4. Rows and Taps
 ================
 

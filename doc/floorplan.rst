@@ -247,48 +247,49 @@ overflows on 3 gcell edges of M6 by one track.
 Each clock gets a tree from its own pin: ``clk`` from the middle of the
 north edge, ``ring_clk`` from the west edge. Tree buffers are ``BUFx4``,
 ``BUFx8`` and ``BUFx12`` with a ``BUFx12`` root, and clock wires are
-estimated on M5. After the tree the clocks are propagated, and the
-constraints are read again, so that the port budgets count from the mean
-arrival of the built tree.
+estimated on M5. The RTL instantiates ``ICGx1`` RVT clock gates, and each
+gate drives a whole branch of up to a thousand registers, so the 144 gates
+are sized to ``ICGx4`` LVT before the tree is built.
 
-The SRAM clock pins are taken off the net before the tree is built. The tree
-builder would otherwise put the SRAMs on a tree of their own, clocked well
-ahead of their flops. Afterwards each SRAM gets a ``BUFx8`` beside its clock
-pin, fed from the tree net one level above the leaf buffer nearest the pin
-among those of its wrapper flops. The SRAM pin then sees one buffer where
-its wrapper flops see two, and arrives one buffer level early with a sharp
-edge. This covers most of the hold that the SRAM inputs need at the fast
-corner.
+The tree builder's own insertion delay is not used. It put the gates on a
+tree of their own and the free registers behind a chain of nine delay
+buffers, which gave a mean insertion of 519 ps at SS and a register spread
+of 236 ps on the placement of run 031. Without it the free registers arrive
+at about 320 ps and the gated ones 80 to 240 ps later, according to the size
+of the branch behind the gate. The branches are then balanced by
+flow/clock_balance.tcl. A unit is a gate with everything behind it, or a
+leaf buffer of free registers. A unit whose registers arrive more than 20 ps
+after the target of 370 ps takes its clock, through a ``BUFx4`` of its own,
+from the net higher up the tree that brings it nearest the target. This runs
+twice, and a unit moves only once, so that the upper nets gain few loads.
+Units that arrive early then get up to four ``BUFx2`` delay stages in front
+of them, in two rounds. Each round is measured on the tree as it then
+stands.
+
+The SRAM clock pins are taken off the net before the tree is built, because
+the tree builder would otherwise put the SRAMs on a tree of their own,
+clocked well ahead of their flops. Afterwards each SRAM gets a ``BUFx8``
+beside its clock pin. Its input climbs the buffers above the leaf nearest
+the pin among its wrapper flops, never past a clock gate, until it leads the
+wrapper flops by 30 ps at FF. This covers most of the hold that the SRAM
+inputs need at the fast corner.
+
+The scan chains, stitched by location at global placement, are stitched
+again after the tree in the same south-to-north bands, now by clock leaf:
+the flops of one leaf follow each other, and the leaves are read in columns
+of 10 um. A chain then crosses between branches only from one leaf to the
+next, where hold repair had put buffers at every few flops before.
 
 Port flops must lie within 30 ps of the mean arrival. Every port flop more
 than 20 ps off the mean is moved, in groups that share a leaf net, to a
 ``BUFx8`` of its own, fed from the tree net whose arrival plus one leaf
 stage comes nearest the mean. The step runs twice, the second time on the
-new arrivals. A flop behind a clock gate can move only between the gate and
-its leaf.
+new arrivals. It follows the scan stitching, since the last flop of each
+chain drives a ``scan_out`` port.
 
 Setup is then repaired at the slow corner in two passes over the worst 20%
 of failing endpoints, and hold at the fast corner with a margin of 10 ps,
-both corners loaded. The figures of run 012 are given below, at placement
-parasitics.
-
-==============================  ==============  ==============
-Figure                          ``clk``         ``ring_clk``
-==============================  ==============  ==============
-Mean insertion, SS / FF         701 / 416 ps    95 / 54 ps
-Register spread, SS / FF        288 / 198 ps    7 / 5 ps
-Port flops from the mean, SS    -22 to +44 ps   -3 to +4 ps
-SRAM-input hold slack, FF       +6.1 ps         --
-Hold buffers                    17,795          --
-Hold buffers at SRAM inputs     414             --
-==============================  ==============  ==============
-
-The core clock passes 144 clock gates, 58 of them behind another gate. The
-tree builder balances the gated branches with delay buffers at the root of
-the ungated registers, which raises the insertion to 700 ps at SS and puts
-the first-level gates of the search engines 300 to 450 ps ahead of the
-flops that drive their enables. The register spread also sets the hold
-repair, since the scan chains cross between gated and ungated branches.
+both corners loaded.
 
 9. Routing
 ==========

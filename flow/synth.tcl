@@ -36,6 +36,9 @@ foreach pattern $synth_dont_use {
 read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs {*}$macro_libs
 
 set slang_args [list --top $design_top -D SYNTHESIS --keep-hierarchy --ignore-assertions]
+foreach define $::env(RTL_DEFINES) {
+  lappend slang_args -D $define
+}
 foreach cell $macro_masters {
   lappend slang_args --blackboxed-module $cell
 }

@@ -3,10 +3,16 @@
 // =============================================================================
 
 // Eight lanes per depth engine bring the placed cell count nearest the
-// planned 48,000; sixteen lanes gave about 15,000 more (runs/004)
+// planned 48,000; sixteen lanes gave about 15,000 more (runs/004).
+// The revision is chosen by the IPS_FINAL define of its design file, because
+// the sign-off and the flow override no parameter of the top.
 module ingot_ips #(
   parameter int LANES = 8,
+`ifdef IPS_FINAL
+  parameter bit FINAL = 1
+`else
   parameter bit FINAL = 0
+`endif
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -13,16 +13,26 @@ import numpy as np
 
 from model import content
 from model.ips_model import Config, Engine
-from model.intra import CTU
+from model.intra import CTU, DC, PLANAR, most_probable_modes
 from model.stimulus import Detected, Stimulus
 
 CASES = {}
+REVISIONS = ('base', 'final')
+
+# Deliberate errors in the MPM rules, each of which the final revision's
+# expected files must show
+MPM_FAULTS = ('mpm_left_edge', 'mpm_top_edge', 'mpm_above_row', 'mpm_equal_low',
+              'mpm_equal_angular', 'mpm_low_pair', 'mpm_third_planar', 'mpm_third_dc')
 
 
-def case(name, faults=()):
-    """Register a case builder and the faults that the case must detect."""
+def case(name, faults=(), final_faults=()):
+    """Register a case builder and the faults that the case must detect.
+
+    faults are detected in the base revision's expected files, final_faults
+    in the final revision's.
+    """
     def register(builder):
-        CASES[name] = (builder, tuple(faults))
+        CASES[name] = (builder, {'base': tuple(faults), 'final': tuple(final_faults)})
         return builder
     return register
 
@@ -508,13 +518,18 @@ def check_corner(stim):
             f'64x64 margins {margins} outside {CLOSE_MARGINS}')
 
 
-@case('repair_modes')
+# The MPM picture of the final revision follows the repair picture in the
+# same case, because the bench takes at most twelve runs
+@case('repair_modes', final_faults=MPM_FAULTS)
 def repair_modes(faults=()):
     width, height = 128, 64
     picture = repair_modes_picture(width, height)
     stim = Stimulus(rec_latency=40, seed=111, faults=faults)
     stim.configure(lambda_value=6, width=width, height=height)
     stim.picture(picture, width, height)
+
+    stim.configure(lambda_value=MPM_LAMBDA, width=MPM_WIDTH, height=MPM_HEIGHT)
+    stim.picture(mpm_picture(), MPM_WIDTH, MPM_HEIGHT)
     stim.drain()
     return stim
 
@@ -548,6 +563,103 @@ def check_repair_modes(stim):
     require(problem is None, problem)
 
 
+# -----------------------------------------------------------------------------
+# MPM rate of the final revision
+# -----------------------------------------------------------------------------
+
+class MpmCensus(Engine):
+    """Final revision model that counts the MPM situations of every rated unit."""
+
+    def __init__(self):
+        super().__init__('final')
+        self.census = Counter()
+        self.stage = None
+
+    def compare(self, *arguments):
+        self.stage = 'compare'
+        return super().compare(*arguments)
+
+    def repair(self, *arguments):
+        self.stage = 'repair'
+        return super().repair(*arguments)
+
+    def neighbour_mpm(self, mode_map, left_column, cx, x, y, size, cy=0, above_line=None):
+        left, above = self.neighbour_modes(mode_map, left_column, cx, x, y, size)
+        third = most_probable_modes(left, above)[2]
+        found = []
+        if x == 0 and cx == 0:
+            found.append('left_edge')
+        if y == 0 and cy == 0:
+            found.append('top_edge')
+        if y == 0 and cy > 0 and above_line[8 * cx + (x + size - 1) // 8] != DC:
+            found.append('row_above')
+        if left == above:
+            found.append('equal_low' if left < 2 else 'equal_angular')
+        elif max(left, above) < 2:
+            found.append('low_pair')
+        else:
+            found.append('third_planar' if third == PLANAR else 'third_dc')
+        for situation in found:
+            self.census[self.stage, situation] += 1
+        return super().neighbour_mpm(mode_map, left_column, cx, x, y, size, cy, above_line)
+
+
+# Natural content at a lambda where the rate often outweighs the SATD
+# difference of the best modes. Seed 502 is the first from 500 whose picture
+# makes every fault of MPM_FAULTS change a decision.
+MPM_WIDTH = 128
+MPM_HEIGHT = 128
+MPM_LAMBDA = 32
+MPM_SEED = 502
+MPM_SITUATIONS = {
+    'left_edge': "A at the picture's left edge",
+    'top_edge': "B at the picture's top edge",
+    'row_above': 'B taken as DC over a unit of another mode in the CTU row above',
+    'equal_low': 'A = B, both below 2',
+    'equal_angular': 'A = B, angular',
+    'low_pair': 'A and B unequal, both below 2',
+    'third_planar': 'A and B unequal, neither planar',
+    'third_dc': 'A and B unequal, one planar, neither DC',
+}
+
+
+@functools.cache
+def mpm_picture():
+    rng = np.random.default_rng(MPM_SEED)
+    return frozen(content.natural(rng, MPM_WIDTH, MPM_HEIGHT, texture=(0, 2, 4, 12), edges=5))
+
+
+def mpm_census():
+    """Census of the MPM picture, its final decisions and the count of changed winners."""
+    ctus = -(-MPM_WIDTH // CTU) * -(-MPM_HEIGHT // CTU)
+    configs = [Config(MPM_LAMBDA)] * ctus
+    engine = MpmCensus()
+    final = engine.code_picture(mpm_picture(), MPM_WIDTH, MPM_HEIGHT, configs)
+    base = Engine('base').code_picture(mpm_picture(), MPM_WIDTH, MPM_HEIGHT, configs)
+
+    def place(decision):
+        return decision.ctu_x, decision.ctu_y, decision.x, decision.y, decision.size
+
+    base_winner = {place(decision): decision.winner for decision in base}
+    changed = sum(place(decision) in base_winner and base_winner[place(decision)] != decision.winner
+                  for decision in final)
+    return engine.census, final, changed
+
+
+def check_mpm(stim):
+    census, final, changed = mpm_census()
+    require([d.word() for d in final] == [d.word() for d in decisions_of(stim, 1)],
+            'the MPM census model differs from the case')
+    missing = [f'{stage} {situation}' for stage in ('compare', 'repair')
+               for situation in MPM_SITUATIONS if not census[stage, situation]]
+    require(not missing, f'MPM picture lacks {missing}')
+    require(changed > 0, 'no compare winner of the MPM picture changes with the rate')
+    counts = ' '.join(f'{situation} {census["compare", situation]}/{census["repair", situation]}'
+                      for situation in MPM_SITUATIONS)
+    print(f'{"":14s} MPM picture, rated units in compare/repair: {counts}; '
+          f'winners changed by the rate {changed}', flush=True)
+
+
 CHECKS = {
     'workload': check_workload,
     'flat_detailed': check_flat_detailed,
@@ -558,6 +670,10 @@ CHECKS = {
     'ring_reset': check_ring_reset,
     'corner': check_corner,
     'repair_modes': check_repair_modes,
+}
+
+FINAL_CHECKS = {
+    'repair_modes': check_mpm,
 }
 
 
@@ -578,6 +694,7 @@ def summary(name, stim):
 def detects(builder, fault, reference):
     try:
         faulty = builder(faults=(fault,))
+        faulty.revision = reference.revision
         faulty.finish()
     except Detected:
         return True
@@ -585,32 +702,40 @@ def detects(builder, fault, reference):
             faulty.rec_lines != reference.rec_lines)
 
 
-def generate(names, folder, revision, check_faults):
+def generate(names, folder, revisions, check_faults):
     for name in names:
         builder, faults = CASES[name]
-        start = time.time()
         stim = builder()
-        stim.revision = revision
-        stim.finish()
-        if revision == 'base':
-            if name in CHECKS:
-                CHECKS[name](stim)
+        for revision in revisions:
+            start = time.time()
+            stim.revision = revision
+            stim.finish()
+            checks = CHECKS if revision == 'base' else FINAL_CHECKS
+            if name in checks:
+                checks[name](stim)
             if check_faults:
-                for fault in faults:
-                    require(detects(builder, fault, stim), f'{name} misses fault {fault}')
-        stim.write_files(folder / name)
-        print(f'{summary(name, stim)}  {time.time() - start:5.1f} s', flush=True)
+                for fault in faults[revision]:
+                    require(detects(builder, fault, stim), f'{name} misses fault {fault} in {revision}')
+
+            # Both revisions share the stimulus, and the final revision's
+            # expected files go to a folder of their own
+            if revision == 'base':
+                stim.write_files(folder / name)
+            else:
+                stim.write_files(folder / name, folder / name / revision)
+            print(f'{summary(name, stim)}  {revision:5s}  {time.time() - start:5.1f} s', flush=True)
 
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(description='Write the testbench cases.')
     parser.add_argument('--out', default='tests/cases', type=Path)
-    parser.add_argument('--revision', default='base', choices=('base', 'final'))
+    parser.add_argument('--revision', action='append', choices=REVISIONS)
     parser.add_argument('--case', action='append', choices=sorted(CASES))
     parser.add_argument('--no-fault-checks', action='store_true')
     options = parser.parse_args(arguments)
     names = options.case or list(CASES)
-    generate(names, options.out, options.revision, not options.no_fault_checks)
+    revisions = [revision for revision in REVISIONS if revision in (options.revision or REVISIONS)]
+    generate(names, options.out, revisions, not options.no_fault_checks)
     return 0
 
 

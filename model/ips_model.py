@@ -6,14 +6,15 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from model.intra import (CTU, DC, PREDICTORS, SEARCH_MODES, block_satd, estimate_bits,
-                         group_availability, most_probable_modes, mpm_bits,
+from model.intra import (CTU, DC, PLANAR, PREDICTORS, SEARCH_MODES, VERTICAL, block_satd,
+                         estimate_bits, group_availability, most_probable_modes, mpm_bits,
                          reference_coordinates, repair_candidates, substitute,
                          unit_positions, z_index, z_position)
 
 LINE_STORE_COLUMNS = 8192
 SEARCH_SIZES = (8, 16, 32)
 SIZE_CODE = {8: 0, 16: 1, 32: 2, 64: 3}
+HORIZONTAL = 10
 
 # canvas of one CTU and its neighbours, p(a, b) at [b + 1, a + 1]
 CANVAS_ROWS = CTU + 1
@@ -86,6 +87,32 @@ def split_node(state, children, unit):
     return False, unit
 
 
+def mpm_fault(left, above, faults):
+    """MPMs with the deliberate errors of the final revision's rules.
+
+    'mpm_left_edge', 'mpm_top_edge': planar instead of DC at the picture's
+    left or top edge. 'mpm_above_row': the above mode taken from the CTU row
+    above instead of DC. 'mpm_equal_low': A = B < 2 gives {A, the other, 26}.
+    'mpm_equal_angular': A = B >= 2 gives {A, planar, DC}. 'mpm_low_pair':
+    {A, B} = {planar, DC} gives horizontal as the third. 'mpm_third_planar'
+    and 'mpm_third_dc': vertical as the third where planar or DC is due.
+    """
+    mpm = most_probable_modes(left, above)
+    if left == above:
+        if left < 2 and 'mpm_equal_low' in faults:
+            return [left, 1 - left, VERTICAL]
+        if left >= 2 and 'mpm_equal_angular' in faults:
+            return [left, PLANAR, DC]
+    elif max(left, above) < 2:
+        if 'mpm_low_pair' in faults:
+            return [left, above, HORIZONTAL]
+    elif mpm[2] == PLANAR and 'mpm_third_planar' in faults:
+        return [left, above, VERTICAL]
+    elif mpm[2] == DC and 'mpm_third_dc' in faults:
+        return [left, above, VERTICAL]
+    return mpm
+
+
 # -----------------------------------------------------------------------------
 # Reference gather tables
 # -----------------------------------------------------------------------------
@@ -144,7 +171,8 @@ class Engine:
     CTU's own sample (63, 31), 'corner_bit', which inverts bit 1 of the
     corner register in the repair, and 'children64_high' and
     'children64_low', which move the J of the four children of the 64x64
-    node by +32 and -32 in the compare.
+    node by +32 and -32 in the compare. The MPM faults of the final revision
+    are listed at mpm_fault.
     """
 
     def __init__(self, revision='base', faults=()):
@@ -153,6 +181,10 @@ class Engine:
         self.revision = revision
         self.faults = frozenset(faults)
         self.line_store = np.zeros(LINE_STORE_COLUMNS + CTU, dtype=np.int64)
+
+        # Bottom map rows of the CTU row above, for the mpm_above_row fault only
+        self.compare_line = np.full(LINE_STORE_COLUMNS // 8, DC)
+        self.final_line = np.full(LINE_STORE_COLUMNS // 8, DC)
 
     # -------------------------------------------------------------------------
     # Picture
@@ -246,6 +278,7 @@ class Engine:
         self.left_original = original[:, CTU - 1].copy()
         self.left_rec = rec_ctu[:, CTU - 1].copy()
         self.compare_column = compare_map[:, 7].copy()
+        self.compare_line[8 * cx:8 * cx + 8] = compare_map[7]
 
         return CtuResult(costs, best_index, best_cost, split, chosen, decisions)
 
@@ -299,7 +332,7 @@ class Engine:
             unit = z_index(x // size, y // size)
             if not final:
                 return best_index[size][unit], best_cost[size][unit]
-            mpm = self.neighbour_mpm(mode_map, left_column, cx, x, y, size)
+            mpm = self.neighbour_mpm(mode_map, left_column, cx, x, y, size, cy, self.compare_line)
             bits = np.array([mpm_bits(mode, mpm) for mode in SEARCH_MODES])
             rated = costs[size][unit] + config.lambda_value * bits
             index = lowest(rated)
@@ -345,7 +378,8 @@ class Engine:
         collect(CTU, 0, 0)
         return split, chosen, mode_map
 
-    def neighbour_mpm(self, mode_map, left_column, cx, x, y, size):
+    def neighbour_modes(self, mode_map, left_column, cx, x, y, size):
+        """Left mode A and above mode B of a unit."""
         if x == 0:
             left = DC if cx == 0 else left_column[(y + size - 1) // 8]
         else:
@@ -354,7 +388,21 @@ class Engine:
             above = DC
         else:
             above = mode_map[(y - 1) // 8, (x + size - 1) // 8]
-        return most_probable_modes(int(left), int(above))
+        return int(left), int(above)
+
+    def neighbour_mpm(self, mode_map, left_column, cx, x, y, size, cy=0, above_line=None):
+        left, above = self.neighbour_modes(mode_map, left_column, cx, x, y, size)
+        if not self.faults:
+            return most_probable_modes(left, above)
+
+        # Edge faults
+        if x == 0 and cx == 0 and 'mpm_left_edge' in self.faults:
+            left = PLANAR
+        if y == 0 and cy == 0 and 'mpm_top_edge' in self.faults:
+            above = PLANAR
+        if y == 0 and cy > 0 and 'mpm_above_row' in self.faults:
+            above = int(above_line[8 * cx + (x + size - 1) // 8])
+        return mpm_fault(left, above, self.faults)
 
     # -------------------------------------------------------------------------
     # Repair
@@ -387,7 +435,8 @@ class Engine:
 
             # Rate and choice
             if self.revision == 'final':
-                mpm = self.neighbour_mpm(final_map, self.final_column, cx, x, y, size)
+                mpm = self.neighbour_mpm(final_map, self.final_column, cx, x, y, size,
+                                         cy, self.final_line)
                 bits = np.array([mpm_bits(mode, mpm) for mode in candidates])
             else:
                 bits = np.array([estimate_bits(mode, config) for mode in candidates])
@@ -421,6 +470,7 @@ class Engine:
                                       candidate_costs=list(zip(candidates, rated.tolist()))))
 
         self.final_column = final_map[:, 7].copy()
+        self.final_line[8 * cx:8 * cx + 8] = final_map[7]
         return decisions
 
     def repair_reference(self, canvas, size, x, y, cx, cy):

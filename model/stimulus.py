@@ -335,12 +335,14 @@ class Stimulus:
             lines.append(' '.join(fields))
         return lines
 
-    def write_files(self, folder):
+    def write_files(self, folder, expected_folder=None):
         if self.expected is None:
             self.finish()
         folder = Path(folder)
+        expected_folder = folder if expected_folder is None else Path(expected_folder)
         folder.mkdir(parents=True, exist_ok=True)
+        expected_folder.mkdir(parents=True, exist_ok=True)
         stim = self.lines + ['end']
         (folder / 'stim.txt').write_text('\n'.join(stim) + '\n')
-        (folder / 'dec.txt').write_text('\n'.join(self.decision_lines()) + '\n')
-        (folder / 'rec.txt').write_text('\n'.join(self.rec_lines) + '\n' if self.rec_lines else '')
+        (expected_folder / 'dec.txt').write_text('\n'.join(self.decision_lines()) + '\n')
+        (expected_folder / 'rec.txt').write_text('\n'.join(self.rec_lines) + '\n' if self.rec_lines else '')

@@ -131,6 +131,8 @@ module ingot_ips_tb;
 
   string        case_name;
   string        case_dir;
+  string        revision;
+  string        expected_folder;
 
   int           rec_latency;
   int           pix_gap_pct;
@@ -222,7 +224,7 @@ module ingot_ips_tb;
     int          references;
     int          beat;
 
-    fd = open_case_file("dec.txt");
+    fd = open_case_file({expected_folder, "dec.txt"});
     if (failed)
       return;
 
@@ -257,7 +259,7 @@ module ingot_ips_tb;
     int           fd;
     logic [127:0] beat;
 
-    fd = open_case_file("rec.txt");
+    fd = open_case_file({expected_folder, "rec.txt"});
     if (failed)
       return;
 
@@ -471,6 +473,16 @@ module ingot_ips_tb;
       case_dir = "tests/cases";
     case_dir = {case_dir, "/", case_name};
 
+    // The final revision shares the stimulus and has its own expected files
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "base";
+    if (revision == "final") begin
+      expected_folder = "final/";
+    end else if (revision != "base") begin
+      fail($sformatf("unknown revision '%s'", revision));
+      return;
+    end
+
     load_stimulus();
     if (!failed)
       load_decisions();
@@ -480,8 +492,8 @@ module ingot_ips_tb;
       return;
     cycle_limit = case_cycle_limit();
     void'($urandom(seed));
-    $display("case %s: %0d commands, %0d decisions, %0d reconstructed beats, rec_latency %0d",
-             case_name, stim_op.size(), expected_count, rec_beat.size(), rec_latency);
+    $display("case %s, %s revision: %0d commands, %0d decisions, %0d reconstructed beats, rec_latency %0d",
+             case_name, revision, stim_op.size(), expected_count, rec_beat.size(), rec_latency);
 
     // power-on reset of the core, the ring driver releases its own
     #(period_ns * 0.25ns);

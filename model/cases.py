@@ -13,7 +13,7 @@ import numpy as np
 
 from model import content
 from model.ips_model import Config, Engine
-from model.intra import CTU, DC, PLANAR, most_probable_modes
+from model.intra import CTU, DC, PLANAR, estimate_bits, most_probable_modes, mpm_bits
 from model.stimulus import Detected, Stimulus
 
 CASES = {}
@@ -574,6 +574,7 @@ class MpmCensus(Engine):
         super().__init__('final')
         self.census = Counter()
         self.stage = None
+        self.repair_mpms = []
 
     def compare(self, *arguments):
         self.stage = 'compare'
@@ -601,7 +602,10 @@ class MpmCensus(Engine):
             found.append('third_planar' if third == PLANAR else 'third_dc')
         for situation in found:
             self.census[self.stage, situation] += 1
-        return super().neighbour_mpm(mode_map, left_column, cx, x, y, size, cy, above_line)
+        mpm = super().neighbour_mpm(mode_map, left_column, cx, x, y, size, cy, above_line)
+        if self.stage == 'repair':
+            self.repair_mpms.append(mpm)
+        return mpm
 
 
 # Natural content at a lambda where the rate often outweighs the SATD
@@ -630,34 +634,49 @@ def mpm_picture():
 
 
 def mpm_census():
-    """Census of the MPM picture, its final decisions and the count of changed winners."""
+    """Census of the MPM picture, and its final decisions.
+
+    The census also counts the compare winners that differ from the base
+    revision's for the same unit, and the repairs whose choice among the
+    same candidates would differ with the base revision's bit estimates.
+    """
     ctus = -(-MPM_WIDTH // CTU) * -(-MPM_HEIGHT // CTU)
-    configs = [Config(MPM_LAMBDA)] * ctus
+    config = Config(MPM_LAMBDA)
     engine = MpmCensus()
-    final = engine.code_picture(mpm_picture(), MPM_WIDTH, MPM_HEIGHT, configs)
-    base = Engine('base').code_picture(mpm_picture(), MPM_WIDTH, MPM_HEIGHT, configs)
+    final = engine.code_picture(mpm_picture(), MPM_WIDTH, MPM_HEIGHT, [config] * ctus)
+    base = Engine('base').code_picture(mpm_picture(), MPM_WIDTH, MPM_HEIGHT, [config] * ctus)
 
     def place(decision):
         return decision.ctu_x, decision.ctu_y, decision.x, decision.y, decision.size
 
     base_winner = {place(decision): decision.winner for decision in base}
-    changed = sum(place(decision) in base_winner and base_winner[place(decision)] != decision.winner
-                  for decision in final)
-    return engine.census, final, changed
+    census = engine.census
+    census['winner_changed'] = sum(place(decision) in base_winner and
+                                   base_winner[place(decision)] != decision.winner
+                                   for decision in final)
+    for decision, mpm in zip(final, engine.repair_mpms):
+        candidates = [candidate for candidate, _ in decision.candidate_costs]
+        satd = [rated - config.lambda_value * mpm_bits(candidate, mpm)
+                for candidate, rated in decision.candidate_costs]
+        fixed = [cost + config.lambda_value * estimate_bits(candidate, config)
+                 for candidate, cost in zip(candidates, satd)]
+        census['repair_changed'] += candidates[int(np.argmin(fixed))] != decision.mode
+    return census, final
 
 
 def check_mpm(stim):
-    census, final, changed = mpm_census()
+    census, final = mpm_census()
     require([d.word() for d in final] == [d.word() for d in decisions_of(stim, 1)],
             'the MPM census model differs from the case')
     missing = [f'{stage} {situation}' for stage in ('compare', 'repair')
                for situation in MPM_SITUATIONS if not census[stage, situation]]
     require(not missing, f'MPM picture lacks {missing}')
-    require(changed > 0, 'no compare winner of the MPM picture changes with the rate')
+    require(census['winner_changed'] > 0, 'no compare winner of the MPM picture changes with the rate')
+    require(census['repair_changed'] > 0, 'no repair choice of the MPM picture changes with the rate')
     counts = ' '.join(f'{situation} {census["compare", situation]}/{census["repair", situation]}'
                       for situation in MPM_SITUATIONS)
-    print(f'{"":14s} MPM picture, rated units in compare/repair: {counts}; '
-          f'winners changed by the rate {changed}', flush=True)
+    print(f'{"":14s} MPM picture, rated units in compare/repair: {counts}; changed by the rate: '
+          f'winners {census["winner_changed"]}, repair choices {census["repair_changed"]}', flush=True)
 
 
 CHECKS = {

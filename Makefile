@@ -37,7 +37,7 @@ early-ci: $(BUILD)/$(DESIGN)/3_1_gplace.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/early_$(REVISION)
 
 # Coverage joined at RTL freeze (runs/023)
-ci: model-test unit bench-ci coverage ci-flow early-ci
+ci: model-test unit bench-ci bench-final coverage ci-flow early-ci
 
 # ------------------------------------------------------------------------------
 # Sign-off of the routed block

@@ -21,7 +21,7 @@ REVISIONS = ('base', 'final')
 
 # Deliberate errors in the MPM rules, each of which the final revision's
 # expected files must show
-MPM_FAULTS = ('mpm_left_edge', 'mpm_top_edge', 'mpm_above_row', 'mpm_equal_low',
+MPM_FAULTS = ('mpm_left_edge', 'mpm_top_edge', 'mpm_left_ctu', 'mpm_above_row', 'mpm_equal_low',
               'mpm_equal_angular', 'mpm_low_pair', 'mpm_third_planar', 'mpm_third_dc')
 
 
@@ -590,6 +590,8 @@ class MpmCensus(Engine):
         found = []
         if x == 0 and cx == 0:
             found.append('left_edge')
+        if x == 0 and cx > 0 and left != DC:
+            found.append('left_ctu')
         if y == 0 and cy == 0:
             found.append('top_edge')
         if y == 0 and cy > 0 and above_line[8 * cx + (x + size - 1) // 8] != DC:
@@ -609,22 +611,14 @@ class MpmCensus(Engine):
 
 
 # Natural content at a lambda where the rate often outweighs the SATD
-# difference of the best modes. Seed 502 is the first from 500 whose picture
-# makes every fault of MPM_FAULTS change a decision.
+# difference of the best modes. Of seeds 500 to 503, seed 502 puts the most
+# units below the CTU row boundary over a unit that is not DC.
 MPM_WIDTH = 128
 MPM_HEIGHT = 128
 MPM_LAMBDA = 32
 MPM_SEED = 502
-MPM_SITUATIONS = {
-    'left_edge': "A at the picture's left edge",
-    'top_edge': "B at the picture's top edge",
-    'row_above': 'B taken as DC over a unit of another mode in the CTU row above',
-    'equal_low': 'A = B, both below 2',
-    'equal_angular': 'A = B, angular',
-    'low_pair': 'A and B unequal, both below 2',
-    'third_planar': 'A and B unequal, neither planar',
-    'third_dc': 'A and B unequal, one planar, neither DC',
-}
+MPM_SITUATIONS = ('left_edge', 'top_edge', 'left_ctu', 'row_above', 'equal_low',
+                  'equal_angular', 'low_pair', 'third_planar', 'third_dc')
 
 
 @functools.cache

@@ -91,8 +91,9 @@ def mpm_fault(left, above, faults):
     """MPMs with the deliberate errors of the final revision's rules.
 
     'mpm_left_edge', 'mpm_top_edge': planar instead of DC at the picture's
-    left or top edge. 'mpm_above_row': the above mode taken from the CTU row
-    above instead of DC. 'mpm_equal_low': A = B < 2 gives {A, the other, 26}.
+    left or top edge. 'mpm_left_ctu': DC instead of the previous CTU's mode
+    at x = 0. 'mpm_above_row': the above mode taken from the CTU row above
+    instead of DC. 'mpm_equal_low': A = B < 2 gives {A, the other, 26}.
     'mpm_equal_angular': A = B >= 2 gives {A, planar, DC}. 'mpm_low_pair':
     {A, B} = {planar, DC} gives horizontal as the third. 'mpm_third_planar'
     and 'mpm_third_dc': vertical as the third where planar or DC is due.
@@ -398,6 +399,8 @@ class Engine:
         # Edge faults
         if x == 0 and cx == 0 and 'mpm_left_edge' in self.faults:
             left = PLANAR
+        if x == 0 and cx > 0 and 'mpm_left_ctu' in self.faults:
+            left = DC
         if y == 0 and cy == 0 and 'mpm_top_edge' in self.faults:
             above = PLANAR
         if y == 0 and cy > 0 and 'mpm_above_row' in self.faults:

@@ -127,8 +127,9 @@ and the test or run that covers them.
      - The final revision adds the MPM rate in the repair too, from a map of
        final modes, and the compare tree uses the previous CTU's modes before
        repair across the left edge (spec 4.2, 5.3).
-     - Final revision: a directed case with these numbers and the sustained
-       run. Not built yet.
+     - Final revision's bench (runs/034): the MPM picture of ``repair_modes``,
+       in which the MPM rate changes the repair's choice in 10 units, and
+       ``workload``. A model unit test checks the numbers above.
    * - R10
      - One candidate per cycle makes the 8x8 depth alone take 448 cycles in
        the compare, and at 8 lanes the final revision's MPM stalls pushed the
@@ -278,7 +279,9 @@ R6     passed    ``ctu_cycles`` 3,708 in ``workload``; longest interval 8,214
                  cycles, stated
 R7     passed    bench run ``narrow``
 R8     passed    bench run ``corner``
-R9     open      the final revision is not built yet
+R9     passed    final revision's sign-off bench, 12 of 12 runs (runs/034):
+                 ``repair_modes`` with 10 repairs decided by the MPM rate,
+                 ``ctu_cycles`` 3,973 in ``workload``
 R10    passed    compare tree unit bench (78 cycles a CTU) and ``workload``
 R11    passed    static drop 2.24% on VDD and 1.55% on VSS in the sign-off
                  run of the routed frozen RTL (runs/024)

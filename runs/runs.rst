@@ -41,6 +41,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 028  b53c30e  global route    -164.8    -116,125    -11.7   0         55,303  17,051      124,599
 030  3427e8a  clock tree      -80.6     -1,761      -86.1   --        --      16,879      120,778
 031  7ae83a9  global route    -109.1    -6,610      -33.0   0         --      17,054      124,041
+034  bcbf0f8  synthesis       --        --          --      --        --      --          109,209
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -50,3 +51,5 @@ Run 013's and run 028's DRC counts are the router's own after its first pass, wh
 database was never written. Run 023, the RTL freeze, rests on the placement of run 022.
 Overflow is the total of the global routing estimate (``make congestion``)
 over M2 to M7, with 25% of every layer held back.
+Run 034 is the final revision, taken through the sign-off bench, coverage
+and mutants and through synthesis.

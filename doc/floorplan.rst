@@ -56,8 +56,8 @@ Each tier holds three pairs of ``fakeram7_64x256`` (33.25 x 46.80 um) and one
 pair of ``fakeram_256x64`` (16.72 x 42.00 um), 232.94 um of macro width in
 all. The macros of a pair stand in MY (west) and R0 (east), so their pin
 edges, which are the west edge in R0, face the channel between them. The
-wrapper flops and the hold buffers of a pair are placed in that channel. The
-pairs abut one another, the outer macros are flush with the west and east
+control flops of each wrapper and the hold buffers of a pair are placed in
+that channel. The pairs abut one another, the outer macros are flush with the west and east
 core edges, the north tier is flush with the core top and the south tier
 with the core bottom. The flow finds each macro by its master and its
 instance name, as listed below from west to east.
@@ -92,6 +92,38 @@ The macro halo is 2 um on every side, in place of the platform's 10 um, which
 would close the planned 22.7 um channels. The rows are cut by the halo, and
 a hard placement blockage over each macro and its halo keeps global
 placement out of it as well.
+
+Each write bus is registered once, in the unit that drives it
+(``ips_orig_store``, ``ips_cost_store``, ``ips_line_store`` and
+``ips_recon_in``), and that register feeds every macro on the bus. Only the
+enable, write and address flops stand beside each macro in its wrapper.
+Synthesis had already merged the wrappers' own copies into one before this
+was written into the RTL, so the global route of run 031 shows the shared
+register. Its write-data pins are given below by bus. Flops count only the
+bits that are not constant, and the path is the Manhattan length from the
+flop to the SRAM pin through its buffers.
+
+==================  ======  =====  ============  =========  ========  ============
+Bus                 Macros  Flops  Longest path  Setup SS   Hold FF   Hold buffers
+==================  ======  =====  ============  =========  ========  ============
+Original buffers    4       256    236 um        +342.6 ps  +12.4 ps  314
+8x8 costs           2       124    51 um         +536.9 ps  +23.0 ps  0
+16x16 costs         2       140    44 um         +534.3 ps  +26.7 ps  3
+32x32 costs         2       172    78 um         +465.4 ps  +1.6 ps   195
+Line store          4       64     316 um        +294.1 ps  +8.4 ps   137
+Reconstructed CTU   2       120    49 um         +517.6 ps  +28.9 ps  0
+==================  ======  =====  ============  =========  ========  ============
+
+Setup leaves at least 294 ps at SS even across the strip, so the write data
+needs no register beside its macro. Hold is the binding side, because the
+SRAM inputs need 50 ps of hold at every corner. The far macros of a bus get
+it from their wire and repeaters, and a hold buffer placed ahead of the
+branch serves every macro behind it. A register beside each macro would add
+1,532 flops (558 um2 after the scan swap) and as many clock sinks, in
+channels whose density already peaks above 90% after repair. Each copy would
+also need the hold delay that its own path holds today, 2,077 hold buffers
+on the write-data pins in place of the 649 shared ones. The write data is
+therefore registered once in the parent (runs/032).
 
 3. Pins
 =======

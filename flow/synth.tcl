@@ -51,8 +51,11 @@ setattr -set keep 1 {*}[lmap master $macro_masters {string cat t:$master}]
 # Generic synthesis
 # -----------------------------------------------------------------------------
 
-# Kogge-Stone carry chains and no ABC pass inside synth: both were faster on ASAP7
-synth -flatten -top $design_top -noabc -extra-map +/choices/kogge-stone.v
+# Kogge-Stone carry chains and no ABC pass inside synth: both were faster on ASAP7.
+# State registers keep their RTL encoding (-nofsm), because the one-hot
+# recoding left flops that pair with no RTL bit in the rtl check and the RTL
+# proof, and no path through them was critical (runs/032).
+synth -flatten -top $design_top -noabc -nofsm -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 

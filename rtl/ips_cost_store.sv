@@ -40,6 +40,13 @@ module ips_cost_store (
   // Macros
   // ---------------------------------------------------------------------------
 
+  // One write register serves both banks
+  logic [255:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    write_data_q <= write_data;
+  end
+
   logic [255:0] bank_data [2];
 
   ips_sram_64x256 u_ram_0 (
@@ -47,7 +54,7 @@ module ips_cost_store (
     .enable     (enable[0]),
     .write      (write_hit[0]),
     .address    (address[0]),
-    .write_data (write_data),
+    .write_data (write_data_q),
     .read_data  (bank_data[0])
   );
 
@@ -56,7 +63,7 @@ module ips_cost_store (
     .enable     (enable[1]),
     .write      (write_hit[1]),
     .address    (address[1]),
-    .write_data (write_data),
+    .write_data (write_data_q),
     .read_data  (bank_data[1])
   );
 

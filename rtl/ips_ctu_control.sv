@@ -349,9 +349,9 @@ module ips_ctu_control #(
   assign search_read = tile_read;
   assign search_tile = (slot_state == SLOT_LINES) ? 8'd0 : tile + 8'd1;
 
-  logic [READ_LATENCY-1:0] line_pending;
-  logic [3:0]              line_index [READ_LATENCY];
-  logic [READ_LATENCY-1:0] tile_pending;
+  logic [READ_LATENCY-1:0]      line_pending;
+  logic [READ_LATENCY-1:0][3:0] line_index;
+  logic [READ_LATENCY-1:0]      tile_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -45,10 +45,10 @@ module ips_engine_cost #(
   // Tags alongside the SATD pipeline
   // ---------------------------------------------------------------------------
 
-  logic [SATD_STAGES-1:0] tag_valid;
-  logic [2:0]             tag_mode  [SATD_STAGES];
-  logic                   tag_first [SATD_STAGES];
-  logic                   tag_last  [SATD_STAGES];
+  logic [SATD_STAGES-1:0]      tag_valid;
+  logic [SATD_STAGES-1:0][2:0] tag_mode;
+  logic [SATD_STAGES-1:0]      tag_first;
+  logic [SATD_STAGES-1:0]      tag_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

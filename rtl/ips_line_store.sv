@@ -56,6 +56,13 @@ module ips_line_store (
   // Macros
   // ---------------------------------------------------------------------------
 
+  // One write register serves all four macros
+  logic [63:0] copy_data_q;
+
+  always_ff @(posedge clk) begin
+    copy_data_q <= copy_data;
+  end
+
   logic [63:0] macro_data [4];
 
   ips_sram_256x64 u_ram_0 (
@@ -63,7 +70,7 @@ module ips_line_store (
     .enable     (enable[0]),
     .write      (copy_hit[0]),
     .address    (address[0]),
-    .write_data (copy_data),
+    .write_data (copy_data_q),
     .read_data  (macro_data[0])
   );
 
@@ -72,7 +79,7 @@ module ips_line_store (
     .enable     (enable[1]),
     .write      (copy_hit[1]),
     .address    (address[1]),
-    .write_data (copy_data),
+    .write_data (copy_data_q),
     .read_data  (macro_data[1])
   );
 
@@ -81,7 +88,7 @@ module ips_line_store (
     .enable     (enable[2]),
     .write      (copy_hit[2]),
     .address    (address[2]),
-    .write_data (copy_data),
+    .write_data (copy_data_q),
     .read_data  (macro_data[2])
   );
 
@@ -90,7 +97,7 @@ module ips_line_store (
     .enable     (enable[3]),
     .write      (copy_hit[3]),
     .address    (address[3]),
-    .write_data (copy_data),
+    .write_data (copy_data_q),
     .read_data  (macro_data[3])
   );
 
@@ -98,8 +105,8 @@ module ips_line_store (
   // Read data, registered three cycles after the grant
   // ---------------------------------------------------------------------------
 
-  logic [1:0] search_macro [2];
-  logic [1:0] repair_macro [2];
+  logic [1:0][1:0] search_macro;
+  logic [1:0][1:0] repair_macro;
 
   always_ff @(posedge clk) begin
     search_macro[0] <= search_address[1:0];

@@ -67,6 +67,13 @@ module ips_orig_store (
   // Macros
   // ---------------------------------------------------------------------------
 
+  // One write register serves all four macros
+  logic [255:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    write_data_q <= write_data;
+  end
+
   logic [255:0] macro_data [4];
 
   ips_sram_64x256 u_ram_a0 (
@@ -74,7 +81,7 @@ module ips_orig_store (
     .enable     (enable[0]),
     .write      (write[0]),
     .address    (address[0]),
-    .write_data (write_data),
+    .write_data (write_data_q),
     .read_data  (macro_data[0])
   );
 
@@ -83,7 +90,7 @@ module ips_orig_store (
     .enable     (enable[1]),
     .write      (write[1]),
     .address    (address[1]),
-    .write_data (write_data),
+    .write_data (write_data_q),
     .read_data  (macro_data[1])
   );
 
@@ -92,7 +99,7 @@ module ips_orig_store (
     .enable     (enable[2]),
     .write      (write[2]),
     .address    (address[2]),
-    .write_data (write_data),
+    .write_data (write_data_q),
     .read_data  (macro_data[2])
   );
 
@@ -101,7 +108,7 @@ module ips_orig_store (
     .enable     (enable[3]),
     .write      (write[3]),
     .address    (address[3]),
-    .write_data (write_data),
+    .write_data (write_data_q),
     .read_data  (macro_data[3])
   );
 

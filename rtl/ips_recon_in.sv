@@ -394,7 +394,10 @@ module ips_recon_in
   // first, then reads of the gather, then reads of the copy.
   logic [1:0]   write_here;
   logic [5:0]   write_address;
+  // Bits 63:56 repeat the corner sample of bits 127:120
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] write_record;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]   copy_here;
   logic [5:0]   copy_store_address;
   logic         copy_macro;
@@ -436,12 +439,25 @@ module ips_recon_in
     end
   end
 
+  // One write register serves both macros. The corner sample ends both the
+  // column and the row of a record, so it is registered once.
+  logic [63:0]  write_column_q;
+  logic [55:0]  write_row_q;
+  logic [255:0] write_word;
+
+  always_ff @(posedge clk) begin
+    write_column_q <= write_record[127:64];
+    write_row_q    <= write_record[55:0];
+  end
+
+  assign write_word = {128'd0, write_column_q, write_column_q[63:56], write_row_q};
+
   ips_sram_64x256 u_ram_0 (
     .clk        (clk),
     .enable     (write_here[0] | edge_read[0] | copy_here[0]),
     .write      (write_here[0]),
     .address    (macro_address[0]),
-    .write_data ({128'd0, write_record}),
+    .write_data (write_word),
     .read_data  (macro_data[0])
   );
 
@@ -450,7 +466,7 @@ module ips_recon_in
     .enable     (write_here[1] | edge_read[1] | copy_here[1]),
     .write      (write_here[1]),
     .address    (macro_address[1]),
-    .write_data ({128'd0, write_record}),
+    .write_data (write_word),
     .read_data  (macro_data[1])
   );
 

@@ -216,19 +216,19 @@ module ips_repair_gather
   localparam logic [39:0] LANE0_ORDER = {5'd14, 5'd6, 5'd12, 5'd4, 5'd10, 5'd2, 5'd8, 5'd0};
   localparam logic [44:0] LANE1_ORDER = {5'd15, 5'd7, 5'd13, 5'd5, 5'd11, 5'd3, 5'd9, 5'd1, 5'd16};
 
-  logic [SLOTS-1:0] candidate;
-  logic [SLOTS-1:0] issuing;
-  logic [1:0]       store_issue;
-  logic [1:0]       store_want;
-  logic [1:0][4:0]  store_slot;
-  logic [1:0][5:0]  lane_address;
-  logic [1:0]       pick_want;
-  logic [1:0][4:0]  pick_slot;
-  logic [1:0][5:0]  pick_address;
-  logic [1:0]       store_valid [2];
-  logic [1:0][4:0]  store_stage [2];
-  logic [2:0]       line_valid;
-  logic [2:0][4:0]  line_stage;
+  logic [SLOTS-1:0]     candidate;
+  logic [SLOTS-1:0]     issuing;
+  logic [1:0]           store_issue;
+  logic [1:0]           store_want;
+  logic [1:0][4:0]      store_slot;
+  logic [1:0][5:0]      lane_address;
+  logic [1:0]           pick_want;
+  logic [1:0][4:0]      pick_slot;
+  logic [1:0][5:0]      pick_address;
+  logic [1:0][1:0]      store_valid;
+  logic [1:0][1:0][4:0] store_stage;
+  logic [2:0]           line_valid;
+  logic [2:0][4:0]      line_stage;
 
   always_comb begin
     issuing = '0;

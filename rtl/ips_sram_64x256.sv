@@ -1,5 +1,5 @@
 // =============================================================================
-// ips_sram_64x256.sv   64x256 single-port SRAM with registered inputs
+// ips_sram_64x256.sv   64x256 single-port SRAM with registered controls
 // =============================================================================
 
 module ips_sram_64x256 (
@@ -14,22 +14,22 @@ module ips_sram_64x256 (
   logic         enable_q;
   logic         write_q;
   logic [5:0]   address_q;
-  logic [255:0] write_data_q;
 
-  // Input flops beside the macro
+  // Control flops beside the macro
   always_ff @(posedge clk) begin
-    enable_q     <= enable;
-    write_q      <= write;
-    address_q    <= address;
-    write_data_q <= write_data;
+    enable_q  <= enable;
+    write_q   <= write;
+    address_q <= address;
   end
 
+  // Write data comes registered from the parent, which shares one register
+  // among the macros of its bus (doc/floorplan.rst, section 2)
   fakeram7_64x256 u_macro (
     .clk     (clk),
     .ce_in   (enable_q),
     .we_in   (write_q),
     .addr_in (address_q),
-    .wd_in   (write_data_q),
+    .wd_in   (write_data),
     .rd_out  (read_data)
   );
 

@@ -26,6 +26,7 @@ e6b66ca    Repair candidates hold the window a row ahead       runs/009 rebuild,
 599566e    Decision entries load whenever there is space       runs/009, -52.9 ps
 9e1cfa8    One level of clock gating in the depth engines      runs/012, 700 ps insertion
 6916ef0    Decision port outputs straight from flops again     interface 2, runs/010 -76.7 ps
+2841b4d    SRAM write data registered once per bus             runs/029, rtl check 1,724 unpaired
 =========  ==================================================  =====================================
 
 The clock-gate enable change of run 021 came after the freeze, because the
@@ -33,6 +34,12 @@ gate enables set the worst setup paths after the clock tree (runs/021, and
 -158.5 ps in runs/026). It is merged in commit 62d7de2, and commit 8e6f1b6
 makes the gather group gates open on every edge they opened before
 (runs/027). Its control mutants stay below their bar, as runs/027 records.
+
+The write registers of commit 2841b4d came after the freeze as well,
+because the sign-off rtl check could not pair the wrappers' copies of a
+shared write bus that synthesis had merged into one (runs/029). The RTL now
+holds the one register, and the delay lines that the memory passes widened
+are packed registers. The check passes with them (runs/032).
 
 2. Die Area
 ===========

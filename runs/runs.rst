@@ -41,11 +41,14 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 028  b53c30e  global route    -164.8    -116,125    -11.7   0         55,303  17,051      124,599
 030  3427e8a  clock tree      -80.6     -1,761      -86.1   --        --      16,879      120,778
 031  7ae83a9  global route    -109.1    -6,610      -33.0   0         --      17,054      124,041
+032  730e039  synthesis       --        --          --      --        --      13,186      101,386
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
 ``repair_design``, and its area and cells those at global placement.
 Hold is the worst hold slack at FF in ps, once a clock tree exists.
+Run 032 judged the rtl check on its floorplan database with the tie fan-out
+repaired, and builds no later stage.
 Run 013's and run 028's DRC counts are the router's own after its first pass, whose
 database was never written. Run 023, the RTL freeze, rests on the placement of run 022.
 Overflow is the total of the global routing estimate (``make congestion``)

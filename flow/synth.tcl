@@ -54,10 +54,10 @@ setattr -set keep 1 {*}[lmap master $macro_masters {string cat t:$master}]
 # Generic synthesis
 # -----------------------------------------------------------------------------
 
-# Kogge-Stone carry chains and no ABC pass inside synth: both were faster on
-# ASAP7. State machines are recoded one-hot, which the sign-off rtl check
-# pairs by itself, because the binary decode of u_ctu_control.slot_state cost
-# 66 to 104 ps on its paths into u_recon_in and u_pixel_in.
+# Kogge-Stone carry chains and no ABC pass inside synth: both were faster on ASAP7.
+# State machines stay recoded one-hot. Their RTL encoding (-nofsm) put a
+# decode of u_ctu_control.slot_state on paths into u_recon_in and u_pixel_in,
+# 66 to 104 ps slower, while the rtl check pairs the recoded flops (runs/032).
 synth -flatten -top $design_top -noabc -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print

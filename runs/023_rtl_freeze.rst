@@ -26,6 +26,7 @@ e6b66ca    Repair candidates hold the window a row ahead       runs/009 rebuild,
 599566e    Decision entries load whenever there is space       runs/009, -52.9 ps
 9e1cfa8    One level of clock gating in the depth engines      runs/012, 700 ps insertion
 6916ef0    Decision port outputs straight from flops again     interface 2, runs/010 -76.7 ps
+2841b4d    SRAM write data registered once per bus             runs/029, rtl check 1,724 unpaired
 =========  ==================================================  =====================================
 
 The clock-gate enable change of run 021 came after the freeze, because the
@@ -44,6 +45,12 @@ the order rule from spec 8. The top-level bench offers no beat before the
 ring has released, so it cannot see the new term. The unit bench
 ``ips_config_sync`` and the reset simulation catch its removal, but a control
 mutant of it would survive the bench.
+
+The write registers of commit 2841b4d came after the freeze as well,
+because the sign-off rtl check could not pair the wrappers' copies of a
+shared write bus that synthesis had merged into one (runs/029). The RTL now
+holds the one register, and the delay lines that the memory passes widened
+are packed registers. The check passes with them (runs/032).
 
 2. Die Area
 ===========

@@ -57,6 +57,22 @@ name  = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The top-level bench with the clock gate and SRAM enable activity checks
+# bound into the kit's gate cell and the macro models. It is an extra bench
+# because the design's own bench may not reach inside the design, so it does
+# not count at a release.
+[[extra_bench]]
+top      = "ingot_ips_tb"
+files    = ["tb/ingot_ips_tb.sv", "tb/ingot_ips_activity.sv"]
+plusargs = ["+case=workload +revision=final", "+case=stalls +revision=final", "+case=edges +revision=final",
+            "+case=edges_wide +revision=final", "+case=ring +revision=final", "+case=core_reset +revision=final",
+            "+case=ring_reset +revision=final", "+case=narrow +revision=final", "+case=corner +revision=final",
+            "+case=flat_detailed +revision=final", "+case=repair_modes +revision=final", "+case=mixed +revision=final"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -260,3 +260,73 @@ proc report_clock_units {clock} {
     [llength $lines] $total [expr {$sum / $total}] [lindex $lines 0 0] [lindex $lines end 0]]
   return [expr {$sum / $total}]
 }
+
+# Leaf nets that spread over a long wire leave the far registers with a slow
+# edge (up to 142 ps at TT at global route, against the 60 ps limit). Their
+# loads are split along the net's long side into groups that each get a
+# buffer of their own at their centre.
+proc split_wide_clock_nets {span_um group_um {apply 1}} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [clock_input_iterm [$driver getInst]] eq ""} continue
+    set loads {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {$x / $micron}] [expr {$y / $micron}] $iterm]
+        if {[clock_input_iterm [$iterm getInst]] eq ""} {
+          incr registers
+        }
+      }
+    }
+    if {[llength $loads] < 2 || !$registers} continue
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height > $span_um} {
+      lappend wide [list $net $loads [expr {$width >= $height ? 0 : 1}] [expr {max($width, $height)}]]
+    }
+  }
+  if {!$apply} {
+    return [llength $wide]
+  }
+
+  set index 0
+  foreach entry $wide {
+    lassign $entry net loads axis length
+    set count [expr {max(2, int(ceil($length / $group_um)))}]
+    set sorted [lsort -real -index $axis $loads]
+    set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+      set group [lrange $sorted $start [expr {$start + $size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 0]}]
+        set sum_y [expr {$sum_y + [lindex $load 1]}]
+      }
+      incr index
+      set buffer [odb::dbInst_create $block $master clock_split_$index]
+      set output [odb::dbNet_create $block clock_split_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr {round($sum_x / [llength $group] * $micron)}] [expr {round($sum_y / [llength $group] * $micron)}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "clock split: [llength $wide] nets over $span_um um split into $index groups"
+  return [llength $wide]
+}

@@ -87,10 +87,11 @@ proc balance_clock_units {clock target_ps limit_ps pass actions} {
 
     if {$error > 0 && "up" in $actions} {
       # A new buffer on the net k levels up stands in for one tree stage. A
-      # unit moves once, so that the upper nets gain few loads.
+      # unit that has moved moves again only when still far off, so that the
+      # upper nets gain few loads.
       if {[llength $pins] < 3} continue
       set driver [[$unit getNet] getFirstOutput]
-      if {$driver ne "NULL" && [string match clock_balance_* [[$driver getInst] getName]]} continue
+      if {$driver ne "NULL" && [string match clock_balance_* [[$driver getInst] getName]] && $error < 2 * $limit_ps} continue
       set stage [expr {$entry - [lindex $arrivals_up 1]}]
       set best 0
       set best_offset [expr {abs($error)}]

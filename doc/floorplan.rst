@@ -221,6 +221,12 @@ of 3 um, read upward and downward in turn. The last flop of a chain is never
 the first stage of a synchronizer, which the flow finds by tracing its data
 input back to another clock or to an asynchronous pin.
 
+The RTL ties ``scan_out`` low, so the synthesized netlist holds one tie-low
+net that carries the eight ports and the constant inputs of the design.
+Stitching moves each port onto its chain and then names that net after its
+driver. A Verilog view written while the net kept a port's name would join
+its constant pins to that port.
+
 7. Placement
 ============
 
@@ -364,9 +370,11 @@ own LEF paths, which lose the signal vias, and expects the refusal.
 utilization within 2 points of the target, macros in R0 or MY on the site
 grid with M4 pins on tracks and pairs facing channels of at least 18 um, no
 cell inside a halo, every pin on its planned edge and span, signals on M1 to
-M7 and supply straps on M8 and M9, and eight chains (seven on ``clk``, one on
-``ring_clk``) that cover every scan flop. ``make check-floorplan-fails``
-flips one macro and moves one pin in a copy and expects the check to fail.
+M7 and supply straps on M8 and M9, no net named after a port that it does
+not carry, and eight chains (seven on ``clk``, one on ``ring_clk``) that
+cover every scan flop. ``make check-floorplan-fails`` flips one macro, moves
+one pin and names the tie-low net ``scan_out[0]`` in a copy and expects the
+check to fail.
 
 ``make check-drc-count-fails`` appends a violation without its box to a copy
 of the router's report and expects the count to stop on it. ``make

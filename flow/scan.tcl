@@ -215,6 +215,32 @@ proc remove_unloaded {net} {
   }
 }
 
+# A net that a port leaves keeps the port's name, and a Verilog view written
+# from it joins the net's loads to that port again. The tie-low net behind
+# scan_out is such a net, so it is named after its driver instead.
+proc rename_port_net {port_name target} {
+  set block [ord::get_db_block]
+  set net [$block findNet $port_name]
+  if {$net eq "NULL" || $net eq $target} {
+    return
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set stem "[[$driver getInst] getName]_[[$driver getMTerm] getName]"
+  } else {
+    set stem "[regsub -all {\W+} $port_name _]undriven"
+  }
+  set name $stem
+  set suffix 0
+  while {[$block findNet $name] ne "NULL" || [$block findBTerm $name] ne "NULL"} {
+    set name "${stem}_[incr suffix]"
+  }
+  if {![$net rename $name]} {
+    error "scan: net $port_name cannot be renamed $name"
+  }
+  puts "scan: net $port_name renamed $name, [llength [$net getITerms]] pins and [llength [$net getBTerms]] ports stay on it"
+}
+
 # A port buffer in front of scan_out stays, and only its input moves
 proc connect_port_to_output {port_name iterm} {
   set block [ord::get_db_block]
@@ -251,6 +277,7 @@ proc connect_port_to_output {port_name iterm} {
     }
     $bterm disconnect
     remove_unloaded $old
+    rename_port_net $port_name $target
   }
   $bterm connect $target
 }

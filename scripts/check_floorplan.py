@@ -329,6 +329,36 @@ def check_layers(block, report):
     )
 
 
+def check_net_names(block, report):
+    """No net is named after a port that it does not carry."""
+    owners = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName().replace("\\", "")
+        owners[name] = bterm
+        bus = re.fullmatch(r"(.+)\[\d+\]", name)
+        if bus:
+            owners.setdefault(bus.group(1), None)
+    problems = []
+    nets = 0
+    for net in block.getNets():
+        nets += 1
+        name = net.getName().replace("\\", "")
+        if name not in owners:
+            continue
+        owner = owners[name]
+        own = owner.getNet() if owner is not None else None
+        if own is None or own.getId() != net.getId():
+            problems.append(f"net {name} is named after a port it does not carry "
+                            f"({len(net.getITerms())} pins, {len(net.getBTerms())} ports)")
+    if not owners:
+        problems.append("the block has no ports")
+    report.result(
+        "net names",
+        not problems,
+        f"{nets} nets, none named after a port it does not carry" if not problems else "; ".join(problems[:6]),
+    )
+
+
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
@@ -467,7 +497,7 @@ def check_chains(block, settings, report):
 # -----------------------------------------------------------------------------
 
 def damage(block, output, db):
-    """Flip one macro of a pair and move one north pin to the west edge."""
+    """Flip one macro of a pair, move one north pin to the west edge and name the tie-low net after a port."""
     macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock() and inst.getOrient() == "R0")
     macro.setPlacementStatus("PLACED")
     location = macro.getLocation()
@@ -483,8 +513,19 @@ def damage(block, output, db):
     y = (die.yMin() + die.yMax()) // 2
     odb.dbBox_create(bpin, layer, die.xMin(), y - 12, die.xMin() + 24, y + 12)
     bpin.setPlacementStatus("PLACED")
+
+    # Tie-low net named after a port
+    port = "scan_out[0]"
+    if block.findNet(port) is not None:
+        block.findNet(port).rename("damaged_scan_out_0")
+    ties = [net for net in block.getNets() if not net.getBTerms() and driver_of(net) is not None
+            and driver_of(net).getInst().getMaster().getName().startswith("TIELO")]
+    tie = max(ties, key=lambda net: len(net.getITerms()))
+    tie_name = tie.getName()
+    tie.rename(port)
     odb.write_db(db, output)
-    print(f"damaged copy {output}: {macro.getName()} flipped to MY, pix_data[0] moved to the west edge")
+    print(f"damaged copy {output}: {macro.getName()} flipped to MY, pix_data[0] moved to the west edge, "
+          f"tie-low net {tie_name} renamed {port}")
 
 
 # -----------------------------------------------------------------------------
@@ -513,6 +554,7 @@ def main():
         "halos": lambda: check_halos(block, settings, report),
         "pins": lambda: check_pins(block, report),
         "layers": lambda: check_layers(block, report),
+        "net names": lambda: check_net_names(block, report),
         "chains": lambda: check_chains(block, settings, report),
     }
     for name, check in checks.items():

@@ -1022,6 +1022,10 @@ def read_designs(arguments, folder, deadline):
     with open(arguments.design) as handle:
         design = json.load(handle)
     files = design["files"]
+    defines = design.get("defines", [])
+    if not isinstance(defines, list) or not all(isinstance(define, str) and re.fullmatch(r"\w+(=\S*)?", define)
+                                                for define in defines):
+        fail(f"{arguments.design}: defines must be a list of macro names")
     for path in files + [arguments.netlist, os.path.join(arguments.flow_dir, "platform.tcl"),
                          os.path.join(arguments.flow_dir, f"{arguments.revision}.tcl")]:
         if not os.path.isfile(path):
@@ -1029,7 +1033,9 @@ def read_designs(arguments, folder, deadline):
     resets = [(design["reset"]["port"], design["reset"]["active"] == "high")]
     resets += [(entry["port"], entry["active"] == "high") for entry in design.get("more_resets", [])]
     env = dict(os.environ, FLOW_DIR=arguments.flow_dir, DESIGN=arguments.revision, PROOF_DIR=folder,
-               RTL_FILES=" ".join(files), NETLIST=arguments.netlist, TMPDIR=os.environ.get("TMPDIR", "/tmp"))
+               RTL_FILES=" ".join(files), RTL_DEFINES=" ".join(defines), NETLIST=arguments.netlist,
+               TMPDIR=os.environ.get("TMPDIR", "/tmp"))
+    log(f"defines: {' '.join(defines) if defines else 'none'}")
 
     # Both reads run at once, on one thread each
     jobs = []

@@ -19,6 +19,9 @@ puts $channel [join [concat [lsearch -all -inline -glob $slow_libs *_SEQ_*] $mac
 close $channel
 
 set slang_args [list --top $design_top -D SYNTHESIS --keep-hierarchy --ignore-assertions]
+foreach define $::env(RTL_DEFINES) {
+  lappend slang_args -D $define
+}
 foreach cell $macro_masters {
   lappend slang_args --blackboxed-module $cell
 }

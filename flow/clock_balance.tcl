@@ -66,7 +66,7 @@ proc clock_units {clock} {
   return $units
 }
 
-proc balance_clock_units {clock target_ps limit_ps pass actions} {
+proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -147,8 +147,10 @@ proc balance_clock_units {clock target_ps limit_ps pass actions} {
   }
   puts "clock balance: pass $pass, $moved units moved up the tree, $delayed delayed, target $target_ps ps"
   global_connect
-  detailed_placement -max_displacement {80 60}
-  estimate_parasitics -placement
+  if {$legalize} {
+    detailed_placement -max_displacement {80 60}
+    estimate_parasitics -placement
+  }
   return [expr {$moved + $delayed}]
 }
 

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_reports.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 load_stage $results/4_cts.odb groute
 
@@ -36,6 +37,34 @@ proc route_incremental {step} {
 global_route -congestion_iterations 30 -congestion_report_file $reports/groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage groute_initial
+
+# -----------------------------------------------------------------------------
+# Clock branches on routed wires
+# -----------------------------------------------------------------------------
+
+# The tree was balanced on placement estimates, and its routed wires moved
+# the units' means apart again, from 350-446 ps to 380-510 ps at SS in run
+# 035. Units are balanced once more around their new mean, and port flops
+# aligned, each round followed by an incremental route of the new nets.
+proc route_clock_round {step} {
+  global reports
+  detailed_placement -max_displacement {80 60}
+  global_route -end_incremental -congestion_report_file $reports/groute.congestion_$step.rpt
+  estimate_parasitics -global_routing
+}
+
+set clock_unit_limit_ps 20
+foreach {pass actions} {g1 up g2 delay g3 delay} {
+  set target [report_clock_units clk]
+  global_route -start_incremental
+  balance_clock_units clk $target $clock_unit_limit_ps $pass $actions 0
+  route_clock_round clock_$pass
+}
+report_clock_units clk
+global_route -start_incremental
+align_port_flops 20 g1 0
+route_clock_round clock_ports
+report_clock_trees groute_clock
 
 # -----------------------------------------------------------------------------
 # Repair

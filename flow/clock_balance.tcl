@@ -151,6 +151,94 @@ proc balance_clock_units {clock target_ps limit_ps pass actions} {
   return [expr {$moved + $delayed}]
 }
 
+# Port budgets count from the mean arrival, so a port flop far from it costs
+# its port that much. Such flops move, in groups that share a leaf net, to a
+# buffer of their own fed from the tree net whose arrival plus one leaf stage
+# lands nearest the mean. The ECO stage runs it again on extracted wires and
+# legalizes the buffers itself.
+proc clock_ancestry {flop_clock} {
+  set nets [list [$flop_clock getNet]]
+  set pins [list $flop_clock]
+  while 1 {
+    set driver [[lindex $nets end] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    lappend pins $input
+    lappend nets [$input getNet]
+  }
+  return [list $nets $pins]
+}
+
+proc iterm_arrival {iterm clock} {
+  clock_pin_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $clock slow
+}
+
+proc align_port_flops {limit_ps pass {legalize 1}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set groups {}
+  foreach clock {clk ring_clk} {
+    lassign [arrival_summary [register_arrivals $clock slow]] count low mean high
+    foreach pin [port_registers $clock] {
+      set arrival [clock_pin_arrival $pin $clock slow]
+      if {abs($arrival - $mean) <= $limit_ps} continue
+      set flop_clock [sta::sta_to_db_pin $pin]
+      lassign [clock_ancestry $flop_clock] nets pins
+      if {[llength $nets] < 2} continue
+
+      # Level 0 adds a stage below the present leaf, level k feeds the new
+      # buffer from the net k levels up
+      set stage [expr {$arrival - [iterm_arrival [lindex $pins 1] $clock]}]
+      set best 0
+      set best_offset [expr {abs($arrival + $stage - $mean)}]
+      for {set level 2} {$level < [llength $nets]} {incr level} {
+        set offset [expr {abs([iterm_arrival [lindex $pins [expr {$level - 1}]] $clock] + $stage - $mean)}]
+        if {$offset < $best_offset} {
+          set best $level
+          set best_offset $offset
+        }
+      }
+      if {$best_offset < abs($arrival - $mean)} {
+        dict lappend groups [list [[lindex $nets $best] getName] [[lindex $nets 0] getName]] $flop_clock
+      }
+    }
+  }
+
+  set index 0
+  dict for {key flops} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $flops {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr index
+    set buffer [odb::dbInst_create $block $master port_clock_buffer_${pass}_$index]
+    set net [odb::dbNet_create $block port_clock_${pass}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet [lindex $key 0]]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $flops])}] [expr {round($sum_y / [llength $flops])}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $flops] port flops from [lindex $key 1] to [$net getName] on [lindex $key 0]"
+  }
+  global_connect
+  if {$legalize} {
+    detailed_placement -max_displacement {80 60}
+    estimate_parasitics -placement
+  }
+  return $index
+}
+
 # Weighted mean of the unit means, a spread figure and the worst units
 proc report_clock_units {clock} {
   set lines {}

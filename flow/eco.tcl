@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_reports.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/drc_count.tcl
 
 load_stage $results/5_route.odb eco
@@ -41,8 +42,22 @@ proc cell_state {} {
   return $state
 }
 
+proc net_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  return $state
+}
+
 set before [cell_state]
+set nets_before [net_state]
 global_route -start_incremental
+
+# Port flops on the extracted clock wires, which differ from the tree's
+# estimate by tens of picoseconds
+align_port_flops 20 eco 0
 
 # Slews and loads first, then setup on the worst endpoints, then hold with
 # a small margin, since the parasitics are now those of the wires
@@ -74,10 +89,16 @@ foreach inst [$block getInsts] {
 # Wires of changed nets
 # -----------------------------------------------------------------------------
 
-# Every net on a cell that is new, resized or moved loses its wires, so the
-# router lays them again from the new guides
+# Every net on a cell that is new, resized or moved, and every net whose pins
+# changed, loses its wires, so the router lays them again from the new guides
 set after [cell_state]
 set touched {}
+dict for {name pins} [net_state] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue

@@ -333,3 +333,56 @@ proc split_wide_clock_nets {span_um group_um {apply 1}} {
   puts "clock split: [llength $wide] nets over $span_um um split into $index groups"
   return [llength $wide]
 }
+
+# A leaf buffer that drives registers and also a clock gate or a further
+# buffer ties the two units together, so that delaying the registers
+# delayed the gate as well. Such loads move to a buffer of their own, fed
+# from the same net as the leaf buffer.
+proc separate_clock_units {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set mixed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set registers 0
+    set branches {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[clock_input_iterm [$iterm getInst]] eq ""} {
+        incr registers
+      } else {
+        lappend branches $iterm
+      }
+    }
+    if {$registers && [llength $branches]} {
+      lappend mixed [list [clock_input_iterm [$driver getInst]] $branches]
+    }
+  }
+  set index 0
+  foreach entry $mixed {
+    lassign $entry input branches
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $branches {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr index
+    set buffer [odb::dbInst_create $block $master clock_branch_$index]
+    set output [odb::dbNet_create $block clock_branch_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $branches {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $branches])}] [expr {round($sum_y / [llength $branches])}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "clock units: $index leaf nets gave their gates and buffers a buffer of their own"
+  return $index
+}

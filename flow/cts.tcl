@@ -99,6 +99,7 @@ estimate_parasitics -placement
 # A few leaf nets of the small gated trees spread over 40 to 80 um, and
 # their far registers saw up to 142 ps of slew at TT at global route
 split_wide_clock_nets 40 25
+separate_clock_units
 detailed_placement -max_displacement {80 60}
 estimate_parasitics -placement
 

@@ -122,7 +122,12 @@ global_route -end_incremental -congestion_report_file $reports/eco.congestion.rp
 # Routing and filler
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+# The ECO routes with the same last pass as the routing stage
+set route_options {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $reports/eco.drc.rpt -verbose 1 {*}$route_options
 set markers [count_route_markers $reports/eco.drc.rpt]
 
 set fill_cells {}

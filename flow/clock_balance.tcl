@@ -289,8 +289,12 @@ proc split_wide_clock_nets {span_um group_um {apply 1}} {
       }
     }
     if {[llength $loads] < 2 || !$registers} continue
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
+
+    # The driver counts too, since legalization can leave it far from a
+    # tight group of loads
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set xs [concat [lmap load $loads {lindex $load 0}] [expr {$driver_x / $micron}]]
+    set ys [concat [lmap load $loads {lindex $load 1}] [expr {$driver_y / $micron}]]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$width + $height > $span_um} {
@@ -385,4 +389,46 @@ proc separate_clock_units {} {
   }
   puts "clock units: $index leaf nets gave their gates and buffers a buffer of their own"
   return $index
+}
+
+# Legalization left some leaf buffers far from their registers, one of them
+# 80 um away at the core's edge with 154 ps of slew at TT on its loads. A
+# leaf buffer further than the limit from the centre of its loads moves
+# there before the next legalization.
+proc centre_clock_leaf_drivers {limit_um} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+        if {[clock_input_iterm [$iterm getInst]] eq ""} {
+          incr registers
+        }
+      }
+    }
+    if {!$registers} continue
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > $limit_um * $micron} {
+      set inst [$driver getInst]
+      $inst setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "clock drivers: $moved buffers moved to the centre of their loads"
+  return $moved
 }

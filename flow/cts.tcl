@@ -98,6 +98,7 @@ estimate_parasitics -placement
 
 # A few leaf nets of the small gated trees spread over 40 to 80 um, and
 # their far registers saw up to 142 ps of slew at TT at global route
+centre_clock_leaf_drivers 15
 split_wide_clock_nets 40 25
 separate_clock_units
 detailed_placement -max_displacement {80 60}

@@ -262,12 +262,20 @@ tree of their own and the free registers behind a chain of nine delay
 buffers, which gave a mean insertion of 519 ps at SS and a register spread
 of 236 ps on the placement of run 031. Without it the free registers arrive
 at about 320 ps and the gated ones 80 to 240 ps later, according to the size
-of the branch behind the gate. The branches are then balanced by
+of the branch behind the gate. Before the branches are balanced, three
+repairs are made to the leaves. A leaf buffer more than 15 um from the
+centre of its loads moves there, since legalization had left one 80 um from
+its registers. Leaf nets whose loads and driver span more than 40 um are
+split along their long side into groups of about 25 um, each with a
+``BUFx4`` of its own. A leaf buffer that drives both registers and a gate
+or a further buffer gives the latter a ``BUFx4`` of their own, so that the
+two can be balanced apart. The branches are then balanced by
 flow/clock_balance.tcl. A unit is a gate with everything behind it, or a
 leaf buffer of free registers. A unit whose registers arrive more than 20 ps
 after the target of 370 ps takes its clock, through a ``BUFx4`` of its own,
 from the net higher up the tree that brings it nearest the target. This runs
-twice, and a unit moves only once, so that the upper nets gain few loads.
+twice, and a unit moves again only when it is still more than 40 ps late,
+so that the upper nets gain few loads.
 Units that arrive early then get up to four ``BUFx2`` delay stages in front
 of them, in two rounds. Each round is measured on the tree as it then
 stands.
@@ -329,6 +337,12 @@ and incremental routing. Hold is repaired on placement estimates with the
 touches, and its buffers are then routed incrementally. The ASAP7
 technology LEF has no antenna rules, so ``check_antennas`` runs but cannot
 find anything on this kit.
+
+The routed clock wires move the branches apart again (run 035: unit means
+of 350 to 446 ps after the tree, 380 to 510 ps at global route). After the
+first global route the branches are therefore balanced once more around
+their new mean, in one round of moves and two of delays, and the port flops
+are aligned, each round followed by an incremental route.
 
 Detailed routing starts only from a global route without overflow. Filler
 cells go in only after it, as in the platform's own flow, because decap

@@ -677,6 +677,16 @@ Logic and wire, derated by 5%                        692
 Logic and wire at nominal delay                      660
 ===================================================  ======
 
+The clock tree of run 035 reaches the registers at a mean of 389 ps at SS
+after the tree stage, with a spread of 150 ps between the earliest and the
+latest register (238 ps on the routed wires at global route). Only the
+root buffer and the first levels, about 80 ps, are shared by every pair of
+registers, so up to about 310 ps of a path's clock is unshared, and the 5%
+derate on each side costs up to 31 ps, 6 ps over the budget above. The
+30 ps skew allowance holds between registers of one leaf or neighbouring
+leaves, but not between branches at the ends of the spread, whose paths
+carry the difference as skew in the timing of the layout.
+
 Synthesis targets 540 ps of logic per stage, leaving about 120 ps for
 placement and wire. Buses that run the length of the strip (the original
 broadcast, the cost words and the ring) have a register at each end.

@@ -79,7 +79,7 @@ Spread after the tree, FF           125 ps              112 ps
 Port flops from the mean, SS        up to 55 ps         -18 to +60 ps
 Hold buffers after the tree         16,196              7,202
 Hold buffers before SRAM inputs     761                 1,180
-Cells after the tree                120,777             105,699
+Cells after the tree and repair     120,777             112,918
 Utilization after the tree          59.8%               55.8%
 Setup after the tree                -39.8 ps            -1.0 ps
 Arrival at global route             --                  353 to 591 ps
@@ -106,9 +106,34 @@ units, the pixel port's beat gate among them, stayed 70 to 76 ps late after
 their one move, and the pixel flops behind that gate are 60 ps from the
 mean. Hold buffers number 7,202, against a goal of fewer than 3,000.
 
-Three changes followed on main, after run 035 had passed its tree stage: a
-unit still more than 40 ps late may move again, leaf nets spread over more
-than 40 um are split into groups of 25 um (32 register clock pins were over
-60 ps at TT on a trial's global route, worst 142 ps), and global routing
+6. Tree Stage after Run 035
+===========================
+
+Five changes followed on main once run 035 had passed its tree stage. A
+unit still more than 40 ps late may move again. Leaf buffers more than
+15 um from their loads move to the loads' centre (one sat 80 um away at the
+core's edge and gave its 13 registers 154 ps of slew at TT). Leaf nets over
+40 um are split into groups of 25 um. A leaf buffer that drives registers
+and also gates gives the gates a buffer of their own, since delaying the
+registers had delayed the pixel port's beat gate with them. Global routing
 balances the branches once more on routed wires and aligns the port flops.
-They are judged in the next run.
+
+The tree stage of main (commit e846979) was run alone on
+the placement of the same RTL, built to the tree in a scratch folder at
+commit 069baed. The figures at SS are given below, the TT slew from an
+OpenSTA session at TT on placement parasitics. The balance at global route
+has not been run yet.
+
+=================================  ============  ============
+Figure                             Run 035       Main
+=================================  ============  ============
+Arrival after the tree             328 to 479    329 to 474
+Mean insertion                     389 ps        383 ps
+Spread, SS / FF                    150 / 112 ps  144 / 102 ps
+Port flops from the mean, SS       -18 to +60    -20 to +20
+Clock pins over 60 ps at TT        13            0 (worst 54 ps)
+Hold buffers                       7,202         4,693
+Hold buffers before SRAM inputs    1,180         1,408
+Cells after the tree and repair    112,918       110,376
+Setup / hold after the tree        -1.0 / -46.7  -1.7 / +9.7
+=================================  ============  ============

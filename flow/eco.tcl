@@ -63,7 +63,7 @@ align_port_flops 20 eco 0
 # a small margin, since the parasitics are now those of the wires
 set hold_margin_ps 5
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes 2 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # Only new and resized cells may move

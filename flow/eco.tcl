@@ -51,84 +51,98 @@ proc net_state {} {
   return $state
 }
 
-set before [cell_state]
-set nets_before [net_state]
-global_route -start_incremental
-
-# Port flops on the extracted clock wires, which differ from the tree's
-# estimate by tens of picoseconds
-align_port_flops 20 eco 0
-
-# Slews and loads first, then setup on the worst endpoints, then hold with
-# a small margin, since the parasitics are now those of the wires
-set hold_margin_ps 5
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes 2 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
-
-# Only new and resized cells may move
+# A route that still holds many violations is not repaired, since the
+# router would lay the repaired nets among them again. Its database goes on
+# with filler only, and the stage says so.
+set channel [open $reports/route.figures]
+set route_figures [read $channel]
+close $channel
+if {![regexp -line {^drc_markers\s+(\d+)} $route_figures -> route_markers]} {
+  error "route.figures holds no drc_markers line"
+}
+set eco_marker_limit 500
 set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement -max_displacement {80 60}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# -----------------------------------------------------------------------------
-# Wires of changed nets
-# -----------------------------------------------------------------------------
-
-# Every net on a cell that is new, resized or moved, and every net whose pins
-# changed, loses its wires, so the router lays them again from the new guides
-set after [cell_state]
 set touched {}
-dict for {name pins} [net_state] {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
+if {$route_markers > $eco_marker_limit} {
+  puts "eco: the route has $route_markers violations, over $eco_marker_limit, so nothing is repaired"
+  set markers $route_markers
+} else {
+  set before [cell_state]
+  set nets_before [net_state]
+  global_route -start_incremental
 
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Port flops on the extracted clock wires, which differ from the tree's
+  # estimate by tens of picoseconds
+  align_port_flops 20 eco 0
+
+  # Slews and loads first, then setup on the worst endpoints, then hold with
+  # a small margin, since the parasitics are now those of the wires
+  set hold_margin_ps 5
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes 2 -verbose
+  repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+  # Only new and resized cells may move
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement -max_displacement {80 60}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
+
+  # Wires of changed nets
+  # Every net on a cell that is new, resized or moved, and every net whose pins
+  # changed, loses its wires, so the router lays them again from the new guides
+  set after [cell_state]
+  set touched {}
+  dict for {name pins} [net_state] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
+  global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+
+  # The ECO routes with the same last pass as the routing stage
+  set route_options {}
+  if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
+  }
+  detailed_route -output_drc $reports/eco.drc.rpt -verbose 1 {*}$route_options
+  set markers [count_route_markers $reports/eco.drc.rpt]
 }
-puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 
 # -----------------------------------------------------------------------------
-# Routing and filler
+# Filler
 # -----------------------------------------------------------------------------
-
-# The ECO routes with the same last pass as the routing stage
-set route_options {}
-if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-  lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
-}
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1 {*}$route_options
-set markers [count_route_markers $reports/eco.drc.rpt]
 
 set fill_cells {}
 foreach vt $vt_flavours {

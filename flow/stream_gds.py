@@ -76,7 +76,9 @@ for section in ("SPECIALNETS", "NETS"):
     if start < 0:
         continue
     body = text[start:text.index(f"\nEND {section}", start)]
-    for name, columns, rows in re.findall(r"\) (\w+)(?: DO (\d+) BY (\d+))?", body):
+    # A point can carry several vias in a row (a stack), so every word outside
+    # the parentheses is read, not only the one after a point
+    for token, name, columns, rows in re.findall(r"(\([^)]*\))|(\w+)(?: DO (\d+) BY (\d+))?", body):
         if name in lef_vias:
             used[name] = used.get(name, 0) + (int(columns) * int(rows) if columns else 1)
 placed = {}

@@ -119,7 +119,7 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
     incr index
     if {$action eq "up"} {
       set buffer [odb::dbInst_create $block $master clock_balance_${pass}_$index]
-      set net [odb::dbNet_create $block clock_balance_${pass}_$index]
+      set net [odb::dbNet_create $block clock_balance_net_${pass}_$index]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $argument
       [$buffer findITerm Y] connect $net
@@ -132,7 +132,7 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
       set net [$unit getNet]
       for {set stage 0} {$stage < $argument} {incr stage} {
         set buffer [odb::dbInst_create $block $delay_master clock_delay_${pass}_${index}_$stage]
-        set output [odb::dbNet_create $block clock_delay_${pass}_${index}_$stage]
+        set output [odb::dbNet_create $block clock_delay_net_${pass}_${index}_$stage]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
@@ -321,7 +321,7 @@ proc split_wide_clock_nets {span_um group_um {apply 1}} {
       }
       incr index
       set buffer [odb::dbInst_create $block $master clock_split_$index]
-      set output [odb::dbNet_create $block clock_split_$index]
+      set output [odb::dbNet_create $block clock_split_net_$index]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
@@ -376,7 +376,7 @@ proc separate_clock_units {} {
     }
     incr index
     set buffer [odb::dbInst_create $block $master clock_branch_$index]
-    set output [odb::dbNet_create $block clock_branch_$index]
+    set output [odb::dbNet_create $block clock_branch_net_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect [$input getNet]
     [$buffer findITerm Y] connect $output

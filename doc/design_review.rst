@@ -262,9 +262,8 @@ and the test or run that covers them.
 =========
 
 The state of each finding's test or run is given below. Bench runs are
-those of the sign-off bench on the frozen RTL with the gate enables of
-runs/027 (commit 2d30d31, 16 of 16 runs passing), unit benches those of
-``make unit`` on the same RTL.
+those of the sign-off bench on the RTL of the sign-off run of run 036 (16
+of 16 items passing), unit benches those of ``make unit`` on the same RTL.
 
 =====  ========  ==============================================================
 No.    State     Result
@@ -286,11 +285,13 @@ R10    passed    compare tree unit bench (78 cycles a CTU) and ``workload``
 R11    passed    static drop 2.24% on VDD and 1.55% on VSS in the sign-off
                  run of the routed frozen RTL (runs/024)
 R12    run       STA at SS after synthesis, placement, tree and global route
-                 (runs/009 to 022); timing is not met
-R13    passed    SRAM-input hold at FF after the tree +9.1 ps with 389 hold
-                 buffers before SRAM inputs (runs/026) and +8.5 ps with 575
-                 (runs/030); the routed layout of runs/024 left one pin
-                 4.3 ps short
+                 (runs/009 to 035), and on the routed and extracted layout
+                 of run 036: setup -74.6 ps in the flow's own extraction,
+                 with 6,209 router violations left; timing is not met
+R13    passed    SRAM-input hold at FF after the tree +8.3 ps with 1,180 hold
+                 buffers before SRAM inputs (runs/035), each SRAM clock
+                 tapped 30 ps ahead of its wrapper flops at FF; on the
+                 routed layout of run 036 see its sign-off record
 R14    passed    ``make check-floorplan`` and the density map (runs/007)
 R15    passed    bench runs ``stalls`` and ``mixed``
 R16    passed    bench run ``stalls`` and the reconstructed port's unit bench
@@ -298,10 +299,10 @@ R17    passed    depth engine unit bench; bench runs ``mixed`` and ``narrow``
 R18    passed    bench run ``ring``
 R19    passed    ring node unit bench; bench run ``core_reset``
 R20    passed    sign-off gate simulation of the synthesized and final
-                 netlists of the frozen RTL from random and all-ones starts
-                 (24 of 24, runs/024); the gate enables of runs/027 force
-                 the gates open from the second reset cycle, and their
-                 netlists have not yet been simulated at gate level
+                 netlists of run 036 (RTL of ecac5b1, with the gate enables
+                 from flops, the ring reset synchronizer and the write
+                 registers in the parents) from random and all-ones starts,
+                 24 of 24
 R21    passed    bench run ``repair_modes``; model unit tests
 R22    passed    ``repair_cycles`` in every run; repair unit bench
 =====  ========  ==============================================================

@@ -11,107 +11,97 @@ one flat block on ASAP7 at 1.125 GHz with 16 SRAM macros, built in two
 revisions (base, and final with the most-probable-mode rate) in one outline
 with the same pins.
 
-![Routed layout of the frozen base revision (run 024)](runs/route_base.png)
+![Routed layout of the base revision (run 035)](runs/route_base.png)
 
-![Placement of the frozen base revision with SLVT repair (run 025)](runs/place_base.png)
-
-The base revision is not signed off. Its RTL is frozen at commit 6916ef0
-(runs/023), and the misses known from the flow stand in signoff/pending.
+Neither revision is signed off yet. The base revision's RTL was frozen at
+commit 6916ef0 (runs/023); three changes came after it, each with its
+reason in that record: clock-gate enables from flops (runs/027), the core's
+own synchronizer of the ring reset (8866b43), and the SRAM write registers
+in the parents (runs/032). The final revision passes its sign-off bench,
+coverage and mutants (runs/034) but has not been laid out, since it takes
+its outline, pins and macros from the closed base.
 
 ## Targets and results
 
-The table below holds the targets of the specification against the measured
-results of the base revision. Each row names the run or commit that its
-figure comes from. Run 024 took the frozen RTL to a GDS, with one pass of
-the detailed router, and the whole sign-off run was made on that GDS. Runs
-025 to 030 came after it: SLVT in timing repair, the gate enables from
-flops merged after the freeze, and one free site beside every cell, taken
-to the tree and to global routing.
+The table below holds the targets of the specification against the
+measured results. Each figure names its run and the commit it comes from.
+Run 035 took the current RTL of the base revision through a rebuilt clock
+tree to a GDS with two passes of the detailed router, and the whole
+sign-off run was made on that GDS.
 
-| Target | Specification | Measured | Source | State |
+| Target | Specification | Base revision | Final revision | State |
 |---|---|---|---|---|
-| Sustained CTU interval | at most 4,096 cycles | 3,708 cycles | bench run `workload`, 599566e | met (RTL) |
-| Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles (23 for a CTU's first unit, unit bench) | every bench run, 599566e | met (RTL) |
-| Longest single CTU interval | stated, not bound | 8,214 cycles (3,710 in `workload`) | bench run `stalls`, 599566e | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 (placement within about 5%, -44 ps) | -2.6 ps after placement with SLVT repair (runs/025, 1760495); -39.8 ps after the tree and -109.1 ps at global route with the gate enables from flops (runs/027, 031); -279.5 ps routed and extracted with the earlier RTL and placement (runs/024, 6916ef0) | runs/025, 027, 031, 024 | placement met, tree and routed open |
-| Hold at FF | WNS >= 0 | -22.1 ps routed and extracted (frozen RTL) | runs/024 | open |
-| Clock tree | skew allowance 30 ps, port flops within 30 ps of the mean | insertion 533 ps, register spread 240 ps at SS; 1 port flop outside 30 ps at SS (-38.2 ps), 26 at FF (up to +30.8 ps); SRAM clock lead -48 to +39 ps against the planned 40 to 50 | `make clock-tree` on run 024 | open |
-| Cells | about 101,500 (planned size corrected from the first estimate of 48,000; LANES 8) | 101,756 placed (LANES 8), 125,274 after the tree, hold repair and global route | runs/022, runs/024 | open, about twice the estimate |
-| Utilization at global placement | 50% (base) | 50.08% | runs/023 | met |
-| Outline | 3:1 | core 382.32 x 129.60 um (2.95:1), die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze | runs/023, 6916ef0 | met |
-| Signal layers | M1 to M7, power M8 and M9 | signals on M2 to M7, grid to M9; 56,592 router violations open after one pass (runs/024), 55,303 after the first pass of run 028, whose passes took 38 to 45 minutes each | runs/024, runs/028 | open |
-| SLVT share | at most 35% | 4.11% of 101,710 placed cells (SLVT in timing repair only) | `scripts/slvt_share.py` on 3_place.odb of run 025 | met |
-| Static IR drop | at most 3% per rail | 2.24% on VDD, 1.55% on VSS | `make signoff`, runs/024 | met |
-| Coverage | 90% of lines and branches | 99.65% of lines, 99.40% of branches | `make coverage`, 2d30d31 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 13 of 20 since the gate enables from flops; every control survivor changes no output at the ports | runs/027 (8e6f1b6) | open (control) |
-| Scan | eight chains, west to east, no mixed clocks | seven chains of 2,415 to 2,418 flops on `clk`, one of 150 on `ring_clk`, all shift | `make scan-shift` on 4_cts.odb of run 024 | met |
-| Reset | no control output unknown after reset | none unknown on the synthesized and clock-tree netlists (13 checks) | `make reset-sim` on run 024 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks passed (goals among them); rtl, routing, drc, lvs, slack, clocks and electrical open, each a row of signoff/pending | `signoff run ... --record` after `make signoff`, runs/024 (6916ef0), runs/signoff.csv | open |
+| Sustained CTU interval | at most 4,096 cycles | 3,708 cycles, bench run `workload` (runs/034, bcbf0f8) | 3,973 cycles (runs/034, bcbf0f8) | met (RTL) |
+| Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles in every bench run (runs/034) | 17 cycles (runs/034) | met (RTL) |
+| Longest single CTU interval | stated, not bound | 8,214 cycles, bench run `stalls` (runs/034) | 8,575 cycles (runs/034) | stated |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -74.6 ps, TNS -8,656 ps in the flow's own extraction of run 036 (branch run032 at 79caa4c, 6,209 router violations left); sign-off figures in runs/036 | not laid out | open |
+| Hold at FF | WNS >= 0 | -57.2 ps in the flow's own extraction of run 036; sign-off figures in runs/036 | not laid out | open |
+| Clock tree (issue figures) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 035 (cd2333d): mean 389 ps, spread 150 ps, port flops -18 to +60 ps, 7,202 hold buffers; tree stage of main (e846979): mean 383 ps, spread 144 ps, port flops within 20 ps, no clock pin over 60 ps at TT, 4,693 hold buffers (runs/035) | not laid out | mean met; spread and hold buffers open |
+| Cells | about 101,500 (base), 110,000 (final) | 101,386 after synthesis (runs/032, 730e039); 113,676 after the tree, hold repair and global route (runs/035) | 109,209 after synthesis (runs/034) | met at synthesis |
+| Utilization at global placement | 50% (base), about 54% (final) | 50.29% (runs/035's floorplan check) | not laid out | met (base) |
+| Outline | 3:1, die at most 51,779 um2 | die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze (runs/023) | same outline by the frozen floorplan (flow/frozen, written from the closed base) | met (base) |
+| Signal layers and routing | M1 to M7, power M8 and M9, no router violation | 38,451 router violations after the first pass and 6,209 after the second (runs/036), against 55,303 after the first pass of run 028 | not laid out | open |
+| SLVT share | at most 35% | 7.07% of 113,676 cells (`make slvt-share` on run 036) | not laid out | 7.07% of 113,676 cells (`make slvt-share` on run 036)_STATE |
+| Static IR drop | at most 3% per rail | see runs/036 | not laid out | see runs/036_STATE |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (runs/033, d89edfd) | 99.67%, 99.44% (runs/034) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the activity bench; 13 of 20 by the design's own bench, which binds at a release (runs/033) | 29 of 30, 17 of 20 with the activity bench (this session's run on 3212682) | met, open at a release |
+| Scan | eight chains, no mixed clocks | seven chains of 2,426 to 2,436 flops on `clk`, ordered by clock leaf, one of 150 on `ring_clk`; all shift (`make scan-shift` on run 036) | not laid out | seven chains of 2,426 to 2,436 flops on `clk`, ordered by clock leaf, one of 150 on `ring_clk`; all shift (`make scan-shift` on run 036)_STATE |
+| Reset | no control output unknown after reset, in any release order | `make reset-sim` and `reset-sim-shortest` pass on the synthesized netlist (8866b43, 14 checks each) | not run | met (netlist) |
+| Sign-off | SIGNOFF PASS | run 036: see runs/036 and runs/signoff.csv | lock, design, bench, coverage and mutants pass (runs/034) | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the bit-exact reference
-model and its twelve bench cases (model/, tests/cases/), the full-size RTL
-of every unit (rtl/), the self-checking top-level testbench (tb/, 12 runs,
-all passing against the model, about 20 s together), unit benches for every
-major module (tests/unit/), constraints for the functional and shift modes
-(constraints/), and the flow from synthesis to GDS (flow/): floorplan, power
-grid, scan stitching, placement, clock trees with the SRAMs clocked one
-buffer level ahead of their wrapper flops, global and detailed routing,
-fill, GDS and an ECO stage.
+model and its bench cases in both revisions (model/, tests/cases/), the
+full-size RTL of every unit (rtl/), the self-checking top-level testbench
+with its activity checks (tb/, 12 runs in each revision), unit benches for
+every major module (tests/unit/), constraints for the functional and shift
+modes (constraints/), the flow from synthesis to GDS with an ECO stage
+(flow/), the frozen floorplan for the final revision (scripts/
+write_frozen_floorplan.py), the macro and power-grid match between the
+revisions (scripts/macro_match.py) and the hand-off views with their
+read-back checks (`make views`, `make views-check`). The sign-off rtl check
+passes since the write registers moved into the parents (runs/032).
 
 Open:
 
-- RTL freeze is declared at commit 6916ef0 (runs/023). Later RTL changes
-  need a reason from a report, a review finding or a failing test. The
-  clock-gate enables from flops (runs/021) came in after it (runs/027),
-  because the gate enables set the worst paths after the tree (-158.5 ps in
-  runs/026). The control mutants then fall to 13 of 20, one short of the
-  bar, and the seven survivors change nothing at the ports (runs/027).
-- Placed timing at SS is within 3 ps of the period (runs/025), with SLVT
-  cells in timing repair only and a second repair after legalization. With
-  the gate enables from flops no gate enable fails after the tree, which
-  ends at -39.8 ps (runs/027), and at -80.6 ps with the cell padding of
-  runs/030. Its global route is at -109.1 ps and -6,610 ps TNS with no
-  overflow (runs/031), against -164.8 ps and -116,125 ps before the change
-  (runs/028).
-  The routed timing of run 024 comes from the earlier RTL and placement and
-  is not met.
-- The netlist holds about 101,500 cells, twice the first estimate of
-  48,000 (runs/004), which is now the planned size. Hold repair added 15,000 to 18,000 buffers on scan paths that cross the
-  tree's spread (runs/012, 020).
-- The frozen RTL reached a GDS (runs/024) with one pass of the detailed
-  router, which left 56,592 violations at 61% utilization; hold buffers on
-  scan paths across the tree's spread take utilization from 53% to 61%.
-  The whole sign-off run of that GDS (`make signoff`) ended with SIGNOFF
-  FAIL, and with its record written SIGNOFF OPEN: every check that failed
-  or stays open is a row of signoff/pending with its figure.
-- The router does not yet converge in the time of a session. Its first
-  pass took 38 minutes and left 55,303 violations, half of them on M2 beside
-  cell pins, and its second pass ran at 45 minutes (runs/028). Run 030
-  kept a free site beside every cell for pin access. It cost 40.8 ps after
-  the tree, 19% more wire and an incremental global route that did not
-  end within an hour, so it was taken out of the flow again (branch
-  `route-pad`).
-- The pixel port's data flops sit behind a gate of their own since the gate
-  enables from flops, and reach +138.0 ps from the mean clock arrival at SS
-  (runs/030), which the port-flop step of the tree stage cannot pull in.
-  Clock pins on a wide leaf of a depth engine's reference gate read up to
-  107 ps of slew at TT (runs/024).
-- The sign-off command's rtl check gives no partner to 1,724 registers
-  that synthesis merged or renamed, although its help says such registers
-  are handled (runs/029). It stands in signoff/pending as a `tool:` row,
-  and the project's own `make rtl-proof` stands in for it. That proof
-  settles every output and SRAM input given the register pairs, but 1,121
-  pairs behind state registers that synthesis re-encoded stay open, so it
-  fails too and has a row of its own.
-- The final revision's MPM rate is written in the compare tree and the
-  repair (`FINAL` parameter) and unit-tested, but not yet built or run
-  through the top-level bench.
+- Routing does not yet converge within a session. With the rebuilt tree,
+  filler after routing, M2 and M3 held half free in global routing and the
+  M5 straps 8.1 um apart, the router's first pass left 38,451 violations in
+  29 minutes and its second 6,209 in 39 minutes (runs/036), against 55,303
+  after 38 minutes in run 028. Run 036 stopped after the second pass to
+  reach a sign-off run in the session, so routing, drc and lvs stay open,
+  and the ECO stage, which repairs only a route with at most 500
+  violations, made no repair.
+- Routed timing is not met: -74.6 ps setup and -57.2 ps hold in the flow's
+  own extraction of run 036. The sign-off figures stand in runs/036 and
+  signoff/pending.
+- The clock tree misses the spread asked of it: 150 ps after the tree of
+  run 035 and 209 ps on the extracted wires of run 036, against 80 ps. Its
+  mean insertion, 389 ps, meets 400 ps. The pixel port's data flops sit
+  behind a gate whose branch arrives 60 ps after the mean. Main now also
+  balances the branches on the routed wires at global route and aligns the
+  port flops there and in the ECO stage; the tree stage of main brings the
+  port flops within 20 ps, every clock pin under 60 ps at TT and the hold
+  buffers to 4,693 (runs/035, section 6), but no layout has been routed
+  with it yet.
+- Hold buffers number 7,202 after the tree of run 035 (4,693 in main's
+  tree stage), against the goal of fewer than 3,000.
+- The final revision has not been laid out. Its floorplan loads the files
+  of flow/frozen, which `make frozen-floorplan` writes from the closed
+  base, so it waits for the base.
+- The control mutants reach 18 of 20 (base) and 17 of 20 (final) only with
+  the activity bench, an extra bench that does not count at a release,
+  since the design's own bench may not reach inside the design. By the
+  design's own bench they stay at 13 of 20 in both revisions, so a
+  `--release` run would fail that bar.
 - The core holds its configuration while `ring_rst_n` is low (commit
   8866b43), which only the unit bench `ips_config_sync` and
   `make reset-sim-shortest` see. The top-level bench offers no beat before
   the ring has released, so a control mutant of that term would survive it.
+- The RTL proof (`make rtl-proof`) leaves 1,224 register equalities open;
+  it stood in for the sign-off rtl check, which now passes (runs/032, and
+  on the routed netlist of run 036), so it has left the own checks.
 
 ## Using it
 
@@ -126,17 +116,19 @@ analysis is needed.
 |---|---|
 | `make ci` | The test command: model tests, unit benches, sign-off lock, design, bench and mutants, flow through global placement with its constraint and floorplan checks, early sign-off |
 | `make signoff` | Builds everything to GDS, runs the whole sign-off and the project's own checks |
-| `make own-checks` | The project's own checks (utilization, SLVT share, clock tree, scan shift, reset simulation, RTL proof), each with its failing demonstration |
+| `make own-checks` | The project's own checks (utilization, SLVT share, clock tree, scan shift, reset simulation in both release orders), each with its failing demonstration |
 | `make bench` | Sign-off design and bench checks only |
 | `make coverage` | Sign-off coverage check |
 | `make cases` | Regenerates tests/cases/ from the model |
-| `make place`, `make cts`, `make groute`, `make route`, `make final` | The flow up to each stage |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | The flow up to each stage (`ROUTE_ITERATIONS` caps the router's passes) |
+| `make views`, `make views-check` | The hand-off views of a revision and their read-back checks |
+| `make macro-match` | Macro positions and power straps of the final revision against the base |
+| `make frozen-floorplan` | Writes flow/frozen from the closed base |
 | `make unit` | Unit benches, each with a deliberately broken build that must fail |
 
 `build/` is a scratch folder and may be a link to a cache; every result is
 rebuilt from the committed files. `.ci/run` from a fresh clone of commit
-9aa58ae, with an empty HOME, passed in 20 minutes (ci: 6 passed, 0 failed),
-with the control mutants open on the pending list.
+284525c, with an empty HOME, passed in 23 minutes (ci: 7 passed, 0 failed).
 
 ## Documents
 

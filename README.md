@@ -41,11 +41,11 @@ sign-off run was made on that GDS.
 | Utilization at global placement | 50% (base), about 54% (final) | 50.29% (runs/035's floorplan check) | not laid out | met (base) |
 | Outline | 3:1, die at most 51,779 um2 | die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze (runs/023) | same outline by the frozen floorplan (flow/frozen, written from the closed base) | met (base) |
 | Signal layers and routing | M1 to M7, power M8 and M9, no router violation | 38,451 router violations after the first pass and 6,209 after the second (runs/036), against 55,303 after the first pass of run 028 | not laid out | open |
-| SLVT share | at most 35% | 7.07% of 113,676 cells (`make slvt-share` on run 036) | not laid out | 7.07% of 113,676 cells (`make slvt-share` on run 036)_STATE |
-| Static IR drop | at most 3% per rail | see runs/036 | not laid out | see runs/036_STATE |
+| SLVT share | at most 35% | 7.07% of 113,676 cells (`make slvt-share` on run 036) | not laid out | met |
+| Static IR drop | at most 3% per rail | 2.64% on VDD, 2.13% on VSS with the M5 straps 8.1 um apart (runs/036; 2.24% and 1.55% at 5.4 um in runs/024) | not laid out | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (runs/033, d89edfd) | 99.67%, 99.44% (runs/034) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the activity bench; 13 of 20 by the design's own bench, which binds at a release (runs/033) | 29 of 30, 17 of 20 with the activity bench (this session's run on 3212682) | met, open at a release |
-| Scan | eight chains, no mixed clocks | seven chains of 2,426 to 2,436 flops on `clk`, ordered by clock leaf, one of 150 on `ring_clk`; all shift (`make scan-shift` on run 036) | not laid out | seven chains of 2,426 to 2,436 flops on `clk`, ordered by clock leaf, one of 150 on `ring_clk`; all shift (`make scan-shift` on run 036)_STATE |
+| Scan | eight chains, no mixed clocks | seven chains of 2,426 to 2,436 flops on `clk`, ordered by clock leaf, one of 150 on `ring_clk`; all shift (`make scan-shift` on run 036) | not laid out | met |
 | Reset | no control output unknown after reset, in any release order | `make reset-sim` and `reset-sim-shortest` pass on the synthesized netlist (8866b43, 14 checks each) | not run | met (netlist) |
 | Sign-off | SIGNOFF PASS | run 036: see runs/036 and runs/signoff.csv | lock, design, bench, coverage and mutants pass (runs/034) | open |
 

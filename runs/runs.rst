@@ -45,6 +45,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 033  d89edfd  mutants         --        --          --      --        --      --          --
 034  bcbf0f8  synthesis       --        --          --      --        --      --          109,209
 035  cd2333d  global route    -39.4     -991.7      -69.6   0         --      --          113,676
+036  79caa4c  route, 2 passes -74.6     -8,656      -57.2   0         6,209   16,309      113,676
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after

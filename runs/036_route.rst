@@ -97,8 +97,10 @@ gatesim                           24 of 24                     24 of 24
 Setup at SS                       -279.5 ps                    -74.6 ps (572 endpoints)
 Hold at FF                        -22.1 ps                     -57.2 ps (289 endpoints)
 Hold at SS / TT                   -27.1 / -21.4 ps             -23.3 / -45.9 ps
-Slew over the limit at SS         779 pins                     about 510 pins
-Capacitance over the limit        15 to 17 at each corner      23 at SS
+Slew over the limit at SS         779 pins                     513 pins (12 at TT)
+Capacitance over the limit        15 to 17 at each corner      8 to 9 at each corner
+Port skew at SS (limit 44.4 ps)   38.3 ps                      61.3 ps (pixel port)
+Clock pins over 60 ps at TT       23 (107 ps worst)            22 (164 ps worst)
 lvs                               3,462 shorts                 247 shorts, 16 wires missing
 drc                               17 of 20 rule items fail     14 of 16 rule items fail
 Static IR drop, VDD / VSS         2.24% / 1.55%                2.64% / 2.13%

@@ -354,9 +354,14 @@ pass, counted from 0, when a whole layout is needed sooner than a clean one.
 The violation count comes from the router's report, read by
 flow/drc_count.tcl, which stops on any marker it cannot read.
 
-The ECO stage (flow/eco.tcl) follows routing. It extracts the routed wires,
-repairs slews and loads, then setup and hold with a 5 ps margin, and
-legalizes only new and resized cells. Every net on a changed cell loses its
+The ECO stage (flow/eco.tcl) follows routing. The routed wires are
+extracted in a session of their own (flow/extract.tcl), because extraction
+drops the router's patches from the database it works on, which left
+26,902 M2 minimum-area markers in the sign-off run of run 036. The stage
+reads that SPEF, repairs slews and loads, then setup and hold with a 5 ps
+margin, and legalizes only new and resized cells. A route with more than
+500 violations is not repaired, since its repaired nets would be laid among
+the violations again. Every net on a changed cell loses its
 wires and is routed again, and the filler is placed anew. The finishing
 stage reads its database.
 

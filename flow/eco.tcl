@@ -15,19 +15,14 @@ set block [ord::get_db_block]
 # Extraction
 # -----------------------------------------------------------------------------
 
-# The kit has one extraction rule set, so both corners read the same SPEF
-proc extract_corners {file} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $file
-  foreach corner {slow fast} {
-    read_spef -corner $corner $file
-  }
+# The routed wires were extracted in a session of their own, since
+# extraction drops the router's patches from the database it works on. The
+# kit has one extraction rule set, so both corners read the same SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_route.spef
 }
 
 remove_fillers
-extract_corners $results/5_eco_before.spef
 report_stage eco_before
 
 # -----------------------------------------------------------------------------
@@ -157,7 +152,10 @@ require_supply_connections
 # Reports and database
 # -----------------------------------------------------------------------------
 
-extract_corners $results/5_eco.spef
+# The database goes out before any extraction, which would drop the
+# router's patches. The closing figures rest on the SPEF of the routed
+# wires, and the final stage extracts the ECO's result.
+write_db $results/5_eco.odb
 report_stage eco
 report_port_flops eco 30
 report_macro_hold eco
@@ -167,4 +165,3 @@ puts $channel [format "%-18s %d" rerouted_nets [dict size $touched]]
 puts $channel [format "%-18s %s" drc_markers $markers]
 close $channel
 puts "eco: $markers violations after routing"
-write_db $results/5_eco.odb

@@ -101,6 +101,7 @@ Slew over the limit at SS         779 pins                     513 pins (12 at T
 Capacitance over the limit        15 to 17 at each corner      8 to 9 at each corner
 Port skew at SS (limit 44.4 ps)   38.3 ps                      61.3 ps (pixel port)
 Clock pins over 60 ps at TT       23 (107 ps worst)            22 (164 ps worst)
+routing (sign-off's own check)    41,635 violations            50,631 markers
 lvs                               3,462 shorts                 247 shorts, 16 wires missing
 drc                               17 of 20 rule items fail     14 of 16 rule items fail
 Static IR drop, VDD / VSS         2.24% / 1.55%                2.64% / 2.13%
@@ -116,7 +117,23 @@ windows that the deck ran. The static drop rose by 0.40 and 0.58 points
 with the M5 straps 8.1 um apart instead of 5.4 um, and keeps 0.36 points to
 the 3% limit.
 
-SIGNOFF_VERDICT
+The run ended SIGNOFF OPEN: 22 checks passed, and routing, drc, lvs,
+slack, clocks and electrical stay open, each a row of signoff/pending. It
+took 44 minutes at 12 jobs, and its figures were written to
+runs/signoff.csv. The last lines of its log are::
+
+    OPEN  clocks       13 of 16 items passed, 2074 s
+    OPEN  routing      4 of 43 items passed, 2626 s
+    SIGNOFF OPEN ingot_ips_base (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical
+
+The sign-off's routing check counted 26,902 M2 minimum-area markers that
+the router's own count did not have. Its note says that no wire has a
+patch. The ECO stage extracted the routed wires in its own session before
+it wrote its database, and extraction drops the router's patches, so the
+database lost them. Main now extracts in a session of its own
+(flow/extract.tcl) and writes the ECO's database before any extraction.
+The other markers, 13,750 corner spacings on M3 and M4 among them, come
+from the violations the router left.
 
 6. Not Checked
 ==============

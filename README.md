@@ -34,20 +34,20 @@ sign-off run was made on that GDS.
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles, bench run `workload` (runs/034, bcbf0f8) | 3,973 cycles (runs/034, bcbf0f8) | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles in every bench run (runs/034) | 17 cycles (runs/034) | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles, bench run `stalls` (runs/034) | 8,575 cycles (runs/034) | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -74.6 ps, TNS -8,656 ps in the flow's own extraction of run 036 (branch run032 at 79caa4c, 6,209 router violations left); sign-off figures in runs/036 | not laid out | open |
-| Hold at FF | WNS >= 0 | -57.2 ps in the flow's own extraction of run 036; sign-off figures in runs/036 | not laid out | open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -74.6 ps at SS in the sign-off run of run 036, 572 endpoints (route of branch run032 at 79caa4c with 6,209 router violations left); -279.5 ps in run 024 | not laid out | open |
+| Hold at FF | WNS >= 0 | -57.2 ps at FF, -45.9 ps at TT and -23.3 ps at SS in the sign-off run of run 036; no ECO repair on that route | not laid out | open |
 | Clock tree (issue figures) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 035 (cd2333d): mean 389 ps, spread 150 ps, port flops -18 to +60 ps, 7,202 hold buffers; tree stage of main (e846979): mean 383 ps, spread 144 ps, port flops within 20 ps, no clock pin over 60 ps at TT, 4,693 hold buffers (runs/035) | not laid out | mean met; spread and hold buffers open |
 | Cells | about 101,500 (base), 110,000 (final) | 101,386 after synthesis (runs/032, 730e039); 113,676 after the tree, hold repair and global route (runs/035) | 109,209 after synthesis (runs/034) | met at synthesis |
 | Utilization at global placement | 50% (base), about 54% (final) | 50.29% (runs/035's floorplan check) | not laid out | met (base) |
 | Outline | 3:1, die at most 51,779 um2 | die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze (runs/023) | same outline by the frozen floorplan (flow/frozen, written from the closed base) | met (base) |
-| Signal layers and routing | M1 to M7, power M8 and M9, no router violation | 38,451 router violations after the first pass and 6,209 after the second (runs/036), against 55,303 after the first pass of run 028 | not laid out | open |
+| Signal layers and routing | M1 to M7, power M8 and M9, no router violation | 38,451 router violations after the first pass and 6,209 after the second (runs/036), against 55,303 after the first pass of run 028; 50,631 markers in the sign-off's check, 26,902 of them from patches that the ECO stage's extraction dropped | not laid out | open |
 | SLVT share | at most 35% | 7.07% of 113,676 cells (`make slvt-share` on run 036) | not laid out | met |
 | Static IR drop | at most 3% per rail | 2.64% on VDD, 2.13% on VSS with the M5 straps 8.1 um apart (runs/036; 2.24% and 1.55% at 5.4 um in runs/024) | not laid out | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (runs/033, d89edfd) | 99.67%, 99.44% (runs/034) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the activity bench; 13 of 20 by the design's own bench, which binds at a release (runs/033) | 29 of 30, 17 of 20 with the activity bench (this session's run on 3212682) | met, open at a release |
 | Scan | eight chains, no mixed clocks | seven chains of 2,426 to 2,436 flops on `clk`, ordered by clock leaf, one of 150 on `ring_clk`; all shift (`make scan-shift` on run 036) | not laid out | met |
 | Reset | no control output unknown after reset, in any release order | `make reset-sim` and `reset-sim-shortest` pass on the synthesized netlist (8866b43, 14 checks each) | not run | met (netlist) |
-| Sign-off | SIGNOFF PASS | run 036: see runs/036 and runs/signoff.csv | lock, design, bench, coverage and mutants pass (runs/034) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on run 036: 22 checks passed, rtl, equiv, gatesim, crossings, ir and goals among them; routing, drc, lvs, slack, clocks and electrical open, each a row of signoff/pending (runs/036, runs/signoff.csv) | lock, design, bench, coverage and mutants pass (runs/034) | open |
 
 ## What is closed and what is open
 

@@ -72,7 +72,10 @@ Open:
   after 38 minutes in run 028. Run 036 stopped after the second pass to
   reach a sign-off run in the session, so routing, drc and lvs stay open,
   and the ECO stage, which repairs only a route with at most 500
-  violations, made no repair.
+  violations, made no repair. Its extraction dropped the router's patches
+  before it wrote the database, which the sign-off's routing check counted
+  as 26,902 M2 minimum-area markers; extraction now runs in a session of
+  its own.
 - Routed timing is not met: -74.6 ps setup and -57.2 ps hold in the flow's
   own extraction of run 036. The sign-off figures stand in runs/036 and
   signoff/pending.

@@ -133,7 +133,10 @@ it wrote its database, and extraction drops the router's patches, so the
 database lost them. Main now extracts in a session of its own
 (flow/extract.tcl) and writes the ECO's database before any extraction.
 The other markers, 13,750 corner spacings on M3 and M4 among them, come
-from the violations the router left.
+from the violations the router left. The new order was run once on the
+route of run 036 in a scratch folder: the ECO's database now has the
+route's own size (257 MB), where the run's had grown to 327 MB with the
+extraction in it. No sign-off run was made on that database.
 
 6. Not Checked
 ==============

@@ -131,7 +131,7 @@ analysis is needed.
 
 `build/` is a scratch folder and may be a link to a cache; every result is
 rebuilt from the committed files. `.ci/run` from a fresh clone of commit
-284525c, with an empty HOME, passed in 23 minutes (ci: 7 passed, 0 failed).
+38d847b, with an empty HOME, passed in 22 minutes (ci: 7 passed, 0 failed).
 
 ## Documents
 

@@ -42,28 +42,12 @@ report_stage groute_initial
 # Clock branches on routed wires
 # -----------------------------------------------------------------------------
 
-# The tree was balanced on placement estimates, and its routed wires moved
-# the units' means apart again, from 350-446 ps to 380-510 ps at SS in run
-# 035. Units are balanced once more around their new mean, and port flops
-# aligned, each round followed by an incremental route of the new nets.
-proc route_clock_round {step} {
-  global reports
-  detailed_placement -max_displacement {80 60}
-  global_route -end_incremental -congestion_report_file $reports/groute.congestion_$step.rpt
-  estimate_parasitics -global_routing
-}
-
-set clock_unit_limit_ps 20
-foreach {pass actions} {g1 up g2 delay g3 delay} {
-  set target [report_clock_units clk]
-  global_route -start_incremental
-  balance_clock_units clk $target $clock_unit_limit_ps $pass $actions 0
-  route_clock_round clock_$pass
-}
-report_clock_units clk
-global_route -start_incremental
-align_port_flops 20 g1 0
-route_clock_round clock_ports
+# The tree is not balanced again here. A trial on the tree stage of e846979
+# (units moved up the tree and delayed on global-route parasitics, three
+# passes) raised the mean from 431 to 465 ps and the spread from 227 to 301
+# ps at SS, since delaying early units moves the mean they aim at, and it
+# stopped on EST-0104 at the repair after it. Port flops are aligned on
+# extracted parasitics in the ECO stage instead (flow/eco.tcl).
 report_clock_trees groute_clock
 
 # -----------------------------------------------------------------------------

@@ -6,9 +6,15 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_reports.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/clock_slew.tcl
 source $::env(FLOW_DIR)/drc_count.tcl
 
-load_stage $results/5_route.odb eco
+# Sign-off checks hold at TT as well as at FF and SS, and on run 036 some
+# paths were worse at TT than at SS (row_weight_next to row_weight, -36 ps
+# at TT, -18 ps at SS), so the ECO loads the typical corner too
+dict set corner_letters typ TT
+set eco_corners {slow fast typ}
+load_stage $results/5_route.odb eco $eco_corners
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
@@ -17,8 +23,8 @@ set block [ord::get_db_block]
 
 # The routed wires were extracted in a session of their own, since
 # extraction drops the router's patches from the database it works on. The
-# kit has one extraction rule set, so both corners read the same SPEF.
-foreach corner {slow fast} {
+# kit has one extraction rule set, so every corner reads the same SPEF.
+foreach corner $eco_corners {
   read_spef -corner $corner $results/5_route.spef
 }
 
@@ -69,6 +75,10 @@ if {$route_markers > $eco_marker_limit} {
   # Port flops on the extracted clock wires, which differ from the tree's
   # estimate by tens of picoseconds
   align_port_flops 20 eco 0
+
+  # Clock pins over the sign-off's 60 ps at TT on the extracted wires, with
+  # 5 ps left for the rerouted nets
+  repair_clock_pin_slew 55 typ 3
 
   # Slews and loads first, then setup on the worst endpoints, then hold with
   # a small margin, since the parasitics are now those of the wires

@@ -1,0 +1,113 @@
+.. ============================================================================
+.. 038_final_tree.rst   The final revision in the base outline, up to the tree
+.. ============================================================================
+
+=================================================
+Run 038: Final Revision, Floorplan to Clock Tree
+=================================================
+
+1. Result
+=========
+
+Run 038 took the final revision (``IPS_FINAL``, commit fdf8b89) through
+synthesis, the frozen floorplan, placement and the clock tree stage,
+beside the base revision's run 037, with ``make synth``, ``make place``
+and ``make cts`` with ``REVISION=final`` at 2 to 3 threads. The frozen floorplan files were
+written by ``make frozen-floorplan FROZEN_STAGE=3_1_gplace`` from run 037's
+global placement, since pins, macros and outline do not move after the
+floorplan stage. They are not committed: they are written again from the
+signed-off base.
+
+Placement met its targets. The clock tree did not: it came out much worse
+than the base revision's tree from the same flow, and the run stops there.
+No global or detailed route was made.
+
+=================================  ==============  ==============
+Figure                             Base, run 037   Final, run 038
+=================================  ==============  ==============
+Cells after synthesis              101,973         109,327
+Utilization at global placement    50.39%          53.39%
+Setup WNS after placement (SS)     --              -2.4 ps
+Registers on ``clk``               17,039          17,773
+Unit means before balancing        --              305 to 557 ps
+Units moved up the tree            21, 88          126, 158
+Units delayed                      350, 202        259, 80
+Clock mean at SS after the tree    383.1 ps        414.5 ps
+Clock spread at SS after the tree  144.4 ps        284.8 ps
+Port flops from the mean (SS)      -20.1, +19.6    -20.2, +72.2
+Hold buffers                       4,693           11,101
+Utilization after the tree         57.08%          62.36%
+=================================  ==============  ==============
+
+``make utilization REVISION=final`` reads 53.39% on the final revision's
+global placement, against the requirement's figure of near 54% (target
+54%, tolerance 2%, set in flow/ingot_ips_final.tcl by ad73521)::
+
+    PASS  utilization  53.39%, target 54 +- 2%
+    INFO  utilization  57.31%, target 54 +- 2%, judged at global placement only
+    INFO  utilization  62.36%, target 54 +- 2%, judged at global placement only
+
+``make check-floorplan REVISION=final`` passes on the same database (pins
+on their planned edges and layers, signals on M1 to M7, eight chains).
+
+2. Diagnosis
+============
+
+A copy of the tree stage stopped before branch balancing (the built tree
+as the builder left it) gives the unit means at SS on placement
+estimates. The six largest gates come last::
+
+    clock units: late 485.9 ps, 839 registers behind u_repair.g_candidate\[1\].u_candidate.u_gate.u_cell
+    clock units: late 489.6 ps, 839 registers behind u_repair.g_candidate\[2\].u_candidate.u_gate.u_cell
+    clock units: late 492.2 ps, 998 registers behind u_repair.g_candidate\[0\].u_candidate.u_gate.u_cell
+    clock units: late 523.5 ps, 650 registers behind u_search.g_engine\[1\].u_engine.u_clock_gate.u_cell
+    clock units: late 524.0 ps, 741 registers behind u_search.g_engine\[2\].u_engine.u_clock_gate.u_cell
+    clock units: late 557.2 ps, 626 registers behind u_search.g_engine\[0\].u_engine.u_clock_gate.u_cell
+    clock units: 640 units, 17757 registers, weighted mean 423.1 ps, unit means 305.4 to 557.2 ps
+
+Every gate's input arrives at 310 to 370 ps. Behind the engines' gates
+the registers spread over 250 to 316 um of the strip's 382 um, and arrive
+195 to 228 ps after the gate's input; behind the repair candidates' gates,
+over 185 to 208 um, 167 to 174 ps. The other gates' registers lie within
+about 100 um and arrive 80 to 120 ps after the gate.
+
+The balance then moves a late unit to a tree net higher up through a new
+buffer placed at the unit. The weighted mean starts 53 ps over the 370 ps
+target, so most units are late, and 284 moves hung 180 buffers and their
+long wires on the builder's 16 upper nets: ``clknet_3_7_0_clk`` carries 62
+of them, ``clknet_3_4_0_clk`` 46. The base revision's tree, whose means
+started nearer the target, moved 109 units and carries at most 36 on one
+net. A register behind one of the recon port's gates shows the cost at SS::
+
+     fanout  cap    slew   delay  time
+     34      82.6   88.3   57.0   1101.3 ^ clkbuf_2_2_0_clk/Y (BUFx12_ASAP7_75t_L)
+     51      81.2   83.9   98.8   1200.1 ^ clkbuf_3_4_0_clk/Y (BUFx12_ASAP7_75t_L)
+      1       1.6   27.4  156.7   1356.8 ^ clock_balance_2_52/Y (BUFx4_ASAP7_75t_L)
+      1       1.1   10.4   21.9   1378.7 ^ u_recon_in.u_row_gate.u_cell/GCLK (ICGx4_ASAP7_75t_L)
+
+Each move slows every other load of the upper net, so the second pass
+found more late units than the first (158 against 126), and the recon
+port's four gates ended at 537 to 545 ps.
+
+3. Trial: gates copied by region
+================================
+
+A trial copied each gate whose loads spread over more than 120 um, one
+copy for each 100 um of spread with the same clock, enable and test
+enable, placed at its group's centre, before the tree was built (11 copies
+of the six gates above). It did not help: the balance made more moves
+(136 and 179), and the tree after balancing had a mean of 433.0 ps and a
+spread of 248.3 ps at SS. The trial's code was not kept.
+
+4. What follows
+===============
+
+The final revision's tree needs the balance to stop loading the upper
+nets: a move that hangs a long wire and a buffer on a trunk net slows the
+whole subtree below that net, which the estimate of the move leaves out.
+The next trial places the new buffer beside the upper net's own driver
+and limits the moves that one upper net takes, and is judged at the tree
+stage by the unit means, the spread and the hold buffers before any
+route. The outline, pins and macros stay as frozen. The base revision is
+not affected, since its tree was built and routed with the flow as it
+stands (run 037).

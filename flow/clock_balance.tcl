@@ -66,9 +66,16 @@ proc clock_units {clock} {
   return $units
 }
 
+# Two flow settings change how a late unit moves up: clock_move_at_tap puts
+# its buffer (BUFx8) beside the upper net's pin nearest the unit, instead of
+# at the unit, and clock_moves_per_net caps the moves one upper net takes.
+# A revision that sets neither balances as the base revision did in run 037.
 proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  if {[info exists ::clock_move_at_tap]} {
+    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  }
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set delay_stage_ps 28.0
   set moved 0
@@ -76,6 +83,18 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
 
   # Every unit is measured before the tree changes
   set plans {}
+  set taps_used {}
+  if {[info exists ::clock_moves_per_net]} {
+    # Moves of earlier passes count against the same limit
+    foreach inst [$block getInsts] {
+      if {[string match clock_balance_* [$inst getName]]} {
+        set input [$inst findITerm A]
+        if {[$input getNet] ne "NULL"} {
+          dict incr taps_used [[$input getNet] getName]
+        }
+      }
+    }
+  }
   dict for {unit arrivals} [clock_units $clock] {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set error [expr {$mean - $target_ps}]
@@ -103,7 +122,29 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
         }
       }
       if {!$best || $best_offset > abs($error) - 10.0} continue
-      lappend plans [list $unit up [[lindex $pins $best] getNet]]
+      set tap [[lindex $pins $best] getNet]
+      if {[info exists ::clock_moves_per_net]} {
+        # An upper net takes a few moves only, since each one slows all its
+        # other loads; the next best level takes the rest
+        set levels {}
+        for {set level 2} {$level < [llength $pins]} {incr level} {
+          set estimate [expr {abs([lindex $arrivals_up $level] + $stage + $internal - $target_ps)}]
+          if {$estimate <= abs($error) - 10.0} {
+            lappend levels [list $estimate [[lindex $pins $level] getNet]]
+          }
+        }
+        set tap ""
+        foreach candidate [lsort -real -index 0 $levels] {
+          set name [[lindex $candidate 1] getName]
+          if {![dict exists $taps_used $name] || [dict get $taps_used $name] < $::clock_moves_per_net} {
+            set tap [lindex $candidate 1]
+            dict incr taps_used $name
+            break
+          }
+        }
+        if {$tap eq ""} continue
+      }
+      lappend plans [list $unit up $tap]
     } elseif {$error < 0 && "delay" in $actions} {
       set count [expr {min(4, int(round(-$error / $delay_stage_ps)))}]
       if {$count >= 1} {
@@ -118,6 +159,20 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
     lassign [$unit getAvgXY] found x y
     incr index
     if {$action eq "up"} {
+      if {[info exists ::clock_move_at_tap]} {
+        # The new buffer stands beside the upper net's pin nearest the unit,
+        # so the upper net gains a short stub and one pin, and the buffer
+        # drives the long wire to the unit
+        set nearest ""
+        foreach iterm [$argument getITerms] {
+          lassign [$iterm getAvgXY] found tap_x tap_y
+          set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $tap_x $tap_y]
+          }
+        }
+        lassign $nearest distance x y
+      }
       set buffer [odb::dbInst_create $block $master clock_balance_${pass}_$index]
       set net [odb::dbNet_create $block clock_balance_net_${pass}_$index]
       $net setSigType CLOCK

@@ -61,3 +61,16 @@ set repair_tns_percent 20
 
 # Routing resources held back on every layer in the congestion estimate
 set route_adjustment   0.25
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Branch balancing hangs a late unit on a tree net higher up. In this
+# revision the units started 53 ps over the target, and moves that put their
+# buffer at the unit hung up to 62 buffers and their long wires on one upper
+# net, which slowed every other load of it (spread 284.8 ps at SS, runs/038).
+# Here a move's buffer (BUFx8) stands beside the upper net's pin nearest the
+# unit, and an upper net takes at most eight moves.
+set clock_move_at_tap   1
+set clock_moves_per_net 8

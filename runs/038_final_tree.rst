@@ -99,15 +99,56 @@ of the six gates above). It did not help: the balance made more moves
 (136 and 179), and the tree after balancing had a mean of 433.0 ps and a
 spread of 248.3 ps at SS. The trial's code was not kept.
 
-4. What follows
+4. Trial: moves beside the upper net, at most eight on a net
+============================================================
+
+A second trial changed how a late unit moves up, behind two flow settings
+that only the final revision sets (flow/ingot_ips_final.tcl): the new
+buffer, a BUFx8, stands beside the upper net's pin nearest the unit, so
+the upper net gains a short stub and one input, and the buffer drives the
+long wire; and an upper net takes at most eight moves, the next best level
+taking the rest. The whole tree stage ran on the same placement::
+
+    clock balance: pass 1, 106 units moved up the tree, 0 delayed, target 370 ps
+    clock balance: pass 2, 12 units moved up the tree, 0 delayed, target 370 ps
+    clock balance: pass 3, 0 units moved up the tree, 389 delayed, target 370 ps
+    clock balance: pass 4, 0 units moved up the tree, 92 delayed, target 370 ps
+    clock units: 640 units, 17757 registers, weighted mean 375.3 ps, unit means 349.4 to 425.4 ps
+    clock tree: clk       slow    17773     340.3     376.2     451.5     111.2
+
+=================================  ==============  ==============
+Figure, final revision             Run 038         Second trial
+=================================  ==============  ==============
+Clock mean at SS after the tree    414.5 ps        376.2 ps
+Clock spread at SS after the tree  284.8 ps        111.2 ps
+Clock spread at FF after the tree  220.9 ps        86.6 ps
+Port flops from the mean (SS)      -20.2, +72.2    -19.8, +32.2
+Hold buffers                       11,101          5,159
+Utilization after the tree         62.36%          60.79%
+Setup WNS after the tree (SS)      -26.1 ps        -1.7 ps
+Hold WNS after the tree (FF)       +6.4 ps         -44.8 ps
+=================================  ==============  ==============
+
+The spread fell to below the base revision's (144.4 ps in run 037). Hold
+repair, however, stopped on one scan input with -45 ps left, after 3,400
+iterations on the same endpoint, and four more scan inputs of the same
+engine stayed between -27 and -39 ps::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    u_search.g_engine[0].u_engine.g_half_satd.u_satd.row_done[0][42]$_DFF_P_/SI  311.02  266.18  -44.85 (VIOLATED)
+
+Its hold requirement of 311 ps means its launch flop is clocked about 290
+ps before it at FF, which the chain order by clock leaf should not allow;
+the likely cause is a port flop that the port alignment moved to an early
+net after the chains were stitched. That is not yet traced.
+
+The two settings were committed for the final revision (15e7b08's
+successor). The base revision keeps the balance of run 037.
+
+5. What follows
 ===============
 
-The final revision's tree needs the balance to stop loading the upper
-nets: a move that hangs a long wire and a buffer on a trunk net slows the
-whole subtree below that net, which the estimate of the move leaves out.
-The next trial places the new buffer beside the upper net's own driver
-and limits the moves that one upper net takes, and is judged at the tree
-stage by the unit means, the spread and the hold buffers before any
-route. The outline, pins and macros stay as frozen. The base revision is
-not affected, since its tree was built and routed with the flow as it
-stands (run 037).
+The final revision's tree stage with the second trial's settings is the
+start of its next run: the scan input above is traced first, then the run
+goes on to global route and is judged there before the router starts. The
+outline, pins and macros stay as frozen.

@@ -137,18 +137,24 @@ engine stayed between -27 and -39 ps::
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
     u_search.g_engine[0].u_engine.g_half_satd.u_satd.row_done[0][42]$_DFF_P_/SI  311.02  266.18  -44.85 (VIOLATED)
 
-Its hold requirement of 311 ps means its launch flop is clocked about 290
-ps before it at FF, which the chain order by clock leaf should not allow;
-the likely cause is a port flop that the port alignment moved to an early
-net after the chains were stitched. That is not yet traced.
+The path, read again on the trial's database at FF, crosses in its scan
+chain from a free register of the SRAM wrapper, clocked at 200.9 ps, to a
+register behind engine 0's gate, clocked at 302.1 ps. Of that, 96.1 ps is
+the last stage alone: the leaf buffer hangs at the end of a long wire from
+an upper net of the gated subtree (15 loads, 45.2 fF)::
 
-The two settings were committed for the final revision (15e7b08's
-successor). The base revision keeps the balance of run 037.
+    15   45.2   11.8   24.6  205.6 ^ clkbuf_3_3__f_u_search.g_engine[0].u_engine.g_half_satd.u_satd.clk/Y (BUFx12_ASAP7_75t_L)
+     9    6.3   15.5   96.1  301.7 ^ clkbuf_leaf_21_u_search.g_engine[0].u_engine.g_half_satd.u_satd.clk/Y (BUFx8_ASAP7_75t_L)
+
+Three hold buffers were already on the path; why the repair added no more
+is not yet traced.
+
+The two settings were committed for the final revision (1f82657). The base revision keeps the balance of run 037.
 
 5. What follows
 ===============
 
 The final revision's tree stage with the second trial's settings is the
-start of its next run: the scan input above is traced first, then the run
+start of its next run: the late leaf above is dealt with first, then the run
 goes on to global route and is judged there before the router starts. The
 outline, pins and macros stay as frozen.

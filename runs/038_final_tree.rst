@@ -149,7 +149,8 @@ an upper net of the gated subtree (15 loads, 45.2 fF)::
 Three hold buffers were already on the path; why the repair added no more
 is not yet traced.
 
-The two settings were committed for the final revision (1f82657). The base revision keeps the balance of run 037.
+The two settings were committed for the final revision (1f82657). The
+base revision keeps the balance of run 037.
 
 5. What follows
 ===============

@@ -12,14 +12,15 @@ Run 038: Final Revision, Floorplan to Clock Tree
 Run 038 took the final revision (``IPS_FINAL``, commit fdf8b89) through
 synthesis, the frozen floorplan, placement and the clock tree stage,
 beside the base revision's run 037, with ``make synth``, ``make place``
-and ``make cts`` with ``REVISION=final`` at 2 to 3 threads. The frozen floorplan files were
-written by ``make frozen-floorplan FROZEN_STAGE=3_1_gplace`` from run 037's
-global placement, since pins, macros and outline do not move after the
-floorplan stage. They are not committed: they are written again from the
+and ``make cts`` with ``REVISION=final`` at 2 to 3 threads. The frozen
+floorplan files were written by ``make frozen-floorplan
+FROZEN_STAGE=3_1_gplace`` from run 037's global placement, since pins,
+macros and outline do not move after the floorplan stage. They are not committed: they are written again from the
 signed-off base.
 
 Placement met its targets. The clock tree did not: it came out much worse
-than the base revision's tree from the same flow, and the run stops there.
+than the base revision's tree from the same flow, and the run stopped
+there. Two trials on the same placement followed (sections 3 and 4).
 No global or detailed route was made.
 
 =================================  ==============  ==============

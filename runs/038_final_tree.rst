@@ -153,10 +153,38 @@ is not yet traced.
 The two settings were committed for the final revision (1f82657). The
 base revision keeps the balance of run 037.
 
-5. What follows
+5. Global route with the second trial's settings
+=================================================
+
+Commit 1f82657 took the final revision from its floorplan through global
+route in a worktree of its own (``make groute REVISION=final THREADS=3``),
+since the settings file changed. The tree stage repeated the second trial
+exactly, and global routing ended with no overflow:
+
+=================================  ==============  ==============
+Figure at global route             Base, run 037   Final, 1f82657
+=================================  ==============  ==============
+Utilization                        57.40%          61.11%
+Cells                              111,031         118,920
+M2 / M3 / M4 usage                 59.0 / 44.4 /   63.0 / 47.0 /
+                                   52.9%           56.3%
+Overflow                           0               0
+Clock mean at SS                   421.8 ps        399.1 ps
+Clock spread at SS                 198.4 ps        177.5 ps
+Port flops from the mean (SS)      -33.2, +55.2    -31.3, +112.0
+Setup WNS (SS)                     -56.0 ps        -45.8 ps
+Hold WNS (FF)                      -91.7 ps        -104.8 ps
+=================================  ==============  ==============
+
+The recon port's data flops (``u_recon_in.beat_data``) arrive 112 ps after
+the mean on global-route wires; the ECO stage aligns port flops on the
+extracted wires. No detailed route was started: the base revision's route
+held the memory (about 38 GB) until it ended.
+
+6. What follows
 ===============
 
-The final revision's tree stage with the second trial's settings is the
-start of its next run: the late leaf above is dealt with first, then the run
-goes on to global route and is judged there before the router starts. The
+The final revision's next run starts from this global route: the late
+leaf above and the recon port's flops are looked at first, then the
+detailed route follows at the pinned 11 threads, and the ECO stage. The
 outline, pins and macros stay as frozen.

@@ -262,7 +262,7 @@ and the test or run that covers them.
 =========
 
 The state of each finding's test or run is given below. Bench runs are
-those of the sign-off bench on the RTL of the sign-off run of run 036 (16
+those of the sign-off bench on the RTL of the sign-off run of run 037 (16
 of 16 items passing), unit benches those of ``make unit`` on the same RTL.
 
 =====  ========  ==============================================================
@@ -282,16 +282,18 @@ R9     passed    final revision's sign-off bench, 12 of 12 runs (runs/034):
                  ``repair_modes`` with 10 repairs decided by the MPM rate,
                  ``ctu_cycles`` 3,973 in ``workload``
 R10    passed    compare tree unit bench (78 cycles a CTU) and ``workload``
-R11    passed    static drop 2.24% on VDD and 1.55% on VSS in the sign-off
-                 run of the routed frozen RTL (runs/024)
+R11    passed    static drop 2.64% in the sign-off run of run 037, with the
+                 M5 straps 8.1 um apart (2.24% on VDD at 5.4 um in runs/024)
 R12    run       STA at SS after synthesis, placement, tree and global route
-                 (runs/009 to 035), and on the routed and extracted layout
-                 of run 036: setup -74.6 ps in the flow's own extraction,
-                 with 6,209 router violations left; timing is not met
-R13    passed    SRAM-input hold at FF after the tree +8.3 ps with 1,180 hold
-                 buffers before SRAM inputs (runs/035), each SRAM clock
-                 tapped 30 ps ahead of its wrapper flops at FF; on the
-                 routed layout of run 036 see its sign-off record
+                 (runs/009 to 037), and in the sign-off run of run 037's
+                 clean route without the ECO's repair: setup -105.9 ps at
+                 SS; the ECO's repair reached -5.5 ps on the same SPEF but
+                 its reroute did not converge; timing is not met
+R13    run       SRAM-input hold at FF after the tree +9.8 ps with 1,408
+                 hold buffers before SRAM inputs (run 037), each SRAM clock
+                 tapped 30 ps ahead of its wrapper flops at FF; on run 037's
+                 route no SRAM input is among the ten worst hold endpoints
+                 at FF, and hold as a whole is not met (-82.1 ps)
 R14    passed    ``make check-floorplan`` and the density map (runs/007)
 R15    passed    bench runs ``stalls`` and ``mixed``
 R16    passed    bench run ``stalls`` and the reconstructed port's unit bench
@@ -299,10 +301,10 @@ R17    passed    depth engine unit bench; bench runs ``mixed`` and ``narrow``
 R18    passed    bench run ``ring``
 R19    passed    ring node unit bench; bench run ``core_reset``
 R20    passed    sign-off gate simulation of the synthesized and final
-                 netlists of run 036 (RTL of ecac5b1, with the gate enables
-                 from flops, the ring reset synchronizer and the write
-                 registers in the parents) from random and all-ones starts,
-                 24 of 24
+                 netlists of run 037 (RTL of fdf8b89, whose base logic is
+                 ecac5b1's, with the gate enables from flops, the ring reset
+                 synchronizer and the write registers in the parents) from
+                 random and all-ones starts, 24 of 24
 R21    passed    bench run ``repair_modes``; model unit tests
 R22    passed    ``repair_cycles`` in every run; repair unit bench
 =====  ========  ==============================================================

@@ -46,6 +46,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 034  bcbf0f8  synthesis       --        --          --      --        --      --          109,209
 035  cd2333d  global route    -39.4     -991.7      -69.6   0         --      --          113,676
 036  79caa4c  route, 2 passes -74.6     -8,656      -57.2   0         6,209   16,309      113,676
+037  b819036  route, signed   -105.9    -11,219     -82.1   0         0       16,109      111,031
 038  fdf8b89  clock tree      -26.1     -34.6       6.4     --        --      17,502      124,202
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
@@ -60,5 +61,6 @@ Overflow is the total of the global routing estimate (``make congestion``)
 over M2 to M7, with 25% of every layer held back.
 Run 034 is the final revision, taken through the sign-off bench, coverage
 and mutants and through synthesis.
-Run 038 is the final revision in the base outline, taken to its clock tree
-stage only.
+Run 037's timing is that of its clean route without the ECO's repair,
+whose reroute was stopped. Run 038 is the final revision in the base
+outline, taken to its clock tree stage only.

@@ -11,43 +11,48 @@ one flat block on ASAP7 at 1.125 GHz with 16 SRAM macros, built in two
 revisions (base, and final with the most-probable-mode rate) in one outline
 with the same pins.
 
-![Routed layout of the base revision (run 035)](runs/route_base.png)
+![Routed layout of the base revision (run 037)](runs/route_base.png)
 
 Neither revision is signed off yet. The base revision's RTL was frozen at
 commit 6916ef0 (runs/023); three changes came after it, each with its
 reason in that record: clock-gate enables from flops (runs/027), the core's
 own synchronizer of the ring reset (8866b43), and the SRAM write registers
-in the parents (runs/032). The final revision passes its sign-off bench,
-coverage and mutants (runs/034) but has not been laid out, since it takes
-its outline, pins and macros from the closed base.
+in the parents (runs/032). Run 037 built the base revision from synthesis
+and routed it to the end with no violation in 2 h 59 min. Signed off
+without the ECO's repair, that route passes routing, drc, lvs, clocks, ir
+and 22 other checks; slack and electrical stay open, because the ECO's
+reroute did not converge within the session (runs/037). The final revision
+passes its sign-off bench, coverage and mutants (runs/034) and has been
+taken in the base outline through global route (runs/038), not yet routed.
 
 ## Targets and results
 
 The table below holds the targets of the specification against the
 measured results. Each figure names its run and the commit it comes from.
-Run 035 took the current RTL of the base revision through a rebuilt clock
-tree to a GDS with two passes of the detailed router, and the whole
-sign-off run was made on that GDS.
+Run 037 took the current RTL of the base revision from a clean build to a
+GDS with a complete route, and the whole sign-off run was made on that GDS
+without the ECO's repair (branch run037, b819036, the flow of fdf8b89 with
+the ECO_REPAIR switch).
 
 | Target | Specification | Base revision | Final revision | State |
 |---|---|---|---|---|
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles, bench run `workload` (runs/034, bcbf0f8) | 3,973 cycles (runs/034, bcbf0f8) | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles in every bench run (runs/034) | 17 cycles (runs/034) | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles, bench run `stalls` (runs/034) | 8,575 cycles (runs/034) | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -74.6 ps at SS in the sign-off run of run 036, 572 endpoints (route of branch run032 at 79caa4c with 6,209 router violations left); -279.5 ps in run 024 | not laid out | open |
-| Hold at FF | WNS >= 0 | -57.2 ps at FF, -45.9 ps at TT and -23.3 ps at SS in the sign-off run of run 036; no ECO repair on that route | not laid out | open |
-| Clock tree (issue figures) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 035 (cd2333d): mean 389 ps, spread 150 ps, port flops -18 to +60 ps, 7,202 hold buffers; tree stage of main (e846979): mean 383 ps, spread 144 ps, port flops within 20 ps, no clock pin over 60 ps at TT, 4,693 hold buffers (runs/035) | not laid out | mean met; spread and hold buffers open |
-| Cells | about 101,500 (base), 110,000 (final) | 101,386 after synthesis (runs/032, 730e039); 113,676 after the tree, hold repair and global route (runs/035) | 109,209 after synthesis (runs/034) | met at synthesis |
-| Utilization at global placement | 50% (base), about 54% (final) | 50.29% (runs/035's floorplan check) | not laid out | met (base) |
-| Outline | 3:1, die at most 51,779 um2 | die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze (runs/023) | same outline by the frozen floorplan (flow/frozen, written from the closed base) | met (base) |
-| Signal layers and routing | M1 to M7, power M8 and M9, no router violation | 38,451 router violations after the first pass and 6,209 after the second (runs/036), against 55,303 after the first pass of run 028; 50,631 markers in the sign-off's check, 26,902 of them from patches that the ECO stage's extraction dropped | not laid out | open |
-| SLVT share | at most 35% | 7.07% of 113,676 cells (`make slvt-share` on run 036) | not laid out | met |
-| Static IR drop | at most 3% per rail | 2.64% on VDD, 2.13% on VSS with the M5 straps 8.1 um apart (runs/036; 2.24% and 1.55% at 5.4 um in runs/024) | not laid out | met |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036 | -45.8 ps at global route (runs/038, 1f82657) | open |
+| Hold at FF | WNS >= 0 | -82.1 ps at FF, -73.9 ps at TT and -51.8 ps at SS in the sign-off run of run 037 without the ECO's repair; the ECO's repair reached +5.0 ps before its reroute was stopped | -104.8 ps at global route (runs/038) | open |
+| Clock tree (issue figures) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 037 (fdf8b89): mean 383.1 ps, spread 144.4 ps, port flops within 20.1 ps, 4,693 hold buffers; on the extracted route (sign-off of run 037): mean 400.3 ps, spread 195.2 ps, port skew 33.8 ps, clock pins at most 51.6 ps at TT | after the tree with the final's balance settings (runs/038, 1f82657): mean 376.2 ps, spread 111.2 ps, 5,159 hold buffers | mean, port skew and clock slew met; spread and hold buffers open |
+| Cells | about 101,500 (base), 110,000 (final) | 101,973 after synthesis, 111,031 placed (run 037, fdf8b89) | 109,327 after synthesis, 118,920 at global route (runs/038) | met at synthesis |
+| Utilization at global placement | 50% (base), about 54% (final) | 50.39% (`make utilization` on run 037) | 53.39% (`make utilization REVISION=final`, runs/038) | met |
+| Outline | 3:1, die at most 51,779 um2 | die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze (runs/023) | same outline from the frozen floorplan, written from run 037's placement (runs/038) | met |
+| Signal layers and routing | M1 to M7, power M8 and M9, no router violation | no violation after 12 passes in 2 h 59 min at 11 threads; first pass 37,263 (run 037); the sign-off's routing check passes | not routed | met (base) |
+| SLVT share | at most 35% | 6.97% of 111,031 cells (`make slvt-share` on run 037) | not routed | met |
+| Static IR drop | at most 3% per rail | 2.64% in the sign-off run of run 037, M5 straps 8.1 um apart | not routed | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (runs/033, d89edfd) | 99.67%, 99.44% (runs/034) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the activity bench; 13 of 20 by the design's own bench, which binds at a release (runs/033) | 29 of 30, 17 of 20 with the activity bench (this session's run on 3212682) | met, open at a release |
 | Scan | eight chains, no mixed clocks | seven chains of 2,426 to 2,436 flops on `clk`, ordered by clock leaf, one of 150 on `ring_clk`; all shift (`make scan-shift` on run 036) | not laid out | met |
 | Reset | no control output unknown after reset, in any release order | `make reset-sim` and `reset-sim-shortest` pass on the synthesized netlist (8866b43, 14 checks each) | not run | met (netlist) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on run 036: 22 checks passed, rtl, equiv, gatesim, crossings, ir and goals among them; routing, drc, lvs, slack, clocks and electrical open, each a row of signoff/pending (runs/036, runs/signoff.csv) | lock, design, bench, coverage and mutants pass (runs/034) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on run 037 without the ECO's repair: routing, drc, lvs, clocks, ir, rtl, equiv, gatesim and the rest pass; slack and electrical open, each a row of signoff/pending (runs/037, runs/signoff.csv) | lock, design, bench, coverage and mutants pass (runs/034) | open |
 
 ## What is closed and what is open
 
@@ -61,38 +66,38 @@ modes (constraints/), the flow from synthesis to GDS with an ECO stage
 write_frozen_floorplan.py), the macro and power-grid match between the
 revisions (scripts/macro_match.py) and the hand-off views with their
 read-back checks (`make views`, `make views-check`). The sign-off rtl check
-passes since the write registers moved into the parents (runs/032).
+passes since the write registers moved into the parents (runs/032). The
+base revision's route is clean: the sign-off's routing, drc, lvs and
+clocks checks pass on run 037.
 
 Open:
 
-- Routing does not yet converge within a session. With the rebuilt tree,
-  filler after routing, M2 and M3 held half free in global routing and the
-  M5 straps 8.1 um apart, the router's first pass left 38,451 violations in
-  29 minutes and its second 6,209 in 39 minutes (runs/036), against 55,303
-  after 38 minutes in run 028. Run 036 stopped after the second pass to
-  reach a sign-off run in the session, so routing, drc and lvs stay open,
-  and the ECO stage, which repairs only a route with at most 500
-  violations, made no repair. Its extraction dropped the router's patches
-  before it wrote the database, which the sign-off's routing check counted
-  as 26,902 M2 minimum-area markers; extraction now runs in a session of
-  its own.
-- Routed timing is not met: -74.6 ps setup and -57.2 ps hold in the flow's
-  own extraction of run 036. The sign-off figures stand in runs/036 and
-  signoff/pending.
-- The clock tree misses the spread asked of it: 150 ps after the tree of
-  run 035 and 209 ps on the extracted wires of run 036, against 80 ps. Its
-  mean insertion, 389 ps, meets 400 ps. The pixel port's data flops sit
-  behind a gate whose branch arrives 60 ps after the mean. Main now also
-  balances the branches on the routed wires at global route and aligns the
-  port flops there and in the ECO stage; the tree stage of main brings the
-  port flops within 20 ps, every clock pin under 60 ps at TT and the hold
-  buffers to 4,693 (runs/035, section 6), but no layout has been routed
-  with it yet.
-- Hold buffers number 7,202 after the tree of run 035 (4,693 in main's
-  tree stage), against the goal of fewer than 3,000.
-- The final revision has not been laid out. Its floorplan loads the files
-  of flow/frozen, which `make frozen-floorplan` writes from the closed
-  base, so it waits for the base.
+- The ECO stage's reroute does not converge within a session. On run
+  037's clean route its repair went as planned (setup from -105.9 to -5.5
+  ps, hold from -82.1 to +5.0 ps, ten groups of port flops aligned, no
+  clock pin over 55 ps at TT), but it touched 2,250 cells and 4,780 nets,
+  and the router's first pass on them stood at 16,377 violations at 80% of
+  the die after 23 minutes. It was stopped, and the route was signed off
+  without it (`ECO_REPAIR=0`), so slack (-105.9 ps setup at SS, -82.1 ps
+  hold at FF) and electrical (512 slew pins at SS, 8 over capacitance)
+  stay open (runs/037). The next ECO repairs setup by Vt swap first, whose
+  cells keep their footprint and wires, to leave the router a few hundred
+  nets.
+- The router's first pass leaves 37,263 violations, against the aim of
+  about 10,000; the whole route ends clean in 2 h 59 min (runs/037).
+- The clock tree misses the spread asked of it: 144.4 ps after the tree of
+  run 037 and 195.2 ps on its extracted route, against 80 ps, and 4,693
+  hold buffers against fewer than 3,000. Mean insertion (400.3 ps on the
+  extracted route), port skew (33.8 ps) and clock pin slew (51.6 ps at TT)
+  pass the sign-off's clocks check. The final revision's balance (a move's
+  buffer beside the upper net, at most eight moves on one net) gave 111.2
+  ps and 5,159 hold buffers on the final netlist (runs/038); the base keeps
+  run 037's balance until it is routed with it.
+- The final revision is laid out through global route only (runs/038). Its
+  frozen floorplan (flow/frozen) was written by `make frozen-floorplan`
+  from run 037's global placement, whose outline, pins and macros the
+  routed base keeps; the match check (`make macro-match`) has not yet run
+  on two routed revisions.
 - The control mutants reach 18 of 20 (base) and 17 of 20 (final) only with
   the activity bench, an extra bench that does not count at a release,
   since the design's own bench may not reach inside the design. By the

@@ -238,8 +238,21 @@ in the 110 of 546 windows it ran on, besides 81,023 markers of 17 rules
 that stock blocks break too and that it does not judge.
 
 The project's own checks ran after the sign-off in the same target
-(``make own-checks``): utilization 50.39% at global placement passes, the
-SLVT share is 6.97% of 111,031 cells.
+(``make own-checks``), each with its failing demonstration. All pass but
+the clock tree's port flops on the extracted wires::
+
+    PASS  utilization  50.39%, target 50 +- 2%
+    PASS  slvt share  6.97% of 111031 cells, limit 35%
+    PASS  clock tree  slow: clocks propagated through a tree, port flops within 30 ps (worst +19.6 ps)
+    FAIL  clock tree  slow: 5 of 333 port flops outside 30 ps of the mean arrival, worst
+          u_compare.g_map\[1\].inside8_flags\[52\]$_DFF_P_ (scan_in[2]) at -33.8 ps
+    SCAN SHIFT PASS (8 chains, 17173 flops, 150 s)
+    RESET SIM PASS (14 checks, 467 clk and 41 ring_clk edges, 60 s)
+
+The first clock tree line is the tree stage's database on placement
+estimates, the second the routed database on its SPEF. The own limit of
+30 ps is tighter than the sign-off's 44.4 ps, which passes at 33.8 ps; the
+ECO stage's port alignment, which did not run here, is what holds it.
 
 7. What follows
 ===============

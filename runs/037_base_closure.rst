@@ -263,3 +263,16 @@ buffers only where swap falls short, and hold buffers with a small margin.
 It is tried first on this route (build folder of run 037, 5_route.odb),
 judged by the count of rerouted nets and the router's first pass, and then
 run through the finishing stage and the sign-off.
+
+A first trial of the setup part ran on the route's SPEF at SS, FF and TT,
+with ``repair_timing -setup -sequence vt_swap -repair_tns 100 -max_passes
+4`` after ``global_route -start_incremental`` (without it, the first swap
+stopped the session in the global router's callback, signal 11)::
+
+        final |   0 |  447 |   0 |   0 |  12 |  +0.0% | -25.099 | -63616.5 | -28.7 |  3 | u_repair.u_gather.dc_part_held\[17\]$_DFF_P_/D
+    trial: vt-only swaps 431, size changes 14, new cells 0
+
+Vt swap alone took setup from -105.9 to -25.1 ps, with three endpoints
+left, by 431 swaps that keep every wire and 14 other changes. The rest is
+left to sizing and buffers on those three paths, the hold buffers (84 in
+the first ECO) and the slew repair (354 buffers in 282 nets).

@@ -208,8 +208,15 @@ The four failed checks failed only on their pending rows, which the clean
 route made stale: routing, drc, lvs and clocks pass on it. Their rows were
 removed, and the slack and electrical rows now state run 037's figures.
 The sign-off was then run once more with ``--record`` and the new rows
-(``signoff run ... --out build/signoff/ingot_ips_base_r2``), which wrote
-runs/signoff.csv.
+(``signoff run signoff/ingot_ips_base.toml -j 12 --record --out
+build/signoff/ingot_ips_base_r2``, 09:00 to 09:30), which wrote
+runs/signoff.csv::
+
+    PASS  lvs          7 of 7 items passed, 511 s
+    PASS  drc          3 of 3 items passed, 1471 s
+    PASS  clocks       16 of 16 items passed, 1626 s
+    PASS  routing      6 of 6 items passed, 1817 s
+    SIGNOFF OPEN ingot_ips_base (not signed off): 26 passed; open: slack, electrical
 
 =================================  ==============  ==============
 Sign-off figure                    Run 036         Run 037

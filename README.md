@@ -52,7 +52,7 @@ the ECO_REPAIR switch).
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the activity bench; 13 of 20 by the design's own bench, which binds at a release (runs/033) | 29 of 30, 17 of 20 with the activity bench (this session's run on 3212682) | met, open at a release |
 | Scan | eight chains, no mixed clocks | seven chains on `clk`, ordered by clock leaf, one of 150 on `ring_clk`, 17,173 flops; all shift (`make scan-shift` on run 037) | not routed | met |
 | Reset | no control output unknown after reset, in any release order | `make reset-sim` on the synthesized and routed netlists of run 037 and `reset-sim-shortest` pass (14 checks each) | not run | met (netlist) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on run 037 without the ECO's repair: routing, drc, lvs, clocks, ir, rtl, equiv, gatesim and the rest pass; slack and electrical open, each a row of signoff/pending (runs/037, runs/signoff.csv) | lock, design, bench, coverage and mutants pass (runs/034) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on run 037 without the ECO's repair: 26 checks pass, routing, drc, lvs, clocks, ir, rtl, equiv and gatesim among them; slack and electrical open, each a row of signoff/pending (runs/037, runs/signoff.csv) | lock, design, bench, coverage and mutants pass (runs/034) | open |
 
 ## What is closed and what is open
 

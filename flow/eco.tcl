@@ -64,7 +64,14 @@ if {![regexp -line {^drc_markers\s+(\d+)} $route_figures -> route_markers]} {
 set eco_marker_limit 500
 set changed {}
 set touched {}
-if {$route_markers > $eco_marker_limit} {
+
+# ECO_REPAIR=0 takes the route as it stands to the finishing stage, with
+# filler only, so that the bare route can be signed off on its own
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {!$eco_repair} {
+  puts "eco: ECO_REPAIR is 0, so nothing is repaired"
+  set markers $route_markers
+} elseif {$route_markers > $eco_marker_limit} {
   puts "eco: the route has $route_markers violations, over $eco_marker_limit, so nothing is repaired"
   set markers $route_markers
 } else {

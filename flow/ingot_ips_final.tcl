@@ -3,8 +3,8 @@
 # =============================================================================
 
 # The revision's define (IPS_FINAL) comes from designs/ingot_ips_final.json.
-# Every other setting equals the base's, because both share one outline, and
-# the frozen floorplan below is the only addition.
+# Every other setting equals the base's, because both share one outline,
+# except the utilization target and the frozen floorplan below.
 set design_top ingot_ips
 
 # -----------------------------------------------------------------------------
@@ -18,8 +18,10 @@ set synth_logic_ps 540
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Standard cells at global placement over the core outside the macros
-set target_utilization    0.50
+# Standard cells at global placement over the core outside the macros. The
+# final netlist fills the base's outline to near 54%, the requirement's
+# figure for this revision; the outline is frozen, so this is only checked.
+set target_utilization    0.54
 set utilization_tolerance 0.02
 set aspect_ratio          3.0
 

@@ -35,10 +35,19 @@ report_stage eco_before
 # Repair
 # -----------------------------------------------------------------------------
 
+# The kit's threshold flavours of a cell differ only in their implant
+# layers, with the same size and pins, so a cell swapped between them keeps
+# its place and its wires. A cell's state names its master without the
+# flavour.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
 proc cell_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set state [$inst getName] [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $state
 }
@@ -87,18 +96,24 @@ if {!$eco_repair} {
   # 5 ps left for the rerouted nets
   repair_clock_pin_slew 55 typ 3
 
-  # Slews and loads first, then setup on the worst endpoints, then hold with
-  # a small margin, since the parasitics are now those of the wires
+  # Setup first by threshold swap alone, which moves no cell and no wire.
+  # On run 037's route it took setup from -105.9 to -25.1 ps with 431 swaps,
+  # where the full repair touched 2,250 cells and 4,780 nets, whose reroute
+  # did not converge in a session.
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
+
+  # Then slews and loads, setup on what the swap left, and hold with a small
+  # margin, since the parasitics are now those of the wires
   set hold_margin_ps 5
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes 2 -verbose
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
-  # Only new and resized cells may move
+  # Only new and resized cells may move; a threshold swap is no resize
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [$inst getMaster]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }

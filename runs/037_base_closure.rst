@@ -283,3 +283,35 @@ Vt swap alone took setup from -105.9 to -25.1 ps, with three endpoints
 left, by 431 swaps that keep every wire and 14 other changes. The rest is
 left to sizing and buffers on those three paths, the hold buffers (84 in
 the first ECO) and the slew repair (354 buffers in 282 nets).
+
+The ECO stage was changed so (flow/eco.tcl): setup by swap first, and a
+swap between flavours counts as no change of the cell, so neither the
+cell nor its nets move or lose wires. Run on the same route in a scratch
+folder at 11 threads, it met setup and stopped short on hold::
+
+    [INFO RSZ-0051] Resized 439 instances: 14 up, 0 up match, 0 down, 425 VT
+    [INFO RSZ-0038] Inserted 346 buffers in 274 nets.
+        final |   0 |    4 |   0 |   0 |   7 |  +0.0% |   0.033 | -63591.0 |   0.0 |  0 | ...window\[39\]$_DFF_P_/D
+        final |   0 |   25 |   0 | +0.3% | -15.839 | -24.610 | ...g_residual.select_valid$_SDFF_PN0_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    eco: 1815 new or resized cells, 3457 nets rerouted
+
+The reroute was hardly lighter, 1,815 cells and 3,457 nets against 2,250
+and 4,780, although the repairs themselves account for about 450 cells
+(346 slew buffers, 72 resized, 25 hold buffers, 10 port taps); what the
+rest of the count holds is not yet broken down. The router's first pass
+again climbed as in the first ECO, and ended at 19,150 violations after
+41 minutes, most of them shorts on every layer from M2 to M6, so the
+rerouted nets' new guides run through wires that the router had already
+laid::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      321   1015      0    447      0    330      0     76      0     90
+    Short                0   2195     96   1789     30   2116     58    634     10    711
+    eolKeepOut           0   1620      0   1163      0   1737      0    432      0    276
+
+The trial was stopped there. Two things follow for the next
+run: the stage prints its changed cells by kind, and an ECO of ten
+buffers alone shows whether the router's first pass on a routed database
+makes thousands of violations whatever the change; and setup repair keeps
+a margin, so that hold repair has room where both are tight.

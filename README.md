@@ -80,9 +80,10 @@ Open:
   the die after 23 minutes. It was stopped, and the route was signed off
   without it (`ECO_REPAIR=0`), so slack (-105.9 ps setup at SS, -82.1 ps
   hold at FF) and electrical (512 slew pins at SS, 8 over capacitance)
-  stay open (runs/037). The next ECO repairs setup by Vt swap first, whose
-  cells keep their footprint and wires, to leave the router a few hundred
-  nets.
+  stay open (runs/037). Setup repair by threshold swap first, whose cells
+  keep their footprint and wires (flow/eco.tcl), met setup on the same SPEF
+  (+0.03 ps) but left hold at -15.8 ps, and its reroute of 3,457 nets still
+  ended the router's first pass at 19,150 violations, most of them shorts.
 - The router's first pass leaves 37,263 violations, against the aim of
   about 10,000; the whole route ends clean in 2 h 59 min (runs/037).
 - The clock tree misses the spread asked of it: 144.4 ps after the tree of
@@ -136,7 +137,7 @@ analysis is needed.
 
 `build/` is a scratch folder and may be a link to a cache; every result is
 rebuilt from the committed files. `.ci/run` from a fresh clone of commit
-38d847b, with an empty HOME, passed in 22 minutes (ci: 7 passed, 0 failed).
+03d3555, with an empty HOME, passed in 26 minutes (ci: 7 passed, 0 failed).
 
 ## Documents
 

@@ -47,7 +47,8 @@ Global route overflow              0               0
 =================================  ==============  ==============
 
 Run 036's tree was that of run 035, the first one built without the
-builder's insertion delay. Run 037's tree adds the leaf-buffer centring,
+builder's insertion delay. Run 036's hold buffers and spread are those of
+runs/035. Run 037's tree adds the leaf-buffer centring,
 the split of wide leaf nets and the separation of mixed leaf nets that
 runs/035 describes. The stage times were 2 minutes for synthesis, 1 for
 the floorplan, 3 for global placement, 12 for placement, 12 for the tree
@@ -138,8 +139,10 @@ run 036's routed database first:
   estimate does not see. Each clock net with a pin over 55 ps at TT gets
   the next larger driver, and a driver that is already the largest gets a
   buffer of its own at the centre of its pins over the limit. On run 036's
-  route, whose tree still had the far leaf buffer, three rounds took the
-  pins over 55 ps from 31 (164.3 ps worst) to 1.
+  route, whose tree still had the far leaf buffer, two rounds of resizing
+  and buffers took the pins over 55 ps from 31 (164.3 ps worst) to 1
+  (134.8 ps, as measured before its new net had wires); the stage allows
+  three rounds.
 
 The ECO stage then extracted the route in a session of its own and
 repaired on its SPEF at SS, FF and TT. Before repair, the extracted route

@@ -41,7 +41,7 @@ the ECO_REPAIR switch).
 | Longest single CTU interval | stated, not bound | 8,214 cycles, bench run `stalls` (runs/034) | 8,575 cycles (runs/034) | stated |
 | Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036 | -45.8 ps at global route (runs/038, 1f82657) | open |
 | Hold at FF | WNS >= 0 | -82.1 ps at FF, -73.9 ps at TT and -51.8 ps at SS in the sign-off run of run 037 without the ECO's repair; the ECO's repair reached +5.0 ps before its reroute was stopped | -104.8 ps at global route (runs/038) | open |
-| Clock tree (issue figures) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 037 (fdf8b89): mean 383.1 ps, spread 144.4 ps, port flops within 20.1 ps, 4,693 hold buffers; on the extracted route (sign-off of run 037): mean 400.3 ps, spread 195.2 ps, port skew 33.8 ps, clock pins at most 51.6 ps at TT | after the tree with the final's balance settings (runs/038, 1f82657): mean 376.2 ps, spread 111.2 ps, 5,159 hold buffers | mean, port skew and clock slew met; spread and hold buffers open |
+| Clock tree (tree targets) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 037 (fdf8b89): mean 383.1 ps, spread 144.4 ps, port flops within 20.1 ps, 4,693 hold buffers; on the extracted route (sign-off of run 037): mean 400.3 ps, spread 195.2 ps, port skew 33.8 ps, clock pins at most 51.6 ps at TT | after the tree with the final's balance settings (runs/038, 1f82657): mean 376.2 ps, spread 111.2 ps, 5,159 hold buffers | mean, port skew and clock slew met; spread and hold buffers open |
 | Cells | about 101,500 (base), 110,000 (final) | 101,973 after synthesis, 111,031 placed (run 037, fdf8b89) | 109,327 after synthesis, 118,920 at global route (runs/038) | met at synthesis |
 | Utilization at global placement | 50% (base), about 54% (final) | 50.39% (`make utilization` on run 037) | 53.39% (`make utilization REVISION=final`, runs/038) | met |
 | Outline | 3:1, die at most 51,779 um2 | die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze (runs/023) | same outline from the frozen floorplan, written from run 037's placement (runs/038) | met |

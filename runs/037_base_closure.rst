@@ -119,9 +119,9 @@ passes run on one thread. The last 21 violations after pass 7 were::
     Short                0      1      0      1      0
     eolKeepOut           3      3      0      3      0
 
-The aim of a first pass under about 10,000 is not met (37,263);
-its aim of a whole route within about three hours is met (2 h 59 min with
-pin access).
+The aim of a first pass under about 10,000 is not met (37,263); the aim
+of a whole route within about three hours is met (2 h 59 min with pin
+access).
 
 5. ECO stage
 ============

@@ -313,8 +313,22 @@ laid::
     Short                0   2195     96   1789     30   2116     58    634     10    711
     eolKeepOut           0   1620      0   1163      0   1737      0    432      0    276
 
-The trial was stopped there. Two things follow for the next
-run: the stage prints its changed cells by kind, and an ECO of ten
-buffers alone shows whether the router's first pass on a routed database
-makes thousands of violations whatever the change; and setup repair keeps
-a margin, so that hold repair has room where both are tight.
+The trial was stopped there.
+
+A last trial took the same route through the ECO stage with its repairs
+left out (a scratch copy of flow/eco.tcl), so that only the port
+alignment changed the layout: ten new buffers and 24 rerouted nets::
+
+    eco: 10 new or resized cells, 24 nets rerouted
+        Completing 30% with 430 violations.
+        Completing 50% with 430 violations.
+
+Even these 24 nets left 430 violations by half of the router's first
+pass, about 18 for each net, so the count grows with the change but each
+changed net costs far more than its own wires: the new cells are placed
+under wires of untouched nets, whose wires stay. The next ECO takes out,
+besides the changed nets' wires, the wires of every net that crosses a
+new or moved cell's outline on M1 to M3, so that the router lays them
+anew instead of repairing the shorts pass after pass. The stage will also
+print its changed cells by kind, and its setup repair will keep a margin,
+so that hold repair has room where both are tight.

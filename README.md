@@ -84,6 +84,9 @@ Open:
   keep their footprint and wires (flow/eco.tcl), met setup on the same SPEF
   (+0.03 ps) but left hold at -15.8 ps, and its reroute of 3,457 nets still
   ended the router's first pass at 19,150 violations, most of them shorts.
+  An ECO of ten port-tap buffers and 24 nets alone left 430 violations by
+  half of the first pass: new cells land under the wires of untouched nets,
+  which the next ECO also takes out.
 - The router's first pass leaves 37,263 violations, against the aim of
   about 10,000; the whole route ends clean in 2 h 59 min (runs/037).
 - The clock tree misses the spread asked of it: 144.4 ps after the tree of

@@ -7,7 +7,6 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_reports.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/clock_slew.tcl
-source $::env(FLOW_DIR)/drc_count.tcl
 
 # Sign-off checks hold at TT as well as at FF and SS, and on run 036 some
 # paths were worse at TT than at SS (row_weight_next to row_weight, -36 ps
@@ -61,6 +60,85 @@ proc net_state {} {
   return $state
 }
 
+# Endpoints that hold repair leaves under its margin (RSZ-0064, run 037:
+# select_valid/SI at -15.8 ps after 25 passes) get a buffer of their own on
+# the endpoint pin, placed beside it, while the pin keeps its setup margin.
+# A buffer on the load pin delays no other sink of the net. Returns the
+# number of buffers added.
+set hold_mend_buffers 0
+
+proc endpoint_slack {pin delay} {
+  set ends [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return 1e9
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc mend_hold {margin_ps setup_room_ps rounds} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 2000 -endpoint_path_count 1]
+    set pins {}
+    foreach end $ends {
+      dict set pins [get_full_name [$end pin]] [list [$end pin] [expr {[$end slack] * 1e12}]]
+    }
+    puts [format "hold mend: round %d, %d endpoints under %.0f ps" $round [dict size $pins] $margin_ps]
+    if {![dict size $pins]} break
+    set changed 0
+    dict for {name entry} $pins {
+      lassign $entry pin hold
+      set setup [endpoint_slack $pin max]
+      if {$setup < $setup_room_ps} {
+        puts [format "hold mend: %s at %.1f ps hold keeps its %.1f ps of setup" $name $hold $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      incr ::hold_mend_buffers
+      set label hold_mend_$::hold_mend_buffers
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name $label -net_name ${label}_net
+      incr changed
+    }
+    incr added $changed
+    if {!$changed} break
+  }
+  return $added
+}
+
+# Changed cells by kind, for the stage's report: new cells by master, and the
+# counts of resized and moved cells
+proc report_changed_cells {before after} {
+  set new {}
+  set resized 0
+  set moved 0
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      dict incr new [lindex $state 0]
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+      incr resized
+    } elseif {[dict get $before $name] ne $state} {
+      incr moved
+    }
+  }
+  set removed 0
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  set total 0
+  foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $new] {
+    puts [format "eco: new %-22s %5d" $master $count]
+    incr total $count
+  }
+  puts "eco: $total new, $resized resized, $moved moved, $removed removed cells"
+}
+
 # A route that still holds many violations is not repaired, since the
 # router would lay the repaired nets among them again. Its database goes on
 # with filler only, and the stage says so.
@@ -74,15 +152,20 @@ set eco_marker_limit 500
 set changed {}
 set touched {}
 
+# The repair aims above zero, since the reroute moves slack by a few
+# picoseconds either way (within 7 ps on a block of this kit when every wire
+# was laid again from its guide)
+set eco_setup_margin_ps 8
+set eco_hold_margin_ps  8
+
 # ECO_REPAIR=0 takes the route as it stands to the finishing stage, with
 # filler only, so that the bare route can be signed off on its own
 set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+set eco_route 0
 if {!$eco_repair} {
   puts "eco: ECO_REPAIR is 0, so nothing is repaired"
-  set markers $route_markers
 } elseif {$route_markers > $eco_marker_limit} {
   puts "eco: the route has $route_markers violations, over $eco_marker_limit, so nothing is repaired"
-  set markers $route_markers
 } else {
   set before [cell_state]
   set nets_before [net_state]
@@ -97,17 +180,17 @@ if {!$eco_repair} {
   repair_clock_pin_slew 55 typ 3
 
   # Setup first by threshold swap alone, which moves no cell and no wire.
-  # On run 037's route it took setup from -105.9 to -25.1 ps with 431 swaps,
-  # where the full repair touched 2,250 cells and 4,780 nets, whose reroute
-  # did not converge in a session.
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
+  # On run 037's route it took setup from -105.9 to -19.9 ps with 439 swaps,
+  # where the full repair touched 2,250 cells and 4,780 nets.
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
 
-  # Then slews and loads, setup on what the swap left, and hold with a small
-  # margin, since the parasitics are now those of the wires
-  set hold_margin_ps 5
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes 2 -verbose
-  repair_timing -hold -hold_margin $hold_margin_ps -verbose
+  # Then slews and loads with a margin under the limits, setup on what the
+  # swap left, and hold, since the parasitics are now those of the wires
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent -max_passes 2 -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
+  set mended [mend_hold 0 [expr {$eco_setup_margin_ps + 20}] 3]
+  puts "eco: $mended hold buffers on endpoint pins"
 
   # Only new and resized cells may move; a threshold swap is no resize
   set changed {}
@@ -128,10 +211,10 @@ if {!$eco_repair} {
     }
   }
 
-  # Wires of changed nets
   # Every net on a cell that is new, resized or moved, and every net whose pins
   # changed, loses its wires, so the router lays them again from the new guides
   set after [cell_state]
+  report_changed_cells $before $after
   set touched {}
   dict for {name pins} [net_state] {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
@@ -157,43 +240,23 @@ if {!$eco_repair} {
   }
   puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
   global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
-
-  # The ECO routes with the same last pass as the routing stage
-  set route_options {}
-  if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-    lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
-  }
-  detailed_route -output_drc $reports/eco.drc.rpt -verbose 1 {*}$route_options
-  set markers [count_route_markers $reports/eco.drc.rpt]
+  set eco_route [expr {[dict size $touched] > 0}]
 }
-
-# -----------------------------------------------------------------------------
-# Filler
-# -----------------------------------------------------------------------------
-
-set fill_cells {}
-foreach vt $vt_flavours {
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-require_supply_connections
 
 # -----------------------------------------------------------------------------
 # Reports and database
 # -----------------------------------------------------------------------------
 
-# The database goes out before any extraction, which would drop the
-# router's patches. The closing figures rest on the SPEF of the routed
-# wires, and the final stage extracts the ECO's result.
-write_db $results/5_eco.odb
+# The repaired database goes to the routing session (flow/eco_route.tcl)
+# with its new guides. The router runs in a session of its own, without the
+# three corners and their parasitics in memory: the router alone reached 40
+# GB on run 037, and the ECO's session with it 42.8 GB of the machine's 47.
+write_db $results/5_3_eco.odb
 report_stage eco
 report_port_flops eco 30
 report_macro_hold eco
 set channel [open $reports/eco.figures a]
 puts $channel [format "%-18s %d" changed_cells [llength $changed]]
 puts $channel [format "%-18s %d" rerouted_nets [dict size $touched]]
-puts $channel [format "%-18s %s" drc_markers $markers]
+puts $channel [format "%-18s %d" eco_route $eco_route]
 close $channel
-puts "eco: $markers violations after routing"

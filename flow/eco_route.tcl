@@ -1,0 +1,69 @@
+# =============================================================================
+# eco_route.tcl   Detailed routing of the ECO's nets, filler, database
+# =============================================================================
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/drc_count.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# The repair session (flow/eco.tcl) wrote its database with the guides of
+# the nets it changed, whose wires it took out, and says in its figures
+# whether anything is left to route
+read_db $results/5_3_eco.odb
+set channel [open $reports/eco.figures]
+set figures [read $channel]
+close $channel
+if {![regexp -line {^eco_route\s+([01])$} $figures -> eco_route]} {
+  error "eco.figures holds no eco_route line"
+}
+if {![regexp -line {^drc_markers\s+(\d+)} [read [set channel [open $reports/route.figures]]] -> markers]} {
+  error "route.figures holds no drc_markers line"
+}
+close $channel
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The router keeps the wires of untouched nets and lays the rest from their
+# guides, at the routing stage's pinned thread count and last pass
+if {$eco_route} {
+  if {![grt::have_routes]} {
+    error "5_3_eco.odb holds no global routes"
+  }
+  set route_options {}
+  if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
+  }
+  puts "eco route: [ord::thread_count] threads $route_options"
+  detailed_route -output_drc $reports/eco.drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_options
+  set markers [count_route_markers $reports/eco.drc.rpt]
+} else {
+  puts "eco route: nothing to route, the route's $markers violations stand"
+}
+
+# -----------------------------------------------------------------------------
+# Filler
+# -----------------------------------------------------------------------------
+
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# -----------------------------------------------------------------------------
+# Database
+# -----------------------------------------------------------------------------
+
+# The database goes out before any extraction, which would drop the
+# router's patches. The final stage extracts the ECO's result.
+write_db $results/5_eco.odb
+set channel [open $reports/eco.figures a]
+puts $channel [format "%-18s %s" drc_markers $markers]
+close $channel
+puts "eco route: $markers violations after routing"

@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_reports.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/clock_slew.tcl
+source $::env(FLOW_DIR)/repair.tcl
+set repair_stage eco
 
 # Sign-off checks hold at TT as well as at FF and SS, and on run 036 some
 # paths were worse at TT than at SS (row_weight_next to row_weight, -36 ps
@@ -58,56 +60,6 @@ proc net_state {} {
     dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
   }
   return $state
-}
-
-# Endpoints that hold repair leaves under its margin (RSZ-0064, run 037:
-# select_valid/SI at -15.8 ps after 25 passes) get a buffer of their own on
-# the endpoint pin, placed beside it, while the pin keeps its setup margin.
-# A buffer on the load pin delays no other sink of the net. Returns the
-# number of buffers added.
-set hold_mend_buffers 0
-
-proc endpoint_slack {pin delay} {
-  set ends [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    return 1e9
-  }
-  return [expr {[[lindex $ends 0] slack] * 1e12}]
-}
-
-proc mend_hold {margin_ps setup_room_ps rounds} {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  set added 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 2000 -endpoint_path_count 1]
-    set pins {}
-    foreach end $ends {
-      dict set pins [get_full_name [$end pin]] [list [$end pin] [expr {[$end slack] * 1e12}]]
-    }
-    puts [format "hold mend: round %d, %d endpoints under %.0f ps" $round [dict size $pins] $margin_ps]
-    if {![dict size $pins]} break
-    set changed 0
-    dict for {name entry} $pins {
-      lassign $entry pin hold
-      set setup [endpoint_slack $pin max]
-      if {$setup < $setup_room_ps} {
-        puts [format "hold mend: %s at %.1f ps hold keeps its %.1f ps of setup" $name $hold $setup]
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} continue
-      lassign [$iterm getAvgXY] found x y
-      incr ::hold_mend_buffers
-      set label hold_mend_$::hold_mend_buffers
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name $label -net_name ${label}_net
-      incr changed
-    }
-    incr added $changed
-    if {!$changed} break
-  }
-  return $added
 }
 
 # Changed cells by kind, for the stage's report: new cells by master, and the
@@ -191,6 +143,8 @@ if {!$eco_repair} {
   repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
   set mended [mend_hold 0 [expr {$eco_setup_margin_ps + 20}] 3]
   puts "eco: $mended hold buffers on endpoint pins"
+  set skewed [delay_capture_clocks 3 $eco_setup_margin_ps 50]
+  puts "eco: $skewed capture clock pins delayed"
 
   # Only new and resized cells may move; a threshold swap is no resize
   set changed {}

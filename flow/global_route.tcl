@@ -6,8 +6,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_reports.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/repair.tcl
+set repair_stage groute
 
 load_stage $results/4_cts.odb groute
+set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
 # Layers
@@ -60,18 +63,57 @@ detailed_placement -max_displacement {80 60}
 route_incremental design
 estimate_parasitics -global_routing
 
-# Hold repair on routing parasitics reroutes every net it touches and ran at
-# about ten endpoints a minute, so hold is repaired on placement estimates
-# with the margin, and its buffers are routed incrementally after it
-set hold_margin_ps 10
+# Cells that setup and hold repair leave as they are keep their places below
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
 set repair_passes 2
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes -verbose
+
+# Hold is repaired on the global route's parasitics, written out and read
+# back as extracted ones, so that repair sees the routed clock wires while
+# it estimates only its own new nets. Repair on placement estimates left
+# hold at -91.7 ps on the global route of run 037 (-82.1 ps at FF once
+# extracted), since the tree's routed branches differ from its estimate by
+# up to 100 ps; on the final revision's global route of run 038 this way took
+# hold from -104.8 to -8.0 ps with 2,113 buffers in three minutes, where
+# repair with the router in the loop ran at about ten endpoints a minute.
+set hold_margin_ps 10
+set grt_spef $results/5_1_grt.spef
+estimate_parasitics -global_routing -spef_file $grt_spef
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $grt_spef]_$corner.spef
+}
 global_route -start_incremental
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+set mended [mend_hold 0 20 3]
+set skewed [delay_capture_clocks $hold_margin_ps 25 50]
+puts "groute: $mended hold buffers on endpoint pins, $skewed capture clock pins delayed"
+
+# Only new and resized cells move, so that the routes of the rest stand
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement -max_displacement {80 60}
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
 route_incremental timing
 estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  file delete [file rootname $grt_spef]_$corner.spef
+}
 
 # -----------------------------------------------------------------------------
 # Antennas

@@ -106,9 +106,13 @@ set touched {}
 
 # The repair aims above zero, since the reroute moves slack by a few
 # picoseconds either way (within 7 ps on a block of this kit when every wire
-# was laid again from its guide)
+# was laid again from its guide). Setup's margin costs no wire, since it is
+# met by threshold swaps first; hold's margin costs a buffer and its nets, and
+# only the nets that the ECO touches are laid again, so it is smaller.
 set eco_setup_margin_ps 8
-set eco_hold_margin_ps  8
+set eco_hold_margin_ps  5
+set eco_slew_margin     5
+set eco_cap_margin      5
 
 # ECO_REPAIR=0 takes the route as it stands to the finishing stage, with
 # filler only, so that the bare route can be signed off on its own
@@ -138,7 +142,7 @@ if {!$eco_repair} {
 
   # Then slews and loads with a margin under the limits, setup on what the
   # swap left, and hold, since the parasitics are now those of the wires
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent -max_passes 2 -verbose
   repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
   set mended [mend_hold 0 [expr {$eco_setup_margin_ps + 20}] 3]

@@ -9,7 +9,9 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/repair.tcl
 set repair_stage groute
 
-load_stage $results/4_cts.odb groute
+dict set corner_letters typ TT
+set groute_corners {slow fast typ}
+load_stage $results/4_cts.odb groute $groute_corners
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
@@ -57,41 +59,68 @@ report_clock_trees groute_clock
 # Repair
 # -----------------------------------------------------------------------------
 
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement {80 60}
-route_incremental design
-estimate_parasitics -global_routing
+# Repair runs on the global route's parasitics, written out and read back as
+# extracted ones, so that it sees the routed clock wires while it estimates
+# only its own new nets. Repair on placement estimates left setup at -56.0
+# ps and hold at -91.7 ps on the global route of run 037, and -105.9 and
+# -82.1 ps once the route was extracted, since the tree's routed branches
+# differ from its estimate by up to 100 ps. The ECO after detailed routing
+# then had to touch 2,250 cells and 4,780 nets, whose reroute did not
+# converge within a session. So the repair here aims at margins that cover
+# the step from global route to extracted wires, and the ECO is left with
+# threshold swaps, which move no wire, and a few buffers.
+#
+# Sign-off checks hold at TT as well as at FF and SS, so the typical corner
+# is loaded too (run 037: -73.9 ps at TT against -82.1 ps at FF).
+set groute_setup_margin_ps 25
+set groute_hold_margin_ps  15
+set groute_slew_margin     20
+set groute_cap_margin      20
 
-# Cells that setup and hold repair leave as they are keep their places below
+# Cells that repair leaves as they are keep their places below
 set masters {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
-set repair_passes 2
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes -verbose
 
-# Hold is repaired on the global route's parasitics, written out and read
-# back as extracted ones, so that repair sees the routed clock wires while
-# it estimates only its own new nets. Repair on placement estimates left
-# hold at -91.7 ps on the global route of run 037 (-82.1 ps at FF once
-# extracted), since the tree's routed branches differ from its estimate by
-# up to 100 ps; on the final revision's global route of run 038 this way took
-# hold from -104.8 to -8.0 ps with 2,113 buffers in three minutes, where
-# repair with the router in the loop ran at about ten endpoints a minute.
-set hold_margin_ps 10
 set grt_spef $results/5_1_grt.spef
 estimate_parasitics -global_routing -spef_file $grt_spef
-foreach corner {slow fast} {
+foreach corner $groute_corners {
   read_spef -corner $corner [file rootname $grt_spef]_$corner.spef
 }
+report_stage groute_spef
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
-set mended [mend_hold 0 20 3]
-set skewed [delay_capture_clocks $hold_margin_ps 25 50]
+
+# Slews and loads with a margin under the limits (run 037: 512 pins over
+# the slew limit at SS once extracted)
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
+
+# Setup on the worst share of the endpoints only: on these parasitics
+# repair takes about a second an endpoint, and a swap of threshold alone on
+# all 2,074 endpoints under the margin would have taken 40 minutes a pass.
+# What is left under the margin goes to the ECO's threshold swaps, which
+# move no wire.
+repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns $repair_tns_percent -max_passes 2 -verbose
+
+# The database after setup repair is kept, so that hold repair can be tried
+# again from it
+write_db $results/5_1_grt_setup.odb
+
+# Hold at every corner. With -setup_margin, hold repair took about three
+# seconds an endpoint here (560 of 3,009 endpoints in 25 minutes on the base
+# revision), where a trial without it on the final revision's global route
+# repaired 934 endpoints in about 100 seconds. Setup is left to the endpoint
+# buffers' own check below and to the ECO's threshold swaps.
+repair_timing -hold -hold_margin $groute_hold_margin_ps -verbose
+set mended [mend_hold 5 [expr {$groute_setup_margin_ps / 2}] 3]
+set skewed [delay_capture_clocks $groute_hold_margin_ps $groute_setup_margin_ps 50]
 puts "groute: $mended hold buffers on endpoint pins, $skewed capture clock pins delayed"
+report_stage groute_repaired
+foreach corner {typ slow} {
+  puts [format "groute_repaired: hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
 
 # Only new and resized cells move, so that the routes of the rest stand
 set placed {}
@@ -111,9 +140,7 @@ foreach inst $placed {
 }
 route_incremental timing
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  file delete [file rootname $grt_spef]_$corner.spef
-}
+file delete {*}[glob -nocomplain [file rootname $grt_spef]_*.spef]
 
 # -----------------------------------------------------------------------------
 # Antennas
@@ -131,6 +158,9 @@ check_placement -verbose
 global_connect
 require_supply_connections
 report_stage groute
+foreach corner {typ slow} {
+  puts [format "groute: hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
 report_units groute
 report_clock_trees groute
 report_port_flops groute 30

@@ -117,6 +117,13 @@ proc delay_capture_clocks {hold_floor_ps launch_room_ps count} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name $label -net_name ${label}_net
+    # insert_buffer can decline without an error (run 039, the final
+    # revision's global route: the fifth buffer was not found), so the
+    # buffer is looked up before it is measured
+    if {[$block findInst $label] eq "NULL"} {
+      puts [format "clock skew: %s at %.1f ps setup, no buffer inserted on its clock pin" $name $setup]
+      continue
+    }
     set new_setup [endpoint_slack $pin max]
     lassign [register_slacks $cell] new_hold new_launched
     if {$new_setup <= $setup || $new_hold < $hold_floor_ps || $new_launched < $launch_room_ps} {

@@ -140,7 +140,7 @@ analysis is needed.
 
 `build/` is a scratch folder and may be a link to a cache; every result is
 rebuilt from the committed files. `.ci/run` from a fresh clone of commit
-03d3555, with an empty HOME, passed in 26 minutes (ci: 7 passed, 0 failed).
+d064a12, with an empty HOME, passed in 35 minutes (ci: 7 passed, 0 failed).
 
 ## Documents
 

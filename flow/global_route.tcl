@@ -85,8 +85,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The parasitics are then estimated by placement once, so that repair
+# estimates the nets it changes by placement too. With the global route as
+# the source, every change sent its nets through the incremental global
+# router, and repair ran at about 20 endpoints a minute (run 039: 2,074
+# setup endpoints, 3,009 hold endpoints); read back over placement
+# estimates, hold repair ran through 2,360 endpoints in four minutes.
 set grt_spef $results/5_1_grt.spef
 estimate_parasitics -global_routing -spef_file $grt_spef
+estimate_parasitics -placement
 foreach corner $groute_corners {
   read_spef -corner $corner [file rootname $grt_spef]_$corner.spef
 }

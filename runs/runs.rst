@@ -48,6 +48,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 036  79caa4c  route, 2 passes -74.6     -8,656      -57.2   0         6,209   16,309      113,676
 037  b819036  route, signed   -105.9    -11,219     -82.1   0         0       16,109      111,031
 038  fdf8b89  clock tree      -26.1     -34.6       6.4     --        --      17,502      124,202
+039  f35c8e7  global route    -200.2    -18,541     10.2    0         --      16,644      118,060
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -63,4 +64,6 @@ Run 034 is the final revision, taken through the sign-off bench, coverage
 and mutants and through synthesis.
 Run 037's timing is that of its clean route without the ECO's repair,
 whose reroute was stopped. Run 038 is the final revision in the base
-outline, taken to its clock tree stage only.
+outline, taken to its clock tree stage only. Run 039 is the base
+revision's global route stage with repair on its own parasitics; its
+figures are those on the global route's wires at the end of the stage.

@@ -24,6 +24,11 @@ and 22 other checks; slack and electrical stay open, because the ECO's
 reroute did not converge within the session (runs/037). The final revision
 passes its sign-off bench, coverage and mutants (runs/034) and has been
 taken in the base outline through global route (runs/038), not yet routed.
+Run 039 rebuilt both revisions from the committed files up to global route
+and moved the repair of slew, setup and hold to the global route's own
+parasitics, so that the routed block's ECO is left with threshold swaps and
+a few buffers; it found the tree's cause of the hold that repair cannot
+reach (runs/039). No detailed route was made in it.
 
 ## Targets and results
 
@@ -72,6 +77,15 @@ clocks checks pass on run 037.
 
 Open:
 
+- Hold at global route stops at about -41 ps at FF (-10 ps at TT) on
+  the base revision, where the capture clock of the free tree comes up to
+  147 ps after the launch clock of a gated branch: an upper tree net that
+  also feeds an SRAM clock buffer 230 um away gives its nearby leaf buffers
+  324 ps of input slew at FF (runs/039, section 4). Repair cannot buy that
+  back without setup; the tree must.
+- insert_buffer declines most capture clock buffers of flow/repair.tcl
+  without an error (30 of 50 on run 039's base global route), for a cause
+  not yet known, so the clock-skew step keeps none there.
 - The ECO stage's reroute does not converge within a session. On run
   037's clean route its repair went as planned (setup from -105.9 to -5.5
   ps, hold from -82.1 to +5.0 ps, ten groups of port flops aligned, no

@@ -146,6 +146,8 @@ proc iterm_arrival_fast {iterm} {
 }
 
 set sram_lead_fast_ps 30
+set sram_feed_distance_um 60
+set sram_feed_delay_fast_ps 15
 sta::worst_slack -max
 set tap_count 0
 dict for {name tap} $sram_taps {
@@ -181,6 +183,35 @@ dict for {name tap} $sram_taps {
   }
   set tap_net [$tap_pin getNet]
 
+  # A tap far from its SRAM hung a long wire on an upper net of the tree and
+  # slowed that net's other branches: on run 039's global route,
+  # clknet_4_12_0_clk fed an SRAM buffer 230 um away, and the leaf buffers
+  # beside its driver saw 324 ps of slew and arrived 108 ps late at FF, which
+  # put 147 ps between the line store's gated and free registers. Such a tap
+  # gets a feed buffer beside the net's driver, which alone drives the long
+  # wire, and the tap climbs one level more to make up for it.
+  set tap_driver [[$tap_net getFirstOutput] getInst]
+  lassign [$tap_driver getLocation] driver_x driver_y
+  set feed_needed [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) > $sram_feed_distance_um * $micron}]
+  if {$feed_needed} {
+    while {[iterm_arrival_fast $tap_pin] > $flop_arrival - $sram_lead_fast_ps - $sram_feed_delay_fast_ps} {
+      set upper [[$tap_pin getNet] getFirstOutput]
+      if {$upper eq "NULL" || ![regexp {^BUF} [[[$upper getInst] getMaster] getName]]} break
+      set tap_pin [buffer_input_iterm [$upper getInst]]
+    }
+    set tap_net [$tap_pin getNet]
+    set tap_driver [[$tap_net getFirstOutput] getInst]
+    lassign [$tap_driver getLocation] driver_x driver_y
+    set feed [odb::dbInst_create $block $tap_master sram_clock_feed_$tap_count]
+    set feed_net [odb::dbNet_create $block sram_clock_feed_$tap_count]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $tap_net
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation $driver_x $driver_y
+    $feed setPlacementStatus PLACED
+    set tap_net $feed_net
+  }
+
   # Beside the pin, just outside the macro halo
   set macro [$block findInst $name]
   set box [$macro getBBox]
@@ -194,7 +225,7 @@ dict for {name tap} $sram_taps {
   $clock_iterm connect $net
   $buffer setLocation $x [expr {$pin_y - [$tap_master getHeight]}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s through %s, beside %s" $name [$tap_net getName] [$buffer getName] [$leaf getName]]
+  puts [format "cts: %s on %s through %s, beside %s%s" $name [$tap_net getName] [$buffer getName] [$leaf getName] [expr {$feed_needed ? ", fed from beside the driver" : ""}]]
 }
 global_connect
 

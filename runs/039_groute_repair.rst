@@ -209,10 +209,60 @@ The tree on the global route's wires, before any repair, read a mean of
 On the final revision the same stage gave, after repair on its SPEF,
 setup -18.1 ps and hold +9.8 ps at FF, +18.0 at TT and +24.6 at SS, with
 1,207 slew buffers, 2,538 resized cells (2,341 of them by threshold) and
-1,263 hold buffers. (Its figures on the global route's wires at the end of
-the stage follow.)
+1,263 hold buffers. Its incremental route after legalization was still
+running 35 minutes later, against three minutes on the base revision,
+with the router giving up the clock nets' wider rules to relieve
+congestion (GRT-0273 on ``clknet_0_u_recon_in.orig_row_clk``).
 
-7. What follows
+7. A second round of repair
+===========================
+
+(The stage with two rounds of repair, the second on the wires of the
+nets that the first made, runs on the tree of section 8; its figures
+follow.)
+
+8. A feed buffer for far SRAM taps
+===================================
+
+The tree stage hangs each SRAM's clock buffer on a tree net two levels
+above the SRAM's write registers (flow/cts.tcl). Since the write registers
+moved into the parents (runs/032), a register group can sit 200 um from
+one of the macros it drives, and the tap then hangs that distance of wire
+on an upper net of the tree, whose other branches it slows (section 4).
+A tap more than 60 um from its net's driver now gets a feed buffer beside
+that driver, which alone drives the long wire, and the tap may climb one
+more level to keep its lead of 30 ps at FF (af31297). On the base revision
+three taps got one: ``u_line_store.u_ram_1``, ``u_orig_store.u_ram_b0`` and
+``u_orig_store.u_ram_b1``.
+
+The tree stage and the global route stage (the flow of f35c8e7 with this
+change) ran in a scratch build folder from the base revision's placement:
+
+=====================================  ==============  ==============
+Base revision                          Section 6       Feed buffers
+=====================================  ==============  ==============
+Tree (estimate): mean, spread at SS    382.9, 144.1    382.9, 144.1
+Hold buffers of the tree stage         4,693           4,762
+  of them before SRAM inputs           1,408           1,103
+SRAM input hold at FF before repair    -40.9 ps        -11.3 ps
+Tree on global route: mean, spread     431.1, 237.6    417.5, 168.8
+Hold at FF on global route, before     -111.0 ps       -47.9 ps
+Setup at SS after repair               -35.4 ps        -20.2 ps
+Hold at FF / TT / SS after repair      +9.9 / -- / --  +9.9 / +17.8
+                                                       / +26.6 ps
+Hold buffers of global route           320             2,207
+=====================================  ==============  ==============
+
+The spread on the global route's wires fell from 237.6 to 168.8 ps, and
+the hold before repair from -111.0 to -47.9 ps. At the end of the stage,
+on the global route's wires, setup fell again, to -214.7 ps (TNS
+-17,373.8 ps), with hold +7.7 ps at FF, 115,519 cells and a utilization of
+58.64%. The worst path again ends at the search's data clock gate; the
+next ones at the search engine's reference address registers (-208.4 to
+-188.0 ps). The feed buffers mend the tree, not the estimate of the nets
+that repair makes, which section 7 takes up.
+
+9. What follows
 ===============
 
 - The tree is the cause of the hold that repair cannot reach, as item 1 of

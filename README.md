@@ -77,12 +77,17 @@ clocks checks pass on run 037.
 
 Open:
 
-- Hold at global route stops at about -41 ps at FF (-10 ps at TT) on
-  the base revision, where the capture clock of the free tree comes up to
-  147 ps after the launch clock of a gated branch: an upper tree net that
-  also feeds an SRAM clock buffer 230 um away gives its nearby leaf buffers
-  324 ps of input slew at FF (runs/039, section 4). Repair cannot buy that
-  back without setup; the tree must.
+- Setup at global route: repair on the global route's parasitics reaches
+  -35.4 ps on the base revision (-20.2 ps with the tree's SRAM feed
+  buffers), but once the nets that repair made are routed, some detour
+  through congested channels (42 um apart, 25 fF of wire) and setup falls
+  to -200.2 ps (-214.7 ps) (runs/039, sections 6 and 8). A second round of
+  repair on those wires is being tried.
+- The tree's spread on routed wires: 237.6 ps at SS on run 039's global
+  route of the base revision, 168.8 ps once far SRAM clock taps were given
+  a feed buffer beside their tree net's driver (af31297), against 80 ps;
+  an upper tree net that fed an SRAM clock buffer 230 um away had given its
+  nearby leaf buffers 324 ps of input slew at FF (runs/039, section 4).
 - insert_buffer declines most capture clock buffers of flow/repair.tcl
   without an error (30 of 50 on run 039's base global route), for a cause
   not yet known, so the clock-skew step keeps none there.

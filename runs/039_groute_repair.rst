@@ -26,7 +26,12 @@ running beside them.
 
 No detailed route was made. The global route stage took three tries, each
 stopped or failed on something that the next fixed (sections 3 to 5). The
-whole stage then ran once more on both revisions (section 6).
+whole stage then ran on both revisions (section 6). Repair on the global
+route's SPEF now reaches setup within -11.4 to -35.4 ps and hold above
++9.9 ps at FF in minutes, but once the repaired nets are routed setup falls
+to -200 to -330 ps, which a second round of repair did not mend (section
+7). A feed buffer for far SRAM clock taps took the tree's spread on the
+global route from 237.6 to 168.8 ps (section 8).
 
 2. The stage's new repair
 =========================
@@ -217,9 +222,38 @@ congestion (GRT-0273 on ``clknet_0_u_recon_in.orig_row_clk``).
 7. A second round of repair
 ===========================
 
-(The stage with two rounds of repair, the second on the wires of the
-nets that the first made, runs on the tree of section 8; its figures
-follow.)
+A scratch copy of the stage ran two rounds of repair, each on the SPEF of
+the global route as it stood, each followed by legalization and an
+incremental route, on the tree of section 8. Cells whose threshold alone
+had changed were kept in place in both rounds. Figures at SS, hold at FF:
+
+=================================  ==========  ============  ==========
+Step                               Setup WNS   Setup TNS     Hold WNS
+=================================  ==========  ============  ==========
+Round 1, global route's SPEF       -478.0 ps   -60,424.0 ps  -47.9 ps
+Round 1, after repair              -20.2 ps    -123.4 ps     +9.9 ps
+Round 1, routed                    -327.8 ps   -11,061.6 ps  +7.6 ps
+Round 2, after repair              -11.4 ps    -33.0 ps      +15.0 ps
+Round 2, routed (end of stage)     -246.4 ps   -17,637.2 ps  +13.8 ps
+=================================  ==========  ============  ==========
+
+The second round found 39 slew and 3 load violations on the routed nets,
+swapped or sized 895 cells and added 35 buffers and 56 hold buffers, and
+reached -11.4 ps; its incremental route took setup back to -246.4 ps. So
+the fall does not come from a few new nets that a second look mends: each
+incremental route after repair gives the critical nets wires much slower
+than those they were repaired on. The same one-round stage, differing only
+in which cells legalization could move, ended at -214.7 and at -327.8 ps
+after its first route. The worst path at the end of the second round::
+
+    10   60.43   20.12   41.64  501.01 v wire4806/Y (BUFx16f_ASAP7_75t_SL)
+     2    1.48   45.79  422.94  923.95 v _094990_/Y (OR3x1_ASAP7_75t_SL)
+
+The wire from the buffer that slew repair put at the driver of
+``u_search.entry_half`` to one of its ten loads, 130 um away, costs about 380
+ps: the net's guides run 29 um on M2, 67 on M3, 70 on M4, 101 on M5, 41 on
+M6 and 5 on M7, in 289 pieces. Two rounds gave nothing over one, so the
+stage keeps one round (f35c8e7); the two-round script was not committed.
 
 8. A feed buffer for far SRAM taps
 ===================================
@@ -265,12 +299,20 @@ that repair makes, which section 7 takes up.
 9. What follows
 ===============
 
-- The tree is the cause of the hold that repair cannot reach, as item 1 of
-  the closure plan said: an upper net of 144.6 ps at FF on routed wires,
-  and gated branches that reach their registers 147 ps before the free
-  branches beside them. The tree stage must bound the wire of each upper
-  net and balance the gated branches against the free ones on wires as
-  long as the routed ones.
-- Once the stage ends with setup within about 20 ps and hold within
-  about 10 ps of zero at every corner, the detailed route (about three
-  hours) follows, then the ECO by threshold swaps and a few buffers.
+- Setup at the end of the global route stage is decided by the global
+  router's routes of the nets that repair changed, not by repair: on the
+  SPEF the stage reaches -11.4 to -35.4 ps, and on the routed nets -200 to
+  -330 ps. Next to try, in this order: route the changed nets with the
+  whole global route again instead of the incremental one, and compare
+  the guides of ``u_search.entry_half``'s net; keep slew repair's wire
+  buffers from sitting at their driver, so that the long wire is split;
+  and measure how the global route of run 037, with slew repair before the
+  incremental route and setup repair with the router in the loop, ended at
+  -56.0 ps on the same design.
+- The tree's spread on routed wires is 168.8 ps with the feed buffers,
+  against 80 ps. The gated branches against the free ones, and the upper
+  nets' wire, are the next causes to take up at the tree stage.
+- The final revision's incremental route after repair ran for over 50
+  minutes at 62% utilization, where the base revision's took three.
+- No detailed route: the base revision's build folder holds the tree of
+  af31297 (4_cts.odb), from which the next global route starts.

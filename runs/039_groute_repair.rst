@@ -296,19 +296,49 @@ next ones at the search engine's reference address registers (-208.4 to
 -188.0 ps). The feed buffers mend the tree, not the estimate of the nets
 that repair makes, which section 7 takes up.
 
+A last trial read the one-round stage's database of section 8 in a
+session of its own and routed it again with the whole global router (30
+congestion passes, 25 minutes), instead of the incremental one:
+
+=================================  ==========  ============  ==========
+Global route parasitics            Setup WNS   Setup TNS     Hold at FF
+=================================  ==========  ============  ==========
+Stage's own end report             -214.7 ps   -17,373.8 ps  +7.7 ps
+Database read again, same routes   -214.7 ps   -19,172.7 ps  -34.0 ps
+Whole global route again           -207.2 ps   -11,478.0 ps  -38.7 ps
+=================================  ==========  ============  ==========
+
+The whole router laid ``u_search.entry_half``'s net in 60 guides instead
+of 289, and setup stayed within 7.5 ps of the incremental route. So the
+fall is not the incremental router's: the nets that repair makes and
+estimates by placement are much slower on the global route's layers than
+their estimate, and repair must see them routed.
+
+The same database read again gives hold at FF of -34.0 ps where the
+stage's own report gave +7.7 ps, with the same setup. The stage's report
+runs in the session that had read the SPEF before repair, and the
+incremental route had laid some clock nets again without their wider rule
+(GRT-0273); which parasitics that report used for the clock nets is not
+settled, so the stage's hold figures after repair stand only for that
+session, not for the database.
+
 9. What follows
 ===============
 
 - Setup at the end of the global route stage is decided by the global
   router's routes of the nets that repair changed, not by repair: on the
   SPEF the stage reaches -11.4 to -35.4 ps, and on the routed nets -200 to
-  -330 ps. Next to try, in this order: route the changed nets with the
-  whole global route again instead of the incremental one, and compare
-  the guides of ``u_search.entry_half``'s net; keep slew repair's wire
-  buffers from sitting at their driver, so that the long wire is split;
-  and measure how the global route of run 037, with slew repair before the
-  incremental route and setup repair with the router in the loop, ended at
-  -56.0 ps on the same design.
+  -330 ps, and the whole global router gives the same (-207.2 ps). Next
+  to try: estimate the nets that repair makes on the global route's own
+  layer mix (a wire resistance and capacitance fitted to the routed nets)
+  instead of the kit's signal average; keep slew repair's wire buffers from
+  sitting at their driver, so that the long wire is split; and measure how
+  the global route of run 037, with slew repair before the incremental
+  route and setup repair with the router in the loop, ended at -56.0 ps on
+  the same design.
+- The stage's hold figures after repair must be read from the database in
+  a session of their own (section 8: +7.7 ps in the stage, -34.0 ps read
+  again).
 - The tree's spread on routed wires is 168.8 ps with the feed buffers,
   against 80 ps. The gated branches against the free ones, and the upper
   nets' wire, are the next causes to take up at the tree stage.

@@ -66,4 +66,7 @@ Run 037's timing is that of its clean route without the ECO's repair,
 whose reroute was stopped. Run 038 is the final revision in the base
 outline, taken to its clock tree stage only. Run 039 is the base
 revision's global route stage with repair on its own parasitics; its
-figures are those on the global route's wires at the end of the stage.
+figures are those on the global route's wires at the end of the stage,
+as the stage's own session reported them; its hold is not settled, since
+a database of the same stage read again in a session of its own gave
+-34.0 ps where the stage had reported +7.7 ps (runs/039, section 8).

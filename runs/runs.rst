@@ -45,7 +45,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 033  d89edfd  mutants         --        --          --      --        --      --          --
 034  bcbf0f8  synthesis       --        --          --      --        --      --          109,209
 035  cd2333d  global route    -39.4     -991.7      -69.6   0         --      --          113,676
-036  79caa4c  route, 2 passes -74.6     -8,656      -57.2   0         6,209   16,309      113,676
+036  79caa4c  route (2 pass)  -74.6     -8,656      -57.2   0         6,209   16,309      113,676
 037  b819036  route, signed   -105.9    -11,219     -82.1   0         0       16,109      111,031
 038  fdf8b89  clock tree      -26.1     -34.6       6.4     --        --      17,502      124,202
 039  f35c8e7  global route    -200.2    -18,541     10.2    0         --      16,644      118,060

@@ -322,20 +322,36 @@ incremental route had laid some clock nets again without their wider rule
 settled, so the stage's hold figures after repair stand only for that
 session, not for the database.
 
+A trial after that, on the same database read again: setup repair with
+the global route as the parasitics source, so that each change is routed
+at once (the router in the loop), on the worst 5% of the endpoints under
+a 10 ps margin, one pass::
+
+    [INFO RSZ-0094] Found 800 endpoints with setup violations.
+    [INFO RSZ-0099] Repairing 40 out of 800 (5.00%) violating endpoints...
+    final | 0 | 1134 | 2 | 0 | 56 | +0.0% | -24.923 | -70234.0 | -61.6 | 14 | u_repair.u_gather.dc_pa...
+    [INFO RSZ-0051] Resized 1134 instances: 123 up, 0 up match, 0 down, 1011 VT
+
+In about five minutes setup went from -214.7 to -24.9 ps, with 1,011
+threshold swaps, 123 larger cells and two buffers, so with hardly a new
+net. The incremental route that followed stopped as in section 5
+(GRT-0183, heap underflow in the 3D maze routing); both times the session
+had started the incremental mode on a database read from disk, not on
+its own route.
+
 9. What follows
 ===============
 
 - Setup at the end of the global route stage is decided by the global
   router's routes of the nets that repair changed, not by repair: on the
   SPEF the stage reaches -11.4 to -35.4 ps, and on the routed nets -200 to
-  -330 ps, and the whole global router gives the same (-207.2 ps). Next
-  to try: estimate the nets that repair makes on the global route's own
-  layer mix (a wire resistance and capacitance fitted to the routed nets)
-  instead of the kit's signal average; keep slew repair's wire buffers from
-  sitting at their driver, so that the long wire is split; and measure how
-  the global route of run 037, with slew repair before the incremental
-  route and setup repair with the router in the loop, ended at -56.0 ps on
-  the same design.
+  -330 ps, and the whole global router gives the same (-207.2 ps). A
+  setup repair with the router in the loop, after the routed nets exist,
+  took -214.7 to -24.9 ps in five minutes with almost only threshold swaps
+  (section 8). The stage is to end so: the bulk of the repair on the SPEF
+  as now, the incremental route, then a last setup repair with the router
+  in the loop on the worst endpoints, all in the stage's own session, whose
+  incremental mode has not failed.
 - The stage's hold figures after repair must be read from the database in
   a session of their own (section 8: +7.7 ps in the stage, -34.0 ps read
   again).

@@ -83,7 +83,10 @@ Open:
   through congested channels (42 um apart, 25 fF of wire) and setup falls
   to -200.2 ps (-214.7 ps) (runs/039, sections 6 and 8). A second round of
   repair on the routed nets reached -11.4 ps and fell again to -246.4 ps
-  after its own incremental route (section 7).
+  after its own incremental route (section 7); a setup repair with the
+  router in the loop after the route took -214.7 to -24.9 ps in five
+  minutes, mostly by threshold swaps, and is the stage's next last step
+  (section 8).
 - The tree's spread on routed wires: 237.6 ps at SS on run 039's global
   route of the base revision, 168.8 ps once far SRAM clock taps were given
   a feed buffer beside their tree net's driver (af31297), against 80 ps;

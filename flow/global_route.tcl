@@ -77,13 +77,45 @@ set groute_hold_margin_ps  15
 set groute_slew_margin     20
 set groute_cap_margin      20
 
-# Cells that repair leaves as they are keep their places below
-set masters {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# The kit's threshold flavours of a cell differ only in their implant
+# layers, with the same size and pins, so a cell swapped between them needs
+# no new place
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
+# Only new and resized cells move, so that the routes of the rest stand
+proc legalize_changed {masters} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint [$inst getMaster]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement -max_displacement {80 60}
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
   }
 }
+
+proc footprints {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [footprint [$inst getMaster]]
+    }
+  }
+  return $masters
+}
+
+# Cells that repair leaves as they are keep their places below
+set masters [footprints]
 
 # The parasitics are then estimated by placement once, so that repair
 # estimates the nets it changes by placement too. With the global route as
@@ -129,25 +161,32 @@ foreach corner {typ slow} {
   puts [format "groute_repaired: hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -corner $corner]]
 }
 
-# Only new and resized cells move, so that the routes of the rest stand
-set placed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement -max_displacement {80 60}
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $masters
 route_incremental timing
 estimate_parasitics -global_routing
 file delete {*}[glob -nocomplain [file rootname $grt_spef]_*.spef]
+report_stage groute_routed
+foreach corner {typ slow} {
+  puts [format "groute_routed: hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
+
+# Setup once more, with the router in the loop, so that each change is
+# routed and timed on its routed wires. Repair above estimates the nets it
+# makes by placement, and once they were routed setup fell from -20.2 to
+# -214.7 ps on the base revision (run 039); a second such round and a whole
+# global route again both left it there. With the router in the loop, the
+# worst 5% of the endpoints took it to -24.9 ps in five minutes, almost all
+# by threshold swaps (run 039, section 8). A database read back from disk
+# stopped the incremental router with GRT-0183, so this runs here, in the
+# stage's own session.
+set groute_loop_margin_ps  10
+set groute_loop_tns_percent 5
+set masters [footprints]
+global_route -start_incremental
+repair_timing -setup -setup_margin $groute_loop_margin_ps -repair_tns $groute_loop_tns_percent -max_passes 1 -verbose
+legalize_changed $masters
+route_incremental loop
+estimate_parasitics -global_routing
 
 # -----------------------------------------------------------------------------
 # Antennas

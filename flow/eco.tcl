@@ -29,6 +29,16 @@ foreach corner $eco_corners {
   read_spef -corner $corner $results/5_route.spef
 }
 
+# Each port budget counts from the register nearest the mean clock arrival
+# (at_mean_arrival in the constraints), picked when the constraints are
+# read. Sign-off reads the parasitics first, and the stage read its
+# constraints before them, on wires of no length. On run 039's global route
+# the two picks lay about 63 ps apart, which moved the output ports' hold at
+# FF from -34.0 to +29.3 ps and the inputs' from +61.7 to -1.6 ps, so the
+# constraints are read again here, on the extracted wires, as sign-off reads
+# them.
+read_constraints eco
+
 remove_fillers
 report_stage eco_before
 

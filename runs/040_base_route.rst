@@ -26,7 +26,10 @@ register, which the constraints pick when they are read (section 3). The
 ECO stage now reads its constraints again on the extracted wires, as the
 sign-off does.
 
-DETAILED_ROUTE_RESULT
+The detailed route (``make route``, 11 threads) started from this stage's
+database. Its first pass left 38,383 violations in 63.5 minutes, with the
+final revision's stages running beside it (run 037: 37,263 in 30.6
+minutes); section 6 holds the rest as far as it went.
 
 2. Global route stage
 =====================
@@ -181,4 +184,17 @@ the spread is not a few stray registers: the gated branches as a group
 sit 50 to 100 ps after the free leaves, which the tree stage's balance,
 on its M5 wire estimate, does not see.
 
-DETAILED_ROUTE_SECTIONS
+6. Detailed route
+=================
+
+The first pass of the detailed route, by type and layer::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    625      0    631      0    141      0     19      0
+    EOL                  0      0   1410      0    296      0    426      0     71      0     13      0      2
+    Metal Spacing      121      0    720      0   1540      0   1071      0    323      0    102      0     10
+    Recheck             18      0   6502      0   4469      0   1505      0    635      0    252      0     64
+    Short                0      1   2548     89    649     31   1008     49    367     27    382     13      7
+    eolKeepOut           0      0   8655      0   1134      0   2030      0    339      0     81      0      6
+
+ROUTE_REST

@@ -49,6 +49,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 037  b819036  route, signed   -105.9    -11,219     -82.1   0         0       16,109      111,031
 038  fdf8b89  clock tree      -26.1     -34.6       6.4     --        --      17,502      124,202
 039  f35c8e7  global route    -200.2    -18,541     10.2    0         --      16,644      118,060
+040  93b9b0a  global route    -31.7     -77.0       -2.9    0         38,383  16,462      115,520
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -67,6 +68,11 @@ whose reroute was stopped. Run 038 is the final revision in the base
 outline, taken to its clock tree stage only. Run 039 is the base
 revision's global route stage with repair on its own parasitics; its
 figures are those on the global route's wires at the end of the stage,
-as the stage's own session reported them; its hold is not settled, since
-a database of the same stage read again in a session of its own gave
--34.0 ps where the stage had reported +7.7 ps (runs/039, section 8).
+as the stage's own session reported them. A database of the same stage
+read again in a session of its own gave -34.0 ps where the stage had
+reported +7.7 ps (runs/039, section 8); run 040 found the cause in the
+port budgets' reference register, which each session picks when it reads
+the constraints, so that only port paths differ (runs/040, section 3).
+Run 040's figures are the base revision's at the end of its global route
+stage, which now ends with a setup repair with the router in the loop;
+its DRC count is the detailed router's first pass.

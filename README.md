@@ -28,7 +28,11 @@ Run 039 rebuilt both revisions from the committed files up to global route
 and moved the repair of slew, setup and hold to the global route's own
 parasitics, so that the routed block's ECO is left with threshold swaps and
 a few buffers; it found the tree's cause of the hold that repair cannot
-reach (runs/039). No detailed route was made in it.
+reach (runs/039). No detailed route was made in it. Run 040 ends the
+global route stage with a setup repair that has the router in the loop,
+which took the base revision's setup at the end of the stage from -214.7
+to -31.7 ps, with hold at -2.9 ps at FF on the global route's wires
+(93b9b0a), and started the detailed route from it (runs/040).
 
 ## Targets and results
 
@@ -44,9 +48,9 @@ the ECO_REPAIR switch).
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles, bench run `workload` (runs/034, bcbf0f8) | 3,973 cycles (runs/034, bcbf0f8) | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles in every bench run (runs/034) | 17 cycles (runs/034) | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles, bench run `stalls` (runs/034) | 8,575 cycles (runs/034) | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036 | -45.8 ps at global route (runs/038, 1f82657) | open |
-| Hold at FF | WNS >= 0 | -82.1 ps at FF, -73.9 ps at TT and -51.8 ps at SS in the sign-off run of run 037 without the ECO's repair; the ECO's repair reached +5.0 ps before its reroute was stopped | -104.8 ps at global route (runs/038) | open |
-| Clock tree (tree targets) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 037 (fdf8b89): mean 383.1 ps, spread 144.4 ps, port flops within 20.1 ps, 4,693 hold buffers; on the extracted route (sign-off of run 037): mean 400.3 ps, spread 195.2 ps, port skew 33.8 ps, clock pins at most 51.6 ps at TT | after the tree with the final's balance settings (runs/038, 1f82657): mean 376.2 ps, spread 111.2 ps, 5,159 hold buffers | mean, port skew and clock slew met; spread and hold buffers open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036; -31.7 ps on the global route's wires at the end of run 040's global route stage (93b9b0a), not yet extracted | -45.8 ps at global route (runs/038, 1f82657); -271.3 ps at the end of the global route stage of run 040 (93b9b0a), after a balance wire of the tree was routed long (runs/040, section 4) | open |
+| Hold at FF | WNS >= 0 | -82.1 ps at FF, -73.9 ps at TT and -51.8 ps at SS in the sign-off run of run 037 without the ECO's repair; the ECO's repair reached +5.0 ps before its reroute was stopped; -2.9 ps at FF, -0.9 ps at TT, -2.2 ps at SS on the global route's wires at the end of run 040's global route stage (93b9b0a) | -104.8 ps at global route (runs/038); -60.5 ps at the end of run 040's global route stage (runs/040, section 4) | open |
+| Clock tree (tree targets) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 037 (fdf8b89): mean 383.1 ps, spread 144.4 ps, port flops within 20.1 ps, 4,693 hold buffers; on the extracted route (sign-off of run 037): mean 400.3 ps, spread 195.2 ps, port skew 33.8 ps, clock pins at most 51.6 ps at TT | after the tree with the final's balance settings (runs/038, 1f82657): mean 376.2 ps, spread 111.2 ps, 5,159 hold buffers; on run 040's global route (93b9b0a): mean 397.1 ps, spread 229.8 ps at SS, a port flop 153.7 ps after the mean (runs/040, section 4) | mean, port skew and clock slew met; spread and hold buffers open |
 | Cells | about 101,500 (base), 110,000 (final) | 101,973 after synthesis, 111,031 placed (run 037, fdf8b89) | 109,327 after synthesis, 118,920 at global route (runs/038) | met at synthesis |
 | Utilization at global placement | 50% (base), about 54% (final) | 50.39% (`make utilization` on run 037) | 53.39% (`make utilization REVISION=final`, runs/038) | met |
 | Outline | 3:1, die at most 51,779 um2 | die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze (runs/023) | same outline from the frozen floorplan, written from run 037's placement (runs/038) | met |
@@ -77,16 +81,19 @@ clocks checks pass on run 037.
 
 Open:
 
-- Setup at global route: repair on the global route's parasitics reaches
-  -35.4 ps on the base revision (-20.2 ps with the tree's SRAM feed
-  buffers), but once the nets that repair made are routed, some detour
-  through congested channels (42 um apart, 25 fF of wire) and setup falls
-  to -200.2 ps (-214.7 ps) (runs/039, sections 6 and 8). A second round of
-  repair on the routed nets reached -11.4 ps and fell again to -246.4 ps
-  after its own incremental route (section 7); a setup repair with the
-  router in the loop after the route took -214.7 to -24.9 ps in five
-  minutes, mostly by threshold swaps, and is the stage's next last step
-  (section 8).
+- The base revision's routed timing: the global route stage now ends with
+  a setup repair with the router in the loop, at -31.7 ps setup and -2.9
+  ps hold at FF on the global route's wires (runs/040, section 2; run 039
+  had ended at -214.7 ps). The detailed route, its extraction, the ECO and
+  the sign-off of that route are not yet done; the route's first pass
+  left 38,383 violations (runs/040, section 6).
+- The global route stage and the other flow stages pick the port budgets'
+  reference register when they read their constraints, before any
+  parasitics, where the sign-off picks it on the extracted wires. On run
+  039's global route the two picks put port hold 63 ps apart (runs/040,
+  section 3). The ECO stage now reads its constraints again after the
+  SPEF (cc78745); the earlier stages still aim their port repair at the
+  first pick.
 - The tree's spread on routed wires: 237.6 ps at SS on run 039's global
   route of the base revision, 168.8 ps once far SRAM clock taps were given
   a feed buffer beside their tree net's driver (af31297), against 80 ps;
@@ -120,6 +127,13 @@ Open:
   buffer beside the upper net, at most eight moves on one net) gave 111.2
   ps and 5,159 hold buffers on the final netlist (runs/038); the base keeps
   run 037's balance until it is routed with it.
+- The final revision's tree: a balance move's buffer stands beside the
+  upper net's pin nearest the unit (`clock_move_at_tap`), and where that
+  pin is far, the buffer's wire to the unit's gate is long. On run 040's
+  global route one such wire carried 42.9 fF and reached the gate with a
+  slew of 421.5 ps at SS, and the spread rose from 164.8 to 229.8 ps when
+  the repaired nets were routed (runs/040, section 4). The buffer at the
+  unit instead gave 240.7 ps after the tree (same section).
 - The final revision is laid out through global route only (runs/038). Its
   frozen floorplan (flow/frozen) was written by `make frozen-floorplan`
   from run 037's global placement, whose outline, pins and macros the

@@ -155,9 +155,26 @@ through nine hold buffers. A trial of the final's tree stage with the buffer at
 the unit and at most eight moves on one upper net (a scratch copy of the
 flow without ``clock_move_at_tap``) gave a spread of 240.7 ps at SS and
 8,175 hold buffers after the tree, against 111.2 ps and 5,032 with the
-buffer at the tap, so it was stopped before its global route. The long
-wire from the tap is what needs a buffer of its own. The final revision
-is not routed.
+buffer at the tap, so it was stopped before its global route. A second
+trial put the buffer midway between the tap and the unit when they lie
+more than 60 um apart (scratch copy, tree and global route stages at 4
+threads):
+
+=====================================  ==============  ==============
+Final revision, clk at SS              Buffer at tap   Buffer midway
+=====================================  ==============  ==============
+After the tree: spread                 111.2 ps        165.7 ps
+Hold buffers of the tree stage         5,032           8,045
+Global route, end: spread              229.8 ps        221.3 ps
+Global route, end: setup               -271.3 ps       -133.3 ps
+Global route, end: hold at FF          -60.5 ps        -11.0 ps
+=====================================  ==============  ==============
+
+Neither is near the targets, and the midway buffer costs 3,000 hold
+buffers at the tree. The final's branch balance needs a tree whose long
+wires are buffered and timed on wires like the routed ones; the final
+revision is not routed.
+
 
 5. The base tree's arrivals on the global route
 ===============================================

@@ -29,7 +29,8 @@ sign-off does.
 The detailed route (``make route``, 11 threads) started from this stage's
 database. Its first pass left 38,383 violations in 63.5 minutes, with the
 final revision's stages running beside it (run 037: 37,263 in 30.6
-minutes); section 6 holds the rest as far as it went.
+minutes); section 6 holds the rest as far as it went: by its sixth pass 11
+violations were left.
 
 2. Global route stage
 =====================
@@ -214,4 +215,26 @@ The first pass of the detailed route, by type and layer::
     Short                0      1   2548     89    649     31   1008     49    367     27    382     13      7
     eolKeepOut           0      0   8655      0   1134      0   2030      0    339      0     81      0      6
 
-ROUTE_REST
+The router (``make route``, ROUTE_THREADS 11) started at 20:15 after 11
+minutes of pin access. Its passes, from 5_route.log, as far as this record
+goes:
+
+====  ====================  ==========  ==========  ============
+Pass  Kind                  Violations  Time        Memory peak
+====  ====================  ==========  ==========  ============
+0     first pass            38,383      63.5 min    36.2 GB
+1     optimization          6,312       71.8 min    40.1 GB
+2     optimization          5,309       52.8 min
+3     optimization          276         34.0 min
+4     optimization          39          13.9 min
+5     guides tiles          14          13.2 min
+6     guides tiles          11          11.1 min
+====  ====================  ==========  ==========  ============
+
+The counts follow run 037's (37,263, 6,240, 4,898, 428, 199), and pass 3
+converged faster than run 037's (276 against 428). The times are about
+twice run 037's on this machine; the final revision's stages and scratch
+trials ran beside the first three passes at lower priority. The route was
+still in its guides-tile passes, which run on one thread, when this record
+was written, so its extraction, the ECO and the sign-off of this route
+are not part of this record.

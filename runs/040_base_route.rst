@@ -29,8 +29,10 @@ sign-off does.
 The detailed route (``make route``, 11 threads) started from this stage's
 database. Its first pass left 38,383 violations in 63.5 minutes, with the
 final revision's stages running beside it (run 037: 37,263 in 30.6
-minutes); section 6 holds the rest as far as it went: by its sixth pass 11
-violations were left.
+minutes); it ended with no violation after 5 h 08 min (section 6). On the
+extracted route setup was -92.7 ps and hold +0.3 ps, and the ECO's repair
+reached +2.7 and +1.9 ps in its own session with 324 new cells and 559
+nets to route again (section 7).
 
 2. Global route stage
 =====================
@@ -229,12 +231,56 @@ Pass  Kind                  Violations  Time        Memory peak
 4     optimization          39          13.9 min
 5     guides tiles          14          13.2 min
 6     guides tiles          11          11.1 min
+7     guides tiles          11          12.9 min
+8     stubborn tiles        0           35.1 min
 ====  ====================  ==========  ==========  ============
 
-The counts follow run 037's (37,263, 6,240, 4,898, 428, 199), and pass 3
-converged faster than run 037's (276 against 428). The times are about
-twice run 037's on this machine; the final revision's stages and scratch
-trials ran beside the first three passes at lower priority. The route was
-still in its guides-tile passes, which run on one thread, when this record
-was written, so its extraction, the ECO and the sign-off of this route
-are not part of this record.
+The route ended with no violation (``drc_markers 0`` in route.figures)
+after 5 h 08 min of routing, at 01:37. The counts follow run 037's
+(37,263, 6,240, 4,898, 428, 199), and pass 3 converged faster than run
+037's (276 against 428). The times are about twice run 037's on this
+machine; the final revision's stages and scratch trials ran beside the
+first three passes at lower priority.
+
+7. Extracted route and ECO
+==========================
+
+``make signoff`` then extracted the route and ran the ECO stage (with the
+constraints read again after the SPEF, cc78745). From 5_eco.log, at SS
+for setup and over FF, TT and SS for hold, in the ECO's own session:
+
+=================================  =========  ===========  =========  ========
+Point                              Setup WNS  Setup TNS    Hold       Cells
+=================================  =========  ===========  =========  ========
+Global route stage, end            -31.7 ps   -77.0        -2.9 ps    115,520
+Extracted route, before the ECO    -92.7 ps   -3,834.3     +0.3 ps    115,520
+After the ECO's repair             +2.7 ps    0.0          +1.9 ps    115,844
+=================================  =========  ===========  =========  ========
+
+The ECO moved 19 groups of port flops onto buffers of their own, gave two
+clock-pin drivers a larger cell (3 pins over 55 ps at TT, worst 64.6
+ps), swapped 239 cells' threshold and sized 10 up for setup (422
+endpoints), sized 7 more up, and put 256 hold buffers on 84 endpoints:
+324 new cells, 25 resized, 559 nets to route again, against run 037's
+2,250 cells and 4,780 nets. The worst setup paths before it ended at the
+repair's candidate window (``u_repair.g_candidate[1].u_candidate.window[44]``,
+-92.7 ps) and ``dc_part_held[17]`` (-69.3 ps); the worst hold at an SRAM
+address pin (+0.3 ps).
+
+Two things in the ECO's own report are not settled:
+
+- After the port flop moves, the report puts ``u_decision_out.dec_data[18]``
+  127.5 ps before the mean at SS, on the ECO session's estimate of the
+  new buffers' wires; the stage's aim was 20 ps. Sign-off's figure on the
+  rerouted block is to decide.
+- The route's SPEF names three SRAM clock feed nets
+  (``sram_clock_feed_8``, ``_13``, ``_14``) the same as their buffers, and
+  the ECO session's read of it stopped on their nodes (1,001 warnings
+  STA-1652, "pin sram_clock_feed_14:26 not found"), so that the ECO timed
+  those nets without their extracted wire. The finishing stage renames
+  such nets before the netlist is written, so sign-off, which extracts its
+  own, is not affected; the extraction and ECO stages need the same
+  renaming.
+
+The ECO's reroute of the 559 nets was running at the end of this
+record, so the sign-off of this route is not part of it.

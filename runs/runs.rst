@@ -49,7 +49,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 037  b819036  route, signed   -105.9    -11,219     -82.1   0         0       16,109      111,031
 038  fdf8b89  clock tree      -26.1     -34.6       6.4     --        --      17,502      124,202
 039  f35c8e7  global route    -200.2    -18,541     10.2    0         --      16,644      118,060
-040  93b9b0a  global route    -31.7     -77.0       -2.9    0         38,383  16,462      115,520
+040  93b9b0a  detailed route  -92.7     -3,834      0.3     0         0       16,462      115,520
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -73,6 +73,8 @@ read again in a session of its own gave -34.0 ps where the stage had
 reported +7.7 ps (runs/039, section 8); run 040 found the cause in the
 port budgets' reference register, which each session picks when it reads
 the constraints, so that only port paths differ (runs/040, section 3).
-Run 040's figures are the base revision's at the end of its global route
-stage, which now ends with a setup repair with the router in the loop;
-its DRC count is the detailed router's first pass.
+Run 040's figures are the base revision's clean route, extracted, before
+the ECO's repair, as the ECO stage's session read them; its global route
+stage now ends with a setup repair with the router in the loop (-31.7 ps
+there), and the ECO's repair reached +2.7 ps setup and +1.9 ps hold in its
+own session before its reroute (runs/040, section 7).

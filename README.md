@@ -32,7 +32,10 @@ reach (runs/039). No detailed route was made in it. Run 040 ends the
 global route stage with a setup repair that has the router in the loop,
 which took the base revision's setup at the end of the stage from -214.7
 to -31.7 ps, with hold at -2.9 ps at FF on the global route's wires
-(93b9b0a), and started the detailed route from it (runs/040).
+(93b9b0a). The detailed route from it ended with no violation, and on
+the extracted route the ECO's repair reached +2.7 ps setup and +1.9 ps
+hold with 324 new cells; its reroute and the sign-off were not finished
+(runs/040).
 
 ## Targets and results
 
@@ -84,9 +87,14 @@ Open:
 - The base revision's routed timing: the global route stage now ends with
   a setup repair with the router in the loop, at -31.7 ps setup and -2.9
   ps hold at FF on the global route's wires (runs/040, section 2; run 039
-  had ended at -214.7 ps). The detailed route, its extraction, the ECO and
-  the sign-off of that route are not yet done; the route's first pass
-  left 38,383 violations (runs/040, section 6).
+  had ended at -214.7 ps). The detailed route from it ended clean in 5 h
+  08 min; extracted, setup was -92.7 ps and hold +0.3 ps, and the ECO's
+  repair reached +2.7 and +1.9 ps in its own session with 324 new cells
+  and 559 nets to route again, against run 037's 2,250 and 4,780 (runs/040,
+  sections 6 and 7). The ECO's reroute and the sign-off of that route did
+  not finish within the session. The ECO's session read three SRAM clock
+  feed nets without their wires, since the route's SPEF names them as
+  their buffers (same section).
 - The global route stage and the other flow stages pick the port budgets'
   reference register when they read their constraints, before any
   parasitics, where the sign-off picks it on the extracted wires. On run

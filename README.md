@@ -57,7 +57,7 @@ the ECO_REPAIR switch).
 | Cells | about 101,500 (base), 110,000 (final) | 101,973 after synthesis, 111,031 placed (run 037, fdf8b89) | 109,327 after synthesis, 118,920 at global route (runs/038) | met at synthesis |
 | Utilization at global placement | 50% (base), about 54% (final) | 50.39% (`make utilization` on run 037) | 53.39% (`make utilization REVISION=final`, runs/038) | met |
 | Outline | 3:1, die at most 51,779 um2 | die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze (runs/023) | same outline from the frozen floorplan, written from run 037's placement (runs/038) | met |
-| Signal layers and routing | M1 to M7, power M8 and M9, no router violation | no violation after 12 passes in 2 h 59 min at 11 threads; first pass 37,263 (run 037); the sign-off's routing check passes | not routed | met (base) |
+| Signal layers and routing | M1 to M7, power M8 and M9, no router violation | no violation after 12 passes in 2 h 59 min at 11 threads; first pass 37,263 (run 037); the sign-off's routing check passes; run 040's route (93b9b0a): no violation after 9 passes in 5 h 08 min at 11 threads, first pass 38,383 | not routed | met (base) |
 | SLVT share | at most 35% | 6.97% of 111,031 cells (`make slvt-share` on run 037) | not routed | met |
 | Static IR drop | at most 3% per rail | 2.64% in the sign-off run of run 037, M5 straps 8.1 um apart | not routed | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (runs/033, d89edfd) | 99.67%, 99.44% (runs/034) | met |

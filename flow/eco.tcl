@@ -18,6 +18,10 @@ set eco_corners {slow fast typ}
 load_stage $results/5_route.odb eco $eco_corners
 set block [ord::get_db_block]
 
+# The SPEF below was written with these names (extract.tcl)
+source $::env(FLOW_DIR)/net_names.tcl
+rename_nets_like_instances eco
+
 # -----------------------------------------------------------------------------
 # Extraction
 # -----------------------------------------------------------------------------

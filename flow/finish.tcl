@@ -17,17 +17,9 @@ check_placement -verbose
 global_connect
 require_supply_connections
 
-# A Verilog netlist cannot hold a wire and an instance of one name, which
-# the tree's own buffers and their nets had, so such nets are renamed
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "final: $renamed nets renamed apart from instances"
+# A Verilog netlist cannot hold a wire and an instance of one name
+source $::env(FLOW_DIR)/net_names.tcl
+rename_nets_like_instances final
 
 # -----------------------------------------------------------------------------
 # Views

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/clock_reports.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/clock_slew.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/port_align.tcl
 set repair_stage eco
 
 # Sign-off checks hold at TT as well as at FF and SS, and on run 036 some
@@ -142,8 +143,8 @@ if {!$eco_repair} {
   global_route -start_incremental
 
   # Port flops on the extracted clock wires, which differ from the tree's
-  # estimate by tens of picoseconds
-  align_port_flops 20 eco 0
+  # estimate by tens of picoseconds, each group's feed tried on the timer
+  align_port_flops_measured 20 eco
 
   # Clock pins over the sign-off's 60 ps at TT on the extracted wires, with
   # 5 ps left for the rerouted nets

@@ -38,7 +38,41 @@ if {$eco_route} {
     lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
   }
   puts "eco route: [ord::thread_count] threads $route_options"
-  detailed_route -output_drc $reports/eco.drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_options
+
+  # The router can stop with DRT-1231 on a pin that has no access point, on
+  # a net that the ECO did not touch (run 040's ECO: two flop pins, ten
+  # minutes in). Such nets lose their wires too, the database is written
+  # again, and the session ends with status 3, so that the stage's recipe
+  # starts the router once more on it.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/eco.drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_options
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![string match *DRT-1231* $message] || ![llength $pins]} {
+      error $message
+    }
+    set block [ord::get_db_block]
+    set destroyed {}
+    foreach {match name} $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco route: no instance of pin $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        lappend destroyed [$net getName]
+      }
+    }
+    write_db $results/5_3_eco.odb
+    puts "eco route: DRT-1231 on [expr {[llength $pins] / 2}] pins; wires taken out of [llength $destroyed] nets: [join $destroyed {, }]"
+    exit 3
+  }
   set markers [count_route_markers $reports/eco.drc.rpt]
 } else {
   puts "eco route: nothing to route, the route's $markers violations stand"

@@ -114,8 +114,20 @@ again on it, up to ``ECO_ROUTE_SESSIONS`` (8) sessions::
     eco route: session 2
 
 The second session passed the same point. Its first pass, over the whole
-die, ended at 7,529 violations after 55 minutes, at 30 to 40 GB; the
-full route's first pass had ended at 38,383 (runs/040).
+die, ended at 7,529 violations after 55 minutes, at 30 to 40 GB (the
+full route's first pass had ended at 38,383, runs/040), and its second at
+1,424 after 50 minutes. In its third pass it stopped the same way on a
+third flop pin::
+
+    [ERROR DRT-1231] Pin u_search.g_engine\[1\].u_engine.u_reference.planar_column_step\[35\]$_DFF_P_/D does not have access point
+    eco route: DRT-1231 on 1 pins; wires taken out of 1 nets: u_search.g_engine\[1\].u_engine.u_reference.term_column_step\[35\]
+    eco route: session 3
+
+The router's pin access in each session reports every standard-cell pin
+with an access point (``#stdCellPinNoAp = 0``), so the pins lack one only
+in the workers of a later pass. Each session starts over from the first
+pass, so a stop late in a session costs the whole session: about two
+hours here. The third session started at 06:01.
 
 5. Final revision: trials at the tree and the global route
 ==========================================================
@@ -164,13 +176,21 @@ C: a whole global route again on run 040's    180.5 ps        -120.9 ps   -88.8 
   -88.8 ps, a port flop (``u_recon_in.beat_data[99]``) lies 128.2 ps after
   the mean, and the latest register is still at 533.3 ps.
 
-The final revision's trouble is therefore congestion where its repairs
-land, which the incremental routes meet by detours, on clock and data
-nets alike, at 62.15% utilization against the base's 58.65%. It is not
+Cell area in 10 um bins of the tree stage's databases (``4_cts.boxes``)
+shows where the final's extra cells went: into the vertical channels
+between the SRAM columns in the lower half of the strip, where bins at x
+= 140 to 170 um and 220 to 260 um, y = 0 to 50 um, hold 59 to 87% cell
+area, up to 39 points over the base's same bins; the rows between the
+SRAM tiers differ by a few points only.
+
+The final revision's trouble is therefore congestion in those channels,
+which the incremental routes meet by detours, on clock and data nets
+alike, at 62.15% utilization against the base's 58.65%. Its next step is
+at placement (density in the channels), judged at global route. It is not
 routed.
 
 6. Sign-off
 ===========
 
-The ECO's reroute was in its second pass when this section was written;
-the sign-off of the rerouted block follows it.
+The ECO's reroute was in its third session when this section was
+written; the sign-off of the rerouted block follows it.

@@ -50,6 +50,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 038  fdf8b89  clock tree      -26.1     -34.6       6.4     --        --      17,502      124,202
 039  f35c8e7  global route    -200.2    -18,541     10.2    0         --      16,644      118,060
 040  93b9b0a  detailed route  -92.7     -3,834      0.3     0         0       16,462      115,520
+041  3db3bdc  ECO             2.7       0.0         1.9     --        --      16,473      115,637
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -78,3 +79,5 @@ the ECO's repair, as the ECO stage's session read them; its global route
 stage now ends with a setup repair with the router in the loop (-31.7 ps
 there), and the ECO's repair reached +2.7 ps setup and +1.9 ps hold in its
 own session before its reroute (runs/040, section 7).
+Run 041's figures are those of the ECO's repair on run 040's extracted
+route, in the ECO stage's own session, before its reroute (runs/041).

@@ -34,8 +34,12 @@ which took the base revision's setup at the end of the stage from -214.7
 to -31.7 ps, with hold at -2.9 ps at FF on the global route's wires
 (93b9b0a). The detailed route from it ended with no violation, and on
 the extracted route the ECO's repair reached +2.7 ps setup and +1.9 ps
-hold with 324 new cells; its reroute and the sign-off were not finished
-(runs/040).
+hold (runs/040). Run 041 mended three faults of the ECO stage (the
+SPEF's net names, the port flops' feed, the router's stops on pins
+without access points) and took the ECO's repair to 117 new cells and 321
+nets to reroute; the router's sessions of that reroute each start again
+over the whole die, and its sign-off had not ended when this was written
+(runs/041).
 
 ## Targets and results
 
@@ -89,12 +93,14 @@ Open:
   ps hold at FF on the global route's wires (runs/040, section 2; run 039
   had ended at -214.7 ps). The detailed route from it ended clean in 5 h
   08 min; extracted, setup was -92.7 ps and hold +0.3 ps, and the ECO's
-  repair reached +2.7 and +1.9 ps in its own session with 324 new cells
-  and 559 nets to route again, against run 037's 2,250 and 4,780 (runs/040,
-  sections 6 and 7). The ECO's reroute and the sign-off of that route did
-  not finish within the session. The ECO's session read three SRAM clock
-  feed nets without their wires, since the route's SPEF names them as
-  their buffers (same section).
+  repair reaches +2.7 and +1.9 ps in its own session with 117 new cells
+  and 321 nets to route again (runs/041, section 1). The ECO's router
+  stops with DRT-1231 on pins of nets it did not touch; the stage then
+  takes those nets' wires out and starts the router again, but each
+  session routes the whole die from its first pass (55 minutes, 7,529
+  violations), and the second session stopped that way in its third pass
+  (runs/041, section 4). The sign-off of the ECO's result is not yet
+  recorded.
 - The global route stage and the other flow stages pick the port budgets'
   reference register when they read their constraints, before any
   parasitics, where the sign-off picks it on the extracted wires. On run
@@ -110,7 +116,7 @@ Open:
 - insert_buffer declines most capture clock buffers of flow/repair.tcl
   without an error (30 of 50 on run 039's base global route), for a cause
   not yet known, so the clock-skew step keeps none there.
-- The ECO stage's reroute does not converge within a session. On run
+- The ECO stage's reroute took too long in run 037. On run
   037's clean route its repair went as planned (setup from -105.9 to -5.5
   ps, hold from -82.1 to +5.0 ps, ten groups of port flops aligned, no
   clock pin over 55 ps at TT), but it touched 2,250 cells and 4,780 nets,
@@ -135,13 +141,18 @@ Open:
   buffer beside the upper net, at most eight moves on one net) gave 111.2
   ps and 5,159 hold buffers on the final netlist (runs/038); the base keeps
   run 037's balance until it is routed with it.
-- The final revision's tree: a balance move's buffer stands beside the
-  upper net's pin nearest the unit (`clock_move_at_tap`), and where that
-  pin is far, the buffer's wire to the unit's gate is long. On run 040's
-  global route one such wire carried 42.9 fF and reached the gate with a
-  slew of 421.5 ps at SS, and the spread rose from 164.8 to 229.8 ps when
-  the repaired nets were routed (runs/040, section 4). The buffer at the
-  unit instead gave 240.7 ps after the tree (same section).
+- The final revision's tree and global route: a balance move's buffer
+  stands beside the upper net's pin nearest the unit
+  (`clock_move_at_tap`), and where that pin is far, the buffer's wire to
+  the unit's gate is long. On run 040's global route one such wire carried
+  42.9 fF and reached the gate with a slew of 421.5 ps at SS, and the
+  spread rose from 164.8 to 229.8 ps when the repaired nets were routed
+  (runs/040, section 4). Run 041 found the cause in the incremental
+  routes, which laid two clock nets and an SRAM output about 130 um around
+  congestion in the channels between the lower SRAM columns, where the
+  final's extra cells went (bins at 59 to 87% cell area); three scratch
+  trials (nearest tree pin, clocks on M5 to M7, a whole global route
+  again) did not mend it (runs/041, section 5).
 - The final revision is laid out through global route only (runs/038). Its
   frozen floorplan (flow/frozen) was written by `make frozen-floorplan`
   from run 037's global placement, whose outline, pins and macros the

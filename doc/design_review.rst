@@ -285,15 +285,20 @@ R10    passed    compare tree unit bench (78 cycles a CTU) and ``workload``
 R11    passed    static drop 2.64% in the sign-off run of run 037, with the
                  M5 straps 8.1 um apart (2.24% on VDD at 5.4 um in runs/024)
 R12    run       STA at SS after synthesis, placement, tree and global route
-                 (runs/009 to 037), and in the sign-off run of run 037's
+                 (runs/009 to 040), and in the sign-off run of run 037's
                  clean route without the ECO's repair: setup -105.9 ps at
-                 SS; the ECO's repair reached -5.5 ps on the same SPEF but
-                 its reroute did not converge; timing is not met
+                 SS. On run 040's clean route, extracted: -92.7 ps, and
+                 the ECO's repair reached +2.7 ps in its own session
+                 (runs/041); its reroute and the sign-off of its result
+                 have not finished, so routed timing is not met
 R13    run       SRAM-input hold at FF after the tree +9.8 ps with 1,408
                  hold buffers before SRAM inputs (run 037), each SRAM clock
                  tapped 30 ps ahead of its wrapper flops at FF; on run 037's
                  route no SRAM input is among the ten worst hold endpoints
-                 at FF, and hold as a whole is not met (-82.1 ps)
+                 at FF, and hold as a whole is not met (-82.1 ps). On run
+                 040's extracted route the worst hold endpoint of the
+                 block is an SRAM address pin, at +0.3 ps over FF, TT and
+                 SS in the ECO stage's session (runs/040, section 7)
 R14    passed    ``make check-floorplan`` and the density map (runs/007)
 R15    passed    bench runs ``stalls`` and ``mixed``
 R16    passed    bench run ``stalls`` and the reconstructed port's unit bench

@@ -125,7 +125,10 @@ third flop pin::
 
 The router's pin access in each session reports every standard-cell pin
 with an access point (``#stdCellPinNoAp = 0``), so the pins lack one only
-in the workers of a later pass. Each session starts over from the first
+in the workers of a later pass. The three flops' neighbours within 1.5 um
+are the same cells at the same places in the route's and the ECO's
+databases, so no ECO cell was placed against them; the cause inside the
+router is not known. Each session starts over from the first
 pass, so a stop late in a session costs the whole session: about two
 hours here. The third session started at 06:01.
 

@@ -55,8 +55,8 @@ the ECO_REPAIR switch).
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles, bench run `workload` (runs/034, bcbf0f8) | 3,973 cycles (runs/034, bcbf0f8) | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles in every bench run (runs/034) | 17 cycles (runs/034) | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles, bench run `stalls` (runs/034) | 8,575 cycles (runs/034) | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036; -31.7 ps on the global route's wires at the end of run 040's global route stage (93b9b0a), not yet extracted | -45.8 ps at global route (runs/038, 1f82657); -271.3 ps at the end of the global route stage of run 040 (93b9b0a), after a balance wire of the tree was routed long (runs/040, section 4) | open |
-| Hold at FF | WNS >= 0 | -82.1 ps at FF, -73.9 ps at TT and -51.8 ps at SS in the sign-off run of run 037 without the ECO's repair; the ECO's repair reached +5.0 ps before its reroute was stopped; -2.9 ps at FF, -0.9 ps at TT, -2.2 ps at SS on the global route's wires at the end of run 040's global route stage (93b9b0a) | -104.8 ps at global route (runs/038); -60.5 ps at the end of run 040's global route stage (runs/040, section 4) | open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036; -31.7 ps on the global route's wires at the end of run 040's global route stage (93b9b0a); -92.7 ps on run 040's extracted route, and +2.7 ps after the ECO's repair in its own session (runs/041, 3db3bdc), whose reroute and sign-off have not finished | -45.8 ps at global route (runs/038, 1f82657); -271.3 ps at the end of the global route stage of run 040 (93b9b0a), after a balance wire of the tree was routed long (runs/040, section 4) | open |
+| Hold at FF | WNS >= 0 | -82.1 ps at FF, -73.9 ps at TT and -51.8 ps at SS in the sign-off run of run 037 without the ECO's repair; the ECO's repair reached +5.0 ps before its reroute was stopped; -2.9 ps at FF, -0.9 ps at TT, -2.2 ps at SS on the global route's wires at the end of run 040's global route stage (93b9b0a); +0.3 ps on run 040's extracted route and +1.9 ps after the ECO's repair in its own session (runs/041, 3db3bdc) | -104.8 ps at global route (runs/038); -60.5 ps at the end of run 040's global route stage (runs/040, section 4) | open |
 | Clock tree (tree targets) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 037 (fdf8b89): mean 383.1 ps, spread 144.4 ps, port flops within 20.1 ps, 4,693 hold buffers; on the extracted route (sign-off of run 037): mean 400.3 ps, spread 195.2 ps, port skew 33.8 ps, clock pins at most 51.6 ps at TT | after the tree with the final's balance settings (runs/038, 1f82657): mean 376.2 ps, spread 111.2 ps, 5,159 hold buffers; on run 040's global route (93b9b0a): mean 397.1 ps, spread 229.8 ps at SS, a port flop 153.7 ps after the mean (runs/040, section 4) | mean, port skew and clock slew met; spread and hold buffers open |
 | Cells | about 101,500 (base), 110,000 (final) | 101,973 after synthesis, 111,031 placed (run 037, fdf8b89) | 109,327 after synthesis, 118,920 at global route (runs/038) | met at synthesis |
 | Utilization at global placement | 50% (base), about 54% (final) | 50.39% (`make utilization` on run 037) | 53.39% (`make utilization REVISION=final`, runs/038) | met |

@@ -137,7 +137,7 @@ hours here. The third session started at 06:01.
 
 Run 040 left the final revision's global route stage at -271.3 ps setup,
 -60.5 ps hold and a clock spread of 229.8 ps at SS (runs/040, section 4).
-Three scratch trials ran beside the base's ECO at 4 threads, on copies of
+Four scratch trials ran beside the base's ECO at 3 or 4 threads, on copies of
 the flow outside the repository; none of them is in the flow.
 
 Where the spread rose. Between the stage's first global route and its end,
@@ -186,11 +186,22 @@ between the SRAM columns in the lower half of the strip, where bins at x
 area, up to 39 points over the base's same bins; the rows between the
 SRAM tiers differ by a few points only.
 
+A fourth trial (D) placed the final revision with routability-driven
+global placement (``global_placement -density 0.66 -routability_driven``,
+scratch copy of the flow, 3 threads) and judged it at placement with the
+flow's congestion estimate (flow/congestion.tcl, 25% of each layer held
+back): 7 overflow against 8 for the flow's own placement, 57.29%
+utilization after placement repair, and the same bins in the lower
+channels within a few points (59 to 78% against 59 to 80%). At placement
+the channels are not yet over their room, so the placer has nothing to
+spread; they fill with the tree's hold buffers and the repairs after it.
+
 The final revision's trouble is therefore congestion in those channels,
 which the incremental routes meet by detours, on clock and data nets
-alike, at 62.15% utilization against the base's 58.65%. Its next step is
-at placement (density in the channels), judged at global route. It is not
-routed.
+alike, at 62.15% utilization against the base's 58.65%. The cells that
+fill them come after placement (hold buffers of the tree, repair at global
+route), so the next step is to bound what lands in those channels after
+the tree, judged at global route. It is not routed.
 
 6. Sign-off
 ===========

@@ -152,7 +152,9 @@ Open:
   congestion in the channels between the lower SRAM columns, where the
   final's extra cells went (bins at 59 to 87% cell area); three scratch
   trials (nearest tree pin, clocks on M5 to M7, a whole global route
-  again) did not mend it (runs/041, section 5).
+  again) did not mend it, and routability-driven placement left those
+  channels as they were, since they fill only after the tree (runs/041,
+  section 5).
 - The final revision is laid out through global route only (runs/038). Its
   frozen floorplan (flow/frozen) was written by `make frozen-floorplan`
   from run 037's global placement, whose outline, pins and macros the

@@ -192,9 +192,13 @@ scratch copy of the flow, 3 threads) and judged it at placement with the
 flow's congestion estimate (flow/congestion.tcl, 25% of each layer held
 back): 7 overflow against 8 for the flow's own placement, 57.29%
 utilization after placement repair, and the same bins in the lower
-channels within a few points (59 to 78% against 59 to 80%). At placement
-the channels are not yet over their room, so the placer has nothing to
-spread; they fill with the tree's hold buffers and the repairs after it.
+channels within a few points (59 to 78% against 59 to 80%). In the
+lower channels' bins (x = 140 to 170 and 220 to 270 um, y = 0 to 50 um)
+the final revision places 2,012 um2 of cells against the base's 1,850
+(+9%), and its tree stage adds 7% more (the base's 5%), up to 87% in one
+bin. At placement the channels are not yet over their room by the
+estimate, so the placer has nothing to spread; they overflow once the
+tree's hold buffers and the repairs after it land there.
 
 The final revision's trouble is therefore congestion in those channels,
 which the incremental routes meet by detours, on clock and data nets

@@ -130,7 +130,15 @@ are the same cells at the same places in the route's and the ECO's
 databases, so no ECO cell was placed against them; the cause inside the
 router is not known. Each session starts over from the first
 pass, so a stop late in a session costs the whole session: about two
-hours here. The third session started at 06:01.
+hours here. The third session started at 06:01, ran the same passes to
+the same counts (7,529, then 1,424) and stopped in its third pass on two
+more pins (nets ``_005372_`` and ``net1328``); the fourth, started at
+08:20, was stopped by hand, since it could not end within the session.
+
+The guides of the five nets named so far are the same in the route's and
+the ECO's databases: of 119,272 nets, 134 have new guides, and each of
+those is a net that the ECO took the wires out of. So the ECO's global
+route did not move the failing nets' guides away from their wires.
 
 5. Final revision: trials at the tree and the global route
 ==========================================================
@@ -210,5 +218,6 @@ the tree, judged at global route. It is not routed.
 6. Sign-off
 ===========
 
-The ECO's reroute was in its third session when this section was
-written; the sign-off of the rerouted block follows it.
+No sign-off of the ECO's result was made: the reroute did not end in
+four router sessions (section 4). The build cache keeps run 040's
+route and its SPEF.

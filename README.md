@@ -38,8 +38,8 @@ hold (runs/040). Run 041 mended three faults of the ECO stage (the
 SPEF's net names, the port flops' feed, the router's stops on pins
 without access points) and took the ECO's repair to 117 new cells and 321
 nets to reroute; the router's sessions of that reroute each start again
-over the whole die, and its sign-off had not ended when this was written
-(runs/041).
+over the whole die and stopped on new pins in three sessions, so its
+sign-off was not made (runs/041).
 
 ## Targets and results
 
@@ -98,9 +98,9 @@ Open:
   stops with DRT-1231 on pins of nets it did not touch; the stage then
   takes those nets' wires out and starts the router again, but each
   session routes the whole die from its first pass (55 minutes, 7,529
-  violations), and the second session stopped that way in its third pass
-  (runs/041, section 4). The sign-off of the ECO's result is not yet
-  recorded.
+  violations), and the second and third sessions stopped that way in their third
+  passes, on new pins each time (runs/041, section 4). The sign-off of
+  the ECO's result was not made.
 - The global route stage and the other flow stages pick the port budgets'
   reference register when they read their constraints, before any
   parasitics, where the sign-off picks it on the extracted wires. On run

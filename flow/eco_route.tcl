@@ -39,6 +39,30 @@ if {$eco_route} {
   }
   puts "eco route: [ord::thread_count] threads $route_options"
 
+  # ECO_ROUTE_MODE whole takes the wires of every signal net out and keeps
+  # the guides, so that the router lays the whole block from its first pass
+  # as the routing stage does. On run 040's route the mode 'touched', which
+  # keeps the wires of untouched nets, stopped in three sessions with
+  # DRT-1231 on pins of flops that the ECO had not touched, each in the
+  # third pass and about two hours in (runs/041, section 6). The flops'
+  # stored access points equal those that pin access finds again on the
+  # ECO's database (runs/042), so no cause in the flow's data is known.
+  set mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "touched"}]
+  if {$mode eq "whole"} {
+    set taken 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+      }
+    }
+    puts "eco route: mode whole, wires taken out of $taken nets"
+  } elseif {$mode ne "touched"} {
+    error "ECO_ROUTE_MODE is '$mode', not whole or touched"
+  }
+
   # The router can stop with DRT-1231 on a pin that has no access point, on
   # a net that the ECO did not touch (run 040's ECO: two flop pins, ten
   # minutes in). Such nets lose their wires too, the database is written

@@ -81,3 +81,5 @@ there), and the ECO's repair reached +2.7 ps setup and +1.9 ps hold in its
 own session before its reroute (runs/040, section 7).
 Run 041's figures are those of the ECO's repair on run 040's extracted
 route, in the ECO stage's own session, before its reroute (runs/041).
+Run 042 made no layout: it compared the ECO's failing pins' access points
+with a fresh pin access, and added the ECO route's whole mode (runs/042).

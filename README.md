@@ -99,8 +99,12 @@ Open:
   takes those nets' wires out and starts the router again, but each
   session routes the whole die from its first pass (55 minutes, 7,529
   violations), and the second and third sessions stopped that way in their third
-  passes, on new pins each time (runs/041, section 4). The sign-off of
-  the ECO's result was not made.
+  passes, on new pins each time (runs/041, section 4). The failing pins
+  keep the access points that a fresh pin access finds on the ECO's
+  database, so the cause lies inside the router (runs/042). The ECO stage
+  now lays every wire again from the guides by default
+  (`ECO_ROUTE_MODE=whole`), about 5 hours as in run 040's route; that
+  route has not been run. The sign-off of the ECO's result was not made.
 - The global route stage and the other flow stages pick the port budgets'
   reference register when they read their constraints, before any
   parasitics, where the sign-off picks it on the extracted wires. On run

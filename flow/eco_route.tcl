@@ -44,7 +44,7 @@ if {$eco_route} {
   # as the routing stage does. On run 040's route the mode 'touched', which
   # keeps the wires of untouched nets, stopped in three sessions with
   # DRT-1231 on pins of flops that the ECO had not touched, each in the
-  # third pass and about two hours in (runs/041, section 6). The flops'
+  # third pass and about two hours in (runs/041, section 4). The flops'
   # stored access points equal those that pin access finds again on the
   # ECO's database (runs/042), so no cause in the flow's data is known.
   set mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "touched"}]

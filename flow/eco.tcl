@@ -130,13 +130,48 @@ set eco_slew_margin     5
 set eco_cap_margin      5
 
 # ECO_REPAIR=0 takes the route as it stands to the finishing stage, with
-# filler only, so that the bare route can be signed off on its own
-set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+# filler only, so that the bare route can be signed off on its own.
+# ECO_REPAIR=swap repairs setup by threshold swaps alone: every cell keeps
+# its place, size and pins, so every wire stands and nothing is routed
+# again. A detailed route of the whole block takes three to five hours on
+# this machine (runs/037, 040), and the full repair's reroute as long
+# (runs/041), so the swap alone serves where the route's figures allow it.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "1"}]
+if {$eco_repair ni {0 1 swap}} {
+  error "ECO_REPAIR is '$eco_repair', not 0, 1 or swap"
+}
 set eco_route 0
-if {!$eco_repair} {
+if {$eco_repair eq "0"} {
   puts "eco: ECO_REPAIR is 0, so nothing is repaired"
 } elseif {$route_markers > $eco_marker_limit} {
   puts "eco: the route has $route_markers violations, over $eco_marker_limit, so nothing is repaired"
+} elseif {$eco_repair eq "swap"} {
+  set before [cell_state]
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
+  # A swap that moved, resized or added a cell would leave wires to lay
+  if {[cell_state] ne $before} {
+    error "eco: the threshold swap moved, resized, added or removed a cell"
+  }
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set was [dict get $masters_before [$inst getName]]
+    set now [[$inst getMaster] getName]
+    if {$was ne $now} {
+      regexp {_(L|R|SL)$} $was -> from
+      regexp {_(L|R|SL)$} $now -> to
+      dict incr swapped "$from to $to"
+    }
+  }
+  set total 0
+  dict for {kind count} $swapped {
+    puts [format "eco: swapped %-10s %5d" $kind $count]
+    incr total $count
+  }
+  puts "eco: ECO_REPAIR is swap: $total cells swapped between thresholds, no wire to lay again"
 } else {
   set before [cell_state]
   set nets_before [net_state]

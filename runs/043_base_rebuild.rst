@@ -1,0 +1,143 @@
+.. ============================================================================
+.. 043_base_rebuild.rst   Base revision built again from the committed files;
+..                        ECO by threshold swap; final revision's channels
+.. ============================================================================
+
+=====================================================================
+Run 043: Base Revision Rebuilt, ECO by Threshold Swap, Final Channels
+=====================================================================
+
+1. Result
+=========
+
+The build cache was empty when this run began, so the base revision was
+built again from the committed files of ba7f3c2 (``make route
+REVISION=base THREADS=8``, the route at its pinned 11 threads). Every
+stage reproduced run 040: the global placement database is byte for byte
+the one that the frozen floorplan names, and the global route stage and
+the router's first pass ended at run 040's figures (section 2).
+
+The detailed route started at 19:20. Its first two passes ended at run
+040's counts (38,383 and 6,312); it was still running when this section
+was written.
+
+A detailed route of the whole block takes about five hours on this
+machine, and so did the ECO's reroute in both of its modes (runs/041).
+The ECO stage now has a repair by threshold swaps alone
+(``ECO_REPAIR=swap``, 26a8ee9), whose cells keep their places, sizes and
+pins, so that the routed wires stand and nothing is routed again
+(section 3).
+
+The final revision was taken through global route in a scratch copy of
+the flow with partial placement blockages over the two south channels
+that filled after the tree in run 041 (section 4).
+
+2. The base revision built again
+================================
+
+Stages and their times, from the logs' dates (8 threads, the route 11):
+
+=========================  ==========  ==========================================
+Stage                      Time        Figure against run 040
+=========================  ==========  ==========================================
+Synthesis                  4 min       --
+Floorplan                  1 min       --
+Global placement           4.5 min     SHA-256 b61a3f86...1f81908, the database
+                                       named in flow/frozen
+Placement                  14.7 min    102,159 cells, 53.75% after repair
+Clock tree                 17.1 min    4,762 hold buffers (1,103 before SRAM
+                                       inputs), port flops within 19.9 ps
+Global route stage         39.6 min    -31.7 ps setup, -77.0 ps TNS, -2.9 ps
+                                       hold at FF, 115,520 cells: run 040's
+Detailed route, pass 0     58.6 min    38,383 violations: run 040's
+=========================  ==========  ==========================================
+
+The flow repeats exactly at a fixed thread count: the global route stage's
+repair, for one, reported run 040's counts (1,445 buffers in 751 nets,
+359 resized, 1,053 resized in the loop).
+
+3. ECO by threshold swap
+========================
+
+ASAP7's threshold flavours of a cell differ only in their implant layers,
+with the same size, pins and obstructions, so a cell swapped between them
+keeps every wire that touches it. ``ECO_REPAIR=swap`` runs only the
+setup repair's threshold swap (``repair_timing -setup -sequence vt_swap``,
+8 ps margin, all violating endpoints, four passes) on the extracted route,
+checks that no cell moved, changed size or was added, and goes on to the
+filler with nothing to route. It adds no hold buffer and aligns no port
+flop, so it serves only where the route's hold and port figures already
+pass. On run 040's extracted route hold was +0.3 ps at FF and setup
+-92.7 ps.
+
+4. Final revision: partial placement blockages in two south channels
+====================================================================
+
+Run 041 found that the final revision's congestion sits in the channels of
+the south tier's reconstructed-CTU pair (x = 139.2 to 176.5 um) and
+line-store pair (x = 226.5 to 263.7 um), which fill once the tree's hold
+buffers and the repairs land there. Trial E, in a scratch copy of the flow
+outside the repository (``make groute REVISION=final THREADS=6``, nice),
+put a partial placement blockage of 45% over each of the two channels (y =
+2.16 to 48.96 um) for global placement only, and took it out again once
+the cells stood. A probe on the base's global placement database first
+showed that global placement honours such a blockage: with 20% over the
+reconstructed-CTU channel, the cell area in it fell from 729 to 152 um2.
+
+Cell area in the south tier's four pair channels (boxes between the
+macros, halos included, from the stages' ``.boxes`` files):
+
+=========================  ============  ============  ============  ============
+Database                   16x16 costs   Recon. CTU    Line store    32x32 costs
+=========================  ============  ============  ============  ============
+Base, placement            39.2%         54.8%         53.6%         37.2%
+Base, after the tree       43.3%         59.4%         55.0%         39.7%
+Trial E, placement         55.1%         29.5%         30.6%         59.1%
+Trial E, after the tree    57.6%         32.4%         32.1%         61.8%
+=========================  ============  ============  ============  ============
+
+The placer took its target density from 0.66 to 0.69 for the area the
+blockages removed (GPL-0302), and the cells went to the neighbouring pair
+channels and the north tier: the north's mean bin density after the tree
+was 76.4% (peak 100%), against 66.8% in the base.
+
+===========================================  ==================  ============
+Final revision                               Run 040             Trial E
+===========================================  ==================  ============
+Hold buffers of the tree (before SRAM        5,032 (1,554)       4,309
+inputs)                                                          (1,053)
+clk spread at SS after the tree              111.2 ps            144.2 ps
+clk spread at SS on the first global route   164.8 ps            197.9 ps
+First global route                           no overflow at      no overflow
+                                             the stage's end     after 12
+                                                                 extra rounds
+Setup / hold at FF, first global route       -224.9 / -91.3 ps   -311.1 /
+                                                                 -70.4 ps
+After slew, setup and hold repair on SPEF    -13.1 / +11.2 ps    -10.1 /
+                                                                 +9.9 ps
+Incremental route of the repaired nets       minutes             not ended
+                                                                 after 2 h
+                                                                 18 min
+===========================================  ==================  ============
+
+The incremental route of the repaired nets ran from 19:58 to 22:16 on one
+core and turned off the non-default rules of clock nets to reduce
+congestion (GRT-0273) before it was stopped, both to free memory for the
+base's detailed route beside it (44 of 47 GB in use) and because it had
+not converged. The blockages moved the crowding rather than removing it,
+and the tree came out worse, so trial E is not taken into the flow. The
+final revision's channels remain open.
+
+5. Macro match before routing
+=============================
+
+``scripts/macro_match.py`` compared the base revision's placement
+database (``3_place.odb`` of section 2) with the final revision's of
+section 4::
+
+    MACRO MATCH PASS  16 macros and 15,279 strap shapes equal
+
+Both revisions place their macros and power grid from the same floorplan,
+so this shows that the final's frozen floorplan matches the base's at
+placement. The match on the two routed revisions, which the hand-off
+notes ask for, has not been made.

@@ -39,7 +39,15 @@ SPEF's net names, the port flops' feed, the router's stops on pins
 without access points) and took the ECO's repair to 117 new cells and 321
 nets to reroute; the router's sessions of that reroute each start again
 over the whole die and stopped on new pins in three sessions, so its
-sign-off was not made (runs/041).
+sign-off was not made (runs/041). Run 043 built the base revision again
+from the committed files, with the build cache empty: global placement
+came out byte for byte as before, and the global route stage and the
+router's first passes at run 040's figures. The ECO stage now also
+repairs setup by threshold swaps alone (`ECO_REPAIR=swap`), which keeps
+every cell and wire, so that no reroute of three to five hours follows;
+a trial of the final revision with partial placement blockages in its
+crowded south channels moved the crowding elsewhere and was not taken
+(runs/043).
 
 ## Targets and results
 
@@ -104,7 +112,10 @@ Open:
   database, so the cause lies inside the router (runs/042). The ECO stage
   now lays every wire again from the guides by default
   (`ECO_ROUTE_MODE=whole`), about 5 hours as in run 040's route; that
-  route has not been run. The sign-off of the ECO's result was not made.
+  route has not been run. `ECO_REPAIR=swap` repairs setup by threshold
+  swaps alone and routes nothing (runs/043, section 3); whether it meets
+  setup on the extracted route without breaking hold is the next
+  measurement. The sign-off of an ECO's result was not made.
 - The global route stage and the other flow stages pick the port budgets'
   reference register when they read their constraints, before any
   parasitics, where the sign-off picks it on the extracted wires. On run
@@ -158,12 +169,17 @@ Open:
   trials (nearest tree pin, clocks on M5 to M7, a whole global route
   again) did not mend it, and routability-driven placement left those
   channels as they were, since they fill only after the tree (runs/041,
-  section 5).
+  section 5). Partial placement blockages of 45% over the two channels
+  (trial E, runs/043, section 4) emptied them to about 32% after the tree
+  but filled the neighbouring pair channels to 58 to 62% and the north
+  tier to a mean of 76.4%; the tree's spread rose to 144.2 ps, and the
+  incremental route of the repaired nets had not ended after 2 h 18 min.
 - The final revision is laid out through global route only (runs/038). Its
   frozen floorplan (flow/frozen) was written by `make frozen-floorplan`
   from run 037's global placement, whose outline, pins and macros the
   routed base keeps; the match check (`make macro-match`) has not yet run
-  on two routed revisions.
+  on two routed revisions; on the two revisions' placement databases it
+  passes, 16 macros and 15,279 strap shapes equal (runs/043, section 5).
 - The control mutants reach 18 of 20 (base) and 17 of 20 (final) only with
   the activity bench, an extra bench that does not count at a release,
   since the design's own bench may not reach inside the design. By the

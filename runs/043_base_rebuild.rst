@@ -125,8 +125,32 @@ core and turned off the non-default rules of clock nets to reduce
 congestion (GRT-0273) before it was stopped, both to free memory for the
 base's detailed route beside it (44 of 47 GB in use) and because it had
 not converged. The blockages moved the crowding rather than removing it,
-and the tree came out worse, so trial E is not taken into the flow. The
-final revision's channels remain open.
+and the tree came out worse, so trial E is not taken into the flow.
+
+Trial F set the final's global placement density from 0.66 to 0.60
+(``place_density`` in the revision's settings, scratch copy, 3 threads),
+so that every bin keeps more room for the cells that come after
+placement. Global placement raised it to 0.64, the least that the free
+area allows (GPL-0302). It was judged after the tree, since a global route
+beside the base's detailed route would not have fit in memory:
+
+=========================================  ==============  ==============
+Final revision, after the tree             Run 040         Trial F
+=========================================  ==============  ==============
+Recon. CTU / line-store channel            --              60.9% / 62.0%
+clk spread at SS                           111.2 ps        159.9 ps
+Hold buffers (before SRAM inputs)          5,032 (1,554)   5,061 (1,402)
+=========================================  ==============  ==============
+
+Two points of density changed neither channel's fill nor the hold buffers,
+and the spread rose, so trial F is not taken either. Both trials point
+the same way as run 041: the channels fill with what comes after
+placement, mostly hold buffers before the SRAM inputs, whose clocks
+arrive late (after trial E's tree, the latest clock pin of ``clk`` at SS
+is an SRAM clock, ``u_line_store.u_ram_1.u_macro/clk`` at 474.0 ps,
+against a register mean of 373.0 ps, ``cts.clock_tree.rpt``). The next step is at that cause, in
+the SRAM clock taps of the tree stage, which the base revision shares.
+The final revision's channels remain open.
 
 5. Macro match before routing
 =============================

@@ -17,9 +17,24 @@ stage reproduced run 040: the global placement database is byte for byte
 the one that the frozen floorplan names, and the global route stage and
 the router's first pass ended at run 040's figures (section 2).
 
-The detailed route started at 19:20. Its first two passes ended at run
-040's counts (38,383 and 6,312); it was still running when this section
-was written.
+The detailed route started at 19:20 and ended with no violation at 00:42,
+after 5 h 09 min 46 s at 11 threads, pass for pass at run 040's counts:
+
+====  ===========  ===========  ============
+Pass  Violations   Time         Peak memory
+====  ===========  ===========  ============
+0     38,383       58.6 min     35.7 GB
+1     6,312        74.6 min     40.4 GB
+2     5,309        59.3 min
+3     276          33.2 min
+4     39           13.6 min
+5     14           16.3 min
+6     11           11.0 min
+7     11           9.0 min
+8     0            34.0 min
+====  ===========  ===========  ============
+
+(from ``5_route.log``; pin access took 9 min 53 s before them).
 
 A detailed route of the whole block takes about five hours on this
 machine, and so did the ECO's reroute in both of its modes (runs/041).

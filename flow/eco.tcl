@@ -151,7 +151,13 @@ if {$eco_repair eq "0"} {
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
+  # The global router must hold its grid while cells change master, since
+  # it marks their nets dirty (without it the swap stopped on signal 11 in
+  # grt::GlobalRouter::addDirtyNet). Pins stay where they were, so only the
+  # guides are laid again, and no wire.
+  global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
+  global_route -end_incremental
   # A swap that moved, resized or added a cell would leave wires to lay
   if {[cell_state] ne $before} {
     error "eco: the threshold swap moved, resized, added or removed a cell"

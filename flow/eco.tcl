@@ -155,12 +155,21 @@ if {$eco_repair eq "0"} {
   # it marks their nets dirty (without it the swap stopped on signal 11 in
   # grt::GlobalRouter::addDirtyNet). Pins stay where they were, so only the
   # guides are laid again, and no wire.
+  # The sequence vt_swap alone still sized 9 cells up and swapped the pins
+  # of 12 on run 043's route, so pin swaps and the last gasp, which sizes,
+  # are turned off, and both cells and pins are checked after it.
+  set nets_before [net_state]
   global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning -skip_buffering \
+    -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
   global_route -end_incremental
-  # A swap that moved, resized or added a cell would leave wires to lay
+  # A swap that moved, resized or added a cell, or moved a net to another
+  # pin, would leave wires to lay
   if {[cell_state] ne $before} {
     error "eco: the threshold swap moved, resized, added or removed a cell"
+  }
+  if {[net_state] ne $nets_before} {
+    error "eco: the threshold swap moved a net to another pin"
   }
   set swapped {}
   foreach inst [$block getInsts] {

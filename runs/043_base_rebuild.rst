@@ -85,6 +85,32 @@ flop, so it serves only where the route's hold and port figures already
 pass. On run 040's extracted route hold was +0.3 ps at FF and setup
 -92.7 ps.
 
+On this run's route (``make eco REVISION=base ECO_REPAIR=swap
+THREADS=12``), extracted, the stage read setup -92.7 ps (TNS -3,834.3 ps,
+396 endpoints) and hold +0.3 ps at FF, run 040's figures. Its first
+session stopped on signal 11 in the swap::
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+
+since a cell that changes master marks its nets dirty in the global
+router, which held no grid; the mode now opens the router's incremental
+session around the swap (0ce6e79). The second session swapped, and stopped on the stage's
+own check::
+
+    final |  0 | 238 | 0 | 0 | 12 | +0.0% | -31.153 | -62539.9 | -112.6 | 12 | u_search.g_engine\[1\].u_engine.u_reference.window\[2\]$_DFF_P_/D
+    [INFO RSZ-0051] Resized 238 instances: 9 up, 0 up match, 0 down, 229 VT
+    [INFO RSZ-0043] Swapped pins on 12 instances.
+    Error: eco.tcl, 258 eco: the threshold swap moved, resized, added or removed a cell
+
+The sequence ``vt_swap`` still sized 9 cells up and swapped the pins of 12,
+and the check caught the sizes (the pins it did not check yet). With all
+of that, setup reached -31.2 ps on 12 endpoints, short of zero: the swap
+alone does not close this route. The mode now turns pin swaps, the last
+gasp, cloning and buffering off and checks the nets' pins as well
+(a243ec3).
+
 4. Final revision: partial placement blockages in two south channels
 ====================================================================
 

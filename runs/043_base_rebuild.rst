@@ -41,7 +41,8 @@ machine, and so did the ECO's reroute in both of its modes (runs/041).
 The ECO stage now has a repair by threshold swaps alone
 (``ECO_REPAIR=swap``, 26a8ee9), whose cells keep their places, sizes and
 pins, so that the routed wires stand and nothing is routed again
-(section 3).
+(section 3). On this route the swap took setup from -92.7 to -69.5
+ps with hold unchanged at +0.3 ps, which does not close it.
 
 The final revision was taken through global route in a scratch copy of
 the flow with partial placement blockages over the two south channels
@@ -110,6 +111,28 @@ of that, setup reached -31.2 ps on 12 endpoints, short of zero: the swap
 alone does not close this route. The mode now turns pin swaps, the last
 gasp, cloning and buffering off and checks the nets' pins as well
 (a243ec3).
+
+The third session, threshold swaps alone, ended in order (``status 0``)::
+
+    final |  0 | 278 | 0 | 0 | 0 | +0.0% | -69.463 | -62706.4 | -466.2 | 60 | u_repair.u_gather.dc_part_held\[17\]$_DFF_P_/D
+    eco: swapped L to SL       64
+    eco: swapped R to SL      214
+    eco: ECO_REPAIR is swap: 278 cells swapped between thresholds, no wire to lay again
+
+=================================  =========  ===========  =========  ==========
+Point (base, run 043's route)      Setup WNS  Setup TNS    Hold, FF   Endpoints
+=================================  =========  ===========  =========  ==========
+Extracted route, before the ECO    -92.7 ps   -3,834.3     +0.3 ps    396
+Swaps, sizes and pin swaps         -31.2 ps   -112.6       --         12
+(second session, stopped)
+Threshold swaps alone (third)      -69.5 ps   -466.2       +0.3 ps    60
+=================================  =========  ===========  =========  ==========
+
+The swap leaves 60 endpoints, the worst ``u_repair.u_gather.dc_part_held[17]``,
+the path that also ended run 040's global route stage worst (-31.7 ps
+there). Threshold swaps cannot close this route, so the base still needs
+the ECO's full repair and its whole reroute (``ECO_ROUTE_MODE=whole``,
+about five hours); the swap's database was not signed off.
 
 4. Final revision: partial placement blockages in two south channels
 ====================================================================

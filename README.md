@@ -114,10 +114,10 @@ Open:
   (`ECO_ROUTE_MODE=whole`), about 5 hours as in run 040's route; that
   route has not been run. `ECO_REPAIR=swap` repairs setup by threshold
   swaps alone and routes nothing (runs/043, section 3). On run 043's
-  route, which equals run 040's, the swap (with 9 sizings and 12 pin
-  swaps that the repair made besides) reached -31.2 ps setup on 12
-  endpoints from -92.7 ps, so the swap alone does not close it; the
-  whole-mode ECO remains. The sign-off of an ECO's result was not made.
+  route, which equals run 040's, threshold swaps alone (278 cells) took
+  setup from -92.7 to -69.5 ps on 60 endpoints with hold at +0.3 ps, and
+  with 9 sizings and 12 pin swaps besides to -31.2 ps; neither closes
+  it, so the whole-mode ECO remains. The sign-off of an ECO's result was not made.
 - The global route stage and the other flow stages pick the port budgets'
   reference register when they read their constraints, before any
   parasitics, where the sign-off picks it on the extracted wires. On run

@@ -51,6 +51,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 039  f35c8e7  global route    -200.2    -18,541     10.2    0         --      16,644      118,060
 040  93b9b0a  detailed route  -92.7     -3,834      0.3     0         0       16,462      115,520
 041  3db3bdc  ECO             2.7       0.0         1.9     --        --      16,473      115,637
+043  a243ec3  ECO (swap)      -69.5     -466.2      0.3     0         0       16,462      115,520
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -83,3 +84,7 @@ Run 041's figures are those of the ECO's repair on run 040's extracted
 route, in the ECO stage's own session, before its reroute (runs/041).
 Run 042 made no layout: it compared the ECO's failing pins' access points
 with a fresh pin access, and added the ECO route's whole mode (runs/042).
+Run 043 built the base revision again from the committed files, with run
+040's figures to the end of the route; its figures are those of the ECO
+stage's threshold swaps alone on that route, which left setup short, so it
+was not signed off (runs/043).

@@ -6,7 +6,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_reports.tcl
 
-load_stage $results/5_eco.odb final
+# The ECO's database, or that of its second round of threshold swaps
+# (FINAL_INPUT 5_trim.odb, flow/Makefile.inc)
+load_stage $results/$::env(FINAL_INPUT) final
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -310,7 +310,8 @@ if {![llength $macros]} {
   fail "the block holds no SRAM"
 }
 set leads {}
-puts $channel [format "  %-32s %9s %9s %9s" sram clock_ps flops_ps lead_ps]
+set earliest_leads {}
+puts $channel [format "  %-32s %9s %9s %9s %9s" sram clock_ps flops_ps lead_ps earliest_ps]
 foreach macro $macros {
   set name [$macro getName]
   set clock ""
@@ -334,13 +335,20 @@ foreach macro $macros {
     lappend flop_times [dict get $flop_arrivals $clock $flop]
   }
   set pin_time [dict get $macro_arrivals $clock $name]
-  set flop_mean [lindex [summary $flop_times] 2]
+  lassign [summary $flop_times] flop_count flop_low flop_mean
   lappend leads [expr {$flop_mean - $pin_time}]
-  puts $channel [format "  %-32s %9.1f %9.1f %9.1f" $name $pin_time $flop_mean [expr {$flop_mean - $pin_time}]]
+  lappend earliest_leads [expr {$flop_low - $pin_time}]
+  puts $channel [format "  %-32s %9.1f %9.1f %9.1f %9.1f" $name $pin_time $flop_mean [expr {$flop_mean - $pin_time}] [expr {$flop_low - $pin_time}]]
 }
 lassign [summary $leads] count low mean high
 set line [format "  SRAM clock pins: %d, lead over wrapper flops min %.1f, mean %.1f, max %.1f ps (plan %d to %d, not judged)" \
   $count $low $mean $high {*}$sram_lead_plan]
+puts $channel $line
+puts $line
+# Hold at an SRAM input binds on its earliest flop
+lassign [summary $earliest_leads] count low mean high
+set line [format "  SRAM clock pins: %d, lead over the earliest wrapper flop min %.1f, mean %.1f, max %.1f ps" \
+  $count $low $mean $high]
 puts $channel $line
 puts $line
 

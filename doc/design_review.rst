@@ -293,7 +293,10 @@ R12    run       STA at SS after synthesis, placement, tree and global route
                  have not finished, so routed timing is not met
 R13    run       SRAM-input hold at FF after the tree +9.8 ps with 1,408
                  hold buffers before SRAM inputs (run 037), each SRAM clock
-                 tapped 30 ps ahead of its wrapper flops at FF; on run 037's
+                 tapped to lead its wrapper flops by 30 ps at FF, which the
+                 taps miss: on run 043's tree the pins came 35.1 ps after to
+                 13.4 ps ahead of their earliest flops, with 1,103 hold
+                 buffers before SRAM inputs (runs/044, section 4); on run 037's
                  route no SRAM input is among the ten worst hold endpoints
                  at FF, and hold as a whole is not met (-82.1 ps). On run
                  040's extracted route the worst hold endpoint of the

@@ -284,9 +284,15 @@ The SRAM clock pins are taken off the net before the tree is built, because
 the tree builder would otherwise put the SRAMs on a tree of their own,
 clocked well ahead of their flops. Afterwards each SRAM gets a ``BUFx8``
 beside its clock pin. Its input climbs the buffers above the leaf nearest
-the pin among its wrapper flops, never past a clock gate, until it leads the
-wrapper flops by 30 ps at FF. This covers most of the hold that the SRAM
-inputs need at the fast corner.
+the pin among its wrapper flops, never past a clock gate, until the net it
+hangs on arrives 30 ps ahead of one wrapper flop at FF. The aim was an SRAM
+clock 30 ps ahead of its flops, which would cover most of the hold that the
+SRAM inputs need at the fast corner. The climb does not count the delay of
+the ``BUFx8`` itself, and it compares with one flop, not the earliest. On
+the tree of run 043 (``make clock-tree CLOCK_STAGES=4_1_tree``) the SRAM
+clock pins came out from 35.1 ps after to 13.4 ps ahead of their earliest
+wrapper flops at FF, most of them within 10 ps, and hold repair put 1,103
+of its 4,762 buffers before SRAM inputs (runs/044, section 4).
 
 The scan chains, stitched by location at global placement, are stitched
 again after the tree in the same south-to-north bands, now by clock leaf:

@@ -52,6 +52,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 040  93b9b0a  detailed route  -92.7     -3,834      0.3     0         0       16,462      115,520
 041  3db3bdc  ECO             2.7       0.0         1.9     --        --      16,473      115,637
 043  a243ec3  ECO (swap)      -69.5     -466.2      0.3     0         0       16,462      115,520
+044  4c17f76  ECO, rerouted   -62.8     -454.5      -0.1    0         0       16,473      115,637
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -88,3 +89,6 @@ Run 043 built the base revision again from the committed files, with run
 040's figures to the end of the route; its figures are those of the ECO
 stage's threshold swaps alone on that route, which left setup short, so it
 was not signed off (runs/043).
+Run 044 ran the ECO's full repair on run 043's route and laid every wire
+again; its figures are those of the finishing stage on the rerouted
+block, extracted (runs/044).

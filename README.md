@@ -11,7 +11,7 @@ one flat block on ASAP7 at 1.125 GHz with 16 SRAM macros, built in two
 revisions (base, and final with the most-probable-mode rate) in one outline
 with the same pins.
 
-![Routed layout of the base revision (run 037)](runs/route_base.png)
+![Routed layout of the base revision (run 044)](runs/route_base.png)
 
 Neither revision is signed off yet. The base revision's RTL was frozen at
 commit 6916ef0 (runs/023); three changes came after it, each with its
@@ -47,7 +47,15 @@ repairs setup by threshold swaps alone (`ECO_REPAIR=swap`), which keeps
 every cell and wire, so that no reroute of three to five hours follows;
 a trial of the final revision with partial placement blockages in its
 crowded south channels moved the crowding elsewhere and was not taken
-(runs/043).
+(runs/043). Run 044 ran the ECO's full repair on that route and laid every
+wire again: the route ended clean in 4 h 29 min, but the whole reroute
+lays the clock nets again too and gave back what the repair had gained
+(setup -62.8 ps at SS, port flops up to 53.8 ps off the mean), so the
+base revision is not closed; the ECO's threshold-swap mode was found to
+break the wires of the swapped cells' nets. The SRAM clock taps were
+found to miss their planned lead, and a trial that measures each tap with
+its buffer took the final revision's hold buffers after the tree from
+5,032 to 3,551 (runs/044).
 
 ## Targets and results
 
@@ -96,28 +104,31 @@ clocks checks pass on run 037.
 
 Open:
 
-- The base revision's routed timing: the global route stage now ends with
-  a setup repair with the router in the loop, at -31.7 ps setup and -2.9
-  ps hold at FF on the global route's wires (runs/040, section 2; run 039
-  had ended at -214.7 ps). The detailed route from it ended clean in 5 h
-  08 min; extracted, setup was -92.7 ps and hold +0.3 ps, and the ECO's
-  repair reaches +2.7 and +1.9 ps in its own session with 117 new cells
-  and 321 nets to route again (runs/041, section 1). The ECO's router
-  stops with DRT-1231 on pins of nets it did not touch; the stage then
-  takes those nets' wires out and starts the router again, but each
-  session routes the whole die from its first pass (55 minutes, 7,529
-  violations), and the second and third sessions stopped that way in their third
-  passes, on new pins each time (runs/041, section 4). The failing pins
-  keep the access points that a fresh pin access finds on the ECO's
-  database, so the cause lies inside the router (runs/042). The ECO stage
-  now lays every wire again from the guides by default
-  (`ECO_ROUTE_MODE=whole`), about 5 hours as in run 040's route; that
-  route has not been run. `ECO_REPAIR=swap` repairs setup by threshold
-  swaps alone and routes nothing (runs/043, section 3). On run 043's
-  route, which equals run 040's, threshold swaps alone (278 cells) took
-  setup from -92.7 to -69.5 ps on 60 endpoints with hold at +0.3 ps, and
-  with 9 sizings and 12 pin swaps besides to -31.2 ps; neither closes
-  it, so the whole-mode ECO remains. The sign-off of an ECO's result was not made.
+- The base revision's routed timing. The global route stage ends at
+  -31.7 ps setup and -2.9 ps hold at FF on the global route's wires, and
+  the detailed route from it ends clean in 5 h 09 min (runs/040, 043);
+  extracted, setup is -92.7 ps and hold +0.3 ps. The ECO's repair reaches
+  +2.7 and +1.9 ps in its own session with 117 new cells and 321 nets to
+  route again (runs/041). Its router stops with DRT-1231 on pins of nets
+  it did not touch when it keeps the other wires (runs/041, 042), and
+  when it lays every wire again, as in run 044, the clock nets are laid
+  again too: on run 044's rerouted block setup was back at -62.8 ps on
+  the path that the repair had mended, and the port flops lay up to
+  53.8 ps off the mean (runs/044, sections 2 and 3). The worst paths
+  start on a branch of the tree about 110 ps behind their capture branch.
+- The ECO stage's threshold-swap mode (`ECO_REPAIR=swap`) and the second
+  round built on it (`make trim`) broke the wires of the 134 nets on 37
+  swapped cells on run 044's block, which only the sign-off's lvs found;
+  the mode's checks compare cells and pins, not wires (runs/044,
+  section 2). Neither is usable until that is mended.
+- The SRAM clock taps miss their planned lead: on run 043's tree the SRAM
+  clock pins arrived 35.1 ps after to 13.4 ps ahead of their earliest
+  wrapper flops at FF, against 30 ps ahead, and 1,103 of the 4,762 hold
+  buffers stand before SRAM inputs. Taps measured with their buffer in
+  place (branch `sram-taps`) took the final revision's hold buffers after
+  the tree from 5,032 to 3,551, 10 of them before SRAM inputs, with the
+  registers' arrivals unchanged; they have not run past the tree stage
+  (runs/044, section 4).
 - The global route stage and the other flow stages pick the port budgets'
   reference register when they read their constraints, before any
   parasitics, where the sign-off picks it on the extracted wires. On run

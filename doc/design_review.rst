@@ -289,8 +289,10 @@ R12    run       STA at SS after synthesis, placement, tree and global route
                  clean route without the ECO's repair: setup -105.9 ps at
                  SS. On run 040's clean route, extracted: -92.7 ps, and
                  the ECO's repair reached +2.7 ps in its own session
-                 (runs/041); its reroute and the sign-off of its result
-                 have not finished, so routed timing is not met
+                 (runs/041). Run 044 rerouted that repair's result and
+                 signed it off: setup -62.8 ps at SS and hold -1.2 ps at
+                 SS, since the whole reroute gave back what the repair had
+                 gained (runs/044), so routed timing is not met
 R13    run       SRAM-input hold at FF after the tree +9.8 ps with 1,408
                  hold buffers before SRAM inputs (run 037), each SRAM clock
                  tapped to lead its wrapper flops by 30 ps at FF, which the
@@ -312,7 +314,8 @@ R20    passed    sign-off gate simulation of the synthesized and final
                  netlists of run 037 (RTL of fdf8b89, whose base logic is
                  ecac5b1's, with the gate enables from flops, the ring reset
                  synchronizer and the write registers in the parents) from
-                 random and all-ones starts, 24 of 24
+                 random and all-ones starts, 24 of 24, and again 24 of 24
+                 on the netlists of run 044's ECO block (runs/044)
 R21    passed    bench run ``repair_modes``; model unit tests
 R22    passed    ``repair_cycles`` in every run; repair unit bench
 =====  ========  ==============================================================

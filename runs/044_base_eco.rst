@@ -15,14 +15,17 @@ run 040's) and laid every signal wire again from the guides
 (``make eco REVISION=base THREADS=12``, ``ECO_ROUTE_MODE=whole``, the
 router at its pinned 11 threads, commit 4c17f76). The repair ended at +2.7
 ps setup and +1.9 ps hold in its own session, as in run 041, and the
-reroute ended with no violation after 4 h 39 min. On the rerouted block,
+reroute ended with no violation after 4 h 39 min (4 h 29 min of it in the
+detailed route). On the rerouted block,
 extracted, setup was -62.8 ps at SS, on the path that the repair had
 mended, and the port flops lay up to 53.8 ps from the mean: the whole
 reroute lays the clock nets again too, and the ECO's basis went with it
 (sections 2 and 3). A second round of threshold swaps on the rerouted
 block (``make trim``, new in d04b921) broke the wires of the 134 nets on
 its 37 swapped cells, which the sign-off's lvs found, so it was set aside
-(section 2).
+(section 2). The sign-off of the ECO's own database ended SIGNOFF FAIL:
+clocks failed on port skew, slack and electrical stay open, and the other
+25 items, lvs and drc among them, passed (section 5).
 
 The SRAM clock taps of the tree stage miss their planned lead: on run
 043's tree the SRAM clock pins arrived from 35.1 ps after to 13.4 ps ahead
@@ -223,9 +226,49 @@ revisions, and the change rebuilds the base revision from its tree stage.
 5. Sign-off
 ===========
 
-``make signoff REVISION=base THREADS=12 SIGNOFF_FLAGS=--record`` was
-started on the ECO's database (5_eco.odb, ``ECO_TRIM=0``) after the trimmed
-block's run was stopped. Its result is not in this commit.
+``make signoff REVISION=base THREADS=12 SIGNOFF_FLAGS=--record`` ran on the
+ECO's own database (5_eco.odb, ``ECO_TRIM=0``), built from 4c17f76 with
+the finishing stage of d04b921, after the trimmed block's run was
+stopped. It renewed runs/signoff.csv and ended::
+
+    SIGNOFF FAIL ingot_ips_base (not signed off): 25 passed; failed: clocks;
+    open: slack, electrical; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+lvs, drc, routing, ir, rtl, equiv, gatesim, corners and the 17 other
+items passed. The three that did not::
+
+    OPEN  slack        31 of 36 items passed
+      fail setup/func/SS: -0.062844 ns (at least 0), u_repair.u_gather.dc_step[1]$_SDFFE_PN0P_/QN
+           to u_repair.u_gather.dc_part_held[17]$_DFF_P_/D; 49 of 36997 endpoints miss, by 0.4545 ns in all
+      fail hold/func/SS: -0.001174 ns (at least 0), ... to u_search.entry_tile_data[106]$_DFFE_PN_/SI
+      fail hold/func/FF: -0.000106 ns (at least 0), ... to u_search.entry_line_data[28]$_DFFE_PP_/D
+    OPEN  electrical   7 of 13 items passed
+      fail slew/func/SS: 36 pins over; worst _151048_/A 0.5229 ns (at most 0.32)
+    FAIL  clocks       13 of 16 items passed
+      fail port_skew/func/SS/clk: 0.053784 ns (at most 0.04444),
+           u_decision_out.dec_data[49]$_DFF_P_/CLK at 0.4521, mean 0.3983; 26 of 326 port registers over
+
+(shift mode alike; TT and FF slew 22 and 15 pins.) Against the sign-off of
+run 037's bare route:
+
+==============================  ====================  ====================
+Item                            Run 037, bare route   Run 044, ECO block
+==============================  ====================  ====================
+Setup at SS                     -105.9 ps, 650 ends   -62.8 ps, 49 ends
+Hold, worst corner              -82.1 ps at FF        -1.2 ps at SS
+Slew over 320 ps at SS          512 pins              36 pins
+Over capacitance                8 pins                0
+Port skew at SS                 33.8 ps               53.8 ps
+Static drop                     2.64%                 passes
+Wire length                     1,029,660 um          1,040,650 um
+==============================  ====================  ====================
+
+The project's own checks ran after it (``make own-checks``): scan shift
+passes on all eight chains; the clock-tree check fails with 29 of 333 port
+flops outside 30 ps (+53.8 ps at SS), as the clocks item does. signoff/pending
+now carries run 044's figures for slack, electrical and clock-tree and a
+row for the clocks item.
 
 6. Left Open
 ============

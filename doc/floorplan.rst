@@ -311,6 +311,13 @@ Setup is then repaired at the slow corner in two passes over the worst 20%
 of failing endpoints, and hold at the fast corner with a margin of 10 ps,
 both corners loaded.
 
+The tree that results, measured by ``make clock-tree`` on the routed block
+of run 044, reaches the registers of ``clk`` at a mean of 398.3 ps at SS
+with a spread of 178.2 ps (346.3 to 524.5 ps), and 245.4 ps with 142.6 ps
+at FF, against the aim of 80 ps. With about 80 ps shared by every pair of
+registers, the 5% clock derate costs 32 to 44 ps a path (spec 10.1). The
+tree stage leaves 4,762 hold buffers, against fewer than 3,000.
+
 9. Routing
 ==========
 

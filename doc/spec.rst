@@ -677,15 +677,20 @@ Logic and wire, derated by 5%                        692
 Logic and wire at nominal delay                      660
 ===================================================  ======
 
-The clock tree of run 035 reaches the registers at a mean of 389 ps at SS
-after the tree stage, with a spread of 150 ps between the earliest and the
-latest register (238 ps on the routed wires at global route). Only the
-root buffer and the first levels, about 80 ps, are shared by every pair of
-registers, so up to about 310 ps of a path's clock is unshared, and the 5%
-derate on each side costs up to 31 ps, 6 ps over the budget above. The
-30 ps skew allowance holds between registers of one leaf or neighbouring
-leaves, but not between branches at the ends of the spread, whose paths
-carry the difference as skew in the timing of the layout.
+On the routed block of run 044 (its ECO's rerouted database, ``make
+clock-tree``), the core clock reaches the registers at a mean of 398.3 ps
+at SS, with a spread of 178.2 ps between the earliest (346.3 ps) and the
+latest (524.5 ps) register; at FF the mean is 245.4 ps and the spread
+142.6 ps. After the tree stage of run 043, whose tree run 044 keeps, the
+spread was 144.1 ps at SS on placement estimates. Only the root buffer and the first levels, about 80
+ps, are shared by every pair of registers, so about 320 ps of a path's
+clock is unshared at the mean and up to about 445 ps at the latest
+register. The 5% derate on each side then costs 32 to 44 ps, 7 to 19 ps
+over the budget above. The 30 ps skew allowance holds between registers of
+one leaf or neighbouring leaves, but not between branches at the ends of
+the spread, whose paths carry the difference as skew in the timing of the
+layout: the worst setup path of run 044 starts 99 ps behind its capture
+flop (runs/044, section 3).
 
 Synthesis targets 540 ps of logic per stage, leaving about 120 ps for
 placement and wire. Buses that run the length of the strip (the original

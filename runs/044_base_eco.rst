@@ -264,9 +264,15 @@ Static drop                     2.64%                 passes
 Wire length                     1,029,660 um          1,040,650 um
 ==============================  ====================  ====================
 
-The project's own checks ran after it (``make own-checks``): scan shift
-passes on all eight chains; the clock-tree check fails with 29 of 333 port
-flops outside 30 ps (+53.8 ps at SS), as the clocks item does. signoff/pending
+The project's own checks ran after it (``make own-checks``), each with its
+failing demonstration: utilization 50.39% at global placement, SLVT share
+7.89% of 115,637 cells, scan shift on all eight chains and reset
+simulation in both release orders pass; the clock-tree check fails on the
+routed block with 29 of 333 port flops outside 30 ps (+53.8 ps at SS), as
+the clocks item does. The same check gives the tree on the routed block:
+clk at SS from 346.3 to 524.5 ps, mean 398.3 ps, spread 178.2 ps (at FF
+245.4 ps and 142.6 ps), and SRAM clock pins from 39.9 ps after to 22.9 ps
+ahead of their earliest wrapper flops at SS. signoff/pending
 now carries run 044's figures for slack, electrical and clock-tree and a
 row for the clocks item.
 

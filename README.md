@@ -101,7 +101,8 @@ revisions (scripts/macro_match.py) and the hand-off views with their
 read-back checks (`make views`, `make views-check`). The sign-off rtl check
 passes since the write registers moved into the parents (runs/032). The
 base revision's route is clean: the sign-off's routing, drc, lvs and
-clocks checks pass on run 037.
+clocks checks pass on run 037's bare route, and routing, drc and lvs on
+run 044's ECO block, where clocks fails on port skew.
 
 Open:
 

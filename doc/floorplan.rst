@@ -378,6 +378,28 @@ the violations again. Every net on a changed cell loses its
 wires and is routed again, and the filler is placed anew. The finishing
 stage reads its database.
 
+The global router ends its incremental session by laying new guides for
+every net it holds dirty, and it takes the detailed wires out of each of
+them, those of cells that were only swapped to another threshold too
+(runs/045, section 2). The stage therefore takes every wire off its net for
+that step and gives it back after it (flow/wire_hold.tcl), and it compares
+a checksum of every net's wire before and after the repair: a net whose
+wire changed and that the repair did not touch stops the stage.
+
+The reroute holds every net that the repair did not touch as a special
+net, with its wire's shapes as fixed special wires and its guides kept
+aside, so that the router lays only the touched nets and moves no other
+wire, the clock nets' included (``ECO_ROUTE_MODE=held``, the default).
+The nets whose M1 and M2 wires cross a cell that the repair placed or
+sized are laid again too, since a held wire there may cover the cell's new
+pins. Where violations remain that the router cannot clear among the held
+wires, the nets that its report names lose their wires and another router
+session lays them. After the route every held net gets its own wire and
+guides back, and the wires of all nets but the touched ones are compared
+with the route's. Laying every wire again from the guides
+(``ECO_ROUTE_MODE=whole``) took 4 h 29 min on run 044 and laid the clock
+nets again, which gave back the repair (runs/044, section 3).
+
 10. Layout Views
 ================
 
@@ -410,5 +432,9 @@ check to fail.
 
 ``make check-drc-count-fails`` appends a violation without its box to a copy
 of the router's report and expects the count to stop on it. ``make
+check-wires-fails`` swaps four cells of the route to another threshold and
+ends the global router's session plainly, which takes their nets' wires
+out, and expects the ECO stage's wire check to stop on them; four other
+cells swapped the stage's way must then pass it (runs/045, section 2). ``make
 check-gds-fails`` expects the stream check to refuse a GDS that lost its
 vias (section 10).

@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/clock_slew.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/port_align.tcl
+source $::env(FLOW_DIR)/wire_hold.tcl
 set repair_stage eco
 
 # Sign-off checks hold at TT as well as at FF and SS, and on run 036 some
@@ -46,6 +47,10 @@ read_constraints eco
 
 remove_fillers
 report_stage eco_before
+
+# Every wire as the route left it, so that the stage can show which nets it
+# changed and that it kept every other wire
+write_wire_signatures $block $reports/eco.wires.route
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -154,7 +159,9 @@ if {$eco_repair eq "0"} {
   # The global router must hold its grid while cells change master, since
   # it marks their nets dirty (without it the swap stopped on signal 11 in
   # grt::GlobalRouter::addDirtyNet). Pins stay where they were, so only the
-  # guides are laid again, and no wire.
+  # guides are laid again. The router's end takes the detailed wires out of
+  # every dirty net, so every wire is kept off its net for that step
+  # (flow/wire_hold.tcl), and every wire is compared after it.
   # The sequence vt_swap alone still sized 9 cells up and swapped the pins
   # of 12 on run 043's route, so pin swaps and the last gasp, which sizes,
   # are turned off, and both cells and pins are checked after it.
@@ -162,15 +169,17 @@ if {$eco_repair eq "0"} {
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning -skip_buffering \
     -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 4 -verbose
-  global_route -end_incremental
+  end_incremental_keeping_wires $block {}
   # A swap that moved, resized or added a cell, or moved a net to another
-  # pin, would leave wires to lay
+  # pin or changed its wire, would leave wires to lay
   if {[cell_state] ne $before} {
     error "eco: the threshold swap moved, resized, added or removed a cell"
   }
   if {[net_state] ne $nets_before} {
     error "eco: the threshold swap moved a net to another pin"
   }
+  write_wire_signatures $block $reports/eco.wires.repair
+  check_kept_wires $block $reports/eco.wires.route $reports/eco.wires.repair {} "the threshold swap"
   set swapped {}
   foreach inst [$block getInsts] {
     set was [dict get $masters_before [$inst getName]]
@@ -262,9 +271,29 @@ if {$eco_repair eq "0"} {
     }
   }
   puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
-  global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+
+  # The global router's end would take the wires out of every net that it
+  # holds dirty, those of cells swapped between thresholds too, so only the
+  # touched nets meet it without their wires
+  end_incremental_keeping_wires $block $touched -congestion_report_file $reports/eco.congestion.rpt
+  write_wire_signatures $block $reports/eco.wires.repair
+  check_kept_wires $block $reports/eco.wires.route $reports/eco.wires.repair $touched "the repair"
   set eco_route [expr {[dict size $touched] > 0}]
 }
+
+# The nets whose wires the router lays again, for the routing session's
+# check that it kept every other wire, and the cells that the repair
+# placed, sized or moved, whose area the routing session clears
+set channel [open $reports/eco.touched w]
+foreach name [dict keys $touched] {
+  puts $channel [list $name]
+}
+close $channel
+set channel [open $reports/eco.cells w]
+foreach inst $changed {
+  puts $channel [list [$inst getName]]
+}
+close $channel
 
 # -----------------------------------------------------------------------------
 # Reports and database

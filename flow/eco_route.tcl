@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/drc_count.tcl
+source $::env(FLOW_DIR)/wire_hold.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -39,18 +40,23 @@ if {$eco_route} {
   }
   puts "eco route: [ord::thread_count] threads $route_options"
 
-  # ECO_ROUTE_MODE whole takes the wires of every signal net out and keeps
-  # the guides, so that the router lays the whole block from its first pass
-  # as the routing stage does. On run 040's route the mode 'touched', which
-  # keeps the wires of untouched nets, stopped in three sessions with
-  # DRT-1231 on pins of flops that the ECO had not touched, each in the
-  # third pass and about two hours in (runs/041, section 4). The flops'
-  # stored access points equal those that pin access finds again on the
-  # ECO's database (runs/042), so no cause in the flow's data is known.
-  set mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "touched"}]
+  # ECO_ROUTE_MODE held (the default) holds every net that the ECO did not
+  # touch as a special net with fixed wires (flow/wire_hold.tcl), so that the
+  # router lays the touched nets alone and moves no other wire, the clock
+  # nets' included. The mode whole takes the wires of every signal net out
+  # and keeps the guides, so that the router lays the whole block from its
+  # first pass as the routing stage does; on run 044 that laid the clock
+  # nets again and gave back the repair (runs/044, section 3). The mode
+  # touched keeps the untouched nets' wires as regular wires, which the
+  # router lays again in each worker of its first pass: on run 040's route
+  # it stopped in three sessions with DRT-1231 on pins of flops that the
+  # ECO had not touched, each about two hours in (runs/041, section 4).
+  set mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "held"}]
+  set block [ord::get_db_block]
+  set held {}
   if {$mode eq "whole"} {
     set taken 0
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net [$block getNets] {
       if {[$net isSpecial]} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -59,8 +65,55 @@ if {$eco_route} {
       }
     }
     puts "eco route: mode whole, wires taken out of $taken nets"
+  } elseif {$mode eq "held"} {
+    set touched {}
+    set channel [open $reports/eco.touched]
+    while {[gets $channel line] >= 0} {
+      dict set touched [lindex $line 0] 1
+    }
+    close $channel
+    dict for {name value} $touched {
+      if {[$block findNet $name] eq "NULL"} {
+        error "eco route: touched net $name is not in the block"
+      }
+    }
+
+    # The first session also lays again the nets whose low wires cross a
+    # cell that the repair placed, sized or moved, since a held wire there
+    # may cover the cell's pins; the list of cells is then used up
+    if {[file exists $reports/eco.cells]} {
+      set channel [open $reports/eco.cells]
+      set cells [lmap line [split [string trim [read $channel]] \n] {lindex $line 0}]
+      close $channel
+      set cleared 0
+      foreach net [nets_over_cells $block $cells 100] {
+        if {[dict exists $touched [$net getName]]} continue
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] 1
+        incr cleared
+      }
+      add_touched_nets $reports/eco.touched $touched
+      file rename -force $reports/eco.cells $reports/eco.cells.used
+      puts "eco route: $cleared nets over [llength $cells] changed cells laid again too"
+    }
+    write_wire_signatures $block $reports/eco.wires.held
+
+    # The router stored its access points in the database at the route.
+    # With held nets among them, its writer then stopped on signal 11 in
+    # dbITerm::setAccessPoint at the end of a clean route (runs/045,
+    # section 3); with the stored points taken out first, as in a database
+    # read from a DEF, the same route ended and wrote its result. Pin
+    # access finds them again in any case.
+    set points 0
+    foreach point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $point
+      incr points
+    }
+    puts "eco route: $points stored access points taken out"
+    set held [hold_wires $block {}]
+    puts "eco route: mode held, [dict size $touched] touched nets to lay"
   } elseif {$mode ne "touched"} {
-    error "ECO_ROUTE_MODE is '$mode', not whole or touched"
+    error "ECO_ROUTE_MODE is '$mode', not held, whole or touched"
   }
 
   # The router can stop with DRT-1231 on a pin that has no access point, on
@@ -73,6 +126,9 @@ if {$eco_route} {
     detailed_route -output_drc $reports/eco.drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_options
   } message]
   set route_log [utl::teeStringEnd]
+  if {$failed && $mode eq "held"} {
+    error $message
+  }
   if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {![string match *DRT-1231* $message] || ![llength $pins]} {
@@ -98,6 +154,37 @@ if {$eco_route} {
     exit 3
   }
   set markers [count_route_markers $reports/eco.drc.rpt]
+
+  # Each held net gets its own wire back, and every wire outside the
+  # touched nets must stand as the route left it
+  if {$mode eq "held"} {
+    release_wires $held
+    write_wire_signatures $block $reports/eco.wires.routed
+    check_kept_wires $block $reports/eco.wires.held $reports/eco.wires.routed $touched "the held reroute"
+    check_kept_wires $block $reports/eco.wires.route $reports/eco.wires.routed $touched "the ECO stage"
+
+    # Violations that the router could not clear among held wires: the
+    # nets that they name lose their wires, the database is written again,
+    # and the session ends with status 3, so that the stage's recipe starts
+    # another session that lays them again too
+    if {$markers > 0} {
+      set again 0
+      dict for {name net} [marker_nets $block $reports/eco.drc.rpt] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          dict set touched $name 1
+          incr again
+        }
+      }
+      if {$again} {
+        add_touched_nets $reports/eco.touched $touched
+        write_db $results/5_3_eco.odb
+        puts "eco route: $markers violations left; wires taken out of the $again nets they name, for another session"
+        exit 3
+      }
+    }
+  }
 } else {
   puts "eco route: nothing to route, the route's $markers violations stand"
 }

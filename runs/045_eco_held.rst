@@ -1,0 +1,137 @@
+.. ============================================================================
+.. 045_eco_held.rst   The ECO's wires kept through the global router's end,
+..                    and a reroute of the touched nets among held wires
+.. ============================================================================
+
+=====================================================================
+Run 045: ECO Wires Kept, Reroute Among Held Wires
+=====================================================================
+
+1. Result
+=========
+
+The global router's end of an incremental session takes the detailed
+wires out of every net that it holds dirty, those of cells that were only
+swapped to another threshold too; that, and not the swap, broke run 044's
+trim. The ECO stage now keeps every wire through that step and checks
+every wire after it (section 2). The ECO's reroute now holds every net that
+the repair did not touch as fixed special wires and lays the touched nets
+alone (section 3). This record is written while the stage's second run on
+run 043's route is going; its result and sign-off follow in section 4.
+
+2. The Global Router's End Takes Wires Out
+==========================================
+
+Run 044 found that the threshold-swap mode broke the wires of the swapped
+cells' nets (runs/044, section 2), without telling whether the swap or the
+global router's incremental session did it. A scratch session on run 043's
+route (``5_route.odb``, commit 2bf9865) swapped four LVT cells to RVT
+inside ``global_route -start_incremental`` and read each of their nets'
+shape counts at each step:
+
+====================================  ==================================
+Step                                  Wires of the four cells' 8 nets
+====================================  ==================================
+Before the swap                       37, 73, 53, 106, 52, 92, 65, 111
+After ``swapMaster``                  unchanged
+After ``global_route -end_incremental``  none on any of the 8 nets
+Two cells' wires taken off their nets
+before the end and given back after   the two cells' 4 nets as before
+====================================  ==================================
+
+So the swap keeps every wire, and the global router's end takes the
+detailed wires out of every net that it holds dirty. A cell swapped between
+thresholds keeps its place and pins, and its nets need no new wire. The
+ECO stage (flow/eco.tcl) now takes every wire off its net for the router's
+end and gives it back after it (``end_incremental_keeping_wires`` in
+flow/wire_hold.tcl), in the swap mode and in the full repair, where only
+the touched nets meet the router's end without their wires.
+
+The stage also writes a checksum of every net's wire when it reads the
+route and again after the repair, and it stops if a net that it did not
+touch has another wire (``check_kept_wires``). ``make check-wires-fails``
+(flow/wire_check_fails.tcl) shows the check failing once on a bad input: on
+run 043's route it swaps four cells with the router's plain end, and then
+four others the stage's way::
+
+    wire check: the plain swap changed the wires of 8 nets it should have kept, among them _003690_, _004638_, _004639_, _004640_, _035922_
+    wire keep: 117335 nets kept their wires through the global router's end
+    wire check: the swap that keeps wires kept every other wire; 0 nets have new wires or none
+    wire check demonstration: the check stops on the plain swap and passes the swap that keeps wires
+
+Run 044's repair database (``5_3_eco.odb``) held 1,083 nets of two pins or
+more without wires, of which the repair had touched 321; the whole reroute
+laid them all again in any case. In this run's repair session the same
+repair (117 new cells, 24 resized, 321 nets) ended with::
+
+    wire keep: 117139 nets kept their wires through the global router's end
+    wire check: the repair kept every other wire; 321 nets have new wires or none
+
+3. A Reroute Among Held Wires
+=============================
+
+The detailed router lays every regular net again in each worker of its
+first pass, wires that stand included, which is why run 044's whole reroute
+and run 041's touched mode both took hours and moved the clock nets. A
+special net is no work of the router: its special wires are fixed shapes
+that it routes around. The new default reroute (``ECO_ROUTE_MODE=held``,
+flow/eco_route.tcl) holds every net with a wire as a special net, with its
+wire's shapes as one special wire; the wire itself is taken off the net and
+kept in the block, and its guides are kept aside. After the route each held
+net gets its wire and guides back, and every wire but the touched nets' is
+compared with the route's.
+
+Trials on run 044's repair database, 11 threads, in scratch sessions:
+
+1. With the held nets' guides left on them, the router stopped before its
+   first pass on 1,002 of them: ``[ERROR DRT-0218] Guide is not connected
+   to design``. The guides are now kept aside while the nets are held.
+2. With the guides aside, 116,376 nets were held (2,250,150 shapes) and
+   1,083 laid. Pin access took 8 min 17 s, and the passes went as below;
+   the 16 violations left were all on M2 (12 shorts, 3 end-of-line keep-outs,
+   1 spacing), and the session was stopped by hand at pass 11. The router's
+   peak was 35.7 GB.
+
+====  ===========  ===========
+Pass  Violations   Time
+====  ===========  ===========
+0     3,838        12 min 26 s
+1     715          11 min 23 s
+2     522          2 min 17 s
+3     67           2 min 04 s
+4     28           43 s
+5     28           30 s
+6     16           9 min 19 s
+7-10  16           up to 4 min 40 s
+====  ===========  ===========
+
+A held wire cannot give way, and the repair places and sizes cells under
+wires that stand: a new cell's pins can lie under a held M2 wire of another
+net. The first routing session therefore also lays again every net whose
+M1 or M2 wires, or vias from them, cross a changed cell's area bloated by
+0.1 um (``nets_over_cells``). Violations that the router still cannot
+clear name their nets in its report; those nets lose their wires, and
+another session lays them (``marker_nets``, status 3 to the stage's
+recipe, up to ``ECO_ROUTE_SESSIONS``).
+
+The stage's first run with these (``make eco REVISION=base THREADS=4``)
+laid 956 nets: the 321 touched and 635 nets over the 141 changed cells,
+with 116,504 nets held. Pin access took 8 min 54 s, and the passes went
+3,201, 448, 352, 37, 17, 13, 13 and 0 in 31 min 35 s at a peak of 32.0 GB.
+The router then stopped on signal 11 as it wrote its result::
+
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+The database holds the access points that the route stored. A scratch
+session on that repair database took the 23,495 stored points out first,
+held the other nets and laid the 321 touched nets for two passes (1,240,
+then 123 violations) at 6 threads: it ended and wrote its result, and
+every held net got its wire back. The routing session now takes the
+stored points out before it holds the nets; pin access finds them again.
+
+4. The ECO Stage on Run 043's Route
+===================================
+
+The stage's second run, with the stored access points taken out, is going
+at this commit.

@@ -16,8 +16,12 @@ swapped to another threshold too; that, and not the swap, broke run 044's
 trim. The ECO stage now keeps every wire through that step and checks
 every wire after it (section 2). The ECO's reroute now holds every net that
 the repair did not touch as fixed special wires and lays the touched nets
-alone (section 3). This record is written while the stage's second run on
-run 043's route is going; its result and sign-off follow in section 4.
+alone (section 3). On run 043's route the stage
+ended clean in 64 minutes, against run 044's 4 h 39 min, and kept every
+wire that it did not touch, but the long nets that the repair added came
+out in many short pieces among the held wires, and setup at SS fell to
+-145.6 ps (section 4). The final revision was built again through global
+route at run 040's figures (section 5).
 
 2. The Global Router's End Takes Wires Out
 ==========================================
@@ -133,5 +137,101 @@ stored points out before it holds the nets; pin access finds them again.
 4. The ECO Stage on Run 043's Route
 ===================================
 
-The stage's second run, with the stored access points taken out, is going
-at this commit.
+``make eco REVISION=base THREADS=4`` (commit 969c889, the router at its
+pinned 11 threads) on run 043's route, then ``make signoff REVISION=base
+THREADS=12 SIGNOFF_FLAGS=--record``:
+
+=====================================  ===============  ===============
+Figure                                 Run 044 (whole)  Run 045 (held)
+=====================================  ===============  ===============
+ECO stage, wall clock                  4 h 39 min       64 min
+Repair session                         10 min           15 min
+Nets laid by the router                every net        956
+Router: pin access and passes          4 h 29 min       42 min
+Router's first pass                    39,396           3,201
+Router's peak memory                   39.8 GB          32.0 GB
+Violations after the route             0                0
+Setup at SS, finishing stage           -62.8 ps (SO)    -145.6 ps
+Hold, finishing stage                  -1.2 ps (SO)     -1.3 ps
+Port flops from the mean at SS         +53.8 ps         +55.3 ps
+=====================================  ===============  ===============
+
+(SO: the sign-off's figure; the finishing stage's own figures of run 044
+were within a picosecond of it.) The repair was run 044's to the cell
+(117 new, 24 resized, 321 nets, +2.7 ps setup and +1.9 ps hold in its own
+session), and the wire checks passed at each step::
+
+    eco route: 635 nets over 141 changed cells laid again too
+    eco route: 23495 stored access points taken out
+    wire hold: 116504 nets held as special wires, 2255577 shapes
+    eco route: mode held, 956 touched nets to lay
+    wire release: 116504 nets have their own wires again
+    wire check: the held reroute kept every other wire; 955 nets have new wires or none
+    wire check: the ECO stage kept every other wire; 902 nets have new wires or none
+    eco route: 0 violations after routing
+
+So the held reroute keeps every other wire and ends clean in about an
+hour, but it gave back the repair in another way than the whole reroute.
+The worst path after it (``resolve_window[0]`` to ``window[0]`` in engine
+1, -145.6 ps) runs through a repeater that the repair added
+(``wire15084``, ``BUFx2``) halfway along an 80 um net. Both halves were
+laid among the held wires and came out in many short pieces: the first
+half (``_087274_``) went from 17 shapes on the route to 207, and the
+second, a new net, has 261; its driver, an ``OAI21x1``, now sees 21.9 fF
+and a slew of 348 ps at SS. Of the 839 laid nets that had wires before,
+57 came out with more than twice their shapes and 11 with more than three
+times; the six longest new nets, all repeater nets of the repair, have 252
+to 317 shapes. The port-flop feeds that the repair added are new clock
+nets too, laid the same way, and the flop of ``dec_data[49]`` came out
+55.3 ps after the mean at SS, against 31.6 ps at most in the repair's
+session. The held wires fill the tracks that a long new net needs, and the
+router goes round them. The reroute keeps what stands but does not yet
+give long new nets the path that the repair assumed; section 6 gives the
+next step.
+
+The sign-off of this block (``make signoff REVISION=base THREADS=12
+SIGNOFF_FLAGS=--record``) was running when this record was written; its
+result is in the next commit.
+
+5. The Final Revision Through Global Route Again
+================================================
+
+``make groute REVISION=final THREADS=4`` rebuilt the final revision's tree
+and global route stages in the build cache, beside the base's ECO; the
+placement stage's outputs came from a scratch build of commit 4c17f76,
+whose inputs carry the same content stamp. The figures equal run 040's
+(runs/040, section 4):
+
+============================================  ======================
+Final revision                                Figure
+============================================  ======================
+After the tree: clk at SS, mean and spread    375.6 ps, 111.2 ps
+After the tree: clk at FF, spread             86.6 ps
+Hold buffers of the tree stage                5,032 (1,554 before SRAM inputs)
+Global route: overflow                        none
+End of the stage: setup at SS, TNS            -271.3 ps, -4,015.1 ps
+End of the stage: hold at FF                  -60.5 ps
+Cells, utilization                            122,670, 62.15%
+============================================  ======================
+
+So the final revision's tree and global route are as run 040 left them:
+the long balance wire of ``clock_move_at_tap`` (runs/040, section 4) still
+stands, and the final revision was not routed.
+
+6. Left Open
+============
+
+- The held reroute lays long new nets in many short pieces among the held
+  wires (section 4). The next step is to let the router make room where a
+  touched net needs it: release the held nets, other than clock nets,
+  whose wires lie inside the guides of the touched nets that are longer
+  than a few gcells, and check after the route each touched net's length
+  against its guide, releasing its neighbours for another session where it
+  came out much longer. The port-flop feeds are new clock nets and need
+  the same.
+- The trim round (``make trim``) and the swap mode now keep every wire and
+  check it, but neither has run on a routed block since the fix; the
+  demonstration ran on run 043's route only.
+- The tree's spread (191.1 ps at SS on this run's block), the hold
+  buffers (4,762 after run 043's tree) and the router's first pass of the
+  whole route stay where runs 043 and 044 left them.

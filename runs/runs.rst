@@ -53,6 +53,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 041  3db3bdc  ECO             2.7       0.0         1.9     --        --      16,473      115,637
 043  a243ec3  ECO (swap)      -69.5     -466.2      0.3     0         0       16,462      115,520
 044  4c17f76  ECO, rerouted   -62.8     -454.5      -0.1    0         0       16,473      115,637
+045  969c889  ECO, held       -145.6    -952.8      -1.3    0         0       16,473      115,637
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -92,3 +93,6 @@ was not signed off (runs/043).
 Run 044 ran the ECO's full repair on run 043's route and laid every wire
 again; its figures are those of the finishing stage on the rerouted
 block, extracted (runs/044).
+Run 045 ran the same repair on run 043's route and laid only the touched
+nets among held wires; its figures are those of the finishing stage on
+that block, extracted (runs/045).

@@ -17,45 +17,18 @@ Neither revision is signed off yet. The base revision's RTL was frozen at
 commit 6916ef0 (runs/023); three changes came after it, each with its
 reason in that record: clock-gate enables from flops (runs/027), the core's
 own synchronizer of the ring reset (8866b43), and the SRAM write registers
-in the parents (runs/032). Run 037 built the base revision from synthesis
-and routed it to the end with no violation in 2 h 59 min. Signed off
-without the ECO's repair, that route passes routing, drc, lvs, clocks, ir
-and 22 other checks; slack and electrical stay open, because the ECO's
-reroute did not converge within the session (runs/037). The final revision
-passes its sign-off bench, coverage and mutants (runs/034) and has been
-taken in the base outline through global route (runs/038), not yet routed.
-Run 039 rebuilt both revisions from the committed files up to global route
-and moved the repair of slew, setup and hold to the global route's own
-parasitics, so that the routed block's ECO is left with threshold swaps and
-a few buffers; it found the tree's cause of the hold that repair cannot
-reach (runs/039). No detailed route was made in it. Run 040 ends the
-global route stage with a setup repair that has the router in the loop,
-which took the base revision's setup at the end of the stage from -214.7
-to -31.7 ps, with hold at -2.9 ps at FF on the global route's wires
-(93b9b0a). The detailed route from it ended with no violation, and on
-the extracted route the ECO's repair reached +2.7 ps setup and +1.9 ps
-hold (runs/040). Run 041 mended three faults of the ECO stage (the
-SPEF's net names, the port flops' feed, the router's stops on pins
-without access points) and took the ECO's repair to 117 new cells and 321
-nets to reroute; the router's sessions of that reroute each start again
-over the whole die and stopped on new pins in three sessions, so its
-sign-off was not made (runs/041). Run 043 built the base revision again
-from the committed files, with the build cache empty: global placement
-came out byte for byte as before, and the global route stage and the
-router's first passes at run 040's figures. The ECO stage now also
-repairs setup by threshold swaps alone (`ECO_REPAIR=swap`), which keeps
-every cell and wire, so that no reroute of three to five hours follows;
-a trial of the final revision with partial placement blockages in its
-crowded south channels moved the crowding elsewhere and was not taken
-(runs/043). Run 044 ran the ECO's full repair on that route and laid every
-wire again: the route ended clean in 4 h 29 min, but the whole reroute
-lays the clock nets again too and gave back what the repair had gained
-(setup -62.8 ps at SS, port flops up to 53.8 ps off the mean), so the
-base revision is not closed; the ECO's threshold-swap mode was found to
-break the wires of the swapped cells' nets. The SRAM clock taps were
-found to miss their planned lead, and a trial that measures each tap with
-its buffer took the final revision's hold buffers after the tree from
-5,032 to 3,551 (runs/044).
+in the parents (runs/032). The base revision routes clean from a clean
+build: the whole route ends with no violation in 3 to 5 hours at 11
+threads (runs/037, 040, 043). Its sign-off on run 044's ECO block passes 25
+items, lvs, drc and routing among them, while slack, electrical and clocks
+(port skew) stay open, because the ECO's reroute has not yet kept what its
+repair gained: laying every wire again moved the clock nets (runs/044), and
+laying the touched nets alone among held wires, which takes an hour and
+keeps every other wire, laid the repair's long new nets in many short
+pieces (runs/045). The final revision passes its sign-off bench, coverage
+and mutants (runs/034) and is built through global route, where its tree's
+long balance wire leaves setup at -271.3 ps (runs/040, 045); it is not
+routed. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -111,18 +84,24 @@ Open:
   the detailed route from it ends clean in 5 h 09 min (runs/040, 043);
   extracted, setup is -92.7 ps and hold +0.3 ps. The ECO's repair reaches
   +2.7 and +1.9 ps in its own session with 117 new cells and 321 nets to
-  route again (runs/041). Its router stops with DRT-1231 on pins of nets
-  it did not touch when it keeps the other wires (runs/041, 042), and
-  when it lays every wire again, as in run 044, the clock nets are laid
-  again too: on run 044's rerouted block setup was back at -62.8 ps on
-  the path that the repair had mended, and the port flops lay up to
-  53.8 ps off the mean (runs/044, sections 2 and 3). The worst paths
-  start on a branch of the tree about 110 ps behind their capture branch.
+  route again (runs/041). Laying every wire again, as in run 044, lays the
+  clock nets again too: setup was back at -62.8 ps on the path that the
+  repair had mended, and the port flops lay up to 53.8 ps off the mean
+  (runs/044, sections 2 and 3). Laying the touched nets alone among held
+  wires (`ECO_ROUTE_MODE=held`, the default since 969c889) ends clean in
+  an hour and keeps every other wire, but the repair's long new nets, a
+  repeater's halves and the port-flop feeds, came out in many short
+  pieces: setup -145.6 ps at SS and a port flop 55.3 ps after the mean on
+  the finishing stage (runs/045, section 4). The router must be let to
+  make room for them (runs/045, section 6).
 - The ECO stage's threshold-swap mode (`ECO_REPAIR=swap`) and the second
   round built on it (`make trim`) broke the wires of the 134 nets on 37
-  swapped cells on run 044's block, which only the sign-off's lvs found;
-  the mode's checks compare cells and pins, not wires (runs/044,
-  section 2). Neither is usable until that is mended.
+  swapped cells on run 044's block: the global router's end of its
+  incremental session takes the wires out of every dirty net. The stage
+  now keeps every wire through that step and stops on any wire that
+  changed outside the touched nets (`make check-wires-fails` shows the
+  check failing), but neither mode has run on a routed block since
+  (runs/045, section 2).
 - The SRAM clock taps miss their planned lead: on run 043's tree the SRAM
   clock pins arrived 35.1 ps after to 13.4 ps ahead of their earliest
   wrapper flops at FF, against 30 ps ahead, and 1,103 of the 4,762 hold

@@ -389,16 +389,21 @@ wire changed and that the repair did not touch stops the stage.
 The reroute holds every net that the repair did not touch as a special
 net, with its wire's shapes as fixed special wires and its guides kept
 aside, so that the router lays only the touched nets and moves no other
-wire, the clock nets' included (``ECO_ROUTE_MODE=held``, the default).
+wire, the clock nets' included (``ECO_ROUTE_MODE=held``).
 The nets whose M1 and M2 wires cross a cell that the repair placed or
 sized are laid again too, since a held wire there may cover the cell's new
 pins. Where violations remain that the router cannot clear among the held
 wires, the nets that its report names lose their wires and another router
 session lays them. After the route every held net gets its own wire and
 guides back, and the wires of all nets but the touched ones are compared
-with the route's. Laying every wire again from the guides
-(``ECO_ROUTE_MODE=whole``) took 4 h 29 min on run 044 and laid the clock
-nets again, which gave back the repair (runs/044, section 3).
+with the route's. On run 045 that ended clean in the router's own count
+within an hour, but the router does not keep its corner and end-of-line
+rules toward the held wires, and the sign-off's routing check found 472
+markers, each between a laid net and a held one; long new nets also came
+out in many short pieces (runs/045, section 4). So the default stays with
+laying every wire again from the guides (``ECO_ROUTE_MODE=whole``), which
+took 4 h 29 min on run 044, ended clean and laid the clock nets again,
+which gave back the repair (runs/044, section 3).
 
 10. Layout Views
 ================

@@ -40,7 +40,7 @@ if {$eco_route} {
   }
   puts "eco route: [ord::thread_count] threads $route_options"
 
-  # ECO_ROUTE_MODE held (the default) holds every net that the ECO did not
+  # ECO_ROUTE_MODE held holds every net that the ECO did not
   # touch as a special net with fixed wires (flow/wire_hold.tcl), so that the
   # router lays the touched nets alone and moves no other wire, the clock
   # nets' included. The mode whole takes the wires of every signal net out

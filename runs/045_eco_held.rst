@@ -78,8 +78,9 @@ The detailed router lays every regular net again in each worker of its
 first pass, wires that stand included, which is why run 044's whole reroute
 and run 041's touched mode both took hours and moved the clock nets. A
 special net is no work of the router: its special wires are fixed shapes
-that it routes around. The new default reroute (``ECO_ROUTE_MODE=held``,
-flow/eco_route.tcl) holds every net with a wire as a special net, with its
+that it routes around. The held reroute (``ECO_ROUTE_MODE=held``,
+flow/eco_route.tcl; the default from 969c889 until the sign-off of
+section 4, then ``whole`` again) holds every net with a wire as a special net, with its
 wire's shapes as one special wire; the wire itself is taken off the net and
 kept in the block, and its guides are kept aside. After the route each held
 net gets its wire and guides back, and every wire but the touched nets' is
@@ -190,8 +191,32 @@ give long new nets the path that the repair assumed; section 6 gives the
 next step.
 
 The sign-off of this block (``make signoff REVISION=base THREADS=12
-SIGNOFF_FLAGS=--record``) was running when this record was written; its
-result is in the next commit.
+SIGNOFF_FLAGS=--record``, 62 min, peak 11.4 GB) ended SIGNOFF FAIL: 23
+items pass, lvs, ir, gatesim, equiv and rtl among them; routing and drc
+fail; slack, clocks and electrical stay open (runs/signoff.csv renewed):
+
+==============  =========================================================
+Item            Run 045's block
+==============  =========================================================
+routing         FAIL: 472 markers, corner spacing on M2 to M5 (366),
+                end-of-line keep-out and spacing on M2, M4, M5 (100),
+                spacing on M4 (6)
+drc             FAIL: M2.S.6 (26), M3.S.6 (120), M4.S.2 (14), M5.S.2 (4),
+                in 110 of the die's 546 windows
+slack           setup -145.6 ps at SS, 64 endpoints, -952.8 ps in all;
+                hold -1.9 ps at SS (1 endpoint), -6.6 ps at FF (6)
+clocks          port skew 55.3 ps at SS against 44.4 ps, 28 of 326
+electrical      41 slew pins at SS, 21 at TT, 19 at FF (worst
+                ``_151048_/A`` 577.8 ps at SS); no capacitance miss
+==============  =========================================================
+
+Every one of the 472 routing markers lies between a net that the router
+laid and a held net: the router keeps its spacing and end-of-line rules
+toward its own wires but not, it seems, toward the fixed special wires, so
+it saw none of these (its own count was 0). The held reroute is therefore
+not clean as it stands, whatever its timing. The project's own checks
+pass but the clock tree's port flops (29 of 333 outside 30 ps, worst
+``dec_data[49]`` at +55.3 ps).
 
 5. The Final Revision Through Global Route Again
 ================================================
@@ -221,8 +246,12 @@ stands, and the final revision was not routed.
 6. Left Open
 ============
 
-- The held reroute lays long new nets in many short pieces among the held
-  wires (section 4). The next step is to let the router make room where a
+- The held reroute leaves violations toward the held wires that the
+  router does not see (472 in the sign-off's routing check, all between a
+  laid and a held net), and it lays long new nets in many short pieces
+  among the held wires (section 4). Its nets' neighbours must take part in
+  the route as regular nets, so that the router keeps its rules toward
+  them and can move them. The next step is to let the router make room where a
   touched net needs it: release the held nets, other than clock nets,
   whose wires lie inside the guides of the touched nets that are longer
   than a few gcells, and check after the route each touched net's length

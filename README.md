@@ -24,7 +24,8 @@ items, lvs, drc and routing among them, while slack, electrical and clocks
 (port skew) stay open, because the ECO's reroute has not yet kept what its
 repair gained: laying every wire again moved the clock nets (runs/044), and
 laying the touched nets alone among held wires, which takes an hour and
-keeps every other wire, laid the repair's long new nets in many short
+keeps every other wire, left violations toward the held wires that the
+router does not see and laid the repair's long new nets in many short
 pieces (runs/045). The final revision passes its sign-off bench, coverage
 and mutants (runs/034) and is built through global route, where its tree's
 long balance wire leaves setup at -271.3 ps (runs/040, 045); it is not
@@ -45,20 +46,20 @@ block of run 043's route (runs/044).
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles, bench run `workload` (runs/034, bcbf0f8) | 3,973 cycles (runs/034, bcbf0f8) | met (RTL) |
 | Repair latency of an 8x8 unit | at most 24 cycles | 17 cycles in every bench run (runs/034) | 17 cycles (runs/034) | met (RTL) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles, bench run `stalls` (runs/034) | 8,575 cycles (runs/034) | stated |
-| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036; -31.7 ps on the global route's wires at the end of run 040's global route stage (93b9b0a); -92.7 ps on run 040's extracted route, and +2.7 ps after the ECO's repair in its own session (runs/041, 3db3bdc), whose reroute and sign-off have not finished; -62.8 ps at SS in the sign-off of run 044 on the ECO's rerouted block (4c17f76, d04b921), 49 endpoints, where the whole reroute gave back the repair (runs/044) | -45.8 ps at global route (runs/038, 1f82657); -271.3 ps at the end of the global route stage of run 040 (93b9b0a), after a balance wire of the tree was routed long (runs/040, section 4) | open |
-| Hold at FF | WNS >= 0 | -82.1 ps at FF, -73.9 ps at TT and -51.8 ps at SS in the sign-off run of run 037 without the ECO's repair; the ECO's repair reached +5.0 ps before its reroute was stopped; -2.9 ps at FF, -0.9 ps at TT, -2.2 ps at SS on the global route's wires at the end of run 040's global route stage (93b9b0a); +0.3 ps on run 040's extracted route and +1.9 ps after the ECO's repair in its own session (runs/041, 3db3bdc); -0.1 ps at FF and -1.2 ps at SS, one endpoint each, in the sign-off of run 044 (runs/044) | -104.8 ps at global route (runs/038); -60.5 ps at the end of run 040's global route stage (runs/040, section 4) | open |
-| Clock tree (tree targets) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 037 (fdf8b89): mean 383.1 ps, spread 144.4 ps, port flops within 20.1 ps, 4,693 hold buffers; on the extracted route (sign-off of run 037): mean 400.3 ps, spread 195.2 ps, port skew 33.8 ps, clock pins at most 51.6 ps at TT; after run 043's tree (ba7f3c2): mean 382.9 ps, spread 144.1 ps at SS, 4,762 hold buffers; on run 044's ECO block: port skew 53.8 ps, over the sign-off's 44.4 ps (runs/044) | after the tree with the final's balance settings (runs/038, 1f82657): mean 376.2 ps, spread 111.2 ps, 5,159 hold buffers; on run 040's global route (93b9b0a): mean 397.1 ps, spread 229.8 ps at SS, a port flop 153.7 ps after the mean (runs/040, section 4) | mean and clock slew met; spread, hold buffers and port skew open |
+| Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036; -31.7 ps on the global route's wires at the end of run 040's global route stage (93b9b0a); -92.7 ps on run 040's extracted route, and +2.7 ps after the ECO's repair in its own session (runs/041, 3db3bdc), whose reroute and sign-off have not finished; -62.8 ps at SS in the sign-off of run 044 on the ECO's rerouted block (4c17f76, d04b921), 49 endpoints, where the whole reroute gave back the repair (runs/044); -145.6 ps at SS, 64 endpoints, in the sign-off of run 045's held reroute (969c889, runs/045) | -45.8 ps at global route (runs/038, 1f82657); -271.3 ps at the end of the global route stage of run 040 (93b9b0a), after a balance wire of the tree was routed long (runs/040, section 4) | open |
+| Hold at FF | WNS >= 0 | -82.1 ps at FF, -73.9 ps at TT and -51.8 ps at SS in the sign-off run of run 037 without the ECO's repair; the ECO's repair reached +5.0 ps before its reroute was stopped; -2.9 ps at FF, -0.9 ps at TT, -2.2 ps at SS on the global route's wires at the end of run 040's global route stage (93b9b0a); +0.3 ps on run 040's extracted route and +1.9 ps after the ECO's repair in its own session (runs/041, 3db3bdc); -0.1 ps at FF and -1.2 ps at SS, one endpoint each, in the sign-off of run 044 (runs/044); -6.6 ps at FF (6 endpoints) and -1.9 ps at SS in the sign-off of run 045 (runs/045) | -104.8 ps at global route (runs/038); -60.5 ps at the end of run 040's global route stage (runs/040, section 4) | open |
+| Clock tree (tree targets) | spread at most 80 ps, mean insertion at most 400 ps at SS, port flops within 30 ps, clock pins at most 60 ps at TT, fewer than 3,000 hold buffers | after the tree of run 037 (fdf8b89): mean 383.1 ps, spread 144.4 ps, port flops within 20.1 ps, 4,693 hold buffers; on the extracted route (sign-off of run 037): mean 400.3 ps, spread 195.2 ps, port skew 33.8 ps, clock pins at most 51.6 ps at TT; after run 043's tree (ba7f3c2): mean 382.9 ps, spread 144.1 ps at SS, 4,762 hold buffers; on run 044's ECO block: port skew 53.8 ps, over the sign-off's 44.4 ps (runs/044); on run 045's: port skew 55.3 ps, spread 191.1 ps at SS (runs/045) | after the tree with the final's balance settings (runs/038, 1f82657): mean 376.2 ps, spread 111.2 ps, 5,159 hold buffers; on run 040's global route (93b9b0a): mean 397.1 ps, spread 229.8 ps at SS, a port flop 153.7 ps after the mean (runs/040, section 4) | mean and clock slew met; spread, hold buffers and port skew open |
 | Cells | about 101,500 (base), 110,000 (final) | 101,973 after synthesis, 111,031 placed (run 037, fdf8b89) | 109,327 after synthesis, 118,920 at global route (runs/038) | met at synthesis |
 | Utilization at global placement | 50% (base), about 54% (final) | 50.39% (`make utilization` on run 037) | 53.39% (`make utilization REVISION=final`, runs/038) | met |
 | Outline | 3:1, die at most 51,779 um2 | die 386.64 x 133.92 um, 51,778.8 um2, fixed at RTL freeze (runs/023) | same outline from the frozen floorplan, written from run 037's placement (runs/038) | met |
-| Signal layers and routing | M1 to M7, power M8 and M9, no router violation | no violation after 12 passes in 2 h 59 min at 11 threads; first pass 37,263 (run 037); the sign-off's routing check passes; run 040's route (93b9b0a): no violation after 9 passes in 5 h 08 min at 11 threads, first pass 38,383; run 044's ECO reroute of every wire: no violation after 10 passes in 4 h 29 min, first pass 39,396; lvs, drc and routing pass in its sign-off | not routed | met (base) |
+| Signal layers and routing | M1 to M7, power M8 and M9, no router violation | no violation after 12 passes in 2 h 59 min at 11 threads; first pass 37,263 (run 037); the sign-off's routing check passes; run 040's route (93b9b0a): no violation after 9 passes in 5 h 08 min at 11 threads, first pass 38,383; run 044's ECO reroute of every wire: no violation after 10 passes in 4 h 29 min, first pass 39,396; lvs, drc and routing pass in its sign-off; run 045's held reroute: no violation in the router's count after 9 passes in 42 min, but 472 routing markers and four drc rules fail in its sign-off, all toward held wires (runs/045) | not routed | met (base, whole reroute); open (held reroute) |
 | SLVT share | at most 35% | 6.97% of 111,031 cells (`make slvt-share` on run 037) | not routed | met |
 | Static IR drop | at most 3% per rail | 2.64% in the sign-off run of run 037, M5 straps 8.1 um apart; the ir check passes in the sign-off of run 044 | not routed | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (runs/033, d89edfd) | 99.67%, 99.44% (runs/034) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the activity bench; 13 of 20 by the design's own bench, which binds at a release (runs/033) | 29 of 30, 17 of 20 with the activity bench (this session's run on 3212682) | met, open at a release |
 | Scan | eight chains, no mixed clocks | seven chains on `clk`, ordered by clock leaf, one of 150 on `ring_clk`, 17,173 flops; all shift (`make scan-shift` on run 037) | not routed | met |
 | Reset | no control output unknown after reset, in any release order | `make reset-sim` on the synthesized and routed netlists of run 037 and `reset-sim-shortest` pass (14 checks each) | not run | met (netlist) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 044's ECO block (4c17f76, d04b921): 25 checks pass, lvs, drc, routing, ir, rtl, equiv and gatesim among them; clocks fails on port skew (53.8 ps); slack and electrical open, each a row of signoff/pending (runs/044, runs/signoff.csv) | lock, design, bench, coverage and mutants pass (runs/034) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 044's ECO block (4c17f76, d04b921): 25 checks pass, lvs, drc, routing, ir, rtl, equiv and gatesim among them; clocks fails on port skew (53.8 ps); slack and electrical open, each a row of signoff/pending (runs/044); SIGNOFF FAIL on run 045's held ECO block (969c889): 23 items pass, lvs, ir, gatesim and rtl among them; routing and drc fail, slack, clocks and electrical open (runs/045, runs/signoff.csv) | lock, design, bench, coverage and mutants pass (runs/034) | open |
 
 ## What is closed and what is open
 
@@ -88,12 +89,14 @@ Open:
   clock nets again too: setup was back at -62.8 ps on the path that the
   repair had mended, and the port flops lay up to 53.8 ps off the mean
   (runs/044, sections 2 and 3). Laying the touched nets alone among held
-  wires (`ECO_ROUTE_MODE=held`, the default since 969c889) ends clean in
-  an hour and keeps every other wire, but the repair's long new nets, a
-  repeater's halves and the port-flop feeds, came out in many short
-  pieces: setup -145.6 ps at SS and a port flop 55.3 ps after the mean on
-  the finishing stage (runs/045, section 4). The router must be let to
-  make room for them (runs/045, section 6).
+  wires (`ECO_ROUTE_MODE=held`) takes an hour and keeps every other wire,
+  but the router does not keep its corner and end-of-line rules toward the
+  held wires (472 markers in the sign-off's routing check, drc failing
+  too), and the repair's long new nets, a repeater's halves and the
+  port-flop feeds, came out in many short pieces: setup -145.6 ps at SS
+  and a port flop 55.3 ps after the mean (runs/045, section 4). The
+  default stays `whole`; the held nets' neighbours must take part in the
+  route (runs/045, section 6).
 - The ECO stage's threshold-swap mode (`ECO_REPAIR=swap`) and the second
   round built on it (`make trim`) broke the wires of the 134 nets on 37
   swapped cells on run 044's block: the global router's end of its

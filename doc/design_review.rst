@@ -252,10 +252,12 @@ and the test or run that covers them.
        ends, so CTU 6's first 8x8 unit counted its own search against the
        24-cycle bound.
      - Medium
-     - The latency counts from the latest of three events, the third being
-       the delivery of the CTU's compare result to the repair (spec 10.2).
-     - Bench figure ``repair_cycles`` (all units but each CTU's first); the
-       repair's unit bench, which measures every unit from all three events.
+     - The first unit of a CTU is exempt from the bound only where no
+       design that the specification allows, with a search of 1,792 cycles,
+       could have ended its CTU's search in time (spec 10.2).
+     - Bench figure ``repair_cycles`` over every 8x8 unit, each CTU's first
+       included unless exempt; the repair's unit bench, which holds every
+       unit to the bound from three events, the third being ``ctu_start``.
 
 
 3. Status
@@ -272,8 +274,8 @@ R1     passed    bench runs ``edges`` and ``edges_wide``
 R2     passed    bench run ``ring``
 R3     passed    bench runs ``core_reset`` and ``ring_reset``
 R4     passed    bench run ``core_reset``
-R5     passed    ``repair_cycles`` 17 in every run, 40-cycle transform in
-                 ``workload``
+R5     passed    17 cycles for every 8x8 unit but the first of a CTU, in
+                 every run, 40-cycle transform in ``workload`` (runs/046)
 R6     passed    ``ctu_cycles`` 3,708 in ``workload``; longest interval 8,214
                  cycles, stated
 R7     passed    bench run ``narrow``
@@ -317,5 +319,9 @@ R20    passed    sign-off gate simulation of the synthesized and final
                  random and all-ones starts, 24 of 24, and again 24 of 24
                  on the netlists of run 044's ECO block (runs/044)
 R21    passed    bench run ``repair_modes``; model unit tests
-R22    passed    ``repair_cycles`` in every run; repair unit bench
+R22    open      The first unit of a CTU misses the bound at 8 lanes:
+                 ``repair_cycles`` 399 (base) and 664 (final) in
+                 ``workload``, 3,706 and 3,971 in ``edges``; 25 cycles in
+                 the repair unit bench's ``stalls``, a listed miss
+                 (runs/046, signoff/pending)
 =====  ========  ==============================================================

@@ -220,26 +220,37 @@ The sustained interval holds when the transform block returns a unit's last
 reconstructed beat within 40 cycles of accepting its decision. Two copies at
 1.125 GHz allow up to 4,596 cycles a CTU for each copy at 7680x4320 and 60
 frames a second, and the specification binds the sustained interval to
-4,096. The
-figures of the sign-off bench are given below in ``clk`` cycles.
+4,096. The figures of the sign-off bench are given below in ``clk`` cycles.
 
-======================================  ======  ======  ================
-Figure                                  Base    Final   Bound
-======================================  ======  ======  ================
-Sustained CTU interval (``workload``)   3,708   3,973   4,096
-Longest single CTU interval, any run    8,214   8,575   stated, no bound
-Repair latency of an 8x8 unit           17      17      24
-======================================  ======  ======  ================
+==============================================  ======  ======  ================
+Figure                                          Base    Final   Bound
+==============================================  ======  ======  ================
+Sustained CTU interval (``workload``)           3,708   3,973   4,096
+Longest single CTU interval, any run            8,214   8,575   stated, no bound
+Repair latency, every 8x8 unit but a CTU's      17      17      24
+first
+Repair latency, first 8x8 unit of a CTU         399     664     24
+(``workload``)
+Repair latency, first 8x8 unit of a CTU, any    3,706   3,971   24
+run
+==============================================  ======  ======  ================
 
-The figures come from runs/034, on the RTL of commits bcbf0f8 (base) and
-c334a06 (final). The longest base interval is that of the bench run
-``stalls``, as in the README table (commit 599566e). That run leaves gaps
-in 25% of the pixel cycles, stalls the reconstructed port in 30% and holds
-``dec_ready`` low in 95%, so the interval follows the stalls of the SoC side.
-A single CTU also takes longer after flat ones, and in pictures three CTUs
-wide or narrower the search waits for the line store. The first 8x8 unit of
-a CTU takes up to 23 cycles in the repair's unit bench, because it can also
-wait for its CTU's compare, which no port shows.
+The interval and repair figures come from runs/046 (the workload of 12
+detailed CTUs in a 384x128 picture, pixels offered in every cycle). The
+longest single intervals come from runs/034, on the RTL of commits bcbf0f8
+(base) and c334a06 (final), whose logic is unchanged. The longest base
+interval is that of the bench run ``stalls``. That run leaves gaps in 25% of
+the pixel cycles, stalls the reconstructed port in 30% and holds
+``dec_ready`` low in 95%, so the interval follows the stalls of the SoC
+side. A single CTU also takes longer after flat ones, and in pictures one or
+two CTUs wide the search waits for the line store.
+
+The first 8x8 unit of a CTU misses the 24-cycle bound at 8 lanes. The
+search and compare of a CTU outlast the repair of a detailed CTU, so the
+transform block waits about 400 cycles (base) or 660 (final) for each CTU's
+first decision in sustained operation, and up to a whole search and compare
+after a CTU with a short repair (specification 10.2). The miss is listed in
+signoff/pending.
 
 9. Power
 ========
@@ -258,7 +269,8 @@ Total power                141.6 mW        --
 =========================  ==============  ===========
 
 The power is that of the sign-off power check with the activity of the bench
-run ``workload`` (``power_mw`` 141.553 in runs/signoff.csv), and the drop is
+run ``workload`` (``power_mw`` 141.553 in runs/signoff.csv, from the 256x128
+workload that runs/046 replaced by a 384x128 one), and the drop is
 taken at the feed points under the pads. Both come from the routed layout of
 the frozen RTL. The current RTL, the final revision and the dynamic drop
 have not been analysed.

@@ -699,18 +699,12 @@ broadcast, the cost words and the ring) have a register at each end.
 10.2 Repair latency
 -------------------
 
-The repair latency of an 8x8 unit counts from the latest of three events to
-the unit's decision valid at ``dec_*``: its last reconstructed neighbour
-accepted at ``rec_*``, the previous unit's decision accepted at ``dec_*``, and
-the delivery of its CTU's compare result to the repair. It must not exceed 24
-cycles. Decisions leave in coding order, so a unit whose neighbours arrived
-long before must still wait for the units ahead of it. The third event
-matters only for the first unit of a CTU, which otherwise would count the
-search of its own CTU after flat CTUs, in narrow pictures or after a pause in
-the pixel stream. It cannot be seen at the ports, so the top-level testbench
-measures every 8x8 unit except the first decision of each CTU, and the
-repair's unit testbench measures every unit from all three events. The
-planned pipeline is given below.
+The repair latency of an 8x8 unit is counted in ``clk`` cycles from the edge
+that accepts the last ``rec_*`` beat holding one of its reference samples,
+or the previous decision, whichever is later, to the first edge at which its
+decision is valid. It must not exceed 24 cycles. Decisions leave in coding
+order, so a unit whose neighbours arrived long before must still wait for the
+units ahead of it. The planned pipeline is given below.
 
 ==================================================  ======
 Step                                                Cycles
@@ -726,16 +720,57 @@ Decision register to the port                       1
 Total                                               18
 ==================================================  ======
 
+The first unit of a CTU also waits for the search and compare of its own
+CTU. It is exempt from the bound only where no design that this
+specification allows could have ended that search by the later of the two
+events above. Such a search takes at least 1,792 cycles (16 lanes), handles
+one CTU at a time in coding order, and starts no earlier than the offer of
+the CTU's last pixel beat at ``pix_*`` and the acceptance of the last
+reconstructed beat of each CTU above whose bottom row it reads (6.3). This
+exempts, for example, a CTU whose pixels arrive late, and in pictures one or
+two CTUs wide a CTU whose CTU above is still in repair. The top-level
+testbench applies this rule to every CTU. The repair's unit testbench holds
+every 8x8 unit to the bound, counting the first unit of a CTU from a third
+event as well, the delivery of its CTU's compare result (``ctu_start``).
+
+The bound is not met for the first unit of a CTU at 8 lanes. The search of a
+CTU (3,584 cycles), its drain (about 25) and its compare take about 3,690
+cycles in the base revision and 3,950 in the final revision, while the
+repair of a detailed CTU with the transform block's 40 cycles takes about
+3,330. The repair of a CTU starts only after its compare (6.1), so in
+sustained operation the first unit of every CTU waits for it. After a CTU
+with a shorter repair it waits for most of a search. Under stress the first
+unit also waits for above-row reads that the line store port gives to the
+search first (6.4). The measured figures are given below in ``clk`` cycles
+(runs/046).
+
+=================================================  ======  ======  =====
+Figure                                             Base    Final   Bound
+=================================================  ======  ======  =====
+Every 8x8 unit but a CTU's first, all bench runs   17      17      24
+First unit of a CTU, bench run ``workload``        399     664     24
+First unit of a CTU, all bench runs (``edges``)    3,706   3,971   24
+First unit of a CTU, repair unit bench ``stalls``  25      --      24
+=================================================  ======  ======  =====
+
+A trial of the top-level testbench at 16 lanes gave 24 cycles for the first
+unit of a CTU in ``workload`` in both revisions, but the cell estimate and
+the utilization targets set ``LANES`` to 8 (runs/004). The miss is listed in
+signoff/pending.
+
 10.3 Interval
 -------------
 
-A detailed CTU has 64 8x8 units. With the transform block's 40 cycles and the
-18 cycles above, each unit takes about 58 to 62 cycles, or 3,700 to 4,000 a
-CTU, within the 4,096-cycle interval. The search at 16 lanes (1,792 cycles
-plus the above-row load) and the compare (about 100) fit inside the repair
-of the previous CTU. At 8 lanes the search takes 3,584 cycles and still fits.
-Two engines at 1.125 GHz cover 8,160 CTUs a frame at 60 frames a second,
-which allows 4,596 cycles a CTU for each engine.
+A detailed CTU has 64 8x8 units. With the transform block's 40 cycles and
+the repair's pipeline, each unit takes about 52 cycles, or about 3,330 a
+CTU. At 16 lanes the search of the next CTU (1,792 cycles plus the above-row
+load) and its compare (about 80 cycles in the base revision, about 345 in
+the final revision) fit inside that repair. At 8 lanes the search, its drain
+and the compare take about 3,690 cycles (base) and 3,950 (final), so they
+set the sustained interval: 3,708 and 3,973 cycles in the bench run
+``workload`` (runs/046), within the 4,096-cycle interval. Two engines at
+1.125 GHz cover 8,160 CTUs a frame at 60 frames a second, which allows 4,596
+cycles a CTU for each engine.
 
 11. Floorplan, Clocks and Power
 ===============================

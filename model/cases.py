@@ -82,7 +82,7 @@ def fully_split_detail(width, height, lambda_value, first_seed, ctus=None, base=
 
 @case('workload')
 def workload(faults=()):
-    width, height, lambda_value = 256, 128, 4
+    width, height, lambda_value = 384, 128, 0
     picture = fully_split_detail(width, height, lambda_value, 100)
 
     stim = Stimulus(rec_latency=40, seed=11, faults=faults)
@@ -94,7 +94,7 @@ def workload(faults=()):
 
 def check_workload(stim):
     decisions = decisions_of(stim, 0)
-    require(len(decisions) == 8 * 64 and sizes(decisions)[8] == 8 * 64,
+    require(len(decisions) == 12 * 64 and sizes(decisions)[8] == 12 * 64,
             'every CTU of the workload must split to 8x8')
 
 

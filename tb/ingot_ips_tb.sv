@@ -23,6 +23,11 @@ module ingot_ips_tb;
   localparam int          RingJudgeCycle  = 3;
   localparam int          TilesPerCtu     = 256;
 
+  // Search of one CTU at the planned 16 lanes, the shortest that the
+  // specification allows. A CTU's first unit is exempt from the repair bound
+  // only where such a search could not have ended in time.
+  localparam int          SearchCycles    = 1792;
+
   // Read of an unused address at hop 0, offered in the first ring cycle after
   // a ring reset. It changes no register, so it cannot disturb the case.
   localparam logic [31:0] RingFillerWord  = 32'h007F_0000;
@@ -322,7 +327,12 @@ module ingot_ips_tb;
   // figures
   int repair_max       = 0;
   int repair_worst     = -1;
-  int repair_with_first = 0;
+  int first_counted    = 0;
+  int first_exempt     = 0;
+  int first_max        = 0;
+  int other_max        = 0;
+  int search_end_last  = -1;
+  int last_beat_offer[int];
   int ctu_last_accept  = -1;
   int ctu_interval_sum = 0;
   int ctu_interval_max = 0;
@@ -367,6 +377,10 @@ module ingot_ips_tb;
     pix_data  = data;
     if (first)
       pictures_offered++;
+
+    // offer of a CTU's last beat, keyed by the CTU's first decision
+    if (!discarding && beat_index == TilesPerCtu - 1 && due_base_ctu + ctus_fed < ctu_start.size())
+      last_beat_offer[ctu_start[due_base_ctu + ctus_fed]] = cycle + 1;
 
     do begin
       @(negedge clk);
@@ -452,9 +466,8 @@ module ingot_ips_tb;
              decisions_received, expected_count, count_returned(), ring_words_seen);
     if (repair_worst >= 0)
       $display("longest 8x8 repair at decision %0d: %s", repair_worst, describe(expected_word[repair_worst]));
-    // The first unit of a CTU also waits for its CTU's compare result, which
-    // no port shows, so the figure leaves it out.
-    $display("longest 8x8 repair including the first unit of each CTU: %0d cycles", repair_with_first);
+    $display("8x8 repair: %0d cycles at most for the first unit of a CTU (%0d counted, %0d exempt), %0d for the others",
+             first_max, first_counted, first_exempt, other_max);
     $display("FIGURE repair_cycles %0d", repair_max);
     if (ctu_intervals > 0) begin
       $display("FIGURE ctu_cycles %0d", (ctu_interval_sum + ctu_intervals / 2) / ctu_intervals);
@@ -553,12 +566,53 @@ module ingot_ips_tb;
   logic [127:0] rec_data_next   = '0;
   logic         dec_ready_next  = 1'b1;
 
+  // Earliest cycle at which a search of SearchCycles, one CTU at a time,
+  // could end for the CTU whose first decision is index. It starts after the
+  // CTU's last beat was offered, after the previous CTU's search, and after
+  // the last reconstructed beat of each CTU above whose bottom row it reads.
+  function automatic int search_end_bound(input int index);
+    int          ready;
+    int          position;
+    int          last;
+    int          line;
+    logic [63:0] word;
+    logic [63:0] above;
+
+    if (!last_beat_offer.exists(index)) begin
+      fail($sformatf("decision %0d opens a CTU whose last pixel beat was never offered", index));
+      return 0;
+    end
+    ready = last_beat_offer[index] > search_end_last ? last_beat_offer[index] : search_end_last;
+
+    word     = expected_word[index];
+    position = 0;
+    while (position < ctu_start.size() && ctu_start[position] != index)
+      position++;
+    for (int earlier = position - 1; earlier >= 0 && word[29:23] != 0; earlier--) begin
+      if (expected_picture[ctu_start[earlier]] != expected_picture[index])
+        break;
+      above = expected_word[ctu_start[earlier]];
+      if (above[29:23] == word[29:23] - 1 && (above[22:16] == word[22:16] || above[22:16] == word[22:16] + 1)) begin
+        last = ctu_start[earlier + 1] - 1;
+        line = expected_offset[last] + (1 << (2 * expected_word[last][7:6] + 2)) - 1;
+        if (rec_accept_cycle[line] < 0) begin
+          fail($sformatf("decision %0d opens a CTU before the last beat of the CTU above (%s) was returned",
+                         index, describe(above)));
+          return 0;
+        end
+        ready = rec_accept_cycle[line] > ready ? rec_accept_cycle[line] : ready;
+      end
+    end
+    return ready + SearchCycles;
+  endfunction
+
   task automatic accept_decision();
     int          index;
     logic [63:0] word;
     int          start;
     int          latency;
     int          beats;
+    int          search_end;
 
     index = next_expected;
     if (index >= expected_count) begin
@@ -573,6 +627,14 @@ module ingot_ips_tb;
       return;
     end
 
+    // earliest end of the search of a new CTU
+    if (word[14]) begin
+      search_end = search_end_bound(index);
+      if (failed)
+        return;
+      search_end_last = search_end;
+    end
+
     // repair latency of an 8x8 unit
     if (word[7:6] == 2'd0) begin
       start = previous_accept;
@@ -581,12 +643,20 @@ module ingot_ips_tb;
           start = rec_accept_cycle[ref_beat[expected_ref_first[index] + reference]];
       if (start >= 0) begin
         latency = dec_shown_cycle > start ? dec_shown_cycle - start : 0;
-        if (!word[14] && (latency > repair_max || repair_worst < 0)) begin
-          repair_max   = latency;
-          repair_worst = index;
+        if (word[14] && search_end > start) begin
+          first_exempt++;
+        end else begin
+          if (word[14]) begin
+            first_counted++;
+            first_max = latency > first_max ? latency : first_max;
+          end else begin
+            other_max = latency > other_max ? latency : other_max;
+          end
+          if (latency > repair_max || repair_worst < 0) begin
+            repair_max   = latency;
+            repair_worst = index;
+          end
         end
-        if (latency > repair_with_first)
-          repair_with_first = latency;
       end
     end
 
@@ -656,6 +726,7 @@ module ingot_ips_tb;
       dec_waiting     = 1'b0;
       previous_accept = -1;
       ctu_last_accept = -1;
+      search_end_last = -1;
       skip_pictures_in_flight();
       rec_valid_next  = 1'b0;
       dec_ready_next  = 1'b1;

@@ -547,7 +547,7 @@ CASES = {
     'flat':      (5, False, [(128, 128, 'mixed', 'flat', 0), (192, 64, 'mixed', 'flat', 1)],
                   base_settings, '+latency=40'),
     'stalls':    (6, False, [(192, 136, 'mixed', 'natural', 3)], base_settings,
-                  '+latency=40 +stress=1 +dec_stall=40 +rec_stall=30 +line_stall=50 +start_gap=2'),
+                  '+latency=40 +dec_stall=40 +rec_stall=30 +line_stall=50 +start_gap=2'),
     'reset':     (8, False, [(192, 136, 'mixed', 'natural', 3), (128, 72, 'mixed', 'natural', 2)],
                   base_settings, '+latency=40 +reset_ctu=4 +reset_delay=250 +resume_ctu=9'),
     'final':     (7, True, [(192, 136, 'mixed', 'natural', 3), (128, 72, 'large', 'smooth', 1)],

@@ -114,7 +114,6 @@ module tb_ips_repair
 
   int ctus;
   int decisions;
-  int stress;
   int reset_ctu;
   int reset_delay;
   int resume_ctu;
@@ -131,7 +130,6 @@ module tb_ips_repair
     if (!$value$plusargs("ctus=%d", ctus)) ctus = 0;
     if (!$value$plusargs("decisions=%d", decisions)) decisions = 0;
     if (!$value$plusargs("latency=%d", latency)) latency = 40;
-    if (!$value$plusargs("stress=%d", stress)) stress = 0;
     if (!$value$plusargs("reset_ctu=%d", reset_ctu)) reset_ctu = -1;
     if (!$value$plusargs("reset_delay=%d", reset_delay)) reset_delay = 0;
     if (!$value$plusargs("resume_ctu=%d", resume_ctu)) resume_ctu = 0;
@@ -613,10 +611,9 @@ module tb_ips_repair
   // ---------------------------------------------------------------------------
 
   // Latency counts from the latest of the previous decision taken, the last
-  // beat of a neighbour block and ctu_start. Under stress the first unit of
-  // a CTU also waits for above-row reads that the line store port holds
-  // back, which none of these events covers, so its latency is shown but
-  // not held to the bound.
+  // beat of a neighbour block and ctu_start. Every 8x8 unit is held to the
+  // bound, the first unit of a CTU under stress too, although it can also
+  // wait for above-row reads that the line store port gives to the search.
   int latency_worst = 0;
   int latency_sum = 0;
   int latency_count = 0;
@@ -644,10 +641,7 @@ module tb_ips_repair
       end
     end
     value = valid_cycle[number] - trigger;
-    if (stress != 0 && expected[14]) begin
-      if (value > opening_worst) opening_worst = value;
-      return;
-    end
+    if (expected[14] && value > opening_worst) opening_worst = value;
     latency_sum += value;
     latency_count++;
     if (value > latency_worst) latency_worst = value;
@@ -675,9 +669,7 @@ module tb_ips_repair
     $display("decisions %0d  latency of 8x8 units: worst %0d, mean %0.1f over %0d",
              decision_number, latency_worst,
              latency_count ? real'(latency_sum) / latency_count : 0.0, latency_count);
-    if (stress != 0) begin
-      $display("first units of a CTU under stress: worst %0d", opening_worst);
-    end
+    $display("first units of a CTU: worst %0d", opening_worst);
     $display("cycles %0d, last beat of a unit %0d to %0d cycles after its decision was taken",
              cycle, delay_least, delay_most);
     if (errors == 0) $display("UNIT PASS");

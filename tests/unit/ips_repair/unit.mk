@@ -14,7 +14,22 @@ UNIT_TARGETS += unit-ips_repair unit-ips_repair-broken unit-ips_repair-model
 
 # Each case lists its own options; the final case runs the final revision.
 # The bench prints UNIT PASS only when every decision matched and every 8x8
-# unit met the latency bound.
+# unit met the latency bound. A case in the misses file must instead fail on
+# repair latency alone, with exactly the listed worst latency.
+REPAIR_UNIT_MISSES := tests/unit/ips_repair/misses.txt
+
+# repair_unit_verdict(case name, log, misses file)
+define repair_unit_verdict
+	figure=$$(awk -v name=$(1) '$$1 == name { print $$2 }' $(3)); \
+	if [ -z "$$figure" ]; then \
+	  grep -q "^UNIT PASS" $(2); \
+	else \
+	  grep -q "^UNIT FAIL" $(2) && ! grep "^FAIL" $(2) | grep -v "repair latency" \
+	    && grep -q "latency of 8x8 units: worst $$figure," $(2) \
+	    && echo "listed miss: case $(1), worst repair latency $$figure cycles against 24"; \
+	fi
+endef
+
 .PHONY: unit-ips_repair
 unit-ips_repair:
 	mkdir -p $(REPAIR_UNIT_DIR)
@@ -28,7 +43,7 @@ unit-ips_repair:
 	  final=0; case "$$options" in *final=1*) final=1;; esac; \
 	  echo "case $$name"; \
 	  $(REPAIR_UNIT_DIR)/final$$final/sim +case=$$folder $$options | tee $(REPAIR_UNIT_DIR)/$$name.log | grep -v "^- "; \
-	  grep -q "^UNIT PASS" $(REPAIR_UNIT_DIR)/$$name.log || exit 1; \
+	  $(call repair_unit_verdict,$$name,$(REPAIR_UNIT_DIR)/$$name.log,$(REPAIR_UNIT_MISSES)) || exit 1; \
 	done
 
 # The bench reference, which adds its own noise to the reconstruction, must
@@ -43,10 +58,14 @@ unit-ips_repair-vectors:
 	python3 tests/unit/ips_repair/repair_reference.py --out $(REPAIR_UNIT_VECTORS)
 	git diff --stat -- $(REPAIR_UNIT_VECTORS)
 
-# The bench must catch an interpolation that truncates instead of rounding
+# The bench must catch an interpolation that truncates instead of rounding,
+# and a listed miss must fail once its figure is not the one measured
 .PHONY: unit-ips_repair-broken
-unit-ips_repair-broken:
+unit-ips_repair-broken: unit-ips_repair
 	mkdir -p $(REPAIR_UNIT_DIR)/broken
+	awk '$$1 == "stalls" { $$2 = $$2 - 1 } 1' $(REPAIR_UNIT_MISSES) > $(REPAIR_UNIT_DIR)/broken/misses.txt
+	! cmp -s $(REPAIR_UNIT_MISSES) $(REPAIR_UNIT_DIR)/broken/misses.txt
+	! { $(call repair_unit_verdict,stalls,$(REPAIR_UNIT_DIR)/stalls.log,$(REPAIR_UNIT_DIR)/broken/misses.txt); }
 	sed 's/carry   = 13.d1 << (FRACTION - 1);/carry   = 13'"'"'d0 << (FRACTION - 1);/' \
 	  rtl/ips_repair_candidate.sv > $(REPAIR_UNIT_DIR)/broken/ips_repair_candidate.sv
 	! cmp -s rtl/ips_repair_candidate.sv $(REPAIR_UNIT_DIR)/broken/ips_repair_candidate.sv

@@ -28,15 +28,19 @@ A CTU passes through three overlapped phases, listed in the table below.
 Phase     Work                                                                  Cycles per CTU
 ========  ====================================================================  =================
 Search    Three depth engines (8x8, 16x16, 32x32) predict every unit of their   1,792 at 16 lanes
-          size from original neighbours in seven modes and cost each 4x4 tile   3,584 at 8 lanes
-          by Hadamard SATD
-Compare   The compare tree picks each unit's mode and each node's split         about 100
+          size in seven modes, from original neighbours and from the            3,584 at 8 lanes
+          reconstructed line above the CTU, and cost each 4x4 tile by
+          Hadamard SATD
+Compare   The compare tree picks each unit's mode and each node's split         about 80 (base)
+                                                                                about 345 (final)
 Repair    Every chosen unit is costed again from reconstructed neighbours in    up to 4,096
           three candidate modes, and its final mode is sent out
 ========  ====================================================================  =================
 
 The search of CTU n+1 runs during the repair of CTU n. The sizing parameter
 ``LANES`` (8 or 16) sets the samples that each depth engine costs per cycle.
+The final revision's compare is the longer because it rates one unit every
+four cycles. Neither compare length depends on ``LANES`` (runs/047).
 
 2. Samples, Tiles and Coding Order
 ==================================
@@ -393,11 +397,24 @@ previous repair has ended. Cost banks and compare maps alternate by CTU in the
 same way as the original buffers.
 
 The engines and the repair are timed so that a sustained run of detailed CTUs
-(every CTU split to 8x8) completes one CTU every 4,096 cycles or fewer on
-average, with the transform block returning each unit's last reconstructed
-beat 40 cycles after accepting its decision. After flat CTUs a detailed CTU
-can take longer alone, because only two original buffers exist. That longest
-interval is measured and stated for integration, but is not bound.
+(every CTU split to 8x8) in pictures at least three CTUs wide completes one
+CTU every 4,096 cycles or fewer on average, with the transform block
+returning each unit's last reconstructed beat 40 cycles after accepting its
+decision. In narrower pictures the search of each row's first CTU waits for
+the line store (6.3). The average interval from the second CTU row on, in
+``clk`` cycles at 8 lanes with pixels offered back to back and ``dec_ready``
+held at 1, is given below (runs/047).
+
+==================  ======  ======
+Picture width       Base    Final
+==================  ======  ======
+One CTU             7,112   7,377
+Two CTUs            5,411   5,676
+==================  ======  ======
+
+After flat CTUs a detailed CTU can take longer alone, because only two
+original buffers exist. That longest interval is measured and stated for
+integration, but is not bound.
 
 6.2 Configuration per CTU
 -------------------------
@@ -423,7 +440,8 @@ into the line store, except for CTUs of the last row of the picture.
 
 The search of CTU (cx, cy) with cy > 0 waits until the bottom rows of CTUs
 (cx, cy-1) and, when cx < Wc-1, (cx+1, cy-1) have been written. This matters
-only in pictures of three CTUs or fewer in width.
+only in pictures one or two CTUs wide, where the last CTU of the row above is
+still in repair when the search of a row's first CTU could start.
 
 The above-left corner of a CTU (picture column 64*cx - 1 of the row above) is
 overwritten by the bottom-row copy of the previous CTU. The previous CTU's

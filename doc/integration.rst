@@ -125,7 +125,9 @@ The budgets hold only if the port flops lie within 30 ps of the mean clock
 arrival, which is not yet met (section 11). Port timing on a routed layout
 of the current RTL is open and will come from the next routed sign-off run
 of each revision. On the layout of run 024, ``dec_valid`` was 18.4 ps short
-of its budget at SS.
+of its budget at SS. Slack on a path that starts or ends at an SRAM macro is
+an estimate, because the SRAM timing views hold only the typical corner and
+are derated by 10% (spec 10.1).
 
 5. Clocks
 =========
@@ -210,8 +212,10 @@ copy, and every word leaves with its hop decreased by one, so the second
 copy on the ring is addressed with hop 1. Software writes the staging
 registers and then COMMIT. Lambda and the bit estimates apply from the next
 CTU whose first beat is accepted at least four ``ring_clk`` cycles after the
-commit word was offered, and width and height from the next picture. The
-registers and their reset values are listed in spec 7.2.
+``ring_clk`` edge that samples the commit word. The next picture that starts
+with ``pix_first`` takes the new width and height, and a picture that starts
+without it keeps the old size. The registers and their reset values are
+listed in spec 7.2.
 
 8. Throughput and Latency
 =========================

@@ -57,7 +57,9 @@ The fetch unit sends each CTU as 256 beats, its tiles in z-order (spec 2.2),
 and the CTUs of a picture in raster order. The first beat of a picture carries
 ``pix_first``. ``pix_ready`` is 0 while either buffer slot that the next beat
 needs is still in use by the repair, while the core configuration is being
-loaded, and while the core is in reset. Beats may be offered with any gap.
+loaded, and while the core is in reset. ``pix_ready`` is 1 in at most every
+other cycle, and the last beat of a CTU waits until the previous CTU's search
+and compare have ended. Beats may be offered with any gap.
 
 2.3 Decision port
 -----------------
@@ -128,11 +130,12 @@ Bits     Field    Meaning
 
 A node acts on a word whose hop is 0. A write loads the staging register at
 the address, or commits at address 0x06. A read replaces the data field with
-the register's value (0 for an unused address). Every word is forwarded on
-``ring_out_*`` two ``ring_clk`` cycles after it was offered on ``ring_in_*``,
-with hop decreased by 1 (modulo 256), whether or not the node acted on it.
-Writes to read-only or unused addresses are ignored. The ring has no
-back-pressure.
+the register's value (0 for an unused address). The node acts on words in the
+order they arrive, so a read sees every earlier write and commit, even one in
+the word just before it. Every word is forwarded on ``ring_out_*`` two
+``ring_clk`` cycles after it was offered on ``ring_in_*``, with hop decreased
+by 1 (modulo 256), whether or not the node acted on it. Writes to read-only or
+unused addresses are ignored. The ring has no back-pressure.
 
 3.2 Registers
 -------------
@@ -154,11 +157,13 @@ address or resource, as far as it can be seen at the ports.
 Requests                                            Outcome
 ==================================================  ==========================================================
 Ring commit during a CTU's beats                    The CTU keeps its snapshot. A CTU whose beat 0 is accepted
-                                                    4 ``ring_clk`` cycles or more after the commit word was
-                                                    offered on ``ring_in_*`` uses the new lambda and bits. A
-                                                    CTU nearer than that uses either set, never a mix.
-Ring commit changing width or height mid-picture    The picture keeps its size. The next picture start takes
-                                                    the new size.
+                                                    4 ``ring_clk`` cycles or more after the ``ring_clk`` edge
+                                                    that samples the commit word on ``ring_in_*`` uses the new
+                                                    lambda and bits. A CTU nearer than that uses either set,
+                                                    never a mix.
+Ring commit changing width or height mid-picture    The picture keeps its size. The next picture that starts
+                                                    with ``pix_first`` takes the new size, and a picture that
+                                                    starts without it keeps the old size.
 Two commits in one CTU                              The CTU uses the values committed before its beat 0.
 Staging write without commit                        No effect on the core.
 ``pix_first`` on a beat other than a CTU's beat 0   Ignored.

@@ -509,12 +509,13 @@ Address  Committed  Name          Reset  Field
 0x01     0x11       BITS_PLANAR   3      [3:0] bit estimate of planar
 0x02     0x12       BITS_DC       3      [3:0] bit estimate of DC
 0x03     0x13       BITS_ANG      5      [3:0] bit estimate of angular modes
-0x04     0x14       PIC_WIDTH     1920   [12:3] width / 8 (bits 2:0 read 0)
-0x05     0x15       PIC_HEIGHT    1080   [12:3] height / 8 (bits 2:0 read 0)
+0x04     0x14       PIC_WIDTH     1920   [12:3] width / 8
+0x05     0x15       PIC_HEIGHT    1080   [12:3] height / 8
 0x06     --         COMMIT        --     any write commits; reads 0
 =======  =========  ============  =====  ======================================
 
-A width or height of 0 is taken as 8.
+Bits outside the fields read 0 and ignore writes. A width or height of 0 is
+taken as 8.
 
 7.3 Crossing into the core
 --------------------------
@@ -523,7 +524,7 @@ Each commit, and the release of the ring reset, flips a toggle. The toggle is
 synchronized into the core by two flops. When the synchronized toggle
 changes, the core loads all committed registers at once (a qualified
 crossing), which is safe because the committed values only change together
-with the toggle and the next commit is at least three ring cycles later. After
+with the toggle and the next commit is at least one ring cycle later. After
 its own reset the core loads the configuration once and accepts no pixel beat
 until it has. Nothing crosses from the core to the ring.
 
@@ -551,6 +552,10 @@ stream is left half-transferred. The ring keeps its registers. After the
 release the core reloads the committed configuration, and then discards pixel
 beats until one with ``pix_first``.
 
+``ring_clk`` may stop while no ring word or ring reset is in progress. The
+core keeps its configuration and reloads the committed values after its own
+reset.
+
 A reset of the ring alone (``ring_rst_n``) returns the staging and committed
 registers to their reset values and flips the toggle at its release. The core
 samples the pin through a two-flop synchronizer of its own. While the pin is
@@ -558,8 +563,8 @@ low, the core keeps its copy of the configuration and holds ``pix_ready`` at
 0, so a CTU whose beats are being transferred waits and no new CTU starts.
 After the release the core loads the reset values, and the toggle reloads
 them once the ring's own synchronizer has released. CTUs that have already
-taken their snapshot keep it, and the core takes the new size from its next
-picture.
+taken their snapshot keep it. The next picture that starts with ``pix_first``
+takes the new size, and a picture that starts without it keeps the old size.
 
 While a domain is in reset, and until its synchronizer releases, its ports
 accept nothing: ``pix_ready``, ``rec_ready`` and ``dec_valid`` are 0, and the
@@ -709,6 +714,11 @@ one leaf or neighbouring leaves, but not between branches at the ends of
 the spread, whose paths carry the difference as skew in the timing of the
 layout: the worst setup path of run 044 starts 99 ps behind its capture
 flop (runs/044, section 3).
+
+Slack on a path that starts or ends at an SRAM macro is an estimate, because
+the two SRAM timing views hold only the typical corner (0.7 V, 25 C). The
+constraints derate their delays by 10% (1.10 late, 0.90 early), while the
+kit's own flops are about 1.4 times slower at SS than at TT.
 
 Synthesis targets 540 ps of logic per stage, leaving about 120 ps for
 placement and wire. Buses that run the length of the strip (the original

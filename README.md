@@ -35,6 +35,9 @@ routed. Release 1.0 has not been made.
 
 The table below holds the targets of the specification against the
 measured results. Each figure names its run and the commit it comes from.
+Setup and hold slack, here and in the open items, is an estimate on paths
+that start or end at an SRAM macro, because the SRAM timing views hold only
+the typical corner and are derated by 10% (doc/spec.rst, section 10.1).
 Run 037 took the current RTL of the base revision from a clean build to a
 GDS with a complete route, and the whole sign-off run was made on that GDS
 without the ECO's repair (branch run037, b819036, the flow of fdf8b89 with

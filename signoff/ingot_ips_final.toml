@@ -107,7 +107,7 @@ output_ns = [0.0, 4.0]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-reason = "each reset pin enters only the two-flop synchronizer of its own domain"
+reason = "each reset pin enters only two-flop synchronizers: rst_n the core's, ring_rst_n the ring's and one on clk that holds the configuration load while the ring is in reset"
 
 [[crossing]]
 scheme = "synchroniser"

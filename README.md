@@ -35,6 +35,9 @@ routed. Release 1.0 has not been made.
 
 The table below holds the targets of the specification against the
 measured results. Each figure names its run and the commit it comes from.
+Setup and hold slack, here and in the open items, is an estimate on paths
+that start or end at an SRAM macro, because the SRAM timing views hold only
+the typical corner and are derated by 10% (doc/spec.rst, section 10.1).
 Run 037 took the current RTL of the base revision from a clean build to a
 GDS with a complete route, and the whole sign-off run was made on that GDS
 without the ECO's repair (branch run037, b819036, the flow of fdf8b89 with
@@ -43,7 +46,7 @@ block of run 043's route (runs/044).
 
 | Target | Specification | Base revision | Final revision | State |
 |---|---|---|---|---|
-| Sustained CTU interval | at most 4,096 cycles | 3,708 cycles, bench run `workload` (runs/046) | 3,973 cycles (runs/046) | met (RTL) |
+| Sustained CTU interval | at most 4,096 cycles | 3,708 cycles, bench run `workload` (runs/046); 7,112 and 5,411 cycles in pictures one and two CTUs wide (runs/047) | 3,973 cycles (runs/046); 7,377 and 5,676 in pictures one and two CTUs wide (runs/047) | met (RTL) in pictures at least three CTUs wide |
 | Repair latency of an 8x8 unit | at most 24 cycles | first unit of a CTU: 399 cycles in `workload`, 3,706 in `edges`; every other unit 17 cycles in every bench run; 25 cycles for a first unit in the repair unit bench's `stalls` (runs/046) | first unit of a CTU: 664 cycles in `workload`, 3,971 in `edges`; every other unit 17 cycles (runs/046) | open (first unit of a CTU, at 8 lanes) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles, bench run `stalls` (runs/034) | 8,575 cycles (runs/034) | stated |
 | Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036; -31.7 ps on the global route's wires at the end of run 040's global route stage (93b9b0a); -92.7 ps on run 040's extracted route, and +2.7 ps after the ECO's repair in its own session (runs/041, 3db3bdc), whose reroute and sign-off have not finished; -62.8 ps at SS in the sign-off of run 044 on the ECO's rerouted block (4c17f76, d04b921), 49 endpoints, where the whole reroute gave back the repair (runs/044); -145.6 ps at SS, 64 endpoints, in the sign-off of run 045's held reroute (969c889, runs/045) | -45.8 ps at global route (runs/038, 1f82657); -271.3 ps at the end of the global route stage of run 040 (93b9b0a), after a balance wire of the tree was routed long (runs/040, section 4) | open |

@@ -54,6 +54,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 043  a243ec3  ECO (swap)      -69.5     -466.2      0.3     0         0       16,462      115,520
 044  4c17f76  ECO, rerouted   -62.8     -454.5      -0.1    0         0       16,473      115,637
 045  969c889  ECO, held       -145.6    -952.8      -1.3    0         0       16,473      115,637
+048  ffbe362  route           -92.7     -3,834.3    0.3     0         0       16,462      115,520
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -96,3 +97,7 @@ block, extracted (runs/044).
 Run 045 ran the same repair on run 043's route and laid only the touched
 nets among held wires; its figures are those of the finishing stage on
 that block, extracted (runs/045).
+Run 048 built the base revision again from the committed files, with run
+040's figures to the end of the route, which are its figures here; the
+held reroute with room for long nets that followed had not ended when its
+session stopped (runs/048).

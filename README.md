@@ -110,8 +110,11 @@ Open:
   too), and the repair's long new nets, a repeater's halves and the
   port-flop feeds, came out in many short pieces: setup -145.6 ps at SS
   and a port flop 55.3 ps after the mean (runs/045, section 4). The
-  default stays `whole`; the held nets' neighbours must take part in the
-  route (runs/045, section 6).
+  default stays `whole`. A trial that also lays the signal nets beside
+  each touched net of 20 um or more (30,005 nets) and checks the result
+  with the router's checker (branch `eco-room`, 1cc921b) reached three
+  violations against held wires in nine passes and had not ended when its
+  session stopped (runs/048).
 - The ECO stage's threshold-swap mode (`ECO_REPAIR=swap`) and the second
   round built on it (`make trim`) broke the wires of the 134 nets on 37
   swapped cells on run 044's block: the global router's end of its

@@ -78,14 +78,19 @@ Pass  Violations   Time
 4     50           1.0 min
 5-7   17, 16, 16   under 0.5 min each
 8     3            4.1 min
-9-24  3 to 5       5 s to about 1 min each
+9-63  1 to 5       5 s to about 1 min each
 ====  ===========  ===========
 
-From pass 8 on the router held at three to five violations, two shorts against
-held wires (on M2 and M4) and a spacing to VSS on M3, which it cannot clear
-because it does not move held wires. Without a bound on its passes it goes
-on to its 64th before the stage's marker loop can take those nets out.
-That was the state when the session stopped.
+From pass 8 on the router held at one to five violations, among them
+shorts against held wires (on M2 and M4) and a spacing to VSS on M3, which
+it cannot clear because it does not move held wires. Without a bound on
+its passes it went on to its 64th (59 min in all, 1 violation left, a short
+on M4 between ``net3722`` and ``net3713``). The wire checks passed: every
+other wire stood as the route had left it, and 25,024 nets had new wires.
+The stage's marker loop took the named net out, and a second session (19
+min, pin access included) laid it among the held wires and again ended at
+its 64th pass with the same short, so both nets went to a third session,
+which was running when the session stopped. The check session had not run.
 
 The checker was timed on this run's clean route: over the whole die, at 4
 threads, it took 8 min 41 s and 39.5 GB, and gave 1,609 markers (1,035

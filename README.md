@@ -113,7 +113,7 @@ Open:
   default stays `whole`. A trial that also lays the signal nets beside
   each touched net of 20 um or more (30,005 nets) and checks the result
   with the router's checker (branch `eco-room`, 1cc921b) reached three
-  violations against held wires in nine passes and had not ended when its
+  violations against held wires in nine passes, one short after 64, and had not ended when its
   session stopped (runs/048).
 - The ECO stage's threshold-swap mode (`ECO_REPAIR=swap`) and the second
   round built on it (`make trim`) broke the wires of the 134 nets on 37

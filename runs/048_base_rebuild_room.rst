@@ -32,7 +32,7 @@ Pass  Violations   Time
 ====  ===========  ===========
 
 The ECO stage then ran with the held reroute changed as runs/045 (section
-6) proposed, on branch ``eco-room`` (1cc921b), and had not ended when the
+6) proposed, on branch ``eco-room`` (1cc921b, with the check's two fixes in badb86c), and had not ended when the
 session stopped. No finishing stage or sign-off ran on it. ``ECO_ROUTE_MODE``
 on main stays ``whole``, and the branch is not merged.
 
@@ -90,7 +90,17 @@ other wire stood as the route had left it, and 25,024 nets had new wires.
 The stage's marker loop took the named net out, and a second session (19
 min, pin access included) laid it among the held wires and again ended at
 its 64th pass with the same short, so both nets went to a third session,
-which was running when the session stopped. The check session had not run.
+which ended clean after three passes.
+
+The check session then stopped twice on faults of its own, fixed on the
+branch (a wire's bounding box is not readable in Tcl, and a clock leaf net
+that the port-flop moves left with one pin has no wire). Run by hand on the
+third session's database over the whole die, it gave 4,900 markers, where
+the clean route gives 1,609, and 4,858 nets named in markers between a
+touched and a held net. So laying a quarter of the block among held wires
+leaves about 3,300 violations toward them that the router does not see,
+seven times run 045's 472. Those nets would go to another session; the
+stage was not continued.
 
 The checker was timed on this run's clean route: over the whole die, at 4
 threads, it took 8 min 41 s and 39.5 GB, and gave 1,609 markers (1,035
@@ -103,6 +113,9 @@ markers between a touched and a held net.
 4. Next
 =======
 
+- Room for a quarter of the block multiplies the violations toward held
+  wires, so the held mode needs few laid nets: room only for the long nets
+  that cost run 045 its timing, on their own layers.
 - Bound the routing session's passes in the held mode, so that violations
   against held wires go to the marker loop after about 20 passes.
 - 20 um gives room to a quarter of the block. The nets that cost run 045

@@ -112,9 +112,10 @@ Open:
   and a port flop 55.3 ps after the mean (runs/045, section 4). The
   default stays `whole`. A trial that also lays the signal nets beside
   each touched net of 20 um or more (30,005 nets) and checks the result
-  with the router's checker (branch `eco-room`, 1cc921b) reached three
-  violations against held wires in nine passes, one short after 64, and had not ended when its
-  session stopped (runs/048).
+  with the router's checker (branch `eco-room`, badb86c) ended clean by
+  the router's count in three sessions, but its checker then found 4,900
+  markers against 1,609 on the clean route, 4,858 nets in markers between
+  a laid and a held net, so it was not continued (runs/048).
 - The ECO stage's threshold-swap mode (`ECO_REPAIR=swap`) and the second
   round built on it (`make trim`) broke the wires of the 134 nets on 37
   swapped cells on run 044's block: the global router's end of its

@@ -32,8 +32,10 @@ Pass  Violations   Time
 ====  ===========  ===========
 
 The ECO stage then ran with the held reroute changed as runs/045 (section
-6) proposed, on branch ``eco-room`` (1cc921b, with the check's two fixes in badb86c), and had not ended when the
-session stopped. No finishing stage or sign-off ran on it. ``ECO_ROUTE_MODE``
+6) proposed, on branch ``eco-room`` (1cc921b, with the check's two fixes
+in badb86c). Its route ended clean by the router's count, but the router's
+checker found about 3,300 violations toward held wires, so the stage was
+not continued. No finishing stage or sign-off ran on it. ``ECO_ROUTE_MODE``
 on main stays ``whole``, and the branch is not merged.
 
 2. The Change

@@ -252,9 +252,10 @@ and the test or run that covers them.
        ends, so CTU 6's first 8x8 unit counted its own search against the
        24-cycle bound.
      - Medium
-     - The first unit of a CTU is exempt from the bound only where no
-       design that the specification allows, with a search of 1,792 cycles,
-       could have ended its CTU's search in time (spec 10.2).
+     - The first unit of a CTU is exempt from the bound only where its
+       start comes before the reference end of its CTU's compare, the end
+       that a design at 16 lanes reaches from the CTU's port events
+       (spec 10.2).
      - Bench figure ``repair_cycles`` over every 8x8 unit, each CTU's first
        included unless exempt; the repair's unit bench, which holds every
        unit to the bound from three events, the third being ``ctu_start``.
@@ -321,7 +322,8 @@ R20    passed    sign-off gate simulation of the synthesized and final
 R21    passed    bench run ``repair_modes``; model unit tests
 R22    open      The first unit of a CTU misses the bound at 8 lanes:
                  ``repair_cycles`` 399 (base) and 664 (final) in
-                 ``workload``, 3,706 and 3,971 in ``edges``; 25 cycles in
-                 the repair unit bench's ``stalls``, a listed miss
-                 (runs/046, signoff/pending)
+                 ``workload``, 1,679 in ``narrow`` (base) and 1,805 in
+                 ``core_reset`` (final), at most 1,815 by the rule; 25
+                 cycles in the repair unit bench's ``stalls``, a listed
+                 miss (runs/049, signoff/pending)
 =====  ========  ==============================================================

@@ -235,12 +235,13 @@ Repair latency, every 8x8 unit but a CTU's      17      17      24
 first
 Repair latency, first 8x8 unit of a CTU         399     664     24
 (``workload``)
-Repair latency, first 8x8 unit of a CTU, any    3,706   3,971   24
+Repair latency, first 8x8 unit of a CTU, any    1,679   1,805   24
 run
 ==============================================  ======  ======  ================
 
-The interval and repair figures come from runs/046 (the workload of 12
-detailed CTUs in a 384x128 picture, pixels offered in every cycle). The
+The interval figures come from runs/046 and the repair figures from
+runs/049 (the workload of 12 detailed CTUs in a 384x128 picture, pixels
+offered in every cycle). The
 longest single intervals come from runs/034, on the RTL of commits bcbf0f8
 (base) and c334a06 (final), whose logic is unchanged. The longest base
 interval is that of the bench run ``stalls``. That run leaves gaps in 25% of
@@ -252,8 +253,9 @@ two CTUs wide the search waits for the line store.
 The first 8x8 unit of a CTU misses the 24-cycle bound at 8 lanes. The
 search and compare of a CTU outlast the repair of a detailed CTU, so the
 transform block waits about 400 cycles (base) or 660 (final) for each CTU's
-first decision in sustained operation, and up to a whole search and compare
-after a CTU with a short repair (specification 10.2). The miss is listed in
+first decision in sustained operation. Counted from the end that a design
+at 16 lanes reaches for the CTU's compare, the wait is at most 1,815 cycles
+in either revision (specification 10.2). The miss is listed in
 signoff/pending.
 
 9. Power

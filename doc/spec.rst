@@ -749,51 +749,86 @@ Total                                               18
 ==================================================  ======
 
 The first unit of a CTU also waits for the search and compare of its own
-CTU. It is exempt from the bound only where no design that this
-specification allows could have ended that search by the later of the two
-events above. Such a search takes at least 1,792 cycles (16 lanes), handles
-one CTU at a time in coding order, and starts no earlier than the offer of
-the CTU's last pixel beat at ``pix_*`` and the acceptance of the last
-reconstructed beat of each CTU above whose bottom row it reads (6.3). This
-exempts, for example, a CTU whose pixels arrive late, and in pictures one or
-two CTUs wide a CTU whose CTU above is still in repair. The top-level
-testbench applies this rule to every CTU. The repair's unit testbench holds
-every 8x8 unit to the bound, counting the first unit of a CTU from a third
-event as well, the delivery of its CTU's compare result (``ctu_start``).
+CTU. The bound holds it from the reference end of that compare, the cycle at
+which a design at 16 lanes ends it, and the unit is exempt where the later
+of the two events above comes before the reference end. The reference end
+follows the latest of three events at the ports by 1,915 cycles in the base
+revision and 2,180 in the final revision:
+
+* the edge that accepts the CTU's last ``pix_*`` beat;
+* the reference end of the previous CTU, since the last core reset;
+* below CTU row 0, 32 cycles after the edge that accepts the last ``rec_*``
+  beat of each CTU above whose bottom row the search reads (6.3). The 32
+  cycles are the bottom-row copy into the line store.
+
+The cycles from the latest event to the reference end are given below
+(runs/049, measured at ``LANES`` 16; the compare as in runs/047).
+
+=================================================  ======  ======
+Step                                               Base    Final
+=================================================  ======  ======
+Search slot and line load                          19      19
+Search of 256 tiles, seven items a tile            1,792   1,792
+Drain                                              24      24
+Compare                                            78      343
+Hand-over to the repair                            2       2
+Total                                              1,915   2,180
+=================================================  ======  ======
+
+The rule is checked at the ports. The first unit then comes about 21
+cycles after the reference end at 16 lanes. In sustained operation
+(detailed CTUs in pictures at least three CTUs wide, pixels offered in every
+cycle, ``dec_ready`` at 1 and the transform block's 40 cycles), the
+previous CTU's repair of about 3,330 cycles ends after the reference end,
+so every first unit is held to the bound.
+
+The rule takes the copy at its 32 cycles. The copy gives way to writes of
+reconstructed beats and to repair reads in the reconstructed store, and to
+repair reads at the line store port (6.4). Where it waits, the search and
+compare of the CTU below end later than the reference end by as many
+cycles. No bench run shows a copy longer than 32 cycles for a CTU whose
+search waited for it (runs/049), but no run constructs one either.
 
 The bound is not met for the first unit of a CTU at 8 lanes. The search of a
-CTU (3,584 cycles), its drain (about 25) and its compare take about 3,690
-cycles in the base revision and 3,950 in the final revision, while the
-repair of a detailed CTU with the transform block's 40 cycles takes about
-3,330. The repair of a CTU starts only after its compare (6.1), so in
-sustained operation the first unit of every CTU waits for it. After a CTU
-with a shorter repair it waits for most of a search. Under stress the first
-unit also waits for above-row reads that the line store port gives to the
-search first (6.4). The measured figures are given below in ``clk`` cycles
-(runs/046).
+CTU takes 3,584 cycles there, so its compare ends 1,791 cycles after the
+reference end, and a first unit held by the rule waits at most 1,815 cycles
+(24 after the compare's end, with the copy at its 32 cycles).
+The repair of a CTU starts only after its compare (6.1). In sustained
+operation, the search, drain and compare at 8 lanes (about 3,690 cycles in
+the base revision, 3,950 in the final) outlast the repair of a detailed CTU
+(about 3,330 cycles), so the first unit of every CTU waits for them. The
+measured figures are given below in ``clk`` cycles (runs/049).
 
 =================================================  ======  ======  =====
 Figure                                             Base    Final   Bound
 =================================================  ======  ======  =====
 Every 8x8 unit but a CTU's first, all bench runs   17      17      24
 First unit of a CTU, bench run ``workload``        399     664     24
-First unit of a CTU, all bench runs (``edges``)    3,706   3,971   24
+First unit of a CTU, all bench runs                1,679   1,805   24
+First unit of a CTU, any input, by the rule        1,815   1,815   24
 First unit of a CTU, repair unit bench ``stalls``  25      --      24
 =================================================  ======  ======  =====
 
-A trial of the top-level testbench at 16 lanes gave 24 cycles for the first
-unit of a CTU in ``workload`` in both revisions, but the cell estimate and
-the utilization targets set ``LANES`` to 8 (runs/004). The miss is listed in
-signoff/pending.
+The longest first unit of all bench runs comes in ``narrow`` (base) and in
+``core_reset`` (final). A trial of the top-level testbench at 16 lanes gave
+at most 24 cycles for every first unit that the rule holds, in all runs of
+both revisions. The cell estimate and the utilization targets set ``LANES``
+to 8 (runs/004). The miss is listed in signoff/pending.
+
+The repair's unit testbench holds every 8x8 unit to the bound, counting
+the first unit of a CTU from a third event as well, the delivery of its
+CTU's compare result (``ctu_start``). Under stress the first unit also
+waits there for above-row reads that the line store port gives to the
+search first (6.4).
 
 10.3 Interval
 -------------
 
 A detailed CTU has 64 8x8 units. With the transform block's 40 cycles and
 the repair's pipeline, each unit takes about 52 cycles, or about 3,330 a
-CTU. At 16 lanes the search of the next CTU (1,792 cycles plus the above-row
-load) and its compare (about 80 cycles in the base revision, about 345 in
-the final revision) fit inside that repair. At 8 lanes the search, its drain
+CTU. At 16 lanes the search of the next CTU, its drain and its compare
+(1,915 cycles in the base revision and 2,180 in the final revision from its
+last pixel beat, 10.2) fit inside that repair. At 8 lanes the search, its drain
 and the compare take about 3,690 cycles (base) and 3,950 (final), so they
 set the sustained interval: 3,708 and 3,973 cycles in the bench run
 ``workload`` (runs/046), within the 4,096-cycle interval. Two engines at

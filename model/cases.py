@@ -108,6 +108,13 @@ def flat_detailed(faults=()):
     stim.configure(lambda_value=lambda_value, width=width, height=height)
     stim.picture(picture, width, height)
     stim.drain()
+
+    # Three detailed CTUs in a row with a 1-cycle transform block, so that
+    # each repair ends long before the next CTU's compare
+    stim.pace(rec_latency=1)
+    stim.configure(lambda_value=0, width=192, height=64)
+    stim.picture(fully_split_detail(192, 64, 0, 230), 192, 64)
+    stim.drain()
     return stim
 
 
@@ -116,6 +123,7 @@ def check_flat_detailed(stim):
     by_ctu = Counter((d.ctu_x, d.size) for d in decisions)
     require(by_ctu[0, 64] == 1 and by_ctu[1, 64] == 1, 'flat CTUs must be one 64x64 unit')
     require(by_ctu[2, 8] == 64, 'detailed CTU must split to 8x8')
+    require(sizes(decisions_of(stim, 1)) == {8: 3 * 64}, 'the second picture must split to 8x8')
 
 
 # -----------------------------------------------------------------------------
@@ -365,6 +373,16 @@ def ring_reset(faults=()):
     stim.configure(width=64, height=64)
     stim.picture(content.natural(rng, 64, 64), 64, 64)
     stim.drain()
+
+    # Two detailed CTUs, pixels in every cycle and a 1-cycle transform block.
+    # A 2,000-cycle ring reset falls while CTU 1's last beat is offered and
+    # held for CTU 0's compare, so the beat waits for the reset too.
+    stim.pace(rec_latency=1)
+    stim.configure(lambda_value=0, width=128, height=64)
+    events = {511: [lambda s: s.ring_reset(2000, wait=False)],
+              512: [lambda s: s.sync()]}
+    stim.picture(fully_split_detail(128, 64, 0, 260), 128, 64, events)
+    stim.drain()
     return stim
 
 
@@ -376,6 +394,7 @@ def check_ring_reset(stim):
     require(configs[1] == [default], 'picture after the ring reset must use defaults')
     require(configs[2] == [Config(6, 3, 3, 3)] * 2 and configs[3] == [default],
             'second ring reset must bring the defaults from the next picture')
+    require(sizes(decisions_of(stim, 4)) == {8: 2 * 64}, 'the last picture must split to 8x8')
 
 
 # -----------------------------------------------------------------------------

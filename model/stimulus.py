@@ -196,16 +196,25 @@ class Stimulus:
         if 'core_reset_defaults' in self.faults and self.commits_since_reset % 2 == 0:
             self.settled = core_view(RESET_VALUE)
 
-    def ring_reset(self, cycles=4):
+    def ring_reset(self, cycles=4, wait=True):
+        """Reset the ring for cycles ring cycles.
+
+        Without wait the testbench goes on at once, so that the next beat is
+        offered while ring_rst_n falls.
+        """
         if self.pending or self.words_since_sync:
             raise ValueError('a sync must precede a ring reset')
-        self.lines.append(f'ring_reset {cycles}')
+        self.lines.append(f'ring_reset {cycles}' if wait else f'ring_reset_async {cycles}')
         self.staging = dict(RESET_VALUE)
         self.committed = dict(RESET_VALUE)
         keep = 'ring_reset_keep' in self.faults and self.commits_since_reset % 2 == 0
         if not keep:
             self.pending.append([core_view(self.committed), 0, 0])
         self.commits_since_reset = 0
+
+    def pace(self, rec_latency, pix_gap_pct=0, rec_stall_pct=0, dec_stall_pct=0):
+        """Transform latency and random gaps from here on, as in the cfg line."""
+        self.lines.append(f'pace {rec_latency} {pix_gap_pct} {rec_stall_pct} {dec_stall_pct}')
 
     def drain(self):
         self.lines.append('drain')

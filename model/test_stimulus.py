@@ -171,6 +171,21 @@ class Configuration(unittest.TestCase):
         stim.picture(small_picture(), 128, 64, events)
         self.assertEqual(stim.pictures[0]['configs'], [Config(40, 3, 3, 9), Config()])
 
+    def test_ring_reset_without_wait_restores_defaults(self):
+        stim = Stimulus()
+        stim.configure(lambda_value=40, bits_angular=9, width=128, height=64)
+        events = {255: [lambda s: s.ring_reset(2000, wait=False)], 256: [lambda s: s.sync()]}
+        stim.picture(small_picture(), 128, 64, events)
+        self.assertIn('ring_reset_async 2000', stim.lines)
+        self.assertEqual(stim.lines[stim.lines.index('ring_reset_async 2000') + 1][:5], 'beat ')
+        self.assertEqual(stim.pictures[0]['configs'], [Config(40, 3, 3, 9), Config()])
+
+    def test_pace_line(self):
+        stim = Stimulus()
+        stim.pace(1)
+        stim.pace(40, 5, 10, 20)
+        self.assertEqual(stim.lines[-2:], ['pace 1 0 0 0', 'pace 40 5 10 20'])
+
     def test_reset_needs_a_sync_first(self):
         stim = Stimulus()
         stim.configure(lambda_value=40, width=128, height=64, sync=False)

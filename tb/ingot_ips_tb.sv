@@ -12,7 +12,8 @@ module ingot_ips_tb;
   // ===========================================================================
 
   // The longest legal silence at the ports is a CTU search and compare at 8
-  // lanes (under 4,000 cycles), so 20,000 cycles without a transfer is a hang.
+  // lanes (under 4,000 cycles), so 20,000 cycles without a transfer is a
+  // hang. A ring reset that the case holds counts as progress.
   localparam int          ProgressLimit   = 20000;
   localparam int          QuietCycles     = 5000;
   localparam int          CoreResetCycles = 16;
@@ -23,10 +24,16 @@ module ingot_ips_tb;
   localparam int          RingJudgeCycle  = 3;
   localparam int          TilesPerCtu     = 256;
 
-  // Search of one CTU at the planned 16 lanes, the shortest that the
-  // specification allows. A CTU's first unit is exempt from the repair bound
-  // only where such a search could not have ended in time.
-  localparam int          SearchCycles    = 1792;
+  // Reference end of a CTU's compare (specification 10.2): the line load,
+  // the search at 16 lanes, its drain and the compare take these cycles from
+  // the latest of the acceptance of the CTU's last pixel beat, the previous
+  // CTU's reference end and, below CTU row 0, the end of the bottom-row copy
+  // of the CTUs above, LineCopyCycles after the acceptance of their last
+  // reconstructed beat. A CTU's first unit whose start comes before the
+  // reference end is exempt from the repair bound.
+  localparam int          CompareEndBase  = 1915;
+  localparam int          CompareEndFinal = 2180;
+  localparam int          LineCopyCycles  = 32;
 
   // Read of an unused address at hop 0, offered in the first ring cycle after
   // a ring reset. It changes no register, so it cannot disturb the case.
@@ -130,6 +137,8 @@ module ingot_ips_tb;
     OpIdle,
     OpCoreReset,
     OpRingReset,
+    OpRingResetAsync,
+    OpPace,
     OpDrain,
     OpEnd
   } operation_t;
@@ -204,6 +213,16 @@ module ingot_ips_tb;
         "idle":       begin stim_op.push_back(OpIdle);      count = $fscanf(fd, "%d", value);            end
         "core_reset": begin stim_op.push_back(OpCoreReset); count = $fscanf(fd, "%d", value);            end
         "ring_reset": begin stim_op.push_back(OpRingReset); count = $fscanf(fd, "%d", value);            end
+        "ring_reset_async": begin
+          stim_op.push_back(OpRingResetAsync);
+          count = $fscanf(fd, "%d", value);
+        end
+        "pace": begin
+          // rec_latency, pix_gap_pct, rec_stall_pct and dec_stall_pct, packed
+          // in the data word
+          stim_op.push_back(OpPace);
+          count = $fscanf(fd, "%d %d %d %d", data[127:96], data[95:64], data[63:32], data[31:0]) - 3;
+        end
         "drain":      begin stim_op.push_back(OpDrain);     count = 1;                                   end
         "end":        begin stim_op.push_back(OpEnd);       count = 1;                                   end
         default:      fail($sformatf("stim.txt command %0d: unknown command '%s'", index, command));
@@ -290,6 +309,7 @@ module ingot_ips_tb;
         OpCoreReset: limit += stim_value[index];
         OpRing:      limit += 12;
         OpRingReset: limit += 12 * (stim_value[index] + RingGuardCycles + 2);
+        OpRingResetAsync: limit += 12 * (stim_value[index] + RingGuardCycles + 2);
         OpSync:      limit += 12 * (SyncRingCycles + 1);
         default:     limit += 0;
       endcase
@@ -331,12 +351,16 @@ module ingot_ips_tb;
   int first_exempt     = 0;
   int first_max        = 0;
   int other_max        = 0;
-  int search_end_last  = -1;
-  int last_beat_offer[int];
+  int compare_cycles   = CompareEndBase;
+  int compare_end_last = -1;
+  int above_returned   = -1;
+  int last_beat_accept[int];
+  bit trace_first      = 1'b0;
   int ctu_last_accept  = -1;
   int ctu_interval_sum = 0;
   int ctu_interval_max = 0;
   int ctu_intervals    = 0;
+  bit ring_held        = 1'b0;
 
   // Decisions before the first one of the next CTU still to be fed are due
   function automatic int due_end();
@@ -367,6 +391,7 @@ module ingot_ips_tb;
 
   task automatic offer_beat(input bit first, input logic [127:0] data, input bit at_once);
     bit accepted;
+    int accept_cycle;
 
     if (!at_once)
       while ($urandom_range(99) < pix_gap_pct)
@@ -378,15 +403,16 @@ module ingot_ips_tb;
     if (first)
       pictures_offered++;
 
-    // offer of a CTU's last beat, keyed by the CTU's first decision
-    if (!discarding && beat_index == TilesPerCtu - 1 && due_base_ctu + ctus_fed < ctu_start.size())
-      last_beat_offer[ctu_start[due_base_ctu + ctus_fed]] = cycle + 1;
-
     do begin
+      accept_cycle = cycle + 1;
       @(negedge clk);
       accepted = rst_n && pix_ready;
       core_step();
     end while (!accepted);
+
+    // acceptance of a CTU's last beat, keyed by the CTU's first decision
+    if (!discarding && beat_index == TilesPerCtu - 1 && due_base_ctu + ctus_fed < ctu_start.size())
+      last_beat_accept[ctu_start[due_base_ctu + ctus_fed]] = accept_cycle;
 
     pix_valid = 1'b0;
     pix_first = 1'b0;
@@ -435,6 +461,15 @@ module ingot_ips_tb;
     ring_item_value.push_back(length);
     while (ring_resets_done < target)
       core_step();
+  endtask
+
+  // The ring reset starts on a later ring cycle while the next command runs,
+  // so that a beat offered next meets it
+  task automatic ring_reset_async(input int length);
+    while (ring_hold != 0)
+      core_step();
+    ring_item_reset.push_back(1'b1);
+    ring_item_value.push_back(length);
   endtask
 
   task automatic ring_sync();
@@ -491,6 +526,7 @@ module ingot_ips_tb;
       revision = "base";
     if (revision == "final") begin
       expected_folder = "final/";
+      compare_cycles  = CompareEndFinal;
     end else if (revision != "base") begin
       fail($sformatf("unknown revision '%s'", revision));
       return;
@@ -504,6 +540,7 @@ module ingot_ips_tb;
     if (failed)
       return;
     cycle_limit = case_cycle_limit();
+    trace_first = $test$plusargs("trace_first");
     void'($urandom(seed));
     $display("case %s, %s revision: %0d commands, %0d decisions, %0d reconstructed beats, rec_latency %0d",
              case_name, revision, stim_op.size(), expected_count, rec_beat.size(), rec_latency);
@@ -532,6 +569,13 @@ module ingot_ips_tb;
         end
         OpCoreReset: core_reset(stim_value[index], index + 1);
         OpRingReset: ring_reset(stim_value[index]);
+        OpRingResetAsync: ring_reset_async(stim_value[index]);
+        OpPace: begin
+          rec_latency   = stim_data[index][127:96];
+          pix_gap_pct   = stim_data[index][95:64];
+          rec_stall_pct = stim_data[index][63:32];
+          dec_stall_pct = stim_data[index][31:0];
+        end
         OpDrain:     drain();
         OpEnd:       finish_case();
         default:     fail("unknown operation");
@@ -566,11 +610,8 @@ module ingot_ips_tb;
   logic [127:0] rec_data_next   = '0;
   logic         dec_ready_next  = 1'b1;
 
-  // Earliest cycle at which a search of SearchCycles, one CTU at a time,
-  // could end for the CTU whose first decision is index. It starts after the
-  // CTU's last beat was offered, after the previous CTU's search, and after
-  // the last reconstructed beat of each CTU above whose bottom row it reads.
-  function automatic int search_end_bound(input int index);
+  // Reference end of the compare of the CTU whose first decision is index
+  function automatic int compare_end_bound(input int index);
     int          ready;
     int          position;
     int          last;
@@ -578,11 +619,12 @@ module ingot_ips_tb;
     logic [63:0] word;
     logic [63:0] above;
 
-    if (!last_beat_offer.exists(index)) begin
-      fail($sformatf("decision %0d opens a CTU whose last pixel beat was never offered", index));
+    if (!last_beat_accept.exists(index)) begin
+      fail($sformatf("decision %0d opens a CTU whose last pixel beat was never accepted", index));
       return 0;
     end
-    ready = last_beat_offer[index] > search_end_last ? last_beat_offer[index] : search_end_last;
+    ready = last_beat_accept[index] > compare_end_last ? last_beat_accept[index] : compare_end_last;
+    above_returned = -1;
 
     word     = expected_word[index];
     position = 0;
@@ -600,10 +642,13 @@ module ingot_ips_tb;
                          index, describe(above)));
           return 0;
         end
-        ready = rec_accept_cycle[line] > ready ? rec_accept_cycle[line] : ready;
+        if (rec_accept_cycle[line] > above_returned)
+          above_returned = rec_accept_cycle[line];
+        if (rec_accept_cycle[line] + LineCopyCycles > ready)
+          ready = rec_accept_cycle[line] + LineCopyCycles;
       end
     end
-    return ready + SearchCycles;
+    return ready + compare_cycles;
   endfunction
 
   task automatic accept_decision();
@@ -612,7 +657,7 @@ module ingot_ips_tb;
     int          start;
     int          latency;
     int          beats;
-    int          search_end;
+    int          compare_end;
 
     index = next_expected;
     if (index >= expected_count) begin
@@ -627,12 +672,12 @@ module ingot_ips_tb;
       return;
     end
 
-    // earliest end of the search of a new CTU
+    // reference end of the compare of a new CTU
     if (word[14]) begin
-      search_end = search_end_bound(index);
+      compare_end = compare_end_bound(index);
       if (failed)
         return;
-      search_end_last = search_end;
+      compare_end_last = compare_end;
     end
 
     // repair latency of an 8x8 unit
@@ -643,7 +688,11 @@ module ingot_ips_tb;
           start = rec_accept_cycle[ref_beat[expected_ref_first[index] + reference]];
       if (start >= 0) begin
         latency = dec_shown_cycle > start ? dec_shown_cycle - start : 0;
-        if (word[14] && search_end > start) begin
+        if (word[14] && trace_first)
+          $display("first unit %0d (ctu %0d,%0d): last beat %0d, above %0d, start %0d, compare end %0d, valid %0d, %0s %0d",
+                   index, word[22:16], word[29:23], last_beat_accept[index], above_returned, start,
+                   compare_end, dec_shown_cycle, compare_end > start ? "exempt" : "counted", latency);
+        if (word[14] && compare_end > start) begin
           first_exempt++;
         end else begin
           if (word[14]) begin
@@ -660,15 +709,16 @@ module ingot_ips_tb;
       end
     end
 
-    // CTU interval
+    // CTU interval, unless a ring reset closed the pixel port in it
     if (word[14]) begin
-      if (ctu_last_accept >= 0) begin
+      if (ctu_last_accept >= 0 && !ring_held) begin
         ctu_interval_sum += cycle - ctu_last_accept;
         ctu_intervals++;
         if (cycle - ctu_last_accept > ctu_interval_max)
           ctu_interval_max = cycle - ctu_last_accept;
       end
       ctu_last_accept = cycle;
+      ring_held       = 1'b0;
     end
 
     // reconstructed beats to return
@@ -726,7 +776,7 @@ module ingot_ips_tb;
       dec_waiting     = 1'b0;
       previous_accept = -1;
       ctu_last_accept = -1;
-      search_end_last = -1;
+      compare_end_last = -1;
       skip_pictures_in_flight();
       rec_valid_next  = 1'b0;
       dec_ready_next  = 1'b1;
@@ -800,6 +850,8 @@ module ingot_ips_tb;
     ring_in_valid = 1'b0;
     if (ring_hold > 0) begin
       ring_hold--;
+      ring_held = 1'b1;
+      progress++;
       if (ring_hold == 0) begin
         ring_rst_n    = 1'b1;
         ring_in_valid = 1'b1;

@@ -149,6 +149,11 @@ every other unit. ``edges_wide`` has no 8x8 first unit.
   lines and 99.4% of branches by the design's own bench; mutants passed, 29
   of 30 over all and 13 of 20 of the control mutants by the design's own
   bench, as before. ``make bench-broken`` passed. The final revision's
-  coverage and mutants were not run.
+  coverage (``make coverage REVISION=final``) passed, 99.7% of lines and
+  99.4% of branches by the design's own bench, and its mutants (``signoff
+  run signoff/ingot_ips_final.toml --only lock,design,bench,mutants``)
+  passed, 29 of 30 over all and 17 of 20 in control logic (13 by the
+  design's own bench), with the survivors of runs/034 (29, 90, 102, 104).
+* A fresh clone ran .ci/run to the end: 7 steps passed in 18 min 42 s.
 * No case builds a bottom-row copy that waits for the reconstructed store
   or the line store port while the search below waits for it.

@@ -65,6 +65,7 @@ Units' means (ps)                            350.0-447.3  379.7-497.7  350.0-431
 Registers: mean / spread (ps)                382.9/144.1  418.9/214.8  383.2/150.9
 Units moved up, delayed                      109, 552     108, 548     63, 573
 Hold buffers after the tree                  4,762        6,522        5,134
+Setup / hold at the stage's end (ps)         -1.7/+9.3    --           -0.7/-44.8
 Port flops from the mean (ps)                19.9         34.8         39.3
 Global route: mean / spread (ps)             417.5/168.8  not run      421.2/218.6
 ===========================================  ===========  ===========  ===========

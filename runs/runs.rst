@@ -55,6 +55,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 044  4c17f76  ECO, rerouted   -62.8     -454.5      -0.1    0         0       16,473      115,637
 045  969c889  ECO, held       -145.6    -952.8      -1.3    0         0       16,473      115,637
 048  ffbe362  route           -92.7     -3,834.3    0.3     0         0       16,462      115,520
+050  4a6f26b  clock tree      -0.7      -1.3        -44.8   --        --      16,022      110,701
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -99,5 +100,10 @@ nets among held wires; its figures are those of the finishing stage on
 that block, extracted (runs/045).
 Run 048 built the base revision again from the committed files, with run
 040's figures to the end of the route, which are its figures here; the
-held reroute with room for long nets that followed had not ended when its
-session stopped (runs/048).
+held reroute with room for long nets that followed ended clean by the
+router's count, but the router's checker found 4,900 markers on it, and it
+was not continued (runs/048).
+Run 050's figures are those of its second tree trial (each clock gate
+driving its subtree's second level) at the tree stage, on placement
+estimates, against -1.7 ps, -1.9 ps and +9.3 ps for run 048's tree; its
+global route was stopped, and no trial was kept (runs/050).

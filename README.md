@@ -173,7 +173,11 @@ Open:
   pass the sign-off's clocks check. The final revision's balance (a move's
   buffer beside the upper net, at most eight moves on one net) gave 111.2
   ps and 5,159 hold buffers on the final netlist (runs/038); the base keeps
-  run 037's balance until it is routed with it.
+  run 037's balance until it is routed with it. On run 048's extracted
+  route the tree stage's M5 wire estimate reads branches up to 79 ps early,
+  those below upper nets that the balance's moves load; a tree built on a
+  36-ohm estimate, and one whose gates drive their subtree's second level,
+  were no better and were not kept (runs/050).
 - The final revision's tree and global route: a balance move's buffer
   stands beside the upper net's pin nearest the unit
   (`clock_move_at_tap`), and where that pin is far, the buffer's wire to

@@ -66,6 +66,20 @@ proc clock_units {clock} {
   return $units
 }
 
+# Pin of a net nearest to a point, as {distance_um x y} in database units
+proc nearest_net_pin {net x y} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($micron)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $tap_x $tap_y]
+    }
+  }
+  return $nearest
+}
+
 # Two flow settings change how a late unit moves up: clock_move_at_tap puts
 # its buffer (BUFx8) beside the upper net's pin nearest the unit, instead of
 # at the unit, and clock_moves_per_net caps the moves one upper net takes.
@@ -76,10 +90,20 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
   if {[info exists ::clock_move_at_tap]} {
     set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   }
+  # With clock_move_repeat_um, a move at the tap gets a BUFx12 there and a
+  # repeater midway on a wire longer than that, which counts as one more
+  # tree stage when the move's level is chosen
+  set repeat_um ""
+  if {[info exists ::clock_move_at_tap] && [info exists ::clock_move_repeat_um]} {
+    set repeat_um $::clock_move_repeat_um
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  }
+  set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set delay_stage_ps 28.0
   set moved 0
   set delayed 0
+  set repeated 0
 
   # Every unit is measured before the tree changes
   set plans {}
@@ -114,8 +138,20 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
       set stage [expr {$entry - [lindex $arrivals_up 1]}]
       set best 0
       set best_offset [expr {abs($error)}]
+      lassign [$unit getAvgXY] found unit_x unit_y
+      set extra {}
+      for {set level 0} {$level < [llength $pins]} {incr level} {
+        set added 0.0
+        if {$repeat_um ne "" && $level >= 2} {
+          set nearest [nearest_net_pin [[lindex $pins $level] getNet] $unit_x $unit_y]
+          if {[lindex $nearest 0] > $repeat_um} {
+            set added $stage
+          }
+        }
+        lappend extra $added
+      }
       for {set level 2} {$level < [llength $pins]} {incr level} {
-        set estimate [expr {[lindex $arrivals_up $level] + $stage + $internal - $target_ps}]
+        set estimate [expr {[lindex $arrivals_up $level] + $stage + [lindex $extra $level] + $internal - $target_ps}]
         if {abs($estimate) < $best_offset} {
           set best $level
           set best_offset [expr {abs($estimate)}]
@@ -128,7 +164,7 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
         # other loads; the next best level takes the rest
         set levels {}
         for {set level 2} {$level < [llength $pins]} {incr level} {
-          set estimate [expr {abs([lindex $arrivals_up $level] + $stage + $internal - $target_ps)}]
+          set estimate [expr {abs([lindex $arrivals_up $level] + $stage + [lindex $extra $level] + $internal - $target_ps)}]
           if {$estimate <= abs($error) - 10.0} {
             lappend levels [list $estimate [[lindex $pins $level] getNet]]
           }
@@ -173,15 +209,28 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
         }
         lassign $nearest distance x y
       }
+      lassign [$unit getAvgXY] found unit_x unit_y
       set buffer [odb::dbInst_create $block $master clock_balance_${pass}_$index]
       set net [odb::dbNet_create $block clock_balance_net_${pass}_$index]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $argument
       [$buffer findITerm Y] connect $net
-      $unit disconnect
-      $unit connect $net
       $buffer setLocation [expr {round($x)}] [expr {round($y)}]
       $buffer setPlacementStatus PLACED
+      set micron [$block getDbUnitsPerMicron]
+      if {$repeat_um ne "" && (abs($x - $unit_x) + abs($y - $unit_y)) / double($micron) > $repeat_um} {
+        set repeater [odb::dbInst_create $block $repeater_master clock_repeat_${pass}_$index]
+        set far [odb::dbNet_create $block clock_repeat_net_${pass}_$index]
+        $far setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $far
+        $repeater setLocation [expr {round(($x + $unit_x) / 2.0)}] [expr {round(($y + $unit_y) / 2.0)}]
+        $repeater setPlacementStatus PLACED
+        set net $far
+        incr repeated
+      }
+      $unit disconnect
+      $unit connect $net
       incr moved
     } else {
       set net [$unit getNet]
@@ -200,7 +249,7 @@ proc balance_clock_units {clock target_ps limit_ps pass actions {legalize 1}} {
       incr delayed
     }
   }
-  puts "clock balance: pass $pass, $moved units moved up the tree, $delayed delayed, target $target_ps ps"
+  puts "clock balance: pass $pass, $moved units moved up the tree ($repeated with a repeater), $delayed delayed, target $target_ps ps"
   global_connect
   if {$legalize} {
     detailed_placement -max_displacement {80 60}

@@ -56,6 +56,7 @@ Run  Commit   Stage reached   WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Ar
 045  969c889  ECO, held       -145.6    -952.8      -1.3    0         0       16,473      115,637
 048  ffbe362  route           -92.7     -3,834.3    0.3     0         0       16,462      115,520
 050  4a6f26b  clock tree      -0.7      -1.3        -44.8   --        --      16,022      110,701
+051  4a6f26b  route (trial)   -2.0      -4.5        -36.7   0         0       16,471      115,608
 ===  =======  ==============  ========  ==========  ======  ========  ======  ==========  =======
 
 Run 002 stopped in timing repair. Its timing figures are those after
@@ -107,3 +108,7 @@ Run 050's figures are those of its second tree trial (each clock gate
 driving its subtree's second level) at the tree stage, on placement
 estimates, against -1.7 ps, -1.9 ps and +9.3 ps for run 048's tree; its
 global route was stopped, and no trial was kept (runs/050).
+Run 051's timing figures are those at the end of its global route stage
+(balance moves at the tap with a repeater, a setting that neither revision
+takes); its detailed route ended clean, and it was not extracted
+(runs/051).

@@ -177,7 +177,12 @@ Open:
   route the tree stage's M5 wire estimate reads branches up to 79 ps early,
   those below upper nets that the balance's moves load; a tree built on a
   36-ohm estimate, and one whose gates drive their subtree's second level,
-  were no better and were not kept (runs/050).
+  were no better and were not kept (runs/050). Moves that leave the upper
+  net a stub, with a BUFx12 at the tap and a repeater midway over 50 um
+  (setting `clock_move_repeat_um`, not yet taken by either revision), took
+  the base's global route stage to -2.0 ps setup from -31.7, with five SRAM
+  inputs at -36.7 ps hold, and routed clean; that route is not extracted
+  yet (runs/051).
 - The final revision's tree and global route: a balance move's buffer
   stands beside the upper net's pin nearest the unit
   (`clock_move_at_tap`), and where that pin is far, the buffer's wire to

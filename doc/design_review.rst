@@ -253,9 +253,9 @@ and the test or run that covers them.
        24-cycle bound.
      - Medium
      - The first unit of a CTU is exempt from the bound only where its
-       start comes before the reference end of its CTU's compare, the end
-       that a design at 16 lanes reaches from the CTU's port events
-       (spec 10.2).
+       start comes before the reference end of its CTU's compare, the
+       latest end that a design at 16 lanes reaches from the CTU's port
+       events (spec 10.2).
      - Bench figure ``repair_cycles`` over every 8x8 unit, each CTU's first
        included unless exempt; the repair's unit bench, which holds every
        unit to the bound from three events, the third being ``ctu_start``.
@@ -323,7 +323,8 @@ R21    passed    bench run ``repair_modes``; model unit tests
 R22    open      The first unit of a CTU misses the bound at 8 lanes:
                  ``repair_cycles`` 399 (base) and 664 (final) in
                  ``workload``, 1,679 in ``narrow`` (base) and 1,805 in
-                 ``core_reset`` (final), at most 1,815 by the rule; 25
-                 cycles in the repair unit bench's ``stalls``, a listed
-                 miss (runs/049, signoff/pending)
+                 ``core_reset`` (final), up to 1,816 by the rule; 25
+                 cycles at 16 lanes in a trial case (runs/052) and 25 in
+                 the repair unit bench's ``stalls``, listed misses
+                 (runs/049, signoff/pending)
 =====  ========  ==============================================================

@@ -253,9 +253,11 @@ two CTUs wide the search waits for the line store.
 The first 8x8 unit of a CTU misses the 24-cycle bound at 8 lanes. The
 search and compare of a CTU outlast the repair of a detailed CTU, so the
 transform block waits about 400 cycles (base) or 660 (final) for each CTU's
-first decision in sustained operation. Counted from the end that a design
-at 16 lanes reaches for the CTU's compare, the wait is at most 1,815 cycles
-in either revision (specification 10.2). The miss is listed in
+first decision in sustained operation. Counted from the latest end that a
+design at 16 lanes reaches for the CTU's compare, the wait is up to 1,816
+cycles in either revision (specification 10.2). At 16 lanes the same
+first unit can take 25 cycles, where one of its reads meets a record write
+of the previous CTU's last unit (runs/052). The misses are listed in
 signoff/pending.
 
 9. Power

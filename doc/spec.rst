@@ -749,17 +749,41 @@ Total                                               18
 ==================================================  ======
 
 The first unit of a CTU also waits for the search and compare of its own
-CTU. The bound holds it from the reference end of that compare, the cycle at
-which a design at 16 lanes ends it, and the unit is exempt where the later
-of the two events above comes before the reference end. The reference end
-follows the latest of three events at the ports by 1,915 cycles in the base
-revision and 2,180 in the final revision:
+CTU. The bound holds it from the reference end of that compare, the latest
+cycle at which a design at 16 lanes ends it, and the unit is exempt where
+the later of the two events above comes before the reference end. The
+reference end follows the latest of three events at the ports by 1,915
+cycles in the base revision and 2,180 in the final revision:
 
 * the edge that accepts the CTU's last ``pix_*`` beat;
 * the reference end of the previous CTU, since the last core reset;
-* below CTU row 0, 32 cycles after the edge that accepts the last ``rec_*``
-  beat of each CTU above whose bottom row the search reads (6.3). The 32
-  cycles are the bottom-row copy into the line store.
+* below CTU row 0, 152 cycles after the edge that accepts the last
+  ``rec_*`` beat of each CTU above whose bottom row the search reads (6.3),
+  the longest bottom-row copy into the line store that the priorities of
+  6.4 allow.
+
+The copy moves the edge records of the CTU's eight bottom 8x8 blocks, each
+read from the reconstructed store and then written to the line store, in
+32 cycles when nothing else uses either store. It has the lowest priority
+at both (6.4). Each of its eight reads waits at most 13 cycles and each of
+its eight writes at most 2:
+
+* A read waits while its macro takes a record write or a repair read. The
+  repair's gather reads a macro through one of its two lanes, at most nine
+  records for a prediction block, and none after the block's references
+  are held until the gather of the next block. While a copy runs, record
+  writes come at least four cycles apart: either beats of later CTUs, one
+  write for four beats, or the original records of a 64x64 unit of the
+  next CTU, one for four tiles, written before that unit's decision and so
+  while no beat arrives. A macro is therefore busy for at most 13 cycles in
+  a row, nine reads and four writes.
+* A write waits while its line store macro takes a search read or a repair
+  read. Each of the two reads consecutive words, one macro after the next,
+  so a macro is busy for at most 2 cycles in a row.
+
+The longest copy in the bench runs takes 33 cycles at 8 lanes and 34 in a
+trial at 16, and 35 in a trial case in which the next CTU's repair starts
+as the copy starts (runs/052).
 
 The cycles from the latest event to the reference end are given below
 (runs/049, measured at ``LANES`` 16; the compare as in runs/047).
@@ -775,29 +799,36 @@ Hand-over to the repair                            2       2
 Total                                              1,915   2,180
 =================================================  ======  ======
 
-The rule is checked at the ports. The first unit then comes about 21
-cycles after the reference end at 16 lanes. In sustained operation
-(detailed CTUs in pictures at least three CTUs wide, pixels offered in every
-cycle, ``dec_ready`` at 1 and the transform block's 40 cycles), the
-previous CTU's repair of about 3,330 cycles ends after the reference end,
-so every first unit is held to the bound.
+The rule is checked at the ports. Where the compare was the last thing that
+it waited for, the first unit comes about 21 cycles after the reference end
+at 16 lanes. In sustained operation (detailed CTUs in pictures at least
+three CTUs wide, pixels offered in every cycle, ``dec_ready`` at 1 and the
+transform block's 40 cycles), the previous CTU's repair of about 3,330
+cycles ends after the reference end, so every first unit is held to the
+bound. The CTUs above end their repair before the previous CTU's repair
+starts there, so their last beats come more than 3,000 cycles before the
+previous decision, more than the copy and the compare that follow them.
 
-The rule takes the copy at its 32 cycles. The copy gives way to writes of
-reconstructed beats and to repair reads in the reconstructed store, and to
-repair reads at the line store port (6.4). Where it waits, the search and
-compare of the CTU below end later than the reference end by as many
-cycles. No bench run shows a copy longer than 32 cycles for a CTU whose
-search waited for it (runs/049), but no run constructs one either.
+At 16 lanes the bound is missed by one cycle for a first unit that the
+rule holds. Such a unit takes 25 cycles where one of its reads of
+the reconstructed store meets the record write of the previous CTU's last
+unit, whose beats come back in the cycles after its decision: the write
+goes first (6.4) and the read waits a cycle. Below CTU row 0 the unit also
+reads the line store and takes 24 cycles without that wait, so it has no
+cycle to spare. In a trial of the top-level testbench at 16 lanes the
+twelve bench runs give at most 24 cycles for such a unit, and a case with
+``dec_ready`` held for 1,200 cycles after each CTU's first decision gives
+25 in both revisions (runs/052).
 
-The bound is not met for the first unit of a CTU at 8 lanes. The search of a
-CTU takes 3,584 cycles there, so its compare ends 1,791 cycles after the
-reference end, and a first unit held by the rule waits at most 1,815 cycles
-(24 after the compare's end, with the copy at its 32 cycles).
+At 8 lanes the bound is missed by far. The search of a CTU takes 3,584
+cycles there, so its compare ends up to 1,791 cycles after the reference
+end, and a first unit held by the rule waits up to 1,816 cycles (25 after
+the compare's end, as at 16 lanes).
 The repair of a CTU starts only after its compare (6.1). In sustained
 operation, the search, drain and compare at 8 lanes (about 3,690 cycles in
 the base revision, 3,950 in the final) outlast the repair of a detailed CTU
 (about 3,330 cycles), so the first unit of every CTU waits for them. The
-measured figures are given below in ``clk`` cycles (runs/049).
+measured figures are given below in ``clk`` cycles (runs/049 and runs/052).
 
 =================================================  ======  ======  =====
 Figure                                             Base    Final   Bound
@@ -805,15 +836,14 @@ Figure                                             Base    Final   Bound
 Every 8x8 unit but a CTU's first, all bench runs   17      17      24
 First unit of a CTU, bench run ``workload``        399     664     24
 First unit of a CTU, all bench runs                1,679   1,805   24
-First unit of a CTU, any input, by the rule        1,815   1,815   24
+First unit of a CTU, any input, by the rule        1,816   1,816   24
+First unit of a CTU, 16 lanes, trial case          25      25      24
 First unit of a CTU, repair unit bench ``stalls``  25      --      24
 =================================================  ======  ======  =====
 
 The longest first unit of all bench runs comes in ``narrow`` (base) and in
-``core_reset`` (final). A trial of the top-level testbench at 16 lanes gave
-at most 24 cycles for every first unit that the rule holds, in all runs of
-both revisions. The cell estimate and the utilization targets set ``LANES``
-to 8 (runs/004). The miss is listed in signoff/pending.
+``core_reset`` (final). The cell estimate and the utilization targets set
+``LANES`` to 8 (runs/004). The misses are listed in signoff/pending.
 
 The repair's unit testbench holds every 8x8 unit to the bound, counting
 the first unit of a CTU from a third event as well, the delivery of its

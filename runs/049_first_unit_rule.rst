@@ -74,6 +74,11 @@ store and the line store port are free for it (specification 6.4); the
 rule does not cover a copy that waits, and no run has one where the search
 waited for it.
 
+Run 052 found cases beyond both statements: a copy that waited 3
+cycles made a first unit that the rule held take 1,817 cycles at 8 lanes,
+and a first unit at 16 lanes took 25 cycles. The rule now takes the copy at
+its bound, and the 16-lane miss is listed (runs/052).
+
 3. The Cases of the Rule
 ========================
 

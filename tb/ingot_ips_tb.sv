@@ -27,13 +27,13 @@ module ingot_ips_tb;
   // Reference end of a CTU's compare (specification 10.2): the line load,
   // the search at 16 lanes, its drain and the compare take these cycles from
   // the latest of the acceptance of the CTU's last pixel beat, the previous
-  // CTU's reference end and, below CTU row 0, the end of the bottom-row copy
-  // of the CTUs above, LineCopyCycles after the acceptance of their last
-  // reconstructed beat. A CTU's first unit whose start comes before the
-  // reference end is exempt from the repair bound.
+  // CTU's reference end and, below CTU row 0, the latest end of the
+  // bottom-row copy of the CTUs above, LineCopyBound cycles after the
+  // acceptance of their last reconstructed beat. A CTU's first unit whose
+  // start comes before the reference end is exempt from the repair bound.
   localparam int          CompareEndBase  = 1915;
   localparam int          CompareEndFinal = 2180;
-  localparam int          LineCopyCycles  = 32;
+  localparam int          LineCopyBound   = 152;
 
   // Read of an unused address at hop 0, offered in the first ring cycle after
   // a ring reset. It changes no register, so it cannot disturb the case.
@@ -644,8 +644,8 @@ module ingot_ips_tb;
         end
         if (rec_accept_cycle[line] > above_returned)
           above_returned = rec_accept_cycle[line];
-        if (rec_accept_cycle[line] + LineCopyCycles > ready)
-          ready = rec_accept_cycle[line] + LineCopyCycles;
+        if (rec_accept_cycle[line] + LineCopyBound > ready)
+          ready = rec_accept_cycle[line] + LineCopyBound;
       end
     end
     return ready + compare_cycles;

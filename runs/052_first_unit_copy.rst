@@ -27,7 +27,7 @@ lanes next to the one at 8 lanes (signoff/pending, row
 cycles after the compare's end and is now 1,816 cycles.
 
 No RTL changed, so the routed runs stand. The sign-off bench (``make
-bench`` for each revision, on this run's commit) passes with the figures
+bench`` for each revision, on commit 055448f) passes with the figures
 of runs/049 unchanged:
 
 ==================================================  ======  ======  =====

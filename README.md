@@ -47,7 +47,7 @@ block of run 043's route (runs/044).
 | Target | Specification | Base revision | Final revision | State |
 |---|---|---|---|---|
 | Sustained CTU interval | at most 4,096 cycles | 3,708 cycles, bench run `workload` (runs/046); 7,112 and 5,411 cycles in pictures one and two CTUs wide (runs/047) | 3,973 cycles (runs/046); 7,377 and 5,676 in pictures one and two CTUs wide (runs/047) | met (RTL) in pictures at least three CTUs wide |
-| Repair latency of an 8x8 unit | at most 24 cycles | first unit of a CTU: 399 cycles in `workload`, 1,679 in `narrow`, up to 1,816 by the rule of specification 10.2; 25 cycles at 16 lanes in a trial case (runs/052, COMMIT52); every other unit 17 cycles in every bench run; 25 cycles for a first unit in the repair unit bench's `stalls` (runs/049, e7c7629) | first unit of a CTU: 664 cycles in `workload`, 1,805 in `core_reset`, up to 1,816 by the rule; 25 cycles at 16 lanes in a trial case (runs/052, COMMIT52); every other unit 17 cycles (runs/049, e7c7629) | open (first unit of a CTU, at 8 lanes, and by one cycle at 16) |
+| Repair latency of an 8x8 unit | at most 24 cycles | first unit of a CTU: 399 cycles in `workload`, 1,679 in `narrow`, up to 1,816 by the rule of specification 10.2; 25 cycles at 16 lanes in a trial case (runs/052, 055448f); every other unit 17 cycles in every bench run; 25 cycles for a first unit in the repair unit bench's `stalls` (runs/049, e7c7629) | first unit of a CTU: 664 cycles in `workload`, 1,805 in `core_reset`, up to 1,816 by the rule; 25 cycles at 16 lanes in a trial case (runs/052, 055448f); every other unit 17 cycles (runs/049, e7c7629) | open (first unit of a CTU, at 8 lanes, and by one cycle at 16) |
 | Longest single CTU interval | stated, not bound | 8,214 cycles, bench run `stalls` (runs/034) | 8,575 cycles (runs/034) | stated |
 | Core clock at SS, 0.63 V, 100 C | 888.8 ps, WNS >= 0 | -105.9 ps at SS in the sign-off run of run 037, 650 endpoints, on the clean route without the ECO's repair (b819036); the ECO's repair reached -5.5 ps on the same SPEF before its reroute was stopped; -74.6 ps in run 036; -31.7 ps on the global route's wires at the end of run 040's global route stage (93b9b0a); -92.7 ps on run 040's extracted route, and +2.7 ps after the ECO's repair in its own session (runs/041, 3db3bdc), whose reroute and sign-off have not finished; -62.8 ps at SS in the sign-off of run 044 on the ECO's rerouted block (4c17f76, d04b921), 49 endpoints, where the whole reroute gave back the repair (runs/044); -145.6 ps at SS, 64 endpoints, in the sign-off of run 045's held reroute (969c889, runs/045) | -45.8 ps at global route (runs/038, 1f82657); -271.3 ps at the end of the global route stage of run 040 (93b9b0a), after a balance wire of the tree was routed long (runs/040, section 4) | open |
 | Hold at FF | WNS >= 0 | -82.1 ps at FF, -73.9 ps at TT and -51.8 ps at SS in the sign-off run of run 037 without the ECO's repair; the ECO's repair reached +5.0 ps before its reroute was stopped; -2.9 ps at FF, -0.9 ps at TT, -2.2 ps at SS on the global route's wires at the end of run 040's global route stage (93b9b0a); +0.3 ps on run 040's extracted route and +1.9 ps after the ECO's repair in its own session (runs/041, 3db3bdc); -0.1 ps at FF and -1.2 ps at SS, one endpoint each, in the sign-off of run 044 (runs/044); -6.6 ps at FF (6 endpoints) and -1.9 ps at SS in the sign-off of run 045 (runs/045) | -104.8 ps at global route (runs/038); -60.5 ps at the end of run 040's global route stage (runs/040, section 4) | open |

@@ -51,3 +51,18 @@ set repair_tns_percent 20
 
 # Routing resources held back on every layer in the congestion estimate
 set route_adjustment   0.25
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Branch balancing hangs a late unit on a tree net higher up. With the move's
+# buffer at the unit, the upper nets took the moves' long wires as load, and
+# the extracted route read those branches up to 79 ps later than the tree
+# stage's estimate (runs/050). Here a move's buffer (BUFx12) stands beside
+# the upper net's pin nearest the unit, so the upper net gains a stub only,
+# and a BUFx8 repeater goes midway on a move's wire over 50 um. On run 048's
+# placement this took the global route stage to -2.0 ps setup from -31.7
+# (runs/051).
+set clock_move_at_tap    1
+set clock_move_repeat_um 50

@@ -782,8 +782,8 @@ its eight writes at most 2:
   so a macro is busy for at most 2 cycles in a row.
 
 The longest copy in the bench runs takes 33 cycles at 8 lanes and 34 in a
-trial at 16, and 35 in a trial case in which the next CTU's repair starts
-as the copy starts (runs/052).
+trial at 16, and 37 in 3,000 timing variants of the bench's cases at 16
+lanes, in which no read of a copy waited more than 2 cycles (runs/052).
 
 The cycles from the latest event to the reference end are given below
 (runs/049, measured at ``LANES`` 16; the compare as in runs/047).
@@ -818,7 +818,8 @@ reads the line store and takes 24 cycles without that wait, so it has no
 cycle to spare. In a trial of the top-level testbench at 16 lanes the
 twelve bench runs give at most 24 cycles for such a unit, and a case with
 ``dec_ready`` held for 1,200 cycles after each CTU's first decision gives
-25 in both revisions (runs/052).
+25 in both revisions, as do 11 of 3,000 timing variants and none more
+(runs/052).
 
 At 8 lanes the bound is missed by far. The search of a CTU takes 3,584
 cycles there, so its compare ends up to 1,791 cycles after the reference

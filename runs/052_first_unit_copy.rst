@@ -171,16 +171,43 @@ Run                               Old rule            New rule
 at both lane counts: in sustained operation the rule still holds every
 first unit.
 
-4. Not Done
+4. Timing Variants
+==================
+
+The trial bench at 16 lanes also ran 3,000 timing variants, half in each
+revision on average: copies of the cases ``stalls``, ``mixed``, ``narrow``,
+``corner``, ``first16`` and ``copy_wait`` (about 500 of each) with the
+expected files unchanged and the first line of ``stim.txt`` drawn at
+random: transform latency 1 to 40 cycles, pixel gaps 0 to 25%,
+reconstructed stalls 0 to 30%, ``dec_ready`` low 0 to 95%, a new seed,
+and for the last two cases ``dec_ready`` held for 300 to 2,500 cycles
+after each CTU's first decision. Every run passed.
+
+=================================================  ========
+Figure, over all 3,000 runs                        Cycles
+=================================================  ========
+Longest copy into the line store                   37
+Longest wait of a copy's read step                 2
+Longest wait of a copy's write step                2
+First unit held by the rule, longest               25
+Runs with a held first unit of 24 / 25 cycles      255 / 11
+Every other 8x8 unit, longest                      17
+=================================================  ========
+
+The copies took 32 cycles in 2,694 runs, 33 in 116, 34 in 182, 35 in 6,
+36 in one and 37 in one. 3,127 first units were held and 13,489 exempt.
+
+5. Not Done
 ===========
 
 * The two cases are not in the bench: it has its twelve runs, and its
   stimulus has no command that holds ``dec_ready`` from a given decision.
   The 16-lane miss is seen only in the trial.
 * The 152 cycles come from the argument of section 2; no case was built
-  that makes a copy wait that long, and the longest seen is 35 cycles.
+  that makes a copy wait that long, and the longest seen is 37 cycles.
 * The 25 cycles after the compare's end, on which the 8-lane figure of
-  1,816 rests, are the most that any run gave; no argument bounds them.
+  1,816 rests, are the most that any run gave, the 3,000 variants of
+  section 4 included; no argument bounds them.
 * Coverage and mutants were not run again: the bench changed only in the
   constant of the rule, which no pass or fail of a run depends on. CI runs
   the base revision's mutants on the landed commit.

@@ -184,7 +184,7 @@ and for the last two cases ``dec_ready`` held for 300 to 2,500 cycles
 after each CTU's first decision. Every run passed.
 
 =================================================  ========
-Figure, over all 3,000 runs                        Cycles
+Figure, over the 3,000 runs at 16 lanes            Cycles
 =================================================  ========
 Longest copy into the line store                   37
 Longest wait of a copy's read step                 2
@@ -196,6 +196,14 @@ Every other 8x8 unit, longest                      17
 
 The copies took 32 cycles in 2,694 runs, 33 in 116, 34 in 182, 35 in 6,
 36 in one and 37 in one. 3,127 first units were held and 13,489 exempt.
+
+3,000 more variants, drawn in the same way, ran at 8 lanes and all passed.
+The longest first unit that the rule held took 1,814 cycles (``narrow``,
+final revision), within the 1,816 of specification 10.2, and the next
+longest 1,813 and 1,811 (``mixed``, base). The longest copy took 34 cycles;
+its read steps waited at most 2 cycles and its write steps never. Every
+other 8x8 unit took at most 17 cycles. 3,647 first units were held and
+13,202 exempt.
 
 5. Not Done
 ===========

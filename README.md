@@ -120,7 +120,14 @@ Open:
   with the router's checker (branch `eco-room`, badb86c) ended clean by
   the router's count in three sessions, but its checker then found 4,900
   markers against 1,609 on the clean route, 4,858 nets in markers between
-  a laid and a held net, so it was not continued (runs/048).
+  a laid and a held net, so it was not continued (runs/048). The base now
+  moves late clock units at the tap with a repeater (fce020b): its global
+  route stage ends at -2.0 ps setup and -36.7 ps hold on five SRAM inputs,
+  but the same route from run 051's trial, extracted, gives -81.3 ps setup
+  (TNS -5,160.6 ps) and -1.4 ps hold at FF, a tail of long, via-heavy nets
+  in the repair's candidates that the estimate does not see; the rebuilt
+  route ends clean after 17 passes in 4 h 13 min, is not yet extracted,
+  and the ECO has not run on it (runs/053).
 - The ECO stage's threshold-swap mode (`ECO_REPAIR=swap`) and the second
   round built on it (`make trim`) broke the wires of the 134 nets on 37
   swapped cells on run 044's block: the global router's end of its
